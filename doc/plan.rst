@@ -1,0 +1,180 @@
+TSU implementation plan
+=======================
+
+The TSU is the tile scheduler of an edge camera NPU. It holds a fused group of up to ``SLOTS`` layer
+slots and, for each tile command, walks the group from the last layer to the first to find every layer's
+input window, streams one address sequence per slot to the feature-map memory controller, and moves MAC
+array data through one ring buffer per slot while it saves and restores the halos that neighbouring tiles
+share. It is built as one flat block, ``tsu``, in ASAP7. The base revision closes at 820 MHz and a timing
+ECO on the routed database raises it to 850 MHz. Ports, registers and behaviour are specified in
+*TSU interface specification*. This document gives the structure, the clocking and the floorplan, and
+derives the main sizes and margins.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Clock
+     - Function
+   * - ``tsu``
+     - both
+     - Top level, wiring only
+   * - ``tsu_apb``
+     - ``pclk``
+     - APB slave and the request side of the crossing into ``clk_core``
+   * - ``tsu_regs``
+     - ``clk_core``, gated
+     - Descriptor table, control and status registers, acknowledge side of the crossing
+   * - ``tsu_cmd``
+     - ``clk_core``
+     - Command intake, tiles in flight, done status
+   * - ``tsu_extent``
+     - ``clk_core``, gated
+     - Extent walk, ring geometry, start addresses and loop increments
+   * - ``tsu_agen``
+     - ``clk_core``, one gate each
+     - Address generator, one per slot
+   * - ``tsu_xbar_wr``
+     - ``clk_core``, gated behind ungated lane queues
+     - Lane writes and restores to the ring buffer write ports
+   * - ``tsu_xbar_rd``
+     - ``clk_core``, gated behind ungated lane queues
+     - Lane reads from the ring buffer read ports, ordering holds, in-order return
+   * - ``tsu_overlap``
+     - ``clk_core``, gated
+     - Row tracking, halo saves and restores through the overlap caches
+   * - ``tsu_sync``, ``tsu_reset_sync``, ``tsu_clock_gate``, ``tsu_ring_ram``, ``tsu_cache_ram``
+     -
+     - Wrappers of synchronizers, clock gates and SRAM macros
+
+The RTL is parameterized by ``SLOTS``. The ring buffers, generators and address streams follow it, and
+the four lanes and four caches do not.
+
+Pipeline
+--------
+
+The extent walk is the one loop that cannot be pipelined. Each step selects the previous slot's
+coordinate shifted by the stride, adds the precomputed kernel span and padding in a carry-save stage and
+one 16-bit adder, and clamps the result to the input size. The next slot's descriptor fields are fetched
+one cycle ahead, so the loop holds only these operations. Ring geometry is derived in a second stage
+behind the loop. A multiplier section one slot behind the walk forms each slot's start address and its
+four loop-wrap increments in three pipelined cycles.
+
+The latency from an accepted command to the first address is one cycle of intake, one walk step per
+active slot, and at most seven cycles through the second stage, the multipliers and the generator's
+output buffer. At eight slots that is at most 16 cycles, the specification's bound of ``SLOTS + 8``.
+
+Each generator adds one of four increments to its 32-bit address each cycle. The loop counters that
+choose the increment are computed a cycle ahead, so a loop wrap costs no cycle. A two-entry output buffer
+keeps ``as_ready`` away from the generator's state.
+
+A lane access is captured by the lane queue, arbitrated at the ring buffer, registered at the macro's
+pins in the pin channel, read by the macro, registered right after it, and returned through a registered
+read multiplexer. The minimum read latency is 5 cycles.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - ``func``
+     - ``shift``, ``capture``
+   * - ``clk_core``
+     - 1219.5 ps (820 MHz), 1176.5 ps (850 MHz) after the ECO
+     - 10 ns
+   * - ``pclk``
+     - 5 ns, asynchronous to ``clk_core``
+     - 10 ns
+
+Setup uncertainty is 35 ps and hold uncertainty 8 ps in every mode. Cells and nets are derated by 5%
+early and late, and the two macros, which have only a typical timing view, by 10%. Setup is judged at SS
+and hold at SS and FF.
+
+The one crossing between the clocks is the APB request and acknowledge handshake. The request and
+acknowledge levels and the core's synchronized reset pass through two-flop synchronizers, and the
+address, data and read data are held stable while they are sampled. The crossing paths are bounded to
+1150 ps, just under one ``clk_core`` period at 850 MHz, with ``set_max_delay -ignore_clock_latency``, and
+their hold checks are removed because the handshake keeps the data stable.
+
+Minimum reset lengths
+~~~~~~~~~~~~~~~~~~~~~
+
+A core reset must clear the APB request that may be in flight. The core's synchronized reset reaches
+``pclk`` within three ``pclk`` edges, the request falls at the next edge, and the falling request must be
+at the core's synchronizer before the core leaves reset. That takes four ``pclk`` periods, and six give
+margin for the asynchronous sampling at both ends. Inside the core, the reset synchronizer, the clock
+gate latch and two clocked edges need five ``clk_core`` periods, and eight are specified. The core reset
+is therefore 30 ns at the functional clocks, where the ``pclk`` term dominates. A ``pclk`` reset needs its
+synchronizer and two edges, and four ``pclk`` periods are specified.
+
+Port budgets
+~~~~~~~~~~~~
+
+External delays are shares of the period, counted from the mean clock arrival at the registers. Every
+input goes straight to a register and every output comes from one, so the internal share is a single
+buffered wire.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Outside share
+     - 820 MHz outside / inside (ps)
+     - 850 MHz outside / inside (ps)
+   * - ``arr_*``
+     - 40%
+     - 487.8 / 731.7
+     - 470.6 / 705.9
+   * - ``cmd_*``, ``done_*``
+     - 45%
+     - 548.8 / 670.7
+     - 529.4 / 647.1
+   * - ``as_*``
+     - 50%
+     - 609.8 / 609.8
+     - 588.3 / 588.3
+   * - ``apb_*``
+     - 50% of 5 ns
+     - 2500 / 2500
+     - 2500 / 2500
+
+Clock gating and the clock tree
+-------------------------------
+
+The idle-power limit puts a clock gate near the root for each generator, the write and read crossbars,
+the overlap controller, the extent engine and the descriptor table. Each gate's enable is ORed with the
+domain's reset, so gated units see the reset edges, and its test enable is ``scan_en``. The command
+logic, the lane queues' valid and ready registers, the reset synchronizers and the macro clock pins stay
+on the ungated clock. The lane queues wake the crossbars, so an array access that arrives while no tile
+is active is not lost.
+
+The gated branches carry one gate delay more than the ungated ones, and the tree must balance the groups.
+The macro clock pins are taken off the clock net before clock tree synthesis and joined to the register
+tree afterwards, so the macros are clocked with their neighbouring registers. Clock wires are estimated
+on M5, and the trunk uses a non-default rule.
+
+Floorplan
+---------
+
+The data flows from the array ports on the west edge into the ring buffers and on to the overlap caches,
+so the macros are placed in that order from west to east. A 15 um west band holds the lane queues beside
+the ``arr_*`` pins. The ring buffers stand in two rows of mirrored pairs, so that each pair's pins face one
+shared channel that holds both buffers' write and read registers. A horizontal street of about 22 um
+between the rows carries the lane buses on M2, M4 and M6 and holds the distributed read multiplexer,
+because the macros block M1 to M4 and only M6 can cross them. The four caches stand east of the ring
+buffers as two columns of two, the west column mirrored, around one channel that holds the overlap
+controller. The generators sit in the north band under the ``as_*`` pins, and the command logic, extent
+engine, descriptor table and APB bridge in the south band over their pins.
+
+Power
+-----
+
+Standard cells use the M1 and M2 rails. Sparse M5 straps cross the macros' M4 supply pins, and the main
+mesh is M8 horizontal and M9 vertical. Signal routing stops at M7. The rails are fed on M9 from the bump
+array above the block, on a 40 um grid with VSS offset by half a pitch, each bump as a group of points
+over its 16 um pad. The static drop limit is 3% per rail, with 3 mW per ring buffer and 2 mW per cache.
