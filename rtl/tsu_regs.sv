@@ -1,0 +1,277 @@
+// Descriptor table and control registers
+
+module tsu_regs #(
+  parameter int SLOTS = 8
+) (
+  input  logic                          clk,
+  input  logic                          gclk,
+  input  logic                          rst_n,
+  output logic                          clock_enable,
+
+  input  logic                          req,
+  input  logic                          req_write,
+  input  logic [9:0]                    req_addr,
+  input  logic [31:0]                   req_wdata,
+  input  logic [3:0]                    req_strb,
+  output logic                          ack,
+  output logic [31:0]                   ack_rdata,
+
+  input  logic                          busy,
+  input  logic                          slot_error,
+
+  output logic [3:0]                    last_slot,
+  output logic [15:0]                   tile_w,
+  output logic [15:0]                   tile_h,
+  output logic [15:0]                   out_w,
+  output logic [15:0]                   out_h,
+
+  output logic [SLOTS-1:0][1:0]         slot_stride_log2,
+  output logic [SLOTS-1:0][3:0]         slot_pad,
+  output logic [SLOTS-1:0][15:0]        slot_kspan,
+  output logic [SLOTS-1:0]              slot_reuse_x,
+  output logic [SLOTS-1:0]              slot_reuse_y,
+  output logic [SLOTS-1:0][7:0]         slot_icb_m1,
+  output logic [SLOTS-1:0][7:0]         slot_ocb_m1,
+  output logic [SLOTS-1:0][15:0]        slot_in_w,
+  output logic [SLOTS-1:0][15:0]        slot_in_h,
+  output logic [SLOTS-1:0][3:0]         slot_ring_rows_m1,
+  output logic [SLOTS-1:0][7:0]         slot_col_base,
+  output logic [SLOTS-1:0][7:0]         slot_col_half,
+  output logic [SLOTS-1:0][7:0]         slot_row_base,
+  output logic [SLOTS-1:0][7:0]         slot_row_step,
+  output logic [SLOTS-1:0][31:0]        slot_base,
+  output logic [SLOTS-1:0][3:0][31:0]   slot_stride
+);
+
+  localparam int WORDS = 10;
+
+  localparam logic [9:0] ADDR_CTRL = 10'h000;
+  localparam logic [9:0] ADDR_STATUS = 10'h001;
+  localparam logic [9:0] ADDR_TILE = 10'h002;
+  localparam logic [9:0] ADDR_OUT = 10'h003;
+
+  localparam int WORD_KERNEL = 0;
+  localparam int WORD_CHANNELS = 1;
+  localparam int WORD_IN_SIZE = 2;
+  localparam int WORD_RING = 3;
+  localparam int WORD_CACHE = 4;
+  localparam int WORD_BASE = 5;
+  localparam int WORD_STRIDE0 = 6;
+  localparam int WORD_KSPAN = 10;
+
+  // Writable bits of each slot word
+  localparam logic [WORDS-1:0][31:0] SLOT_MASK = {
+    32'hffff_ffff,
+    32'hffff_ffff,
+    32'hffff_ffff,
+    32'hffff_ffff,
+    32'hffff_ffff,
+    32'hffff_ffff,
+    32'h0000_000f,
+    32'hffff_ffff,
+    32'h0000_ffff,
+    32'h0003_3fff
+  };
+
+  typedef enum logic [1:0] {
+    IDLE,
+    EXECUTE,
+    UPDATE,
+    HOLD
+  } phase_t;
+
+  phase_t                          phase;
+  logic                            req_seen;
+  logic                            slot_err;
+
+  logic                            access_write;
+  logic [9:0]                      access_addr;
+  logic [31:0]                     access_wdata;
+  logic [3:0]                      access_strb;
+  logic [31:0]                     byte_mask;
+  logic                            access_slot_hit;
+  logic [3:0]                      access_slot;
+  logic [3:0]                      access_word;
+
+  logic [3:0]                      ctrl_last_slot;
+  logic [31:0]                     tile_reg;
+  logic [31:0]                     out_reg;
+  logic [SLOTS-1:0][WORDS-1:0][31:0] slot_reg;
+  logic [SLOTS-1:0][15:0]          kspan_reg;
+  logic [31:0]                     read_value;
+  logic [31:0]                     rdata_hold;
+
+  // Bring the request level into the core
+  tsu_sync #(.WIDTH(1)) u_req_sync (
+    .clk (clk),
+    .d   (req),
+    .q   (req_seen)
+  );
+
+  // Sequence the acknowledge side of the handshake
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      phase <= IDLE;
+      ack <= 1'b0;
+    end else begin
+      case (phase)
+        IDLE: begin
+          if (req_seen) begin
+            phase <= EXECUTE;
+          end
+        end
+        EXECUTE: begin
+          ack <= 1'b1;
+          phase <= UPDATE;
+        end
+        UPDATE: begin
+          phase <= HOLD;
+        end
+        HOLD: begin
+          if (!req_seen) begin
+            ack <= 1'b0;
+            phase <= IDLE;
+          end
+        end
+        default: phase <= IDLE;
+      endcase
+    end
+  end
+
+  assign clock_enable = (phase == IDLE && req_seen) || phase == EXECUTE || phase == UPDATE;
+
+  // Capture the held request fields
+  always_ff @(posedge gclk) begin
+    if (phase == IDLE && req_seen) begin
+      access_write <= req_write;
+      access_addr <= req_addr;
+      access_wdata <= req_wdata;
+      access_strb <= req_strb;
+    end
+  end
+
+  assign byte_mask = {{8{access_strb[3]}}, {8{access_strb[2]}}, {8{access_strb[1]}}, {8{access_strb[0]}}};
+
+  // Decode the slot window at 0x100 + 0x40 * slot
+  always_comb begin
+    access_slot = access_addr[7:4] - 4'd4;
+    access_word = access_addr[3:0];
+    access_slot_hit = access_addr[9:8] == 2'b00 && access_addr[7:4] >= 4'd4
+                      && access_slot < 4'(SLOTS);
+  end
+
+  // Write control and descriptor registers
+  always_ff @(posedge gclk) begin
+    if (!rst_n) begin
+      ctrl_last_slot <= 4'h0;
+      tile_reg <= 32'h0;
+      out_reg <= 32'h0;
+      slot_reg <= '0;
+    end else if (phase == EXECUTE && access_write) begin
+      if (access_addr == ADDR_CTRL) begin
+        ctrl_last_slot <= (ctrl_last_slot & ~byte_mask[3:0]) | (access_wdata[3:0] & byte_mask[3:0]);
+      end
+      if (access_addr == ADDR_TILE) begin
+        tile_reg <= (tile_reg & ~byte_mask) | (access_wdata & byte_mask);
+      end
+      if (access_addr == ADDR_OUT) begin
+        out_reg <= (out_reg & ~byte_mask) | (access_wdata & byte_mask);
+      end
+      for (int s = 0; s < SLOTS; s++) begin
+        for (int w = 0; w < WORDS; w++) begin
+          if (access_slot_hit && access_slot == 4'(s) && access_word == 4'(w)) begin
+            slot_reg[s][w] <= (slot_reg[s][w] & ~(byte_mask & SLOT_MASK[w]))
+                              | (access_wdata & byte_mask & SLOT_MASK[w]);
+          end
+        end
+      end
+    end
+  end
+
+  // Compute KSPAN one cycle after KERNEL is written
+  always_ff @(posedge gclk) begin
+    if (!rst_n) begin
+      kspan_reg <= '0;
+    end else if (phase == UPDATE && access_write && access_slot_hit && access_word == 4'(WORD_KERNEL)) begin
+      for (int s = 0; s < SLOTS; s++) begin
+        if (access_slot == 4'(s)) begin
+          kspan_reg[s] <= (16'(slot_reg[s][WORD_KERNEL][3:0]) - 16'd1) * 16'(slot_reg[s][WORD_KERNEL][7:4]);
+        end
+      end
+    end
+  end
+
+  // Set and clear the slot error flag
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slot_err <= 1'b0;
+    end else if (slot_error) begin
+      slot_err <= 1'b1;
+    end else if (phase == EXECUTE && access_write && access_addr == ADDR_STATUS
+                 && access_strb[0] && access_wdata[1]) begin
+      slot_err <= 1'b0;
+    end
+  end
+
+  // Select the read data
+  always_comb begin
+    read_value = 32'h0;
+    case (access_addr)
+      ADDR_CTRL: read_value = {28'h0, ctrl_last_slot};
+      ADDR_STATUS: read_value = {16'h0, 8'(SLOTS), 6'h0, slot_err, busy};
+      ADDR_TILE: read_value = tile_reg;
+      ADDR_OUT: read_value = out_reg;
+      default: read_value = 32'h0;
+    endcase
+    for (int s = 0; s < SLOTS; s++) begin
+      for (int w = 0; w < WORDS; w++) begin
+        if (access_slot_hit && access_slot == 4'(s) && access_word == 4'(w)) begin
+          read_value = slot_reg[s][w];
+        end
+      end
+      if (access_slot_hit && access_slot == 4'(s) && access_word == 4'(WORD_KSPAN)) begin
+        read_value = {16'h0, kspan_reg[s]};
+      end
+    end
+  end
+
+  // Hold the read data without reset, changing only while a request is served
+  always_ff @(posedge gclk) begin
+    if (phase == EXECUTE) begin
+      rdata_hold <= read_value;
+    end
+  end
+
+  assign ack_rdata = rdata_hold;
+
+  // Clamp LAST_SLOT and export the fields
+  assign last_slot = ctrl_last_slot >= 4'(SLOTS) ? 4'(SLOTS - 1) : ctrl_last_slot;
+  assign tile_w = tile_reg[15:0];
+  assign tile_h = tile_reg[31:16];
+  assign out_w = out_reg[15:0];
+  assign out_h = out_reg[31:16];
+
+  always_comb begin
+    for (int s = 0; s < SLOTS; s++) begin
+      slot_stride_log2[s] = slot_reg[s][WORD_KERNEL][13:12];
+      slot_pad[s] = slot_reg[s][WORD_KERNEL][11:8];
+      slot_reuse_x[s] = slot_reg[s][WORD_KERNEL][16];
+      slot_reuse_y[s] = slot_reg[s][WORD_KERNEL][17];
+      slot_kspan[s] = kspan_reg[s];
+      slot_icb_m1[s] = slot_reg[s][WORD_CHANNELS][7:0];
+      slot_ocb_m1[s] = slot_reg[s][WORD_CHANNELS][15:8];
+      slot_in_w[s] = slot_reg[s][WORD_IN_SIZE][15:0];
+      slot_in_h[s] = slot_reg[s][WORD_IN_SIZE][31:16];
+      slot_ring_rows_m1[s] = slot_reg[s][WORD_RING][3:0];
+      slot_col_base[s] = slot_reg[s][WORD_CACHE][7:0];
+      slot_col_half[s] = slot_reg[s][WORD_CACHE][15:8];
+      slot_row_base[s] = slot_reg[s][WORD_CACHE][23:16];
+      slot_row_step[s] = slot_reg[s][WORD_CACHE][31:24];
+      slot_base[s] = slot_reg[s][WORD_BASE];
+      for (int k = 0; k < 4; k++) begin
+        slot_stride[s][k] = slot_reg[s][WORD_STRIDE0 + k];
+      end
+    end
+  end
+
+endmodule
