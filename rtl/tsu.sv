@@ -41,9 +41,16 @@ module tsu #(
 
   input  logic                  scan_en,
   input  logic                  test_mode,
+  /* verilator lint_off UNUSEDSIGNAL */
+  // Read only by the scan chains, which are stitched after synthesis
   input  logic [16:0]           scan_in,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic [16:0]           scan_out
 );
+
+  localparam int LANES = 4;
+  localparam int CACHES = 4;
+  localparam int WRITE_DEPTH = 4;
 
   // Synchronized resets
   logic rst_n;
@@ -118,6 +125,48 @@ module tsu #(
   logic [SLOTS-1:0]            ring_done;
   logic                        slot_error;
 
+  // Ring buffer ports
+  logic [SLOTS-1:0]            ring_wr_en;
+  logic [SLOTS-1:0][6:0]       ring_wr_addr;
+  logic [SLOTS-1:0][63:0]      ring_wr_data;
+  logic [SLOTS-1:0]            ring_wr_restore;
+  logic [SLOTS-1:0]            ring_rd_en;
+  logic [SLOTS-1:0][6:0]       ring_rd_addr;
+  logic [SLOTS-1:0][63:0]      ring_rd_data;
+
+  // Row tracking and restores
+  logic [SLOTS-1:0]            ring_hold;
+  logic [SLOTS-1:0]            row_active;
+  logic [SLOTS-1:0][6:0]       row_last_word;
+  logic [SLOTS-1:0][6:0]       row_next_last_word;
+  logic [SLOTS-1:0]            row_final;
+  logic [SLOTS-1:0]            row_next_final;
+  logic [CACHES-1:0]           restore_valid;
+  logic [CACHES-1:0][3:0]      restore_slot;
+  logic [CACHES-1:0][6:0]      restore_word;
+  logic [CACHES-1:0][63:0]     restore_data;
+  logic [CACHES-1:0]           restore_row_end;
+  logic [CACHES-1:0]           restore_grant;
+  logic [SLOTS-1:0]            restore_span_valid;
+  logic [SLOTS-1:0][6:0]       restore_span_first;
+  logic [SLOTS-1:0][6:0]       restore_span_last;
+  logic [SLOTS-1:0]            next_span_valid;
+  logic [SLOTS-1:0][6:0]       next_span_first;
+  logic [SLOTS-1:0][6:0]       next_span_last;
+
+  // Write queue contents for the read ordering
+  logic [LANES*WRITE_DEPTH-1:0]       wr_queue_valid;
+  logic [LANES*WRITE_DEPTH-1:0][10:0] wr_queue_addr;
+  logic [SLOTS-1:0]                   wr_row_end;
+  logic                               wr_slot_error;
+
+  // Overlap cache ports
+  logic [CACHES-1:0]           cache_en;
+  logic [CACHES-1:0]           cache_we;
+  logic [CACHES-1:0][7:0]      cache_addr;
+  logic [CACHES-1:0][63:0]     cache_wdata;
+  logic [CACHES-1:0][63:0]     cache_rdata;
+
   // Clock gates
   logic regs_enable;
   logic regs_gclk;
@@ -125,6 +174,12 @@ module tsu #(
   logic extent_gclk;
   logic [SLOTS-1:0] agen_enable;
   logic [SLOTS-1:0] agen_gclk;
+  logic xbar_wr_enable;
+  logic xbar_wr_gclk;
+  logic xbar_rd_enable;
+  logic xbar_rd_gclk;
+  logic overlap_enable;
+  logic overlap_gclk;
 
   // Reset synchronizers
   tsu_reset_sync u_core_reset_sync (
@@ -322,14 +377,160 @@ module tsu #(
     );
   end
 
-  // Datapath placeholders until the crossbars and overlap controller are wired
-  assign arr_wr_ready = 4'h0;
-  assign arr_rd_ready = 4'h0;
-  assign arr_rd_rvalid = 4'h0;
-  assign arr_rd_rdata = 256'h0;
-  assign geom_take = '0;
-  assign ring_done = '0;
-  assign slot_error = 1'b0;
+  // Write crossbar
+  tsu_clock_gate u_xbar_wr_gate (
+    .clk         (clk_core),
+    .enable      (xbar_wr_enable | ~rst_n),
+    .test_enable (scan_en),
+    .gclk        (xbar_wr_gclk)
+  );
+
+  tsu_xbar_wr #(.SLOTS(SLOTS), .LANES(LANES), .WRITE_DEPTH(WRITE_DEPTH)) u_xbar_wr (
+    .clk                (clk_core),
+    .gclk               (xbar_wr_gclk),
+    .rst_n              (rst_n),
+    .clock_enable       (xbar_wr_enable),
+    .arr_wr_valid       (arr_wr_valid),
+    .arr_wr_addr        (arr_wr_addr),
+    .arr_wr_data        (arr_wr_data),
+    .arr_wr_ready       (arr_wr_ready),
+    .ring_wr_en         (ring_wr_en),
+    .ring_wr_addr       (ring_wr_addr),
+    .ring_wr_data       (ring_wr_data),
+    .ring_wr_restore    (ring_wr_restore),
+    .ring_hold          (ring_hold),
+    .row_active         (row_active),
+    .row_last_word      (row_last_word),
+    .row_next_last_word (row_next_last_word),
+    .row_final          (row_final),
+    .row_next_final     (row_next_final),
+    .restore_valid      (restore_valid),
+    .restore_slot       (restore_slot),
+    .restore_word       (restore_word),
+    .restore_data       (restore_data),
+    .restore_row_end    (restore_row_end),
+    .restore_grant      (restore_grant),
+    .wr_queue_valid     (wr_queue_valid),
+    .wr_queue_addr      (wr_queue_addr),
+    .wr_row_end         (wr_row_end),
+    .wr_slot_error      (wr_slot_error)
+  );
+
+  // Read crossbar
+  tsu_clock_gate u_xbar_rd_gate (
+    .clk         (clk_core),
+    .enable      (xbar_rd_enable | ~rst_n),
+    .test_enable (scan_en),
+    .gclk        (xbar_rd_gclk)
+  );
+
+  tsu_xbar_rd #(.SLOTS(SLOTS), .LANES(LANES), .WRITE_DEPTH(WRITE_DEPTH)) u_xbar_rd (
+    .clk                (clk_core),
+    .gclk               (xbar_rd_gclk),
+    .rst_n              (rst_n),
+    .clock_enable       (xbar_rd_enable),
+    .arr_rd_valid       (arr_rd_valid),
+    .arr_rd_addr        (arr_rd_addr),
+    .arr_rd_ready       (arr_rd_ready),
+    .arr_rd_rvalid      (arr_rd_rvalid),
+    .arr_rd_rdata       (arr_rd_rdata),
+    .ring_rd_en         (ring_rd_en),
+    .ring_rd_addr       (ring_rd_addr),
+    .ring_rd_data       (ring_rd_data),
+    .wr_queue_valid     (wr_queue_valid),
+    .wr_queue_addr      (wr_queue_addr),
+    .wr_row_end         (wr_row_end),
+    .wr_slot_error      (wr_slot_error),
+    .restore_span_valid (restore_span_valid),
+    .restore_span_first (restore_span_first),
+    .restore_span_last  (restore_span_last),
+    .next_span_valid    (next_span_valid),
+    .next_span_first    (next_span_first),
+    .next_span_last     (next_span_last),
+    .slot_error         (slot_error)
+  );
+
+  // Overlap controller
+  tsu_clock_gate u_overlap_gate (
+    .clk         (clk_core),
+    .enable      (overlap_enable | ~rst_n),
+    .test_enable (scan_en),
+    .gclk        (overlap_gclk)
+  );
+
+  tsu_overlap #(.SLOTS(SLOTS)) u_overlap (
+    .clk                   (clk_core),
+    .gclk                  (overlap_gclk),
+    .rst_n                 (rst_n),
+    .clock_enable          (overlap_enable),
+    .last_slot             (last_slot),
+    .tile_in_flight        (tile_in_flight),
+    .geom_valid            (geom_valid),
+    .geom_width            (geom_width),
+    .geom_height           (geom_height),
+    .geom_ring_rows        (geom_ring_rows),
+    .geom_rx               (geom_rx),
+    .geom_sx               (geom_sx),
+    .geom_ry               (geom_ry),
+    .geom_sy               (geom_sy),
+    .geom_col_save_base    (geom_col_save_base),
+    .geom_col_restore_base (geom_col_restore_base),
+    .geom_row_base         (geom_row_base),
+    .geom_take             (geom_take),
+    .ring_done             (ring_done),
+    .ring_wr_en            (ring_wr_en),
+    .ring_wr_addr          (ring_wr_addr),
+    .ring_wr_data          (ring_wr_data),
+    .ring_wr_restore       (ring_wr_restore),
+    .ring_hold             (ring_hold),
+    .row_active            (row_active),
+    .row_last_word         (row_last_word),
+    .row_next_last_word    (row_next_last_word),
+    .row_final             (row_final),
+    .row_next_final        (row_next_final),
+    .restore_valid         (restore_valid),
+    .restore_slot          (restore_slot),
+    .restore_word          (restore_word),
+    .restore_data          (restore_data),
+    .restore_row_end       (restore_row_end),
+    .restore_grant         (restore_grant),
+    .restore_span_valid    (restore_span_valid),
+    .restore_span_first    (restore_span_first),
+    .restore_span_last     (restore_span_last),
+    .next_span_valid       (next_span_valid),
+    .next_span_first       (next_span_first),
+    .next_span_last        (next_span_last),
+    .cache_en              (cache_en),
+    .cache_we              (cache_we),
+    .cache_addr            (cache_addr),
+    .cache_wdata           (cache_wdata),
+    .cache_rdata           (cache_rdata)
+  );
+
+  // Ring buffers on the ungated clock
+  for (genvar s = 0; s < SLOTS; s++) begin : u_ring
+    tsu_ring_ram u_ram (
+      .clk     (clk_core),
+      .wr_en   (ring_wr_en[s]),
+      .wr_addr (ring_wr_addr[s]),
+      .wr_data (ring_wr_data[s]),
+      .rd_en   (ring_rd_en[s]),
+      .rd_addr (ring_rd_addr[s]),
+      .rd_data (ring_rd_data[s])
+    );
+  end
+
+  // Overlap caches on the ungated clock
+  for (genvar c = 0; c < CACHES; c++) begin : u_cache
+    tsu_cache_ram u_ram (
+      .clk   (clk_core),
+      .en    (cache_en[c]),
+      .we    (cache_we[c]),
+      .addr  (cache_addr[c]),
+      .wdata (cache_wdata[c]),
+      .rdata (cache_rdata[c])
+    );
+  end
 
   // Chains are stitched after synthesis
   assign scan_out = 17'h0;
