@@ -1,0 +1,163 @@
+"""Layer groups of the testbench runs."""
+
+from tsu_model import CACHES, CACHE_WORDS, Program, Slot, TileGeometry
+
+
+def layer(ksize=3, pad=None, stride_log2=0, dil=1, reuse=True, size=(48, 16), rows=4,
+          channels=(1, 1), cache=(0, 0, 0, 0), base=0, strides=None):
+    if pad is None:
+        pad = (ksize - 1) * dil // 2
+    width, height = size
+    if strides is None:
+        word = 0x40
+        strides = (word, word * channels[0], word * channels[0] * width,
+                   word * channels[0] * width * height)
+    return Slot(ksize=ksize, dil=dil, pad=pad, stride_log2=stride_log2,
+                reuse_x=reuse if isinstance(reuse, bool) else reuse[0],
+                reuse_y=reuse if isinstance(reuse, bool) else reuse[1],
+                icb_m1=channels[0] - 1, ocb_m1=channels[1] - 1,
+                in_w=width, in_h=height, ring_rows_m1=rows - 1,
+                col_base=cache[0], col_half=cache[1], row_base=cache[2], row_step=cache[3],
+                base=base, strides=tuple(value & 0xFFFFFFFF for value in strides))
+
+
+def group(slots, tile, out, last_slot=None):
+    program = Program(last_slot=len(slots) - 1 if last_slot is None else last_slot,
+                      tile_w=tile[0], tile_h=tile[1], out_w=out[0], out_h=out[1])
+    for index, slot in enumerate(slots):
+        program.slots[index] = slot
+    return program
+
+
+def allocate_caches(program):
+    """Place each slot's column and row areas in its cache, just large enough."""
+    col_half = {}
+    row_step = {}
+    for tile in program.tiles():
+        for ring in TileGeometry(program, tile).rings:
+            col_half[ring.slot] = max(col_half.get(ring.slot, 0), ring.height * ring.sx)
+            row_step[ring.slot] = max(row_step.get(ring.slot, 0), ring.sy * ring.width)
+    columns = -(-program.out_w // program.tile_w)
+    for cache in range(CACHES):
+        free = 0
+        for index in range(cache, program.layers - 1, CACHES):
+            slot = program.slots[index]
+            slot.col_base = free
+            slot.col_half = col_half.get(index, 0)
+            slot.row_base = free + 2 * slot.col_half
+            slot.row_step = row_step.get(index, 0)
+            free = slot.row_base + columns * slot.row_step
+        if free > CACHE_WORDS:
+            raise ValueError(f"cache {cache} needs {free} words")
+    return program
+
+
+def workload():
+    """Three 3x3 convolutions and a 2x2 pooling, two rows of three tiles."""
+    return group([
+        layer(size=(48, 16), rows=4, channels=(2, 2), cache=(0, 24, 48, 40), base=0x0010_0000),
+        layer(size=(48, 16), rows=4, channels=(2, 2), cache=(0, 24, 48, 40), base=0x0020_0000),
+        layer(size=(48, 16), rows=4, channels=(2, 2), cache=(0, 24, 48, 40), base=0x0030_0000),
+        layer(ksize=2, pad=0, stride_log2=1, reuse=False, size=(48, 16), rows=4, channels=(2, 2),
+              base=0x0040_0000),
+    ], tile=(8, 4), out=(24, 8))
+
+
+def halo_wide_rows():
+    """A 32 x 20 ring window in a 4-row ring, two tiles by two."""
+    return group([
+        layer(size=(62, 38), rows=4, cache=(0, 40, 80, 64), base=0x0100_0000),
+        layer(size=(62, 38), rows=4, reuse=False, base=0x0200_0000),
+    ], tile=(31, 19), out=(62, 38))
+
+
+def halo_corners():
+    """Six layers over three rows of three tiles, slots 0 and 4 on one cache."""
+    return allocate_caches(group([
+        layer(size=(30, 15), rows=3, base=0x0300_0000),
+        layer(ksize=3, size=(30, 15), rows=5, base=0x0310_0000),
+        layer(ksize=2, dil=2, size=(30, 15), rows=6, base=0x0320_0000),
+        layer(ksize=5, size=(30, 15), rows=2, base=0x0330_0000),
+        layer(ksize=1, size=(30, 15), rows=4, base=0x0340_0000),
+        layer(ksize=3, size=(30, 15), rows=4, reuse=False, base=0x0350_0000),
+    ], tile=(10, 5), out=(30, 15)))
+
+
+def halo_recompute():
+    """Four tile columns, wider than the row-halo area holds, so the row halo is recomputed."""
+    return group([
+        layer(size=(64, 16), rows=6, reuse=(True, False), cache=(0, 20, 40, 60), base=0x0400_0000),
+        layer(size=(64, 16), rows=4, reuse=False, base=0x0410_0000),
+    ], tile=(16, 8), out=(64, 16))
+
+
+def streams():
+    """Eight layers with every loop count and most kernels, one a 3x3 layer on 32-word rows."""
+    return allocate_caches(group([
+        layer(ksize=3, size=(32, 24), rows=3, reuse=False, channels=(1, 2), base=0xFFFF_F000,
+              strides=(0x800, 0x10, 0x400, 0x10_0000)),
+        layer(ksize=3, size=(32, 24), rows=3, reuse=(True, False), channels=(3, 1), base=0x0001_0000,
+              strides=(-0x10, 0x30, 0x600, 0)),
+        layer(ksize=1, size=(32, 24), rows=4, reuse=(False, True), base=0x8000_0000,
+              strides=(0, -8, 0x7000_0000, 0)),
+        layer(ksize=3, size=(32, 24), rows=4, reuse=False, channels=(2, 2), base=0x0000_0000,
+              strides=(0x400, 1, 32, 0x8000)),
+        layer(ksize=2, stride_log2=1, pad=0, size=(32, 24), rows=6, channels=(1, 3),
+              base=0x1234_5678, strides=(0, 0x44, 0x440, 0x10000)),
+        layer(ksize=3, dil=2, size=(16, 12), rows=5, reuse=False, channels=(2, 1), base=0x0BAD_0000),
+        layer(ksize=1, size=(16, 12), rows=3, base=0x00C0_0000),
+        layer(ksize=3, size=(16, 12), rows=4, reuse=False, channels=(2, 2), base=0x4000_0000),
+    ], tile=(8, 4), out=(16, 12), last_slot=15))
+
+
+def streams_wide_strides():
+    """Strides of four and eight, with dilation and padding."""
+    return group([
+        layer(ksize=2, stride_log2=3, pad=1, size=(48, 16), rows=2, reuse=False, channels=(1, 2),
+              base=0xFFFF_FFF0, strides=(4, 0x100, 0x8000, 0x7FFF_FFFF)),
+        layer(ksize=4, stride_log2=2, dil=3, pad=5, size=(6, 2), rows=4, reuse=False, channels=(2, 1),
+              base=0x2000_0000, strides=(-1, -0x20, 0x1000, 0)),
+    ], tile=(1, 1), out=(2, 1))
+
+
+def lanes():
+    """Two rings with halos and a plain last ring, two tiles by two."""
+    return allocate_caches(group([
+        layer(size=(24, 12), rows=4, base=0x0500_0000),
+        layer(size=(24, 12), rows=3, base=0x0510_0000),
+        layer(ksize=1, size=(24, 12), rows=4, reuse=False, base=0x0520_0000),
+    ], tile=(12, 6), out=(24, 12)))
+
+
+def pointwise():
+    """Three 1x1 layers, so no tile has a halo."""
+    return group([
+        layer(ksize=1, size=(12, 6), rows=2, base=0x0600_0000),
+        layer(ksize=1, size=(12, 6), rows=3, base=0x0610_0000),
+        layer(ksize=1, size=(12, 6), rows=2, channels=(2, 1), base=0x0620_0000),
+    ], tile=(6, 3), out=(12, 6))
+
+
+def cache_rate():
+    """Slots 0 and 4 share cache 0 with wide halos, more than one cache port can keep up with."""
+    return allocate_caches(group([
+        layer(size=(12, 12), rows=5, base=0x0700_0000),
+        layer(ksize=5, size=(12, 12), rows=2, reuse=False, base=0x0710_0000),
+        layer(ksize=1, size=(12, 12), rows=2, reuse=False, base=0x0720_0000),
+        layer(ksize=1, size=(12, 12), rows=2, reuse=False, base=0x0730_0000),
+        layer(ksize=1, size=(12, 12), rows=5, base=0x0740_0000),
+        layer(ksize=3, size=(12, 12), rows=2, reuse=False, base=0x0750_0000),
+    ], tile=(6, 4), out=(12, 12)))
+
+
+def reset_traffic():
+    """A short group that keeps every interface busy around a reset."""
+    return allocate_caches(group([
+        layer(size=(16, 8), rows=4, channels=(2, 1), base=0x0800_0000),
+        layer(size=(16, 8), rows=4, base=0x0810_0000),
+        layer(ksize=1, size=(16, 8), rows=2, reuse=False, channels=(1, 2), base=0x0820_0000),
+    ], tile=(8, 4), out=(16, 8)))
+
+
+ALL = ["workload", "halo_wide_rows", "halo_corners", "halo_recompute", "streams",
+       "streams_wide_strides", "lanes", "pointwise", "cache_rate", "reset_traffic"]
