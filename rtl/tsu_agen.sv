@@ -24,11 +24,183 @@ module tsu_agen #(
   output logic             near_end
 );
 
-  assign clock_enable = 1'b0;
-  assign next_take = 1'b0;
-  assign as_valid = 1'b0;
-  assign as_addr = 32'h0;
-  assign tile_issued = 1'b0;
-  assign near_end = 1'b1;
+  // Loop counters count down to zero, innermost first
+  typedef struct packed {
+    logic [7:0]  i;
+    logic [15:0] x;
+    logic [15:0] y;
+    logic [7:0]  o;
+  } count_t;
+
+  // Which increment leads from a position to the next one
+  function automatic logic [2:0] step_of(count_t left);
+    if (left.i != '0) begin
+      return 3'd0;
+    end else if (left.x != '0) begin
+      return 3'd1;
+    end else if (left.y != '0) begin
+      return 3'd2;
+    end else if (left.o != '0) begin
+      return 3'd3;
+    end else begin
+      return 3'd4;
+    end
+  endfunction
+
+  function automatic count_t advance(count_t left, count_t bound);
+    count_t next;
+    next = left;
+    if (left.i != '0) begin
+      next.i = left.i - 8'd1;
+    end else begin
+      next.i = bound.i;
+      if (left.x != '0) begin
+        next.x = left.x - 16'd1;
+      end else begin
+        next.x = bound.x;
+        if (left.y != '0) begin
+          next.y = left.y - 16'd1;
+        end else begin
+          next.y = bound.y;
+          next.o = left.o - 8'd1;
+        end
+      end
+    end
+    return next;
+  endfunction
+
+  count_t           bound;
+  count_t           left;
+  count_t           next_bound;
+  logic [3:0][31:0] inc;
+  logic             gen_valid;
+  logic [31:0]      addr;
+  logic [31:0]      addr_inc;
+  logic             addr_last;
+  logic [2:0]       step;
+  logic [2:0]       first_step;
+  logic             fire;
+  logic             load;
+
+  logic             out_valid;
+  logic [31:0]      out_addr;
+  logic             out_last;
+  logic             skid_valid;
+  logic [31:0]      skid_addr;
+  logic             skid_last;
+  logic             pop;
+  logic             issued;
+  logic             near;
+
+  assign next_bound = '{i: next_icb_m1, x: next_w_m1, y: next_h_m1, o: next_ocb_m1};
+  assign step = step_of(left);
+  assign first_step = step_of(next_bound);
+
+  // The generator pushes only while the skid register is empty, so as_ready never reaches it
+  assign fire = gen_valid && !skid_valid;
+  assign load = next_valid && (!gen_valid || (fire && addr_last));
+  assign next_take = load;
+
+  // Walk the nest with one add per cycle
+  always_ff @(posedge gclk) begin
+    if (!rst_n) begin
+      gen_valid <= 1'b0;
+    end else if (load) begin
+      gen_valid <= 1'b1;
+    end else if (fire && addr_last) begin
+      gen_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (load) begin
+      bound <= next_bound;
+      inc <= next_inc;
+      addr <= next_start;
+      addr_inc <= first_step[2] ? 32'h0 : next_inc[first_step[1:0]];
+      addr_last <= first_step[2];
+      left <= advance(next_bound, next_bound);
+    end else if (fire) begin
+      addr <= addr + addr_inc;
+      addr_inc <= step[2] ? 32'h0 : inc[step[1:0]];
+      addr_last <= step[2];
+      left <= advance(left, bound);
+    end
+  end
+
+  // Two-entry output buffer
+  assign pop = out_valid && as_ready;
+
+  always_ff @(posedge gclk) begin
+    if (!rst_n) begin
+      out_valid <= 1'b0;
+      skid_valid <= 1'b0;
+    end else if (pop || !out_valid) begin
+      if (skid_valid) begin
+        out_valid <= 1'b1;
+        skid_valid <= 1'b0;
+      end else begin
+        out_valid <= fire;
+      end
+    end else if (fire) begin
+      skid_valid <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (pop || !out_valid) begin
+      if (skid_valid) begin
+        out_addr <= skid_addr;
+        out_last <= skid_last;
+      end else if (fire) begin
+        out_addr <= addr;
+        out_last <= addr_last;
+      end
+    end else if (fire) begin
+      skid_addr <= addr;
+      skid_last <= addr_last;
+    end
+  end
+
+  // Flag the last address of a tile once it is taken
+  always_ff @(posedge gclk) begin
+    if (!rst_n) begin
+      issued <= 1'b0;
+    end else begin
+      issued <= pop && out_last;
+    end
+  end
+
+  // Addresses left to issue: the generator's own, its register and the buffer
+  localparam int THRESHOLD = SLOTS;
+  logic        tail;
+  logic [9:0]  row_rest;
+  logic [9:0]  remaining;
+
+  always_comb begin
+    tail = left.o == '0 && left.y == '0
+           && (left.x == '0 || (left.x < 16'd16 && bound.i < 8'd15));
+    row_rest = 10'(left.x[3:0]) * 10'(bound.i[3:0] + 4'd1) + 10'(left.i);
+    remaining = 10'(out_valid) + 10'(skid_valid);
+    if (gen_valid) begin
+      remaining = remaining + (addr_last ? 10'd1 : row_rest + 10'd2);
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (!rst_n) begin
+      near <= 1'b1;
+    end else if (load) begin
+      near <= 1'b0;
+    end else begin
+      near <= (!gen_valid || addr_last || tail) && remaining <= 10'(THRESHOLD);
+    end
+  end
+
+  assign clock_enable = gen_valid || next_valid || out_valid || skid_valid || issued;
+  assign as_valid = out_valid && rst_n;
+  assign as_addr = out_addr;
+  assign tile_issued = issued;
+  assign near_end = near;
 
 endmodule

@@ -60,25 +60,652 @@ module tsu_extent #(
   output logic [SLOTS-1:0][7:0]       geom_row_base
 );
 
-  assign clock_enable = 1'b0;
-  assign walk_pending = 1'b0;
-  assign next_valid = '0;
-  assign next_start = '0;
-  assign next_inc = '0;
-  assign next_icb_m1 = '0;
-  assign next_w_m1 = '0;
-  assign next_h_m1 = '0;
-  assign next_ocb_m1 = '0;
-  assign geom_valid = '0;
-  assign geom_width = '0;
-  assign geom_height = '0;
-  assign geom_ring_rows = '0;
-  assign geom_rx = '0;
-  assign geom_sx = '0;
-  assign geom_ry = '0;
-  assign geom_sy = '0;
-  assign geom_col_save_base = '0;
-  assign geom_col_restore_base = '0;
-  assign geom_row_base = '0;
+  localparam int SLOT_BITS = $clog2(SLOTS);
+
+  // Output range of one direction: a and r may carry a pending +1
+  typedef struct packed {
+    logic signed [15:0] a;
+    logic               a_plus;
+    logic signed [15:0] b;
+    logic signed [15:0] l;
+    logic signed [15:0] r;
+    logic               r_plus;
+  } range_t;
+
+  // Per-slot constants of one direction, prepared a cycle ahead of the step
+  typedef struct packed {
+    logic [1:0]         shift;
+    logic signed [4:0]  start_offset;
+    logic signed [4:0]  start_offset_plus;
+    logic signed [16:0] end_offset;
+    logic signed [17:0] end_excess;
+    logic [15:0]        size_m1;
+  } step_t;
+
+  typedef struct packed {
+    logic signed [15:0] ws;
+    logic signed [15:0] we;
+    logic signed [15:0] lw;
+    logic signed [15:0] rw;
+  } window_t;
+
+  typedef logic [31:0] word_t;
+
+  function automatic logic signed [19:0] scaled(logic signed [15:0] value, logic [1:0] shift);
+    logic signed [19:0] wide;
+    wide = 20'(value);
+    return wide <<< shift;
+  endfunction
+
+  function automatic step_t prepare(logic [1:0] shift, logic [3:0] pad, logic [15:0] kspan,
+                                    logic [15:0] size);
+    step_t k;
+    k.shift = shift;
+    k.start_offset = -5'(pad);
+    k.start_offset_plus = 5'(5'd1 << shift) - 5'(pad);
+    k.end_offset = 17'(kspan) - 17'(pad);
+    k.end_excess = 18'(kspan) - 18'(pad) - 18'(size) + 18'sd1;
+    k.size_m1 = size - 16'd1;
+    return k;
+  endfunction
+
+  // One walk step: shift select, one add, clamp
+  function automatic window_t window_of(range_t r, step_t k);
+    window_t w;
+    logic signed [19:0] start_sum;
+    logic signed [19:0] end_sum;
+    logic signed [19:0] end_over;
+    logic signed [19:0] left_sum;
+    logic signed [19:0] left_over;
+    logic signed [19:0] right_sum;
+    start_sum = scaled(r.a, k.shift) + 20'(r.a_plus ? k.start_offset_plus : k.start_offset);
+    end_sum = scaled(r.b, k.shift) + 20'(k.end_offset);
+    end_over = scaled(r.b, k.shift) + 20'(k.end_excess);
+    left_sum = scaled(r.l, k.shift) + 20'(k.end_offset);
+    left_over = scaled(r.l, k.shift) + 20'(k.end_excess);
+    right_sum = scaled(r.r, k.shift) + 20'(r.r_plus ? k.start_offset_plus : k.start_offset);
+    w.ws = start_sum[19] ? 16'sd0 : start_sum[15:0];
+    w.we = end_over[19] ? end_sum[15:0] : k.size_m1;
+    w.lw = left_over[19] ? left_sum[15:0] : k.size_m1;
+    w.rw = right_sum[19] ? 16'sd0 : right_sum[15:0];
+    return w;
+  endfunction
+
+  // Ranges of the slot before: halos reused there shrink its output range
+  function automatic range_t range_before(window_t w, logic reuse, logic first);
+    range_t r;
+    r.b = w.we;
+    r.l = w.lw;
+    r.a = (reuse && !first) ? w.lw : w.ws;
+    r.a_plus = reuse && !first;
+    r.r = reuse ? w.we : w.rw;
+    r.r_plus = reuse;
+    return r;
+  endfunction
+
+  // Halo size limited to 0 .. limit
+  function automatic logic [15:0] halo_clamp(logic signed [16:0] size, logic [15:0] limit);
+    if (size[16]) begin
+      return 16'h0;
+    end else if (size[15:0] > limit) begin
+      return limit;
+    end else begin
+      return size[15:0];
+    end
+  endfunction
+
+  function automatic logic [7:0] saturate8(logic [15:0] value);
+    return value > 16'd255 ? 8'd255 : value[7:0];
+  endfunction
+
+  function automatic int rows_after(int rows, int levels);
+    int n;
+    n = rows;
+    for (int l = 0; l < levels; l++) begin
+      n = 2 * (n / 3) + n % 3;
+    end
+    return n;
+  endfunction
+
+  // Tile start: two cycles in parallel with the descriptor fetch
+  logic                     init_valid;
+  logic [16:0]              init_x_end;
+  logic [16:0]              init_y_end;
+  logic signed [15:0]       init_x0;
+  logic signed [15:0]       init_y0;
+  logic                     first_col;
+  logic                     first_row;
+  logic                     last_col;
+  logic                     last_row;
+  logic [7:0]               tcol;
+
+  // Descriptor fetch and step constants
+  logic                     fetch_valid;
+  logic [SLOT_BITS-1:0]     fetch_slot;
+  logic [1:0]               fetch_shift;
+  logic [3:0]               fetch_pad;
+  logic [15:0]              fetch_kspan;
+  logic [15:0]              fetch_in_w;
+  logic [15:0]              fetch_in_h;
+  logic                     fetch_reuse_x;
+  logic                     fetch_reuse_y;
+  logic                     step_valid;
+  logic [SLOT_BITS-1:0]     step_slot;
+  step_t                    step_x;
+  step_t                    step_y;
+
+  // Walk state and its windows
+  range_t                   range_x;
+  range_t                   range_y;
+  window_t                  window_x;
+  window_t                  window_y;
+  logic                     window_valid;
+  logic [SLOT_BITS-1:0]     window_slot;
+  window_t                  win_x;
+  window_t                  win_y;
+
+  // Fields of the window's slot for the multipliers
+  word_t                    field_base;
+  word_t                    field_stride0;
+  word_t                    field_stride1;
+  word_t                    field_stride2;
+  word_t                    field_stride3;
+  word_t                    field_neg_stride0;
+  word_t                    field_neg_stride1;
+  word_t                    field_neg_stride2;
+  logic [7:0]               field_icb_m1;
+  logic [7:0]               field_ocb_m1;
+
+  // Fields of the ring below the window's slot for the geometry
+  logic                     ring_valid;
+  logic [SLOT_BITS-1:0]     ring_slot;
+  logic                     ring_reuse_x;
+  logic                     ring_reuse_y;
+  logic [3:0]               ring_rows_m1;
+  logic [7:0]               ring_col_base;
+  logic [7:0]               ring_col_half;
+  logic [7:0]               ring_row_base;
+  logic [7:0]               ring_row_step;
+
+  // Geometry stages
+  logic                     geo_valid;
+  logic [SLOT_BITS-1:0]     geo_slot;
+  logic [15:0]              geo_width;
+  logic [15:0]              geo_height;
+  logic signed [16:0]       geo_rx;
+  logic signed [16:0]       geo_sx;
+  logic signed [16:0]       geo_ry;
+  logic signed [16:0]       geo_sy;
+  logic [4:0]               geo_ring_rows;
+  logic [7:0]               geo_col_save_base;
+  logic [7:0]               geo_col_restore_base;
+  logic [7:0]               geo_row_offset;
+  logic [7:0]               geo_row_base;
+
+  // Multiplier stages
+  localparam int START_ROWS = 33;
+  localparam int START_LEVELS1 = 4;
+  localparam int START_ROWS1 = rows_after(START_ROWS, START_LEVELS1);
+  localparam int START_LEVELS2 = 4;
+  localparam int COLUMN_ROWS = 17;
+  localparam int COLUMN_LEVELS1 = 2;
+  localparam int COLUMN_ROWS1 = rows_after(COLUMN_ROWS, COLUMN_LEVELS1);
+  localparam int COLUMN_LEVELS2 = 5;
+  localparam int ROW_ROWS = 18;
+  localparam int ROW_LEVELS1 = 2;
+  localparam int ROW_ROWS1 = rows_after(ROW_ROWS, ROW_LEVELS1);
+  localparam int ROW_LEVELS2 = 4;
+  localparam int CHANNEL_ROWS = 8;
+  localparam int CHANNEL_LEVELS1 = 4;
+
+  logic                     m1_valid;
+  logic [SLOT_BITS-1:0]     m1_slot;
+  word_t                    m1_start [START_ROWS1];
+  word_t                    m1_column [COLUMN_ROWS1];
+  word_t                    m1_row [ROW_ROWS1];
+  word_t                    m1_channel [2];
+  word_t                    m1_stride0;
+  word_t                    m1_stride1;
+  logic [7:0]               m1_icb_m1;
+  logic [7:0]               m1_ocb_m1;
+  logic [15:0]              m1_w_m1;
+  logic [15:0]              m1_h_m1;
+
+  logic                     m2_valid;
+  logic [SLOT_BITS-1:0]     m2_slot;
+  word_t                    m2_start [2];
+  word_t                    m2_column [2];
+  word_t                    m2_row [2];
+  word_t                    m2_inc1;
+  word_t                    m2_stride0;
+  logic [7:0]               m2_icb_m1;
+  logic [7:0]               m2_ocb_m1;
+  logic [15:0]              m2_w_m1;
+  logic [15:0]              m2_h_m1;
+
+  // Sequence the walk from slot LAST_SLOT down to 0
+  logic [SLOT_BITS-1:0]     first_slot;
+  assign first_slot = SLOT_BITS'(last_slot);
+
+  always_ff @(posedge gclk) begin
+    if (!rst_n) begin
+      init_valid <= 1'b0;
+      fetch_valid <= 1'b0;
+      step_valid <= 1'b0;
+      window_valid <= 1'b0;
+      ring_valid <= 1'b0;
+      geo_valid <= 1'b0;
+      m1_valid <= 1'b0;
+      m2_valid <= 1'b0;
+    end else begin
+      init_valid <= walk_start;
+      fetch_valid <= walk_start || (fetch_valid && fetch_slot != '0);
+      step_valid <= fetch_valid;
+      window_valid <= step_valid;
+      ring_valid <= step_valid && step_slot != '0;
+      geo_valid <= ring_valid;
+      m1_valid <= window_valid;
+      m2_valid <= m1_valid;
+    end
+  end
+
+  // Capture the tile and its position in the image
+  always_ff @(posedge gclk) begin
+    if (walk_start) begin
+      init_x0 <= walk_x0;
+      init_y0 <= walk_y0;
+      init_x_end <= 17'(walk_x0) + 17'(tile_w);
+      init_y_end <= 17'(walk_y0) + 17'(tile_h);
+      first_col <= walk_x0 == 16'h0;
+      first_row <= walk_y0 == 16'h0;
+      tcol <= walk_tcol;
+    end
+    if (init_valid) begin
+      last_col <= init_x_end >= 17'(out_w);
+      last_row <= init_y_end >= 17'(out_h);
+    end
+  end
+
+  // Fetch the next slot's fields
+  always_ff @(posedge gclk) begin
+    if (walk_start || fetch_valid) begin
+      fetch_slot <= walk_start ? first_slot : fetch_slot - 1'b1;
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    logic [SLOT_BITS-1:0] slot;
+    slot = walk_start ? first_slot : fetch_slot - 1'b1;
+    if (walk_start || fetch_valid) begin
+      fetch_shift <= slot_stride_log2[slot];
+      fetch_pad <= slot_pad[slot];
+      fetch_kspan <= slot_kspan[slot];
+      fetch_in_w <= slot_in_w[slot];
+      fetch_in_h <= slot_in_h[slot];
+      fetch_reuse_x <= slot_reuse_x[slot];
+      fetch_reuse_y <= slot_reuse_y[slot];
+    end
+  end
+
+  // Prepare the step constants
+  always_ff @(posedge gclk) begin
+    if (fetch_valid) begin
+      step_slot <= fetch_slot;
+      step_x <= prepare(fetch_shift, fetch_pad, fetch_kspan, fetch_in_w);
+      step_y <= prepare(fetch_shift, fetch_pad, fetch_kspan, fetch_in_h);
+    end
+  end
+
+  // Walk one slot per cycle
+  assign window_x = window_of(range_x, step_x);
+  assign window_y = window_of(range_y, step_y);
+
+  always_ff @(posedge gclk) begin
+    if (init_valid) begin
+      range_x.a <= init_x0;
+      range_x.a_plus <= 1'b0;
+      range_x.b <= init_x_end >= 17'(out_w) ? out_w - 16'd1 : init_x_end[15:0] - 16'd1;
+      range_x.l <= init_x0 - 16'sd1;
+      range_x.r <= init_x_end[15:0];
+      range_x.r_plus <= 1'b0;
+      range_y.a <= init_y0;
+      range_y.a_plus <= 1'b0;
+      range_y.b <= init_y_end >= 17'(out_h) ? out_h - 16'd1 : init_y_end[15:0] - 16'd1;
+      range_y.l <= init_y0 - 16'sd1;
+      range_y.r <= init_y_end[15:0];
+      range_y.r_plus <= 1'b0;
+    end else if (step_valid) begin
+      range_x <= range_before(window_x, fetch_reuse_x, first_col);
+      range_y <= range_before(window_y, fetch_reuse_y, first_row);
+    end
+  end
+
+  // Register the windows with the slot's own fields and the fields of the ring below it
+  always_ff @(posedge gclk) begin
+    logic [SLOT_BITS-1:0] below;
+    below = step_slot - 1'b1;
+    if (step_valid) begin
+      window_slot <= step_slot;
+      win_x <= window_x;
+      win_y <= window_y;
+      field_base <= slot_base[step_slot];
+      field_stride0 <= slot_stride[step_slot][0];
+      field_stride1 <= slot_stride[step_slot][1];
+      field_stride2 <= slot_stride[step_slot][2];
+      field_stride3 <= slot_stride[step_slot][3];
+      field_neg_stride0 <= -slot_stride[step_slot][0];
+      field_neg_stride1 <= -slot_stride[step_slot][1];
+      field_neg_stride2 <= -slot_stride[step_slot][2];
+      field_icb_m1 <= slot_icb_m1[step_slot];
+      field_ocb_m1 <= slot_ocb_m1[step_slot];
+      ring_slot <= below;
+      ring_reuse_x <= slot_reuse_x[below];
+      ring_reuse_y <= slot_reuse_y[below];
+      ring_rows_m1 <= slot_ring_rows_m1[below];
+      ring_col_base <= slot_col_base[below];
+      ring_col_half <= slot_col_half[below];
+      ring_row_base <= slot_row_base[below];
+      ring_row_step <= slot_row_step[below];
+    end
+  end
+
+  // Derive the ring geometry from the window of the slot above the ring
+  always_ff @(posedge gclk) begin
+    if (ring_valid) begin
+      geo_slot <= ring_slot;
+      geo_width <= win_x.we - win_x.ws + 16'd1;
+      geo_height <= win_y.we - win_y.ws + 16'd1;
+      geo_rx <= (ring_reuse_x && !first_col) ? 17'(win_x.lw) - 17'(win_x.ws) + 17'sd1 : 17'sd0;
+      geo_sx <= (ring_reuse_x && !last_col) ? 17'(win_x.we) - 17'(win_x.rw) + 17'sd1 : 17'sd0;
+      geo_ry <= (ring_reuse_y && !first_row) ? 17'(win_y.lw) - 17'(win_y.ws) + 17'sd1 : 17'sd0;
+      geo_sy <= (ring_reuse_y && !last_row) ? 17'(win_y.we) - 17'(win_y.rw) + 17'sd1 : 17'sd0;
+      geo_ring_rows <= 5'(ring_rows_m1) + 5'd1;
+      geo_col_save_base <= ring_col_base + (tcol[0] ? ring_col_half : 8'h0);
+      geo_col_restore_base <= ring_col_base + (tcol[0] ? 8'h0 : ring_col_half);
+      geo_row_offset <= tcol * ring_row_step;
+      geo_row_base <= ring_row_base;
+    end
+  end
+
+  // Hold each ring's geometry until the overlap controller takes it
+  always_ff @(posedge gclk) begin
+    for (int s = 0; s < SLOTS; s++) begin
+      if (geo_valid && geo_slot == SLOT_BITS'(s)) begin
+        geom_width[s] <= geo_width[7:0];
+        geom_height[s] <= geo_height;
+        geom_ring_rows[s] <= geo_ring_rows;
+        geom_rx[s] <= saturate8(halo_clamp(geo_rx, geo_width));
+        geom_sx[s] <= saturate8(halo_clamp(geo_sx, geo_width));
+        geom_ry[s] <= saturate8(halo_clamp(geo_ry, geo_height));
+        geom_sy[s] <= saturate8(halo_clamp(geo_sy, geo_height));
+        geom_col_save_base[s] <= geo_col_save_base;
+        geom_col_restore_base[s] <= geo_col_restore_base;
+        geom_row_base[s] <= geo_row_base + geo_row_offset;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      geom_valid <= '0;
+    end else begin
+      for (int s = 0; s < SLOTS; s++) begin
+        if (geo_valid && geo_slot == SLOT_BITS'(s)) begin
+          geom_valid[s] <= 1'b1;
+        end else if (geom_take[s]) begin
+          geom_valid[s] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // First multiplier stage: partial products and the first carry-save levels
+  //   start  = BASE + ws * STRIDE1 + ws_y * STRIDE2
+  //   column = STRIDE2 - (W - 1) * STRIDE1            (inc2 once the channel term is added)
+  //   row    = STRIDE3 - STRIDE2 - (H - 1) * STRIDE2  (inc3 - inc2)
+  //   channel = -ICB_M1 * STRIDE0
+  logic [15:0] w_m1;
+  logic [15:0] h_m1;
+  word_t start_tree [START_LEVELS1 + 1][START_ROWS];
+  word_t column_tree [COLUMN_LEVELS1 + 1][COLUMN_ROWS];
+  word_t row_tree [ROW_LEVELS1 + 1][ROW_ROWS];
+  word_t channel_tree [CHANNEL_LEVELS1 + 1][CHANNEL_ROWS];
+
+  assign w_m1 = win_x.we - win_x.ws;
+  assign h_m1 = win_y.we - win_y.ws;
+
+  for (genvar j = 0; j < 16; j++) begin : partial
+    assign start_tree[0][j] = win_x.ws[j] ? field_stride1 << j : 32'h0;
+    assign start_tree[0][16 + j] = win_y.ws[j] ? field_stride2 << j : 32'h0;
+    assign column_tree[0][j] = w_m1[j] ? field_neg_stride1 << j : 32'h0;
+    assign row_tree[0][j] = h_m1[j] ? field_neg_stride2 << j : 32'h0;
+  end
+  for (genvar j = 0; j < 8; j++) begin : channel_partial
+    assign channel_tree[0][j] = field_icb_m1[j] ? field_neg_stride0 << j : 32'h0;
+  end
+  assign start_tree[0][32] = field_base;
+  assign column_tree[0][16] = field_stride2;
+  assign row_tree[0][16] = field_stride3;
+  assign row_tree[0][17] = field_neg_stride2;
+
+  // Each carry-save level turns every three rows into two
+  for (genvar l = 0; l < START_LEVELS1; l++) begin : start_level
+    localparam int N = rows_after(START_ROWS, l);
+    for (genvar g = 0; g < N / 3; g++) begin : adder
+      assign start_tree[l + 1][2 * g] = start_tree[l][3 * g] ^ start_tree[l][3 * g + 1] ^ start_tree[l][3 * g + 2];
+      assign start_tree[l + 1][2 * g + 1] = ((start_tree[l][3 * g] & start_tree[l][3 * g + 1])
+                                           | (start_tree[l][3 * g + 2] & (start_tree[l][3 * g] | start_tree[l][3 * g + 1]))) << 1;
+    end
+    for (genvar g = 0; g < N % 3; g++) begin : pass
+      assign start_tree[l + 1][2 * (N / 3) + g] = start_tree[l][3 * (N / 3) + g];
+    end
+    for (genvar g = rows_after(N, 1); g < START_ROWS; g++) begin : unused
+      assign start_tree[l + 1][g] = 32'h0;
+    end
+  end
+
+  for (genvar l = 0; l < COLUMN_LEVELS1; l++) begin : column_level
+    localparam int N = rows_after(COLUMN_ROWS, l);
+    for (genvar g = 0; g < N / 3; g++) begin : adder
+      assign column_tree[l + 1][2 * g] = column_tree[l][3 * g] ^ column_tree[l][3 * g + 1] ^ column_tree[l][3 * g + 2];
+      assign column_tree[l + 1][2 * g + 1] = ((column_tree[l][3 * g] & column_tree[l][3 * g + 1])
+                                            | (column_tree[l][3 * g + 2] & (column_tree[l][3 * g] | column_tree[l][3 * g + 1]))) << 1;
+    end
+    for (genvar g = 0; g < N % 3; g++) begin : pass
+      assign column_tree[l + 1][2 * (N / 3) + g] = column_tree[l][3 * (N / 3) + g];
+    end
+    for (genvar g = rows_after(N, 1); g < COLUMN_ROWS; g++) begin : unused
+      assign column_tree[l + 1][g] = 32'h0;
+    end
+  end
+
+  for (genvar l = 0; l < ROW_LEVELS1; l++) begin : row_level
+    localparam int N = rows_after(ROW_ROWS, l);
+    for (genvar g = 0; g < N / 3; g++) begin : adder
+      assign row_tree[l + 1][2 * g] = row_tree[l][3 * g] ^ row_tree[l][3 * g + 1] ^ row_tree[l][3 * g + 2];
+      assign row_tree[l + 1][2 * g + 1] = ((row_tree[l][3 * g] & row_tree[l][3 * g + 1])
+                                         | (row_tree[l][3 * g + 2] & (row_tree[l][3 * g] | row_tree[l][3 * g + 1]))) << 1;
+    end
+    for (genvar g = 0; g < N % 3; g++) begin : pass
+      assign row_tree[l + 1][2 * (N / 3) + g] = row_tree[l][3 * (N / 3) + g];
+    end
+    for (genvar g = rows_after(N, 1); g < ROW_ROWS; g++) begin : unused
+      assign row_tree[l + 1][g] = 32'h0;
+    end
+  end
+
+  for (genvar l = 0; l < CHANNEL_LEVELS1; l++) begin : channel_level
+    localparam int N = rows_after(CHANNEL_ROWS, l);
+    for (genvar g = 0; g < N / 3; g++) begin : adder
+      assign channel_tree[l + 1][2 * g] = channel_tree[l][3 * g] ^ channel_tree[l][3 * g + 1] ^ channel_tree[l][3 * g + 2];
+      assign channel_tree[l + 1][2 * g + 1] = ((channel_tree[l][3 * g] & channel_tree[l][3 * g + 1])
+                                             | (channel_tree[l][3 * g + 2] & (channel_tree[l][3 * g] | channel_tree[l][3 * g + 1]))) << 1;
+    end
+    for (genvar g = 0; g < N % 3; g++) begin : pass
+      assign channel_tree[l + 1][2 * (N / 3) + g] = channel_tree[l][3 * (N / 3) + g];
+    end
+    for (genvar g = rows_after(N, 1); g < CHANNEL_ROWS; g++) begin : unused
+      assign channel_tree[l + 1][g] = 32'h0;
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (window_valid) begin
+      m1_slot <= window_slot;
+      for (int i = 0; i < START_ROWS1; i++) begin
+        m1_start[i] <= start_tree[START_LEVELS1][i];
+      end
+      for (int i = 0; i < COLUMN_ROWS1; i++) begin
+        m1_column[i] <= column_tree[COLUMN_LEVELS1][i];
+      end
+      for (int i = 0; i < ROW_ROWS1; i++) begin
+        m1_row[i] <= row_tree[ROW_LEVELS1][i];
+      end
+      m1_channel[0] <= channel_tree[CHANNEL_LEVELS1][0];
+      m1_channel[1] <= channel_tree[CHANNEL_LEVELS1][1];
+      m1_stride0 <= field_stride0;
+      m1_stride1 <= field_stride1;
+      m1_icb_m1 <= field_icb_m1;
+      m1_ocb_m1 <= field_ocb_m1;
+      m1_w_m1 <= w_m1;
+      m1_h_m1 <= h_m1;
+    end
+  end
+
+  // Second multiplier stage: finish the carry-save trees down to two rows
+  localparam int START_IN2 = START_ROWS1;
+  localparam int COLUMN_IN2 = COLUMN_ROWS1 + 2;
+  localparam int ROW_IN2 = ROW_ROWS1;
+  word_t start_tree2 [START_LEVELS2 + 1][START_IN2];
+  word_t column_tree2 [COLUMN_LEVELS2 + 1][COLUMN_IN2];
+  word_t row_tree2 [ROW_LEVELS2 + 1][ROW_IN2];
+  word_t inc1_sum;
+  word_t inc1_carry;
+
+  for (genvar i = 0; i < START_IN2; i++) begin : start_in2
+    assign start_tree2[0][i] = m1_start[i];
+  end
+  for (genvar i = 0; i < COLUMN_ROWS1; i++) begin : column_in2
+    assign column_tree2[0][i] = m1_column[i];
+  end
+  assign column_tree2[0][COLUMN_ROWS1] = m1_channel[0];
+  assign column_tree2[0][COLUMN_ROWS1 + 1] = m1_channel[1];
+  for (genvar i = 0; i < ROW_IN2; i++) begin : row_in2
+    assign row_tree2[0][i] = m1_row[i];
+  end
+
+  for (genvar l = 0; l < START_LEVELS2; l++) begin : start_level2
+    localparam int N = rows_after(START_IN2, l);
+    for (genvar g = 0; g < N / 3; g++) begin : adder
+      assign start_tree2[l + 1][2 * g] = start_tree2[l][3 * g] ^ start_tree2[l][3 * g + 1] ^ start_tree2[l][3 * g + 2];
+      assign start_tree2[l + 1][2 * g + 1] = ((start_tree2[l][3 * g] & start_tree2[l][3 * g + 1])
+                                            | (start_tree2[l][3 * g + 2] & (start_tree2[l][3 * g] | start_tree2[l][3 * g + 1]))) << 1;
+    end
+    for (genvar g = 0; g < N % 3; g++) begin : pass
+      assign start_tree2[l + 1][2 * (N / 3) + g] = start_tree2[l][3 * (N / 3) + g];
+    end
+    for (genvar g = rows_after(N, 1); g < START_IN2; g++) begin : unused
+      assign start_tree2[l + 1][g] = 32'h0;
+    end
+  end
+
+  for (genvar l = 0; l < COLUMN_LEVELS2; l++) begin : column_level2
+    localparam int N = rows_after(COLUMN_IN2, l);
+    for (genvar g = 0; g < N / 3; g++) begin : adder
+      assign column_tree2[l + 1][2 * g] = column_tree2[l][3 * g] ^ column_tree2[l][3 * g + 1] ^ column_tree2[l][3 * g + 2];
+      assign column_tree2[l + 1][2 * g + 1] = ((column_tree2[l][3 * g] & column_tree2[l][3 * g + 1])
+                                             | (column_tree2[l][3 * g + 2] & (column_tree2[l][3 * g] | column_tree2[l][3 * g + 1]))) << 1;
+    end
+    for (genvar g = 0; g < N % 3; g++) begin : pass
+      assign column_tree2[l + 1][2 * (N / 3) + g] = column_tree2[l][3 * (N / 3) + g];
+    end
+    for (genvar g = rows_after(N, 1); g < COLUMN_IN2; g++) begin : unused
+      assign column_tree2[l + 1][g] = 32'h0;
+    end
+  end
+
+  for (genvar l = 0; l < ROW_LEVELS2; l++) begin : row_level2
+    localparam int N = rows_after(ROW_IN2, l);
+    for (genvar g = 0; g < N / 3; g++) begin : adder
+      assign row_tree2[l + 1][2 * g] = row_tree2[l][3 * g] ^ row_tree2[l][3 * g + 1] ^ row_tree2[l][3 * g + 2];
+      assign row_tree2[l + 1][2 * g + 1] = ((row_tree2[l][3 * g] & row_tree2[l][3 * g + 1])
+                                          | (row_tree2[l][3 * g + 2] & (row_tree2[l][3 * g] | row_tree2[l][3 * g + 1]))) << 1;
+    end
+    for (genvar g = 0; g < N % 3; g++) begin : pass
+      assign row_tree2[l + 1][2 * (N / 3) + g] = row_tree2[l][3 * (N / 3) + g];
+    end
+    for (genvar g = rows_after(N, 1); g < ROW_IN2; g++) begin : unused
+      assign row_tree2[l + 1][g] = 32'h0;
+    end
+  end
+
+  // inc1 = STRIDE1 - ICB_M1 * STRIDE0 from the channel term
+  assign inc1_sum = m1_stride1 ^ m1_channel[0] ^ m1_channel[1];
+  assign inc1_carry = ((m1_stride1 & m1_channel[0]) | (m1_channel[1] & (m1_stride1 | m1_channel[0]))) << 1;
+
+  always_ff @(posedge gclk) begin
+    if (m1_valid) begin
+      m2_slot <= m1_slot;
+      m2_start[0] <= start_tree2[START_LEVELS2][0];
+      m2_start[1] <= start_tree2[START_LEVELS2][1];
+      m2_column[0] <= column_tree2[COLUMN_LEVELS2][0];
+      m2_column[1] <= column_tree2[COLUMN_LEVELS2][1];
+      m2_row[0] <= row_tree2[ROW_LEVELS2][0];
+      m2_row[1] <= row_tree2[ROW_LEVELS2][1];
+      m2_inc1 <= inc1_sum + inc1_carry;
+      m2_stride0 <= m1_stride0;
+      m2_icb_m1 <= m1_icb_m1;
+      m2_ocb_m1 <= m1_ocb_m1;
+      m2_w_m1 <= m1_w_m1;
+      m2_h_m1 <= m1_h_m1;
+    end
+  end
+
+  // Third stage: final adds into the slot's next-tile registers
+  word_t inc3_sum;
+  word_t inc3_carry;
+  word_t inc3_sum2;
+  word_t inc3_carry2;
+
+  assign inc3_sum = m2_column[0] ^ m2_column[1] ^ m2_row[0];
+  assign inc3_carry = ((m2_column[0] & m2_column[1]) | (m2_row[0] & (m2_column[0] | m2_column[1]))) << 1;
+  assign inc3_sum2 = inc3_sum ^ inc3_carry ^ m2_row[1];
+  assign inc3_carry2 = ((inc3_sum & inc3_carry) | (m2_row[1] & (inc3_sum | inc3_carry))) << 1;
+
+  always_ff @(posedge gclk) begin
+    for (int s = 0; s < SLOTS; s++) begin
+      if (m2_valid && m2_slot == SLOT_BITS'(s)) begin
+        next_start[s] <= m2_start[0] + m2_start[1];
+        next_inc[s][0] <= m2_stride0;
+        next_inc[s][1] <= m2_inc1;
+        next_inc[s][2] <= m2_column[0] + m2_column[1];
+        next_inc[s][3] <= inc3_sum2 + inc3_carry2;
+        next_icb_m1[s] <= m2_icb_m1;
+        next_w_m1[s] <= m2_w_m1;
+        next_h_m1[s] <= m2_h_m1;
+        next_ocb_m1[s] <= m2_ocb_m1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      next_valid <= '0;
+    end else begin
+      for (int s = 0; s < SLOTS; s++) begin
+        if (m2_valid && m2_slot == SLOT_BITS'(s)) begin
+          next_valid[s] <= 1'b1;
+        end else if (next_take[s]) begin
+          next_valid[s] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // A tile waits from its walk until every generator has taken it
+  assign walk_pending = init_valid || fetch_valid || step_valid || window_valid || m1_valid || m2_valid
+                        || (|next_valid);
+  assign clock_enable = walk_start || init_valid || fetch_valid || step_valid || window_valid || ring_valid
+                        || geo_valid || m1_valid || m2_valid;
 
 endmodule
