@@ -1,7 +1,8 @@
 // Overlap controller
 
 module tsu_overlap #(
-  parameter int SLOTS = 8
+  parameter int SLOTS = 8,
+  parameter int SAVE_DEPTH = 8
 ) (
   input  logic                    clk,
   input  logic                    gclk,
@@ -57,29 +58,581 @@ module tsu_overlap #(
   input  logic [3:0][63:0]        cache_rdata
 );
 
-  assign clock_enable = 1'b0;
-  assign geom_take = '0;
-  assign ring_done = '0;
-  assign ring_hold = '0;
-  assign row_active = '0;
-  assign row_last_word = '0;
-  assign row_next_last_word = '0;
-  assign row_final = '0;
-  assign row_next_final = '0;
-  assign restore_valid = '0;
-  assign restore_slot = '0;
-  assign restore_word = '0;
-  assign restore_data = '0;
-  assign restore_row_end = '0;
-  assign restore_span_valid = '0;
-  assign restore_span_first = '0;
-  assign restore_span_last = '0;
-  assign next_span_valid = '0;
-  assign next_span_first = '0;
-  assign next_span_last = '0;
-  assign cache_en = '0;
-  assign cache_we = '0;
-  assign cache_addr = '0;
-  assign cache_wdata = '0;
+  localparam int CACHES = 4;
+  localparam int HALO_RINGS = SLOTS - 1;
+  localparam int SLOTS_PER_CACHE = (HALO_RINGS + CACHES - 1) / CACHES;
+  localparam int REQUESTERS = 2 * SLOTS_PER_CACHE;
+  localparam int SAVE_POINTER_BITS = $clog2(SAVE_DEPTH);
+  localparam int SAVE_COUNT_BITS = $clog2(SAVE_DEPTH + 1);
+  localparam int RESTORE_DEPTH = 4;
+  localparam int RESTORE_POINTER_BITS = $clog2(RESTORE_DEPTH);
+  localparam int RESTORE_COUNT_BITS = $clog2(RESTORE_DEPTH + 1);
+
+  localparam logic [1:0] IDLE = 2'd0;
+  localparam logic [1:0] WAITING = 2'd1;
+  localparam logic [1:0] ACTIVE = 2'd2;
+
+  // Requests from the rings to their caches
+  logic [HALO_RINGS-1:0]        save_pending;
+  logic [HALO_RINGS-1:0][7:0]   save_address;
+  logic [HALO_RINGS-1:0][63:0]  save_data;
+  logic [HALO_RINGS-1:0]        save_last_part;
+  logic [HALO_RINGS-1:0]        save_grant;
+  logic [HALO_RINGS-1:0]        restore_pending;
+  logic [HALO_RINGS-1:0][7:0]   restore_address;
+  logic [HALO_RINGS-1:0][6:0]   restore_issue_word;
+  logic [HALO_RINGS-1:0]        restore_issue_row_end;
+  logic [HALO_RINGS-1:0]        restore_issue_grant;
+  logic [3:0]                   restore_credit;
+  logic [CACHES-1:0][SLOTS_PER_CACHE-1:0] member_save_grant;
+  logic [CACHES-1:0][SLOTS_PER_CACHE-1:0] member_restore_grant;
+
+  logic                    tile_in_flight_seen;
+  logic [SLOTS-1:0]        ring_busy;
+  logic [3:0]              cache_busy;
+
+  for (genvar s = 0; s < SLOTS; s++) begin : g_ring
+    if (s < HALO_RINGS) begin : g_halo
+      localparam int CACHE = s % CACHES;
+
+      logic                        halo;
+      logic [1:0]                  state;
+      logic [1:0]                  state_next;
+      logic                        take;
+      logic                        take_plain;
+
+      // Geometry of the tile
+      logic [7:0]                  width;
+      logic [7:0]                  width_m1;
+      logic [4:0]                  ring_rows_m1;
+      logic [7:0]                  rx;
+      logic [7:0]                  rx_m1;
+      logic [7:0]                  sx;
+      logic [7:0]                  sx_minus_width;
+      logic [7:0]                  width_minus_sx;
+      logic [7:0]                  row_base;
+      logic [7:0]                  row_base_minus_width;
+      logic [8:0]                  sy_plus_one;
+
+      // Row position
+      logic [15:0]                 rows_left;
+      logic                        final_row;
+      logic                        next_final;
+      logic [4:0]                  ring_row;
+      logic [4:0]                  next_ring_row;
+      logic [7:0]                  row_start;
+      logic [7:0]                  row_last;
+      logic [7:0]                  next_start;
+      logic [7:0]                  next_last;
+      logic [7:0]                  row_restores_left;
+
+      // Restores of the current row
+      logic [7:0]                  row_restore_base;
+      logic [7:0]                  col_restore_base;
+      logic [7:0]                  issue_left;
+      logic [7:0]                  issue_word;
+      logic [7:0]                  issue_address;
+      logic [7:0]                  written_left;
+      logic [7:0]                  span_first;
+      logic [6:0]                  span_last;
+      logic                        last_seen;
+      logic                        next_open;
+      logic [6:0]                  next_span_end;
+      logic [SAVE_COUNT_BITS-1:0]  saves_ahead;
+
+      // Save areas of the current row
+      logic [7:0]                  col_first;
+      logic [7:0]                  col_origin;
+      logic [7:0]                  col_offset;
+      logic                        row_save_on;
+      logic [7:0]                  row_origin;
+      logic [7:0]                  row_offset;
+
+      // Write under inspection
+      logic [7:0]                  word;
+      logic                        in_row;
+      logic                        is_restore;
+      logic                        last_word;
+      logic                        col_save;
+      logic                        row_save;
+      logic                        complete;
+      logic                        finish;
+      logic                        advance;
+      logic                        wrap;
+      logic                        next_wrap;
+      logic                        next_row_restore;
+      logic [7:0]                  next_count;
+      logic [7:0]                  next_count_m1;
+      logic [7:0]                  next_row_restore_base;
+      logic [7:0]                  next_col_restore_base;
+
+      // Save queue
+      logic [SAVE_DEPTH-1:0][63:0] queue_data;
+      logic [SAVE_DEPTH-1:0]       queue_col;
+      logic [SAVE_DEPTH-1:0][7:0]  queue_col_address;
+      logic [SAVE_DEPTH-1:0]       queue_row;
+      logic [SAVE_DEPTH-1:0][7:0]  queue_row_address;
+      logic [SAVE_POINTER_BITS-1:0] queue_read;
+      logic [SAVE_POINTER_BITS-1:0] queue_write;
+      logic [SAVE_COUNT_BITS-1:0]  queue_count;
+      logic [SAVE_COUNT_BITS-1:0]  queue_count_next;
+      logic                        head_col_done;
+      logic                        head_col_part;
+      logic                        push;
+      logic                        pop;
+
+      // Tiles waiting for their last saves
+      logic [1:0]                  done_pending;
+      logic [1:0][SAVE_COUNT_BITS-1:0] done_ahead;
+
+      assign halo = (32'(s) < 32'(last_slot));
+      assign save_grant[s] = member_save_grant[CACHE][s / CACHES];
+      assign restore_issue_grant[s] = member_restore_grant[CACHE][s / CACHES];
+      assign word = {1'b0, ring_wr_addr[s]};
+      assign is_restore = ring_wr_restore[s];
+      assign in_row = ring_wr_en[s] && state == ACTIVE && word >= row_start && word <= row_last;
+      assign last_word = (word == row_last);
+      assign col_save = in_row && word >= col_first;
+      assign row_save = in_row && row_save_on;
+
+      // Decide whether this write completes the row
+      always_comb begin
+        if (is_restore) begin
+          complete = in_row && written_left == 8'd1 && (last_seen || last_word);
+        end else begin
+          complete = in_row && last_word && written_left == 8'd0;
+        end
+      end
+
+      assign finish = complete & final_row;
+      assign advance = complete & ~final_row;
+      assign wrap = (ring_row == ring_rows_m1);
+      assign next_wrap = (next_ring_row == ring_rows_m1);
+      assign next_row_restore = (row_restores_left >= 8'd2);
+      assign next_count = next_row_restore ? width : rx;
+      assign next_count_m1 = next_row_restore ? width_m1 : rx_m1;
+      assign next_row_restore_base = row_restore_base + width;
+      assign next_col_restore_base = col_restore_base + rx;
+
+      // Take the next tile's geometry when the ring is free
+      assign take = geom_valid[s] && !geom_take[s] && halo && tile_in_flight && state != ACTIVE;
+      assign take_plain = geom_valid[s] && !geom_take[s] && !halo;
+
+      always_comb begin
+        if (!tile_in_flight || !halo) begin
+          state_next = IDLE;
+        end else if (take) begin
+          state_next = ACTIVE;
+        end else if (state == IDLE || finish) begin
+          state_next = WAITING;
+        end else begin
+          state_next = state;
+        end
+      end
+
+      always_ff @(posedge gclk) begin
+        if (!rst_n) begin
+          state <= IDLE;
+          geom_take[s] <= 1'b0;
+          ring_hold[s] <= 1'b0;
+        end else begin
+          state <= state_next;
+          geom_take[s] <= take | take_plain;
+          ring_hold[s] <= (state_next == WAITING) || (32'(queue_count_next) >= SAVE_DEPTH - 1);
+        end
+      end
+
+      // Load the tile and step the row pointers
+      always_ff @(posedge gclk) begin
+        if (!rst_n) begin
+          rows_left <= '0;
+          final_row <= 1'b0;
+          next_final <= 1'b0;
+          issue_left <= '0;
+          written_left <= '0;
+          last_seen <= 1'b0;
+          next_open <= 1'b0;
+          saves_ahead <= '0;
+          row_save_on <= 1'b0;
+        end else if (take) begin
+          width <= geom_width[s];
+          width_m1 <= geom_width[s] - 8'd1;
+          ring_rows_m1 <= geom_ring_rows[s] - 5'd1;
+          rx <= geom_rx[s];
+          rx_m1 <= geom_rx[s] - 8'd1;
+          sx <= geom_sx[s];
+          sx_minus_width <= geom_sx[s] - geom_width[s];
+          width_minus_sx <= geom_width[s] - geom_sx[s];
+          row_base <= geom_row_base[s];
+          row_base_minus_width <= geom_row_base[s] - geom_width[s];
+          sy_plus_one <= {1'b0, geom_sy[s]} + 9'd1;
+          rows_left <= geom_height[s];
+          final_row <= (geom_height[s] == 16'd1);
+          next_final <= (geom_height[s] == 16'd2);
+          ring_row <= '0;
+          next_ring_row <= (geom_ring_rows[s] == 5'd1) ? 5'd0 : 5'd1;
+          row_start <= '0;
+          row_last <= geom_width[s] - 8'd1;
+          next_start <= (geom_ring_rows[s] == 5'd1) ? 8'd0 : geom_width[s];
+          next_last <= (geom_ring_rows[s] == 5'd1) ? geom_width[s] - 8'd1 : {geom_width[s][6:0], 1'b0} - 8'd1;
+          row_restores_left <= geom_ry[s];
+          row_restore_base <= geom_row_base[s];
+          col_restore_base <= geom_col_restore_base[s];
+          issue_left <= (geom_ry[s] != 8'd0) ? geom_width[s] : geom_rx[s];
+          issue_word <= '0;
+          issue_address <= (geom_ry[s] != 8'd0) ? geom_row_base[s] : geom_col_restore_base[s];
+          written_left <= (geom_ry[s] != 8'd0) ? geom_width[s] : geom_rx[s];
+          span_first <= '0;
+          span_last <= 7'(((geom_ry[s] != 8'd0) ? geom_width[s] : geom_rx[s]) - 8'd1);
+          last_seen <= 1'b0;
+          next_open <= 1'b0;
+          saves_ahead <= queue_count_next;
+          col_first <= geom_width[s] - geom_sx[s];
+          col_origin <= geom_col_save_base[s] + geom_sx[s] - geom_width[s];
+          col_offset <= geom_col_save_base[s] + geom_sx[s] - geom_width[s];
+          row_save_on <= (geom_sy[s] != 8'd0) && (geom_height[s] == {8'd0, geom_sy[s]});
+          row_origin <= geom_row_base[s];
+          row_offset <= geom_row_base[s];
+        end else if (advance) begin
+          rows_left <= rows_left - 16'd1;
+          final_row <= next_final;
+          next_final <= (rows_left == 16'd3);
+          ring_row <= next_ring_row;
+          next_ring_row <= next_wrap ? 5'd0 : next_ring_row + 5'd1;
+          row_start <= next_start;
+          row_last <= next_last;
+          next_start <= next_wrap ? 8'd0 : next_start + width;
+          next_last <= next_wrap ? width_m1 : next_last + width;
+          row_restores_left <= (row_restores_left != 8'd0) ? row_restores_left - 8'd1 : 8'd0;
+          row_restore_base <= next_row_restore_base;
+          col_restore_base <= next_col_restore_base;
+          issue_left <= next_count;
+          issue_word <= next_start;
+          issue_address <= next_row_restore ? next_row_restore_base : next_col_restore_base;
+          written_left <= next_count;
+          span_first <= next_start;
+          span_last <= 7'(next_start + next_count_m1);
+          last_seen <= 1'b0;
+          next_open <= 1'b0;
+          saves_ahead <= queue_count_next;
+          col_first <= wrap ? width_minus_sx : col_first + width;
+          col_origin <= col_origin + sx;
+          col_offset <= wrap ? col_origin + sx : col_offset + sx_minus_width;
+          if (32'(rows_left) == 32'(sy_plus_one)) begin
+            row_save_on <= 1'b1;
+            row_origin <= row_base;
+            row_offset <= wrap ? row_base : row_base_minus_width - row_start;
+          end else begin
+            row_origin <= row_origin + width;
+            if (wrap) begin
+              row_offset <= row_origin + width;
+            end
+          end
+        end else begin
+          if (restore_issue_grant[s]) begin
+            issue_left <= issue_left - 8'd1;
+            issue_word <= issue_word + 8'd1;
+            issue_address <= issue_address + 8'd1;
+          end
+          if (in_row && is_restore) begin
+            written_left <= written_left - 8'd1;
+            span_first <= span_first + 8'd1;
+          end
+          if (in_row && !is_restore && last_word && written_left != 8'd0) begin
+            last_seen <= 1'b1;
+            next_open <= !final_row && next_count != 8'd0;
+            next_span_end <= 7'(next_start + next_count_m1);
+          end
+          if (pop && saves_ahead != '0) begin
+            saves_ahead <= saves_ahead - 1'b1;
+          end
+        end
+      end
+
+      // Queue the saves of this write, a corner word for both areas
+      assign push = col_save | row_save;
+      assign pop = save_grant[s] & save_last_part[s];
+      assign queue_count_next = queue_count + SAVE_COUNT_BITS'(push) - SAVE_COUNT_BITS'(pop);
+
+      always_ff @(posedge gclk) begin
+        if (push) begin
+          queue_data[queue_write] <= ring_wr_data[s];
+          queue_col[queue_write] <= col_save;
+          queue_col_address[queue_write] <= col_offset + word;
+          queue_row[queue_write] <= row_save;
+          queue_row_address[queue_write] <= row_offset + word;
+        end
+      end
+
+      always_ff @(posedge gclk) begin
+        if (!rst_n) begin
+          queue_read <= '0;
+          queue_write <= '0;
+          queue_count <= '0;
+          head_col_done <= 1'b0;
+        end else begin
+          if (push) begin
+            queue_write <= SAVE_POINTER_BITS'((32'(queue_write) + 1) % SAVE_DEPTH);
+          end
+          if (pop) begin
+            queue_read <= SAVE_POINTER_BITS'((32'(queue_read) + 1) % SAVE_DEPTH);
+          end
+          queue_count <= queue_count_next;
+          if (pop) begin
+            head_col_done <= 1'b0;
+          end else if (save_grant[s]) begin
+            head_col_done <= 1'b1;
+          end
+        end
+      end
+
+      assign head_col_part = queue_col[queue_read] & ~head_col_done;
+      assign save_pending[s] = (queue_count != '0);
+      assign save_address[s] = head_col_part ? queue_col_address[queue_read] : queue_row_address[queue_read];
+      assign save_data[s] = queue_data[queue_read];
+      assign save_last_part[s] = ~(head_col_part & queue_row[queue_read]);
+
+      // Request restore reads once the saves before the row are written
+      assign restore_pending[s] = state == ACTIVE && issue_left != 8'd0 && saves_ahead == '0
+                                  && restore_credit[CACHE];
+      assign restore_address[s] = issue_address;
+      assign restore_issue_word[s] = issue_word[6:0];
+      assign restore_issue_row_end[s] = (issue_left == 8'd1);
+
+      // Report the tile once its last saves are written
+      logic [1:0][SAVE_COUNT_BITS-1:0] done_left;
+      logic                            done_now;
+
+      always_comb begin
+        for (int mark = 0; mark < 2; mark++) begin
+          done_left[mark] = done_ahead[mark];
+          if (pop && done_ahead[mark] != '0) begin
+            done_left[mark] = done_ahead[mark] - 1'b1;
+          end
+        end
+      end
+
+      assign done_now = done_pending[0] && done_ahead[0] == '0;
+
+      always_ff @(posedge gclk) begin
+        if (!rst_n) begin
+          done_pending <= '0;
+          done_ahead <= '0;
+          ring_done[s] <= 1'b0;
+        end else begin
+          ring_done[s] <= done_now;
+          if (done_now) begin
+            done_pending <= {1'b0, done_pending[1]};
+            done_ahead <= {done_left[1], done_left[1]};
+            if (finish && done_pending[1]) begin
+              done_pending[1] <= 1'b1;
+              done_ahead[1] <= queue_count_next;
+            end else if (finish) begin
+              done_pending[0] <= 1'b1;
+              done_ahead[0] <= queue_count_next;
+            end
+          end else begin
+            done_ahead <= done_left;
+            if (finish && done_pending[0]) begin
+              done_pending[1] <= 1'b1;
+              done_ahead[1] <= queue_count_next;
+            end else if (finish) begin
+              done_pending[0] <= 1'b1;
+              done_ahead[0] <= queue_count_next;
+            end
+          end
+        end
+      end
+
+      // Export the row state to the crossbars
+      assign row_active[s] = (state == ACTIVE);
+      assign row_last_word[s] = row_last[6:0];
+      assign row_next_last_word[s] = next_last[6:0];
+      assign row_final[s] = final_row;
+      assign row_next_final[s] = next_final;
+      assign restore_span_valid[s] = (state == ACTIVE) && written_left != 8'd0;
+      assign restore_span_first[s] = span_first[6:0];
+      assign restore_span_last[s] = span_last;
+      assign next_span_valid[s] = (state == ACTIVE) && last_seen && next_open;
+      assign next_span_first[s] = next_start[6:0];
+      assign next_span_last[s] = next_span_end;
+      assign ring_busy[s] = (state != IDLE) || queue_count != '0 || done_pending != '0 || ring_done[s];
+    end else begin : g_plain
+      // The last ring never carries halos
+      always_ff @(posedge gclk) begin
+        if (!rst_n) begin
+          geom_take[s] <= 1'b0;
+        end else begin
+          geom_take[s] <= geom_valid[s] && !geom_take[s];
+        end
+      end
+
+      assign ring_done[s] = 1'b0;
+      assign ring_hold[s] = 1'b0;
+      assign row_active[s] = 1'b0;
+      assign row_last_word[s] = '0;
+      assign row_next_last_word[s] = '0;
+      assign row_final[s] = 1'b0;
+      assign row_next_final[s] = 1'b0;
+      assign restore_span_valid[s] = 1'b0;
+      assign restore_span_first[s] = '0;
+      assign restore_span_last[s] = '0;
+      assign next_span_valid[s] = 1'b0;
+      assign next_span_first[s] = '0;
+      assign next_span_last[s] = '0;
+      assign ring_busy[s] = 1'b0;
+
+      logic unused_plain;
+      assign unused_plain = ^{ring_wr_en[s], ring_wr_addr[s], ring_wr_data[s], ring_wr_restore[s],
+                              geom_width[s], geom_height[s], geom_ring_rows[s], geom_rx[s], geom_sx[s],
+                              geom_ry[s], geom_sy[s], geom_col_save_base[s], geom_col_restore_base[s],
+                              geom_row_base[s]};
+    end
+  end
+
+  for (genvar c = 0; c < CACHES; c++) begin : g_cache
+    logic [REQUESTERS-1:0]                      request;
+    logic [REQUESTERS-1:0]                      masked;
+    logic [REQUESTERS-1:0]                      grant;
+    logic [REQUESTERS-1:0]                      priority_mask;
+
+    // Restore reads in flight and returned
+    logic                                       read_issued;
+    logic [3:0]                                 read_issued_slot;
+    logic [6:0]                                 read_issued_word;
+    logic                                       read_issued_row_end;
+    logic                                       read_done;
+    logic [3:0]                                 read_done_slot;
+    logic [6:0]                                 read_done_word;
+    logic                                       read_done_row_end;
+    logic [RESTORE_DEPTH-1:0][3:0]              fifo_slot;
+    logic [RESTORE_DEPTH-1:0][6:0]              fifo_word;
+    logic [RESTORE_DEPTH-1:0]                   fifo_row_end;
+    logic [RESTORE_DEPTH-1:0][63:0]             fifo_data;
+    logic [RESTORE_POINTER_BITS-1:0]            fifo_read;
+    logic [RESTORE_POINTER_BITS-1:0]            fifo_write;
+    logic [RESTORE_COUNT_BITS-1:0]              fifo_count;
+
+    // Gather the requests of the slots that share this cache
+    always_comb begin
+      request = '0;
+      for (int member = 0; member < SLOTS_PER_CACHE; member++) begin
+        if (c + CACHES * member < HALO_RINGS) begin
+          request[2*member] = save_pending[c + CACHES * member];
+          request[2*member+1] = restore_pending[c + CACHES * member];
+        end
+      end
+    end
+
+    // Grant one access per cycle round robin
+    assign masked = request & priority_mask;
+    assign grant = (|masked) ? (masked & (~masked + 1'b1)) : (request & (~request + 1'b1));
+
+    always_ff @(posedge gclk) begin
+      if (!rst_n) begin
+        priority_mask <= '0;
+      end else if (|grant) begin
+        priority_mask <= ~((grant << 1) - 1'b1);
+      end
+    end
+
+    for (genvar member = 0; member < SLOTS_PER_CACHE; member++) begin : g_member
+      assign member_save_grant[c][member] = grant[2*member];
+      assign member_restore_grant[c][member] = grant[2*member+1];
+    end
+
+    // Register the cache inputs in the controller channel
+    always_ff @(posedge gclk) begin
+      if (!rst_n) begin
+        cache_en[c] <= 1'b0;
+        cache_we[c] <= 1'b0;
+        read_issued <= 1'b0;
+        read_done <= 1'b0;
+      end else begin
+        cache_en[c] <= |grant;
+        cache_we[c] <= 1'b0;
+        read_issued <= 1'b0;
+        for (int member = 0; member < SLOTS_PER_CACHE; member++) begin
+          if (grant[2*member]) begin
+            cache_we[c] <= 1'b1;
+          end
+          if (grant[2*member+1]) begin
+            read_issued <= 1'b1;
+          end
+        end
+        read_done <= read_issued;
+      end
+    end
+
+    always_ff @(posedge gclk) begin
+      for (int member = 0; member < SLOTS_PER_CACHE; member++) begin
+        if (c + CACHES * member < HALO_RINGS) begin
+          if (grant[2*member]) begin
+            cache_addr[c] <= save_address[c + CACHES * member];
+            cache_wdata[c] <= save_data[c + CACHES * member];
+          end
+          if (grant[2*member+1]) begin
+            cache_addr[c] <= restore_address[c + CACHES * member];
+            read_issued_slot <= 4'(c + CACHES * member);
+            read_issued_word <= restore_issue_word[c + CACHES * member];
+            read_issued_row_end <= restore_issue_row_end[c + CACHES * member];
+          end
+        end
+      end
+      read_done_slot <= read_issued_slot;
+      read_done_word <= read_issued_word;
+      read_done_row_end <= read_issued_row_end;
+    end
+
+    // Hold returned restores until the ring's write port takes them
+    always_ff @(posedge gclk) begin
+      if (read_done) begin
+        fifo_slot[fifo_write] <= read_done_slot;
+        fifo_word[fifo_write] <= read_done_word;
+        fifo_row_end[fifo_write] <= read_done_row_end;
+        fifo_data[fifo_write] <= cache_rdata[c];
+      end
+    end
+
+    always_ff @(posedge gclk) begin
+      if (!rst_n) begin
+        fifo_read <= '0;
+        fifo_write <= '0;
+        fifo_count <= '0;
+      end else begin
+        if (read_done) begin
+          fifo_write <= RESTORE_POINTER_BITS'((32'(fifo_write) + 1) % RESTORE_DEPTH);
+        end
+        if (restore_grant[c]) begin
+          fifo_read <= RESTORE_POINTER_BITS'((32'(fifo_read) + 1) % RESTORE_DEPTH);
+        end
+        fifo_count <= fifo_count + RESTORE_COUNT_BITS'(read_done) - RESTORE_COUNT_BITS'(restore_grant[c]);
+      end
+    end
+
+    assign restore_credit[c] = (32'(fifo_count) + 32'(read_issued) + 32'(read_done)) < RESTORE_DEPTH;
+    assign restore_valid[c] = (fifo_count != '0);
+    assign restore_slot[c] = fifo_slot[fifo_read];
+    assign restore_word[c] = fifo_word[fifo_read];
+    assign restore_row_end[c] = fifo_row_end[fifo_read];
+    assign restore_data[c] = fifo_data[fifo_read];
+    assign cache_busy[c] = cache_en[c] | read_issued | read_done | (fifo_count != '0);
+  end
+
+  // Keep the clock running through a tile and until every queue drains
+  always_ff @(posedge gclk) begin
+    if (!rst_n) begin
+      tile_in_flight_seen <= 1'b0;
+    end else begin
+      tile_in_flight_seen <= tile_in_flight;
+    end
+  end
+
+  // Nothing here runs on the ungated clock
+  logic unused_clock;
+  assign unused_clock = clk;
+
+  assign clock_enable = tile_in_flight | tile_in_flight_seen | (|geom_valid) | (|geom_take) | (|ring_busy)
+                      | (|cache_busy) | (|ring_hold);
 
 endmodule

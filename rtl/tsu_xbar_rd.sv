@@ -35,12 +35,280 @@ module tsu_xbar_rd #(
   output logic                                slot_error
 );
 
-  assign clock_enable = 1'b0;
-  assign arr_rd_ready = '0;
-  assign arr_rd_rvalid = '0;
-  assign arr_rd_rdata = '0;
-  assign ring_rd_en = '0;
-  assign ring_rd_addr = '0;
-  assign slot_error = 1'b0;
+  localparam int READ_DEPTH = 4;
+  localparam int POINTER_BITS = $clog2(READ_DEPTH);
+  localparam int COUNT_BITS = $clog2(READ_DEPTH + 1);
+  localparam int WRITES = LANES * WRITE_DEPTH;
+
+  // Lane queues, on the ungated clock
+  logic [LANES-1:0][READ_DEPTH-1:0]             entry_valid;
+  logic [LANES-1:0][READ_DEPTH-1:0][3:0]        entry_slot;
+  logic [LANES-1:0][READ_DEPTH-1:0][6:0]        entry_word;
+  logic [LANES-1:0][READ_DEPTH-1:0][SLOTS-1:0]  entry_target;
+  logic [LANES-1:0][READ_DEPTH-1:0]             entry_error;
+  logic [LANES-1:0][POINTER_BITS-1:0]           read_pointer;
+  logic [LANES-1:0][POINTER_BITS-1:0]           write_pointer;
+  logic [LANES-1:0][COUNT_BITS-1:0]             count;
+  logic [LANES-1:0]                             ready;
+  logic [LANES-1:0]                             push;
+  logic [LANES-1:0]                             pop;
+  logic [LANES-1:0]                             drop;
+
+  logic [LANES-1:0]                             head_valid;
+  logic [LANES-1:0][3:0]                        head_slot;
+  logic [LANES-1:0][6:0]                        head_word;
+  logic [LANES-1:0][SLOTS-1:0]                  head_target;
+  logic [LANES-1:0]                             head_error;
+  logic [LANES-1:0]                             head_hold;
+  logic [LANES-1:0][LANES-1:0]                  same_word;
+
+  // Arbitration and return pipeline, on the gated clock
+  logic [SLOTS-1:0][LANES-1:0]                  request;
+  logic [SLOTS-1:0][LANES-1:0]                  winner;
+  logic [SLOTS-1:0][LANES-1:0]                  grant;
+  logic [SLOTS-1:0][LANES-1:0]                  priority_mask;
+  logic [SLOTS-1:0]                             ring_read_done;
+  logic [SLOTS-1:0][63:0]                       ring_data;
+
+  logic [LANES-1:0]                             lane_granted;
+  logic [LANES-1:0][3:0]                        stage_valid;
+  logic [LANES-1:0][3:0]                        stage_error;
+  logic [LANES-1:0][2:0][SLOTS-1:0]             stage_ring;
+  logic [LANES-1:0][63:0]                       mux_data;
+  logic [LANES-1:0]                             return_valid;
+  logic [LANES-1:0][63:0]                       return_data;
+  logic                                         rd_slot_error;
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+    logic [3:0] in_slot;
+    logic [6:0] in_word;
+    logic       word_conflict;
+    logic       row_conflict;
+    logic       span_conflict;
+    logic       restore_valid_mux;
+    logic [6:0] restore_first_mux;
+    logic [6:0] restore_last_mux;
+    logic       next_valid_mux;
+    logic [6:0] next_first_mux;
+    logic [6:0] next_last_mux;
+
+    assign in_slot = arr_rd_addr[11*lane+7 +: 4];
+    assign in_word = arr_rd_addr[11*lane +: 7];
+    assign push[lane] = arr_rd_valid[lane] & ready[lane];
+    assign drop[lane] = head_valid[lane] & head_error[lane];
+    assign pop[lane] = drop[lane] | lane_granted[lane];
+
+    // Select the head entry
+    assign head_valid[lane] = entry_valid[lane][read_pointer[lane]];
+    assign head_slot[lane] = entry_slot[lane][read_pointer[lane]];
+    assign head_word[lane] = entry_word[lane][read_pointer[lane]];
+    assign head_target[lane] = entry_target[lane][read_pointer[lane]];
+    assign head_error[lane] = entry_error[lane][read_pointer[lane]];
+
+    // Wait for any queued write to the same word
+    always_comb begin
+      word_conflict = 1'b0;
+      for (int write = 0; write < WRITES; write++) begin
+        if (wr_queue_valid[write] && wr_queue_addr[write] == {head_slot[lane], head_word[lane]}) begin
+          word_conflict = 1'b1;
+        end
+      end
+    end
+
+    // Wait for a write that completes a row, and for restores still to be written
+    always_comb begin
+      row_conflict = 1'b0;
+      restore_valid_mux = 1'b0;
+      restore_first_mux = '0;
+      restore_last_mux = '0;
+      next_valid_mux = 1'b0;
+      next_first_mux = '0;
+      next_last_mux = '0;
+      for (int s = 0; s < SLOTS; s++) begin
+        if (head_target[lane][s]) begin
+          row_conflict = row_conflict | wr_row_end[s];
+          restore_valid_mux = restore_valid_mux | restore_span_valid[s];
+          restore_first_mux = restore_first_mux | restore_span_first[s];
+          restore_last_mux = restore_last_mux | restore_span_last[s];
+          next_valid_mux = next_valid_mux | next_span_valid[s];
+          next_first_mux = next_first_mux | next_span_first[s];
+          next_last_mux = next_last_mux | next_span_last[s];
+        end
+      end
+    end
+
+    assign span_conflict = (restore_valid_mux && head_word[lane] >= restore_first_mux
+                            && head_word[lane] <= restore_last_mux)
+                         | (next_valid_mux && head_word[lane] >= next_first_mux
+                            && head_word[lane] <= next_last_mux);
+    assign head_hold[lane] = word_conflict | row_conflict | span_conflict;
+
+    for (genvar other = 0; other < LANES; other++) begin : g_same
+      assign same_word[lane][other] = (head_word[lane] == head_word[other]);
+    end
+
+    // Store an accepted read
+    always_ff @(posedge clk) begin
+      if (push[lane]) begin
+        entry_slot[lane][write_pointer[lane]] <= in_slot;
+        entry_word[lane][write_pointer[lane]] <= in_word;
+        entry_error[lane][write_pointer[lane]] <= (32'(in_slot) >= SLOTS);
+        for (int s = 0; s < SLOTS; s++) begin
+          entry_target[lane][write_pointer[lane]][s] <= (32'(in_slot) == s);
+        end
+      end
+    end
+
+    // Track occupancy and the registered ready
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        entry_valid[lane] <= '0;
+        read_pointer[lane] <= '0;
+        write_pointer[lane] <= '0;
+        count[lane] <= '0;
+        ready[lane] <= 1'b0;
+      end else begin
+        if (push[lane]) begin
+          entry_valid[lane][write_pointer[lane]] <= 1'b1;
+          write_pointer[lane] <= POINTER_BITS'((32'(write_pointer[lane]) + 1) % READ_DEPTH);
+        end
+        if (pop[lane]) begin
+          entry_valid[lane][read_pointer[lane]] <= 1'b0;
+          read_pointer[lane] <= POINTER_BITS'((32'(read_pointer[lane]) + 1) % READ_DEPTH);
+        end
+        count[lane] <= count[lane] + COUNT_BITS'(push[lane]) - COUNT_BITS'(pop[lane]);
+        ready[lane] <= (32'(count[lane]) + 32'(push[lane]) - 32'(pop[lane])) < READ_DEPTH;
+      end
+    end
+
+    assign arr_rd_ready[lane] = ready[lane] & rst_n;
+
+    always_comb begin
+      lane_granted[lane] = 1'b0;
+      for (int s = 0; s < SLOTS; s++) begin
+        lane_granted[lane] = lane_granted[lane] | grant[s][lane];
+      end
+    end
+
+    // Carry the read to its ring's data register
+    always_ff @(posedge gclk) begin
+      if (!rst_n) begin
+        stage_valid[lane] <= '0;
+        stage_error[lane] <= '0;
+      end else begin
+        stage_valid[lane] <= {stage_valid[lane][2:0], pop[lane]};
+        stage_error[lane] <= {stage_error[lane][2:0], drop[lane]};
+      end
+    end
+
+    always_ff @(posedge gclk) begin
+      stage_ring[lane] <= {stage_ring[lane][1:0], head_target[lane]};
+    end
+
+    // Select the ring's data in the read multiplexer
+    always_ff @(posedge gclk) begin
+      if (stage_valid[lane][2]) begin
+        mux_data[lane] <= '0;
+        if (!stage_error[lane][2]) begin
+          for (int s = 0; s < SLOTS; s++) begin
+            if (stage_ring[lane][2][s]) begin
+              mux_data[lane] <= ring_data[s];
+            end
+          end
+        end
+      end
+    end
+
+    // Return in order at the lane
+    always_ff @(posedge gclk) begin
+      if (!rst_n) begin
+        return_valid[lane] <= 1'b0;
+      end else begin
+        return_valid[lane] <= stage_valid[lane][3];
+      end
+    end
+
+    always_ff @(posedge gclk) begin
+      if (stage_valid[lane][3]) begin
+        return_data[lane] <= mux_data[lane];
+      end
+    end
+
+    assign arr_rd_rvalid[lane] = return_valid[lane] & rst_n;
+    assign arr_rd_rdata[64*lane +: 64] = return_data[lane];
+  end
+
+  // Arbitrate each ring's read port
+  for (genvar s = 0; s < SLOTS; s++) begin : g_port
+    logic [LANES-1:0] masked;
+
+    always_comb begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        request[s][lane] = head_valid[lane] & head_target[lane][s] & ~head_hold[lane];
+      end
+    end
+
+    // Pick one lane round robin, then add the lanes that read the same word
+    assign masked = request[s] & priority_mask[s];
+    assign winner[s] = (|masked) ? (masked & (~masked + 1'b1)) : (request[s] & (~request[s] + 1'b1));
+
+    always_comb begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        grant[s][lane] = 1'b0;
+        for (int other = 0; other < LANES; other++) begin
+          if (winner[s][other] && same_word[lane][other]) begin
+            grant[s][lane] = request[s][lane];
+          end
+        end
+      end
+    end
+
+    always_ff @(posedge gclk) begin
+      if (!rst_n) begin
+        priority_mask[s] <= '0;
+      end else if (|winner[s]) begin
+        priority_mask[s] <= ~((winner[s] << 1) - 1'b1);
+      end
+    end
+
+    // Register the read port next to the macro
+    always_ff @(posedge gclk) begin
+      if (!rst_n) begin
+        ring_rd_en[s] <= 1'b0;
+        ring_read_done[s] <= 1'b0;
+      end else begin
+        ring_rd_en[s] <= |winner[s];
+        ring_read_done[s] <= ring_rd_en[s];
+      end
+    end
+
+    always_ff @(posedge gclk) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (winner[s][lane]) begin
+          ring_rd_addr[s] <= head_word[lane];
+        end
+      end
+    end
+
+    // Register the macro output
+    always_ff @(posedge gclk) begin
+      if (ring_read_done[s]) begin
+        ring_data[s] <= ring_rd_data[s];
+      end
+    end
+  end
+
+  // Report accesses to absent slots
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rd_slot_error <= 1'b0;
+      slot_error <= 1'b0;
+    end else begin
+      rd_slot_error <= |drop;
+      slot_error <= rd_slot_error | wr_slot_error;
+    end
+  end
+
+  assign clock_enable = (|entry_valid) | (|ring_rd_en) | (|ring_read_done) | (|stage_valid) | (|return_valid);
 
 endmodule

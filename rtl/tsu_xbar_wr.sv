@@ -40,16 +40,245 @@ module tsu_xbar_wr #(
   output logic                                wr_slot_error
 );
 
-  assign clock_enable = 1'b0;
-  assign arr_wr_ready = '0;
-  assign ring_wr_en = '0;
-  assign ring_wr_addr = '0;
-  assign ring_wr_data = '0;
-  assign ring_wr_restore = '0;
-  assign restore_grant = '0;
-  assign wr_queue_valid = '0;
-  assign wr_queue_addr = '0;
-  assign wr_row_end = '0;
-  assign wr_slot_error = 1'b0;
+  localparam int CACHES = 4;
+  localparam int POINTER_BITS = $clog2(WRITE_DEPTH);
+  localparam int COUNT_BITS = $clog2(WRITE_DEPTH + 1);
+  localparam int REQUESTERS = LANES + 1;
+  localparam int RESTORE = LANES;
+
+  // Lane queues, on the ungated clock
+  logic [LANES-1:0][WRITE_DEPTH-1:0]             entry_valid;
+  logic [LANES-1:0][WRITE_DEPTH-1:0][3:0]        entry_slot;
+  logic [LANES-1:0][WRITE_DEPTH-1:0][6:0]        entry_word;
+  logic [LANES-1:0][WRITE_DEPTH-1:0][SLOTS-1:0]  entry_target;
+  logic [LANES-1:0][WRITE_DEPTH-1:0]             entry_error;
+  logic [LANES-1:0][WRITE_DEPTH-1:0][63:0]       entry_data;
+  logic [LANES-1:0][POINTER_BITS-1:0]            read_pointer;
+  logic [LANES-1:0][POINTER_BITS-1:0]            write_pointer;
+  logic [LANES-1:0][COUNT_BITS-1:0]              count;
+  logic [LANES-1:0]                              ready;
+  logic [LANES-1:0]                              push;
+  logic [LANES-1:0]                              pop;
+  logic [LANES-1:0]                              drop;
+  logic [LANES-1:0]                              lane_granted;
+
+  logic [LANES-1:0]                              head_valid;
+  logic [LANES-1:0][6:0]                         head_word;
+  logic [LANES-1:0][SLOTS-1:0]                   head_target;
+  logic [LANES-1:0]                              head_error;
+  logic [LANES-1:0][63:0]                        head_data;
+  logic [LANES-1:0]                              head_row_end;
+  logic [LANES-1:0]                              head_tile_end;
+  logic [LANES-1:0][WRITE_DEPTH-1:0]             entry_row_end;
+
+  // Arbitration and write ports, on the gated clock
+  logic [SLOTS-1:0][REQUESTERS-1:0]              request;
+  logic [SLOTS-1:0][REQUESTERS-1:0]              grant;
+  logic [SLOTS-1:0][REQUESTERS-1:0]              priority_mask;
+  logic [SLOTS-1:0]                              port_row_end;
+  logic [SLOTS-1:0]                              port_tile_end;
+  logic [SLOTS-1:0]                              blocked;
+  logic                                          slot_error_pulse;
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+    logic [3:0] in_slot;
+    logic [6:0] in_word;
+
+    assign in_slot = arr_wr_addr[11*lane+7 +: 4];
+    assign in_word = arr_wr_addr[11*lane +: 7];
+    assign push[lane] = arr_wr_valid[lane] & ready[lane];
+    assign drop[lane] = head_valid[lane] & head_error[lane];
+    assign pop[lane] = drop[lane] | lane_granted[lane];
+
+    always_comb begin
+      lane_granted[lane] = 1'b0;
+      for (int s = 0; s < SLOTS; s++) begin
+        lane_granted[lane] = lane_granted[lane] | grant[s][lane];
+      end
+    end
+
+    // Select the head entry
+    assign head_valid[lane] = entry_valid[lane][read_pointer[lane]];
+    assign head_word[lane] = entry_word[lane][read_pointer[lane]];
+    assign head_target[lane] = entry_target[lane][read_pointer[lane]];
+    assign head_error[lane] = entry_error[lane][read_pointer[lane]];
+    assign head_data[lane] = entry_data[lane][read_pointer[lane]];
+    assign head_row_end[lane] = entry_row_end[lane][read_pointer[lane]];
+
+    // Flag a head that may complete the last row of its ring's tile
+    always_comb begin
+      head_tile_end[lane] = 1'b0;
+      for (int s = 0; s < SLOTS; s++) begin
+        if (head_target[lane][s] && row_active[s]) begin
+          if (head_word[lane] == row_last_word[s] && row_final[s]) begin
+            head_tile_end[lane] = 1'b1;
+          end
+          if (head_word[lane] == row_next_last_word[s] && row_next_final[s]) begin
+            head_tile_end[lane] = 1'b1;
+          end
+        end
+      end
+    end
+
+    // Flag every queued write that may complete a row of its ring
+    for (genvar entry = 0; entry < WRITE_DEPTH; entry++) begin : g_entry
+      always_comb begin
+        entry_row_end[lane][entry] = 1'b0;
+        for (int s = 0; s < SLOTS; s++) begin
+          if (entry_target[lane][entry][s] && row_active[s]) begin
+            if (entry_word[lane][entry] == row_last_word[s]) begin
+              entry_row_end[lane][entry] = 1'b1;
+            end
+            if (entry_word[lane][entry] == row_next_last_word[s]) begin
+              entry_row_end[lane][entry] = 1'b1;
+            end
+          end
+        end
+      end
+
+      assign wr_queue_valid[lane*WRITE_DEPTH+entry] = entry_valid[lane][entry] & ~entry_error[lane][entry];
+      assign wr_queue_addr[lane*WRITE_DEPTH+entry] = {entry_slot[lane][entry], entry_word[lane][entry]};
+    end
+
+    // Store an accepted write
+    always_ff @(posedge clk) begin
+      if (push[lane]) begin
+        entry_slot[lane][write_pointer[lane]] <= in_slot;
+        entry_word[lane][write_pointer[lane]] <= in_word;
+        entry_data[lane][write_pointer[lane]] <= arr_wr_data[64*lane +: 64];
+        entry_error[lane][write_pointer[lane]] <= (32'(in_slot) >= SLOTS);
+        for (int s = 0; s < SLOTS; s++) begin
+          entry_target[lane][write_pointer[lane]][s] <= (32'(in_slot) == s);
+        end
+      end
+    end
+
+    // Track occupancy and the registered ready
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        entry_valid[lane] <= '0;
+        read_pointer[lane] <= '0;
+        write_pointer[lane] <= '0;
+        count[lane] <= '0;
+        ready[lane] <= 1'b0;
+      end else begin
+        if (push[lane]) begin
+          entry_valid[lane][write_pointer[lane]] <= 1'b1;
+          write_pointer[lane] <= POINTER_BITS'((32'(write_pointer[lane]) + 1) % WRITE_DEPTH);
+        end
+        if (pop[lane]) begin
+          entry_valid[lane][read_pointer[lane]] <= 1'b0;
+          read_pointer[lane] <= POINTER_BITS'((32'(read_pointer[lane]) + 1) % WRITE_DEPTH);
+        end
+        count[lane] <= count[lane] + COUNT_BITS'(push[lane]) - COUNT_BITS'(pop[lane]);
+        ready[lane] <= (32'(count[lane]) + 32'(push[lane]) - 32'(pop[lane])) < WRITE_DEPTH;
+      end
+    end
+
+    assign arr_wr_ready[lane] = ready[lane] & rst_n;
+  end
+
+  // Arbitrate each ring's write port
+  for (genvar s = 0; s < SLOTS; s++) begin : g_port
+    localparam int CACHE = s % CACHES;
+
+    logic [REQUESTERS-1:0] masked;
+    logic                  restore_request;
+
+    assign blocked[s] = ring_hold[s] | port_tile_end[s];
+    assign restore_request = restore_valid[CACHE] & (32'(restore_slot[CACHE]) == s);
+
+    always_comb begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        request[s][lane] = head_valid[lane] & head_target[lane][s] & ~blocked[s];
+      end
+      request[s][RESTORE] = restore_request & ~blocked[s];
+    end
+
+    // Grant round robin, starting after the last grant
+    assign masked = request[s] & priority_mask[s];
+    assign grant[s] = (|masked) ? (masked & (~masked + 1'b1)) : (request[s] & (~request[s] + 1'b1));
+
+    always_ff @(posedge gclk) begin
+      if (!rst_n) begin
+        priority_mask[s] <= '0;
+      end else if (|grant[s]) begin
+        priority_mask[s] <= ~((grant[s] << 1) - 1'b1);
+      end
+    end
+
+    // Register the write port next to the macro
+    always_ff @(posedge gclk) begin
+      if (!rst_n) begin
+        ring_wr_en[s] <= 1'b0;
+        ring_wr_restore[s] <= 1'b0;
+        port_row_end[s] <= 1'b0;
+        port_tile_end[s] <= 1'b0;
+      end else begin
+        ring_wr_en[s] <= |grant[s];
+        ring_wr_restore[s] <= grant[s][RESTORE];
+        port_row_end[s] <= 1'b0;
+        port_tile_end[s] <= 1'b0;
+        for (int lane = 0; lane < LANES; lane++) begin
+          if (grant[s][lane]) begin
+            port_row_end[s] <= head_row_end[lane];
+            port_tile_end[s] <= head_tile_end[lane];
+          end
+        end
+        if (grant[s][RESTORE]) begin
+          port_row_end[s] <= restore_row_end[CACHE];
+          port_tile_end[s] <= restore_row_end[CACHE] & row_final[s];
+        end
+      end
+    end
+
+    always_ff @(posedge gclk) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (grant[s][lane]) begin
+          ring_wr_addr[s] <= head_word[lane];
+          ring_wr_data[s] <= head_data[lane];
+        end
+      end
+      if (grant[s][RESTORE]) begin
+        ring_wr_addr[s] <= restore_word[CACHE];
+        ring_wr_data[s] <= restore_data[CACHE];
+      end
+    end
+
+    // Summarize row-completing writes for the read ordering
+    always_comb begin
+      wr_row_end[s] = port_row_end[s];
+      for (int lane = 0; lane < LANES; lane++) begin
+        for (int entry = 0; entry < WRITE_DEPTH; entry++) begin
+          if (entry_valid[lane][entry] && entry_target[lane][entry][s] && entry_row_end[lane][entry]) begin
+            wr_row_end[s] = 1'b1;
+          end
+        end
+      end
+    end
+  end
+
+  // Return restore grants to their caches
+  always_comb begin
+    restore_grant = '0;
+    for (int s = 0; s < SLOTS; s++) begin
+      if (grant[s][RESTORE]) begin
+        restore_grant[s % CACHES] = 1'b1;
+      end
+    end
+  end
+
+  // Report writes to absent slots
+  assign slot_error_pulse = |drop;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      wr_slot_error <= 1'b0;
+    end else begin
+      wr_slot_error <= slot_error_pulse;
+    end
+  end
+
+  assign clock_enable = (|entry_valid) | (|ring_wr_en) | (|restore_valid);
 
 endmodule
