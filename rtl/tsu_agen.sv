@@ -47,21 +47,23 @@ module tsu_agen #(
     end
   endfunction
 
-  function automatic count_t advance(count_t left, count_t bound);
+  // The outermost counter never reloads: the tile ends when it reaches zero
+  function automatic count_t advance(count_t left, logic [7:0] bound_i, logic [15:0] bound_x,
+                                     logic [15:0] bound_y);
     count_t next;
     next = left;
     if (left.i != '0) begin
       next.i = left.i - 8'd1;
     end else begin
-      next.i = bound.i;
+      next.i = bound_i;
       if (left.x != '0) begin
         next.x = left.x - 16'd1;
       end else begin
-        next.x = bound.x;
+        next.x = bound_x;
         if (left.y != '0) begin
           next.y = left.y - 16'd1;
         end else begin
-          next.y = bound.y;
+          next.y = bound_y;
           next.o = left.o - 8'd1;
         end
       end
@@ -69,7 +71,9 @@ module tsu_agen #(
     return next;
   endfunction
 
-  count_t           bound;
+  logic [7:0]       bound_i;
+  logic [15:0]      bound_x;
+  logic [15:0]      bound_y;
   count_t           left;
   count_t           next_bound;
   logic [3:0][31:0] inc;
@@ -114,17 +118,19 @@ module tsu_agen #(
 
   always_ff @(posedge gclk) begin
     if (load) begin
-      bound <= next_bound;
+      bound_i <= next_icb_m1;
+      bound_x <= next_w_m1;
+      bound_y <= next_h_m1;
       inc <= next_inc;
       addr <= next_start;
       addr_inc <= first_step[2] ? 32'h0 : next_inc[first_step[1:0]];
       addr_last <= first_step[2];
-      left <= advance(next_bound, next_bound);
+      left <= advance(next_bound, next_icb_m1, next_w_m1, next_h_m1);
     end else if (fire) begin
       addr <= addr + addr_inc;
       addr_inc <= step[2] ? 32'h0 : inc[step[1:0]];
       addr_last <= step[2];
-      left <= advance(left, bound);
+      left <= advance(left, bound_i, bound_x, bound_y);
     end
   end
 
@@ -179,8 +185,8 @@ module tsu_agen #(
 
   always_comb begin
     tail = left.o == '0 && left.y == '0
-           && (left.x == '0 || (left.x < 16'd16 && bound.i < 8'd15));
-    row_rest = 10'(left.x[3:0]) * 10'(bound.i[3:0] + 4'd1) + 10'(left.i);
+           && (left.x == '0 || (left.x < 16'd16 && bound_i < 8'd15));
+    row_rest = 10'(left.x[3:0]) * 10'(bound_i[3:0] + 4'd1) + 10'(left.i);
     remaining = 10'(out_valid) + 10'(skid_valid);
     if (gen_valid) begin
       remaining = remaining + (addr_last ? 10'd1 : row_rest + 10'd2);

@@ -14,7 +14,10 @@ module tsu_extent #(
   input  logic [7:0]                  walk_tcol,
   output logic                        walk_pending,
 
+  /* verilator lint_off UNUSEDSIGNAL */
+  // Already clamped below SLOTS
   input  logic [3:0]                  last_slot,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic [15:0]                 tile_w,
   input  logic [15:0]                 tile_h,
   input  logic [15:0]                 out_w,
@@ -110,6 +113,8 @@ module tsu_extent #(
   endfunction
 
   // One walk step: shift select, one add, clamp
+  /* verilator lint_off UNUSEDSIGNAL */
+  // Only the sign and the low 16 bits of each sum are used
   function automatic window_t window_of(range_t r, step_t k);
     window_t w;
     logic signed [19:0] start_sum;
@@ -130,6 +135,7 @@ module tsu_extent #(
     w.rw = right_sum[19] ? 16'sd0 : right_sum[15:0];
     return w;
   endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
 
   // Ranges of the slot before: halos reused there shrink its output range
   function automatic range_t range_before(window_t w, logic reuse, logic first);
@@ -466,10 +472,10 @@ module tsu_extent #(
   //   channel = -ICB_M1 * STRIDE0
   logic [15:0] w_m1;
   logic [15:0] h_m1;
-  word_t start_tree [START_LEVELS1 + 1][START_ROWS];
-  word_t column_tree [COLUMN_LEVELS1 + 1][COLUMN_ROWS];
-  word_t row_tree [ROW_LEVELS1 + 1][ROW_ROWS];
-  word_t channel_tree [CHANNEL_LEVELS1 + 1][CHANNEL_ROWS];
+  word_t start_tree [START_LEVELS1 + 1][START_ROWS] /* verilator split_var */;
+  word_t column_tree [COLUMN_LEVELS1 + 1][COLUMN_ROWS] /* verilator split_var */;
+  word_t row_tree [ROW_LEVELS1 + 1][ROW_ROWS] /* verilator split_var */;
+  word_t channel_tree [CHANNEL_LEVELS1 + 1][CHANNEL_ROWS] /* verilator split_var */;
 
   assign w_m1 = win_x.we - win_x.ws;
   assign h_m1 = win_y.we - win_y.ws;
@@ -549,18 +555,33 @@ module tsu_extent #(
     end
   end
 
+  for (genvar i = 0; i < START_ROWS1; i++) begin : start_hold
+    always_ff @(posedge gclk) begin
+      if (window_valid) begin
+        m1_start[i] <= start_tree[START_LEVELS1][i];
+      end
+    end
+  end
+
+  for (genvar i = 0; i < COLUMN_ROWS1; i++) begin : column_hold
+    always_ff @(posedge gclk) begin
+      if (window_valid) begin
+        m1_column[i] <= column_tree[COLUMN_LEVELS1][i];
+      end
+    end
+  end
+
+  for (genvar i = 0; i < ROW_ROWS1; i++) begin : row_hold
+    always_ff @(posedge gclk) begin
+      if (window_valid) begin
+        m1_row[i] <= row_tree[ROW_LEVELS1][i];
+      end
+    end
+  end
+
   always_ff @(posedge gclk) begin
     if (window_valid) begin
       m1_slot <= window_slot;
-      for (int i = 0; i < START_ROWS1; i++) begin
-        m1_start[i] <= start_tree[START_LEVELS1][i];
-      end
-      for (int i = 0; i < COLUMN_ROWS1; i++) begin
-        m1_column[i] <= column_tree[COLUMN_LEVELS1][i];
-      end
-      for (int i = 0; i < ROW_ROWS1; i++) begin
-        m1_row[i] <= row_tree[ROW_LEVELS1][i];
-      end
       m1_channel[0] <= channel_tree[CHANNEL_LEVELS1][0];
       m1_channel[1] <= channel_tree[CHANNEL_LEVELS1][1];
       m1_stride0 <= field_stride0;
@@ -576,9 +597,9 @@ module tsu_extent #(
   localparam int START_IN2 = START_ROWS1;
   localparam int COLUMN_IN2 = COLUMN_ROWS1 + 2;
   localparam int ROW_IN2 = ROW_ROWS1;
-  word_t start_tree2 [START_LEVELS2 + 1][START_IN2];
-  word_t column_tree2 [COLUMN_LEVELS2 + 1][COLUMN_IN2];
-  word_t row_tree2 [ROW_LEVELS2 + 1][ROW_IN2];
+  word_t start_tree2 [START_LEVELS2 + 1][START_IN2] /* verilator split_var */;
+  word_t column_tree2 [COLUMN_LEVELS2 + 1][COLUMN_IN2] /* verilator split_var */;
+  word_t row_tree2 [ROW_LEVELS2 + 1][ROW_IN2] /* verilator split_var */;
   word_t inc1_sum;
   word_t inc1_carry;
 
