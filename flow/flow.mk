@@ -1,0 +1,158 @@
+# TSU physical flow
+
+SHELL := /bin/bash
+
+include flow/settings.mk
+
+FLOW_DIR ?= build/flow
+FLOW_LIB := $(FLOW_DIR)/lib
+FLOW_LOG := $(FLOW_DIR)/logs
+FLOW_PLATFORM := $(FLOW_HOME)/platforms/asap7
+FLOW_STAMP := python3 scripts/flow_stamp.py
+FLOW_OPENROAD := openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit
+FLOW_OPENROAD_GUI := QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads $(FLOW_THREADS) -gui -exit
+FLOW_PYTHON := openroad -python -no_splash
+FLOW_RTL = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(FLOW_DESIGN))
+
+export TMPDIR := /tmp
+export FLOW_OUT := $(FLOW_DIR)
+export FLOW_LIB_DIR := $(FLOW_LIB)
+export FLOW_TOP := tsu
+export FLOW_SLOTS := $(SLOTS)
+export FLOW_THREADS
+export FLOW_SDC := sdc/tsu_flow.sdc
+export FLOW_DONT_USE
+export TSU_CORE_PERIOD_PS := $(CLOCK_PERIOD_PS)
+
+# Run a tool into its log, printing the lines that report progress
+define flow_run
+	set -o pipefail; $(1) 2>&1 | tee $(2) | { grep --line-buffered -E '$(3)' || true; }
+endef
+
+# Stop a stage on any timing warning, so that a constraint that matches nothing fails
+define flow_no_sta_warnings
+	@if grep -E '^\[WARNING STA-' $(1); then echo "flow: timing warnings in $(1)"; exit 1; fi
+endef
+
+.PHONY: flow flow-synth flow-floorplan flow-place flow-groute flow-ir flow-ci flow-report floorplan-check floorplan-check-fault FORCE
+FORCE:
+
+$(FLOW_DIR) $(FLOW_LOG):
+	mkdir -p $@
+
+# Run-time copies of the kit's Liberty, unpacked for ABC
+$(FLOW_LIB)/.unpacked: | $(FLOW_DIR)
+	mkdir -p $(FLOW_LIB)
+	for lib in $(FLOW_PLATFORM)/lib/NLDM/asap7sc7p5t_*_{LVT,SLVT,RVT}_{SS,TT,FF}_nldm_2*.lib*; do \
+	  name=$$(basename $$lib .gz); \
+	  if [[ $$lib == *.gz ]]; then zcat $$lib > $(FLOW_LIB)/$$name; else cp $$lib $(FLOW_LIB)/$$name; fi; \
+	done
+	touch $@
+
+# Synthesis
+$(FLOW_DIR)/1_synth.stamp: FORCE | $(FLOW_DIR)
+	@$(FLOW_STAMP) $@ $(FLOW_DESIGN) $(FLOW_RTL) flow/synth.tcl -- $(SLOTS) $(SYNTH_ABC_DELAY_PS) "$(SYNTH_DONT_USE)" "$(SYNTH_DONT_USE_FLOPS)"
+
+$(FLOW_DIR)/1_synth.v: $(FLOW_DIR)/1_synth.stamp $(FLOW_LIB)/.unpacked | $(FLOW_LOG)
+	@echo "flow: synthesis of $(FLOW_TOP) with SLOTS=$(SLOTS)"
+	set -o pipefail; FLOW_RTL="$(FLOW_RTL)" FLOW_ABC_DELAY_PS=$(SYNTH_ABC_DELAY_PS) \
+	  FLOW_DONT_USE="$(SYNTH_DONT_USE)" FLOW_DONT_USE_FLOPS="$(SYNTH_DONT_USE_FLOPS)" \
+	  FLOW_BLACKBOX_LIBS="$(FLOW_LIB)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib $(FLOW_PLATFORM)/lib/NLDM/fakeregfile_128x64.lib $(FLOW_PLATFORM)/lib/NLDM/fakeram_256x64.lib" \
+	  yosys -q -l $(FLOW_LOG)/1_synth.log -c flow/synth.tcl > /dev/null
+	@tail -3 $(FLOW_DIR)/1_synth_area.rpt
+
+# Floorplan: outline and scan flops, macros, pins, taps and grid
+$(FLOW_DIR)/2_floorplan.stamp: $(FLOW_DIR)/1_synth.v FORCE
+	@$(FLOW_STAMP) $@ $< flow/common.tcl flow/floorplan.tcl flow/macros.py flow/pins.py flow/power.tcl sdc/tsu_common.sdc sdc/tsu_flow.sdc -- \
+	  $(FLOORPLAN_UTILIZATION) $(FLOORPLAN_ASPECT) $(WEST_BAND_UM) $(GROUP_GAP_UM) $(PIN_CHANNEL_UM) $(STREET_UM) $(MACRO_HALO_UM) \
+	  $(PIN_MOUTH_UM) $(PIN_LAYER_WEST) $(PIN_LAYER_NORTH) $(PIN_LAYER_SOUTH) $(MESH_PITCH_UM) $(M5_PITCH_UM) $(MACRO_M5_PITCH_UM)
+
+$(FLOW_DIR)/2_floorplan.odb: $(FLOW_DIR)/2_floorplan.stamp
+	@echo "flow: floorplan"
+	$(call flow_run,FLOW_UTILIZATION=$(FLOORPLAN_UTILIZATION) FLOW_ASPECT=$(FLOORPLAN_ASPECT) \
+	  $(FLOW_OPENROAD) flow/floorplan.tcl,$(FLOW_LOG)/2_1_floorplan.log,^(floorplan|scan swap):)
+	$(call flow_run,FLOW_WEST_BAND=$(WEST_BAND_UM) FLOW_GROUP_GAP=$(GROUP_GAP_UM) FLOW_PIN_CHANNEL=$(PIN_CHANNEL_UM) \
+	  FLOW_STREET=$(STREET_UM) FLOW_MACRO_HALO=$(MACRO_HALO_UM) FLOW_PIN_MOUTH=$(PIN_MOUTH_UM) \
+	  $(FLOW_PYTHON) flow/macros.py $(FLOW_DIR)/2_1_floorplan.odb $(FLOW_DIR)/2_2_macros.odb,$(FLOW_LOG)/2_2_macros.log,^macros:)
+	$(call flow_run,FLOW_PIN_LAYER_WEST=$(PIN_LAYER_WEST) FLOW_PIN_LAYER_NORTH=$(PIN_LAYER_NORTH) FLOW_PIN_LAYER_SOUTH=$(PIN_LAYER_SOUTH) \
+	  $(FLOW_PYTHON) flow/pins.py $(FLOW_DIR)/2_2_macros.odb $(FLOW_DIR)/2_3_pins.odb,$(FLOW_LOG)/2_3_pins.log,^pins:)
+	$(call flow_run,FLOW_MACRO_HALO=$(MACRO_HALO_UM) FLOW_MESH_PITCH=$(MESH_PITCH_UM) FLOW_M5_PITCH=$(M5_PITCH_UM) \
+	  FLOW_MACRO_M5_PITCH=$(MACRO_M5_PITCH_UM) \
+	  $(FLOW_OPENROAD) flow/power.tcl,$(FLOW_LOG)/2_4_power.log,^power:|PSM-|TAP-)
+	$(call flow_no_sta_warnings,$(FLOW_LOG)/2_1_floorplan.log)
+
+# Global placement, scan chains by location, and the landing checks
+$(FLOW_DIR)/3_global.stamp: $(FLOW_DIR)/2_floorplan.odb FORCE
+	@$(FLOW_STAMP) $@ $< flow/common.tcl flow/global_place.tcl flow/scan_chains.py flow/checks.tcl sdc/tsu_common.sdc sdc/tsu_flow.sdc -- \
+	  $(PLACE_DENSITY) $(CELL_PAD_SITES) $(CORE_CHAINS) $(SCAN_STRIP_UM) "$(FLOW_DONT_USE)" $(CLOCK_PERIOD_PS)
+
+$(FLOW_DIR)/3_2_scan.odb: $(FLOW_DIR)/3_global.stamp
+	@echo "flow: global placement"
+	$(call flow_run,FLOW_PLACE_DENSITY=$(PLACE_DENSITY) FLOW_CELL_PAD=$(CELL_PAD_SITES) \
+	  $(FLOW_OPENROAD) flow/global_place.tcl,$(FLOW_LOG)/3_1_global_place.log,^global_place:|GPL-0(00[0-9]|10[0-9])|worst slack|tns)
+	$(call flow_no_sta_warnings,$(FLOW_LOG)/3_1_global_place.log)
+	$(call flow_run,FLOW_CORE_CHAINS=$(CORE_CHAINS) FLOW_SCAN_STRIP=$(SCAN_STRIP_UM) \
+	  $(FLOW_PYTHON) flow/scan_chains.py $(FLOW_DIR)/3_1_global_place.odb $(FLOW_DIR)/3_2_scan.tmp.odb $(FLOW_DIR)/3_scan_chains.rpt \
+	 ,$(FLOW_LOG)/3_2_scan.log,^scan_chains:)
+	$(call flow_run,$(FLOW_OPENROAD) flow/checks.tcl,$(FLOW_LOG)/3_3_checks.log,^checks:|^Warning|^Error|PSM-)
+	$(call flow_no_sta_warnings,$(FLOW_LOG)/3_3_checks.log)
+	mv $(FLOW_DIR)/3_2_scan.tmp.odb $@
+
+# Repair, legalization and timing repair
+$(FLOW_DIR)/3_place.stamp: $(FLOW_DIR)/3_2_scan.odb FORCE
+	@$(FLOW_STAMP) $@ $< flow/common.tcl flow/place.tcl flow/picture.tcl flow/report.tcl sdc/tsu_common.sdc sdc/tsu_flow.sdc -- \
+	  "$(FLOW_DONT_USE)" $(CLOCK_PERIOD_PS) $(ECO_PERIOD_PS) $(SETUP_MARGIN_PS)
+
+$(FLOW_DIR)/3_place.odb: $(FLOW_DIR)/3_place.stamp
+	@echo "flow: repair and detailed placement"
+	$(call flow_run,FLOW_ECO_PERIOD=$(ECO_PERIOD_PS) FLOW_SETUP_MARGIN=$(SETUP_MARGIN_PS) \
+	  $(FLOW_OPENROAD) flow/place.tcl,$(FLOW_LOG)/3_4_place.log,^place:|RSZ-00(3[4-9]|4[0-9])|DPL-|worst slack|tns)
+	$(call flow_no_sta_warnings,$(FLOW_LOG)/3_4_place.log)
+	$(call flow_run,$(FLOW_OPENROAD_GUI) flow/picture.tcl,$(FLOW_LOG)/3_5_picture.log,^picture:)
+	$(call flow_run,FLOW_REPORT_DB=$@ FLOW_REPORT_TAG=3_place_820 TSU_CORE_PERIOD_PS=$(CLOCK_PERIOD_PS) \
+	  $(FLOW_OPENROAD) flow/report.tcl,$(FLOW_LOG)/3_6_report_820.log,^report:)
+	$(call flow_run,FLOW_REPORT_DB=$@ FLOW_REPORT_TAG=3_place_850 TSU_CORE_PERIOD_PS=$(ECO_PERIOD_PS) \
+	  $(FLOW_OPENROAD) flow/report.tcl,$(FLOW_LOG)/3_6_report_850.log,^report:)
+
+# Global route of the placement for the congestion review
+$(FLOW_DIR)/3_groute.stamp: $(FLOW_DIR)/3_place.odb FORCE
+	@$(FLOW_STAMP) $@ $< flow/common.tcl flow/groute.tcl -- $(ROUTE_TOP_LAYER)
+
+$(FLOW_DIR)/3_groute.rpt: $(FLOW_DIR)/3_groute.stamp
+	@echo "flow: global route"
+	$(call flow_run,FLOW_ROUTE_TOP=$(ROUTE_TOP_LAYER) $(FLOW_OPENROAD_GUI) flow/groute.tcl,$(FLOW_LOG)/3_7_groute.log,^groute:|GRT-0(096|101|102|103|111)|[Oo]verflow)
+	grep -E 'Total|M[1-7] ' $(FLOW_LOG)/3_7_groute.log | tail -9 > $@
+
+# Static drop of the grid with the macro powers, fed from the bumps
+$(FLOW_DIR)/3_irdrop.stamp: $(FLOW_DIR)/3_place.odb FORCE
+	@$(FLOW_STAMP) $@ $< flow/common.tcl flow/irdrop.tcl -- $(BUMP_PITCH_UM) $(BUMP_PAD_UM) $(RING_MACRO_MW) $(CACHE_MACRO_MW)
+
+$(FLOW_DIR)/3_irdrop.rpt: $(FLOW_DIR)/3_irdrop.stamp
+	@echo "flow: static IR drop"
+	$(call flow_run,FLOW_CORNER=TT FLOW_BUMP_PITCH=$(BUMP_PITCH_UM) FLOW_BUMP_PAD=$(BUMP_PAD_UM) FLOW_RING_MW=$(RING_MACRO_MW) FLOW_CACHE_MW=$(CACHE_MACRO_MW) \
+	  $(FLOW_OPENROAD) flow/irdrop.tcl,$(FLOW_LOG)/3_8_irdrop.log,^irdrop:|PSM-)
+
+flow-synth: $(FLOW_DIR)/1_synth.v
+flow-floorplan: $(FLOW_DIR)/2_floorplan.odb
+flow-place: $(FLOW_DIR)/3_place.odb
+flow-groute: $(FLOW_DIR)/3_groute.rpt
+flow-ir: $(FLOW_DIR)/3_irdrop.rpt
+flow: flow-place flow-groute flow-ir floorplan-check
+
+# Synthesis through global placement, with the landing checks
+flow-ci: $(FLOW_DIR)/3_2_scan.odb
+	@echo "flow-ci: synthesis through global placement passed its checks"
+
+# Floorplan and scan targets on the placed database
+floorplan-check: $(FLOW_DIR)/3_place.odb
+	$(FLOW_PYTHON) scripts/floorplan_check.py $(FLOW_DIR)/3_place.odb
+
+# The check must fail on a database with one macro turned and one pin on the wrong edge
+floorplan-check-fault: $(FLOW_DIR)/3_place.odb
+	mkdir -p build/flow-scratch
+	$(FLOW_PYTHON) scripts/floorplan_check.py --damage $(FLOW_DIR)/3_place.odb build/flow-scratch/damaged.odb
+	@if $(FLOW_PYTHON) scripts/floorplan_check.py build/flow-scratch/damaged.odb; then \
+	  echo "floorplan-check-fault: the check passed a damaged database"; exit 1; \
+	else \
+	  echo "floorplan-check-fault: the check failed on the damaged database, as it must"; \
+	fi

@@ -1,0 +1,35 @@
+# TSU placement repair and legalization
+
+source [file join [file dirname [info script]] common.tcl]
+read_db $out/3_2_scan.odb
+read_sdc $::env(FLOW_SDC)
+set_dont_use $::env(FLOW_DONT_USE)
+source $platform/setRC.tcl
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+
+# Repair slew, capacitance and fanout, and split the tie cells
+repair_tie_fanout TIELOx1_ASAP7_75t_L/L
+repair_tie_fanout TIEHIx1_ASAP7_75t_L/H
+repair_design
+
+# Legalize
+detailed_placement
+optimize_mirroring
+check_placement
+
+# Repair setup at the slow corner with the derates in
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $::env(FLOW_SETUP_MARGIN) -repair_tns 100
+detailed_placement
+check_placement
+
+# Join the new cells to the supplies and check the rails
+global_connect
+foreach net {VDD VSS} {
+  check_power_grid -net $net
+}
+
+estimate_parasitics -placement
+puts "place: worst slack [format %.1f [expr {[sta::worst_slack_cmd max] * 1e12}]] ps, tns [format %.1f [expr {[sta::total_negative_slack_cmd max] * 1e12}]] ps"
+write_db $out/3_place.odb
