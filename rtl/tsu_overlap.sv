@@ -125,6 +125,7 @@ module tsu_overlap #(
       logic [7:0]                  next_start;
       logic [7:0]                  next_last;
       logic [7:0]                  row_restores_left;
+      logic                        lead_wraps;
 
       // Restores of the current row
       logic [7:0]                  row_restore_base;
@@ -276,6 +277,7 @@ module tsu_overlap #(
           next_start <= (geom_ring_rows[s] == 5'd1) ? 8'd0 : geom_width[s];
           next_last <= (geom_ring_rows[s] == 5'd1) ? geom_width[s] - 8'd1 : {geom_width[s][6:0], 1'b0} - 8'd1;
           row_restores_left <= geom_ry[s];
+          lead_wraps <= ({3'd0, geom_ring_rows[s]} <= geom_ry[s]);
           row_restore_base <= geom_row_base[s];
           col_restore_base <= geom_col_restore_base[s];
           issue_left <= (geom_ry[s] != 8'd0) ? geom_width[s] : geom_rx[s];
@@ -450,9 +452,11 @@ module tsu_overlap #(
       assign row_next_last_word[s] = next_last[6:0];
       assign row_final[s] = final_row;
       assign row_next_final[s] = next_final;
-      assign restore_span_valid[s] = (state == ACTIVE) && written_left != 8'd0;
-      assign restore_span_first[s] = span_first[6:0];
-      assign restore_span_last[s] = span_last;
+      // Hold reads past the restore pointer until the leading restored rows are written, because
+      // no array write orders them. Restored rows that wrap around the ring hold the whole ring.
+      assign restore_span_valid[s] = (state == ACTIVE) && (written_left != 8'd0 || row_restores_left != 8'd0);
+      assign restore_span_first[s] = (row_restores_left != 8'd0 && lead_wraps) ? 7'd0 : span_first[6:0];
+      assign restore_span_last[s] = (row_restores_left != 8'd0) ? 7'd127 : span_last;
       assign next_span_valid[s] = (state == ACTIVE) && last_seen && next_open;
       assign next_span_first[s] = next_start[6:0];
       assign next_span_last[s] = next_span_end;

@@ -45,6 +45,7 @@ module tsu_xbar_wr #(
   localparam int COUNT_BITS = $clog2(WRITE_DEPTH + 1);
   localparam int REQUESTERS = LANES + 1;
   localparam int RESTORE = LANES;
+  localparam int WRITES = LANES * WRITE_DEPTH;
 
   // Lane queues, on the ungated clock
   logic [LANES-1:0][WRITE_DEPTH-1:0]             entry_valid;
@@ -61,6 +62,10 @@ module tsu_xbar_wr #(
   logic [LANES-1:0]                              pop;
   logic [LANES-1:0]                              drop;
   logic [LANES-1:0]                              lane_granted;
+  logic [LANES-1:0][WRITE_DEPTH-1:0][WRITES-1:0] entry_wait;
+  logic [WRITES-1:0]                             entry_pop;
+  logic [LANES-1:0][10:0]                        in_addr;
+  logic [LANES-1:0]                              head_wait;
 
   logic [LANES-1:0]                              head_valid;
   logic [LANES-1:0][6:0]                         head_word;
@@ -84,8 +89,9 @@ module tsu_xbar_wr #(
     logic [3:0] in_slot;
     logic [6:0] in_word;
 
-    assign in_slot = arr_wr_addr[11*lane+7 +: 4];
-    assign in_word = arr_wr_addr[11*lane +: 7];
+    assign in_addr[lane] = arr_wr_addr[11*lane +: 11];
+    assign in_slot = in_addr[lane][10:7];
+    assign in_word = in_addr[lane][6:0];
     assign push[lane] = arr_wr_valid[lane] & ready[lane];
     assign drop[lane] = head_valid[lane] & head_error[lane];
     assign pop[lane] = drop[lane] | lane_granted[lane];
@@ -104,6 +110,7 @@ module tsu_xbar_wr #(
     assign head_error[lane] = entry_error[lane][read_pointer[lane]];
     assign head_data[lane] = entry_data[lane][read_pointer[lane]];
     assign head_row_end[lane] = entry_row_end[lane][read_pointer[lane]];
+    assign head_wait[lane] = |entry_wait[lane][read_pointer[lane]];
 
     // Flag a head that may complete the last row of its ring's tile
     always_comb begin
@@ -136,6 +143,7 @@ module tsu_xbar_wr #(
         end
       end
 
+      assign entry_pop[lane*WRITE_DEPTH+entry] = pop[lane] && 32'(read_pointer[lane]) == entry;
       assign wr_queue_valid[lane*WRITE_DEPTH+entry] = entry_valid[lane][entry] & ~entry_error[lane][entry];
       assign wr_queue_addr[lane*WRITE_DEPTH+entry] = {entry_slot[lane][entry], entry_word[lane][entry]};
     end
@@ -149,6 +157,31 @@ module tsu_xbar_wr #(
         entry_error[lane][write_pointer[lane]] <= (32'(in_slot) >= SLOTS);
         for (int s = 0; s < SLOTS; s++) begin
           entry_target[lane][write_pointer[lane]][s] <= (32'(in_slot) == s);
+        end
+      end
+    end
+
+    // Keep writes to one word in the order of acceptance across lanes. An accepted write waits for
+    // every older write to its word on the other lanes, and for one accepted in the same cycle on a
+    // lower lane, so that two writes to one word never pass each other in the lane queues.
+    always_ff @(posedge clk) begin
+      for (int entry = 0; entry < WRITE_DEPTH; entry++) begin
+        if (push[lane] && 32'(write_pointer[lane]) == entry) begin
+          for (int other = 0; other < LANES; other++) begin
+            for (int older = 0; older < WRITE_DEPTH; older++) begin
+              entry_wait[lane][entry][other*WRITE_DEPTH+older] <= 1'b0;
+              if (other != lane && entry_valid[other][older] && !entry_pop[other*WRITE_DEPTH+older]
+                  && {entry_slot[other][older], entry_word[other][older]} == in_addr[lane]) begin
+                entry_wait[lane][entry][other*WRITE_DEPTH+older] <= 1'b1;
+              end
+              if (other < lane && push[other] && 32'(write_pointer[other]) == older
+                  && in_addr[other] == in_addr[lane]) begin
+                entry_wait[lane][entry][other*WRITE_DEPTH+older] <= 1'b1;
+              end
+            end
+          end
+        end else begin
+          entry_wait[lane][entry] <= entry_wait[lane][entry] & ~entry_pop;
         end
       end
     end
@@ -190,7 +223,7 @@ module tsu_xbar_wr #(
 
     always_comb begin
       for (int lane = 0; lane < LANES; lane++) begin
-        request[s][lane] = head_valid[lane] & head_target[lane][s] & ~blocked[s];
+        request[s][lane] = head_valid[lane] & head_target[lane][s] & ~head_wait[lane] & ~blocked[s];
       end
       request[s][RESTORE] = restore_request & ~blocked[s];
     end
