@@ -77,7 +77,7 @@ module tsu_extent #(
 
   // Per-slot constants of one direction, prepared a cycle ahead of the step
   typedef struct packed {
-    logic [1:0]         shift;
+    logic [3:0]         shift;
     logic signed [4:0]  start_offset;
     logic signed [4:0]  start_offset_plus;
     logic signed [16:0] end_offset;
@@ -94,16 +94,22 @@ module tsu_extent #(
 
   typedef logic [31:0] word_t;
 
-  function automatic logic signed [19:0] scaled(logic signed [15:0] value, logic [1:0] shift);
+  // Select the shifted coordinate with a one-hot stride to keep the select shallow
+  function automatic logic signed [19:0] scaled(logic signed [15:0] value, logic [3:0] shift);
     logic signed [19:0] wide;
+    logic signed [19:0] result;
     wide = 20'(value);
-    return wide <<< shift;
+    result = '0;
+    for (int k = 0; k < 4; k++) begin
+      result = result | ((wide <<< k) & {20{shift[k]}});
+    end
+    return result;
   endfunction
 
   function automatic step_t prepare(logic [1:0] shift, logic [3:0] pad, logic [15:0] kspan,
                                     logic [15:0] size);
     step_t k;
-    k.shift = shift;
+    k.shift = 4'b0001 << shift;
     k.start_offset = -5'(pad);
     k.start_offset_plus = 5'(5'd1 << shift) - 5'(pad);
     k.end_offset = 17'(kspan) - 17'(pad);
@@ -216,9 +222,6 @@ module tsu_extent #(
   word_t                    field_stride1;
   word_t                    field_stride2;
   word_t                    field_stride3;
-  word_t                    field_neg_stride0;
-  word_t                    field_neg_stride1;
-  word_t                    field_neg_stride2;
   logic [7:0]               field_icb_m1;
   logic [7:0]               field_ocb_m1;
 
@@ -253,15 +256,15 @@ module tsu_extent #(
   localparam int START_LEVELS1 = 4;
   localparam int START_ROWS1 = rows_after(START_ROWS, START_LEVELS1);
   localparam int START_LEVELS2 = 4;
-  localparam int COLUMN_ROWS = 17;
+  localparam int COLUMN_ROWS = 18;
   localparam int COLUMN_LEVELS1 = 2;
   localparam int COLUMN_ROWS1 = rows_after(COLUMN_ROWS, COLUMN_LEVELS1);
   localparam int COLUMN_LEVELS2 = 5;
-  localparam int ROW_ROWS = 18;
+  localparam int ROW_ROWS = 20;
   localparam int ROW_LEVELS1 = 2;
   localparam int ROW_ROWS1 = rows_after(ROW_ROWS, ROW_LEVELS1);
-  localparam int ROW_LEVELS2 = 4;
-  localparam int CHANNEL_ROWS = 8;
+  localparam int ROW_LEVELS2 = 5;
+  localparam int CHANNEL_ROWS = 9;
   localparam int CHANNEL_LEVELS1 = 4;
 
   logic                     m1_valid;
@@ -281,8 +284,8 @@ module tsu_extent #(
   logic [SLOT_BITS-1:0]     m2_slot;
   word_t                    m2_start [2];
   word_t                    m2_column [2];
-  word_t                    m2_row [2];
-  word_t                    m2_inc1;
+  word_t                    m2_total [2];
+  word_t                    m2_inc1 [2];
   word_t                    m2_stride0;
   logic [7:0]               m2_icb_m1;
   logic [7:0]               m2_ocb_m1;
@@ -399,9 +402,6 @@ module tsu_extent #(
       field_stride1 <= slot_stride[step_slot][1];
       field_stride2 <= slot_stride[step_slot][2];
       field_stride3 <= slot_stride[step_slot][3];
-      field_neg_stride0 <= -slot_stride[step_slot][0];
-      field_neg_stride1 <= -slot_stride[step_slot][1];
-      field_neg_stride2 <= -slot_stride[step_slot][2];
       field_icb_m1 <= slot_icb_m1[step_slot];
       field_ocb_m1 <= slot_ocb_m1[step_slot];
       ring_slot <= below;
@@ -466,10 +466,12 @@ module tsu_extent #(
   end
 
   // First multiplier stage: partial products and the first carry-save levels
-  //   start  = BASE + ws * STRIDE1 + ws_y * STRIDE2
-  //   column = STRIDE2 - (W - 1) * STRIDE1            (inc2 once the channel term is added)
-  //   row    = STRIDE3 - STRIDE2 - (H - 1) * STRIDE2  (inc3 - inc2)
+  //   start   = BASE + ws * STRIDE1 + ws_y * STRIDE2
+  //   column  = STRIDE2 - (W - 1) * STRIDE1            (inc2 once the channel term is added)
+  //   row     = STRIDE3 - STRIDE2 - (H - 1) * STRIDE2  (inc3 - inc2)
   //   channel = -ICB_M1 * STRIDE0
+  // A product with a negated stride n * -S is formed as the rows of n * ~S plus n itself,
+  // so that no adder sits in front of the partial products.
   logic [15:0] w_m1;
   logic [15:0] h_m1;
   word_t start_tree [START_LEVELS1 + 1][START_ROWS] /* verilator split_var */;
@@ -483,16 +485,20 @@ module tsu_extent #(
   for (genvar j = 0; j < 16; j++) begin : partial
     assign start_tree[0][j] = win_x.ws[j] ? field_stride1 << j : 32'h0;
     assign start_tree[0][16 + j] = win_y.ws[j] ? field_stride2 << j : 32'h0;
-    assign column_tree[0][j] = w_m1[j] ? field_neg_stride1 << j : 32'h0;
-    assign row_tree[0][j] = h_m1[j] ? field_neg_stride2 << j : 32'h0;
+    assign column_tree[0][j] = w_m1[j] ? ~field_stride1 << j : 32'h0;
+    assign row_tree[0][j] = h_m1[j] ? ~field_stride2 << j : 32'h0;
   end
   for (genvar j = 0; j < 8; j++) begin : channel_partial
-    assign channel_tree[0][j] = field_icb_m1[j] ? field_neg_stride0 << j : 32'h0;
+    assign channel_tree[0][j] = field_icb_m1[j] ? ~field_stride0 << j : 32'h0;
   end
   assign start_tree[0][32] = field_base;
-  assign column_tree[0][16] = field_stride2;
-  assign row_tree[0][16] = field_stride3;
-  assign row_tree[0][17] = field_neg_stride2;
+  assign column_tree[0][16] = 32'(w_m1);
+  assign column_tree[0][17] = field_stride2;
+  assign row_tree[0][16] = 32'(h_m1);
+  assign row_tree[0][17] = field_stride3;
+  assign row_tree[0][18] = ~field_stride2;
+  assign row_tree[0][19] = 32'd1;
+  assign channel_tree[0][8] = 32'(field_icb_m1);
 
   // Each carry-save level turns every three rows into two
   for (genvar l = 0; l < START_LEVELS1; l++) begin : start_level
@@ -602,6 +608,10 @@ module tsu_extent #(
   word_t row_tree2 [ROW_LEVELS2 + 1][ROW_IN2] /* verilator split_var */;
   word_t inc1_sum;
   word_t inc1_carry;
+  word_t total_sum;
+  word_t total_carry;
+  word_t total_sum2;
+  word_t total_carry2;
 
   for (genvar i = 0; i < START_IN2; i++) begin : start_in2
     assign start_tree2[0][i] = m1_start[i];
@@ -664,16 +674,30 @@ module tsu_extent #(
   assign inc1_sum = m1_stride1 ^ m1_channel[0] ^ m1_channel[1];
   assign inc1_carry = ((m1_stride1 & m1_channel[0]) | (m1_channel[1] & (m1_stride1 | m1_channel[0]))) << 1;
 
+  // inc3 = column + row, still in carry-save form
+  word_t column_final [2];
+  word_t row_final [2];
+
+  assign column_final[0] = column_tree2[COLUMN_LEVELS2][0];
+  assign column_final[1] = column_tree2[COLUMN_LEVELS2][1];
+  assign row_final[0] = row_tree2[ROW_LEVELS2][0];
+  assign row_final[1] = row_tree2[ROW_LEVELS2][1];
+  assign total_sum = column_final[0] ^ column_final[1] ^ row_final[0];
+  assign total_carry = ((column_final[0] & column_final[1]) | (row_final[0] & (column_final[0] | column_final[1]))) << 1;
+  assign total_sum2 = total_sum ^ total_carry ^ row_final[1];
+  assign total_carry2 = ((total_sum & total_carry) | (row_final[1] & (total_sum | total_carry))) << 1;
+
   always_ff @(posedge gclk) begin
     if (m1_valid) begin
       m2_slot <= m1_slot;
       m2_start[0] <= start_tree2[START_LEVELS2][0];
       m2_start[1] <= start_tree2[START_LEVELS2][1];
-      m2_column[0] <= column_tree2[COLUMN_LEVELS2][0];
-      m2_column[1] <= column_tree2[COLUMN_LEVELS2][1];
-      m2_row[0] <= row_tree2[ROW_LEVELS2][0];
-      m2_row[1] <= row_tree2[ROW_LEVELS2][1];
-      m2_inc1 <= inc1_sum + inc1_carry;
+      m2_column[0] <= column_final[0];
+      m2_column[1] <= column_final[1];
+      m2_total[0] <= total_sum2;
+      m2_total[1] <= total_carry2;
+      m2_inc1[0] <= inc1_sum;
+      m2_inc1[1] <= inc1_carry;
       m2_stride0 <= m1_stride0;
       m2_icb_m1 <= m1_icb_m1;
       m2_ocb_m1 <= m1_ocb_m1;
@@ -683,24 +707,14 @@ module tsu_extent #(
   end
 
   // Third stage: final adds into the slot's next-tile registers
-  word_t inc3_sum;
-  word_t inc3_carry;
-  word_t inc3_sum2;
-  word_t inc3_carry2;
-
-  assign inc3_sum = m2_column[0] ^ m2_column[1] ^ m2_row[0];
-  assign inc3_carry = ((m2_column[0] & m2_column[1]) | (m2_row[0] & (m2_column[0] | m2_column[1]))) << 1;
-  assign inc3_sum2 = inc3_sum ^ inc3_carry ^ m2_row[1];
-  assign inc3_carry2 = ((inc3_sum & inc3_carry) | (m2_row[1] & (inc3_sum | inc3_carry))) << 1;
-
   always_ff @(posedge gclk) begin
     for (int s = 0; s < SLOTS; s++) begin
       if (m2_valid && m2_slot == SLOT_BITS'(s)) begin
         next_start[s] <= m2_start[0] + m2_start[1];
         next_inc[s][0] <= m2_stride0;
-        next_inc[s][1] <= m2_inc1;
+        next_inc[s][1] <= m2_inc1[0] + m2_inc1[1];
         next_inc[s][2] <= m2_column[0] + m2_column[1];
-        next_inc[s][3] <= inc3_sum2 + inc3_carry2;
+        next_inc[s][3] <= m2_total[0] + m2_total[1];
         next_icb_m1[s] <= m2_icb_m1;
         next_w_m1[s] <= m2_w_m1;
         next_h_m1[s] <= m2_h_m1;
