@@ -17,7 +17,7 @@ TILE_WORDS = 2 + 4 * SLOTS + 4 * SLOTS
 # Groups of each run, with the tiles that the run sends
 RUNS = {
     "workload": [("workload", None)],
-    "apb": [("registers", None)],
+    "apb": [("registers", None), ("single", None)],
     "streams": [("streams", None), ("streams_wide_strides", None)],
     "halos": [("halo_wide_rows", None), ("halo_corners", 6), ("halo_recompute", None)],
     "lanes": [("lanes", None)],

@@ -160,4 +160,10 @@ def reset_traffic():
 
 
 ALL = ["workload", "halo_wide_rows", "halo_corners", "halo_recompute", "streams",
-       "streams_wide_strides", "lanes", "pointwise", "cache_rate", "reset_traffic"]
+       "streams_wide_strides", "lanes", "pointwise", "cache_rate", "reset_traffic", "single"]
+
+
+def single():
+    """One layer and one tile, for status checks."""
+    return group([layer(ksize=1, size=(4, 2), rows=1, reuse=False, base=0x0900_0000)],
+                 tile=(4, 2), out=(4, 2))

@@ -1,0 +1,2210 @@
+// TSU top-level testbench
+
+module tsu_tb;
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  localparam int SLOTS = 8;
+  localparam int LANES = 4;
+  localparam int MAX_TILES = 16;
+  localparam int CASE_WORDS = 8192;
+  localparam int SLOT_WORDS = 8;
+  localparam int TILE_WORDS = 2 + 8 * SLOTS;
+  localparam int QUEUE_DEPTH = 64;
+  localparam int MAX_ERRORS = 20;
+  localparam int MIN_READ_LATENCY = 5;
+  localparam real PCLK_PERIOD = 5.0;
+  localparam real PCLK_PHASE = 1.37;
+  localparam real PRESET_NS = 4.0 * PCLK_PERIOD;
+
+  // Read expectation kinds
+  localparam logic [1:0] READ_SHADOW = 2'd0;
+  localparam logic [1:0] READ_EXACT = 2'd1;
+  localparam logic [1:0] READ_ANY = 2'd2;
+
+  // Run options
+  string test_name;
+  string case_path;
+  real period_ns = 1.2195;
+  real core_reset_ns = 30.0;
+  int seed = 1;
+  int errors = 0;
+  int max_read_latency = 64;
+  int verbose = 0;
+  longint watchdog_ns = 400000;
+
+  // Ports
+  logic                  clk_core = 1'b0;
+  logic                  pclk = 1'b0;
+  logic                  core_rst_n = 1'b1;
+  logic                  presetn = 1'b1;
+  logic                  apb_psel = 1'b0;
+  logic                  apb_penable = 1'b0;
+  logic                  apb_pwrite = 1'b0;
+  logic [11:0]           apb_paddr = '0;
+  logic [31:0]           apb_pwdata = '0;
+  logic [3:0]            apb_pstrb = '0;
+  logic [31:0]           apb_prdata;
+  logic                  apb_pready;
+  logic                  apb_pslverr;
+  logic                  cmd_valid = 1'b0;
+  logic [47:0]           cmd_data = '0;
+  logic                  cmd_ready;
+  logic                  done_valid;
+  logic [15:0]           done_data;
+  logic                  done_ready = 1'b0;
+  logic [3:0]            arr_wr_valid;
+  logic [43:0]           arr_wr_addr;
+  logic [255:0]          arr_wr_data;
+  logic [3:0]            arr_wr_ready;
+  logic [3:0]            arr_rd_valid;
+  logic [43:0]           arr_rd_addr;
+  logic [3:0]            arr_rd_ready;
+  logic [3:0]            arr_rd_rvalid;
+  logic [255:0]          arr_rd_rdata;
+  logic [SLOTS-1:0]      as_valid;
+  logic [32*SLOTS-1:0]   as_addr;
+  logic [SLOTS-1:0]      as_ready = '0;
+  logic                  scan_en = 1'b0;
+  logic                  test_mode = 1'b0;
+  logic [16:0]           scan_in = '0;
+  logic [16:0]           scan_out;
+
+  tsu dut (
+    .clk_core    (clk_core),
+    .core_rst_n  (core_rst_n),
+    .pclk        (pclk),
+    .presetn     (presetn),
+    .apb_psel    (apb_psel),
+    .apb_penable (apb_penable),
+    .apb_pwrite  (apb_pwrite),
+    .apb_paddr   (apb_paddr),
+    .apb_pwdata  (apb_pwdata),
+    .apb_pstrb   (apb_pstrb),
+    .apb_prdata  (apb_prdata),
+    .apb_pready  (apb_pready),
+    .apb_pslverr (apb_pslverr),
+    .cmd_valid   (cmd_valid),
+    .cmd_data    (cmd_data),
+    .cmd_ready   (cmd_ready),
+    .done_valid  (done_valid),
+    .done_data   (done_data),
+    .done_ready  (done_ready),
+    .arr_wr_valid(arr_wr_valid),
+    .arr_wr_addr (arr_wr_addr),
+    .arr_wr_data (arr_wr_data),
+    .arr_wr_ready(arr_wr_ready),
+    .arr_rd_valid(arr_rd_valid),
+    .arr_rd_addr (arr_rd_addr),
+    .arr_rd_ready(arr_rd_ready),
+    .arr_rd_rvalid(arr_rd_rvalid),
+    .arr_rd_rdata(arr_rd_rdata),
+    .as_valid    (as_valid),
+    .as_addr     (as_addr),
+    .as_ready    (as_ready),
+    .scan_en     (scan_en),
+    .test_mode   (test_mode),
+    .scan_in     (scan_in),
+    .scan_out    (scan_out)
+  );
+
+  // ---------------------------------------------------------------------
+  // Clocks
+
+  initial begin : core_clock
+    #0.3;
+    forever begin
+      clk_core = 1'b1;
+      #(period_ns / 2.0);
+      clk_core = 1'b0;
+      #(period_ns / 2.0);
+    end
+  end
+
+  // Start pclk off any multiple of the core period
+  initial begin : apb_clock
+    #(PCLK_PHASE);
+    forever begin
+      pclk = 1'b1;
+      #(PCLK_PERIOD / 2.0);
+      pclk = 1'b0;
+      #(PCLK_PERIOD / 2.0);
+    end
+  end
+
+  int cycle = 0;
+  int pcycle = 0;
+
+  always @(posedge clk_core) cycle <= cycle + 1;
+  always @(posedge pclk) pcycle <= pcycle + 1;
+
+  // ---------------------------------------------------------------------
+  // Errors and the end of a run
+
+  task automatic fail(input string message);
+    errors++;
+    $display("ERROR %0.1f ns cycle %0d: %s", $realtime, cycle, message);
+    if (errors >= MAX_ERRORS) begin
+      $display("bench: stopping after %0d errors", errors);
+      $display("BENCH FAIL");
+      $finish;
+    end
+  endtask
+
+  task automatic finish_run();
+    if (errors == 0) begin
+      $display("bench: %s passed at %0.1f ns", test_name, $realtime);
+      $display("BENCH PASS");
+    end else begin
+      $display("bench: %s failed with %0d errors", test_name, errors);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  // ---------------------------------------------------------------------
+  // Case file
+
+  logic [31:0] image [CASE_WORDS];
+  int programs = 0;
+  int prog_off = 0;
+  int prog_writes = 0;
+  int prog_tiles = 0;
+  int layers = 1;
+
+  task automatic load_case();
+    for (int n = 0; n < CASE_WORDS; n++) image[n] = '0;
+    $readmemh(case_path, image);
+    if (image[0] !== 32'h54535543) begin
+      fail($sformatf("case file %s missing or not a case file", case_path));
+      finish_run();
+    end
+    programs = image[1];
+    $display("bench: case %s holds %0d groups", case_path, programs);
+  endtask
+
+  // Select a group of the case file
+  task automatic select_program(input int number);
+    if (number >= programs) begin
+      fail($sformatf("case file has no group %0d", number));
+      finish_run();
+    end
+    prog_off = image[2 + number];
+    if (image[prog_off] !== 32'h50524F47) begin
+      fail($sformatf("group %0d has no header", number));
+      finish_run();
+    end
+    prog_writes = image[prog_off + 1];
+    prog_tiles = image[prog_off + 2];
+    if (prog_tiles > MAX_TILES) begin
+      fail("group has too many tiles");
+      finish_run();
+    end
+  endtask
+
+  function automatic logic [31:0] slot_param(input int s, input int k);
+    return image[prog_off + 5 + s * SLOT_WORDS + k];
+  endfunction
+
+  function automatic int write_base();
+    return prog_off + 5 + SLOTS * SLOT_WORDS;
+  endfunction
+
+  function automatic logic [31:0] tile_word(input int t, input int k);
+    return image[write_base() + 2 * prog_writes + t * TILE_WORDS + k];
+  endfunction
+
+  function automatic logic [47:0] tile_command(input int t);
+    return {tile_word(t, 1)[15:0], tile_word(t, 0)};
+  endfunction
+
+  function automatic logic [31:0] slot_field(input int t, input int s, input int k);
+    return tile_word(t, 2 + 4 * s + k);
+  endfunction
+
+  function automatic logic [31:0] ring_field(input int t, input int r, input int k);
+    return tile_word(t, 2 + 4 * SLOTS + 4 * r + k);
+  endfunction
+
+  // Data that the array writes for one pixel, as the model defines it
+  function automatic logic [63:0] word_data(input int slot, input int x, input int y);
+    logic [63:0] value;
+    logic [3:0] slot_bits;
+    logic [19:0] x_bits;
+    logic [19:0] y_bits;
+    slot_bits = slot[3:0];
+    x_bits = x[19:0];
+    y_bits = y[19:0];
+    value = {20'b0, slot_bits, x_bits, y_bits};
+    value = value * 64'h9E3779B97F4A7C15;
+    return value ^ (value >> 29);
+  endfunction
+
+  // ---------------------------------------------------------------------
+  // Reset state seen at the clock edges
+
+  logic checking = 1'b0;
+  logic core_abort = 1'b0;
+  int core_high = 0;
+  int p_high = 0;
+  logic [1:0] core_pin_at_pclk = 2'b11;
+  real core_fall_ns = -1.0;
+  real core_rise_ns = -1.0;
+  int core_resets = 0;
+
+  always @(posedge clk_core) core_high <= core_rst_n ? core_high + 1 : 0;
+
+  always @(posedge pclk) begin
+    p_high <= presetn ? p_high + 1 : 0;
+    core_pin_at_pclk <= {core_pin_at_pclk[0], core_rst_n};
+  end
+
+  // ---------------------------------------------------------------------
+  // Lane drivers
+
+  logic        wr_valid [LANES];
+  logic [10:0] wr_addr [LANES];
+  logic [63:0] wr_data [LANES];
+  logic        rd_valid [LANES];
+  logic [10:0] rd_addr [LANES];
+  logic [1:0]  rd_mode [LANES];
+  logic [63:0] rd_expect [LANES];
+  logic        wr_claim [LANES];
+  logic        rd_claim [LANES];
+
+  always_comb begin
+    for (int l = 0; l < LANES; l++) begin
+      arr_wr_valid[l] = wr_valid[l];
+      arr_wr_addr[11*l +: 11] = wr_addr[l];
+      arr_wr_data[64*l +: 64] = wr_data[l];
+      arr_rd_valid[l] = rd_valid[l];
+      arr_rd_addr[11*l +: 11] = rd_addr[l];
+    end
+  end
+
+  initial begin
+    for (int l = 0; l < LANES; l++) begin
+      wr_valid[l] = 1'b0;
+      wr_addr[l] = '0;
+      wr_data[l] = '0;
+      rd_valid[l] = 1'b0;
+      rd_addr[l] = '0;
+      rd_mode[l] = READ_ANY;
+      rd_expect[l] = '0;
+      wr_claim[l] = 1'b0;
+      rd_claim[l] = 1'b0;
+    end
+  end
+
+  // ---------------------------------------------------------------------
+  // Shadow of the ring buffers and the per-lane read scoreboard
+
+  logic [63:0] shadow [SLOTS*128];
+  logic        shadow_known [SLOTS*128];
+  logic        slot_err_model = 1'b0;
+  int          slot_err_cycle = -1000;
+
+  typedef struct {
+    int          accepted;
+    logic [1:0]  mode;
+    logic [63:0] expected;
+    logic        has_alt;
+    logic [63:0] alt;
+    logic [3:0]  slot;
+    logic [6:0]  word;
+  } read_t;
+
+  read_t rq [LANES][QUEUE_DEPTH];
+  int rq_head [LANES];
+  int rq_tail [LANES];
+  int rd_accepted [LANES];
+  int rd_returned [LANES];
+  int wr_accepted [LANES];
+  int read_latency_max = 0;
+  int reads_checked = 0;
+  int reads_unchecked = 0;
+  logic wr_ready_fell [LANES];
+
+  task automatic forget_shadow();
+    for (int n = 0; n < SLOTS * 128; n++) shadow_known[n] = 1'b0;
+  endtask
+
+  task automatic flush_lanes();
+    for (int l = 0; l < LANES; l++) begin
+      rq_head[l] = 0;
+      rq_tail[l] = 0;
+      rd_accepted[l] = 0;
+      rd_returned[l] = 0;
+      wr_accepted[l] = 0;
+    end
+  endtask
+
+  initial begin
+    forget_shadow();
+    flush_lanes();
+    for (int l = 0; l < LANES; l++) wr_ready_fell[l] = 1'b0;
+  end
+
+  // Later writes to a word that a pending read names may or may not be seen
+  task automatic note_later_write(input logic [3:0] slot, input logic [6:0] word, input logic [63:0] data);
+    for (int l = 0; l < LANES; l++) begin
+      for (int n = rq_head[l]; n != rq_tail[l]; n = (n + 1) % QUEUE_DEPTH) begin
+        if (rq[l][n].slot == slot && rq[l][n].word == word && rq[l][n].mode != READ_ANY) begin
+          if (!rq[l][n].has_alt) begin
+            rq[l][n].has_alt = 1'b1;
+            rq[l][n].alt = data;
+          end else if (rq[l][n].alt != data) begin
+            rq[l][n].mode = READ_ANY;
+          end
+        end
+      end
+    end
+  endtask
+
+  task automatic monitor_lanes();
+    logic [3:0]  slot;
+    logic [6:0]  word;
+    int          index;
+    int          seen [LANES];
+    read_t       entry;
+    logic [63:0] data;
+
+    // Writes first, since a read in the same cycle sees them
+    for (int l = 0; l < LANES; l++) seen[l] = -1;
+    for (int l = 0; l < LANES; l++) begin
+      if (wr_valid[l] && !arr_wr_ready[l]) wr_ready_fell[l] = 1'b1;
+      if (wr_valid[l] && arr_wr_ready[l]) begin
+        slot = wr_addr[l][10:7];
+        word = wr_addr[l][6:0];
+        wr_accepted[l]++;
+        if (verbose > 1) $display("trace cycle %0d: lane %0d write slot %0d word %0d data %016h", cycle, l, slot, word, wr_data[l]);
+        if (slot >= SLOTS) begin
+          slot_err_model = 1'b1;
+          slot_err_cycle = cycle;
+        end else begin
+          index = slot * 128 + word;
+          note_later_write(slot, word, wr_data[l]);
+          shadow[index] = wr_data[l];
+          shadow_known[index] = 1'b1;
+          for (int other = 0; other < l; other++) begin
+            if (seen[other] == index) shadow_known[index] = 1'b0;
+          end
+          seen[l] = index;
+        end
+      end
+    end
+
+    // Reads accepted at this edge
+    for (int l = 0; l < LANES; l++) begin
+      if (rd_valid[l] && arr_rd_ready[l]) begin
+        slot = rd_addr[l][10:7];
+        word = rd_addr[l][6:0];
+        if (verbose > 1) $display("trace cycle %0d: lane %0d read slot %0d word %0d", cycle, l, slot, word);
+        entry.accepted = cycle;
+        entry.slot = slot;
+        entry.word = word;
+        entry.has_alt = 1'b0;
+        entry.alt = '0;
+        entry.mode = rd_mode[l];
+        entry.expected = rd_expect[l];
+        if (slot >= SLOTS) begin
+          slot_err_model = 1'b1;
+          slot_err_cycle = cycle;
+          entry.mode = READ_EXACT;
+          entry.expected = '0;
+        end else if (entry.mode == READ_SHADOW) begin
+          index = slot * 128 + word;
+          if (shadow_known[index]) entry.expected = shadow[index];
+          else entry.mode = READ_ANY;
+        end
+        if ((rq_tail[l] + 1) % QUEUE_DEPTH == rq_head[l]) begin
+          fail($sformatf("lane %0d has more than %0d reads outstanding", l, QUEUE_DEPTH - 1));
+        end else begin
+          rq[l][rq_tail[l]] = entry;
+          rq_tail[l] = (rq_tail[l] + 1) % QUEUE_DEPTH;
+        end
+        rd_accepted[l]++;
+      end
+    end
+
+    // Returns, in order on each lane
+    for (int l = 0; l < LANES; l++) begin
+      if (arr_rd_rvalid[l]) begin
+        data = arr_rd_rdata[64*l +: 64];
+        if (rq_head[l] == rq_tail[l]) begin
+          fail($sformatf("lane %0d returns read data with no read outstanding", l));
+        end else begin
+          entry = rq[l][rq_head[l]];
+          rq_head[l] = (rq_head[l] + 1) % QUEUE_DEPTH;
+          rd_returned[l]++;
+          if (cycle - entry.accepted < MIN_READ_LATENCY + 1) begin
+            fail($sformatf("lane %0d read of slot %0d word %0d accepted at cycle %0d returns after %0d cycles",
+                           l, entry.slot, entry.word, entry.accepted, cycle - entry.accepted - 1));
+          end
+          if (cycle - entry.accepted > max_read_latency) begin
+            fail($sformatf("lane %0d read of slot %0d word %0d accepted at cycle %0d returns after %0d cycles",
+                           l, entry.slot, entry.word, entry.accepted, cycle - entry.accepted - 1));
+          end
+          if (cycle - entry.accepted - 1 > read_latency_max) read_latency_max = cycle - entry.accepted - 1;
+          if (entry.mode == READ_ANY) begin
+            reads_unchecked++;
+          end else begin
+            reads_checked++;
+            assert (data == entry.expected || (entry.has_alt && data == entry.alt))
+            else fail($sformatf("lane %0d read of slot %0d word %0d accepted at cycle %0d returns %016h, expected %016h",
+                                l, entry.slot, entry.word, entry.accepted, data, entry.expected));
+          end
+        end
+      end
+    end
+  endtask
+
+  // ---------------------------------------------------------------------
+  // Commands, streams and done status
+
+  int cmd_limit = 0;
+  int cmd_sent = 0;
+  int done_count = 0;
+  int cmd_accept_cycle [MAX_TILES];
+  real cmd_accept_ns [MAX_TILES];
+  int done_cycle [MAX_TILES];
+  int ring_done_cycle [MAX_TILES][SLOTS];
+  int stream_done_cycle [MAX_TILES][SLOTS];
+  int stream_first_seen [MAX_TILES][SLOTS];
+  int tile_first_seen [MAX_TILES];
+
+  int st_tile [SLOTS];
+  int st_left [SLOTS];
+  int st_o [SLOTS];
+  int st_y [SLOTS];
+  int st_x [SLOTS];
+  int st_i [SLOTS];
+  logic [31:0] st_hash [SLOTS];
+  logic st_hold [SLOTS];
+  logic [31:0] st_hold_addr [SLOTS];
+  logic st_active [SLOTS];
+  int st_last_take [SLOTS];
+
+  logic done_hold = 1'b0;
+  logic [15:0] done_hold_data = '0;
+
+  // Throughput figures
+  longint issue_addresses = 0;
+  longint issue_cycles = 0;
+  int cmd_to_addr_max = 0;
+  int tile_gap_max = 0;
+  longint grant_offered = 0;
+  longint grant_accepted = 0;
+  logic measuring = 1'b0;
+
+  // Start every stream on the first tile of the selected group
+  task automatic clear_tiles();
+    cmd_sent = 0;
+    done_count = 0;
+    done_hold = 1'b0;
+    for (int t = 0; t < MAX_TILES; t++) begin
+      cmd_accept_cycle[t] = -1;
+      done_cycle[t] = -1;
+      tile_first_seen[t] = -1;
+      for (int s = 0; s < SLOTS; s++) begin
+        ring_done_cycle[t][s] = -1;
+        stream_done_cycle[t][s] = -1;
+        stream_first_seen[t][s] = -1;
+      end
+    end
+    for (int s = 0; s < SLOTS; s++) begin
+      st_tile[s] = 0;
+      st_hold[s] = 1'b0;
+      st_active[s] = 1'b0;
+      st_last_take[s] = -1;
+      start_stream_tile(s);
+    end
+  endtask
+
+  task automatic start_stream_tile(input int s);
+    logic [31:0] window_x;
+    logic [31:0] window_y;
+    if (st_tile[s] >= cmd_limit || s >= layers) begin
+      st_left[s] = 0;
+      return;
+    end
+    window_x = slot_field(st_tile[s], s, 0);
+    window_y = slot_field(st_tile[s], s, 1);
+    st_left[s] = slot_field(st_tile[s], s, 2);
+    st_o[s] = 0;
+    st_y[s] = window_y[15:0];
+    st_x[s] = window_x[15:0];
+    st_i[s] = 0;
+    st_hash[s] = '0;
+  endtask
+
+  function automatic logic [31:0] stream_address(input int s);
+    logic [31:0] address;
+    address = slot_param(s, 0) + st_y[s] * slot_param(s, 3) + st_x[s] * slot_param(s, 2)
+              + st_o[s] * slot_param(s, 4) + st_i[s] * slot_param(s, 1);
+    return address;
+  endfunction
+
+  task automatic advance_stream(input int s);
+    logic [31:0] channels;
+    logic [31:0] window_x;
+    logic [31:0] window_y;
+    channels = slot_param(s, 5);
+    window_x = slot_field(st_tile[s], s, 0);
+    window_y = slot_field(st_tile[s], s, 1);
+    if (st_i[s] < channels[7:0]) begin
+      st_i[s]++;
+    end else begin
+      st_i[s] = 0;
+      if (st_x[s] < window_x[31:16]) begin
+        st_x[s]++;
+      end else begin
+        st_x[s] = window_x[15:0];
+        if (st_y[s] < window_y[31:16]) begin
+          st_y[s]++;
+        end else begin
+          st_y[s] = window_y[15:0];
+          st_o[s]++;
+        end
+      end
+    end
+  endtask
+
+  function automatic int stream_length(input int t, input int s);
+    return slot_field(t, s, 2);
+  endfunction
+
+  function automatic int longest_stream(input int t);
+    int longest = 0;
+    for (int s = 0; s < layers; s++) begin
+      if (stream_length(t, s) > longest) longest = stream_length(t, s);
+    end
+    return longest;
+  endfunction
+
+  // Addresses of a tile still to come on one stream, as the port sees them
+  function automatic int stream_remaining(input int t, input int s);
+    if (st_tile[s] > t) return 0;
+    if (st_tile[s] == t) return st_left[s];
+    return stream_length(t, s);
+  endfunction
+
+  task automatic monitor_commands();
+    int t;
+    int fewest;
+    if (!(cmd_valid && cmd_ready)) return;
+    t = cmd_sent;
+    if (t >= cmd_limit) begin
+      fail("a command was accepted beyond the tiles of the run");
+      return;
+    end
+    assert (cmd_data == tile_command(t)) else fail("cmd_data does not match the tile list");
+
+    // At most one tile streams and one waits
+    if (t >= 2) begin
+      for (int s = 0; s < layers; s++) begin
+        if (stream_done_cycle[t-2][s] < 0) begin
+          fail($sformatf("tile %0d accepted while stream %0d has not finished tile %0d", t, s, t - 2));
+        end
+      end
+    end
+    if (t >= 1) begin
+      fewest = 1 << 30;
+      for (int s = 0; s < layers; s++) begin
+        if (stream_remaining(t - 1, s) < fewest) fewest = stream_remaining(t - 1, s);
+      end
+      if (fewest > SLOTS + 3) begin
+        fail($sformatf("tile %0d accepted while every stream has %0d or more addresses of tile %0d left",
+                       t, fewest, t - 1));
+      end
+    end
+    cmd_accept_cycle[t] = cycle;
+    cmd_accept_ns[t] = $realtime;
+    cmd_sent++;
+  endtask
+
+  task automatic monitor_streams();
+    int t;
+    logic [31:0] address;
+    logic [31:0] expected;
+    int gap;
+    int bound;
+    for (int s = 0; s < SLOTS; s++) begin
+      address = as_addr[32*s +: 32];
+      if (as_valid[s]) begin
+        t = st_tile[s];
+        if (s >= layers) begin
+          fail($sformatf("stream %0d of an inactive slot is valid", s));
+        end else if (t >= cmd_sent) begin
+          fail($sformatf("stream %0d issues %08h before tile %0d is accepted", s, address, t));
+        end else begin
+          if (stream_first_seen[t][s] < 0) stream_first_seen[t][s] = cycle;
+          if (tile_first_seen[t] < 0) begin
+            tile_first_seen[t] = cycle;
+            if (measuring && cycle - 1 - cmd_accept_cycle[t] > cmd_to_addr_max) begin
+              cmd_to_addr_max = cycle - 1 - cmd_accept_cycle[t];
+            end
+          end
+          expected = stream_address(s);
+          if (st_hold[s] && address != st_hold_addr[s]) begin
+            fail($sformatf("stream %0d changes its address from %08h to %08h before it is taken",
+                           s, st_hold_addr[s], address));
+          end
+          assert (address == expected)
+          else fail($sformatf("stream %0d tile %0d (o %0d y %0d x %0d i %0d) issues %08h, expected %08h",
+                              s, t, st_o[s], st_y[s], st_x[s], st_i[s], address, expected));
+          if (as_ready[s]) begin
+            st_hold[s] = 1'b0;
+
+            // Gap from the previous tile on this stream
+            if (!st_active[s] && t > 0 && st_last_take[s] >= 0) begin
+              gap = cycle - st_last_take[s];
+              bound = longest_stream(t - 1) + SLOTS + 8;
+              if (longest_stream(t) + SLOTS + 8 > bound) bound = longest_stream(t) + SLOTS + 8;
+              if (measuring && gap > tile_gap_max) tile_gap_max = gap;
+              if (measuring && gap > bound) begin
+                fail($sformatf("stream %0d waits %0d cycles between tiles %0d and %0d, bound %0d",
+                               s, gap, t - 1, t, bound));
+              end
+            end
+            st_active[s] = 1'b1;
+            if (measuring) begin
+              issue_addresses++;
+              issue_cycles++;
+            end
+            st_hash[s] = (st_hash[s] * 32'd31) ^ address;
+            st_left[s]--;
+            advance_stream(s);
+            if (st_left[s] == 0) begin
+              assert (st_hash[s] == slot_field(t, s, 3))
+              else fail($sformatf("stream %0d tile %0d hash %08h, model %08h", s, t, st_hash[s],
+                                  slot_field(t, s, 3)));
+              stream_done_cycle[t][s] = cycle;
+              st_last_take[s] = cycle;
+              st_active[s] = 1'b0;
+              st_tile[s]++;
+              start_stream_tile(s);
+            end
+          end else begin
+            st_hold[s] = 1'b1;
+            st_hold_addr[s] = address;
+          end
+        end
+      end else begin
+        if (st_hold[s]) fail($sformatf("stream %0d drops as_valid before its address is taken", s));
+        st_hold[s] = 1'b0;
+        if (measuring && st_active[s] && as_ready[s]) issue_cycles++;
+      end
+    end
+  endtask
+
+  task automatic monitor_done();
+    int t;
+    logic [15:0] expected;
+    if (!done_valid) begin
+      if (done_hold) fail("done_valid drops before the status is taken");
+      done_hold = 1'b0;
+      return;
+    end
+    t = done_count;
+    if (t >= cmd_sent) begin
+      fail($sformatf("done status %04h with no tile in flight", done_data));
+      done_hold = 1'b0;
+      return;
+    end
+    expected = {8'h00, tile_command(t)[47:40]};
+    assert (done_data == expected)
+    else fail($sformatf("done status %04h for tile %0d, expected %04h", done_data, t, expected));
+    if (done_hold && done_data != done_hold_data) fail("done_data changes before it is taken");
+    for (int s = 0; s < layers; s++) begin
+      if (stream_done_cycle[t][s] < 0 || stream_done_cycle[t][s] >= cycle) begin
+        fail($sformatf("tile %0d done before stream %0d has issued its last address", t, s));
+      end
+    end
+    for (int r = 0; r < layers - 1; r++) begin
+      if (ring_done_cycle[t][r] < 0 || ring_done_cycle[t][r] >= cycle) begin
+        fail($sformatf("tile %0d done before ring %0d has its last row", t, r));
+      end
+    end
+    if (done_ready) begin
+      done_cycle[t] = cycle;
+      done_count++;
+      done_hold = 1'b0;
+    end else begin
+      done_hold = 1'b1;
+      done_hold_data = done_data;
+    end
+  endtask
+
+  // Ring port grants, counted at the lane ports
+  task automatic count_grants();
+    logic [3:0] slot;
+    logic offered_wr [SLOTS];
+    logic offered_rd [SLOTS];
+    logic taken_wr [SLOTS];
+    logic taken_rd [SLOTS];
+    for (int s = 0; s < SLOTS; s++) begin
+      offered_wr[s] = 1'b0;
+      offered_rd[s] = 1'b0;
+      taken_wr[s] = 1'b0;
+      taken_rd[s] = 1'b0;
+    end
+    for (int l = 0; l < LANES; l++) begin
+      slot = wr_addr[l][10:7];
+      if (wr_valid[l] && slot < SLOTS) begin
+        offered_wr[slot] = 1'b1;
+        if (arr_wr_ready[l]) taken_wr[slot] = 1'b1;
+      end
+      slot = rd_addr[l][10:7];
+      if (rd_valid[l] && slot < SLOTS) begin
+        offered_rd[slot] = 1'b1;
+        if (arr_rd_ready[l]) taken_rd[slot] = 1'b1;
+      end
+    end
+    for (int s = 0; s < SLOTS; s++) begin
+      grant_offered += offered_wr[s] + offered_rd[s];
+      grant_accepted += taken_wr[s] + taken_rd[s];
+    end
+  endtask
+
+  // ---------------------------------------------------------------------
+  // Core-domain monitor
+
+  logic accepted_since_reset = 1'b0;
+
+  always @(posedge clk_core) begin
+    if (verbose > 0 && (cmd_valid || cmd_ready || done_valid)) begin
+      $display("trace %0.3f cycle %0d: cmd_valid %b cmd_ready %b cmd_data %012h done_valid %b done_ready %b done_data %04h",
+               $realtime, cycle, cmd_valid, cmd_ready, cmd_data, done_valid, done_ready, done_data);
+    end
+    if (checking) begin
+      if (!core_rst_n || core_high < 2) begin
+
+        // Nothing is offered or accepted while the domain is in reset
+        assert (!cmd_ready && !done_valid && arr_wr_ready == 4'b0 && arr_rd_ready == 4'b0
+                && arr_rd_rvalid == 4'b0 && as_valid == '0)
+        else fail($sformatf("core outputs active in reset: cmd_ready %b done_valid %b wr_ready %b rd_ready %b rvalid %b as_valid %b",
+                            cmd_ready, done_valid, arr_wr_ready, arr_rd_ready, arr_rd_rvalid, as_valid));
+        flush_lanes();
+        forget_shadow();
+        done_hold = 1'b0;
+        accepted_since_reset = 1'b0;
+        for (int s = 0; s < SLOTS; s++) st_hold[s] = 1'b0;
+      end else begin
+
+        // Ready by the third edge after the reset pin rises
+        if (core_high == 3 && !accepted_since_reset && core_resets > 0) begin
+          assert (cmd_ready && arr_wr_ready == 4'hF && arr_rd_ready == 4'hF)
+          else fail($sformatf("ports not ready after a core reset: cmd_ready %b wr_ready %b rd_ready %b",
+                              cmd_ready, arr_wr_ready, arr_rd_ready));
+        end
+        if ((cmd_valid && cmd_ready) || (arr_wr_valid & arr_wr_ready) != 0 || (arr_rd_valid & arr_rd_ready) != 0) begin
+          accepted_since_reset = 1'b1;
+        end
+        monitor_commands();
+        monitor_streams();
+        monitor_lanes();
+        monitor_done();
+        if (measuring) count_grants();
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------
+  // APB side monitor
+
+  always @(posedge pclk) begin
+    if (checking) begin
+      if (!presetn || p_high < 2) begin
+        assert (!apb_pready) else fail("apb_pready high while pclk is in reset");
+      end
+      if (!core_pin_at_pclk[1]) begin
+        assert (!apb_pready) else fail("apb_pready high while the core reset is seen in pclk");
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------
+  // Register model
+
+  logic [31:0] reg_model [1024];
+  logic        reg_has_alt [1024];
+  logic [31:0] reg_alt [1024];
+  logic        kspan_known [SLOTS];
+
+  function automatic logic [31:0] reg_mask(input int index);
+    int offset;
+    if (index == 0) return 32'h0000_000F;
+    if (index == 2 || index == 3) return 32'hFFFF_FFFF;
+    if (index < 'h40 || index >= 'h40 + 16 * SLOTS) return 32'h0;
+    offset = (index - 'h40) % 16;
+    case (offset)
+      0: return 32'h0003_3FFF;
+      1: return 32'h0000_FFFF;
+      3: return 32'h0000_000F;
+      2, 4, 5, 6, 7, 8, 9: return 32'hFFFF_FFFF;
+      default: return 32'h0;
+    endcase
+  endfunction
+
+  task automatic reset_registers();
+    for (int n = 0; n < 1024; n++) begin
+      reg_model[n] = '0;
+      reg_has_alt[n] = 1'b0;
+      reg_alt[n] = '0;
+    end
+    for (int s = 0; s < SLOTS; s++) kspan_known[s] = 1'b1;
+    slot_err_model = 1'b0;
+  endtask
+
+  initial reset_registers();
+
+  function automatic logic [31:0] strobe_mask(input logic [3:0] strobe);
+    return {{8{strobe[3]}}, {8{strobe[2]}}, {8{strobe[1]}}, {8{strobe[0]}}};
+  endfunction
+
+  // Value of a register after a write, as the specification defines it
+  function automatic logic [31:0] written_value(input int index, input logic [31:0] old,
+                                                input logic [31:0] data, input logic [3:0] strobe);
+    logic [31:0] mask;
+    mask = reg_mask(index) & strobe_mask(strobe);
+    return (old & ~mask) | (data & mask);
+  endfunction
+
+  task automatic model_write(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe,
+                             input logic maybe);
+    int index;
+    int slot;
+    logic [31:0] value;
+    logic [31:0] kernel;
+    index = address[11:2];
+    if (index == 1) begin
+      if (strobe[0] && data[1] && !maybe) slot_err_model = 1'b0;
+      return;
+    end
+    value = written_value(index, reg_model[index], data, strobe);
+    if (maybe) begin
+      reg_has_alt[index] = 1'b1;
+      reg_alt[index] = value;
+    end else begin
+      reg_model[index] = value;
+      reg_has_alt[index] = 1'b0;
+    end
+
+    // KSPAN follows KERNEL
+    if (index >= 'h40 && index < 'h40 + 16 * SLOTS && (index - 'h40) % 16 == 0) begin
+      slot = (index - 'h40) / 16;
+      kernel = value;
+      if (maybe || kernel[3:0] == 0) begin
+        kspan_known[slot] = 1'b0;
+      end else begin
+        kspan_known[slot] = 1'b1;
+        reg_model[index + 10] = (kernel[3:0] - 32'd1) * kernel[7:4];
+      end
+    end
+  endtask
+
+  // ---------------------------------------------------------------------
+  // APB master
+
+  int apb_cycles_max = 0;
+  real apb_last_access_ns = 0.0;
+  real apb_last_end_ns = 0.0;
+  real apb_free_ns = -1.0;
+
+  // Result: 0 normal, 1 error response, 2 abandoned in a pclk reset
+  task automatic apb_access(input logic write, input logic [11:0] address, input logic [31:0] data,
+                            input logic [3:0] strobe, output logic [31:0] rdata, output int result);
+    real access_ns;
+    int start_pcycle;
+    logic taken;
+    result = 0;
+    rdata = '0;
+    if ($realtime != apb_free_ns) @(negedge pclk);
+    if (!presetn) begin
+      result = 2;
+      return;
+    end
+
+    // Setup phase, then the access phase until apb_pready
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = write;
+    apb_paddr = address;
+    apb_pwdata = write ? data : $urandom;
+    apb_pstrb = write ? strobe : 4'b0;
+    @(negedge pclk);
+    apb_penable = 1'b1;
+    access_ns = $realtime;
+    start_pcycle = pcycle;
+    forever begin
+      taken = apb_pready;
+      rdata = apb_prdata;
+      result = apb_pslverr ? 1 : 0;
+      @(negedge pclk);
+      if (!presetn || pcycle - start_pcycle > 1000) begin
+        if (presetn) fail($sformatf("APB access to %03h never completes", address));
+        result = 2;
+        break;
+      end
+      if (taken) break;
+    end
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    if (result != 2 && pcycle - start_pcycle > apb_cycles_max) apb_cycles_max = pcycle - start_pcycle;
+    apb_last_access_ns = access_ns;
+    apb_last_end_ns = $realtime - PCLK_PERIOD / 2.0;
+    apb_free_ns = $realtime;
+  endtask
+
+  // Whether a core reset overlapped an access phase, surely or possibly
+  function automatic int core_reset_overlap(input real access_ns, input real end_ns);
+    real sure_from;
+    real sure_to;
+    real maybe_to;
+    if (core_fall_ns < 0.0) return 0;
+    sure_from = core_fall_ns + 2.0 * PCLK_PERIOD;
+    sure_to = core_rise_ns < core_fall_ns ? 1.0e12 : core_rise_ns + period_ns;
+    maybe_to = core_rise_ns < core_fall_ns ? 1.0e12 : core_rise_ns + 3.0 * period_ns + 4.0 * PCLK_PERIOD;
+    if (access_ns < sure_to && end_ns > sure_from) return 2;
+    if (access_ns < maybe_to && end_ns > core_fall_ns) return 1;
+    return 0;
+  endfunction
+
+  // Read a register and check it against the model
+  task automatic apb_check_read(input logic [11:0] address);
+    logic [31:0] rdata;
+    logic [31:0] expected;
+    logic [31:0] mask;
+    int result;
+    int index;
+    int overlap;
+    logic busy_before;
+    logic err_unsure;
+    index = address[11:2];
+    busy_before = cmd_sent > done_count;
+    err_unsure = cycle - slot_err_cycle < 40;
+    apb_access(1'b0, address, 32'h0, 4'h0, rdata, result);
+    if (result == 2) return;
+    overlap = core_reset_overlap(apb_last_access_ns, apb_last_end_ns);
+    if (result == 1) begin
+      if (overlap == 0) fail($sformatf("APB read of %03h ends with an error", address));
+      if (rdata != 0) fail($sformatf("APB read of %03h ends with an error and data %08h", address, rdata));
+      if (apb_last_end_ns <= core_rise_ns) fail("APB error response before the core reset ended");
+      return;
+    end
+    if (overlap == 2) fail($sformatf("APB read of %03h in its access phase from %0.1f to %0.1f ns, core reset from %0.1f to %0.1f ns, ends without an error",
+                                     address, apb_last_access_ns, apb_last_end_ns, core_fall_ns, core_rise_ns));
+    mask = 32'hFFFF_FFFF;
+    if (index == 1) begin
+      expected = {16'h0, 8'(SLOTS), 6'b0, slot_err_model, busy_before};
+      if (busy_before != (cmd_sent > done_count)) mask[0] = 1'b0;
+      if (err_unsure || cycle - slot_err_cycle < 40) mask[1] = 1'b0;
+    end else begin
+      expected = reg_model[index];
+      if (index >= 'h40 && index < 'h40 + 16 * SLOTS && (index - 'h40) % 16 == 10
+          && !kspan_known[(index - 'h40) / 16]) mask = 32'h0;
+    end
+    if (reg_has_alt[index] && (rdata & mask) == (reg_alt[index] & mask)) begin
+      reg_model[index] = reg_alt[index];
+      reg_has_alt[index] = 1'b0;
+      expected = reg_alt[index];
+    end
+    reg_has_alt[index] = 1'b0;
+    assert ((rdata & mask) == (expected & mask))
+    else fail($sformatf("APB read of %03h returns %08h, expected %08h", address, rdata, expected));
+  endtask
+
+  // Write a register and update the model
+  task automatic apb_write(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe);
+    logic [31:0] rdata;
+    int result;
+    int overlap;
+    apb_access(1'b1, address, data, strobe, rdata, result);
+    if (result == 2) begin
+      model_write(address, data, strobe, 1'b1);
+      return;
+    end
+    overlap = core_reset_overlap(apb_last_access_ns, apb_last_end_ns);
+    if (result == 1) begin
+      if (overlap == 0) fail($sformatf("APB write of %03h ends with an error", address));
+      if (apb_last_end_ns <= core_rise_ns) fail("APB error response before the core reset ended");
+      return;
+    end
+    if (overlap == 2) fail($sformatf("APB write of %03h in its access phase from %0.1f to %0.1f ns, core reset from %0.1f to %0.1f ns, ends without an error",
+                                     address, apb_last_access_ns, apb_last_end_ns, core_fall_ns, core_rise_ns));
+    model_write(address, data, strobe, 1'b0);
+  endtask
+
+  // Load the selected group over APB
+  task automatic load_program();
+    logic [31:0] address;
+    for (int n = 0; n < prog_writes; n++) begin
+      address = image[write_base() + 2 * n];
+      apb_write(address[11:0], image[write_base() + 2 * n + 1], 4'hF);
+    end
+    layers = image[prog_off + 3];
+    if (layers < 1) layers = 1;
+  endtask
+
+  // Every register and some unmapped addresses against the model
+  task automatic check_all_registers();
+    for (int a = 'h000; a < 'h010; a += 4) apb_check_read(12'(a));
+    for (int s = 0; s < SLOTS; s++) begin
+      for (int k = 0; k < 16; k++) apb_check_read(12'('h100 + 'h40 * s + 4 * k));
+    end
+    apb_check_read(12'h010);
+    apb_check_read(12'h0FC);
+    apb_check_read(12'h300);
+    apb_check_read(12'hFFC);
+  endtask
+
+  // ---------------------------------------------------------------------
+  // Resets
+
+  task automatic drop_all_inputs();
+    cmd_valid = 1'b0;
+    for (int l = 0; l < LANES; l++) begin
+      wr_valid[l] = 1'b0;
+      rd_valid[l] = 1'b0;
+    end
+  endtask
+
+  // Every valid and ready output of the core falls with the reset pin
+  task automatic check_core_outputs_low();
+    assert (!cmd_ready && !done_valid && arr_wr_ready == 4'b0 && arr_rd_ready == 4'b0
+            && arr_rd_rvalid == 4'b0 && as_valid == '0)
+    else fail($sformatf("core outputs do not fall with core_rst_n: cmd_ready %b done_valid %b wr_ready %b rd_ready %b rvalid %b as_valid %b",
+                        cmd_ready, done_valid, arr_wr_ready, arr_rd_ready, arr_rd_rvalid, as_valid));
+  endtask
+
+  // Assert core_rst_n at a point inside a core cycle, for the given length
+  task automatic core_reset(input real offset_ns, input real length_ns);
+    @(posedge clk_core);
+    #(offset_ns);
+    core_abort = 1'b1;
+    core_rst_n = 1'b0;
+    core_fall_ns = $realtime;
+    #0.01;
+    if (checking) check_core_outputs_low();
+    #(length_ns - 0.01);
+    core_rst_n = 1'b1;
+    core_rise_ns = $realtime;
+    core_resets++;
+    reset_registers();
+    layers = 1;
+    cmd_limit = 0;
+    clear_tiles();
+  endtask
+
+  task automatic pclk_reset(input real offset_ns, input real length_ns);
+    @(posedge pclk);
+    #(offset_ns);
+    presetn = 1'b0;
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    #0.01;
+    if (checking) begin
+      assert (!apb_pready) else fail("apb_pready does not fall with presetn");
+    end
+    #(length_ns - 0.01);
+    presetn = 1'b1;
+  endtask
+
+  // Both resets at their minimum lengths from the start of the run
+  task automatic initial_reset();
+    #0.5;
+    core_rst_n = 1'b0;
+    presetn = 1'b0;
+    #(core_reset_ns);
+    presetn = 1'b1;
+    core_rst_n = 1'b1;
+    core_rise_ns = $realtime;
+    repeat (3) @(posedge clk_core);
+    checking = 1'b1;
+    core_abort = 1'b0;
+    repeat (2) @(posedge pclk);
+  endtask
+
+  // ---------------------------------------------------------------------
+  // Traffic sources
+
+  int agents_running = 0;
+  logic [1:0] as_mode [SLOTS];
+  int as_chance = 100;
+  logic [1:0] done_mode = 2'd0;
+  int done_chance = 100;
+
+  // as_ready pattern: 0 high, 1 random, 2 low
+  always @(posedge clk_core) begin
+    for (int s = 0; s < SLOTS; s++) begin
+      case (as_mode[s])
+        2'd0: as_ready[s] <= 1'b1;
+        2'd1: as_ready[s] <= $urandom_range(99) < as_chance;
+        default: as_ready[s] <= 1'b0;
+      endcase
+    end
+    case (done_mode)
+      2'd0: done_ready <= 1'b1;
+      2'd1: done_ready <= $urandom_range(99) < done_chance;
+      default: done_ready <= 1'b0;
+    endcase
+  end
+
+  initial begin
+    for (int s = 0; s < SLOTS; s++) as_mode[s] = 2'd0;
+  end
+
+  // Offer the run's tiles in order, back to back or with gaps
+  task automatic drive_commands(input int gap_max);
+    logic taken;
+    agents_running++;
+    @(negedge clk_core);
+    for (int t = 0; t < cmd_limit && !core_abort; t++) begin
+      if (gap_max > 0) repeat ($urandom_range(gap_max)) @(negedge clk_core);
+      cmd_data = tile_command(t);
+      cmd_valid = 1'b1;
+      forever begin
+        taken = cmd_ready;
+        @(negedge clk_core);
+        if (taken || core_abort) break;
+      end
+      cmd_valid = 1'b0;
+    end
+    cmd_valid = 1'b0;
+    agents_running--;
+  endtask
+
+  function automatic logic lanes_free(input logic [3:0] wr_set, input logic [3:0] rd_set);
+    for (int l = 0; l < LANES; l++) begin
+      if (wr_set[l] && wr_claim[l]) return 1'b0;
+      if (rd_set[l] && rd_claim[l]) return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  task automatic claim_lanes(input logic [3:0] wr_set, input logic [3:0] rd_set);
+    while (!lanes_free(wr_set, rd_set) && !core_abort) @(negedge clk_core);
+    for (int l = 0; l < LANES; l++) begin
+      if (wr_set[l]) wr_claim[l] = 1'b1;
+      if (rd_set[l]) rd_claim[l] = 1'b1;
+    end
+  endtask
+
+  task automatic release_lanes(input logic [3:0] wr_set, input logic [3:0] rd_set);
+    for (int l = 0; l < LANES; l++) begin
+      if (wr_set[l]) wr_claim[l] = 1'b0;
+      if (rd_set[l]) rd_claim[l] = 1'b0;
+    end
+  endtask
+
+  // Offer one write until it is taken, from a negative clock edge
+  task automatic lane_write(input int l, input int slot, input int word, input logic [63:0] data);
+    logic taken;
+    wr_valid[l] = 1'b1;
+    wr_addr[l] = {4'(slot), 7'(word)};
+    wr_data[l] = data;
+    forever begin
+      taken = arr_wr_ready[l];
+      @(negedge clk_core);
+      if (taken || core_abort) break;
+    end
+    wr_valid[l] = 1'b0;
+  endtask
+
+  task automatic lane_read(input int l, input int slot, input int word, input logic [1:0] mode,
+                           input logic [63:0] expected);
+    logic taken;
+    rd_valid[l] = 1'b1;
+    rd_addr[l] = {4'(slot), 7'(word)};
+    rd_mode[l] = mode;
+    rd_expect[l] = expected;
+    forever begin
+      taken = arr_rd_ready[l];
+      @(negedge clk_core);
+      if (taken || core_abort) break;
+    end
+    rd_valid[l] = 1'b0;
+  endtask
+
+  // Wait until every read accepted so far on the lanes has returned
+  task automatic wait_reads(input logic [3:0] rd_set);
+    int target;
+    for (int l = 0; l < LANES; l++) begin
+      target = rd_accepted[l];
+      while (rd_set[l] && rd_returned[l] < target && !core_abort) @(negedge clk_core);
+    end
+  endtask
+
+  // Ring agent options
+  localparam int AGENT_PACE = 1;
+  localparam int AGENT_INTERLEAVE = 2;
+  localparam int AGENT_EARLY_RESTORE = 4;
+  localparam int AGENT_FAST = 8;
+
+  int rows_checked = 0;
+  int words_written = 0;
+  int words_unread = 0;
+
+  // One ring row: the words before the last, then its last word with a read in the same cycle
+  // Working state of the row in progress on each ring. It is kept here, not in the task, because
+  // concurrent calls of one automatic task share their arrays in this simulator.
+  int   row_wcol [SLOTS][LANES][128];
+  int   row_wn [SLOTS][LANES];
+  int   row_wi [SLOTS][LANES];
+  int   row_rcol [SLOTS][LANES][128];
+  int   row_rn [SLOTS][LANES];
+  int   row_ri [SLOTS][LANES];
+  logic row_written [SLOTS][128];
+  int   row_gap [SLOTS][128];
+  logic row_w_off [SLOTS][LANES];
+  logic row_r_off [SLOTS][LANES];
+  logic row_w_take [SLOTS][LANES];
+  logic row_r_take [SLOTS][LANES];
+
+  task automatic ring_row(input int s, input int t, input int j, input logic [3:0] wr_set,
+                          input logic [3:0] rd_set, input int options);
+    logic [31:0] size;
+    logic [31:0] rows;
+    logic [31:0] halo;
+    logic [31:0] origin;
+    int width;
+    int height;
+    int depth;
+    int rx;
+    int ry;
+    int sx;
+    int sy;
+    int ox;
+    int oy;
+    logic clobbered;
+    int writes_left;
+    int writes_total;
+    int count;
+    int lane;
+    int hold;
+    int col;
+    int first_wr;
+    int first_rd;
+    int other_rd;
+    int restores;
+
+    size = ring_field(t, s, 0);
+    rows = ring_field(t, s, 1);
+    halo = ring_field(t, s, 2);
+    origin = ring_field(t, s, 3);
+    width = size[15:0];
+    height = size[31:16];
+    depth = rows[7:0];
+    clobbered = rows[8];
+    rx = halo[7:0];
+    ry = halo[15:8];
+    sx = halo[23:16];
+    sy = halo[31:24];
+    ox = origin[15:0];
+    oy = origin[31:16];
+
+    // Share the columns out over the lanes
+    for (int l = 0; l < LANES; l++) begin
+      row_wn[s][l] = 0;
+      row_wi[s][l] = 0;
+      row_rn[s][l] = 0;
+      row_ri[s][l] = 0;
+      row_w_off[s][l] = 1'b0;
+      row_r_off[s][l] = 1'b0;
+    end
+    for (int c = 0; c < 128; c++) begin
+      row_written[s][c] = 1'b0;
+      row_gap[s][c] = 1;
+    end
+    writes_total = 0;
+    if (j >= ry) begin
+      count = 0;
+      for (int c = rx; c < width - 1; c++) begin
+        lane = nth_lane(wr_set, count);
+        row_wcol[s][lane][row_wn[s][lane]] = c;
+        row_wn[s][lane]++;
+        count++;
+        writes_total++;
+        row_gap[s][c] = (c >= width - sx ? 1 : 0) + (j >= height - sy ? 1 : 0);
+        if (row_gap[s][c] < 1) row_gap[s][c] = 1;
+      end
+    end
+    count = 0;
+    for (int c = 0; c < (j >= ry ? width - 1 : width); c++) begin
+      lane = nth_lane(rd_set, count);
+      row_rcol[s][lane][row_rn[s][lane]] = c;
+      row_rn[s][lane]++;
+      count++;
+    end
+    writes_left = writes_total;
+    restores = j < ry ? width : rx;
+    hold = (options & AGENT_PACE) ? restores + 4 : 0;
+
+    claim_lanes(wr_set, rd_set);
+
+    // Restores change the ring behind the shadow's back
+    for (int word = 0; word < 128; word++) shadow_known[s * 128 + word] = 1'b0;
+    if (verbose > 1) $display("trace cycle %0d: ring %0d tile %0d row %0d W %0d H %0d N %0d rx %0d ry %0d sx %0d sy %0d",
+                              cycle, s, t, j, width, height, depth, rx, ry, sx, sy);
+
+    // Offer writes and reads until all are taken, deciding at each falling edge
+    @(negedge clk_core);
+    while (!core_abort) begin
+      logic pending;
+      pending = 1'b0;
+      for (int l = 0; l < LANES; l++) begin
+        if (!row_w_off[s][l] && row_wi[s][l] < row_wn[s][l] && hold == 0) begin
+          col = row_wcol[s][l][row_wi[s][l]];
+          wr_valid[l] = 1'b1;
+          wr_addr[l] = {4'(s), 7'((j % depth) * width + col)};
+          wr_data[l] = word_data(s, ox + col, oy + j);
+          row_w_off[s][l] = 1'b1;
+          if (verbose > 2) $display("trace %0.3f: ring %0d offers col %0d on lane %0d addr %0d wi %0d", $realtime, s, col, l, wr_addr[l], row_wi[s][l]);
+        end
+        if (!row_r_off[s][l] && row_ri[s][l] < row_rn[s][l]) begin
+          col = row_rcol[s][l][row_ri[s][l]];
+          if (j < ry || col < rx || ((options & AGENT_INTERLEAVE) ? row_written[s][col] : writes_left == 0)) begin
+            rd_valid[l] = 1'b1;
+            rd_addr[l] = {4'(s), 7'((j % depth) * width + col)};
+            rd_mode[l] = READ_EXACT;
+            rd_expect[l] = word_data(s, ox + col, oy + j);
+            row_r_off[s][l] = 1'b1;
+          end
+        end
+        if (row_wi[s][l] < row_wn[s][l] || row_ri[s][l] < row_rn[s][l]) pending = 1'b1;
+        row_w_take[s][l] = row_w_off[s][l] && arr_wr_ready[l];
+        row_r_take[s][l] = row_r_off[s][l] && arr_rd_ready[l];
+      end
+      if (!pending) break;
+      @(negedge clk_core);
+      if (core_abort) break;
+      if (hold > 0) hold--;
+      for (int l = 0; l < LANES; l++) begin
+        if (row_w_take[s][l]) begin
+          col = row_wcol[s][l][row_wi[s][l]];
+          row_written[s][col] = 1'b1;
+          row_wi[s][l]++;
+          writes_left--;
+          words_written++;
+          row_w_off[s][l] = 1'b0;
+          wr_valid[l] = 1'b0;
+          if (options & AGENT_PACE) hold = row_gap[s][col] - 1;
+        end
+        if (row_r_take[s][l]) begin
+          row_ri[s][l]++;
+          row_r_off[s][l] = 1'b0;
+          rd_valid[l] = 1'b0;
+        end
+      end
+    end
+
+    // Reads of a row may stay in flight while the next row is written, but not across a tile change
+    if (!(options & AGENT_FAST) || j == height - 1) wait_reads(rd_set);
+
+    // Last word of the row, read back in the cycle of its write
+    if (j >= ry && !core_abort) begin
+      first_wr = nth_lane(wr_set, j);
+      first_rd = nth_lane(rd_set, j + 1);
+      other_rd = nth_lane(rd_set, j + 2);
+      col = width - 1;
+      forever begin
+        @(negedge clk_core);
+        if (core_abort) break;
+        if (arr_wr_ready[first_wr] && arr_rd_ready[first_rd] && arr_rd_ready[other_rd]) break;
+      end
+      if (!core_abort) begin
+        wr_valid[first_wr] = 1'b1;
+        wr_addr[first_wr] = {4'(s), 7'((j % depth) * width + col)};
+        wr_data[first_wr] = word_data(s, ox + col, oy + j);
+        if (!(clobbered && j == height - 1)) begin
+          rd_valid[first_rd] = 1'b1;
+          rd_addr[first_rd] = {4'(s), 7'((j % depth) * width + col)};
+          rd_mode[first_rd] = READ_EXACT;
+          rd_expect[first_rd] = word_data(s, ox + col, oy + j);
+        end else begin
+          words_unread++;
+        end
+
+        // A restored word of the next row, read in the cycle that completes this one
+        if ((options & AGENT_EARLY_RESTORE) && j + 1 < height && (j + 1 < ry || rx > 0)
+            && other_rd != first_rd) begin
+          rd_valid[other_rd] = 1'b1;
+          rd_addr[other_rd] = {4'(s), 7'(((j + 1) % depth) * width)};
+          rd_mode[other_rd] = READ_EXACT;
+          rd_expect[other_rd] = word_data(s, ox, oy + j + 1);
+        end
+        if (j == height - 1) ring_done_cycle[t][s] = cycle;
+        @(negedge clk_core);
+        words_written++;
+        wr_valid[first_wr] = 1'b0;
+        rd_valid[first_rd] = 1'b0;
+        rd_valid[other_rd] = 1'b0;
+        if (!(options & AGENT_FAST)) wait_reads(rd_set);
+      end
+    end
+    release_lanes(wr_set, rd_set);
+    rows_checked++;
+  endtask
+
+  function automatic int nth_lane(input logic [3:0] set, input int n);
+    int count;
+    int members;
+    members = 0;
+    for (int l = 0; l < LANES; l++) members += set[l];
+    count = n % members;
+    for (int l = 0; l < LANES; l++) begin
+      if (set[l]) begin
+        if (count == 0) return l;
+        count--;
+      end
+    end
+    return 0;
+  endfunction
+
+  // Write and read back every row of one ring for every tile of the run
+  task automatic ring_agent(input int s, input logic [3:0] wr_set, input logic [3:0] rd_set, input int options);
+    logic [31:0] size;
+    int height;
+    agents_running++;
+    for (int t = 0; t < cmd_limit && !core_abort; t++) begin
+
+      // Wait until the ring has the tile's geometry
+      while (!core_abort && !(cmd_sent > t && cycle >= cmd_accept_cycle[t] + SLOTS + 10
+                              && stream_first_seen[t][s+1] >= 0 && cycle >= stream_first_seen[t][s+1] + 2)) begin
+        @(negedge clk_core);
+      end
+      size = ring_field(t, s, 0);
+      height = size[31:16];
+      for (int j = 0; j < height && !core_abort; j++) ring_row(s, t, j, wr_set, rd_set, options);
+    end
+    agents_running--;
+  endtask
+
+  // Random writes and reads of a plain ring, checked against the shadow
+  task automatic plain_agent(input int s, input int count, input logic [3:0] wr_set, input logic [3:0] rd_set);
+    int word;
+    agents_running++;
+    @(negedge clk_core);
+    for (int n = 0; n < count && !core_abort; n++) begin
+      claim_lanes(wr_set, rd_set);
+      word = $urandom_range(127);
+      lane_write(nth_lane(wr_set, n), s, word, {$urandom, $urandom});
+      if (n % 3 != 2) lane_read(nth_lane(rd_set, n + 1), s, word, READ_SHADOW, '0);
+      else lane_read(nth_lane(rd_set, n + 1), s, $urandom_range(127), READ_SHADOW, '0);
+      release_lanes(wr_set, rd_set);
+      repeat ($urandom_range(3)) @(negedge clk_core);
+    end
+    agents_running--;
+  endtask
+
+  // Wait for the agents and then for every done status
+  task automatic wait_tiles(input int limit_cycles);
+    int start;
+    start = cycle;
+    @(negedge clk_core);
+    while ((done_count < cmd_limit || agents_running > 0) && !core_abort) begin
+      @(negedge clk_core);
+      if (cycle - start > limit_cycles) begin
+        fail($sformatf("tiles not done after %0d cycles: %0d accepted, %0d done, %0d agents running",
+                       limit_cycles, cmd_sent, done_count, agents_running));
+        report_state();
+        finish_run();
+      end
+    end
+    wait_reads(4'hF);
+  endtask
+
+  task automatic report_state();
+    for (int s = 0; s < layers; s++) begin
+      $display("  stream %0d: tile %0d, %0d addresses left, as_valid %b as_ready %b", s, st_tile[s], st_left[s],
+               as_valid[s], as_ready[s]);
+    end
+    for (int l = 0; l < LANES; l++) begin
+      $display("  lane %0d: %0d writes, %0d reads accepted, %0d returned, wr_ready %b rd_ready %b", l,
+               wr_accepted[l], rd_accepted[l], rd_returned[l], arr_wr_ready[l], arr_rd_ready[l]);
+    end
+  endtask
+
+  // Run the tiles of the selected group with one ring agent per ring
+  task automatic run_group(input int tiles, input int lane_plan, input int options, input int gap_max,
+                           input int limit_cycles);
+    logic [3:0] set;
+    cmd_limit = tiles;
+    clear_tiles();
+    fork
+      drive_commands(gap_max);
+    join_none
+    for (int s = 0; s < layers - 1; s++) begin
+      automatic int ring = s;
+      automatic logic [3:0] lanes = lane_plan == 0 ? 4'(1 << (s % LANES)) : 4'(lane_plan);
+      fork
+        ring_agent(ring, lanes, lanes, options);
+      join_none
+    end
+    #0;
+    wait_tiles(limit_cycles);
+  endtask
+
+  // Wait a few cycles for agents that saw core_abort
+  task automatic settle_after_abort();
+    while (agents_running > 0) @(negedge clk_core);
+    drop_all_inputs();
+    for (int l = 0; l < LANES; l++) begin
+      wr_claim[l] = 1'b0;
+      rd_claim[l] = 1'b0;
+    end
+  endtask
+
+  // ---------------------------------------------------------------------
+  // Runs
+
+  // 1. Sustained workload and the idle window
+  task automatic test_workload();
+    real busy_start;
+    real busy_end;
+    real idle_start;
+    select_program(0);
+    load_program();
+    $display("bench: workload loaded, %0d layers, %0d tiles", layers, prog_tiles);
+    max_read_latency = 16;
+    measuring = 1'b1;
+    run_group(prog_tiles, 0, AGENT_PACE, 0, 200000);
+    measuring = 1'b0;
+    busy_start = cmd_accept_ns[0];
+    busy_end = $realtime;
+    $display("bench: workload done, %0d rows checked, %0d reads checked", rows_checked, reads_checked);
+    $display("FIGURE stream_issue_permille %0d", issue_cycles == 0 ? 0 : (issue_addresses * 1000) / issue_cycles);
+    $display("FIGURE cmd_to_addr_cycles %0d", cmd_to_addr_max);
+    $display("FIGURE ring_grant_permille %0d", grant_offered == 0 ? 0 : (grant_accepted * 1000) / grant_offered);
+    $display("FIGURE tile_gap_cycles %0d", tile_gap_max);
+    $display("FIGURE busy_start_ns %0d", longint'(busy_start));
+    $display("FIGURE busy_end_ns %0d", longint'(busy_end));
+    if (issue_addresses != issue_cycles) fail("streams do not issue one address per cycle inside a tile");
+    if (cmd_to_addr_max > SLOTS + 8) fail($sformatf("first address %0d cycles after the command", cmd_to_addr_max));
+    if (grant_accepted != grant_offered) fail("a lane transfer waits at a ring buffer used by one lane");
+
+    // Idle: clk_core running, no tile and no array traffic
+    repeat (40) @(negedge clk_core);
+    idle_start = $realtime;
+    #2100;
+    $display("FIGURE idle_start_ns %0d", longint'(idle_start));
+    $display("FIGURE idle_end_ns %0d", longint'($realtime));
+  endtask
+
+  // 2. Registers over APB
+  task automatic test_apb();
+    logic [31:0] address;
+    logic [31:0] data;
+    logic [3:0] strobe;
+    logic [31:0] rdata;
+    int result;
+    select_program(0);
+
+    // Reset values, then every register written once
+    $display("bench: apb reset values");
+    check_all_registers();
+    for (int n = 0; n < prog_writes; n++) begin
+      address = image[write_base() + 2 * n];
+      apb_write(address[11:0], image[write_base() + 2 * n + 1], 4'hF);
+    end
+    $display("bench: apb read back after %0d writes", prog_writes);
+    check_all_registers();
+
+    // Byte strobes on every mapped register
+    $display("bench: apb strobes");
+    for (int k = 0; k < 3; k++) begin
+      for (int index = 0; index < 'h40 + 16 * SLOTS; index++) begin
+        if (index >= 4 && index < 'h40) continue;
+        data = $urandom;
+        strobe = 4'($urandom_range(15));
+        if ((index - 'h40) % 16 == 0 && data[3:0] == 0) data[3:0] = 4'h5;
+        apb_write(12'(index * 4), data, strobe);
+      end
+      check_all_registers();
+    end
+
+    // KSPAN for every kernel size and dilation, and ignored writes to it
+    $display("bench: apb kspan");
+    for (int size = 1; size < 16; size += 2) begin
+      for (int dil = 1; dil < 16; dil += 3) begin
+        apb_write(12'h100 + 12'h40 * 12'(size % SLOTS), 32'(size | dil << 4 | 3 << 8), 4'h1);
+        apb_write(12'h128 + 12'h40 * 12'(size % SLOTS), 32'hFFFF_FFFF, 4'hF);
+        apb_check_read(12'h128 + 12'h40 * 12'(size % SLOTS));
+      end
+    end
+
+    // LAST_SLOT at or above SLOTS reads back as written
+    apb_write(12'h000, 32'h0000_000C, 4'hF);
+    apb_check_read(12'h000);
+
+    // SLOT_ERR set by an absent slot, cleared by writing one
+    $display("bench: apb slot_err");
+    absent_slot_access(9);
+    repeat (50) @(negedge clk_core);
+    apb_check_read(12'h004);
+    apb_write(12'h004, 32'h0000_0002, 4'h2);
+    apb_check_read(12'h004);
+    apb_write(12'h004, 32'h0000_0000, 4'hF);
+    apb_check_read(12'h004);
+    apb_write(12'h004, 32'hFFFF_FFFF, 4'hF);
+    apb_check_read(12'h004);
+    if (slot_err_model) fail("bench model of SLOT_ERR not cleared");
+
+    // Back-to-back accesses
+    for (int n = 0; n < 8; n++) begin
+      apb_access(1'b0, 12'h008, 32'h0, 4'h0, rdata, result);
+      if (result != 0 || rdata != reg_model[2]) fail("back-to-back APB read returns wrong data");
+    end
+    $display("bench: apb accesses take up to %0d pclk cycles", apb_cycles_max);
+
+    // BUSY while a tile is in flight
+    $display("bench: apb busy");
+    select_program(1);
+    load_program();
+    done_mode = 2'd2;
+    cmd_limit = prog_tiles;
+    clear_tiles();
+    fork
+      drive_commands(0);
+    join_none
+    while (cmd_sent == 0) @(negedge clk_core);
+    repeat (200) @(negedge clk_core);
+    apb_check_read(12'h004);
+    if (!(cmd_sent > done_count)) fail("bench expected a tile in flight");
+    done_mode = 2'd0;
+    wait_tiles(20000);
+    apb_check_read(12'h004);
+  endtask
+
+  // Array access to a slot that does not exist
+  task automatic absent_slot_access(input int slot);
+    claim_lanes(4'b0001, 4'b0010);
+    lane_write(0, slot, 5, 64'h0123_4567_89AB_CDEF);
+    lane_read(1, slot, 5, READ_EXACT, '0);
+    lane_read(1, slot, 6, READ_EXACT, '0);
+    wait_reads(4'b0010);
+    release_lanes(4'b0001, 4'b0010);
+  endtask
+
+  // 3. Address streams against the model, with random as_ready
+  task automatic test_streams();
+    for (int p = 0; p < programs; p++) begin
+      select_program(p);
+      load_program();
+      $display("bench: streams group %0d, %0d layers, %0d tiles", p, layers, prog_tiles);
+      for (int s = 0; s < SLOTS; s++) as_mode[s] = 2'd1;
+      as_chance = 60 + 15 * p;
+      done_mode = 2'd1;
+      done_chance = 50;
+      run_group(prog_tiles, 0, 0, 20, 200000);
+      for (int s = 0; s < SLOTS; s++) as_mode[s] = 2'd0;
+      done_mode = 2'd0;
+    end
+  endtask
+
+  // 4. Halos, corners and recomputed halos
+  task automatic test_halos();
+    for (int p = 0; p < programs; p++) begin
+      select_program(p);
+      load_program();
+      $display("bench: halos group %0d, %0d layers, %0d tiles", p, layers, prog_tiles);
+      run_group(prog_tiles, 0, 0, 0, 200000);
+      $display("bench: halos group %0d done, %0d rows checked", p, rows_checked);
+    end
+  endtask
+
+  // 5. Several lanes on one ring, and lane ordering cases
+  task automatic test_lanes();
+    select_program(0);
+    load_program();
+    $display("bench: lanes, two lanes on each ring");
+    cmd_limit = prog_tiles;
+    clear_tiles();
+    max_read_latency = 200;
+    fork
+      drive_commands(0);
+      lanes_tile_agent(0, 2);
+      lanes_tile_agent(1, 2);
+      plain_agent(layers - 1, 60, 4'b1000, 4'b0100);
+    join_none
+    #0;
+    wait_tiles(200000);
+    $display("bench: lanes, %0d reads checked, latency up to %0d", reads_checked, read_latency_max);
+    plain_tests();
+  endtask
+
+  // Ring agent that alternates two-lane and four-lane rows, interleaved reads and early restores
+  task automatic lanes_tile_agent(input int s, input int pairs);
+    logic [31:0] size;
+    int height;
+    logic [3:0] wr_set;
+    logic [3:0] rd_set;
+    agents_running++;
+    for (int t = 0; t < cmd_limit && !core_abort; t++) begin
+      while (!core_abort && !(cmd_sent > t && cycle >= cmd_accept_cycle[t] + SLOTS + 10
+                              && stream_first_seen[t][s+1] >= 0 && cycle >= stream_first_seen[t][s+1] + 2)) begin
+        @(negedge clk_core);
+      end
+      size = ring_field(t, s, 0);
+      height = size[31:16];
+      for (int j = 0; j < height && !core_abort; j++) begin
+        case ((t + j) % 3)
+          0: begin wr_set = s == 0 ? 4'b0011 : 4'b1100; rd_set = s == 0 ? 4'b1100 : 4'b0011; end
+          1: begin wr_set = 4'b1111; rd_set = 4'b1111; end
+          default: begin wr_set = s == 0 ? 4'b0101 : 4'b1010; rd_set = 4'b1111; end
+        endcase
+        ring_row(s, t, j, wr_set, rd_set, AGENT_INTERLEAVE | AGENT_EARLY_RESTORE);
+      end
+    end
+    agents_running--;
+  endtask
+
+  // Plain memory: ordering cases with no tile in flight
+  task automatic plain_tests();
+    logic [63:0] value;
+    logic [63:0] values [LANES];
+    logic [3:0] left;
+    $display("bench: plain memory ordering");
+    plain_agent(0, 40, 4'b0011, 4'b1100);
+    plain_agent(5, 40, 4'b1111, 4'b1111);
+    claim_lanes(4'hF, 4'hF);
+    @(negedge clk_core);
+
+    // Same-cycle write and read of one word on two lanes
+    for (int k = 0; k < 8; k++) begin
+      value = {$urandom, $urandom};
+      while (!(arr_wr_ready[k % 4] && arr_rd_ready[(k + 1) % 4])) @(negedge clk_core);
+      wr_valid[k % 4] = 1'b1;
+      wr_addr[k % 4] = {4'(k), 7'(k * 9)};
+      wr_data[k % 4] = value;
+      rd_valid[(k + 1) % 4] = 1'b1;
+      rd_addr[(k + 1) % 4] = {4'(k), 7'(k * 9)};
+      rd_mode[(k + 1) % 4] = READ_EXACT;
+      rd_expect[(k + 1) % 4] = value;
+      @(negedge clk_core);
+      wr_valid[k % 4] = 1'b0;
+      rd_valid[(k + 1) % 4] = 1'b0;
+    end
+    wait_reads(4'hF);
+
+    // Read in the cycle after a write of the same word on another lane
+    for (int k = 0; k < 8; k++) begin
+      lane_write(k % 4, 7 - k, 100 + k, {$urandom, $urandom});
+      lane_read((k + 2) % 4, 7 - k, 100 + k, READ_SHADOW, '0);
+    end
+    wait_reads(4'hF);
+
+    // Four lanes read one word in the same cycle
+    for (int k = 0; k < 4; k++) begin
+      while (arr_rd_ready != 4'hF) @(negedge clk_core);
+      for (int l = 0; l < LANES; l++) begin
+        rd_valid[l] = 1'b1;
+        rd_addr[l] = {4'(7 - k), 7'(100 + k)};
+        rd_mode[l] = READ_SHADOW;
+      end
+      @(negedge clk_core);
+      for (int l = 0; l < LANES; l++) rd_valid[l] = 1'b0;
+    end
+    wait_reads(4'hF);
+
+    // Writes on four lanes to four rings back to back, then all read back on other lanes
+    for (int k = 0; k < 64; k++) begin
+      left = 4'hF;
+      for (int l = 0; l < LANES; l++) begin
+        values[l] = {$urandom, $urandom};
+        wr_valid[l] = 1'b1;
+        wr_addr[l] = {4'(l + 4 * (k % 2)), 7'(k)};
+        wr_data[l] = values[l];
+      end
+      while (left != 0) begin
+        logic [3:0] take;
+        take = left & arr_wr_ready;
+        @(negedge clk_core);
+        left = left & ~take;
+        for (int l = 0; l < LANES; l++) begin
+          if (take[l]) wr_valid[l] = 1'b0;
+        end
+      end
+    end
+    for (int k = 0; k < 64; k++) begin
+      left = 4'hF;
+      for (int l = 0; l < LANES; l++) begin
+        rd_valid[l] = 1'b1;
+        rd_addr[l] = {4'((l + 1) % 4 + 4 * (k % 2)), 7'(k)};
+        rd_mode[l] = READ_SHADOW;
+      end
+      while (left != 0) begin
+        logic [3:0] take;
+        take = left & arr_rd_ready;
+        @(negedge clk_core);
+        left = left & ~take;
+        for (int l = 0; l < LANES; l++) begin
+          if (take[l]) rd_valid[l] = 1'b0;
+        end
+      end
+    end
+    wait_reads(4'hF);
+    release_lanes(4'hF, 4'hF);
+
+    // Absent slots: zero data and SLOT_ERR
+    absent_slot_access(8);
+    absent_slot_access(15);
+    repeat (50) @(negedge clk_core);
+    apb_check_read(12'h004);
+    if (!slot_err_model) fail("bench model of SLOT_ERR not set");
+    apb_write(12'h004, 32'h0000_0002, 4'h1);
+    apb_check_read(12'h004);
+  endtask
+
+  // 6. Core reset alone, in traffic and in every core cycle of an APB access
+  task automatic test_core_reset();
+    logic [31:0] rdata;
+    int result;
+    int span;
+    select_program(0);
+    for (int k = 0; k < 3; k++) begin
+      load_program();
+      $display("bench: core reset %0d in traffic", k);
+      traffic_then_core_reset(150 + 170 * k);
+      check_all_registers();
+      check_first_cycle_after_core_reset();
+    end
+
+    // Normal operation after a reset
+    load_program();
+    run_group(prog_tiles, 0, 0, 0, 100000);
+    $display("bench: tiles after core resets done");
+
+    // Core reset in every core cycle of an APB read and of an APB write
+    span = apb_core_span();
+    $display("bench: core reset sweep over %0d core cycles of an APB access", span);
+    for (int write = 0; write < 2; write++) begin
+      for (int k = 0; k <= span; k++) apb_access_with_core_reset(write, k, 1'b0);
+    end
+    check_all_registers();
+  endtask
+
+  // Core cycles that an APB access takes
+  function automatic int apb_core_span();
+    return int'((apb_cycles_max + 3) * PCLK_PERIOD / period_ns) + 2;
+  endfunction
+
+  // Tiles, lanes and APB busy, then a core reset at a random point of a cycle
+  task automatic traffic_then_core_reset(input int delay);
+    cmd_limit = prog_tiles;
+    clear_tiles();
+    for (int s = 0; s < SLOTS; s++) as_mode[s] = 2'd1;
+    as_chance = 70;
+    fork
+      drive_commands(0);
+      ring_agent(0, 4'b0001, 4'b0001, 0);
+      ring_agent(1, 4'b0010, 4'b0010, 0);
+      plain_agent(5, 1000, 4'b0100, 4'b1000);
+      apb_background(delay);
+    join_none
+    repeat (delay) @(negedge clk_core);
+    core_reset($urandom_range(90) * period_ns / 100.0 + 0.05 * period_ns, core_reset_ns);
+    settle_after_abort();
+    while (apb_busy) @(posedge pclk);
+    for (int s = 0; s < SLOTS; s++) as_mode[s] = 2'd0;
+    core_abort = 1'b0;
+  endtask
+
+  logic apb_busy = 1'b0;
+
+  // APB reads of the descriptors while the core runs
+  task automatic apb_background(input int cycles);
+    apb_busy = 1'b1;
+    for (int n = 0; n < cycles / 4; n++) begin
+      apb_check_read(12'h100 + 12'(4 * ($urandom_range(9))));
+      if (core_abort) break;
+    end
+    apb_busy = 1'b0;
+  endtask
+
+  // Transfers offered in the first cycle after a core reset, none lost
+  task automatic check_first_cycle_after_core_reset();
+    logic [63:0] value;
+    logic taken;
+    value = {$urandom, $urandom};
+    core_reset(0.3 * period_ns, core_reset_ns);
+
+    // Offered from the moment the pin rises
+    wr_valid[2] = 1'b1;
+    wr_addr[2] = {4'd3, 7'd77};
+    wr_data[2] = value;
+    rd_valid[1] = 1'b1;
+    rd_addr[1] = {4'd4, 7'd78};
+    rd_mode[1] = READ_ANY;
+    forever begin
+      taken = arr_wr_ready[2];
+      @(negedge clk_core);
+      @(negedge clk_core);
+      if (taken) break;
+    end
+    wr_valid[2] = 1'b0;
+    while (!arr_rd_ready[1]) @(negedge clk_core);
+    @(negedge clk_core);
+    rd_valid[1] = 1'b0;
+    lane_read(3, 3, 77, READ_EXACT, value);
+    wait_reads(4'b1010);
+    core_abort = 1'b0;
+  endtask
+
+  // An APB access with core_rst_n falling a given number of core cycles after its setup phase
+  task automatic apb_access_with_core_reset(input int write, input int delay, input logic both);
+    logic [11:0] address;
+    logic [31:0] value;
+    address = 12'h100 + 12'h40 * 12'(2 + delay % 4) + 12'h14;
+    value = $urandom | 32'h1;
+    apb_write(address, value, 4'hF);
+    fork
+      begin
+        if (write) apb_write(address, ~value, 4'hF);
+        else apb_check_read(address);
+      end
+      begin
+        @(posedge pclk);
+        repeat (delay) @(posedge clk_core);
+        #(0.4 * period_ns);
+        if (both) begin
+          fork
+            core_reset(0.0, core_reset_ns);
+            begin
+              presetn = 1'b0;
+              apb_psel = 1'b0;
+              apb_penable = 1'b0;
+              #(PRESET_NS);
+              presetn = 1'b1;
+            end
+          join
+        end else begin
+          core_reset(0.0, core_reset_ns);
+        end
+      end
+    join
+    core_abort = 1'b0;
+    repeat (4) @(posedge pclk);
+    apb_check_read(address);
+    if (reg_model[address[11:2]] != 0) fail("bench register model not reset");
+  endtask
+
+  // 7. pclk reset alone in the middle of accesses
+  task automatic test_apb_reset();
+    logic [31:0] rdata;
+    int result;
+    select_program(0);
+    load_program();
+    cmd_limit = prog_tiles;
+    clear_tiles();
+    fork
+      drive_commands(30);
+      ring_agent(0, 4'b0001, 4'b0001, 0);
+      ring_agent(1, 4'b0010, 4'b0010, 0);
+    join_none
+    #0;
+
+    // presetn at a random point of an access, then an access in its first cycle
+    for (int k = 0; k < 12; k++) begin
+      $display("bench: pclk reset %0d", k);
+      fork
+        begin
+          if (k % 2) apb_write(12'h100 + 12'h40 * 12'(3 + k % 5) + 12'h14, $urandom, 4'hF);
+          else apb_check_read(12'h100 + 12'h40 * 12'(3 + k % 5) + 12'h18);
+        end
+        begin
+          repeat (1 + k % 5) @(posedge pclk);
+          pclk_reset($urandom_range(90) * PCLK_PERIOD / 100.0 + 0.2, PRESET_NS);
+        end
+      join
+      if (k % 3 == 0) begin
+        logic taken;
+        apb_psel = 1'b1;
+        apb_penable = 1'b0;
+        apb_pwrite = 1'b0;
+        apb_paddr = 12'h008;
+        @(negedge pclk);
+        apb_penable = 1'b1;
+        forever begin
+          taken = apb_pready;
+          rdata = apb_prdata;
+          result = apb_pslverr;
+          @(negedge pclk);
+          if (taken) break;
+        end
+        if (result != 0 || rdata != reg_model[2]) fail("APB read in the first cycle after presetn fails");
+        apb_psel = 1'b0;
+        apb_penable = 1'b0;
+        apb_free_ns = $realtime;
+      end
+      apb_check_read(12'h100 + 12'h40 * 12'(3 + k % 5) + 12'h14);
+    end
+    wait_tiles(100000);
+    $display("bench: tiles ran through the pclk resets");
+    check_all_registers();
+  endtask
+
+  // 8. Both resets together at their minimum lengths
+  task automatic test_both_resets();
+    int span;
+    select_program(0);
+    for (int k = 0; k < 2; k++) begin
+      load_program();
+      $display("bench: both resets %0d in traffic", k);
+      traffic_then_core_reset_both(200 + 150 * k);
+      check_all_registers();
+    end
+    load_program();
+    run_group(prog_tiles, 0, 0, 0, 100000);
+    span = apb_core_span();
+    $display("bench: both resets over %0d core cycles of an APB access", span);
+    for (int write = 0; write < 2; write++) begin
+      for (int k = 0; k <= span; k++) apb_access_with_core_reset(write, k, 1'b1);
+    end
+    check_all_registers();
+  endtask
+
+  task automatic traffic_then_core_reset_both(input int delay);
+    cmd_limit = prog_tiles;
+    clear_tiles();
+    fork
+      drive_commands(0);
+      ring_agent(0, 4'b0001, 4'b0001, 0);
+      ring_agent(1, 4'b0010, 4'b0010, 0);
+      plain_agent(6, 1000, 4'b0100, 4'b1000);
+      apb_background(delay);
+    join_none
+    repeat (delay) @(negedge clk_core);
+    fork
+      core_reset($urandom_range(90) * period_ns / 100.0 + 0.05 * period_ns, core_reset_ns);
+      begin
+        #($urandom_range(90) * period_ns / 100.0);
+        presetn = 1'b0;
+        apb_psel = 1'b0;
+        apb_penable = 1'b0;
+        #(PRESET_NS);
+        presetn = 1'b1;
+      end
+    join
+    settle_after_abort();
+    while (apb_busy) @(posedge pclk);
+    core_abort = 1'b0;
+  endtask
+
+  // 10. Done status
+  task automatic test_done();
+    select_program(0);
+    load_program();
+    $display("bench: done, 1x1 group with no halo");
+    done_mode = 2'd1;
+    done_chance = 30;
+    run_group(prog_tiles, 0, 0, 0, 50000);
+    done_mode = 2'd0;
+
+    // Hold as_ready low on one stream near the end of every tile
+    select_program(1);
+    load_program();
+    $display("bench: done, one stream held near its last address");
+    cmd_limit = prog_tiles;
+    clear_tiles();
+    fork
+      drive_commands(0);
+      ring_agent(0, 4'b0001, 4'b0001, 0);
+      ring_agent(1, 4'b0010, 4'b0010, 0);
+      hold_stream_near_end(0);
+    join_none
+    #0;
+    wait_tiles(100000);
+  endtask
+
+  task automatic hold_stream_near_end(input int s);
+    agents_running++;
+    for (int t = 0; t < cmd_limit && !core_abort; t++) begin
+      while (!(st_tile[s] == t && st_left[s] <= 2 && st_left[s] > 0) && st_tile[s] <= t) @(negedge clk_core);
+      as_mode[s] = 2'd2;
+      repeat (300) @(negedge clk_core);
+      if (done_count > t) fail($sformatf("tile %0d done while stream %0d holds its last address", t, s));
+      as_mode[s] = 2'd0;
+    end
+    agents_running--;
+  endtask
+
+  // 11. Halos faster than one cache port
+  task automatic test_cache_rate();
+    logic fell;
+    select_program(0);
+    load_program();
+    $display("bench: cache rate, %0d layers", layers);
+    max_read_latency = 400;
+    for (int l = 0; l < LANES; l++) wr_ready_fell[l] = 1'b0;
+    cmd_limit = prog_tiles;
+    clear_tiles();
+    fork
+      drive_commands(0);
+      ring_agent(0, 4'b0001, 4'b0001, AGENT_FAST);
+      ring_agent(1, 4'b0100, 4'b0100, 0);
+      ring_agent(2, 4'b1000, 4'b1000, 0);
+      ring_agent(3, 4'b0100, 4'b1000, 0);
+      ring_agent(4, 4'b0010, 4'b0010, AGENT_FAST);
+    join_none
+    #0;
+    wait_tiles(200000);
+    fell = wr_ready_fell[0] || wr_ready_fell[1];
+    $display("bench: cache rate, arr_wr_ready fell on lane 0 %b, lane 1 %b", wr_ready_fell[0], wr_ready_fell[1]);
+    if (!fell) fail("arr_wr_ready never fell although saves exceed the cache port");
+  endtask
+
+  // ---------------------------------------------------------------------
+  // Main
+
+  initial begin : main
+    string period_text;
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if ($value$plusargs("period_ns=%s", period_text)) period_ns = period_text.atoreal();
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if (!$value$plusargs("verbose=%d", verbose)) verbose = 0;
+    void'($urandom(seed));
+    core_reset_ns = 8.0 * period_ns > 6.0 * PCLK_PERIOD ? 8.0 * period_ns : 6.0 * PCLK_PERIOD;
+    case_path = {"tests/cases/", test_name, ".hex"};
+    $display("bench: run %s, clk_core %0.4f ns, pclk %0.1f ns, core reset %0.2f ns", test_name, period_ns,
+             PCLK_PERIOD, core_reset_ns);
+    load_case();
+    drop_all_inputs();
+    clear_tiles();
+    initial_reset();
+
+    case (test_name)
+      "workload": test_workload();
+      "apb": test_apb();
+      "streams": test_streams();
+      "halos": test_halos();
+      "lanes": test_lanes();
+      "core_reset": test_core_reset();
+      "apb_reset": test_apb_reset();
+      "both_resets": test_both_resets();
+      "done": test_done();
+      "cache_rate": test_cache_rate();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    // Nothing left outstanding
+    repeat (20) @(negedge clk_core);
+    for (int l = 0; l < LANES; l++) begin
+      if (rq_head[l] != rq_tail[l]) fail($sformatf("lane %0d has reads that never returned", l));
+    end
+    if (done_count != cmd_sent) fail("tiles accepted without a done status");
+    $display("bench: %0d reads checked, %0d unchecked, %0d words written, %0d rows, latency up to %0d cycles",
+             reads_checked, reads_unchecked, words_written, rows_checked, read_latency_max);
+    finish_run();
+  end
+
+  // Watchdog
+  initial begin : watchdog
+    #(watchdog_ns * 1.0);
+    fail("watchdog: the run did not finish");
+    report_state();
+    finish_run();
+  end
+
+endmodule
