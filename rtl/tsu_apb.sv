@@ -112,7 +112,6 @@ module tsu_apb (
           end
         end
 
-        default: state <= IDLE;
       endcase
     end
   end

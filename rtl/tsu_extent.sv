@@ -166,10 +166,6 @@ module tsu_extent #(
     end
   endfunction
 
-  function automatic logic [7:0] saturate8(logic [15:0] value);
-    return value > 16'd255 ? 8'd255 : value[7:0];
-  endfunction
-
   function automatic int rows_after(int rows, int levels);
     int n;
     n = rows;
@@ -440,10 +436,10 @@ module tsu_extent #(
         geom_width[s] <= geo_width[7:0];
         geom_height[s] <= geo_height;
         geom_ring_rows[s] <= geo_ring_rows;
-        geom_rx[s] <= saturate8(halo_clamp(geo_rx, geo_width));
-        geom_sx[s] <= saturate8(halo_clamp(geo_sx, geo_width));
-        geom_ry[s] <= saturate8(halo_clamp(geo_ry, geo_height));
-        geom_sy[s] <= saturate8(halo_clamp(geo_sy, geo_height));
+        geom_rx[s] <= 8'(halo_clamp(geo_rx, geo_width));
+        geom_sx[s] <= 8'(halo_clamp(geo_sx, geo_width));
+        geom_ry[s] <= 8'(halo_clamp(geo_ry, geo_height));
+        geom_sy[s] <= 8'(halo_clamp(geo_sy, geo_height));
         geom_col_save_base[s] <= geo_col_save_base;
         geom_col_restore_base[s] <= geo_col_restore_base;
         geom_row_base[s] <= geo_row_base + geo_row_offset;

@@ -133,7 +133,6 @@ module tsu_regs #(
             phase <= IDLE;
           end
         end
-        default: phase <= IDLE;
       endcase
     end
   end
