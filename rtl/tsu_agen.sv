@@ -96,7 +96,7 @@ module tsu_agen #(
   logic             issued;
   logic             near;
 
-  assign next_bound = '{i: next_icb_m1, x: next_w_m1, y: next_h_m1, o: next_ocb_m1};
+  assign next_bound = {next_icb_m1, next_w_m1, next_h_m1, next_ocb_m1};
   assign step = step_of(left);
   assign first_step = step_of(next_bound);
 

@@ -98,7 +98,11 @@ module tsu_apb (
           pready_q <= 1'b0;
           pslverr_q <= 1'b0;
           prdata_q <= 32'h0;
-          state <= core_in_reset_n ? IDLE : CORE_RESET;
+          if (core_in_reset_n) begin
+            state <= IDLE;
+          end else begin
+            state <= CORE_RESET;
+          end
         end
 
         // Hold the access until the core is out of reset and its acknowledge is low

@@ -386,6 +386,18 @@ module tsu_extent #(
   end
 
   // Register the windows with the slot's own fields and the fields of the ring below it
+  logic [SLOTS-1:0][31:0] slot_stride0;
+  logic [SLOTS-1:0][31:0] slot_stride1;
+  logic [SLOTS-1:0][31:0] slot_stride2;
+  logic [SLOTS-1:0][31:0] slot_stride3;
+
+  for (genvar s = 0; s < SLOTS; s++) begin : strides
+    assign slot_stride0[s] = slot_stride[s][0];
+    assign slot_stride1[s] = slot_stride[s][1];
+    assign slot_stride2[s] = slot_stride[s][2];
+    assign slot_stride3[s] = slot_stride[s][3];
+  end
+
   always_ff @(posedge gclk) begin
     logic [SLOT_BITS-1:0] below;
     below = step_slot - 1'b1;
@@ -394,10 +406,10 @@ module tsu_extent #(
       win_x <= window_x;
       win_y <= window_y;
       field_base <= slot_base[step_slot];
-      field_stride0 <= slot_stride[step_slot][0];
-      field_stride1 <= slot_stride[step_slot][1];
-      field_stride2 <= slot_stride[step_slot][2];
-      field_stride3 <= slot_stride[step_slot][3];
+      field_stride0 <= slot_stride0[step_slot];
+      field_stride1 <= slot_stride1[step_slot];
+      field_stride2 <= slot_stride2[step_slot];
+      field_stride3 <= slot_stride3[step_slot];
       field_icb_m1 <= slot_icb_m1[step_slot];
       field_ocb_m1 <= slot_ocb_m1[step_slot];
       ring_slot <= below;
@@ -703,14 +715,24 @@ module tsu_extent #(
   end
 
   // Third stage: final adds into the slot's next-tile registers
-  always_ff @(posedge gclk) begin
-    for (int s = 0; s < SLOTS; s++) begin
+  word_t start_sum;
+  word_t inc1_total;
+  word_t inc2_total;
+  word_t inc3_total;
+
+  assign start_sum = m2_start[0] + m2_start[1];
+  assign inc1_total = m2_inc1[0] + m2_inc1[1];
+  assign inc2_total = m2_column[0] + m2_column[1];
+  assign inc3_total = m2_total[0] + m2_total[1];
+
+  for (genvar s = 0; s < SLOTS; s++) begin : next_tile
+    always_ff @(posedge gclk) begin
       if (m2_valid && m2_slot == SLOT_BITS'(s)) begin
-        next_start[s] <= m2_start[0] + m2_start[1];
+        next_start[s] <= start_sum;
         next_inc[s][0] <= m2_stride0;
-        next_inc[s][1] <= m2_inc1[0] + m2_inc1[1];
-        next_inc[s][2] <= m2_column[0] + m2_column[1];
-        next_inc[s][3] <= m2_total[0] + m2_total[1];
+        next_inc[s][1] <= inc1_total;
+        next_inc[s][2] <= inc2_total;
+        next_inc[s][3] <= inc3_total;
         next_icb_m1[s] <= m2_icb_m1;
         next_w_m1[s] <= m2_w_m1;
         next_h_m1[s] <= m2_h_m1;

@@ -60,18 +60,14 @@ module tsu_regs #(
   localparam int WORD_KSPAN = 10;
 
   // Writable bits of each slot word
-  localparam logic [WORDS-1:0][31:0] SLOT_MASK = {
-    32'hffff_ffff,
-    32'hffff_ffff,
-    32'hffff_ffff,
-    32'hffff_ffff,
-    32'hffff_ffff,
-    32'hffff_ffff,
-    32'h0000_000f,
-    32'hffff_ffff,
-    32'h0000_ffff,
-    32'h0003_3fff
-  };
+  function automatic logic [31:0] slot_mask(int word);
+    case (word)
+      WORD_KERNEL: return 32'h0003_3fff;
+      WORD_CHANNELS: return 32'h0000_ffff;
+      WORD_RING: return 32'h0000_000f;
+      default: return 32'hffff_ffff;
+    endcase
+  endfunction
 
   typedef enum logic [1:0] {
     IDLE,
@@ -96,8 +92,8 @@ module tsu_regs #(
   logic [3:0]                      ctrl_last_slot;
   logic [31:0]                     tile_reg;
   logic [31:0]                     out_reg;
-  logic [SLOTS-1:0][WORDS-1:0][31:0] slot_reg;
-  logic [SLOTS-1:0][15:0]          kspan_reg;
+  logic [31:0]                     slot_reg [SLOTS][WORDS];
+  logic [15:0]                     kspan_reg [SLOTS];
   logic [31:0]                     read_value;
   logic [31:0]                     rdata_hold;
 
@@ -159,13 +155,12 @@ module tsu_regs #(
                       && access_slot < 4'(SLOTS);
   end
 
-  // Write control and descriptor registers
+  // Write control registers
   always_ff @(posedge gclk) begin
     if (!rst_n) begin
       ctrl_last_slot <= 4'h0;
       tile_reg <= 32'h0;
       out_reg <= 32'h0;
-      slot_reg <= '0;
     end else if (phase == EXECUTE && access_write) begin
       if (access_addr == ADDR_CTRL) begin
         ctrl_last_slot <= (ctrl_last_slot & ~byte_mask[3:0]) | (access_wdata[3:0] & byte_mask[3:0]);
@@ -176,27 +171,70 @@ module tsu_regs #(
       if (access_addr == ADDR_OUT) begin
         out_reg <= (out_reg & ~byte_mask) | (access_wdata & byte_mask);
       end
-      for (int s = 0; s < SLOTS; s++) begin
-        for (int w = 0; w < WORDS; w++) begin
-          if (access_slot_hit && access_slot == 4'(s) && access_word == 4'(w)) begin
-            slot_reg[s][w] <= (slot_reg[s][w] & ~(byte_mask & SLOT_MASK[w]))
-                              | (access_wdata & byte_mask & SLOT_MASK[w]);
-          end
-        end
-      end
     end
   end
 
-  // Compute KSPAN one cycle after KERNEL is written
-  always_ff @(posedge gclk) begin
-    if (!rst_n) begin
-      kspan_reg <= '0;
-    end else if (phase == UPDATE && access_write && access_slot_hit && access_word == 4'(WORD_KERNEL)) begin
-      for (int s = 0; s < SLOTS; s++) begin
-        if (access_slot == 4'(s)) begin
-          kspan_reg[s] <= (16'(slot_reg[s][WORD_KERNEL][3:0]) - 16'd1) * 16'(slot_reg[s][WORD_KERNEL][7:4]);
+  for (genvar s = 0; s < SLOTS; s++) begin : slot
+    logic selected;
+
+    assign selected = access_slot_hit && access_slot == 4'(s);
+
+    // Write the descriptor words
+    for (genvar w = 0; w < WORDS; w++) begin : word
+      localparam logic [31:0] MASK = slot_mask(w);
+
+      always_ff @(posedge gclk) begin
+        if (!rst_n) begin
+          slot_reg[s][w] <= 32'h0;
+        end else if (phase == EXECUTE && access_write && selected && access_word == 4'(w)) begin
+          slot_reg[s][w] <= (slot_reg[s][w] & ~(byte_mask & MASK)) | (access_wdata & byte_mask & MASK);
         end
       end
+    end
+
+    // Compute KSPAN one cycle after KERNEL is written
+    /* verilator lint_off UNUSEDSIGNAL */
+    // Reserved bits of these words are never written and stay zero
+    logic [31:0] kernel;
+
+    assign kernel = slot_reg[s][WORD_KERNEL];
+
+    always_ff @(posedge gclk) begin
+      if (!rst_n) begin
+        kspan_reg[s] <= 16'h0;
+      end else if (phase == UPDATE && access_write && selected && access_word == 4'(WORD_KERNEL)) begin
+        kspan_reg[s] <= (16'(kernel[3:0]) - 16'd1) * 16'(kernel[7:4]);
+      end
+    end
+
+    // Export the fields
+    logic [31:0] channels;
+    logic [31:0] in_size;
+    logic [31:0] ring;
+    logic [31:0] cache;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    assign channels = slot_reg[s][WORD_CHANNELS];
+    assign in_size = slot_reg[s][WORD_IN_SIZE];
+    assign ring = slot_reg[s][WORD_RING];
+    assign cache = slot_reg[s][WORD_CACHE];
+    assign slot_stride_log2[s] = kernel[13:12];
+    assign slot_pad[s] = kernel[11:8];
+    assign slot_reuse_x[s] = kernel[16];
+    assign slot_reuse_y[s] = kernel[17];
+    assign slot_kspan[s] = kspan_reg[s];
+    assign slot_icb_m1[s] = channels[7:0];
+    assign slot_ocb_m1[s] = channels[15:8];
+    assign slot_in_w[s] = in_size[15:0];
+    assign slot_in_h[s] = in_size[31:16];
+    assign slot_ring_rows_m1[s] = ring[3:0];
+    assign slot_col_base[s] = cache[7:0];
+    assign slot_col_half[s] = cache[15:8];
+    assign slot_row_base[s] = cache[23:16];
+    assign slot_row_step[s] = cache[31:24];
+    assign slot_base[s] = slot_reg[s][WORD_BASE];
+    for (genvar k = 0; k < 4; k++) begin : stride
+      assign slot_stride[s][k] = slot_reg[s][WORD_STRIDE0 + k];
     end
   end
 
@@ -249,28 +287,5 @@ module tsu_regs #(
   assign tile_h = tile_reg[31:16];
   assign out_w = out_reg[15:0];
   assign out_h = out_reg[31:16];
-
-  always_comb begin
-    for (int s = 0; s < SLOTS; s++) begin
-      slot_stride_log2[s] = slot_reg[s][WORD_KERNEL][13:12];
-      slot_pad[s] = slot_reg[s][WORD_KERNEL][11:8];
-      slot_reuse_x[s] = slot_reg[s][WORD_KERNEL][16];
-      slot_reuse_y[s] = slot_reg[s][WORD_KERNEL][17];
-      slot_kspan[s] = kspan_reg[s];
-      slot_icb_m1[s] = slot_reg[s][WORD_CHANNELS][7:0];
-      slot_ocb_m1[s] = slot_reg[s][WORD_CHANNELS][15:8];
-      slot_in_w[s] = slot_reg[s][WORD_IN_SIZE][15:0];
-      slot_in_h[s] = slot_reg[s][WORD_IN_SIZE][31:16];
-      slot_ring_rows_m1[s] = slot_reg[s][WORD_RING][3:0];
-      slot_col_base[s] = slot_reg[s][WORD_CACHE][7:0];
-      slot_col_half[s] = slot_reg[s][WORD_CACHE][15:8];
-      slot_row_base[s] = slot_reg[s][WORD_CACHE][23:16];
-      slot_row_step[s] = slot_reg[s][WORD_CACHE][31:24];
-      slot_base[s] = slot_reg[s][WORD_BASE];
-      for (int k = 0; k < 4; k++) begin
-        slot_stride[s][k] = slot_reg[s][WORD_STRIDE0 + k];
-      end
-    end
-  end
 
 endmodule
