@@ -39,11 +39,24 @@ sim: $(BENCH_DIR)/obj/Vtsu_tb
 	$(BENCH_DIR)/obj/Vtsu_tb +test=$(BENCH_TEST) $(BENCH_ARGS) +period_ns=$(PERIOD_NS) | tee $(BENCH_DIR)/$(BENCH_TEST).log
 	tail -n 1 $(BENCH_DIR)/$(BENCH_TEST).log | grep -qx "BENCH PASS"
 
-# Check that no control output is unknown after both resets
+# Check that no control output is unknown after both resets. Icarus does not read all of the
+# RTL's SystemVerilog, so Yosys elaborates it first (processes kept, nothing optimized) and
+# Icarus simulates that with the macro models and the platform's cell models.
+YOSYS ?= yosys
+SEQ_LIBERTY = $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_RVT_TT_nldm_220123.lib
+FOURSTATE_DIR = $(BENCH_DIR)/fourstate
+
 fourstate:
 	@command -v $(IVERILOG) >/dev/null || { echo "fourstate: iverilog not found"; exit 1; }
-	mkdir -p $(BENCH_DIR)
-	$(IVERILOG) -g2012 -o $(BENCH_DIR)/fourstate.vvp -s tsu_fourstate_tb \
-	  $(MACRO_MODELS) $(DESIGN_FILES) tb/fourstate/tsu_fourstate_tb.sv
-	$(VVP) -n $(BENCH_DIR)/fourstate.vvp | tee $(BENCH_DIR)/fourstate.log
-	tail -n 1 $(BENCH_DIR)/fourstate.log | grep -qx "FOURSTATE PASS"
+	@command -v $(YOSYS) >/dev/null || { echo "fourstate: yosys not found"; exit 1; }
+	@test -n "$(FLOW_HOME)" || { echo "fourstate: FLOW_HOME not set"; exit 1; }
+	mkdir -p $(FOURSTATE_DIR)
+	$(PYTHON) tb/fourstate/macro_stubs.py $(MACRO_MODELS) > $(FOURSTATE_DIR)/macro_stubs.v
+	TMPDIR=/tmp $(YOSYS) -q -l $(FOURSTATE_DIR)/yosys.log -p "read_liberty -lib $(SEQ_LIBERTY); \
+	  read_verilog -lib $(FOURSTATE_DIR)/macro_stubs.v; \
+	  read_slang --top tsu --ignore-assertions $(DESIGN_FILES); \
+	  hierarchy -check -top tsu; proc; bwmuxmap; opt_clean; write_verilog -noattr $(FOURSTATE_DIR)/tsu_rtl.v"
+	$(IVERILOG) -g2012 -o $(FOURSTATE_DIR)/fourstate.vvp -s tsu_fourstate_tb \
+	  $(MACRO_MODELS) $(KIT_CELLS) $(FOURSTATE_DIR)/tsu_rtl.v tb/fourstate/tsu_fourstate_tb.sv
+	$(VVP) -n $(FOURSTATE_DIR)/fourstate.vvp | tee $(FOURSTATE_DIR)/fourstate.log
+	grep -qx "FOURSTATE PASS" $(FOURSTATE_DIR)/fourstate.log
