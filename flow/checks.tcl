@@ -1,7 +1,7 @@
 # TSU placement checks
 
 source [file join [file dirname [info script]] common.tcl]
-read_db $out/3_2_scan.odb
+read_db $::env(FLOW_CHECK_DB)
 read_sdc $::env(FLOW_SDC)
 set block [ord::get_db_block]
 

@@ -94,7 +94,7 @@ $(FLOW_DIR)/3_2_scan.odb: $(FLOW_DIR)/3_global.stamp
 	$(call flow_run,FLOW_CORE_CHAINS=$(CORE_CHAINS) FLOW_SCAN_STRIP=$(SCAN_STRIP_UM) \
 	  $(FLOW_PYTHON) flow/scan_chains.py $(FLOW_DIR)/3_1_global_place.odb $(FLOW_DIR)/3_2_scan.tmp.odb $(FLOW_DIR)/3_scan_chains.rpt \
 	 ,$(FLOW_LOG)/3_2_scan.log,^scan_chains:)
-	$(call flow_run,$(FLOW_OPENROAD) flow/checks.tcl,$(FLOW_LOG)/3_3_checks.log,^checks:|^Warning|^Error|PSM-)
+	$(call flow_run,FLOW_CHECK_DB=$(FLOW_DIR)/3_2_scan.tmp.odb $(FLOW_OPENROAD) flow/checks.tcl,$(FLOW_LOG)/3_3_checks.log,^checks:|^Warning|^Error|PSM-)
 	$(call flow_no_sta_warnings,$(FLOW_LOG)/3_3_checks.log)
 	mv $(FLOW_DIR)/3_2_scan.tmp.odb $@
 

@@ -6,11 +6,11 @@ read_sdc $::env(FLOW_SDC)
 set_dont_use $::env(FLOW_DONT_USE)
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
-estimate_parasitics -placement
 
-# Repair slew, capacitance and fanout, and split the tie cells
+# Split the tie cells, then repair slew, capacitance and fanout
 repair_tie_fanout TIELOx1_ASAP7_75t_L/L
 repair_tie_fanout TIEHIx1_ASAP7_75t_L/H
+estimate_parasitics -placement
 repair_design
 
 # Legalize

@@ -119,6 +119,7 @@ tsu_port_budget $apb_reference $apb_period 0.50 [get_ports {scan_in[16]}] [get_p
 
 # The flow leaves scan enable and test mode free so that shift paths get hold repair too. Both change only between test patterns, and the test clocks run at 10 ns, so their paths get that bound and no hold check.
 if {$tsu_mode eq "flow"} {
+  set_input_delay {*}$core_reference 0 [get_ports {scan_en test_mode}]
   set_max_delay 8000 -from [get_ports {scan_en test_mode}]
   set_false_path -hold -from [get_ports {scan_en test_mode}]
 }
