@@ -36,6 +36,21 @@ foreach inst [$block getInsts] {
 }
 puts "scan swap: $swapped flops replaced by SDFH"
 
+# Join the test enable of every clock gate to scan_en, so that gated flops shift
+set joined 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set enable [$inst findITerm SE]
+  if {[$enable getNet] ne $scan_enable} {
+    $enable disconnect
+    $enable connect $scan_enable
+    incr joined
+  }
+}
+puts "scan swap: $joined clock gates joined to scan_en"
+
 # Sum the cell and macro area with scan flops in
 set cell_area 0
 set macro_area 0

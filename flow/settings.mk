@@ -1,7 +1,7 @@
 # TSU flow settings
 
 # Design
-SLOTS ?= 8
+SLOTS ?= 6
 FLOW_THREADS ?= 8
 FLOW_DESIGN ?= design.json
 # 820 MHz for the base revision, 850 MHz (1176.5 ps) after the timing ECO

@@ -20,6 +20,10 @@ hierarchy -check -top $::env(FLOW_TOP)
 
 # Generic synthesis, flat
 synth -flatten -top $::env(FLOW_TOP) -noabc -booth
+
+# Gate the clock of every group of four or more enabled flops without reset
+# The test enables are tied low here and joined to scan_en in the floorplan stage.
+clockgate -pos ICGx1_ASAP7_75t_R ENA:CLK:GCLK -tie_lo SE -min_net_size 4
 opt -purge
 
 # Name every flop after the register that it holds
