@@ -2,7 +2,7 @@
 
 module tsu_overlap #(
   parameter int SLOTS = 8,
-  parameter int SAVE_DEPTH = 8
+  parameter int SAVE_DEPTH = 4
 ) (
   input  logic                    clk,
   input  logic                    gclk,
@@ -84,6 +84,7 @@ module tsu_overlap #(
   logic [HALO_RINGS-1:0]        restore_issue_row_end;
   logic [HALO_RINGS-1:0]        restore_issue_grant;
   logic [3:0]                   restore_credit;
+  logic [HALO_RINGS-1:0]        save_hold;
   logic [CACHES-1:0][SLOTS_PER_CACHE-1:0] member_save_grant;
   logic [CACHES-1:0][SLOTS_PER_CACHE-1:0] member_restore_grant;
 
@@ -235,13 +236,18 @@ module tsu_overlap #(
         if (!rst_n) begin
           state <= IDLE;
           geom_take[s] <= 1'b0;
-          ring_hold[s] <= 1'b0;
+          save_hold[s] <= 1'b0;
         end else begin
           state <= state_next;
           geom_take[s] <= take | take_plain;
-          ring_hold[s] <= (state_next == WAITING) || (32'(queue_count_next) >= SAVE_DEPTH - 1);
+          save_hold[s] <= (32'(queue_count_next) >= SAVE_DEPTH - 1);
         end
       end
+
+      // Hold lane writes while the ring waits for a tile, while its save queue is nearly full, and
+      // while restores that precede the array's next word are still to be written
+      assign ring_hold[s] = (state == WAITING) || save_hold[s]
+                          || (state == ACTIVE && (last_seen || row_restores_left != 8'd0));
 
       // Load the tile and step the row pointers
       always_ff @(posedge gclk) begin
@@ -388,6 +394,9 @@ module tsu_overlap #(
         end
       end
 
+      // The save hold leaves room for the one write already at the ring port
+      assert property (@(posedge gclk) disable iff (!rst_n) !(push && !pop && 32'(queue_count) == SAVE_DEPTH));
+
       assign head_col_part = queue_col[queue_read] & ~head_col_done;
       assign save_pending[s] = (queue_count != '0);
       assign save_address[s] = head_col_part ? queue_col_address[queue_read] : queue_row_address[queue_read];
@@ -493,6 +502,15 @@ module tsu_overlap #(
                               geom_row_base[s]};
     end
   end
+
+  function automatic logic save_hold_of(input logic [3:0] slot);
+    save_hold_of = 1'b0;
+    for (int s = 0; s < HALO_RINGS; s++) begin
+      if (32'(slot) == s) begin
+        save_hold_of = save_hold[s];
+      end
+    end
+  endfunction
 
   for (genvar c = 0; c < CACHES; c++) begin : g_cache
     logic [REQUESTERS-1:0]                      request;
@@ -615,7 +633,8 @@ module tsu_overlap #(
     end
 
     assign restore_credit[c] = (32'(fifo_count) + 32'(read_issued) + 32'(read_done)) < RESTORE_DEPTH;
-    assign restore_valid[c] = (fifo_count != '0);
+    // Offer a restore only while its slot's save queue has room for the save it may cause
+    assign restore_valid[c] = (fifo_count != '0) && !save_hold_of(fifo_slot[fifo_read]);
     assign restore_slot[c] = fifo_slot[fifo_read];
     assign restore_word[c] = fifo_word[fifo_read];
     assign restore_row_end[c] = fifo_row_end[fifo_read];

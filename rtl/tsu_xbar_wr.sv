@@ -73,7 +73,6 @@ module tsu_xbar_wr #(
   logic [LANES-1:0]                              head_error;
   logic [LANES-1:0][63:0]                        head_data;
   logic [LANES-1:0]                              head_row_end;
-  logic [LANES-1:0]                              head_tile_end;
   logic [LANES-1:0][WRITE_DEPTH-1:0]             entry_row_end;
 
   // Arbitration and write ports, on the gated clock
@@ -81,7 +80,6 @@ module tsu_xbar_wr #(
   logic [SLOTS-1:0][REQUESTERS-1:0]              grant;
   logic [SLOTS-1:0][REQUESTERS-1:0]              priority_mask;
   logic [SLOTS-1:0]                              port_row_end;
-  logic [SLOTS-1:0]                              port_tile_end;
   logic [SLOTS-1:0]                              blocked;
   logic                                          slot_error_pulse;
 
@@ -111,21 +109,6 @@ module tsu_xbar_wr #(
     assign head_data[lane] = entry_data[lane][read_pointer[lane]];
     assign head_row_end[lane] = entry_row_end[lane][read_pointer[lane]];
     assign head_wait[lane] = |entry_wait[lane][read_pointer[lane]];
-
-    // Flag a head that may complete the last row of its ring's tile
-    always_comb begin
-      head_tile_end[lane] = 1'b0;
-      for (int s = 0; s < SLOTS; s++) begin
-        if (head_target[lane][s] && row_active[s]) begin
-          if (head_word[lane] == row_last_word[s] && row_final[s]) begin
-            head_tile_end[lane] = 1'b1;
-          end
-          if (head_word[lane] == row_next_last_word[s] && row_next_final[s]) begin
-            head_tile_end[lane] = 1'b1;
-          end
-        end
-      end
-    end
 
     // Flag every queued write that may complete a row of its ring
     for (genvar entry = 0; entry < WRITE_DEPTH; entry++) begin : g_entry
@@ -218,14 +201,16 @@ module tsu_xbar_wr #(
     logic [REQUESTERS-1:0] masked;
     logic                  restore_request;
 
-    assign blocked[s] = ring_hold[s] | port_tile_end[s];
+    // Hold lane writes for one cycle behind a row-completing write, so that the next row's words
+    // reach the overlap controller only after it has seen the row end
+    assign blocked[s] = ring_hold[s] | port_row_end[s];
     assign restore_request = restore_valid[CACHE] & (32'(restore_slot[CACHE]) == s);
 
     always_comb begin
       for (int lane = 0; lane < LANES; lane++) begin
         request[s][lane] = head_valid[lane] & head_target[lane][s] & ~head_wait[lane] & ~blocked[s];
       end
-      request[s][RESTORE] = restore_request & ~blocked[s];
+      request[s][RESTORE] = restore_request;
     end
 
     // Grant round robin, starting after the last grant
@@ -246,21 +231,17 @@ module tsu_xbar_wr #(
         ring_wr_en[s] <= 1'b0;
         ring_wr_restore[s] <= 1'b0;
         port_row_end[s] <= 1'b0;
-        port_tile_end[s] <= 1'b0;
       end else begin
         ring_wr_en[s] <= |grant[s];
         ring_wr_restore[s] <= grant[s][RESTORE];
         port_row_end[s] <= 1'b0;
-        port_tile_end[s] <= 1'b0;
         for (int lane = 0; lane < LANES; lane++) begin
           if (grant[s][lane]) begin
             port_row_end[s] <= head_row_end[lane];
-            port_tile_end[s] <= head_tile_end[lane];
           end
         end
         if (grant[s][RESTORE]) begin
           port_row_end[s] <= restore_row_end[CACHE];
-          port_tile_end[s] <= restore_row_end[CACHE] & row_final[s];
         end
       end
     end
@@ -311,6 +292,9 @@ module tsu_xbar_wr #(
       wr_slot_error <= slot_error_pulse;
     end
   end
+
+  logic unused_rows;
+  assign unused_rows = ^{row_final, row_next_final};
 
   assign clock_enable = (|entry_valid) | (|ring_wr_en) | (|restore_valid);
 
