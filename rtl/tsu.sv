@@ -89,6 +89,7 @@ module tsu #(
   logic [SLOTS-1:0][3:0][31:0] slot_stride;
 
   // Tile sequencing
+  logic                        descriptor_write;
   logic                        busy;
   logic                        tile_in_flight;
   logic                        walk_start;
@@ -239,6 +240,7 @@ module tsu #(
     .req_strb          (req_strb),
     .ack               (ack),
     .ack_rdata         (ack_rdata),
+    .descriptor_write  (descriptor_write),
     .busy              (busy),
     .slot_error        (slot_error),
     .last_slot         (last_slot),
@@ -300,6 +302,7 @@ module tsu #(
     .gclk                  (extent_gclk),
     .rst_n                 (rst_n),
     .clock_enable          (extent_enable),
+    .descriptor_write      (descriptor_write),
     .walk_start            (walk_start),
     .walk_x0               (walk_x0),
     .walk_y0               (walk_y0),

@@ -8,6 +8,8 @@ module tsu_extent #(
   input  logic                        rst_n,
   output logic                        clock_enable,
 
+  input  logic                        descriptor_write,
+
   input  logic                        walk_start,
   input  logic [15:0]                 walk_x0,
   input  logic [15:0]                 walk_y0,
@@ -176,11 +178,6 @@ module tsu_extent #(
   endfunction
 
   // Tile start: two cycles in parallel with the descriptor fetch
-  logic                     init_valid;
-  logic [16:0]              init_x_end;
-  logic [16:0]              init_y_end;
-  logic signed [15:0]       init_x0;
-  logic signed [15:0]       init_y0;
   logic                     first_col;
   logic                     first_row;
   logic                     last_col;
@@ -188,7 +185,6 @@ module tsu_extent #(
   logic [7:0]               tcol;
 
   // Descriptor fetch and step constants
-  logic                     fetch_valid;
   logic [SLOT_BITS-1:0]     fetch_slot;
   logic [1:0]               fetch_shift;
   logic [3:0]               fetch_pad;
@@ -289,13 +285,34 @@ module tsu_extent #(
   logic [15:0]              m2_h_m1;
 
   // Sequence the walk from slot LAST_SLOT down to 0
+  //
+  // The fetch and step registers are kept primed with slots LAST_SLOT - 1 and LAST_SLOT, so
+  // the walk starts in the cycle after the command is taken. They are primed again after every
+  // walk and every register write, and they load every cycle while the core is in reset, so
+  // that they are primed with the reset values when the reset ends.
+  logic                     prime_wanted;
+  logic                     prime_fetch;
+  logic                     prime_step;
+  logic                     primed;
+  logic                     walk_end;
   logic [SLOT_BITS-1:0]     first_slot;
+
   assign first_slot = SLOT_BITS'(last_slot);
+  assign walk_end = step_valid && step_slot == '0;
+  assign primed = !prime_wanted && !prime_fetch && !prime_step;
+
+  // A walk waits while the registers are primed, and priming waits while a walk steps
+  logic                     walk_waiting;
+  logic                     walk_go;
+
+  assign walk_go = (walk_start || walk_waiting) && primed;
 
   always_ff @(posedge gclk) begin
     if (!rst_n) begin
-      init_valid <= 1'b0;
-      fetch_valid <= 1'b0;
+      prime_wanted <= 1'b0;
+      prime_fetch <= 1'b0;
+      prime_step <= 1'b0;
+      walk_waiting <= 1'b0;
       step_valid <= 1'b0;
       window_valid <= 1'b0;
       ring_valid <= 1'b0;
@@ -303,9 +320,11 @@ module tsu_extent #(
       m1_valid <= 1'b0;
       m2_valid <= 1'b0;
     end else begin
-      init_valid <= walk_start;
-      fetch_valid <= walk_start || (fetch_valid && fetch_slot != '0);
-      step_valid <= fetch_valid;
+      prime_wanted <= (prime_wanted && step_valid) || descriptor_write || walk_end;
+      prime_fetch <= prime_wanted && !step_valid;
+      prime_step <= prime_fetch;
+      walk_waiting <= (walk_start || walk_waiting) && !walk_go;
+      step_valid <= walk_go || (step_valid && !walk_end);
       window_valid <= step_valid;
       ring_valid <= step_valid && step_slot != '0;
       geo_valid <= ring_valid;
@@ -314,50 +333,56 @@ module tsu_extent #(
     end
   end
 
-  // Capture the tile and its position in the image
-  always_ff @(posedge gclk) begin
-    if (walk_start) begin
-      init_x0 <= walk_x0;
-      init_y0 <= walk_y0;
-      init_x_end <= 17'(walk_x0) + 17'(tile_w);
-      init_y_end <= 17'(walk_y0) + 17'(tile_h);
-      first_col <= walk_x0 == 16'h0;
-      first_row <= walk_y0 == 16'h0;
-      tcol <= walk_tcol;
-    end
-    if (init_valid) begin
-      last_col <= init_x_end >= 17'(out_w);
-      last_row <= init_y_end >= 17'(out_h);
-    end
-  end
+  // Fetch the fields of the slot after the next step
+  logic                     fetch_load;
+  logic [SLOT_BITS-1:0]     fetch_next;
 
-  // Fetch the next slot's fields
-  always_ff @(posedge gclk) begin
-    if (walk_start || fetch_valid) begin
-      fetch_slot <= walk_start ? first_slot : fetch_slot - 1'b1;
-    end
-  end
+  assign fetch_load = !rst_n || prime_fetch || prime_step || (step_valid && step_slot != '0);
+  assign fetch_next = (!rst_n || prime_fetch) ? first_slot : fetch_slot - 1'b1;
 
   always_ff @(posedge gclk) begin
-    logic [SLOT_BITS-1:0] slot;
-    slot = walk_start ? first_slot : fetch_slot - 1'b1;
-    if (walk_start || fetch_valid) begin
-      fetch_shift <= slot_stride_log2[slot];
-      fetch_pad <= slot_pad[slot];
-      fetch_kspan <= slot_kspan[slot];
-      fetch_in_w <= slot_in_w[slot];
-      fetch_in_h <= slot_in_h[slot];
-      fetch_reuse_x <= slot_reuse_x[slot];
-      fetch_reuse_y <= slot_reuse_y[slot];
+    if (fetch_load) begin
+      fetch_slot <= fetch_next;
+      fetch_shift <= slot_stride_log2[fetch_next];
+      fetch_pad <= slot_pad[fetch_next];
+      fetch_kspan <= slot_kspan[fetch_next];
+      fetch_in_w <= slot_in_w[fetch_next];
+      fetch_in_h <= slot_in_h[fetch_next];
+      fetch_reuse_x <= slot_reuse_x[fetch_next];
+      fetch_reuse_y <= slot_reuse_y[fetch_next];
     end
   end
 
   // Prepare the step constants
   always_ff @(posedge gclk) begin
-    if (fetch_valid) begin
+    if (!rst_n || prime_step || (step_valid && step_slot != '0)) begin
       step_slot <= fetch_slot;
       step_x <= prepare(fetch_shift, fetch_pad, fetch_kspan, fetch_in_w);
       step_y <= prepare(fetch_shift, fetch_pad, fetch_kspan, fetch_in_h);
+    end
+  end
+
+  // Start the tile's ranges from its position in the image
+  /* verilator lint_off UNUSEDSIGNAL */
+  // Only the sign of each difference is used
+  logic signed [17:0] x_over;
+  logic signed [17:0] y_over;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [15:0]        x_last;
+  logic [15:0]        y_last;
+
+  assign x_over = 18'(walk_x0) + 18'(tile_w) - 18'(out_w);
+  assign y_over = 18'(walk_y0) + 18'(tile_h) - 18'(out_h);
+  assign x_last = x_over[17] ? walk_x0 + tile_w - 16'd1 : out_w - 16'd1;
+  assign y_last = y_over[17] ? walk_y0 + tile_h - 16'd1 : out_h - 16'd1;
+
+  always_ff @(posedge gclk) begin
+    if (walk_start) begin
+      first_col <= walk_x0 == 16'h0;
+      first_row <= walk_y0 == 16'h0;
+      last_col <= !x_over[17];
+      last_row <= !y_over[17];
+      tcol <= walk_tcol;
     end
   end
 
@@ -366,18 +391,18 @@ module tsu_extent #(
   assign window_y = window_of(range_y, step_y);
 
   always_ff @(posedge gclk) begin
-    if (init_valid) begin
-      range_x.a <= init_x0;
+    if (walk_start) begin
+      range_x.a <= walk_x0;
       range_x.a_plus <= 1'b0;
-      range_x.b <= init_x_end >= 17'(out_w) ? out_w - 16'd1 : init_x_end[15:0] - 16'd1;
-      range_x.l <= init_x0 - 16'sd1;
-      range_x.r <= init_x_end[15:0];
+      range_x.b <= x_last;
+      range_x.l <= walk_x0 - 16'd1;
+      range_x.r <= walk_x0 + tile_w;
       range_x.r_plus <= 1'b0;
-      range_y.a <= init_y0;
+      range_y.a <= walk_y0;
       range_y.a_plus <= 1'b0;
-      range_y.b <= init_y_end >= 17'(out_h) ? out_h - 16'd1 : init_y_end[15:0] - 16'd1;
-      range_y.l <= init_y0 - 16'sd1;
-      range_y.r <= init_y_end[15:0];
+      range_y.b <= y_last;
+      range_y.l <= walk_y0 - 16'd1;
+      range_y.r <= walk_y0 + tile_h;
       range_y.r_plus <= 1'b0;
     end else if (step_valid) begin
       range_x <= range_before(window_x, fetch_reuse_x, first_col);
@@ -755,10 +780,9 @@ module tsu_extent #(
     end
   end
 
-  // A tile waits from its walk until every generator has taken it
-  assign walk_pending = init_valid || fetch_valid || step_valid || window_valid || m1_valid || m2_valid
-                        || (|next_valid);
-  assign clock_enable = walk_start || init_valid || fetch_valid || step_valid || window_valid || ring_valid
+  // A tile waits from its walk until every generator has taken it, and none is taken while priming
+  assign walk_pending = !primed || walk_waiting || step_valid || window_valid || m1_valid || m2_valid || (|next_valid);
+  assign clock_enable = walk_start || descriptor_write || !primed || walk_waiting || step_valid || window_valid || ring_valid
                         || geo_valid || m1_valid || m2_valid;
 
 endmodule

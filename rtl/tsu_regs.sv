@@ -15,6 +15,7 @@ module tsu_regs #(
   input  logic [3:0]                    req_strb,
   output logic                          ack,
   output logic [31:0]                   ack_rdata,
+  output logic                          descriptor_write,
 
   input  logic                          busy,
   input  logic                          slot_error,
@@ -280,6 +281,9 @@ module tsu_regs #(
   end
 
   assign ack_rdata = rdata_hold;
+
+  // Tell the extent engine that its primed fields may have changed
+  assign descriptor_write = phase == UPDATE && access_write;
 
   // Clamp LAST_SLOT and export the fields
   assign last_slot = ctrl_last_slot >= 4'(SLOTS) ? 4'(SLOTS - 1) : ctrl_last_slot;
