@@ -101,11 +101,11 @@ $(FLOW_DIR)/3_2_scan.odb: $(FLOW_DIR)/3_global.stamp
 # Repair, legalization and timing repair
 $(FLOW_DIR)/3_place.stamp: $(FLOW_DIR)/3_2_scan.odb FORCE
 	@$(FLOW_STAMP) $@ $< flow/common.tcl flow/place.tcl flow/picture.tcl flow/report.tcl sdc/tsu_common.sdc sdc/tsu_flow.sdc -- \
-	  "$(FLOW_DONT_USE)" $(CLOCK_PERIOD_PS) $(ECO_PERIOD_PS) $(SETUP_MARGIN_PS)
+	  "$(FLOW_DONT_USE)" $(CLOCK_PERIOD_PS) $(ECO_PERIOD_PS) $(SETUP_MARGIN_PS) $(REPAIR_PASSES)
 
 $(FLOW_DIR)/3_place.odb: $(FLOW_DIR)/3_place.stamp
 	@echo "flow: repair and detailed placement"
-	$(call flow_run,FLOW_ECO_PERIOD=$(ECO_PERIOD_PS) FLOW_SETUP_MARGIN=$(SETUP_MARGIN_PS) \
+	$(call flow_run,FLOW_SETUP_MARGIN=$(SETUP_MARGIN_PS) FLOW_REPAIR_PASSES=$(REPAIR_PASSES) \
 	  $(FLOW_OPENROAD) flow/place.tcl,$(FLOW_LOG)/3_4_place.log,^place:|RSZ-00(3[4-9]|4[0-9])|DPL-|worst slack|tns)
 	$(call flow_no_sta_warnings,$(FLOW_LOG)/3_4_place.log)
 	$(call flow_run,$(FLOW_OPENROAD_GUI) flow/picture.tcl,$(FLOW_LOG)/3_5_picture.log,^picture:)

@@ -18,9 +18,9 @@ detailed_placement
 optimize_mirroring
 check_placement
 
-# Repair setup at the slow corner with the derates in
+# Repair setup at the slow corner with the derates in. With no margin the repair stopped 75 ps short, since it gives up on paths that it cannot bring to zero in one pass, so it aims beyond zero.
 estimate_parasitics -placement
-repair_timing -setup -setup_margin $::env(FLOW_SETUP_MARGIN) -repair_tns 100
+repair_timing -setup -setup_margin $::env(FLOW_SETUP_MARGIN) -repair_tns 100 -max_passes $::env(FLOW_REPAIR_PASSES)
 detailed_placement
 check_placement
 
