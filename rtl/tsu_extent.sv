@@ -363,6 +363,13 @@ module tsu_extent #(
   end
 
   // Start the tile's ranges from its position in the image
+  //
+  // The tile and image sizes minus one are registered while priming, so that the ranges
+  // take one adder each in the cycle of walk_start.
+  logic [15:0]        tile_w_m1;
+  logic [15:0]        tile_h_m1;
+  logic [15:0]        out_w_m1;
+  logic [15:0]        out_h_m1;
   /* verilator lint_off UNUSEDSIGNAL */
   // Only the sign of each difference is used
   logic signed [17:0] x_over;
@@ -371,10 +378,19 @@ module tsu_extent #(
   logic [15:0]        x_last;
   logic [15:0]        y_last;
 
-  assign x_over = 18'(walk_x0) + 18'(tile_w) - 18'(out_w);
-  assign y_over = 18'(walk_y0) + 18'(tile_h) - 18'(out_h);
-  assign x_last = x_over[17] ? walk_x0 + tile_w - 16'd1 : out_w - 16'd1;
-  assign y_last = y_over[17] ? walk_y0 + tile_h - 16'd1 : out_h - 16'd1;
+  always_ff @(posedge gclk) begin
+    if (!rst_n || prime_fetch) begin
+      tile_w_m1 <= tile_w - 16'd1;
+      tile_h_m1 <= tile_h - 16'd1;
+      out_w_m1 <= out_w - 16'd1;
+      out_h_m1 <= out_h - 16'd1;
+    end
+  end
+
+  assign x_over = 18'(walk_x0) + 18'(tile_w_m1) - 18'(out_w_m1);
+  assign y_over = 18'(walk_y0) + 18'(tile_h_m1) - 18'(out_h_m1);
+  assign x_last = x_over[17] ? walk_x0 + tile_w_m1 : out_w_m1;
+  assign y_last = y_over[17] ? walk_y0 + tile_h_m1 : out_h_m1;
 
   always_ff @(posedge gclk) begin
     if (walk_start) begin
