@@ -1,0 +1,10 @@
+run,commit,stage,slots,clock_mhz,wns_ps,tns_ps,hold_ps,overflow,drc,instances,cell_area_um2,core_um,notes
+001,47b7671,synthesis,8,820,,,,,,132130,18135.1,229.122x190.890,first netlist; cell area with scan flops after ABC buffers removed
+002,47b7671,global_place,8,820,-2258.9,,,,,,,229.122x190.890,scan_en and test_mode timed as data ports
+002,3a0261b,global_place,8,820,-290.4,-17222.4,,,,,,229.122x190.890,scan_en and test_mode bounded at 8 ns
+003,3a0261b,place,8,820,-78.6,-1602.0,8.5,,,130885,19344.2,229.122x190.890,one repair pass without margin; ideal clocks
+003,3a0261b,place,8,850,-121.6,-4906.6,8.5,,,130885,19344.2,229.122x190.890,same database at 1176.5 ps
+003,3a0261b,place,8,820,12.4,0.0,8.5,,,131001,19366.8,229.122x190.890,second repair pass with 20 ps margin run by hand on the same database; SLVT 0.7%
+003,3a0261b,place,8,850,-30.6,-288.7,8.5,,,131001,19366.8,229.122x190.890,same database at 1176.5 ps
+004,3a0261b,global_route,8,820,-105.3,-3461.4,,0,,130885,19344.2,229.122x190.890,M2-M7; worst M6 usage over the ring rows
+005,3a0261b,irdrop,8,820,,,,,,130885,19344.2,229.122x190.890,VDD 1.43% VSS 1.65% at TT with 3 and 2 mW macros
