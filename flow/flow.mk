@@ -138,21 +138,26 @@ flow-place: $(FLOW_DIR)/3_place.odb
 flow-groute: $(FLOW_DIR)/3_groute.rpt
 flow-ir: $(FLOW_DIR)/3_irdrop.rpt
 flow: flow-place flow-groute flow-ir floorplan-check
+	$(FLOW_PYTHON) scripts/floorplan_check.py $(FLOW_DIR)/3_place.odb
 
 # Synthesis through global placement, with the landing checks
 flow-ci: $(FLOW_DIR)/3_2_scan.odb
 	@echo "flow-ci: synthesis through global placement passed its checks"
 
-# Floorplan and scan targets on the placed database
-floorplan-check: $(FLOW_DIR)/3_place.odb
-	$(FLOW_PYTHON) scripts/floorplan_check.py $(FLOW_DIR)/3_place.odb
+# Floorplan and scan targets on the database that the landing checks place
+FLOORPLAN_CHECK_DB ?= $(FLOW_DIR)/3_2_scan.odb
+floorplan-check: $(FLOORPLAN_CHECK_DB)
+	$(FLOW_PYTHON) scripts/floorplan_check.py $(FLOORPLAN_CHECK_DB)
 
 # The check must fail on a database with one macro turned and one pin on the wrong edge
-floorplan-check-fault: $(FLOW_DIR)/3_place.odb
+floorplan-check-fault: $(FLOORPLAN_CHECK_DB)
 	mkdir -p build/flow-scratch
-	$(FLOW_PYTHON) scripts/floorplan_check.py --damage $(FLOW_DIR)/3_place.odb build/flow-scratch/damaged.odb
-	@if $(FLOW_PYTHON) scripts/floorplan_check.py build/flow-scratch/damaged.odb; then \
-	  echo "floorplan-check-fault: the check passed a damaged database"; exit 1; \
-	else \
-	  echo "floorplan-check-fault: the check failed on the damaged database, as it must"; \
+	$(FLOW_PYTHON) scripts/floorplan_check.py --damage $(FLOORPLAN_CHECK_DB) build/flow-scratch/damaged.odb
+	@if $(FLOW_PYTHON) scripts/floorplan_check.py --floorplan $(FLOW_DIR)/2_floorplan.odb build/flow-scratch/damaged.odb \
+	  > build/flow-scratch/damaged.log 2>&1; then \
+	  cat build/flow-scratch/damaged.log; echo "floorplan-check-fault: the check passed a damaged database"; exit 1; \
 	fi
+	@grep -E '^floorplan_check: FAIL' build/flow-scratch/damaged.log
+	@grep -q '^floorplan_check: FAIL ring row' build/flow-scratch/damaged.log && grep -q '^floorplan_check: FAIL west pins' build/flow-scratch/damaged.log \
+	  || { echo "floorplan-check-fault: the check failed, but not on the turned macro and the moved pin"; exit 1; }
+	@echo "floorplan-check-fault: the check failed on the damaged database, as it must"

@@ -93,8 +93,9 @@ for row, y in enumerate((north_y, south_y)):
             place(inst, x + channel_step, y, "R0")
 pairs = (per_row + 1) // 2
 ring_x1 = ring_x0 + pairs * pair_width
+# A buffer without a partner still gets a whole pin channel in front of it
 if per_row % 2:
-    ring_x1 -= pair_width - ring_width
+    ring_x1 -= pair_width - channel_step
 
 # Caches as two columns of two, the west column mirrored, level with the ring rows
 cache_x0 = snap_up(ring_x1 + group_gap, site_width)
