@@ -127,6 +127,10 @@ module tsu_overlap #(
       logic [7:0]                  next_last;
       logic [7:0]                  row_restores_left;
       logic                        lead_wraps;
+      logic [7:0]                  lead_sum;
+      logic [7:0]                  lead_steps;
+      logic                        lead_ready;
+      logic [6:0]                  lead_last;
 
       // Restores of the current row
       logic [7:0]                  row_restore_base;
@@ -216,8 +220,9 @@ module tsu_overlap #(
       assign next_row_restore_base = row_restore_base + width;
       assign next_col_restore_base = col_restore_base + rx;
 
-      // Take the next tile's geometry when the ring is free
-      assign take = geom_valid[s] && !geom_take[s] && halo && tile_in_flight && state != ACTIVE;
+      // Take the next tile in the cycle that ends the previous one, so that reads see the first row's restores
+      // from the last write of that tile on
+      assign take = geom_valid[s] && !geom_take[s] && halo && tile_in_flight && (state != ACTIVE || finish);
       assign take_plain = geom_valid[s] && !geom_take[s] && !halo;
 
       always_comb begin
@@ -248,6 +253,26 @@ module tsu_overlap #(
       // while restores that precede the array's next word are still to be written
       assign ring_hold[s] = (state == WAITING) || save_hold[s]
                           || (state == ACTIVE && (last_seen || row_restores_left != 8'd0));
+
+      // Sum RY * W from the waiting geometry, to bound the restored leading rows
+      always_ff @(posedge gclk) begin
+        if (!rst_n) begin
+          lead_sum <= '0;
+          lead_steps <= '0;
+          lead_ready <= 1'b0;
+        end else if (!geom_valid[s] || geom_take[s]) begin
+          lead_sum <= '0;
+          lead_steps <= '0;
+          lead_ready <= 1'b0;
+        end else if (!lead_ready) begin
+          if (lead_steps == geom_ry[s]) begin
+            lead_ready <= 1'b1;
+          end else begin
+            lead_sum <= lead_sum + geom_width[s];
+            lead_steps <= lead_steps + 8'd1;
+          end
+        end
+      end
 
       // Load the tile and step the row pointers
       always_ff @(posedge gclk) begin
@@ -284,6 +309,7 @@ module tsu_overlap #(
           next_last <= (geom_ring_rows[s] == 5'd1) ? geom_width[s] - 8'd1 : {geom_width[s][6:0], 1'b0} - 8'd1;
           row_restores_left <= geom_ry[s];
           lead_wraps <= ({3'd0, geom_ring_rows[s]} <= geom_ry[s]);
+          lead_last <= lead_ready ? 7'(lead_sum + geom_rx[s] - 8'd1) : 7'd127;
           row_restore_base <= geom_row_base[s];
           col_restore_base <= geom_col_restore_base[s];
           issue_left <= (geom_ry[s] != 8'd0) ? geom_width[s] : geom_rx[s];
@@ -461,11 +487,12 @@ module tsu_overlap #(
       assign row_next_last_word[s] = next_last[6:0];
       assign row_final[s] = final_row;
       assign row_next_final[s] = next_final;
-      // Hold reads past the restore pointer until the leading restored rows are written, because
-      // no array write orders them. Restored rows that wrap around the ring hold the whole ring.
+      // Hold reads of the leading restored rows and the first column restores below them until they
+      // are written, because no array write orders them. Rows that wrap around the ring, or a tile
+      // taken before its sum was ready, hold the ring from the restore pointer on.
       assign restore_span_valid[s] = (state == ACTIVE) && (written_left != 8'd0 || row_restores_left != 8'd0);
       assign restore_span_first[s] = (row_restores_left != 8'd0 && lead_wraps) ? 7'd0 : span_first[6:0];
-      assign restore_span_last[s] = (row_restores_left != 8'd0) ? 7'd127 : span_last;
+      assign restore_span_last[s] = (row_restores_left == 8'd0) ? span_last : lead_wraps ? 7'd127 : lead_last;
       assign next_span_valid[s] = (state == ACTIVE) && last_seen && next_open;
       assign next_span_first[s] = next_start[6:0];
       assign next_span_last[s] = next_span_end;
