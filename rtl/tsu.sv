@@ -104,11 +104,9 @@ module tsu #(
   logic [SLOTS-1:0]            next_valid;
   logic [SLOTS-1:0]            next_take;
   logic [SLOTS-1:0][31:0]      next_start;
-  logic [SLOTS-1:0][3:0][31:0] next_inc;
-  logic [SLOTS-1:0][7:0]       next_icb_m1;
+  logic [SLOTS-1:0][3:1][31:0] next_inc;
   logic [SLOTS-1:0][15:0]      next_w_m1;
   logic [SLOTS-1:0][15:0]      next_h_m1;
-  logic [SLOTS-1:0][7:0]       next_ocb_m1;
 
   // Ring geometry
   logic [SLOTS-1:0]            geom_valid;
@@ -319,7 +317,6 @@ module tsu #(
     .slot_reuse_x          (slot_reuse_x),
     .slot_reuse_y          (slot_reuse_y),
     .slot_icb_m1           (slot_icb_m1),
-    .slot_ocb_m1           (slot_ocb_m1),
     .slot_in_w             (slot_in_w),
     .slot_in_h             (slot_in_h),
     .slot_ring_rows_m1     (slot_ring_rows_m1),
@@ -333,10 +330,8 @@ module tsu #(
     .next_take             (next_take),
     .next_start            (next_start),
     .next_inc              (next_inc),
-    .next_icb_m1           (next_icb_m1),
     .next_w_m1             (next_w_m1),
     .next_h_m1             (next_h_m1),
-    .next_ocb_m1           (next_ocb_m1),
     .geom_valid            (geom_valid),
     .geom_take             (geom_take),
     .geom_width            (geom_width),
@@ -364,14 +359,15 @@ module tsu #(
       .gclk         (agen_gclk[s]),
       .rst_n        (rst_n),
       .clock_enable (agen_enable[s]),
+      .stride0      (slot_stride[s][0]),
+      .icb_m1       (slot_icb_m1[s]),
+      .ocb_m1       (slot_ocb_m1[s]),
       .next_valid   (next_valid[s]),
       .next_take    (next_take[s]),
       .next_start   (next_start[s]),
       .next_inc     (next_inc[s]),
-      .next_icb_m1  (next_icb_m1[s]),
       .next_w_m1    (next_w_m1[s]),
       .next_h_m1    (next_h_m1[s]),
-      .next_ocb_m1  (next_ocb_m1[s]),
       .as_valid     (as_valid[s]),
       .as_addr      (as_addr[32*s +: 32]),
       .as_ready     (as_ready[s]),

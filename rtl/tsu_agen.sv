@@ -7,14 +7,16 @@ module tsu_agen #(
   input  logic             rst_n,
   output logic             clock_enable,
 
+  input  logic [31:0]      stride0,
+  input  logic [7:0]       icb_m1,
+  input  logic [7:0]       ocb_m1,
+
   input  logic             next_valid,
   output logic             next_take,
   input  logic [31:0]      next_start,
-  input  logic [3:0][31:0] next_inc,
-  input  logic [7:0]       next_icb_m1,
+  input  logic [3:1][31:0] next_inc,
   input  logic [15:0]      next_w_m1,
   input  logic [15:0]      next_h_m1,
-  input  logic [7:0]       next_ocb_m1,
 
   output logic             as_valid,
   output logic [31:0]      as_addr,
@@ -48,6 +50,17 @@ module tsu_agen #(
   endfunction
 
   // The outermost counter never reloads: the tile ends when it reaches zero
+  // The channel step is the descriptor's STRIDE0, which stays fixed while a tile is in flight
+  function automatic logic [31:0] increment(logic [2:0] step, logic [3:1][31:0] wraps);
+    case (step)
+      3'd0: return stride0;
+      3'd1: return wraps[1];
+      3'd2: return wraps[2];
+      3'd3: return wraps[3];
+      default: return 32'h0;
+    endcase
+  endfunction
+
   function automatic count_t advance(count_t left, logic [7:0] bound_i, logic [15:0] bound_x,
                                      logic [15:0] bound_y);
     count_t next;
@@ -71,12 +84,11 @@ module tsu_agen #(
     return next;
   endfunction
 
-  logic [7:0]       bound_i;
   logic [15:0]      bound_x;
   logic [15:0]      bound_y;
   count_t           left;
   count_t           next_bound;
-  logic [3:0][31:0] inc;
+  logic [3:1][31:0] inc;
   logic             gen_valid;
   logic [31:0]      addr;
   logic [31:0]      addr_inc;
@@ -96,7 +108,7 @@ module tsu_agen #(
   logic             issued;
   logic             near;
 
-  assign next_bound = {next_icb_m1, next_w_m1, next_h_m1, next_ocb_m1};
+  assign next_bound = {icb_m1, next_w_m1, next_h_m1, ocb_m1};
   assign step = step_of(left);
   assign first_step = step_of(next_bound);
 
@@ -118,19 +130,18 @@ module tsu_agen #(
 
   always_ff @(posedge gclk) begin
     if (load) begin
-      bound_i <= next_icb_m1;
       bound_x <= next_w_m1;
       bound_y <= next_h_m1;
       inc <= next_inc;
       addr <= next_start;
-      addr_inc <= first_step[2] ? 32'h0 : next_inc[first_step[1:0]];
+      addr_inc <= increment(first_step, next_inc);
       addr_last <= first_step[2];
-      left <= advance(next_bound, next_icb_m1, next_w_m1, next_h_m1);
+      left <= advance(next_bound, icb_m1, next_w_m1, next_h_m1);
     end else if (fire) begin
       addr <= addr + addr_inc;
-      addr_inc <= step[2] ? 32'h0 : inc[step[1:0]];
+      addr_inc <= increment(step, inc);
       addr_last <= step[2];
-      left <= advance(left, bound_i, bound_x, bound_y);
+      left <= advance(left, icb_m1, bound_x, bound_y);
     end
   end
 
@@ -185,8 +196,8 @@ module tsu_agen #(
 
   always_comb begin
     tail = left.o == '0 && left.y == '0
-           && (left.x == '0 || (left.x < 16'd16 && bound_i < 8'd15));
-    row_rest = 10'(left.x[3:0]) * 10'(bound_i[3:0] + 4'd1) + 10'(left.i);
+           && (left.x == '0 || (left.x < 16'd16 && icb_m1 < 8'd15));
+    row_rest = 10'(left.x[3:0]) * 10'(icb_m1[3:0] + 4'd1) + 10'(left.i);
     remaining = 10'(out_valid) + 10'(skid_valid);
     if (gen_valid) begin
       remaining = remaining + (addr_last ? 10'd1 : row_rest + 10'd2);

@@ -31,7 +31,6 @@ module tsu_extent #(
   input  logic [SLOTS-1:0]            slot_reuse_x,
   input  logic [SLOTS-1:0]            slot_reuse_y,
   input  logic [SLOTS-1:0][7:0]       slot_icb_m1,
-  input  logic [SLOTS-1:0][7:0]       slot_ocb_m1,
   input  logic [SLOTS-1:0][15:0]      slot_in_w,
   input  logic [SLOTS-1:0][15:0]      slot_in_h,
   input  logic [SLOTS-1:0][3:0]       slot_ring_rows_m1,
@@ -45,11 +44,9 @@ module tsu_extent #(
   output logic [SLOTS-1:0]            next_valid,
   input  logic [SLOTS-1:0]            next_take,
   output logic [SLOTS-1:0][31:0]      next_start,
-  output logic [SLOTS-1:0][3:0][31:0] next_inc,
-  output logic [SLOTS-1:0][7:0]       next_icb_m1,
+  output logic [SLOTS-1:0][3:1][31:0] next_inc,
   output logic [SLOTS-1:0][15:0]      next_w_m1,
   output logic [SLOTS-1:0][15:0]      next_h_m1,
-  output logic [SLOTS-1:0][7:0]       next_ocb_m1,
 
   output logic [SLOTS-1:0]            geom_valid,
   input  logic [SLOTS-1:0]            geom_take,
@@ -215,7 +212,6 @@ module tsu_extent #(
   word_t                    field_stride2;
   word_t                    field_stride3;
   logic [7:0]               field_icb_m1;
-  logic [7:0]               field_ocb_m1;
 
   // Fields of the ring below the window's slot for the geometry
   logic                     ring_valid;
@@ -265,10 +261,7 @@ module tsu_extent #(
   word_t                    m1_column [COLUMN_ROWS1];
   word_t                    m1_row [ROW_ROWS1];
   word_t                    m1_channel [2];
-  word_t                    m1_stride0;
   word_t                    m1_stride1;
-  logic [7:0]               m1_icb_m1;
-  logic [7:0]               m1_ocb_m1;
   logic [15:0]              m1_w_m1;
   logic [15:0]              m1_h_m1;
 
@@ -278,9 +271,6 @@ module tsu_extent #(
   word_t                    m2_column [2];
   word_t                    m2_total [2];
   word_t                    m2_inc1 [2];
-  word_t                    m2_stride0;
-  logic [7:0]               m2_icb_m1;
-  logic [7:0]               m2_ocb_m1;
   logic [15:0]              m2_w_m1;
   logic [15:0]              m2_h_m1;
 
@@ -452,7 +442,6 @@ module tsu_extent #(
       field_stride2 <= slot_stride2[step_slot];
       field_stride3 <= slot_stride3[step_slot];
       field_icb_m1 <= slot_icb_m1[step_slot];
-      field_ocb_m1 <= slot_ocb_m1[step_slot];
       ring_slot <= below;
       ring_reuse_x <= slot_reuse_x[below];
       ring_reuse_y <= slot_reuse_y[below];
@@ -639,10 +628,7 @@ module tsu_extent #(
       m1_slot <= window_slot;
       m1_channel[0] <= channel_tree[CHANNEL_LEVELS1][0];
       m1_channel[1] <= channel_tree[CHANNEL_LEVELS1][1];
-      m1_stride0 <= field_stride0;
       m1_stride1 <= field_stride1;
-      m1_icb_m1 <= field_icb_m1;
-      m1_ocb_m1 <= field_ocb_m1;
       m1_w_m1 <= w_m1;
       m1_h_m1 <= h_m1;
     end
@@ -747,9 +733,6 @@ module tsu_extent #(
       m2_total[1] <= total_carry2;
       m2_inc1[0] <= inc1_sum;
       m2_inc1[1] <= inc1_carry;
-      m2_stride0 <= m1_stride0;
-      m2_icb_m1 <= m1_icb_m1;
-      m2_ocb_m1 <= m1_ocb_m1;
       m2_w_m1 <= m1_w_m1;
       m2_h_m1 <= m1_h_m1;
     end
@@ -770,14 +753,11 @@ module tsu_extent #(
     always_ff @(posedge gclk) begin
       if (m2_valid && m2_slot == SLOT_BITS'(s)) begin
         next_start[s] <= start_sum;
-        next_inc[s][0] <= m2_stride0;
         next_inc[s][1] <= inc1_total;
         next_inc[s][2] <= inc2_total;
         next_inc[s][3] <= inc3_total;
-        next_icb_m1[s] <= m2_icb_m1;
         next_w_m1[s] <= m2_w_m1;
         next_h_m1[s] <= m2_h_m1;
-        next_ocb_m1[s] <= m2_ocb_m1;
       end
     end
   end
