@@ -49,6 +49,7 @@ module tsu_xbar_rd #(
   logic [LANES-1:0][POINTER_BITS-1:0]           read_pointer;
   logic [LANES-1:0][POINTER_BITS-1:0]           write_pointer;
   logic [LANES-1:0][COUNT_BITS-1:0]             count;
+  logic [LANES-1:0][COUNT_BITS-1:0]             count_after_push;
   logic [LANES-1:0]                             ready;
   logic [LANES-1:0]                             push;
   logic [LANES-1:0]                             pop;
@@ -79,6 +80,14 @@ module tsu_xbar_rd #(
   logic [LANES-1:0][63:0]                       return_data;
   logic                                         rd_slot_error;
 
+  // Restore spans as registered here
+  logic [SLOTS-1:0]                             restore_valid_q;
+  logic [SLOTS-1:0][6:0]                        restore_first_q;
+  logic [SLOTS-1:0][6:0]                        restore_last_q;
+  logic [SLOTS-1:0]                             next_valid_q;
+  logic [SLOTS-1:0][6:0]                        next_first_q;
+  logic [SLOTS-1:0][6:0]                        next_last_q;
+
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     logic [3:0] in_slot;
     logic [6:0] in_word;
@@ -95,6 +104,7 @@ module tsu_xbar_rd #(
     assign in_slot = arr_rd_addr[11*lane+7 +: 4];
     assign in_word = arr_rd_addr[11*lane +: 7];
     assign push[lane] = arr_rd_valid[lane] & ready[lane];
+    assign count_after_push[lane] = count[lane] + COUNT_BITS'(push[lane]);
     assign drop[lane] = head_valid[lane] & head_error[lane];
     assign pop[lane] = drop[lane] | lane_granted[lane];
 
@@ -127,12 +137,12 @@ module tsu_xbar_rd #(
       for (int s = 0; s < SLOTS; s++) begin
         if (head_target[lane][s]) begin
           row_conflict = row_conflict | wr_row_end[s];
-          restore_valid_mux = restore_valid_mux | restore_span_valid[s];
-          restore_first_mux = restore_first_mux | restore_span_first[s];
-          restore_last_mux = restore_last_mux | restore_span_last[s];
-          next_valid_mux = next_valid_mux | next_span_valid[s];
-          next_first_mux = next_first_mux | next_span_first[s];
-          next_last_mux = next_last_mux | next_span_last[s];
+          restore_valid_mux = restore_valid_mux | restore_valid_q[s];
+          restore_first_mux = restore_first_mux | restore_first_q[s];
+          restore_last_mux = restore_last_mux | restore_last_q[s];
+          next_valid_mux = next_valid_mux | next_valid_q[s];
+          next_first_mux = next_first_mux | next_first_q[s];
+          next_last_mux = next_last_mux | next_last_q[s];
         end
       end
     end
@@ -176,8 +186,8 @@ module tsu_xbar_rd #(
           entry_valid[lane][read_pointer[lane]] <= 1'b0;
           read_pointer[lane] <= POINTER_BITS'((32'(read_pointer[lane]) + 1) % READ_DEPTH);
         end
-        count[lane] <= count[lane] + COUNT_BITS'(push[lane]) - COUNT_BITS'(pop[lane]);
-        ready[lane] <= (32'(count[lane]) + 32'(push[lane]) - 32'(pop[lane])) < READ_DEPTH;
+        count[lane] <= pop[lane] ? count_after_push[lane] - 1'b1 : count_after_push[lane];
+        ready[lane] <= pop[lane] || 32'(count_after_push[lane]) < READ_DEPTH;
       end
     end
 
@@ -298,6 +308,25 @@ module tsu_xbar_rd #(
     end
   end
 
+  // Register the restore spans where the reads are arbitrated. A span grows only behind a
+  // row-completing write, which the write crossbar's row-end register still shows in that cycle.
+  always_ff @(posedge gclk) begin
+    if (!rst_n) begin
+      restore_valid_q <= '0;
+      next_valid_q <= '0;
+    end else begin
+      restore_valid_q <= restore_span_valid;
+      next_valid_q <= next_span_valid;
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    restore_first_q <= restore_span_first;
+    restore_last_q <= restore_span_last;
+    next_first_q <= next_span_first;
+    next_last_q <= next_span_last;
+  end
+
   // Report accesses to absent slots
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -309,6 +338,7 @@ module tsu_xbar_rd #(
     end
   end
 
-  assign clock_enable = (|entry_valid) | (|ring_rd_en) | (|ring_read_done) | (|stage_valid) | (|return_valid);
+  assign clock_enable = (|entry_valid) | (|ring_rd_en) | (|ring_read_done) | (|stage_valid) | (|return_valid)
+                      | (|restore_span_valid) | (|next_span_valid) | (|restore_valid_q) | (|next_valid_q);
 
 endmodule

@@ -57,6 +57,7 @@ module tsu_xbar_wr #(
   logic [LANES-1:0][POINTER_BITS-1:0]            read_pointer;
   logic [LANES-1:0][POINTER_BITS-1:0]            write_pointer;
   logic [LANES-1:0][COUNT_BITS-1:0]              count;
+  logic [LANES-1:0][COUNT_BITS-1:0]              count_after_push;
   logic [LANES-1:0]                              ready;
   logic [LANES-1:0]                              push;
   logic [LANES-1:0]                              pop;
@@ -91,6 +92,7 @@ module tsu_xbar_wr #(
     assign in_slot = in_addr[lane][10:7];
     assign in_word = in_addr[lane][6:0];
     assign push[lane] = arr_wr_valid[lane] & ready[lane];
+    assign count_after_push[lane] = count[lane] + COUNT_BITS'(push[lane]);
     assign drop[lane] = head_valid[lane] & head_error[lane];
     assign pop[lane] = drop[lane] | lane_granted[lane];
 
@@ -186,8 +188,8 @@ module tsu_xbar_wr #(
           entry_valid[lane][read_pointer[lane]] <= 1'b0;
           read_pointer[lane] <= POINTER_BITS'((32'(read_pointer[lane]) + 1) % WRITE_DEPTH);
         end
-        count[lane] <= count[lane] + COUNT_BITS'(push[lane]) - COUNT_BITS'(pop[lane]);
-        ready[lane] <= (32'(count[lane]) + 32'(push[lane]) - 32'(pop[lane])) < WRITE_DEPTH;
+        count[lane] <= pop[lane] ? count_after_push[lane] - 1'b1 : count_after_push[lane];
+        ready[lane] <= pop[lane] || 32'(count_after_push[lane]) < WRITE_DEPTH;
       end
     end
 
@@ -259,15 +261,31 @@ module tsu_xbar_wr #(
       end
     end
 
-    // Summarize row-completing writes for the read ordering
+    // Register the row-completing writes for the read ordering. The register covers the writes
+    // queued or arriving at its edge and the one at the port, so it runs one cycle behind the queues
+    // and the overlap controller's restore spans, which the read crossbar also registers.
+    logic row_end_seen;
+
     always_comb begin
-      wr_row_end[s] = port_row_end[s];
+      row_end_seen = port_row_end[s];
       for (int lane = 0; lane < LANES; lane++) begin
+        if (push[lane] && 32'(in_addr[lane][10:7]) == s && row_active[s]
+            && (in_addr[lane][6:0] == row_last_word[s] || in_addr[lane][6:0] == row_next_last_word[s])) begin
+          row_end_seen = 1'b1;
+        end
         for (int entry = 0; entry < WRITE_DEPTH; entry++) begin
           if (entry_valid[lane][entry] && entry_target[lane][entry][s] && entry_row_end[lane][entry]) begin
-            wr_row_end[s] = 1'b1;
+            row_end_seen = 1'b1;
           end
         end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        wr_row_end[s] <= 1'b0;
+      end else begin
+        wr_row_end[s] <= row_end_seen;
       end
     end
   end
