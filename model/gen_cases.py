@@ -19,12 +19,12 @@ RUNS = {
     "workload": [("workload", None)],
     "apb": [("registers", None), ("single", None)],
     "streams": [("streams", None), ("streams_wide_strides", None)],
-    "halos": [("halo_wide_rows", None), ("halo_corners", 6), ("halo_recompute", None)],
+    "halos": [("halo_wide_rows", None), ("halo_corners", 6), ("halo_recompute", None), ("halo_deep", 6)],
     "lanes": [("lanes", None)],
-    "core_reset": [("reset_traffic", None)],
+    "core_reset": [("halo_deep", 6)],
     "apb_reset": [("reset_traffic", None)],
-    "both_resets": [("reset_traffic", None)],
-    "done": [("pointwise", None), ("reset_traffic", None)],
+    "both_resets": [("halo_deep", 6)],
+    "done": [("pointwise", None), ("halo_deep", 6)],
     "cache_rate": [("cache_rate", None)],
 }
 

@@ -160,10 +160,27 @@ def reset_traffic():
 
 
 ALL = ["workload", "halo_wide_rows", "halo_corners", "halo_recompute", "streams",
-       "streams_wide_strides", "lanes", "pointwise", "cache_rate", "reset_traffic", "single"]
+       "streams_wide_strides", "lanes", "pointwise", "cache_rate", "reset_traffic", "single", "halo_deep"]
 
 
 def single():
     """One layer and one tile, for status checks."""
     return group([layer(ksize=1, size=(4, 2), rows=1, reuse=False, base=0x0900_0000)],
                  tile=(4, 2), out=(4, 2))
+
+
+def halo_deep():
+    """Eight layers with a halo on every ring and channel loops on every stream."""
+    slots = []
+    width = 15
+    height = 9
+    for index in range(7, -1, -1):
+        # Odd slots take a 3x3 kernel, so their rings restore two rows and two columns
+        kernel = 3 if index % 2 else 2
+        if kernel == 2:
+            width += 1
+            height += 1
+        slots.insert(0, layer(ksize=kernel, pad=1 if kernel == 3 else 0, size=(width, height),
+                              rows=3 + index % 4, reuse=index < 7, channels=(2, 2),
+                              base=0x0A00_0000 + 0x10_0000 * index))
+    return allocate_caches(group(slots, tile=(5, 3), out=(15, 9)))

@@ -324,6 +324,7 @@ module tsu_tb;
   int reads_checked = 0;
   int reads_unchecked = 0;
   logic wr_ready_fell [LANES];
+  logic rd_ready_fell [LANES];
 
   task automatic forget_shadow();
     for (int n = 0; n < SLOTS * 128; n++) shadow_known[n] = 1'b0;
@@ -342,7 +343,10 @@ module tsu_tb;
   initial begin
     forget_shadow();
     flush_lanes();
-    for (int l = 0; l < LANES; l++) wr_ready_fell[l] = 1'b0;
+    for (int l = 0; l < LANES; l++) begin
+      wr_ready_fell[l] = 1'b0;
+      rd_ready_fell[l] = 1'b0;
+    end
   end
 
   // Later writes to a word that a pending read names may or may not be seen
@@ -396,6 +400,7 @@ module tsu_tb;
 
     // Reads accepted at this edge
     for (int l = 0; l < LANES; l++) begin
+      if (rd_valid[l] && !arr_rd_ready[l]) rd_ready_fell[l] = 1'b1;
       if (rd_valid[l] && arr_rd_ready[l]) begin
         slot = rd_addr[l][10:7];
         word = rd_addr[l][6:0];
@@ -801,6 +806,7 @@ module tsu_tb;
         if ((cmd_valid && cmd_ready) || (arr_wr_valid & arr_wr_ready) != 0 || (arr_rd_valid & arr_rd_ready) != 0) begin
           accepted_since_reset = 1'b1;
         end
+        assert (scan_out == '0) else fail($sformatf("scan_out %05h is not tied low", scan_out));
         monitor_commands();
         monitor_streams();
         monitor_lanes();
@@ -1246,6 +1252,13 @@ module tsu_tb;
   int words_written = 0;
   int words_unread = 0;
 
+  // Ring that holds back its last write, by tile
+  int hold_ring [MAX_TILES];
+
+  initial begin
+    for (int t = 0; t < MAX_TILES; t++) hold_ring[t] = -1;
+  end
+
   // One ring row: the words before the last, then its last word with a read in the same cycle
   // Working state of the row in progress on each ring. It is kept here, not in the task, because
   // concurrent calls of one automatic task share their arrays in this simulator.
@@ -1403,6 +1416,7 @@ module tsu_tb;
     if (!(options & AGENT_FAST) || j == height - 1) wait_reads(rd_set);
 
     // Last word of the row, read back in the cycle of its write
+    if (j == height - 1 && hold_ring[t] == s) repeat (200) @(negedge clk_core);
     if (j >= ry && !core_abort) begin
       first_wr = nth_lane(wr_set, j);
       first_rd = nth_lane(rd_set, j + 1);
@@ -1526,10 +1540,8 @@ module tsu_tb;
     end
   endtask
 
-  // Run the tiles of the selected group with one ring agent per ring
-  task automatic run_group(input int tiles, input int lane_plan, input int options, input int gap_max,
-                           input int limit_cycles);
-    logic [3:0] set;
+  // Start the commands and one ring agent per ring; lane plan 0 gives ring s lane s mod 4
+  task automatic start_group(input int tiles, input int lane_plan, input int options, input int gap_max);
     cmd_limit = tiles;
     clear_tiles();
     fork
@@ -1543,6 +1555,12 @@ module tsu_tb;
       join_none
     end
     #0;
+  endtask
+
+  // Run the tiles of the selected group to their last done status
+  task automatic run_group(input int tiles, input int lane_plan, input int options, input int gap_max,
+                           input int limit_cycles);
+    start_group(tiles, lane_plan, options, gap_max);
     wait_tiles(limit_cycles);
   endtask
 
@@ -1760,6 +1778,16 @@ module tsu_tb;
     agents_running--;
   endtask
 
+  // One lane's writes or reads of ring 6, back to back
+  task automatic lane_burst(input int lane, input logic write);
+    agents_running++;
+    for (int k = 0; k < 24; k++) begin
+      if (write) lane_write(lane, 6, 4 * k + lane, {$urandom, $urandom});
+      else lane_read(lane, 6, 4 * ((k + 5) % 24) + (lane + 1) % 4, READ_SHADOW, '0);
+    end
+    agents_running--;
+  endtask
+
   // Plain memory: ordering cases with no tile in flight
   task automatic plain_tests();
     logic [63:0] value;
@@ -1845,7 +1873,44 @@ module tsu_tb;
       end
     end
     wait_reads(4'hF);
+
+    // Four lanes on one ring fill their queues, so every ready must fall
+    for (int l = 0; l < LANES; l++) begin
+      wr_ready_fell[l] = 1'b0;
+      rd_ready_fell[l] = 1'b0;
+    end
+    for (int l = 0; l < LANES; l++) begin
+      automatic int lane = l;
+      fork
+        lane_burst(lane, 1'b1);
+      join_none
+    end
+    #0;
+    while (agents_running > 0) @(negedge clk_core);
+    for (int l = 0; l < LANES; l++) begin
+      automatic int lane = l;
+      fork
+        lane_burst(lane, 1'b0);
+      join_none
+    end
+    #0;
+    while (agents_running > 0) @(negedge clk_core);
+    wait_reads(4'hF);
+    for (int l = 0; l < LANES; l++) begin
+      if (!wr_ready_fell[l]) fail($sformatf("arr_wr_ready[%0d] never falls with four lanes writing one ring", l));
+      if (!rd_ready_fell[l]) fail($sformatf("arr_rd_ready[%0d] never falls with four lanes reading one ring", l));
+    end
+
+    // An absent slot on every lane touches no ring, in particular not the slot 8 below it
+    for (int l = 0; l < LANES; l++) begin
+      lane_write(l, l + 1, 40 + l, {$urandom, $urandom});
+      lane_write(l, l + 9, 40 + l, {$urandom, $urandom});
+      lane_read((l + 1) % 4, l + 1, 40 + l, READ_SHADOW, '0);
+      lane_read(l, l + 12, 40 + l, READ_EXACT, '0);
+    end
+    wait_reads(4'hF);
     release_lanes(4'hF, 4'hF);
+    plain_agent(7, 40, 4'b1111, 4'b1111);
 
     // Absent slots: zero data and SLOT_ERR
     absent_slot_access(8);
@@ -1863,6 +1928,14 @@ module tsu_tb;
     int result;
     int span;
     select_program(0);
+
+    // Core reset alone while idle, with descriptors loaded
+    load_program();
+    repeat (50) @(negedge clk_core);
+    $display("bench: core reset while idle");
+    core_reset(0.5 * period_ns, core_reset_ns);
+    core_abort = 1'b0;
+    check_all_registers();
     for (int k = 0; k < 3; k++) begin
       load_program();
       $display("bench: core reset %0d in traffic", k);
@@ -1892,15 +1965,11 @@ module tsu_tb;
 
   // Tiles, lanes and APB busy, then a core reset at a random point of a cycle
   task automatic traffic_then_core_reset(input int delay);
-    cmd_limit = prog_tiles;
-    clear_tiles();
     for (int s = 0; s < SLOTS; s++) as_mode[s] = 2'd1;
     as_chance = 70;
+    start_group(prog_tiles, 0, 0, 0);
     fork
-      drive_commands(0);
-      ring_agent(0, 4'b0001, 4'b0001, 0);
-      ring_agent(1, 4'b0010, 4'b0010, 0);
-      plain_agent(5, 1000, 4'b0100, 4'b1000);
+      plain_agent(layers - 1, 1000, 4'b0100, 4'b1000);
       apb_background(delay);
     join_none
     repeat (delay) @(negedge clk_core);
@@ -2066,13 +2135,9 @@ module tsu_tb;
   endtask
 
   task automatic traffic_then_core_reset_both(input int delay);
-    cmd_limit = prog_tiles;
-    clear_tiles();
+    start_group(prog_tiles, 0, 0, 0);
     fork
-      drive_commands(0);
-      ring_agent(0, 4'b0001, 4'b0001, 0);
-      ring_agent(1, 4'b0010, 4'b0010, 0);
-      plain_agent(6, 1000, 4'b0100, 4'b1000);
+      plain_agent(layers - 1, 1000, 4'b0100, 4'b1000);
       apb_background(delay);
     join_none
     repeat (delay) @(negedge clk_core);
@@ -2105,27 +2170,29 @@ module tsu_tb;
     // Hold as_ready low on one stream near the end of every tile
     select_program(1);
     load_program();
-    $display("bench: done, one stream held near its last address");
-    cmd_limit = prog_tiles;
-    clear_tiles();
+    $display("bench: done, one stream and one ring held near their ends, another in each tile");
+    for (int t = 0; t < prog_tiles; t++) hold_ring[t] = (2 * t + 1) % (layers - 1);
+    start_group(prog_tiles, 0, 0, 0);
     fork
-      drive_commands(0);
-      ring_agent(0, 4'b0001, 4'b0001, 0);
-      ring_agent(1, 4'b0010, 4'b0010, 0);
-      hold_stream_near_end(0);
+      hold_streams_near_end();
     join_none
     #0;
     wait_tiles(100000);
+    for (int t = 0; t < MAX_TILES; t++) hold_ring[t] = -1;
   endtask
 
-  task automatic hold_stream_near_end(input int s);
+  task automatic hold_streams_near_end();
+    int s;
     agents_running++;
     for (int t = 0; t < cmd_limit && !core_abort; t++) begin
+      s = (3 * t + 2) % layers;
       while (!(st_tile[s] == t && st_left[s] <= 2 && st_left[s] > 0) && st_tile[s] <= t) @(negedge clk_core);
-      as_mode[s] = 2'd2;
-      repeat (300) @(negedge clk_core);
-      if (done_count > t) fail($sformatf("tile %0d done while stream %0d holds its last address", t, s));
-      as_mode[s] = 2'd0;
+      if (st_tile[s] == t) begin
+        as_mode[s] = 2'd2;
+        repeat (300) @(negedge clk_core);
+        if (done_count > t) fail($sformatf("tile %0d done while stream %0d holds its last address", t, s));
+        as_mode[s] = 2'd0;
+      end
     end
     agents_running--;
   endtask
