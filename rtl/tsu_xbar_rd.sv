@@ -37,7 +37,6 @@ module tsu_xbar_rd #(
 
   localparam int READ_DEPTH = 4;
   localparam int POINTER_BITS = $clog2(READ_DEPTH);
-  localparam int COUNT_BITS = $clog2(READ_DEPTH + 1);
   localparam int WRITES = LANES * WRITE_DEPTH;
 
   // Lane queues, on the ungated clock
@@ -48,8 +47,6 @@ module tsu_xbar_rd #(
   logic [LANES-1:0][READ_DEPTH-1:0]             entry_error;
   logic [LANES-1:0][POINTER_BITS-1:0]           read_pointer;
   logic [LANES-1:0][POINTER_BITS-1:0]           write_pointer;
-  logic [LANES-1:0][COUNT_BITS-1:0]             count;
-  logic [LANES-1:0][COUNT_BITS-1:0]             count_after_push;
   logic [LANES-1:0]                             ready;
   logic [LANES-1:0]                             push;
   logic [LANES-1:0]                             pop;
@@ -91,6 +88,20 @@ module tsu_xbar_rd #(
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     logic [3:0] in_slot;
     logic [6:0] in_word;
+    logic [POINTER_BITS-1:0] next_pointer;
+    logic [READ_DEPTH-1:0]   push_slot;
+    logic                    in_error;
+    logic [SLOTS-1:0]        in_target;
+    logic                    stay_valid;
+    logic [3:0]              stay_slot;
+    logic [6:0]              stay_word;
+    logic [SLOTS-1:0]        stay_target;
+    logic                    stay_error;
+    logic                    advance_valid;
+    logic [3:0]              advance_slot;
+    logic [6:0]              advance_word;
+    logic [SLOTS-1:0]        advance_target;
+    logic                    advance_error;
     logic       word_conflict;
     logic       row_conflict;
     logic       span_conflict;
@@ -104,16 +115,61 @@ module tsu_xbar_rd #(
     assign in_slot = arr_rd_addr[11*lane+7 +: 4];
     assign in_word = arr_rd_addr[11*lane +: 7];
     assign push[lane] = arr_rd_valid[lane] & ready[lane];
-    assign count_after_push[lane] = count[lane] + COUNT_BITS'(push[lane]);
+    assign push_slot = push[lane] ? READ_DEPTH'(1) << write_pointer[lane] : '0;
     assign drop[lane] = head_valid[lane] & head_error[lane];
     assign pop[lane] = drop[lane] | lane_granted[lane];
+    assign next_pointer = POINTER_BITS'((32'(read_pointer[lane]) + 1) % READ_DEPTH);
+    assign in_error = (32'(in_slot) >= SLOTS);
 
-    // Select the head entry
-    assign head_valid[lane] = entry_valid[lane][read_pointer[lane]];
-    assign head_slot[lane] = entry_slot[lane][read_pointer[lane]];
-    assign head_word[lane] = entry_word[lane][read_pointer[lane]];
-    assign head_target[lane] = entry_target[lane][read_pointer[lane]];
-    assign head_error[lane] = entry_error[lane][read_pointer[lane]];
+    always_comb begin
+      for (int s = 0; s < SLOTS; s++) begin
+        in_target[s] = (32'(in_slot) == s);
+      end
+    end
+
+    // Prepare the next head for both outcomes of this cycle's arbitration, so that the head sits in
+    // its own register and the pop selects between the two at the end
+    always_comb begin
+      stay_valid = entry_valid[lane][read_pointer[lane]];
+      stay_slot = entry_slot[lane][read_pointer[lane]];
+      stay_word = entry_word[lane][read_pointer[lane]];
+      stay_target = entry_target[lane][read_pointer[lane]];
+      stay_error = entry_error[lane][read_pointer[lane]];
+      if (push[lane] && write_pointer[lane] == read_pointer[lane]) begin
+        stay_valid = 1'b1;
+        stay_slot = in_slot;
+        stay_word = in_word;
+        stay_target = in_target;
+        stay_error = in_error;
+      end
+      advance_valid = entry_valid[lane][next_pointer];
+      advance_slot = entry_slot[lane][next_pointer];
+      advance_word = entry_word[lane][next_pointer];
+      advance_target = entry_target[lane][next_pointer];
+      advance_error = entry_error[lane][next_pointer];
+      if (push[lane] && write_pointer[lane] == next_pointer) begin
+        advance_valid = 1'b1;
+        advance_slot = in_slot;
+        advance_word = in_word;
+        advance_target = in_target;
+        advance_error = in_error;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        head_valid[lane] <= 1'b0;
+      end else begin
+        head_valid[lane] <= pop[lane] ? advance_valid : stay_valid;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      head_slot[lane] <= pop[lane] ? advance_slot : stay_slot;
+      head_word[lane] <= pop[lane] ? advance_word : stay_word;
+      head_target[lane] <= pop[lane] ? advance_target : stay_target;
+      head_error[lane] <= pop[lane] ? advance_error : stay_error;
+    end
 
     // Wait for any queued write to the same word
     always_comb begin
@@ -162,10 +218,8 @@ module tsu_xbar_rd #(
       if (push[lane]) begin
         entry_slot[lane][write_pointer[lane]] <= in_slot;
         entry_word[lane][write_pointer[lane]] <= in_word;
-        entry_error[lane][write_pointer[lane]] <= (32'(in_slot) >= SLOTS);
-        for (int s = 0; s < SLOTS; s++) begin
-          entry_target[lane][write_pointer[lane]][s] <= (32'(in_slot) == s);
-        end
+        entry_error[lane][write_pointer[lane]] <= in_error;
+        entry_target[lane][write_pointer[lane]] <= in_target;
       end
     end
 
@@ -175,7 +229,6 @@ module tsu_xbar_rd #(
         entry_valid[lane] <= '0;
         read_pointer[lane] <= '0;
         write_pointer[lane] <= '0;
-        count[lane] <= '0;
         ready[lane] <= 1'b0;
       end else begin
         if (push[lane]) begin
@@ -186,8 +239,7 @@ module tsu_xbar_rd #(
           entry_valid[lane][read_pointer[lane]] <= 1'b0;
           read_pointer[lane] <= POINTER_BITS'((32'(read_pointer[lane]) + 1) % READ_DEPTH);
         end
-        count[lane] <= pop[lane] ? count_after_push[lane] - 1'b1 : count_after_push[lane];
-        ready[lane] <= pop[lane] || 32'(count_after_push[lane]) < READ_DEPTH;
+        ready[lane] <= pop[lane] || !(&(entry_valid[lane] | push_slot));
       end
     end
 

@@ -42,7 +42,6 @@ module tsu_xbar_wr #(
 
   localparam int CACHES = 4;
   localparam int POINTER_BITS = $clog2(WRITE_DEPTH);
-  localparam int COUNT_BITS = $clog2(WRITE_DEPTH + 1);
   localparam int REQUESTERS = LANES + 1;
   localparam int RESTORE = LANES;
   localparam int WRITES = LANES * WRITE_DEPTH;
@@ -56,8 +55,6 @@ module tsu_xbar_wr #(
   logic [LANES-1:0][WRITE_DEPTH-1:0][63:0]       entry_data;
   logic [LANES-1:0][POINTER_BITS-1:0]            read_pointer;
   logic [LANES-1:0][POINTER_BITS-1:0]            write_pointer;
-  logic [LANES-1:0][COUNT_BITS-1:0]              count;
-  logic [LANES-1:0][COUNT_BITS-1:0]              count_after_push;
   logic [LANES-1:0]                              ready;
   logic [LANES-1:0]                              push;
   logic [LANES-1:0]                              pop;
@@ -85,14 +82,28 @@ module tsu_xbar_wr #(
   logic                                          slot_error_pulse;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
-    logic [3:0] in_slot;
-    logic [6:0] in_word;
+    logic [3:0]              in_slot;
+    logic [6:0]              in_word;
+    logic [POINTER_BITS-1:0] next_pointer;
+    logic [WRITE_DEPTH-1:0]  push_slot;
+    logic                    in_error;
+    logic [SLOTS-1:0]        in_target;
+    logic                    stay_valid;
+    logic [6:0]              stay_word;
+    logic [SLOTS-1:0]        stay_target;
+    logic                    stay_error;
+    logic                    advance_valid;
+    logic [6:0]              advance_word;
+    logic [SLOTS-1:0]        advance_target;
+    logic                    advance_error;
 
     assign in_addr[lane] = arr_wr_addr[11*lane +: 11];
     assign in_slot = in_addr[lane][10:7];
     assign in_word = in_addr[lane][6:0];
     assign push[lane] = arr_wr_valid[lane] & ready[lane];
-    assign count_after_push[lane] = count[lane] + COUNT_BITS'(push[lane]);
+    assign push_slot = push[lane] ? WRITE_DEPTH'(1) << write_pointer[lane] : '0;
+    assign next_pointer = POINTER_BITS'((32'(read_pointer[lane]) + 1) % WRITE_DEPTH);
+    assign in_error = (32'(in_slot) >= SLOTS);
     assign drop[lane] = head_valid[lane] & head_error[lane];
     assign pop[lane] = drop[lane] | lane_granted[lane];
 
@@ -103,14 +114,64 @@ module tsu_xbar_wr #(
       end
     end
 
-    // Select the head entry
-    assign head_valid[lane] = entry_valid[lane][read_pointer[lane]];
-    assign head_word[lane] = entry_word[lane][read_pointer[lane]];
-    assign head_target[lane] = entry_target[lane][read_pointer[lane]];
-    assign head_error[lane] = entry_error[lane][read_pointer[lane]];
+    always_comb begin
+      for (int s = 0; s < SLOTS; s++) begin
+        in_target[s] = (32'(in_slot) == s);
+      end
+    end
+
+    // Prepare the next head for both outcomes of this cycle's arbitration, so that the head's
+    // control fields sit in their own register and the pop selects between the two at the end
+    always_comb begin
+      stay_valid = entry_valid[lane][read_pointer[lane]];
+      stay_word = entry_word[lane][read_pointer[lane]];
+      stay_target = entry_target[lane][read_pointer[lane]];
+      stay_error = entry_error[lane][read_pointer[lane]];
+      if (push[lane] && write_pointer[lane] == read_pointer[lane]) begin
+        stay_valid = 1'b1;
+        stay_word = in_word;
+        stay_target = in_target;
+        stay_error = in_error;
+      end
+      advance_valid = entry_valid[lane][next_pointer];
+      advance_word = entry_word[lane][next_pointer];
+      advance_target = entry_target[lane][next_pointer];
+      advance_error = entry_error[lane][next_pointer];
+      if (push[lane] && write_pointer[lane] == next_pointer) begin
+        advance_valid = 1'b1;
+        advance_word = in_word;
+        advance_target = in_target;
+        advance_error = in_error;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        head_valid[lane] <= 1'b0;
+      end else begin
+        head_valid[lane] <= pop[lane] ? advance_valid : stay_valid;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      head_word[lane] <= pop[lane] ? advance_word : stay_word;
+      head_target[lane] <= pop[lane] ? advance_target : stay_target;
+      head_error[lane] <= pop[lane] ? advance_error : stay_error;
+    end
+
     assign head_data[lane] = entry_data[lane][read_pointer[lane]];
-    assign head_row_end[lane] = entry_row_end[lane][read_pointer[lane]];
     assign head_wait[lane] = |entry_wait[lane][read_pointer[lane]];
+
+    // Flag a head that may complete a row of its ring
+    always_comb begin
+      head_row_end[lane] = 1'b0;
+      for (int s = 0; s < SLOTS; s++) begin
+        if (head_target[lane][s] && row_active[s]
+            && (head_word[lane] == row_last_word[s] || head_word[lane] == row_next_last_word[s])) begin
+          head_row_end[lane] = 1'b1;
+        end
+      end
+    end
 
     // Flag every queued write that may complete a row of its ring
     for (genvar entry = 0; entry < WRITE_DEPTH; entry++) begin : g_entry
@@ -139,10 +200,8 @@ module tsu_xbar_wr #(
         entry_slot[lane][write_pointer[lane]] <= in_slot;
         entry_word[lane][write_pointer[lane]] <= in_word;
         entry_data[lane][write_pointer[lane]] <= arr_wr_data[64*lane +: 64];
-        entry_error[lane][write_pointer[lane]] <= (32'(in_slot) >= SLOTS);
-        for (int s = 0; s < SLOTS; s++) begin
-          entry_target[lane][write_pointer[lane]][s] <= (32'(in_slot) == s);
-        end
+        entry_error[lane][write_pointer[lane]] <= in_error;
+        entry_target[lane][write_pointer[lane]] <= in_target;
       end
     end
 
@@ -177,7 +236,6 @@ module tsu_xbar_wr #(
         entry_valid[lane] <= '0;
         read_pointer[lane] <= '0;
         write_pointer[lane] <= '0;
-        count[lane] <= '0;
         ready[lane] <= 1'b0;
       end else begin
         if (push[lane]) begin
@@ -188,8 +246,7 @@ module tsu_xbar_wr #(
           entry_valid[lane][read_pointer[lane]] <= 1'b0;
           read_pointer[lane] <= POINTER_BITS'((32'(read_pointer[lane]) + 1) % WRITE_DEPTH);
         end
-        count[lane] <= pop[lane] ? count_after_push[lane] - 1'b1 : count_after_push[lane];
-        ready[lane] <= pop[lane] || 32'(count_after_push[lane]) < WRITE_DEPTH;
+        ready[lane] <= pop[lane] || !(&(entry_valid[lane] | push_slot));
       end
     end
 
