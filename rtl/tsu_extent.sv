@@ -174,7 +174,7 @@ module tsu_extent #(
     return n;
   endfunction
 
-  // Tile start: two cycles in parallel with the descriptor fetch
+  // Position of the tile in the image
   logic                     first_col;
   logic                     first_row;
   logic                     last_col;
