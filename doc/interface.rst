@@ -9,7 +9,7 @@ the halos that neighbouring tiles share. This page gives everything that is seen
 registers. It is written for you as a verification or integration engineer, and every rule that a
 testbench needs is stated once, here.
 
-``SLOTS`` is 8 in this revision. ``LANES`` is 4 and there are 4 overlap caches.
+``SLOTS`` is 6 in this revision, the setting nearest the planned size after the first synthesis. ``LANES`` is 4 and there are 4 overlap caches.
 
 Clocks and resets
 -----------------

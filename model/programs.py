@@ -1,6 +1,6 @@
 """Layer groups of the testbench runs."""
 
-from tsu_model import CACHES, CACHE_WORDS, Program, Slot, TileGeometry
+from tsu_model import CACHES, CACHE_WORDS, SLOTS, Program, Slot, TileGeometry
 
 
 def layer(ksize=3, pad=None, stride_log2=0, dil=1, reuse=True, size=(48, 16), rows=4,
@@ -92,7 +92,7 @@ def halo_recompute():
 
 
 def streams():
-    """Eight layers with every loop count and most kernels, one a 3x3 layer on 32-word rows."""
+    """Six layers with every loop count and most kernels, one a 3x3 layer on 32-word rows."""
     return allocate_caches(group([
         layer(ksize=3, size=(32, 24), rows=3, reuse=False, channels=(1, 2), base=0xFFFF_F000,
               strides=(0x800, 0x10, 0x400, 0x10_0000)),
@@ -105,8 +105,6 @@ def streams():
         layer(ksize=2, stride_log2=1, pad=0, size=(32, 24), rows=6, channels=(1, 3),
               base=0x1234_5678, strides=(0, 0x44, 0x440, 0x10000)),
         layer(ksize=3, dil=2, size=(16, 12), rows=5, reuse=False, channels=(2, 1), base=0x0BAD_0000),
-        layer(ksize=1, size=(16, 12), rows=3, base=0x00C0_0000),
-        layer(ksize=3, size=(16, 12), rows=4, reuse=False, channels=(2, 2), base=0x4000_0000),
     ], tile=(8, 4), out=(16, 12), last_slot=15))
 
 
@@ -170,17 +168,17 @@ def single():
 
 
 def halo_deep():
-    """Eight layers with a halo on every ring and channel loops on every stream."""
+    """Every slot in use, with a halo on every ring and channel loops on every stream."""
     slots = []
     width = 15
     height = 9
-    for index in range(7, -1, -1):
+    for index in range(SLOTS - 1, -1, -1):
         # Odd slots take a 3x3 kernel, so their rings restore two rows and two columns
         kernel = 3 if index % 2 else 2
         if kernel == 2:
             width += 1
             height += 1
         slots.insert(0, layer(ksize=kernel, pad=1 if kernel == 3 else 0, size=(width, height),
-                              rows=3 + index % 4, reuse=index < 7, channels=(2, 2),
+                              rows=3 + index % 4, reuse=index < SLOTS - 1, channels=(2, 2),
                               base=0x0A00_0000 + 0x10_0000 * index))
     return allocate_caches(group(slots, tile=(5, 3), out=(15, 9)))

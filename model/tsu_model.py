@@ -2,7 +2,7 @@
 
 from dataclasses import dataclass, field
 
-SLOTS = 8
+SLOTS = 6
 LANES = 4
 CACHES = 4
 RING_WORDS = 128

@@ -1,7 +1,7 @@
 // TSU top level
 
 module tsu #(
-  parameter int SLOTS = 8
+  parameter int SLOTS = 6
 ) (
   input  logic                  clk_core,
   input  logic                  core_rst_n,

@@ -4,7 +4,7 @@ module tsu_tb;
   timeunit 1ns;
   timeprecision 1ps;
 
-  localparam int SLOTS = 8;
+  localparam int SLOTS = 6;
   localparam int LANES = 4;
   localparam int MAX_TILES = 16;
   localparam int CASE_WORDS = 8192;
