@@ -220,8 +220,8 @@ module tsu_overlap #(
       assign next_row_restore_base = row_restore_base + width;
       assign next_col_restore_base = col_restore_base + rx;
 
-      // Take the next tile in the cycle that ends the previous one, so that reads see the first row's restores
-      // from the last write of that tile on
+      // Take the next tile in the cycle that ends the previous one, so that reads see the first
+      // row's restores from the last write of that tile on
       assign take = geom_valid[s] && !geom_take[s] && halo && tile_in_flight && (state != ACTIVE || finish);
       assign take_plain = geom_valid[s] && !geom_take[s] && !halo;
 
