@@ -37,3 +37,41 @@ scheme = "reset"
 from = ["core_rst_n", "presetn"]
 modes = ["func"]
 reason = "asynchronous assertion, release through a two-flop reset synchronizer in each domain"
+
+# In test_mode the reset synchronizers are bypassed so that the reset pins are controllable
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "presetn"]
+modes = ["shift", "capture"]
+reason = "test_mode bypasses both reset synchronizers; the tester holds the resets static around each capture"
+
+# APB request and acknowledge handshake
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.req", "u_regs.ack", "rst_n"]
+reason = "four-phase request and acknowledge levels, and the core's synchronized reset into pclk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.req_write", "u_apb.req_addr", "u_apb.req_wdata", "u_apb.req_strb", "u_regs.rdata_hold"]
+reason = "held stable from before the request rises until the acknowledge has fallen"
+
+# Scan ports and the clock gates' test enables are joined after synthesis
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops, chain stitching and the inferred clock gates' test enables are added in the floorplan and placement stages"
+
+# Test modes keep each interface's share of the 10 ns test period
+[[timing.port]]
+name = "*"
+modes = ["shift", "capture"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+
+# Power of the sustained workload between its first command and its last done status
+[power]
+workload = "test=workload"
+from_ns = "busy_start_ns"
+to_ns = "busy_end_ns"
