@@ -53,6 +53,32 @@ Units
 The RTL is parameterized by ``SLOTS``. The ring buffers, generators and address streams follow it, and
 the four lanes and four caches do not.
 
+Slot count
+~~~~~~~~~~
+
+The first synthesis came out well above the planned 51,000 instances at every slot count that the
+specification accepts, so ``SLOTS`` is 6, the nearest. Synthesis gates the clock of every group of
+four or more enabled flops without reset, which removes their hold multiplexers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``SLOTS``
+     - Cells, no gate inference
+     - Cells, with gate inference
+   * - 6
+     - 108,956
+     - 77,343
+   * - 8
+     - 132,130
+     -
+   * - 10
+     - 158,044
+     -
+
+The counts include the buffers that ABC inserts, which the floorplan stage removes. After placement and
+repair the design has 76,367 cells (run 007 in ``runs/``).
+
 Pipeline
 --------
 
@@ -65,7 +91,7 @@ four loop-wrap increments in three pipelined cycles.
 
 The latency from an accepted command to the first address is one cycle of intake, one walk step per
 active slot, and at most seven cycles through the second stage, the multipliers and the generator's
-output buffer. At eight slots that is at most 16 cycles, the specification's bound of ``SLOTS + 8``.
+output buffer. At six slots that is at most 14 cycles, the specification's bound of ``SLOTS + 8``.
 
 Each generator adds one of four increments to its 32-bit address each cycle. The loop counters that
 choose the increment are computed a cycle ahead, so a loop wrap costs no cycle. A two-entry output buffer
@@ -160,6 +186,13 @@ on M5, and the trunk uses a non-default rule.
 
 Floorplan
 ---------
+
+The outline comes from the first synthesis at six slots. The cell area with scan flops is 11,492.4 um2
+and the ten macros take 4,494.3 um2, so a starting utilization of 53% needs a core of 30,163 um2. At 1.2
+to 1 that is 190.242 um wide by 158.490 um tall on the site and row grid, inside a die of 194.562 by
+162.810 um with eight rows of margin. The core is larger than the plan's estimate of 154.9 by 129.1 um
+because the logic is, and the macro groups keep their planned widths, so the extra width east of the
+caches holds logic.
 
 The data flows from the array ports on the west edge into the ring buffers and on to the overlap caches,
 so the macros are placed in that order from west to east. A 15 um west band holds the lane queues beside
