@@ -14,12 +14,14 @@ PROGRAM_MAGIC = 0x50524F47
 SLOT_WORDS = 8
 TILE_WORDS = 2 + 4 * SLOTS + 4 * SLOTS
 
-# Groups of each run, with the tiles that the run sends
+# Groups of each run, with the tiles that the run sends: all, the first few, or the last
 RUNS = {
     "workload": [("workload", None)],
     "apb": [("registers", None), ("single", None)],
-    "streams": [("streams", None), ("streams_wide_strides", None)],
-    "halos": [("halo_wide_rows", None), ("halo_corners", 6), ("halo_recompute", None), ("halo_deep", 6)],
+    "streams": [("streams", None), ("streams_wide_strides", None), ("stream_shapes", None),
+                ("far_tile", "last")],
+    "halos": [("halo_wide_rows", None), ("halo_corners", 6), ("halo_recompute", None), ("halo_deep", 6),
+              ("halo_deep_even", 6), ("halo_whole_save", 2)],
     "lanes": [("lanes", None)],
     "core_reset": [("halo_deep", 6)],
     "apb_reset": [("reset_traffic", None)],
@@ -125,12 +127,14 @@ def case_words(run, seed):
             groups.append(words)
             continue
         program = getattr(programs, name)()
-        problems = check_program(program)
+        tiles = program.tiles()
+        if count == "last":
+            tiles = tiles[-1:]
+        elif count is not None:
+            tiles = tiles[:count]
+        problems = check_program(program, tiles)
         if problems:
             raise ValueError(f"{name}: {problems[0]}")
-        tiles = program.tiles()
-        if count is not None:
-            tiles = tiles[:count]
         groups.append(program_words(program, tiles, 0x11 * (number + 1)))
 
     # directory of groups, then the groups

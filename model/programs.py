@@ -157,8 +157,11 @@ def reset_traffic():
     ], tile=(8, 4), out=(16, 8)))
 
 
+# Groups that model_check runs over their whole image. halo_whole_save and far_tile are sent
+# only in part, so their other tiles are not checked.
 ALL = ["workload", "halo_wide_rows", "halo_corners", "halo_recompute", "streams",
-       "streams_wide_strides", "lanes", "pointwise", "cache_rate", "reset_traffic", "single", "halo_deep"]
+       "streams_wide_strides", "lanes", "pointwise", "cache_rate", "reset_traffic", "single", "halo_deep", "halo_deep_even",
+       "stream_shapes"]
 
 
 def single():
@@ -167,14 +170,14 @@ def single():
                  tile=(4, 2), out=(4, 2))
 
 
-def halo_deep():
-    """Every slot in use, with a halo on every ring and channel loops on every stream."""
+def halo_deep(odd=1):
+    """Eight layers with a halo on every ring and channel loops on every stream."""
     slots = []
     width = 15
     height = 9
     for index in range(SLOTS - 1, -1, -1):
-        # Odd slots take a 3x3 kernel, so their rings restore two rows and two columns
-        kernel = 3 if index % 2 else 2
+        # Every other slot takes a 3x3 kernel, so the ring below it restores two rows and columns
+        kernel = 3 if index % 2 == odd else 2
         if kernel == 2:
             width += 1
             height += 1
@@ -182,3 +185,34 @@ def halo_deep():
                               rows=3 + index % 4, reuse=index < SLOTS - 1, channels=(2, 2),
                               base=0x0A00_0000 + 0x10_0000 * index))
     return allocate_caches(group(slots, tile=(5, 3), out=(15, 9)))
+
+
+def halo_deep_even():
+    """The eight-layer group with the 3x3 kernels on the even slots."""
+    return halo_deep(odd=0)
+
+
+def halo_whole_save():
+    """A 5x5 last layer one output row high, so the last halo ring saves every row of the first tile row."""
+    slots = [layer(ksize=1, size=(12, 8), rows=2, base=0x0B00_0000 + 0x10_0000 * index)
+             for index in range(SLOTS - 1)]
+    slots.append(layer(ksize=5, size=(12, 8), rows=2, reuse=False, base=0x0B70_0000))
+    return allocate_caches(group(slots, tile=(6, 1), out=(12, 8)))
+
+
+def stream_shapes():
+    """Loop counts and window shapes that differ on every stream."""
+    channels = [(5, 1), (1, 3), (16, 1), (2, 5), (6, 2), (1, 1), (7, 3), (9, 2)]
+    slots = []
+    for index in range(SLOTS):
+        slots.append(layer(ksize=1, size=(3, 2), rows=1, reuse=False, channels=channels[index],
+                           base=0x0C00_0000 * (index + 1),
+                           strides=(0x10 + index, 0x1000 - 0x10 * index, 0x4_0000 + index, 0x100_0000 - index)))
+    return group(slots, tile=(1, 2), out=(3, 2))
+
+
+def far_tile():
+    """One layer whose last tile lies beyond 8192 in both directions and is cut by the output size."""
+    return group([layer(ksize=1, size=(9000, 9000), rows=1, reuse=False, channels=(1, 1),
+                        base=0x0D00_0000, strides=(4, 8, 0x1_0000, 0))],
+                 tile=(4096, 4096), out=(8194, 8194))

@@ -289,8 +289,8 @@ def written_columns(ring, row):
     return list(range(ring.rx, ring.width))
 
 
-def check_program(program):
-    """Software rules of the specification that a program must keep."""
+def check_program(program, tiles=None):
+    """Software rules of the specification that a program must keep, over the tiles sent."""
     problems = []
     layers = program.layers
     for index in range(layers):
@@ -299,7 +299,7 @@ def check_program(program):
             problems.append(f"slot {index}: kernel size or dilation out of range")
         if not 1 <= slot.in_w <= 32767 or not 1 <= slot.in_h <= 32767:
             problems.append(f"slot {index}: input size out of range")
-    for tile in program.tiles():
+    for tile in program.tiles() if tiles is None else tiles:
         geometry = TileGeometry(program, tile)
         for index in range(layers):
             ws, we, wsy, wey = geometry.window(index)

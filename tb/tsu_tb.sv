@@ -594,9 +594,43 @@ module tsu_tb;
     return stream_length(t, s);
   endfunction
 
+  int ready_due = 0;
+
+  // cmd_ready must be high once the rule allows the next tile for a few cycles. The bench takes a
+  // tile as waiting until every stream has started it, and as held until its done status is
+  // taken, so it also asks that all tiles before the streaming one are done.
+  task automatic check_cmd_ready();
+    int t;
+    logic allowed;
+    logic started;
+    int fewest;
+    t = cmd_sent;
+    allowed = t < cmd_limit && core_high >= 3 && done_count >= t - 1;
+    if (allowed && t >= 2) begin
+      for (int s = 0; s < layers; s++) begin
+        if (stream_done_cycle[t-2][s] < 0) allowed = 1'b0;
+      end
+    end
+    if (allowed && t >= 1) begin
+      started = 1'b1;
+      fewest = 1 << 30;
+      for (int s = 0; s < layers; s++) begin
+        if (stream_first_seen[t-1][s] < 0) started = 1'b0;
+        if (stream_remaining(t - 1, s) < fewest) fewest = stream_remaining(t - 1, s);
+      end
+      if (!started || fewest > SLOTS - 3) allowed = 1'b0;
+    end
+    ready_due = allowed ? ready_due + 1 : 0;
+    if (ready_due > 3 && !cmd_ready) begin
+      fail($sformatf("cmd_ready low although tile %0d may be accepted", t));
+      ready_due = 0;
+    end
+  endtask
+
   task automatic monitor_commands();
     int t;
     int fewest;
+    check_cmd_ready();
     if (!(cmd_valid && cmd_ready)) return;
     t = cmd_sent;
     if (t >= cmd_limit) begin
@@ -626,6 +660,7 @@ module tsu_tb;
     cmd_accept_cycle[t] = cycle;
     cmd_accept_ns[t] = $realtime;
     cmd_sent++;
+    ready_due = 0;
   endtask
 
   task automatic monitor_streams();
@@ -1778,12 +1813,12 @@ module tsu_tb;
     agents_running--;
   endtask
 
-  // One lane's writes or reads of ring 6, back to back
-  task automatic lane_burst(input int lane, input logic write);
+  // One lane's writes or reads of one ring, back to back
+  task automatic lane_burst(input int lane, input int ring, input logic write);
     agents_running++;
     for (int k = 0; k < 24; k++) begin
-      if (write) lane_write(lane, 6, 4 * k + lane, {$urandom, $urandom});
-      else lane_read(lane, 6, 4 * ((k + 5) % 24) + (lane + 1) % 4, READ_SHADOW, '0);
+      if (write) lane_write(lane, ring, 4 * k + lane, {$urandom, $urandom});
+      else lane_read(lane, ring, 4 * ((k + 5) % 24) + (lane + 1) % 4, READ_SHADOW, '0);
     end
     agents_running--;
   endtask
@@ -1804,10 +1839,10 @@ module tsu_tb;
       value = {$urandom, $urandom};
       while (!(arr_wr_ready[k % 4] && arr_rd_ready[(k + 1) % 4])) @(negedge clk_core);
       wr_valid[k % 4] = 1'b1;
-      wr_addr[k % 4] = {4'(k), 7'(k * 9)};
+      wr_addr[k % 4] = {4'(k % SLOTS), 7'(k * 9)};
       wr_data[k % 4] = value;
       rd_valid[(k + 1) % 4] = 1'b1;
-      rd_addr[(k + 1) % 4] = {4'(k), 7'(k * 9)};
+      rd_addr[(k + 1) % 4] = {4'(k % SLOTS), 7'(k * 9)};
       rd_mode[(k + 1) % 4] = READ_EXACT;
       rd_expect[(k + 1) % 4] = value;
       @(negedge clk_core);
@@ -1818,8 +1853,8 @@ module tsu_tb;
 
     // Read in the cycle after a write of the same word on another lane
     for (int k = 0; k < 8; k++) begin
-      lane_write(k % 4, 7 - k, 100 + k, {$urandom, $urandom});
-      lane_read((k + 2) % 4, 7 - k, 100 + k, READ_SHADOW, '0);
+      lane_write(k % 4, (7 - k) % SLOTS, 100 + k, {$urandom, $urandom});
+      lane_read((k + 2) % 4, (7 - k) % SLOTS, 100 + k, READ_SHADOW, '0);
     end
     wait_reads(4'hF);
 
@@ -1828,7 +1863,7 @@ module tsu_tb;
       while (arr_rd_ready != 4'hF) @(negedge clk_core);
       for (int l = 0; l < LANES; l++) begin
         rd_valid[l] = 1'b1;
-        rd_addr[l] = {4'(7 - k), 7'(100 + k)};
+        rd_addr[l] = {4'((7 - k) % SLOTS), 7'(100 + k)};
         rd_mode[l] = READ_SHADOW;
       end
       @(negedge clk_core);
@@ -1842,7 +1877,7 @@ module tsu_tb;
       for (int l = 0; l < LANES; l++) begin
         values[l] = {$urandom, $urandom};
         wr_valid[l] = 1'b1;
-        wr_addr[l] = {4'(l + 4 * (k % 2)), 7'(k)};
+        wr_addr[l] = {4'((l + 4 * (k % 2)) % SLOTS), 7'(k)};
         wr_data[l] = values[l];
       end
       while (left != 0) begin
@@ -1859,7 +1894,7 @@ module tsu_tb;
       left = 4'hF;
       for (int l = 0; l < LANES; l++) begin
         rd_valid[l] = 1'b1;
-        rd_addr[l] = {4'((l + 1) % 4 + 4 * (k % 2)), 7'(k)};
+        rd_addr[l] = {4'(((l + 1) % 4 + 4 * (k % 2)) % SLOTS), 7'(k)};
         rd_mode[l] = READ_SHADOW;
       end
       while (left != 0) begin
@@ -1875,30 +1910,34 @@ module tsu_tb;
     wait_reads(4'hF);
 
     // Four lanes on one ring fill their queues, so every ready must fall
-    for (int l = 0; l < LANES; l++) begin
-      wr_ready_fell[l] = 1'b0;
-      rd_ready_fell[l] = 1'b0;
-    end
-    for (int l = 0; l < LANES; l++) begin
-      automatic int lane = l;
-      fork
-        lane_burst(lane, 1'b1);
-      join_none
-    end
-    #0;
-    while (agents_running > 0) @(negedge clk_core);
-    for (int l = 0; l < LANES; l++) begin
-      automatic int lane = l;
-      fork
-        lane_burst(lane, 1'b0);
-      join_none
-    end
-    #0;
-    while (agents_running > 0) @(negedge clk_core);
-    wait_reads(4'hF);
-    for (int l = 0; l < LANES; l++) begin
-      if (!wr_ready_fell[l]) fail($sformatf("arr_wr_ready[%0d] never falls with four lanes writing one ring", l));
-      if (!rd_ready_fell[l]) fail($sformatf("arr_rd_ready[%0d] never falls with four lanes reading one ring", l));
+    for (int ring = SLOTS - 1; ring >= 0; ring -= SLOTS - 2) begin
+      for (int l = 0; l < LANES; l++) begin
+        wr_ready_fell[l] = 1'b0;
+        rd_ready_fell[l] = 1'b0;
+      end
+      for (int l = 0; l < LANES; l++) begin
+        automatic int lane = l;
+        automatic int target = ring;
+        fork
+          lane_burst(lane, target, 1'b1);
+        join_none
+      end
+      #0;
+      while (agents_running > 0) @(negedge clk_core);
+      for (int l = 0; l < LANES; l++) begin
+        automatic int lane = l;
+        automatic int target = ring;
+        fork
+          lane_burst(lane, target, 1'b0);
+        join_none
+      end
+      #0;
+      while (agents_running > 0) @(negedge clk_core);
+      wait_reads(4'hF);
+      for (int l = 0; l < LANES; l++) begin
+        if (!wr_ready_fell[l]) fail($sformatf("arr_wr_ready[%0d] never falls with four lanes writing ring %0d", l, ring));
+        if (!rd_ready_fell[l]) fail($sformatf("arr_rd_ready[%0d] never falls with four lanes reading ring %0d", l, ring));
+      end
     end
 
     // An absent slot on every lane touches no ring, in particular not the slot 8 below it
@@ -1907,10 +1946,13 @@ module tsu_tb;
       lane_write(l, l + 9, 40 + l, {$urandom, $urandom});
       lane_read((l + 1) % 4, l + 1, 40 + l, READ_SHADOW, '0);
       lane_read(l, l + 12, 40 + l, READ_EXACT, '0);
+      lane_write(l, SLOTS + l % (16 - SLOTS), 41 + l, {$urandom, $urandom});
+      lane_read((l + 2) % 4, SLOTS + l % (16 - SLOTS), 41 + l, READ_EXACT, '0);
+      lane_read((l + 3) % 4, l, 41 + l, READ_SHADOW, '0);
     end
     wait_reads(4'hF);
     release_lanes(4'hF, 4'hF);
-    plain_agent(7, 40, 4'b1111, 4'b1111);
+    plain_agent(SLOTS - 1, 40, 4'b1111, 4'b1111);
 
     // Absent slots: zero data and SLOT_ERR
     absent_slot_access(8);
@@ -2079,14 +2121,43 @@ module tsu_tb;
       $display("bench: pclk reset %0d", k);
       fork
         begin
-          if (k % 2) apb_write(12'h100 + 12'h40 * 12'(3 + k % 5) + 12'h14, $urandom, 4'hF);
-          else apb_check_read(12'h100 + 12'h40 * 12'(3 + k % 5) + 12'h18);
+          if (k % 2) apb_write(12'h100 + 12'h40 * 12'(3 + k % (SLOTS - 3)) + 12'h14, $urandom, 4'hF);
+          else apb_check_read(12'h100 + 12'h40 * 12'(3 + k % (SLOTS - 3)) + 12'h18);
         end
         begin
           repeat (1 + k % 5) @(posedge pclk);
           pclk_reset($urandom_range(90) * PCLK_PERIOD / 100.0 + 0.2, PRESET_NS);
         end
       join
+      if (k % 4 == 2) begin
+        logic taken;
+        int waited;
+
+        // A read held through presetn is answered only once the domain is out of reset
+        apb_psel = 1'b1;
+        apb_penable = 1'b0;
+        apb_pwrite = 1'b0;
+        apb_paddr = 12'h00C;
+        @(negedge pclk);
+        apb_penable = 1'b1;
+        #0.3;
+        presetn = 1'b0;
+        #(PRESET_NS);
+        presetn = 1'b1;
+        waited = 0;
+        forever begin
+          taken = apb_pready;
+          rdata = apb_prdata;
+          result = apb_pslverr;
+          @(negedge pclk);
+          waited++;
+          if (taken || waited > 100) break;
+        end
+        if (!taken || result != 0 || rdata != reg_model[3]) fail("APB read held through presetn fails");
+        apb_psel = 1'b0;
+        apb_penable = 1'b0;
+        apb_free_ns = $realtime;
+      end
       if (k % 3 == 0) begin
         logic taken;
         apb_psel = 1'b1;
@@ -2107,7 +2178,7 @@ module tsu_tb;
         apb_penable = 1'b0;
         apb_free_ns = $realtime;
       end
-      apb_check_read(12'h100 + 12'h40 * 12'(3 + k % 5) + 12'h14);
+      apb_check_read(12'h100 + 12'h40 * 12'(3 + k % (SLOTS - 3)) + 12'h14);
     end
     wait_tiles(100000);
     $display("bench: tiles ran through the pclk resets");
