@@ -68,13 +68,13 @@ the test or run that covers it. Bench runs are named by their ``+test=`` argumen
      - Column halos leave the ring buffer before the tile ends.
      - high
      - Halo words are saved from each write as it passes, and restored into each row as it is entered.
-     - ``halo`` (20 rows of 32 words, two tiles side by side, every ring word checked)
+     - ``halos`` (20 rows of 32 words, two tiles side by side, every ring word checked)
    * - R10
      - Ping-pong row-halo caches are overwritten before the tile below reads them.
      - high
      - Row halos are addressed by tile column. The widest tile row that fits is stated, and a wider one
        clears the reuse bit and recomputes.
-     - ``halo`` (two rows of three tiles, and one run beyond the stated width)
+     - ``halos`` (three rows of three tiles, and four tile columns beyond the stated width with row reuse cleared)
    * - R11
      - Throughput counted inside each tile cannot see the time between tiles.
      - medium
@@ -92,7 +92,7 @@ the test or run that covers it. Bench runs are named by their ``+test=`` argumen
        it saves it again.
      - high
      - Saves are taken from every write into a ring, restores included.
-     - ``halo`` and the reference model's check against an untiled walk
+     - ``halos`` and the reference model's check against an untiled walk
    * - D2
      - An array read can overtake a pending restore or an accepted write to its word and return old
        data.
@@ -122,4 +122,4 @@ the test or run that covers it. Bench runs are named by their ``+test=`` argumen
      - high
      - The lane queues' valid and ready registers are on the ungated clock, and the crossbar gate opens
        when a lane queue holds an entry.
-     - ``idle_array``
+     - ``lanes`` (plain-memory accesses with no tile in flight, so with the crossbar clock stopped) and ``core_reset`` (an access in the first cycle after each reset)
