@@ -1489,7 +1489,13 @@ module tsu_tb;
         wr_valid[first_wr] = 1'b0;
         rd_valid[first_rd] = 1'b0;
         rd_valid[other_rd] = 1'b0;
-        if (!(options & AGENT_FAST)) wait_reads(rd_set);
+
+        // With one read lane, read the restored word in the next cycle instead
+        if ((options & AGENT_EARLY_RESTORE) && j + 1 < height && (j + 1 < ry || rx > 0)
+            && other_rd == first_rd) begin
+          lane_read(first_rd, s, ((j + 1) % depth) * width, READ_EXACT, word_data(s, ox, oy + j + 1));
+        end
+        if (!(options & AGENT_FAST) || j == height - 1) wait_reads(rd_set);
       end
     end
     release_lanes(wr_set, rd_set);
@@ -1575,7 +1581,8 @@ module tsu_tb;
     end
   endtask
 
-  // Start the commands and one ring agent per ring; lane plan 0 gives ring s lane s mod 4
+  // Start the commands and one ring agent per ring. Lane plan 0 gives ring s lane s mod 4, plan 1
+  // adds the lane two further on for reads, and any other plan is the lane set of every ring.
   task automatic start_group(input int tiles, input int lane_plan, input int options, input int gap_max);
     cmd_limit = tiles;
     clear_tiles();
@@ -1584,9 +1591,10 @@ module tsu_tb;
     join_none
     for (int s = 0; s < layers - 1; s++) begin
       automatic int ring = s;
-      automatic logic [3:0] lanes = lane_plan == 0 ? 4'(1 << (s % LANES)) : 4'(lane_plan);
+      automatic logic [3:0] lanes = lane_plan <= 1 ? 4'(1 << (s % LANES)) : 4'(lane_plan);
+      automatic logic [3:0] read_lanes = lane_plan == 1 ? lanes | 4'(1 << ((s + 2) % LANES)) : lanes;
       fork
-        ring_agent(ring, lanes, lanes, options);
+        ring_agent(ring, lanes, read_lanes, options);
       join_none
     end
     #0;
@@ -1762,7 +1770,8 @@ module tsu_tb;
       select_program(p);
       load_program();
       $display("bench: halos group %0d, %0d layers, %0d tiles", p, layers, prog_tiles);
-      run_group(prog_tiles, 0, 0, 0, 200000);
+      run_group(prog_tiles, p % 2, p % 2 ? AGENT_FAST | AGENT_EARLY_RESTORE | AGENT_INTERLEAVE
+                                         : AGENT_EARLY_RESTORE, 0, 200000);
       $display("bench: halos group %0d done, %0d rows checked", p, rows_checked);
     end
   endtask
@@ -1910,7 +1919,7 @@ module tsu_tb;
     wait_reads(4'hF);
 
     // Four lanes on one ring fill their queues, so every ready must fall
-    for (int ring = SLOTS - 1; ring >= 0; ring -= SLOTS - 2) begin
+    for (int ring = 0; ring < SLOTS; ring++) begin
       for (int l = 0; l < LANES; l++) begin
         wr_ready_fell[l] = 1'b0;
         rd_ready_fell[l] = 1'b0;
@@ -1940,8 +1949,9 @@ module tsu_tb;
       end
     end
 
-    // An absent slot on every lane touches no ring, in particular not the slot 8 below it
-    for (int l = 0; l < LANES; l++) begin
+    // An absent slot on every lane and queue entry touches no ring, in particular not the slot 8 below it
+    for (int n = 0; n < 6 * LANES; n++) begin
+      automatic int l = n % LANES;
       lane_write(l, l + 1, 40 + l, {$urandom, $urandom});
       lane_write(l, l + 9, 40 + l, {$urandom, $urandom});
       lane_read((l + 1) % 4, l + 1, 40 + l, READ_SHADOW, '0);
@@ -1978,12 +1988,16 @@ module tsu_tb;
     core_reset(0.5 * period_ns, core_reset_ns);
     core_abort = 1'b0;
     check_all_registers();
-    for (int k = 0; k < 3; k++) begin
+    for (int k = 0; k < 6; k++) begin
       load_program();
       $display("bench: core reset %0d in traffic", k);
-      traffic_then_core_reset(150 + 170 * k);
-      check_all_registers();
-      check_first_cycle_after_core_reset();
+      traffic_then_core_reset($urandom_range(700, 60));
+      if (k % 2 == 0) check_all_registers();
+      if (k == 1) check_first_cycle_after_core_reset();
+
+      // The first two tiles again, so that state left over from before the reset shows
+      load_program();
+      run_group(2, 0, 0, 0, 50000);
     end
 
     // Normal operation after a reset
@@ -2189,11 +2203,13 @@ module tsu_tb;
   task automatic test_both_resets();
     int span;
     select_program(0);
-    for (int k = 0; k < 2; k++) begin
+    for (int k = 0; k < 4; k++) begin
       load_program();
       $display("bench: both resets %0d in traffic", k);
-      traffic_then_core_reset_both(200 + 150 * k);
-      check_all_registers();
+      traffic_then_core_reset_both($urandom_range(700, 60));
+      if (k % 2 == 0) check_all_registers();
+      load_program();
+      run_group(2, 0, 0, 0, 50000);
     end
     load_program();
     run_group(prog_tiles, 0, 0, 0, 100000);
