@@ -1080,6 +1080,9 @@ module tsu_tb;
   // Load the selected group over APB
   task automatic load_program();
     logic [31:0] address;
+
+    // Start after a core reset has surely ended in pclk, since writes that overlap it are dropped
+    while ($realtime < core_rise_ns + 3.0 * period_ns + 4.0 * PCLK_PERIOD) @(negedge pclk);
     for (int n = 0; n < prog_writes; n++) begin
       address = image[write_base() + 2 * n];
       apb_write(address[11:0], image[write_base() + 2 * n + 1], 4'hF);
