@@ -14,11 +14,8 @@ save_image -area [list 0 0 $width $height] -resolution [expr {$width / 1000.0}] 
 puts "picture: $out/3_place.png"
 
 # Save a small placement density map as well
-foreach control {Layers/* Instances/*} {
-  gui::set_display_controls $control visible false
-}
-gui::set_display_controls "Instances/Blocks" visible true
+gui::set_display_controls "Layers/*" visible false
 gui::set_display_controls "Heat Maps/Placement Density" visible true
 gui::set_heatmap Placement ShowLegend 1
-save_image -area [list 0 0 $width $height] -resolution [expr {$width / 780.0}] $out/3_place_density.png
+save_image -area [list 0 0 $width $height] -resolution [expr {$width / 600.0}] $out/3_place_density.png
 puts "picture: $out/3_place_density.png"

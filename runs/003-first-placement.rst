@@ -14,9 +14,9 @@ The repair stopped short of zero::
    final | 11 | 495 | 26 | 1 | 10 | +0.0% |  -74.799 |  -9248.6 |  -1416.1 |  42 | u_xbar_rd.count\[11\]_reg/D
    place: worst slack -78.6 ps, tns -1602.0 ps
 
-The placement density map (``003-first-placement.png``) shows the macros, the
-emptier pin channels under their soft blockages and the logic spread over the
-whole core, east of the caches too.
+The placement density map showed the macros, the emptier pin channels under
+their soft blockages and the logic spread over the whole core, east of the
+caches too.
 
 Diagnosis
 ---------

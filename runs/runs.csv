@@ -8,3 +8,4 @@ run,commit,stage,slots,clock_mhz,wns_ps,tns_ps,hold_ps,overflow,drc,instances,ce
 003,3a0261b,place,8,850,-30.6,-288.7,8.5,,,131001,19366.8,229.122x190.890,same database at 1176.5 ps
 004,3a0261b,global_route,8,820,-105.3,-3461.4,,0,,130885,19344.2,229.122x190.890,M2-M7; worst M6 usage over the ring rows
 005,3a0261b,irdrop,8,820,,,,,,130885,19344.2,229.122x190.890,VDD 1.43% VSS 1.65% at TT with 3 and 2 mW macros
+006,f291e53,early_signoff,6,820,,,,,,,,190.890x159.030,sdc 29 of 33 in signoff/tsu.toml; 33 of 33 with a test-mode port entry

@@ -45,8 +45,10 @@ def damage(source, target):
     block = db.getChip().getBlock()
     ring = next(i for i in block.getInsts() if i.getMaster().getName() == "fakeregfile_128x64")
     location = ring.getLocation()
+    ring.setPlacementStatus("PLACED")
     ring.setOrient("R0" if ring.getOrient() == "MY" else "MY")
     ring.setLocation(*location)
+    ring.setPlacementStatus("FIRM")
     pin = next(b for b in block.getBTerms() if b.getName().startswith("arr_wr_data"))
     die = block.getDieArea()
     odb.dbBPin_destroy(pin.getBPins()[0])
@@ -224,6 +226,30 @@ def main():
 
     # Scan: every flop is a scan flop, enabled by scan_en and stitched
     scan_enable = block.findBTerm("scan_en").getNet().getId()
+    enable_nets = {}
+
+    def from_scan_enable(net):
+        # Follow the repair buffers of the scan enable tree back to the port
+        start = net
+        for _ in range(64):
+            if net is None:
+                return False
+            if net.getId() in enable_nets:
+                result = enable_nets[net.getId()]
+                break
+            if net.getId() == scan_enable:
+                result = True
+                break
+            drivers = [i for i in net.getITerms() if i.isOutputSignal()]
+            if len(drivers) != 1 or not drivers[0].getInst().getMaster().getName().startswith("BUF"):
+                result = False
+                break
+            net = drivers[0].getInst().findITerm("A").getNet()
+        else:
+            result = False
+        enable_nets[start.getId()] = result
+        return result
+
     plain, unstitched, exempt, scan = [], 0, [], 0
     for inst in block.getInsts():
         master = inst.getMaster()
@@ -232,8 +258,7 @@ def main():
             continue
         if name.startswith("SDFH"):
             scan += 1
-            enable = inst.findITerm("SE").getNet()
-            if enable is None or enable.getId() != scan_enable or inst.findITerm("SI").getNet() is None:
+            if not from_scan_enable(inst.findITerm("SE").getNet()) or inst.findITerm("SI").getNet() is None:
                 unstitched += 1
         elif name.startswith("DFFASR"):
             exempt.append(inst.getName())
