@@ -51,11 +51,11 @@ $(FLOW_LIB)/.unpacked: | $(FLOW_DIR)
 
 # Synthesis
 $(FLOW_DIR)/1_synth.stamp: FORCE | $(FLOW_DIR)
-	@$(FLOW_STAMP) $@ $(FLOW_DESIGN) $(FLOW_RTL) flow/synth.tcl -- $(SLOTS) $(SYNTH_ABC_DELAY_PS) "$(SYNTH_DONT_USE)" "$(SYNTH_DONT_USE_FLOPS)"
+	@$(FLOW_STAMP) $@ $(FLOW_DESIGN) $(FLOW_RTL) flow/synth.tcl -- $(SLOTS) $(SYNTH_ABC_DELAY_PS) $(SYNTH_PREFIX_ADDER) "$(SYNTH_DONT_USE)" "$(SYNTH_DONT_USE_FLOPS)"
 
 $(FLOW_DIR)/1_synth.v: $(FLOW_DIR)/1_synth.stamp $(FLOW_LIB)/.unpacked | $(FLOW_LOG)
 	@echo "flow: synthesis of $(FLOW_TOP) with SLOTS=$(SLOTS)"
-	set -o pipefail; FLOW_RTL="$(FLOW_RTL)" FLOW_ABC_DELAY_PS=$(SYNTH_ABC_DELAY_PS) \
+	set -o pipefail; FLOW_RTL="$(FLOW_RTL)" FLOW_ABC_DELAY_PS=$(SYNTH_ABC_DELAY_PS) FLOW_PREFIX_ADDER=$(SYNTH_PREFIX_ADDER) \
 	  FLOW_DONT_USE="$(SYNTH_DONT_USE)" FLOW_DONT_USE_FLOPS="$(SYNTH_DONT_USE_FLOPS)" \
 	  FLOW_BLACKBOX_LIBS="$(FLOW_LIB)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib $(FLOW_PLATFORM)/lib/NLDM/fakeregfile_128x64.lib $(FLOW_PLATFORM)/lib/NLDM/fakeram_256x64.lib" \
 	  yosys -q -l $(FLOW_LOG)/1_synth.log -c flow/synth.tcl > /dev/null

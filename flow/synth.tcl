@@ -18,8 +18,12 @@ read_slang --top $::env(FLOW_TOP) -G SLOTS=$::env(FLOW_SLOTS) --ignore-assertion
 setattr -unset init
 hierarchy -check -top $::env(FLOW_TOP)
 
-# Generic synthesis, flat
-synth -flatten -top $::env(FLOW_TOP) -noabc -booth
+# Generic synthesis, flat, with parallel prefix carries in place of the ripple default
+set adder_map {}
+if {$::env(FLOW_PREFIX_ADDER) ne ""} {
+  set adder_map [list -extra-map +/choices/$::env(FLOW_PREFIX_ADDER).v]
+}
+synth -flatten -top $::env(FLOW_TOP) -noabc -booth {*}$adder_map
 
 # Gate the clock of every group of four or more enabled flops without reset
 # The test enables are tied low here and joined to scan_en in the floorplan stage.

@@ -9,3 +9,10 @@ run,commit,stage,slots,clock_mhz,wns_ps,tns_ps,hold_ps,overflow,drc,instances,ce
 004,3a0261b,global_route,8,820,-105.3,-3461.4,,0,,130885,19344.2,229.122x190.890,M2-M7; worst M6 usage over the ring rows
 005,3a0261b,irdrop,8,820,,,,,,130885,19344.2,229.122x190.890,VDD 1.43% VSS 1.65% at TT with 3 and 2 mW macros
 006,f291e53,early_signoff,6,820,,,,,,,,190.890x159.030,sdc 29 of 33 in signoff/tsu.toml; 33 of 33 with a test-mode port entry
+007,f291e53,synthesis,6,820,,,,,,79018,11665.7,191.268x159.300,inferred clock gates; cell area with scan flops
+007,f291e53,place,6,820,16.6,0.0,10.7,,,77656,12274.2,191.268x159.300,ideal clocks; SLVT 0%; 82 endpoints under 43 ps
+007,f291e53,place,6,850,-26.4,-845.5,10.7,,,77656,12274.2,191.268x159.300,same database at 1176.5 ps
+007,f291e53,global_route,6,820,-12.2,-97.4,,0,,77656,12274.2,191.268x159.300,no overflow on M2-M7
+007,f291e53,irdrop,6,820,,,,,,77656,12274.2,191.268x159.300,VDD 2.30% VSS 2.40% at TT; 20 VDD and 12 VSS bumps
+008,f291e53,place,6,820,17.2,0.0,10.6,,,77609,12091.6,191.268x159.300,Han-Carlson carry map; 33 endpoints under 43 ps
+008,f291e53,place,6,850,-25.8,-359.9,10.6,,,77609,12091.6,191.268x159.300,same database at 1176.5 ps; worst endpoints all u_xbar_rd.head_*
