@@ -34,5 +34,4 @@ Cell area (um2)                12,274.2     12,091.6
 The adder paths left the list of the worst endpoints. At 850 MHz every one of
 the worst 40 endpoints is now a head register of the read crossbar
 (``u_xbar_rd.head_word``, ``head_slot``, ``head_target``), which is logic
-depth in that unit. The RTL changed between the two runs only in comments and
-names. Routing and the clock tree were not run on either.
+depth in that unit. Both runs read the same RTL. Routing and the clock tree were not run on either.

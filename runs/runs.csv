@@ -14,5 +14,5 @@ run,commit,stage,slots,clock_mhz,wns_ps,tns_ps,hold_ps,overflow,drc,instances,ce
 007,f291e53,place,6,850,-26.4,-845.5,10.7,,,77656,12274.2,191.268x159.300,same database at 1176.5 ps
 007,f291e53,global_route,6,820,-12.2,-97.4,,0,,77656,12274.2,191.268x159.300,no overflow on M2-M7
 007,f291e53,irdrop,6,820,,,,,,77656,12274.2,191.268x159.300,VDD 2.30% VSS 2.40% at TT; 20 VDD and 12 VSS bumps
-008,f291e53,place,6,820,17.2,0.0,10.6,,,77609,12091.6,191.268x159.300,Han-Carlson carry map; 33 endpoints under 43 ps
-008,f291e53,place,6,850,-25.8,-359.9,10.6,,,77609,12091.6,191.268x159.300,same database at 1176.5 ps; worst endpoints all u_xbar_rd.head_*
+008,7b14563,place,6,820,17.2,0.0,10.6,,,77609,12091.6,191.268x159.300,Han-Carlson carry map; 33 endpoints under 43 ps
+008,7b14563,place,6,850,-25.8,-359.9,10.6,,,77609,12091.6,191.268x159.300,same database at 1176.5 ps; worst endpoints all u_xbar_rd.head_*
