@@ -1,5 +1,5 @@
-Placement at six slots with inferred clock gates
-================================================
+Slot count and clock gate inference
+===================================
 
 The first synthesis put every slot count above the planned 51,000 instances
 (run 001 and the counts below), so the design moved to ``SLOTS = 6``, the
@@ -9,8 +9,11 @@ gates. Synthesis now runs ``clockgate`` ahead of flop mapping for groups of
 four or more such flops, and the floorplan stage joins every gate's test
 enable to ``scan_en``.
 
-The run is ``make flow-place FLOW_DIR=build/lead/f6 FLOW_THREADS=6`` on the
-RTL of commit 0b6f464 with the flow of commit e8b27a3 and ``SLOTS = 6``.
+The synthesis counts come from ``make build/lead/sN/1_synth.v
+FLOW_DIR=build/lead/sN SLOTS=N``. The placement below is ``make flow-place
+FLOW_DIR=build/lead/f6 FLOW_THREADS=6`` on the RTL of commit 0b6f464, a
+scratch run beside run 007, and ``009-placement-cells.png`` is its picture of
+the placed cells and macros.
 
 ============================  ==========  ==========  ==========
 Synthesis (cells, buffers in)  SLOTS = 6   SLOTS = 8   SLOTS = 10
@@ -45,7 +48,7 @@ worst path overall is the ``core_rst_n`` input under its 1150 ps
 asynchronous bound, which meets with 248 ps to spare.
 
 ==========================  ===============  ===============
-Figure                      SLOTS = 8 (003)  SLOTS = 6 (007)
+Figure                      SLOTS = 8 (003)  SLOTS = 6 (009)
 ==========================  ===============  ===============
 Cells after placement       131,001          76,367
 Cell area (um2)             19,366.8         12,106.7

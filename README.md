@@ -1,0 +1,64 @@
+# Barathea-TSU
+
+The TSU is the tile scheduler of an edge camera NPU, implemented in ASAP7. It holds a fused group of up
+to six layer slots (`SLOTS = 6`), and for each tile command it walks the group from the last layer to
+the first to find every layer's input window, issues one 32-bit address stream per slot, and moves MAC
+array data through one 128 x 64 ring buffer per slot while it saves and restores the halos that
+neighbouring tiles share in four 256 x 64 overlap caches. The block is flat, with 10 SRAM macros, and
+targets 820 MHz for the base revision and 850 MHz after a timing ECO. The ring buffers stand in two rows
+west of centre with the lane street between them, and the caches east of them around one channel.
+
+![Placed cells and macros at SLOTS = 6, run 009](runs/009-placement-cells.png)
+
+The specification is in `doc/interface.rst` (ports, registers and behaviour), `doc/plan.rst` (units,
+clocking, floorplan and the derived sizes) and `doc/design_review.rst` (faults found in the plan and the
+tests that cover them). Run records are in `runs/`.
+
+## Status
+
+The design is not signed off. The RTL, reference model, testbench, constraints and the flow through
+placement and global route exist. Clock tree, detailed routing, GDS and a whole sign-off run have not been
+done, so no figure below is a sign-off figure.
+
+| Target | Specification | Measured | Run |
+| --- | --- | --- | --- |
+| Instances after placement | about 51,000 | 77,609 | run 008 |
+| Placed WNS at SS, 820 MHz, ideal clocks | within 5% of the period (-61 ps) | +17.2 ps, TNS 0 | run 008 |
+| Placed WNS at SS, 850 MHz, ideal clocks | reported | -25.8 ps, TNS -359.9 ps | run 008 |
+| Endpoints under 43 ps at 820 MHz | recorded | 33 | run 008 |
+| Utilization at the floorplan | 53% | 53.04% | run 007 |
+| Core outline | 1.2 : 1 | 191.268 x 159.300 um | run 007 |
+| Global route overflow | 0 | 0 | run 007 |
+| Static IR drop per rail (estimate) | 3% | VDD 2.30%, VSS 2.40% | run 007 |
+| SLVT share | at most 32% | 0% | run 007 |
+| `stream_issue_permille` | at least 1000 | 1000 | bench, commit c90d8d7 |
+| `cmd_to_addr_cycles` | at most `SLOTS + 8` (14) | 7 | bench, commit c90d8d7 |
+| `ring_grant_permille` | at least 1000 | 1000 | bench, commit c90d8d7 |
+| `tile_gap_cycles` | recorded | 149 | bench, commit c90d8d7 |
+| Mutants caught | 26 of 30, 14 of 20 | 22 of 30, 11 of 20 | mutants, commit c90d8d7 |
+| Idle power ratio | at most 15% | not measured | |
+
+Runs are listed in `runs/runs.csv` with the commit of each, and each has a record in `runs/`. The bench
+and mutant figures come from `signoff run signoff/tsu.toml --only design,bench` and `--only mutants` on
+commit c90d8d7.
+
+Open items stand in `signoff/pending` with their figures.
+
+## Tools
+
+The project needs the installed `signoff` command, which is its sign-off: only SIGNOFF PASS is signed off.
+It also needs OpenROAD, Yosys with `read_slang`, Verilator, Icarus Verilog, Python 3 and the ASAP7
+platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
+
+## Use
+
+| Command | What it does |
+| --- | --- |
+| `make ci` | The test command that CI runs: the model check, the four-state check, `signoff run --only lock,design,bench,mutants`, the flow through global placement, the floorplan check and `signoff run --early` on the placed database |
+| `make flow-place` | Synthesis, floorplan, power grid, global placement, scan stitching and placement repair into `build/flow` |
+| `make flow-groute`, `make flow-ir` | Global route and the grid's static drop on the placed database |
+| `make model-check`, `make cases` | Check the reference model against an untiled walk, and regenerate the bench cases |
+| `make sim BENCH_TEST=halos` | Build and run one bench run with Verilator |
+
+`build/` is the build folder. Every stage saves a database and is redone only when the content of its
+inputs changes.
