@@ -453,7 +453,8 @@ write that completes the previous row is accepted. To get this, a read waits whi
 to its word or a write that completes the current row of its ring, and while its ring has a restore to
 that word still to write. A write accepted after a read, to the same word, may or may not be seen by
 that read, so the array must not rely on either outcome. The ring buffer never reads and writes one word
-in the same cycle.
+in the same cycle. Two writes to one word accepted in the same cycle on different lanes take effect in lane
+order, so the word keeps the data of the higher lane.
 
 Rows and halos
 ~~~~~~~~~~~~~~
@@ -474,7 +475,11 @@ While a tile is active on ring ``s``, the overlap controller follows the ring's 
   after its other words. A write outside the current row is stored but is not saved and completes no row.
 - While ring ``s`` has finished one tile and the next tile's geometry is not ready, writes to it wait in
   the lane queues. When no tile is in flight, every ring is a plain memory. The array must not write a
-  ring for a tile before that tile's command has been accepted.
+  ring for a tile before the rising edge after the one that accepted that tile's command, and must not
+  read a restored word of a tile before then either.
+- The next tile's leading restores start as soon as the ring finishes a tile, and can overwrite the
+  places of that tile's last rows. The array must read what it needs of a tile's last rows before it
+  writes the tile's last word.
 
 Overlap caches
 ~~~~~~~~~~~~~~
