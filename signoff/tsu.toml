@@ -75,3 +75,10 @@ output_pct = [0, 40]
 workload = "test=workload"
 from_ns = "busy_start_ns"
 to_ns = "busy_end_ns"
+
+# Scan ports in functional mode keep half the period of their chain's clock, like the address streams
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_pct = [0, 50]
+output_pct = [0, 50]
