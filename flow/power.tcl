@@ -24,6 +24,28 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $::env(FLOW_M5_PITCH) -offset 1.0
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.8 -pitch $mesh_pitch -offset 2.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.8 -pitch $mesh_pitch -offset 2.0
+
+# Double the mesh over the ring buffers, which draw the most power per area, with a pair of straps between each pair of the base mesh
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set rings {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeregfile_128x64"} {
+    lappend rings [$inst getBBox]
+  }
+}
+set ring_x0 [expr {([tcl::mathfunc::min {*}[lmap box $rings {$box xMin}]] - [$core xMin]) / 1000.0}]
+set ring_x1 [expr {([tcl::mathfunc::max {*}[lmap box $rings {$box xMax}]] - [$core xMin]) / 1000.0}]
+set ring_y0 [expr {([tcl::mathfunc::min {*}[lmap box $rings {$box yMin}]] - [$core yMin]) / 1000.0}]
+set ring_y1 [expr {([tcl::mathfunc::max {*}[lmap box $rings {$box yMax}]] - [$core yMin]) / 1000.0}]
+set half [expr {$mesh_pitch / 2.0}]
+set first_x [expr {2.0 + $half + $mesh_pitch * floor(($ring_x0 - 2.0 - $half) / $mesh_pitch)}]
+set first_y [expr {2.0 + $half + $mesh_pitch * floor(($ring_y0 - 2.0 - $half) / $mesh_pitch)}]
+set count_x [expr {int(ceil(($ring_x1 - $first_x) / $mesh_pitch)) + 1}]
+set count_y [expr {int(ceil(($ring_y1 - $first_y) / $mesh_pitch)) + 1}]
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.8 -pitch $mesh_pitch -offset $first_x -number_of_straps $count_x
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.8 -pitch $mesh_pitch -offset $first_y -number_of_straps $count_y
+puts [format "power: mesh doubled over the ring buffers, %d M9 and %d M8 pairs" $count_x $count_y]
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M8}

@@ -29,7 +29,7 @@ PIN_LAYER_SOUTH ?= M5
 
 # Power grid
 MESH_PITCH_UM ?= 10
-M5_PITCH_UM ?= 10.8
+M5_PITCH_UM ?= 5.4
 MACRO_M5_PITCH_UM ?= 2.16
 
 # Placement
