@@ -160,7 +160,7 @@ def reset_traffic():
 # Groups that model_check runs over their whole image. halo_whole_save and far_tile are sent
 # only in part, so their other tiles are not checked.
 ALL = ["workload", "halo_wide_rows", "halo_corners", "halo_recompute", "streams",
-       "streams_wide_strides", "lanes", "pointwise", "cache_rate", "reset_traffic", "single", "halo_deep", "halo_deep_even",
+       "streams_wide_strides", "lanes", "pointwise", "cache_rate", "reset_traffic", "single", "halo_deep", "halo_deep_even", "halo_deep_short", "near_end",
        "stream_shapes"]
 
 
@@ -170,7 +170,7 @@ def single():
                  tile=(4, 2), out=(4, 2))
 
 
-def halo_deep(odd=1):
+def halo_deep(odd=1, first_rows=3):
     """Eight layers with a halo on every ring and channel loops on every stream."""
     slots = []
     width = 15
@@ -182,7 +182,8 @@ def halo_deep(odd=1):
             width += 1
             height += 1
         slots.insert(0, layer(ksize=kernel, pad=1 if kernel == 3 else 0, size=(width, height),
-                              rows=3 + index % 4, reuse=index < SLOTS - 1, channels=(2, 2),
+                              rows=first_rows if index == 0 else 3 + index % 4,
+                              reuse=index < SLOTS - 1, channels=(2, 2),
                               base=0x0A00_0000 + 0x10_0000 * index))
     return allocate_caches(group(slots, tile=(5, 3), out=(15, 9)))
 
@@ -190,6 +191,19 @@ def halo_deep(odd=1):
 def halo_deep_even():
     """The eight-layer group with the 3x3 kernels on the even slots."""
     return halo_deep(odd=0)
+
+
+def halo_deep_short():
+    """The eight-layer group with a two-row first ring, so its restored leading rows wrap."""
+    return halo_deep(first_rows=2)
+
+
+def near_end():
+    """Slot 4 streams far fewer addresses than the others, so it alone brings cmd_ready."""
+    channels = [(4, 2), (4, 2), (4, 2), (4, 2), (1, 1), (4, 2), (4, 2), (4, 2)]
+    slots = [layer(ksize=1, size=(8, 4), rows=2, reuse=False, channels=channels[index],
+                   base=0x0E00_0000 + 0x10_0000 * index) for index in range(SLOTS)]
+    return group(slots, tile=(4, 2), out=(8, 4))
 
 
 def halo_whole_save():

@@ -618,10 +618,10 @@ module tsu_tb;
         if (stream_first_seen[t-1][s] < 0) started = 1'b0;
         if (stream_remaining(t - 1, s) < fewest) fewest = stream_remaining(t - 1, s);
       end
-      if (!started || fewest > SLOTS - 3) allowed = 1'b0;
+      if (!started || fewest > SLOTS) allowed = 1'b0;
     end
     ready_due = allowed ? ready_due + 1 : 0;
-    if (ready_due > 3 && !cmd_ready) begin
+    if (ready_due > 4 && !cmd_ready) begin
       fail($sformatf("cmd_ready low although tile %0d may be accepted", t));
       ready_due = 0;
     end
@@ -1290,6 +1290,19 @@ module tsu_tb;
   int words_written = 0;
   int words_unread = 0;
 
+  // Expected word of a tile row. The restores of the leading rows, and the leading words of the
+  // first written row, all count as accepted when the tile starts on the ring, so where those rows
+  // wrap the ring the later row holds the word.
+  function automatic logic [63:0] ring_expect(input int s, input int ox, input int oy, input int depth,
+                                              input int rx, input int ry, input int j, input int c);
+    int last;
+    last = j;
+    for (int r = j + depth; r <= ry; r += depth) begin
+      if (r < ry || c < rx) last = r;
+    end
+    return word_data(s, ox + c, oy + last);
+  endfunction
+
   // Ring that holds back its last write, by tile
   int hold_ring [MAX_TILES];
 
@@ -1419,7 +1432,7 @@ module tsu_tb;
             rd_valid[l] = 1'b1;
             rd_addr[l] = {4'(s), 7'((j % depth) * width + col)};
             rd_mode[l] = READ_EXACT;
-            rd_expect[l] = word_data(s, ox + col, oy + j);
+            rd_expect[l] = ring_expect(s, ox, oy, depth, rx, ry, j, col);
             row_r_off[s][l] = 1'b1;
           end
         end
@@ -1484,7 +1497,7 @@ module tsu_tb;
           rd_valid[other_rd] = 1'b1;
           rd_addr[other_rd] = {4'(s), 7'(((j + 1) % depth) * width)};
           rd_mode[other_rd] = READ_EXACT;
-          rd_expect[other_rd] = word_data(s, ox, oy + j + 1);
+          rd_expect[other_rd] = ring_expect(s, ox, oy, depth, rx, ry, j + 1, 0);
         end
         if (j == height - 1) ring_done_cycle[t][s] = cycle;
         @(negedge clk_core);
@@ -1496,7 +1509,7 @@ module tsu_tb;
         // With one read lane, read the restored word in the next cycle instead
         if ((options & AGENT_EARLY_RESTORE) && j + 1 < height && (j + 1 < ry || rx > 0)
             && other_rd == first_rd) begin
-          lane_read(first_rd, s, ((j + 1) % depth) * width, READ_EXACT, word_data(s, ox, oy + j + 1));
+          lane_read(first_rd, s, ((j + 1) % depth) * width, READ_EXACT, ring_expect(s, ox, oy, depth, rx, ry, j + 1, 0));
         end
         if (!(options & AGENT_FAST) || j == height - 1) wait_reads(rd_set);
       end
@@ -1535,6 +1548,171 @@ module tsu_tb;
       size = ring_field(t, s, 0);
       height = size[31:16];
       for (int j = 0; j < height && !core_abort; j++) ring_row(s, t, j, wr_set, rd_set, options);
+    end
+    agents_running--;
+  endtask
+
+  // A whole tile of one ring written row after row with no pause, as an array does, and read back
+  // on a second lane. A row is read once its last write is taken, and a write waits until the row
+  // that it overwrites has come back (one row earlier for the restores that enter with it).
+  int stream_reads_through [SLOTS][256];
+
+  task automatic ring_stream_tile(input int s, input int t, input int wl, input int rl);
+    logic [31:0] size;
+    logic [31:0] rows;
+    logic [31:0] halo;
+    logic [31:0] origin;
+    int width;
+    int height;
+    int depth;
+    int rx;
+    int ry;
+    int ox;
+    int oy;
+    logic clobbered;
+    int wrow;
+    int wcol;
+    int rrow;
+    int rcol;
+    int complete;
+    int base;
+    int total;
+    int returned;
+    int need;
+    logic w_off;
+    logic r_off;
+    logic w_take;
+    logic r_take;
+    logic final_pair;
+
+    size = ring_field(t, s, 0);
+    rows = ring_field(t, s, 1);
+    halo = ring_field(t, s, 2);
+    origin = ring_field(t, s, 3);
+    width = size[15:0];
+    height = size[31:16];
+    depth = rows[7:0];
+    clobbered = rows[8];
+    rx = halo[7:0];
+    ry = halo[15:8];
+    ox = origin[15:0];
+    oy = origin[31:16];
+
+    // Reads of every row, counted from the start of the tile
+    total = 0;
+    for (int j = 0; j < height; j++) begin
+      total += width;
+      stream_reads_through[s][j] = total;
+    end
+
+    claim_lanes(4'(1 << wl), 4'(1 << rl));
+    for (int word = 0; word < 128; word++) shadow_known[s * 128 + word] = 1'b0;
+    if (verbose > 1) $display("trace cycle %0d: ring %0d tile %0d streamed, W %0d H %0d N %0d rx %0d ry %0d",
+                              cycle, s, t, width, height, depth, rx, ry);
+    @(negedge clk_core);
+    base = rd_returned[rl];
+    wrow = ry;
+    wcol = rx;
+    rrow = 0;
+    rcol = 0;
+    complete = ry;
+    w_off = 1'b0;
+    r_off = 1'b0;
+    while (!core_abort && (wrow < height || rrow < height)) begin
+      returned = rd_returned[rl] - base;
+      final_pair = wrow == height - 1 && wcol == width - 1;
+
+      // Next write, once the row that it overwrites has been read back, and for the last write of a
+      // row also the row that the next row's restores overwrite
+      if (!w_off && wrow < height && !final_pair) begin
+        need = wcol == width - 1 ? wrow + 1 - depth : wrow - depth;
+        if (need < 0 || returned >= stream_reads_through[s][need]) begin
+          wr_valid[wl] = 1'b1;
+          wr_addr[wl] = {4'(s), 7'((wrow % depth) * width + wcol)};
+          wr_data[wl] = word_data(s, ox + wcol, oy + wrow);
+          w_off = 1'b1;
+        end
+      end
+
+      // Next read, of a word already written or restored, keeping the tile's last word for the last write
+      if (!r_off && (rrow < complete || (rrow == complete && (rcol < rx || wrow > rrow
+                                                               || (wrow == rrow && wcol > rcol))))
+          && !(rrow == height - 1 && rcol == width - 1)) begin
+        rd_valid[rl] = 1'b1;
+        rd_addr[rl] = {4'(s), 7'((rrow % depth) * width + rcol)};
+        rd_mode[rl] = READ_EXACT;
+        rd_expect[rl] = ring_expect(s, ox, oy, depth, rx, ry, rrow, rcol);
+        r_off = 1'b1;
+      end
+
+      // The tile's last write, with its read in the same cycle, once everything else is back
+      if (final_pair && !r_off && rrow == height - 1 && rcol == width - 1
+          && returned >= total - 1 && arr_wr_ready[wl] && arr_rd_ready[rl]) begin
+        wr_valid[wl] = 1'b1;
+        wr_addr[wl] = {4'(s), 7'((wrow % depth) * width + wcol)};
+        wr_data[wl] = word_data(s, ox + wcol, oy + wrow);
+        if (!clobbered) begin
+          rd_valid[rl] = 1'b1;
+          rd_addr[rl] = {4'(s), 7'((wrow % depth) * width + wcol)};
+          rd_mode[rl] = READ_EXACT;
+          rd_expect[rl] = word_data(s, ox + wcol, oy + wrow);
+        end else begin
+          words_unread++;
+        end
+        ring_done_cycle[t][s] = cycle;
+        @(negedge clk_core);
+        wr_valid[wl] = 1'b0;
+        rd_valid[rl] = 1'b0;
+        words_written++;
+        break;
+      end
+
+      w_take = w_off && arr_wr_ready[wl];
+      r_take = r_off && arr_rd_ready[rl];
+      @(negedge clk_core);
+      if (w_take) begin
+        w_off = 1'b0;
+        wr_valid[wl] = 1'b0;
+        words_written++;
+        if (wcol == width - 1) begin
+          complete = wrow + 1;
+          wrow++;
+          wcol = rx;
+        end else begin
+          wcol++;
+        end
+      end
+      if (r_take) begin
+        r_off = 1'b0;
+        rd_valid[rl] = 1'b0;
+        if (rcol == width - 1) begin
+          rrow++;
+          rcol = 0;
+        end else begin
+          rcol++;
+        end
+      end
+    end
+    wait_reads(4'(1 << rl));
+    release_lanes(4'(1 << wl), 4'(1 << rl));
+    rows_checked += height;
+  endtask
+
+  task automatic ring_stream_agent(input int s);
+    agents_running++;
+    for (int t = 0; t < cmd_limit && !core_abort; t++) begin
+      while (!core_abort && !(cmd_sent > t && cycle >= cmd_accept_cycle[t] + SLOTS + 10
+                              && stream_first_seen[t][s+1] >= 0 && cycle >= stream_first_seen[t][s+1] + 2)) begin
+        @(negedge clk_core);
+      end
+      if (core_abort) break;
+      if (ring_field(t, s, 1) % 256 >= 2) begin
+        ring_stream_tile(s, t, s % LANES, (s + 2) % LANES);
+      end else begin
+        for (int j = 0; j < ring_field(t, s, 0) >> 16 && !core_abort; j++) begin
+          ring_row(s, t, j, 4'(1 << (s % LANES)), 4'(1 << (s % LANES)), 0);
+        end
+      end
     end
     agents_running--;
   endtask
@@ -1585,7 +1763,8 @@ module tsu_tb;
   endtask
 
   // Start the commands and one ring agent per ring. Lane plan 0 gives ring s lane s mod 4, plan 1
-  // adds the lane two further on for reads, and any other plan is the lane set of every ring.
+  // adds the lane two further on for reads, plan 3 streams whole tiles (ring_stream_agent), and any
+  // other plan is the lane set of every ring.
   task automatic start_group(input int tiles, input int lane_plan, input int options, input int gap_max);
     cmd_limit = tiles;
     clear_tiles();
@@ -1596,9 +1775,15 @@ module tsu_tb;
       automatic int ring = s;
       automatic logic [3:0] lanes = lane_plan <= 1 ? 4'(1 << (s % LANES)) : 4'(lane_plan);
       automatic logic [3:0] read_lanes = lane_plan == 1 ? lanes | 4'(1 << ((s + 2) % LANES)) : lanes;
-      fork
-        ring_agent(ring, lanes, read_lanes, options);
-      join_none
+      if (lane_plan == 3) begin
+        fork
+          ring_stream_agent(ring);
+        join_none
+      end else begin
+        fork
+          ring_agent(ring, lanes, read_lanes, options);
+        join_none
+      end
     end
     #0;
   endtask
@@ -1757,8 +1942,19 @@ module tsu_tb;
       select_program(p);
       load_program();
       $display("bench: streams group %0d, %0d layers, %0d tiles", p, layers, prog_tiles);
+      if (p == 4) begin
+
+        // Hold the stream nearest its end, so that cmd_ready must rise on its count alone
+        start_group(prog_tiles, 0, 0, 0);
+        fork
+          stall_near_end();
+        join_none
+        #0;
+        wait_tiles(200000);
+        continue;
+      end
       for (int s = 0; s < SLOTS; s++) as_mode[s] = 2'd1;
-      as_chance = 60 + 15 * p;
+      as_chance = 60 + 15 * (p % 3);
       done_mode = 2'd1;
       done_chance = 50;
       run_group(prog_tiles, 0, 0, 20, 200000);
@@ -1767,14 +1963,46 @@ module tsu_tb;
     end
   endtask
 
+  // Row procedure for each halo group: 0 one lane, 1 fast rows on two read lanes, 2 whole tiles
+  function automatic int halo_mode(input int group_number);
+    case (group_number)
+      0, 6, 7, 8: return 0;
+      1, 4: return 1;
+      default: return 2;
+    endcase
+  endfunction
+
+  task automatic stall_near_end();
+    int held;
+    agents_running++;
+    for (int t = 0; t < cmd_limit && !core_abort; t++) begin
+      held = -1;
+      while (held < 0 && !core_abort && done_count <= t) begin
+        for (int s = 0; s < layers; s++) begin
+          if (held < 0 && st_tile[s] == t && st_left[s] >= 3 && st_left[s] <= SLOTS) held = s;
+        end
+        if (held < 0) @(negedge clk_core);
+      end
+      if (held >= 0) begin
+        as_mode[held] = 2'd2;
+        repeat (40) @(negedge clk_core);
+        as_mode[held] = 2'd0;
+      end
+    end
+    agents_running--;
+  endtask
+
   // 4. Halos, corners and recomputed halos
   task automatic test_halos();
     for (int p = 0; p < programs; p++) begin
       select_program(p);
       load_program();
       $display("bench: halos group %0d, %0d layers, %0d tiles", p, layers, prog_tiles);
-      run_group(prog_tiles, p % 2, p % 2 ? AGENT_FAST | AGENT_EARLY_RESTORE | AGENT_INTERLEAVE
-                                         : AGENT_EARLY_RESTORE, 0, 200000);
+      case (halo_mode(p))
+        0: run_group(prog_tiles, 0, AGENT_EARLY_RESTORE, 0, 200000);
+        1: run_group(prog_tiles, 1, AGENT_FAST | AGENT_EARLY_RESTORE | AGENT_INTERLEAVE, 0, 200000);
+        default: run_group(prog_tiles, 3, 0, 0, 200000);
+      endcase
       $display("bench: halos group %0d done, %0d rows checked", p, rows_checked);
     end
   endtask
@@ -2000,7 +2228,7 @@ module tsu_tb;
 
       // The first two tiles again, so that state left over from before the reset shows
       load_program();
-      run_group(2, 0, 0, 0, 50000);
+      run_group(2, k % 2 ? 3 : 0, 0, 0, 50000);
     end
 
     // Normal operation after a reset
@@ -2212,7 +2440,7 @@ module tsu_tb;
       traffic_then_core_reset_both($urandom_range(700, 60));
       if (k % 2 == 0) check_all_registers();
       load_program();
-      run_group(2, 0, 0, 0, 50000);
+      run_group(2, k % 2 ? 0 : 3, 0, 0, 50000);
     end
     load_program();
     run_group(prog_tiles, 0, 0, 0, 100000);
