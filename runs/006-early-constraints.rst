@@ -45,3 +45,25 @@ exceptions       3 of 3            3 of 3
 
 The entry belongs in the sign-off configuration. Slack, clocks and whether each
 exception matches a path after stitching were not judged here.
+
+The same run on the stitched global placement (run 009's netlist) failed two
+more items, because the scan ports now reach registers and keep their
+functional budget, which no entry covers::
+
+   fail input_delay/func: scan_in[0], scan_in[10], scan_in[11] and 13 more:
+     no [[timing.port]] gives input_ns (the SDC has [0, 0.6098] ns as written at SS)
+
+With a second entry for the scan ports in every mode::
+
+   [[timing.port]]
+   name = "scan_*"
+   input_pct = [0, 40]
+   output_pct = [0, 40]
+
+every early check passed on the stitched database::
+
+   PASS  placement    2 of 2 items passed, 11 s
+   PASS  exceptions   3 of 3 items passed, 194 s
+   PASS  constrained  26 of 26 items passed, 195 s
+   PASS  sdc          33 of 33 items passed, 196 s
+   SIGNOFF PARTIAL tsu (not signed off): 5 passed

@@ -37,7 +37,9 @@ WNS at 820 MHz (ps)       +17.2        +17.2
 WNS at 850 MHz (ps)       -25.8        -25.8
 ========================  ===========  ===========
 
-Placement and timing did not move. The figures rest on default switching
+Placement and timing did not move. The global-route estimate lost 9.6 ps
+(worst slack -21.2 ps against -11.6 ps), because the denser M5 straps take
+tracks from the signals, and the route still has no overflow. The figures rest on default switching
 activity and the estimated macro powers, at the typical corner, so they are
 estimates. Current density, and DRC on the M5 to M8 via stacks, were not
 checked.

@@ -22,3 +22,8 @@ run,commit,stage,slots,clock_mhz,wns_ps,tns_ps,hold_ps,overflow,drc,instances,ce
 009,7b14563,place,6,820,17.2,0.0,10.6,,,77609,12091.6,191.268x159.300,prefix adders; 33 endpoints under 43 ps
 009,7b14563,place,6,850,-25.8,-359.9,10.6,,,77609,12091.6,191.268x159.300,same database at 1176.5 ps
 009,7b14563,global_route,6,820,-11.6,-52.8,,0,,77609,12091.6,191.268x159.300,no overflow on M2-M7
+006,1224ed6,early_signoff,6,820,,,,,,77609,12091.6,191.268x159.300,stitched placement; sdc 33 of 33 with test-mode and scan port entries
+010,1224ed6,place,6,820,17.2,0.0,10.6,,,77609,12091.6,191.376x159.570,make flow from the committed scripts; ideal clocks; SLVT 0%
+010,1224ed6,place,6,850,-25.8,-359.9,10.6,,,77609,12091.6,191.376x159.570,same database at 1176.5 ps; 132 endpoints under 43 ps
+010,1224ed6,global_route,6,820,-21.2,-137.2,,0,,77609,12091.6,191.376x159.570,no overflow; M5 straps every 5.4 um
+010,1224ed6,irdrop,6,820,,,,,,77609,12091.6,191.376x159.570,VDD 1.55% VSS 1.42% at TT
