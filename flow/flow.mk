@@ -7,6 +7,8 @@ include flow/settings.mk
 FLOW_DIR ?= build/flow
 FLOW_LIB := $(FLOW_DIR)/lib
 FLOW_LOG := $(FLOW_DIR)/logs
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
 FLOW_PLATFORM := $(FLOW_HOME)/platforms/asap7
 FLOW_STAMP := python3 scripts/flow_stamp.py
 FLOW_OPENROAD := openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit

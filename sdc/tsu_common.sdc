@@ -117,26 +117,29 @@ tsu_port_budget $core_reference $core_period 0.50 \
   [get_ports [lmap chain $core_chains {string cat "scan_out\[$chain\]"}]]
 tsu_port_budget $apb_reference $apb_period 0.50 [get_ports {scan_in[16]}] [get_ports {scan_out[16]}]
 
-# The flow leaves scan enable and test mode free so that shift paths get hold repair too. Both change only between test patterns, and the test clocks run at 10 ns, so their paths get that bound and no hold check.
+# The flow leaves scan enable and test mode free so that shift paths get hold repair too. Both change only between test patterns,
+# so their paths get an 8 ns bound, inside the 10 ns test period, and no hold check.
 if {$tsu_mode eq "flow"} {
   set_input_delay {*}$core_reference 0 [get_ports {scan_en test_mode}]
   set_max_delay 8000 -from [get_ports {scan_en test_mode}]
   set_false_path -hold -from [get_ports {scan_en test_mode}]
 }
 
-# Clock crossings pass through two-flop synchronizers or a held request and acknowledge, so they are bounded to just under one clk_core period at 850 MHz instead of timed against either clock
+# Clock crossings pass through two-flop synchronizers or a held request and acknowledge.
+# They are bounded to just under one clk_core period at 850 MHz instead of timed against either clock.
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks pclk]
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk_core]
-# Hold between the asynchronous clocks has no meaning, since their phase is free
+# Hold between the asynchronous clocks has no meaning, since their phase is free.
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk_core]
 
-# The resets are asserted asynchronously and released through the reset synchronizers, so they get the crossing bound
+# The resets are asserted asynchronously and released through the reset synchronizers, so they get the crossing bound.
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports {core_rst_n presetn}]
-# An asynchronous reset has no hold relation to either clock
+# An asynchronous reset has no hold relation to either clock.
 set_false_path -hold -from [get_ports {core_rst_n presetn}]
 
-# In test mode the bypassed resets reach the ready and valid outputs through the reset gate alone. The tester holds a reset for many cycles before it strobes those outputs, so these paths are not timed.
+# In test mode the bypassed resets reach the ready and valid outputs through the reset gate alone.
+# The tester holds a reset for many cycles before it strobes those outputs, so these paths are not timed.
 if {$tsu_mode ne "func"} {
   set_false_path -from [get_ports {core_rst_n presetn}] -to [all_outputs]
 }
