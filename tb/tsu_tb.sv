@@ -1157,7 +1157,9 @@ module tsu_tb;
 
   // Both resets at their minimum lengths from the start of the run
   task automatic initial_reset();
-    #0.5;
+
+    // Assert both before the first clock edge, as falling edges so that the synchronizers see them
+    #0.1;
     core_rst_n = 1'b0;
     presetn = 1'b0;
     #(core_reset_ns);
