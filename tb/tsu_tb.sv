@@ -369,12 +369,10 @@ module tsu_tb;
     logic [3:0]  slot;
     logic [6:0]  word;
     int          index;
-    int          seen [LANES];
     read_t       entry;
     logic [63:0] data;
 
     // Writes first, since a read in the same cycle sees them
-    for (int l = 0; l < LANES; l++) seen[l] = -1;
     for (int l = 0; l < LANES; l++) begin
       if (wr_valid[l] && !arr_wr_ready[l]) wr_ready_fell[l] = 1'b1;
       if (wr_valid[l] && arr_wr_ready[l]) begin
@@ -388,12 +386,9 @@ module tsu_tb;
         end else begin
           index = slot * 128 + word;
           note_later_write(slot, word, wr_data[l]);
+          // Same-cycle writes to one word take effect in lane order, so the higher lane's data stays
           shadow[index] = wr_data[l];
           shadow_known[index] = 1'b1;
-          for (int other = 0; other < l; other++) begin
-            if (seen[other] == index) shadow_known[index] = 1'b0;
-          end
-          seen[l] = index;
         end
       end
     end
@@ -2090,6 +2085,24 @@ module tsu_tb;
       @(negedge clk_core);
       wr_valid[k % 4] = 1'b0;
       rd_valid[(k + 1) % 4] = 1'b0;
+    end
+    wait_reads(4'hF);
+
+    // Two and then four lanes write one word in the same cycle; the highest lane's data stays
+    for (int k = 0; k < 6; k++) begin
+      logic [3:0] writers;
+      writers = k < 3 ? 4'(3 << k) : 4'hF;
+      while ((arr_wr_ready & writers) != writers) @(negedge clk_core);
+      for (int l = 0; l < LANES; l++) begin
+        if (writers[l]) begin
+          wr_valid[l] = 1'b1;
+          wr_addr[l] = {4'(k % SLOTS), 7'(90 + k)};
+          wr_data[l] = {$urandom, $urandom};
+        end
+      end
+      @(negedge clk_core);
+      for (int l = 0; l < LANES; l++) wr_valid[l] = 1'b0;
+      lane_read(k % 4, k % SLOTS, 90 + k, READ_SHADOW, '0);
     end
     wait_reads(4'hF);
 
