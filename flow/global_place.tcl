@@ -6,7 +6,7 @@ read_sdc $::env(FLOW_SDC)
 set_dont_use $::env(FLOW_DONT_USE)
 source $platform/setRC.tcl
 
-# Place for timing, with routability reweighting off until the first congestion map asks for it
+# Place for timing. Routability reweighting stays off, since the global route of this placement has no overflow.
 global_placement -timing_driven \
   -density $::env(FLOW_PLACE_DENSITY) \
   -pad_left $::env(FLOW_CELL_PAD) -pad_right $::env(FLOW_CELL_PAD)
