@@ -77,7 +77,7 @@ four or more enabled flops without reset, which removes their hold multiplexers.
      -
 
 The counts include the buffers that ABC inserts, which the floorplan stage removes. After placement and
-repair the design has 76,367 cells (run 009 in ``runs/``).
+repair the design has 76,367 cells (run 011 in ``runs/``).
 
 Pipeline
 --------
@@ -187,7 +187,7 @@ on M5, and the trunk uses a non-default rule.
 Floorplan
 ---------
 
-The outline comes from the first synthesis at six slots (run 009 in ``runs/``). The cell area with scan flops is 11,492.4 um2
+The outline comes from the first synthesis at six slots (run 011 in ``runs/``). The cell area with scan flops is 11,492.4 um2
 and the ten macros take 4,494.3 um2, so a starting utilization of 53% needs a core of 30,163 um2. At 1.2
 to 1 that is 190.242 um wide by 158.490 um tall on the site and row grid, inside a die of 194.562 by
 162.810 um with eight rows of margin. The core is larger than the plan's estimate of 154.9 by 129.1 um

@@ -16,8 +16,8 @@ run,commit,stage,slots,clock_mhz,wns_ps,tns_ps,hold_ps,overflow,drc,instances,ce
 007,f291e53,irdrop,6,820,,,,,,77656,12274.2,191.268x159.300,VDD 2.30% VSS 2.40% at TT; 20 VDD and 12 VSS bumps
 008,7b14563,place,6,820,17.2,0.0,10.6,,,77609,12091.6,191.268x159.300,Han-Carlson carry map; 33 endpoints under 43 ps
 008,7b14563,place,6,850,-25.8,-359.9,10.6,,,77609,12091.6,191.268x159.300,same database at 1176.5 ps; worst endpoints all u_xbar_rd.head_*
-009,0b6f464,place,6,820,14.9,0.0,9.0,,,76367,12106.7,190.242x158.490,slot count decision; scratch placement beside run 007
-009,0b6f464,place,6,850,-28.1,-957.5,9.0,,,76367,12106.7,190.242x158.490,same database at 1176.5 ps
+011,0b6f464,place,6,820,14.9,0.0,9.0,,,76367,12106.7,190.242x158.490,slot count decision; scratch placement beside run 007
+011,0b6f464,place,6,850,-28.1,-957.5,9.0,,,76367,12106.7,190.242x158.490,same database at 1176.5 ps
 009,7b14563,irdrop,6,820,,,,,,77609,12091.6,191.268x159.300,M5 every 10.8 um; VDD 3.17% VSS 2.36%
 009,7b14563,place,6,820,17.2,0.0,10.6,,,77609,12091.6,191.268x159.300,prefix adders; 33 endpoints under 43 ps
 009,7b14563,place,6,850,-25.8,-359.9,10.6,,,77609,12091.6,191.268x159.300,same database at 1176.5 ps

@@ -12,7 +12,7 @@ enable to ``scan_en``.
 The synthesis counts come from ``make build/lead/sN/1_synth.v
 FLOW_DIR=build/lead/sN SLOTS=N``. The placement below is ``make flow-place
 FLOW_DIR=build/lead/f6 FLOW_THREADS=6`` on the RTL of commit 0b6f464, a
-scratch run beside run 007, and ``009-placement-cells.png`` is its picture of
+scratch run beside run 007, and ``011-placement-cells.png`` is its picture of
 the placed cells and macros.
 
 ============================  ==========  ==========  ==========
@@ -48,7 +48,7 @@ worst path overall is the ``core_rst_n`` input under its 1150 ps
 asynchronous bound, which meets with 248 ps to spare.
 
 ==========================  ===============  ===============
-Figure                      SLOTS = 8 (003)  SLOTS = 6 (009)
+Figure                      SLOTS = 8 (003)  SLOTS = 6 (011)
 ==========================  ===============  ===============
 Cells after placement       131,001          76,367
 Cell area (um2)             19,366.8         12,106.7

@@ -8,7 +8,7 @@ neighbouring tiles share in four 256 x 64 overlap caches. The block is flat, wit
 targets 820 MHz for the base revision and 850 MHz after a timing ECO. The ring buffers stand in two rows
 west of centre with the lane street between them, and the caches east of them around one channel.
 
-![Placed cells and macros at SLOTS = 6, run 009](runs/009-placement-cells.png)
+![Placed cells and macros at SLOTS = 6, run 011](runs/011-placement-cells.png)
 
 The specification is in `doc/interface.rst` (ports, registers and behaviour), `doc/plan.rst` (units,
 clocking, floorplan and the derived sizes) and `doc/design_review.rst` (faults found in the plan and the
@@ -22,15 +22,15 @@ done, so no figure below is a sign-off figure.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Instances after placement | about 51,000 | 77,609 | run 008 |
-| Placed WNS at SS, 820 MHz, ideal clocks | within 5% of the period (-61 ps) | +17.2 ps, TNS 0 | run 008 |
-| Placed WNS at SS, 850 MHz, ideal clocks | reported | -25.8 ps, TNS -359.9 ps | run 008 |
+| Instances after placement | about 51,000 | 77,609 | run 010 |
+| Placed WNS at SS, 820 MHz, ideal clocks | within 5% of the period (-61 ps) | +17.2 ps, TNS 0 | run 010 |
+| Placed WNS at SS, 850 MHz, ideal clocks | reported | -25.8 ps, TNS -359.9 ps | run 010 |
 | Endpoints under 43 ps at 820 MHz | recorded | 33 | run 008 |
-| Utilization at the floorplan | 53% | 53.04% | run 007 |
-| Core outline | 1.2 : 1 | 191.268 x 159.300 um | run 007 |
-| Global route overflow | 0 | 0 | run 007 |
-| Static IR drop per rail (estimate) | 3% | VDD 2.30%, VSS 2.40% | run 007 |
-| SLVT share | at most 32% | 0% | run 007 |
+| Utilization at the floorplan | 53% | 52.98% | run 010 |
+| Core outline | 1.2 : 1 | 191.376 x 159.570 um | run 010 |
+| Global route overflow | 0 | 0 | run 010 |
+| Static IR drop per rail (estimate) | 3% | VDD 1.55%, VSS 1.42% | run 010 |
+| SLVT share | at most 32% | 0% | run 010 |
 | `stream_issue_permille` | at least 1000 | 1000 | bench, commit c90d8d7 |
 | `cmd_to_addr_cycles` | at most `SLOTS + 8` (14) | 7 | bench, commit c90d8d7 |
 | `ring_grant_permille` | at least 1000 | 1000 | bench, commit c90d8d7 |
