@@ -59,7 +59,7 @@
       "+test=lanes",
       "+test=core_reset +seed=3",
       "+test=apb_reset +seed=5",
-      "+test=both_resets +seed=7",
+      "+test=both_resets +seed=7 +verilator+rand+reset+2 +verilator+seed+11",
       "+test=done",
       "+test=cache_rate"
     ]
