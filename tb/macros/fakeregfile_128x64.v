@@ -21,17 +21,33 @@ module fakeregfile_128x64 (
     end
   end
 
-  // Read at the edge, and hold the output between reads
+  // Read at the edge, and hold the output between reads. The macro gives no defined result for a
+  // read and a write of one word at one edge, so the model returns unknown data then.
   always @(posedge rclk) begin
     if (ren_in) begin
-      rdata_out <= mem[raddr_in];
+      if (wen_in && raddr_in == waddr_in) begin
+        rdata_out <= {64{1'bx}};
+      end else begin
+        rdata_out <= mem[raddr_in];
+      end
     end
   end
 
-  // The macro gives no defined result for a read and a write of one word at one edge, and the
-  // design must never issue them. This check assumes that both clock pins share one clock.
+  // Arm the collision check at the first edge with a port idle. Before reset has acted, the
+  // registered enables and addresses hold the start state and may collide. Reset clears both
+  // enables, and one that is clear stays clear until reset ends.
+  reg armed = 1'b0;
+
   always @(posedge rclk) begin
-    if (ren_in && wen_in && raddr_in == waddr_in) begin
+    if (!ren_in || !wen_in) begin
+      armed <= 1'b1;
+    end
+  end
+
+  // The design must never read and write one word at one edge. This check assumes that both
+  // clock pins share one clock.
+  always @(posedge rclk) begin
+    if (armed && ren_in && wen_in && raddr_in == waddr_in) begin
       $error("fakeregfile_128x64 %m: read and write of word %0d at one edge", raddr_in);
     end
   end
