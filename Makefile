@@ -27,3 +27,14 @@ ci-early: build/flow/3_place.odb
 
 ci: model-check fourstate ci-function flow-ci floorplan-check ci-early
 	@echo "ci: all checks passed"
+
+# Rebuild to GDS, then run every sign-off check and the project's own scripts, and fail at the end if any failed
+SIGNOFF_DB ?= build/flow/6_final.odb
+signoff: flow-final
+	@failed=""; \
+	signoff run signoff/tsu.toml -j $(SIGNOFF_JOBS) || failed="$$failed signoff"; \
+	$(MAKE) scan-shift SCAN_DB=$(SIGNOFF_DB) || failed="$$failed scan-shift"; \
+	$(MAKE) fourstate || failed="$$failed fourstate"; \
+	$(MAKE) own-checks SIGNOFF_DB=$(SIGNOFF_DB) || failed="$$failed own-checks"; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: sign-off run and own scripts completed"

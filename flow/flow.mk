@@ -36,7 +36,7 @@ define flow_no_sta_warnings
 	@if grep -E '^\[WARNING STA-' $(1); then echo "flow: timing warnings in $(1)"; exit 1; fi
 endef
 
-.PHONY: flow flow-synth flow-floorplan flow-place flow-groute flow-ir flow-ci flow-report floorplan-check floorplan-check-fault FORCE
+.PHONY: flow flow-synth flow-floorplan flow-place flow-groute flow-ir flow-cts flow-route flow-final flow-ci bumps bumps-check flow-report floorplan-check floorplan-check-fault FORCE
 FORCE:
 
 $(FLOW_DIR) $(FLOW_LOG):
@@ -134,11 +134,98 @@ $(FLOW_DIR)/3_irdrop.rpt: $(FLOW_DIR)/3_irdrop.stamp
 	$(call flow_run,FLOW_CORNER=TT FLOW_BUMP_PITCH=$(BUMP_PITCH_UM) FLOW_BUMP_PAD=$(BUMP_PAD_UM) FLOW_RING_MW=$(RING_MACRO_MW) FLOW_CACHE_MW=$(CACHE_MACRO_MW) \
 	  $(FLOW_OPENROAD) flow/irdrop.tcl,$(FLOW_LOG)/3_8_irdrop.log,^irdrop:|PSM-)
 
+# Clock tree, then setup repair at the slow corner and hold repair at both
+$(FLOW_DIR)/4_cts.stamp: $(FLOW_DIR)/3_place.odb FORCE
+	@$(FLOW_STAMP) $@ $< flow/common.tcl flow/cts.tcl sdc/tsu_common.sdc sdc/tsu_flow.sdc -- \
+	  "$(FLOW_DONT_USE)" $(CLOCK_PERIOD_PS) $(SETUP_MARGIN_PS) $(HOLD_MARGIN_PS) $(REPAIR_PASSES) "$(REPAIR_CORNERS)" \
+	  $(CTS_ROOT_BUF) "$(CTS_BUFFERS)" $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER)
+
+$(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/4_cts.stamp
+	@echo "flow: clock tree"
+	$(call flow_run,FLOW_CORNERS="$(REPAIR_CORNERS)" FLOW_SETUP_MARGIN=$(SETUP_MARGIN_PS) FLOW_HOLD_MARGIN=$(HOLD_MARGIN_PS) \
+	  FLOW_REPAIR_PASSES=$(REPAIR_PASSES) FLOW_CTS_ROOT_BUF=$(CTS_ROOT_BUF) FLOW_CTS_BUFFERS="$(CTS_BUFFERS)" \
+	  FLOW_CTS_CLUSTER_SIZE=$(CTS_CLUSTER_SIZE) FLOW_CTS_CLUSTER_DIAMETER=$(CTS_CLUSTER_DIAMETER) \
+	  $(FLOW_OPENROAD) flow/cts.tcl,$(FLOW_LOG)/4_1_cts.log,^cts:|CTS-00(0[0-9]|1[0-9]|9[0-9])|RSZ-00(3[4-9]|4[0-9]|6[0-9])|DPL-)
+	$(call flow_no_sta_warnings,$(FLOW_LOG)/4_1_cts.log)
+	$(call flow_run,FLOW_REPORT_DB=$@ FLOW_REPORT_TAG=4_cts FLOW_REPORT_STAGE=cts FLOW_CORNER=SS \
+	  $(FLOW_OPENROAD) flow/clock_report.tcl,$(FLOW_LOG)/4_2_clock_SS.log,^clock_report:)
+	$(call flow_run,FLOW_REPORT_DB=$@ FLOW_REPORT_TAG=4_cts FLOW_REPORT_STAGE=cts FLOW_CORNER=FF \
+	  $(FLOW_OPENROAD) flow/clock_report.tcl,$(FLOW_LOG)/4_2_clock_FF.log,^clock_report:)
+	$(call flow_run,FLOW_REPORT_DB=$@ FLOW_REPORT_TAG=4_cts_820 FLOW_REPORT_STAGE=cts TSU_CORE_PERIOD_PS=$(CLOCK_PERIOD_PS) \
+	  $(FLOW_OPENROAD) flow/report.tcl,$(FLOW_LOG)/4_3_report_820.log,^report:)
+
+# Global route, with repair on the routed estimate
+$(FLOW_DIR)/5_1_groute.stamp: $(FLOW_DIR)/4_cts.odb FORCE
+	@$(FLOW_STAMP) $@ $< flow/common.tcl flow/route_global.tcl sdc/tsu_common.sdc sdc/tsu_flow.sdc -- \
+	  "$(FLOW_DONT_USE)" $(CLOCK_PERIOD_PS) $(SETUP_MARGIN_PS) $(HOLD_MARGIN_PS) $(REPAIR_PASSES) "$(REPAIR_CORNERS)" \
+	  $(ROUTE_TOP_LAYER) $(ROUTE_ADJUSTMENT)
+
+$(FLOW_DIR)/5_1_groute.odb: $(FLOW_DIR)/5_1_groute.stamp
+	@echo "flow: global route"
+	$(call flow_run,FLOW_CORNERS="$(REPAIR_CORNERS)" FLOW_SETUP_MARGIN=$(SETUP_MARGIN_PS) FLOW_HOLD_MARGIN=$(HOLD_MARGIN_PS) \
+	  FLOW_REPAIR_PASSES=$(REPAIR_PASSES) FLOW_ROUTE_TOP=$(ROUTE_TOP_LAYER) FLOW_ROUTE_ADJUSTMENT=$(ROUTE_ADJUSTMENT) \
+	  $(FLOW_OPENROAD) flow/route_global.tcl,$(FLOW_LOG)/5_1_groute.log,^route_global:|GRT-0(096|101|102|103|111|116|118)|[Oo]verflow|RSZ-00(3[4-9]|4[0-9]|6[0-9]))
+	$(call flow_no_sta_warnings,$(FLOW_LOG)/5_1_groute.log)
+
+# Detailed route and fill
+$(FLOW_DIR)/5_route.stamp: $(FLOW_DIR)/5_1_groute.odb FORCE
+	@$(FLOW_STAMP) $@ $< flow/common.tcl flow/route_detail.tcl -- $(ROUTE_TOP_LAYER) $(DROUTE_ITERATIONS) "$(FILL_CELLS)"
+
+$(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/5_route.stamp
+	@echo "flow: detailed route"
+	$(call flow_run,FLOW_ROUTE_TOP=$(ROUTE_TOP_LAYER) FLOW_DROUTE_ITERATIONS=$(DROUTE_ITERATIONS) FLOW_FILL_CELLS="$(FILL_CELLS)" \
+	  $(FLOW_OPENROAD) flow/route_detail.tcl,$(FLOW_LOG)/5_2_droute.log,DRT-0(19[5-9]|267|336)|Number of violations|ANT-|DPL-|elapsed)
+
+# Final database, netlist, DEF and GDS, with the routed reports
+$(FLOW_DIR)/6_final.stamp: $(FLOW_DIR)/5_route.odb FORCE
+	@$(FLOW_STAMP) $@ $< flow/common.tcl flow/final.tcl flow/report.tcl flow/clock_report.tcl flow/picture.tcl sdc/tsu_common.sdc sdc/tsu_flow.sdc -- \
+	  $(CLOCK_PERIOD_PS) $(ECO_PERIOD_PS)
+
+$(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/6_final.stamp
+	@echo "flow: final views"
+	$(call flow_run,$(FLOW_OPENROAD) flow/final.tcl,$(FLOW_LOG)/6_1_final.log,^final:)
+	$(call flow_run,FLOW_REPORT_DB=$@ FLOW_REPORT_TAG=6_final_820 FLOW_REPORT_STAGE=routed TSU_CORE_PERIOD_PS=$(CLOCK_PERIOD_PS) \
+	  $(FLOW_OPENROAD) flow/report.tcl,$(FLOW_LOG)/6_2_report_820.log,^report:)
+	$(call flow_run,FLOW_REPORT_DB=$@ FLOW_REPORT_TAG=6_final_850 FLOW_REPORT_STAGE=routed TSU_CORE_PERIOD_PS=$(ECO_PERIOD_PS) \
+	  $(FLOW_OPENROAD) flow/report.tcl,$(FLOW_LOG)/6_2_report_850.log,^report:)
+	$(call flow_run,FLOW_REPORT_DB=$@ FLOW_REPORT_TAG=6_final FLOW_REPORT_STAGE=routed FLOW_CORNER=SS \
+	  $(FLOW_OPENROAD) flow/clock_report.tcl,$(FLOW_LOG)/6_3_clock_SS.log,^clock_report:)
+	$(call flow_run,FLOW_REPORT_DB=$@ FLOW_REPORT_TAG=6_final FLOW_REPORT_STAGE=routed FLOW_CORNER=FF \
+	  $(FLOW_OPENROAD) flow/clock_report.tcl,$(FLOW_LOG)/6_3_clock_FF.log,^clock_report:)
+	$(call flow_run,FLOW_PICTURE_TAG=6_final $(FLOW_OPENROAD_GUI) flow/picture.tcl,$(FLOW_LOG)/6_4_picture.log,^picture:)
+
+# Stream the GDS with the platform's layer map, from a technology file whose LEF paths count from the DEF's folder
+GDS_CELLS := $(foreach flavour,L SL R,$(FLOW_PLATFORM)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
+$(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.odb
+	@echo "flow: GDS"
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(FLOW_PLATFORM)/KLayout/asap7.lyt \
+	  --output $(FLOW_DIR)/klayout.lyt --reference-dir $(FLOW_DIR) \
+	  --lef-files $(FLOW_PLATFORM)/lef/asap7_tech_1x_201209.lef $(foreach flavour,L SL R,$(FLOW_PLATFORM)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+	  $(FLOW_PLATFORM)/lef/fakeregfile_128x64.lef $(FLOW_PLATFORM)/lef/fakeram_256x64.lef
+	set -o pipefail; GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$(FLOW_TOP) -rd in_def=$(FLOW_DIR)/6_final.def \
+	  -rd in_files="$(GDS_CELLS)" -rd seal_file="" -rd out_file=$@.tmp -rd tech_file=$(FLOW_DIR)/klayout.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(FLOW_LOG)/6_5_gds.log | { grep -E 'ERROR|Error|WARN' || true; }
+	mv $@.tmp $@
+
+# Bump feed points for sign-off, generated from the drop analysis and committed
+$(FLOW_DIR)/tsu_bumps.toml: $(FLOW_DIR)/3_irdrop.rpt scripts/bump_sources.py
+	python3 scripts/bump_sources.py $(FLOW_DIR)/3_bump_sources.txt $@
+
+bumps: $(FLOW_DIR)/tsu_bumps.toml
+	cp $< signoff/tsu_bumps.toml
+
+bumps-check: $(FLOW_DIR)/tsu_bumps.toml
+	diff signoff/tsu_bumps.toml $<
+	@echo "bumps-check: signoff/tsu_bumps.toml is current"
+
 flow-synth: $(FLOW_DIR)/1_synth.v
 flow-floorplan: $(FLOW_DIR)/2_floorplan.odb
 flow-place: $(FLOW_DIR)/3_place.odb
 flow-groute: $(FLOW_DIR)/3_groute.rpt
 flow-ir: $(FLOW_DIR)/3_irdrop.rpt
+flow-cts: $(FLOW_DIR)/4_cts.odb
+flow-route: $(FLOW_DIR)/5_route.odb
+flow-final: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.gds
 flow: flow-place flow-groute flow-ir floorplan-check
 	$(FLOW_PYTHON) scripts/floorplan_check.py $(FLOW_DIR)/3_place.odb
 

@@ -2,10 +2,30 @@
 
 source [file join [file dirname [info script]] common.tcl]
 read_db $::env(FLOW_REPORT_DB)
+
+# Time against the built tree once there is one, on parasitics of the stage
+set stage [expr {[info exists ::env(FLOW_REPORT_STAGE)] ? $::env(FLOW_REPORT_STAGE) : "placement"}]
+if {$stage ne "placement"} {
+  set ::clock_tree_built 1
+}
 read_sdc $::env(FLOW_SDC)
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
-estimate_parasitics -placement
+switch $stage {
+  placement - cts {
+    estimate_parasitics -placement
+  }
+  global_route {
+    estimate_parasitics -global_routing
+  }
+  routed {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  }
+  default {
+    error "report: unknown stage $stage"
+  }
+}
 set tag $::env(FLOW_REPORT_TAG)
 set period $::env(TSU_CORE_PERIOD_PS)
 
