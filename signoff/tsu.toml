@@ -1,6 +1,6 @@
 # TSU sign-off configuration
 
-include = "signoff/tsu.limits.toml"
+include = ["signoff/tsu.limits.toml", "signoff/tsu_bumps.toml"]
 design = "design.json"
 patience = 4
 
