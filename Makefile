@@ -19,7 +19,7 @@ lock:
 
 # Run the function checks on the RTL and bench
 ci-function:
-	signoff run signoff/tsu.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/signoff/ci-function
+	signoff run signoff/tsu.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out build/signoff/ci-function
 
 # Hold the placed design's constraints and taps to the limits
 ci-early: build/flow/3_place.odb

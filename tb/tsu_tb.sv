@@ -813,7 +813,7 @@ module tsu_tb;
                $realtime, cycle, cmd_valid, cmd_ready, cmd_data, done_valid, done_ready, done_data);
     end
     if (checking) begin
-      if (!core_rst_n || core_high < 2) begin
+      if (!core_rst_n || core_high < (test_mode ? 1 : 2)) begin
 
         // Nothing is offered or accepted while the domain is in reset
         assert (!cmd_ready && !done_valid && arr_wr_ready == 4'b0 && arr_rd_ready == 4'b0
@@ -2050,6 +2050,13 @@ module tsu_tb;
     agents_running--;
   endtask
 
+  // One lane's writes of four shared words of one ring, back to back
+  task automatic lane_word_burst(input int lane, input int ring);
+    agents_running++;
+    for (int k = 0; k < 24; k++) lane_write(lane, ring, 60 + (k + lane) % 4, {$urandom, $urandom});
+    agents_running--;
+  endtask
+
   // One lane's writes or reads of one ring, back to back
   task automatic lane_burst(input int lane, input int ring, input logic write);
     agents_running++;
@@ -2195,6 +2202,31 @@ module tsu_tb;
       end
     end
 
+    // Four lanes write the same four words of one ring back to back, so that a write is accepted
+    // while older writes to its word still wait on other lanes, then all four read them at once
+    for (int ring = 1; ring < SLOTS; ring += 3) begin
+      for (int l = 0; l < LANES; l++) begin
+        automatic int lane = l;
+        automatic int target = ring;
+        fork
+          lane_word_burst(lane, target);
+        join_none
+      end
+      #0;
+      while (agents_running > 0) @(negedge clk_core);
+      for (int k = 0; k < 4; k++) begin
+        while (arr_rd_ready != 4'hF) @(negedge clk_core);
+        for (int l = 0; l < LANES; l++) begin
+          rd_valid[l] = 1'b1;
+          rd_addr[l] = {4'(ring), 7'(60 + (k + l) % 4)};
+          rd_mode[l] = READ_SHADOW;
+        end
+        @(negedge clk_core);
+        for (int l = 0; l < LANES; l++) rd_valid[l] = 1'b0;
+      end
+      wait_reads(4'hF);
+    end
+
     // An absent slot on every lane and queue entry touches no ring, in particular not the slot 8 below it
     for (int n = 0; n < 6 * LANES; n++) begin
       automatic int l = n % LANES;
@@ -2258,6 +2290,29 @@ module tsu_tb;
       for (int k = 0; k <= span; k++) apb_access_with_core_reset(write, k, 1'b0);
     end
     check_all_registers();
+
+    $display("bench: core reset in test_mode");
+    test_mode_core_reset();
+  endtask
+
+  // In test_mode the pin resets the core directly, so the ports are ready after the first edge
+  task automatic test_mode_core_reset();
+    @(negedge clk_core);
+    test_mode = 1'b1;
+    core_reset(0.5 * period_ns, core_reset_ns);
+    @(posedge clk_core);
+    @(negedge clk_core);
+    assert (cmd_ready && arr_wr_ready == 4'hF && arr_rd_ready == 4'hF)
+    else fail($sformatf("ports not ready at the first edge after a core reset in test_mode: cmd_ready %b wr_ready %b rd_ready %b",
+                        cmd_ready, arr_wr_ready, arr_rd_ready));
+    core_abort = 1'b0;
+    check_all_registers();
+
+    // Tiles run as in the functional mode
+    load_program();
+    run_group(2, 0, 0, 0, 50000);
+    @(negedge clk_core);
+    test_mode = 1'b0;
   endtask
 
   // Core cycles that an APB access takes
@@ -2338,11 +2393,13 @@ module tsu_tb;
       begin
         @(posedge pclk);
         repeat (delay) @(posedge clk_core);
-        #(0.4 * period_ns);
+
+        // Keep the pin edges off the clock edges, which would race the flops in zero-delay simulation
         if (both) begin
           fork
-            core_reset(0.0, core_reset_ns);
+            core_reset(0.4 * period_ns, core_reset_ns);
             begin
+              #(0.4 * period_ns);
               presetn = 1'b0;
               apb_psel = 1'b0;
               apb_penable = 1'b0;
@@ -2351,7 +2408,7 @@ module tsu_tb;
             end
           join
         end else begin
-          core_reset(0.0, core_reset_ns);
+          core_reset(0.4 * period_ns, core_reset_ns);
         end
       end
     join
