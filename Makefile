@@ -6,6 +6,7 @@ SIGNOFF_JOBS ?= 8
 
 include flow/flow.mk
 include tb/bench.mk
+include tb/scan/scan.mk
 
 .PHONY: help ci ci-function ci-early signoff lock
 
