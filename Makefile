@@ -7,6 +7,7 @@ SIGNOFF_JOBS ?= 8
 include flow/flow.mk
 include tb/bench.mk
 include tb/scan/scan.mk
+include scripts/checks.mk
 
 .PHONY: help ci ci-function ci-early signoff lock
 

@@ -1,0 +1,10 @@
+# Own sign-off checks
+
+SIGNOFF_DB ?= build/flow/6_final.odb
+SLVT_MAX_PCT ?= 32
+
+.PHONY: slvt-share
+
+# SLVT share of the logic cells
+slvt-share:
+	$(FLOW_PYTHON) scripts/slvt_share.py $(SIGNOFF_DB) --max-pct $(SLVT_MAX_PCT)
