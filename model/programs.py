@@ -104,7 +104,8 @@ def streams():
               strides=(0x400, 1, 32, 0x8000)),
         layer(ksize=2, stride_log2=1, pad=0, size=(32, 24), rows=6, channels=(1, 3),
               base=0x1234_5678, strides=(0, 0x44, 0x440, 0x10000)),
-        layer(ksize=3, dil=2, size=(16, 12), rows=5, reuse=False, channels=(2, 1), base=0x0BAD_0000),
+        layer(ksize=3, dil=2, size=(16, 12), rows=5, reuse=False, channels=(2, 1), base=0x0BAD_0000,
+              strides=(0x8, 0x100, 0x2000, 0x10_0000)),
     ], tile=(8, 4), out=(16, 12), last_slot=15))
 
 

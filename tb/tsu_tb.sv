@@ -30,6 +30,7 @@ module tsu_tb;
   int seed = 1;
   int errors = 0;
   int max_read_latency = 64;
+  logic exact_latency = 1'b0;
   int verbose = 0;
   longint watchdog_ns = 400000;
 
@@ -446,6 +447,10 @@ module tsu_tb;
                            l, entry.slot, entry.word, entry.accepted, cycle - entry.accepted - 1));
           end
           if (cycle - entry.accepted - 1 > read_latency_max) read_latency_max = cycle - entry.accepted - 1;
+          if (exact_latency && cycle - entry.accepted - 1 != MIN_READ_LATENCY) begin
+            fail($sformatf("lane %0d read of slot %0d word %0d accepted at cycle %0d returns after %0d cycles with nothing to wait for",
+                           l, entry.slot, entry.word, entry.accepted, cycle - entry.accepted - 1));
+          end
           if (entry.mode == READ_ANY) begin
             reads_unchecked++;
           end else begin
@@ -1503,10 +1508,14 @@ module tsu_tb;
         rd_valid[first_rd] = 1'b0;
         rd_valid[other_rd] = 1'b0;
 
-        // With one read lane, read the restored word in the next cycle instead
-        if ((options & AGENT_EARLY_RESTORE) && j + 1 < height && (j + 1 < ry || rx > 0)
-            && other_rd == first_rd) begin
-          lane_read(first_rd, s, ((j + 1) % depth) * width, READ_EXACT, ring_expect(s, ox, oy, depth, rx, ry, j + 1, 0));
+        // Read restored words of the next row in each of the next four cycles, while the write that
+        // completed this row is still on its way to the ring
+        if ((options & AGENT_EARLY_RESTORE) && j + 1 < height && (j + 1 < ry || rx > 0)) begin
+          restores = j + 1 < ry ? width : rx;
+          for (int k = 0; k < 4 && !core_abort; k++) begin
+            lane_read(other_rd, s, ((j + 1) % depth) * width + k % restores, READ_EXACT,
+                      ring_expect(s, ox, oy, depth, rx, ry, j + 1, k % restores));
+          end
         end
         if (!(options & AGENT_FAST) || j == height - 1) wait_reads(rd_set);
       end
@@ -2067,6 +2076,40 @@ module tsu_tb;
     agents_running--;
   endtask
 
+  // Four lanes write and read four rings back to back, one lane per ring in each direction. Each
+  // ring takes one write and one read per cycle, so every offer must be taken in its cycle and every
+  // read must return at the minimum latency.
+  task automatic ring_rate(input int shift);
+    int ring [LANES];
+    for (int l = 0; l < LANES; l++) ring[l] = (l + shift) % SLOTS;
+    claim_lanes(4'hF, 4'hF);
+    repeat (20) @(negedge clk_core);
+    exact_latency = 1'b1;
+    for (int n = 0; n < 48; n++) begin
+      for (int l = 0; l < LANES; l++) begin
+        if (n < 32) begin
+          if (!arr_wr_ready[l]) fail($sformatf("ring %0d does not take a write per cycle from lane %0d", ring[l], l));
+          wr_valid[l] = 1'b1;
+          wr_addr[l] = {4'(ring[l]), 7'(n)};
+          wr_data[l] = {$urandom, $urandom};
+        end else begin
+          wr_valid[l] = 1'b0;
+        end
+        if (n >= 16) begin
+          if (!arr_rd_ready[l]) fail($sformatf("ring %0d does not take a read per cycle from lane %0d", ring[l], l));
+          rd_valid[l] = 1'b1;
+          rd_addr[l] = {4'(ring[l]), 7'(n - 16)};
+          rd_mode[l] = READ_SHADOW;
+        end
+      end
+      @(negedge clk_core);
+    end
+    drop_all_inputs();
+    wait_reads(4'hF);
+    exact_latency = 1'b0;
+    release_lanes(4'hF, 4'hF);
+  endtask
+
   // Plain memory: ordering cases with no tile in flight
   task automatic plain_tests();
     logic [63:0] value;
@@ -2241,6 +2284,9 @@ module tsu_tb;
     wait_reads(4'hF);
     release_lanes(4'hF, 4'hF);
     plain_agent(SLOTS - 1, 40, 4'b1111, 4'b1111);
+
+    // One lane on each ring in each direction, every lane on every ring in turn
+    for (int shift = 0; shift < SLOTS; shift++) ring_rate(shift);
 
     // Absent slots: zero data and SLOT_ERR
     absent_slot_access(8);
