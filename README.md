@@ -35,12 +35,14 @@ done, so no figure below is a sign-off figure.
 | `cmd_to_addr_cycles` | at most `SLOTS + 8` (14) | 7 | bench, commit c90d8d7 |
 | `ring_grant_permille` | at least 1000 | 1000 | bench, commit c90d8d7 |
 | `tile_gap_cycles` | recorded | 149 | bench, commit c90d8d7 |
-| Mutants caught | 26 of 30, 14 of 20 | 22 of 30, 11 of 20 | mutants, commit c90d8d7 |
+| Mutants caught | 26 of 30, 14 of 20 | 25 of 30, 13 of 20 | mutants, commit 6f86daf |
+| Line and branch coverage | at least 90% each | 99.17%, 99.33% | coverage, commit 6f86daf |
 | Idle power ratio | at most 15% | not measured | |
 
 Runs are listed in `runs/runs.csv` with the commit of each, and each has a record in `runs/`. The bench
-and mutant figures come from `signoff run signoff/tsu.toml --only design,bench` and `--only mutants` on
-commit c90d8d7.
+figures come from `signoff run signoff/tsu.toml --only design,bench` on commit c90d8d7, and the mutant
+and coverage figures from `--only mutants` and `--only design,bench,coverage` on commit 6f86daf. The
+bench still gives the same four figures there.
 
 Open items stand in `signoff/pending` with their figures.
 
@@ -54,7 +56,7 @@ platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | The test command that CI runs: the model check, the four-state check, `signoff run --only lock,design,bench,mutants`, the flow through global placement, the floorplan check and `signoff run --early` on the placed database |
+| `make ci` | The test command that CI runs: the model check, the four-state check, `signoff run --only lock,design,bench,mutants,coverage`, the flow through global placement, the floorplan check and `signoff run --early` on the placed database |
 | `make flow-place` | Synthesis, floorplan, power grid, global placement, scan stitching and placement repair into `build/flow` |
 | `make flow-groute`, `make flow-ir` | Global route and the grid's static drop on the placed database |
 | `make model-check`, `make cases` | Check the reference model against an untiled walk, and regenerate the bench cases |
