@@ -1,6 +1,7 @@
 # TSU clock tree report by group
 
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] clock_arrival.tcl]
 read_db $::env(FLOW_REPORT_DB)
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
@@ -71,12 +72,8 @@ foreach inst [$block getInsts] {
     }
     lassign [clock_source $iterm] port gated
     set group [expr {[$master isBlock] ? "macro" : ($gated ? "gated" : "ungated")}]
-    set pin [get_pins [$inst getName]/$term]
-    set path [sta::vertex_worst_arrival_path [lindex [$pin vertices] 0] max]
-    if {$path eq "NULL"} {
-      error "clock_report: no clock arrival at [$inst getName]/$term"
-    }
-    dict lappend arrivals [list $port $group] [expr {[$path arrival] * 1e12}]
+    set arrival [clock_rise_arrival [$inst getName]/$term]
+    dict lappend arrivals [list $port $group] $arrival
   }
 }
 

@@ -31,9 +31,11 @@ define flow_run
 	set -o pipefail; $(1) 2>&1 | tee $(2) | { grep --line-buffered -E '$(3)' || true; }
 endef
 
-# Stop a stage on any timing warning, so that a constraint that matches nothing fails
+# Stop a stage on any timing warning, so that a constraint that matches nothing fails. Two-corner stages read
+# the SRAMs' one typical view for each corner, and the repeated library (STA-1140) is expected there.
 define flow_no_sta_warnings
-	@if grep -E '^\[WARNING STA-' $(1); then echo "flow: timing warnings in $(1)"; exit 1; fi
+	@if grep -E '^\[WARNING STA-' $(1) | grep -vE 'STA-1140\] .*/fake(regfile_128x64|ram_256x64)\.lib line 1, library fake(regfile_128x64|ram_256x64) already exists'; then \
+	  echo "flow: timing warnings in $(1)"; exit 1; fi
 endef
 
 .PHONY: flow flow-synth flow-floorplan flow-place flow-groute flow-ir flow-cts flow-route flow-final flow-ci bumps bumps-check flow-report floorplan-check floorplan-check-fault FORCE
@@ -136,22 +138,28 @@ $(FLOW_DIR)/3_irdrop.rpt: $(FLOW_DIR)/3_irdrop.stamp
 
 # Clock tree, then setup repair at the slow corner and hold repair at both
 $(FLOW_DIR)/4_cts.stamp: $(FLOW_DIR)/3_place.odb FORCE
-	@$(FLOW_STAMP) $@ $< flow/common.tcl flow/cts.tcl sdc/tsu_common.sdc sdc/tsu_flow.sdc -- \
+	@$(FLOW_STAMP) $@ $< flow/common.tcl flow/clock_arrival.tcl flow/cts.tcl sdc/tsu_common.sdc sdc/tsu_flow.sdc -- \
 	  "$(FLOW_DONT_USE)" $(CLOCK_PERIOD_PS) $(SETUP_MARGIN_PS) $(HOLD_MARGIN_PS) $(REPAIR_PASSES) "$(REPAIR_CORNERS)" \
-	  $(CTS_ROOT_BUF) "$(CTS_BUFFERS)" $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER)
+	  $(CTS_ROOT_BUF) $(CTS_MACRO_BUF) $(CTS_MACRO_LEAD_PS) $(CTS_MACRO_WINDOW_PS) $(CTS_BALANCE_BUF) $(CTS_BALANCE_STEP_PS) "$(CTS_BUFFERS)" $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER)
 
 $(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/4_cts.stamp
 	@echo "flow: clock tree"
 	$(call flow_run,FLOW_CORNERS="$(REPAIR_CORNERS)" FLOW_SETUP_MARGIN=$(SETUP_MARGIN_PS) FLOW_HOLD_MARGIN=$(HOLD_MARGIN_PS) \
-	  FLOW_REPAIR_PASSES=$(REPAIR_PASSES) FLOW_CTS_ROOT_BUF=$(CTS_ROOT_BUF) FLOW_CTS_BUFFERS="$(CTS_BUFFERS)" \
+	  FLOW_REPAIR_PASSES=$(REPAIR_PASSES) FLOW_CTS_ROOT_BUF=$(CTS_ROOT_BUF) FLOW_CTS_MACRO_BUF=$(CTS_MACRO_BUF) FLOW_CTS_MACRO_LEAD=$(CTS_MACRO_LEAD_PS) FLOW_CTS_MACRO_WINDOW=$(CTS_MACRO_WINDOW_PS) \
+	  FLOW_CTS_BALANCE_BUF=$(CTS_BALANCE_BUF) FLOW_CTS_BALANCE_STEP=$(CTS_BALANCE_STEP_PS) FLOW_CTS_BUFFERS="$(CTS_BUFFERS)" \
 	  FLOW_CTS_CLUSTER_SIZE=$(CTS_CLUSTER_SIZE) FLOW_CTS_CLUSTER_DIAMETER=$(CTS_CLUSTER_DIAMETER) \
 	  $(FLOW_OPENROAD) flow/cts.tcl,$(FLOW_LOG)/4_1_cts.log,^cts:|CTS-00(0[0-9]|1[0-9]|9[0-9])|RSZ-00(3[4-9]|4[0-9]|6[0-9])|DPL-)
 	$(call flow_no_sta_warnings,$(FLOW_LOG)/4_1_cts.log)
-	$(call flow_run,FLOW_REPORT_DB=$@ FLOW_REPORT_TAG=4_cts FLOW_REPORT_STAGE=cts FLOW_CORNER=SS \
-	  $(FLOW_OPENROAD) flow/clock_report.tcl,$(FLOW_LOG)/4_2_clock_SS.log,^clock_report:)
-	$(call flow_run,FLOW_REPORT_DB=$@ FLOW_REPORT_TAG=4_cts FLOW_REPORT_STAGE=cts FLOW_CORNER=FF \
-	  $(FLOW_OPENROAD) flow/clock_report.tcl,$(FLOW_LOG)/4_2_clock_FF.log,^clock_report:)
-	$(call flow_run,FLOW_REPORT_DB=$@ FLOW_REPORT_TAG=4_cts_820 FLOW_REPORT_STAGE=cts TSU_CORE_PERIOD_PS=$(CLOCK_PERIOD_PS) \
+
+# Clock group and timing reports of a stage's database, at one corner each
+$(FLOW_DIR)/%_clock_SS.rpt $(FLOW_DIR)/%_clock_FF.rpt: $(FLOW_DIR)/%.odb flow/clock_report.tcl flow/clock_arrival.tcl
+	$(call flow_run,FLOW_REPORT_DB=$< FLOW_REPORT_TAG=$* FLOW_REPORT_STAGE=$(if $(filter 6_final,$*),routed,cts) FLOW_CORNER=SS \
+	  $(FLOW_OPENROAD) flow/clock_report.tcl,$(FLOW_LOG)/$*_clock_SS.log,^clock_report:)
+	$(call flow_run,FLOW_REPORT_DB=$< FLOW_REPORT_TAG=$* FLOW_REPORT_STAGE=$(if $(filter 6_final,$*),routed,cts) FLOW_CORNER=FF \
+	  $(FLOW_OPENROAD) flow/clock_report.tcl,$(FLOW_LOG)/$*_clock_FF.log,^clock_report:)
+
+$(FLOW_DIR)/4_cts_820.summary: $(FLOW_DIR)/4_cts.odb flow/report.tcl
+	$(call flow_run,FLOW_REPORT_DB=$< FLOW_REPORT_TAG=4_cts_820 FLOW_REPORT_STAGE=cts TSU_CORE_PERIOD_PS=$(CLOCK_PERIOD_PS) \
 	  $(FLOW_OPENROAD) flow/report.tcl,$(FLOW_LOG)/4_3_report_820.log,^report:)
 
 # Global route, with repair on the routed estimate
@@ -178,20 +186,18 @@ $(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/5_route.stamp
 
 # Final database, netlist, DEF and GDS, with the routed reports
 $(FLOW_DIR)/6_final.stamp: $(FLOW_DIR)/5_route.odb FORCE
-	@$(FLOW_STAMP) $@ $< flow/common.tcl flow/final.tcl flow/report.tcl flow/clock_report.tcl flow/picture.tcl sdc/tsu_common.sdc sdc/tsu_flow.sdc -- \
-	  $(CLOCK_PERIOD_PS) $(ECO_PERIOD_PS)
+	@$(FLOW_STAMP) $@ $< flow/common.tcl flow/final.tcl sdc/tsu_common.sdc sdc/tsu_flow.sdc
 
 $(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/6_final.stamp
 	@echo "flow: final views"
 	$(call flow_run,$(FLOW_OPENROAD) flow/final.tcl,$(FLOW_LOG)/6_1_final.log,^final:)
-	$(call flow_run,FLOW_REPORT_DB=$@ FLOW_REPORT_TAG=6_final_820 FLOW_REPORT_STAGE=routed TSU_CORE_PERIOD_PS=$(CLOCK_PERIOD_PS) \
-	  $(FLOW_OPENROAD) flow/report.tcl,$(FLOW_LOG)/6_2_report_820.log,^report:)
-	$(call flow_run,FLOW_REPORT_DB=$@ FLOW_REPORT_TAG=6_final_850 FLOW_REPORT_STAGE=routed TSU_CORE_PERIOD_PS=$(ECO_PERIOD_PS) \
-	  $(FLOW_OPENROAD) flow/report.tcl,$(FLOW_LOG)/6_2_report_850.log,^report:)
-	$(call flow_run,FLOW_REPORT_DB=$@ FLOW_REPORT_TAG=6_final FLOW_REPORT_STAGE=routed FLOW_CORNER=SS \
-	  $(FLOW_OPENROAD) flow/clock_report.tcl,$(FLOW_LOG)/6_3_clock_SS.log,^clock_report:)
-	$(call flow_run,FLOW_REPORT_DB=$@ FLOW_REPORT_TAG=6_final FLOW_REPORT_STAGE=routed FLOW_CORNER=FF \
-	  $(FLOW_OPENROAD) flow/clock_report.tcl,$(FLOW_LOG)/6_3_clock_FF.log,^clock_report:)
+
+$(FLOW_DIR)/6_final_%.summary: $(FLOW_DIR)/6_final.odb flow/report.tcl
+	$(call flow_run,FLOW_REPORT_DB=$< FLOW_REPORT_TAG=6_final_$* FLOW_REPORT_STAGE=routed \
+	  TSU_CORE_PERIOD_PS=$(if $(filter 850,$*),$(ECO_PERIOD_PS),$(CLOCK_PERIOD_PS)) \
+	  $(FLOW_OPENROAD) flow/report.tcl,$(FLOW_LOG)/6_2_report_$*.log,^report:)
+
+$(FLOW_DIR)/6_final.png: $(FLOW_DIR)/6_final.odb flow/picture.tcl
 	$(call flow_run,FLOW_PICTURE_TAG=6_final $(FLOW_OPENROAD_GUI) flow/picture.tcl,$(FLOW_LOG)/6_4_picture.log,^picture:)
 
 # Stream the GDS with the platform's layer map, from a technology file whose LEF paths count from the DEF's folder
@@ -223,9 +229,10 @@ flow-floorplan: $(FLOW_DIR)/2_floorplan.odb
 flow-place: $(FLOW_DIR)/3_place.odb
 flow-groute: $(FLOW_DIR)/3_groute.rpt
 flow-ir: $(FLOW_DIR)/3_irdrop.rpt
-flow-cts: $(FLOW_DIR)/4_cts.odb
+flow-cts: $(FLOW_DIR)/4_cts.odb $(FLOW_DIR)/4_cts_clock_SS.rpt $(FLOW_DIR)/4_cts_820.summary
 flow-route: $(FLOW_DIR)/5_route.odb
-flow-final: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.gds
+flow-final: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.gds $(FLOW_DIR)/6_final_clock_SS.rpt \
+  $(FLOW_DIR)/6_final_820.summary $(FLOW_DIR)/6_final_850.summary $(FLOW_DIR)/6_final.png
 flow: flow-place flow-groute flow-ir floorplan-check
 	$(FLOW_PYTHON) scripts/floorplan_check.py $(FLOW_DIR)/3_place.odb
 
