@@ -76,6 +76,17 @@ def edge_of(bterm, die):
     return "inside", box
 
 
+def wanted_edge(name):
+    # Array lanes west, address streams north, everything else of the block's interface south
+    if name.startswith("arr_"):
+        return "west"
+    if name.startswith("as_"):
+        return "north"
+    if re.match(r"^(cmd_|done_|apb_|scan_in\[|scan_out\[)", name) or name in ("clk_core", "pclk", "core_rst_n", "presetn", "scan_en", "test_mode"):
+        return "south"
+    return None
+
+
 def index(name):
     match = re.search(r"\[(\d+)\]$", name)
     return int(match.group(1)) if match else 0
@@ -184,15 +195,27 @@ def main():
     else:
         print("floorplan_check: SKIP halos clear: the cells are not legalized yet, so their overlap with the halos is judged after detailed placement")
 
+    # Utilization of this database: cells, taps and macros over the core, without fill and decaps
+    area = 0
+    for inst in block.getInsts():
+        if inst.getMaster().getType() != "CORE_SPACER":
+            area += inst.getMaster().getWidth() * inst.getMaster().getHeight()
+    print(f"floorplan_check: utilization {100 * area / (core.dx() * core.dy()):.2f}% in {placed_path} (cells, taps and macros)")
+
     # Pin edges and order
     sides = {}
+    unknown = []
     for bterm in block.getBTerms():
         if bterm.getSigType() in ("POWER", "GROUND"):
             continue
         side, box = edge_of(bterm, die)
         name = bterm.getName()
-        wanted = "west" if name.startswith("arr_") else "north" if name.startswith("as_") else "south"
+        wanted = wanted_edge(name)
+        if wanted is None:
+            unknown.append(name)
+            continue
         sides.setdefault(wanted, []).append((name, side, box))
+    check("pin classes", not unknown, "every port has its edge" if not unknown else f"no edge for {', '.join(unknown[:5])}")
     for wanted, members in sorted(sides.items()):
         wrong = [name for name, side, _ in members if side != wanted]
         check(f"{wanted} pins", not wrong, f"{len(members)} pins" if not wrong else f"off the edge: {', '.join(wrong[:5])}")
