@@ -37,7 +37,7 @@ done, so no figure below is a sign-off figure.
 | `tile_gap_cycles` | recorded | 149 | bench, commit c90d8d7 |
 | Mutants caught | 26 of 30, 14 of 20 | 25 of 30, 13 of 20 | mutants, commit 6f86daf |
 | Line and branch coverage | at least 90% each | 99.17%, 99.33% | coverage, commit 6f86daf |
-| Idle power ratio | at most 15% | not measured | |
+| Idle power ratio (standard cells, TT, estimate) | at most 15% | 18.89% placed, 24.83% after the clock tree (not met) | `make idle-power` on `3_place.odb` and `4_cts.odb` |
 
 Runs are listed in `runs/runs.csv` with the commit of each, and each has a record in `runs/`. The bench
 figures come from `signoff run signoff/tsu.toml --only design,bench` on commit c90d8d7, and the mutant
@@ -61,6 +61,7 @@ platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
 | `make flow-groute`, `make flow-ir` | Global route and the grid's static drop on the placed database |
 | `make model-check`, `make cases` | Check the reference model against an untiled walk, and regenerate the bench cases |
 | `make sim BENCH_TEST=halos` | Build and run one bench run with Verilator |
+| `make own-checks` | The SLVT share, the floorplan and pin check, and the idle power ratio on `SIGNOFF_DB` (default `build/flow/6_final.odb`) |
 
 `build/` is the build folder. Every stage saves a database and is redone only when the content of its
 inputs changes.
