@@ -166,12 +166,12 @@ $(FLOW_DIR)/4_cts_820.summary: $(FLOW_DIR)/4_cts.odb flow/report.tcl
 $(FLOW_DIR)/5_1_groute.stamp: $(FLOW_DIR)/4_cts.odb FORCE
 	@$(FLOW_STAMP) $@ $< flow/common.tcl flow/route_global.tcl sdc/tsu_common.sdc sdc/tsu_flow.sdc -- \
 	  "$(FLOW_DONT_USE)" $(CLOCK_PERIOD_PS) $(SETUP_MARGIN_PS) $(HOLD_MARGIN_PS) $(REPAIR_PASSES) "$(REPAIR_CORNERS)" \
-	  $(ROUTE_TOP_LAYER) $(ROUTE_ADJUSTMENT)
+	  $(ROUTE_TOP_LAYER) $(ROUTE_ADJUSTMENT) $(ROUTE_HOLD_REPAIR)
 
 $(FLOW_DIR)/5_1_groute.odb: $(FLOW_DIR)/5_1_groute.stamp
 	@echo "flow: global route"
 	$(call flow_run,FLOW_CORNERS="$(REPAIR_CORNERS)" FLOW_SETUP_MARGIN=$(SETUP_MARGIN_PS) FLOW_HOLD_MARGIN=$(HOLD_MARGIN_PS) \
-	  FLOW_REPAIR_PASSES=$(REPAIR_PASSES) FLOW_ROUTE_TOP=$(ROUTE_TOP_LAYER) FLOW_ROUTE_ADJUSTMENT=$(ROUTE_ADJUSTMENT) \
+	  FLOW_REPAIR_PASSES=$(REPAIR_PASSES) FLOW_ROUTE_TOP=$(ROUTE_TOP_LAYER) FLOW_ROUTE_ADJUSTMENT=$(ROUTE_ADJUSTMENT) FLOW_ROUTE_HOLD_REPAIR=$(ROUTE_HOLD_REPAIR) \
 	  $(FLOW_OPENROAD) flow/route_global.tcl,$(FLOW_LOG)/5_1_groute.log,^route_global:|GRT-0(096|101|102|103|111|116|118)|[Oo]verflow|RSZ-00(3[4-9]|4[0-9]|6[0-9]))
 	$(call flow_no_sta_warnings,$(FLOW_LOG)/5_1_groute.log)
 

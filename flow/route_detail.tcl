@@ -7,8 +7,6 @@ set_routing_layers -signal M2-$top -clock M4-$top
 
 # Route on the global route's guides
 detailed_route \
-  -bottom_routing_layer M2 \
-  -top_routing_layer $top \
   -output_drc $out/5_2_route_drc.rpt \
   -droute_end_iter $::env(FLOW_DROUTE_ITERATIONS) \
   -or_seed 1 \

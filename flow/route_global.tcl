@@ -24,7 +24,11 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $out/5_1_congestion_design.rpt
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $::env(FLOW_SETUP_MARGIN) -repair_tns 100 -max_passes $::env(FLOW_REPAIR_PASSES)
-repair_timing -hold -hold_margin $::env(FLOW_HOLD_MARGIN) -max_buffer_percent 20
+# Hold was repaired after the tree. Repairing it again on the routed estimate is left to a setting, since
+# on 6,068 endpoints it ran for an hour without ending its first pass.
+if {$::env(FLOW_ROUTE_HOLD_REPAIR)} {
+  repair_timing -hold -hold_margin $::env(FLOW_HOLD_MARGIN) -max_buffer_percent 20
+}
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $out/5_1_congestion_timing.rpt
