@@ -90,7 +90,8 @@ Modes
 In ``test_mode`` both reset synchronizers are bypassed, so the reset pins act directly. Clock gates pass
 the clock while ``scan_en`` is high. ``scan_in[16:0]`` and ``scan_out[16:0]`` are the 17 scan chains.
 Chains 0 to 15 are clocked by ``clk_core`` and chain 16 by ``pclk``. In the RTL ``scan_out`` is tied low
-and ``scan_in`` is unread. The chains are stitched after synthesis.
+and ``scan_in`` is unread. The chains are stitched after synthesis, so in a netlist each ``scan_out`` shows
+the last flop of its chain, and its value in ``func`` mode is not specified.
 
 Ports
 -----

@@ -37,7 +37,7 @@ $(BENCH_DIR)/obj/Vtsu_tb: $(DESIGN_FILES) $(MACRO_MODELS) $(BENCH_FILES) tb/sim/
 
 sim: $(BENCH_DIR)/obj/Vtsu_tb
 	$(BENCH_DIR)/obj/Vtsu_tb +test=$(BENCH_TEST) $(BENCH_ARGS) +period_ns=$(PERIOD_NS) | tee $(BENCH_DIR)/$(BENCH_TEST).log
-	tail -n 1 $(BENCH_DIR)/$(BENCH_TEST).log | grep -qx "BENCH PASS"
+	grep -qx "BENCH PASS" $(BENCH_DIR)/$(BENCH_TEST).log && ! grep -q "BENCH FAIL" $(BENCH_DIR)/$(BENCH_TEST).log
 
 # Check that no control output is unknown after both resets. Icarus does not read all of the
 # RTL's SystemVerilog, so Yosys elaborates it first (processes kept, nothing optimized) and

@@ -841,7 +841,6 @@ module tsu_tb;
         if ((cmd_valid && cmd_ready) || (arr_wr_valid & arr_wr_ready) != 0 || (arr_rd_valid & arr_rd_ready) != 0) begin
           accepted_since_reset = 1'b1;
         end
-        assert (scan_out == '0) else fail($sformatf("scan_out %05h is not tied low", scan_out));
         monitor_commands();
         monitor_streams();
         monitor_lanes();
