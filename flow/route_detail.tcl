@@ -12,6 +12,7 @@ detailed_route \
   -or_seed 1 \
   -save_guide_updates \
   -verbose 1
+write_db $out/5_2_droute.odb
 
 # Check antennas, which the platform's technology file does not rule
 check_antennas -report_file $out/5_2_antennas.rpt
