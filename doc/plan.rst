@@ -180,19 +180,62 @@ on the ungated clock. The lane queues wake the crossbars, so an array access tha
 is active is not lost.
 
 The gated branches carry one gate delay more than the ungated ones, and the tree must balance the groups.
-The macro clock pins are taken off the clock net before clock tree synthesis and joined to the register
-tree afterwards, so the macros are clocked with their neighbouring registers. Clock wires are estimated
-on M5, and the trunk uses a non-default rule.
+The tree builder takes every clock gate as a sink of the trunk and builds a branch below each gate on its
+own estimate, which leaves the units behind two levels of gating (the extent engine and the descriptor
+table, behind their unit gate and the inferred gates) up to 170 ps ahead of the ungated registers. The
+clock tree stage therefore measures each top clock gate's registers after the tree is built and puts
+buffers in front of the gate until their mean arrival is within one buffer delay of the ungated
+registers' mean. Clock wires are estimated on M5, and the trunk uses a non-default rule.
+
+The macro clock pins are taken off the clock net before clock tree synthesis, so that the tree builder
+does not give the macros a tree of their own. Afterwards each macro gets a clock buffer beside its pins,
+fed from the ungated tree where the edge arrives 40 ps ahead of the registers' tenth percentile. The
+macros are then clocked just ahead of most registers, so their 50 ps of hold at every corner is met by
+the registers' own clock-to-output, while their 218 ps read delay still reaches the registers in the
+same cycle.
+
+The insertion delay, skew and sink count of each group are reported by ``flow/clock_report.tcl`` at SS
+and FF, after the tree and on the routed database. After the tree (run 012) the figures at SS are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock, group
+     - Sinks
+     - Insertion (ps), min / mean / max
+     - Skew (ps)
+   * - ``clk_core``, gated
+     - 15,090
+     - 689 / 724 / 776
+     - 87
+   * - ``clk_core``, ungated
+     - 538
+     - 704 / 733 / 758
+     - 54
+   * - ``clk_core``, macro pins
+     - 16
+     - 673 / 724 / 767
+     - 95
+   * - ``pclk``, gated and ungated
+     - 92
+     - 177 / 190 / 201
+     - 24
+
+Flat timing
+-----------
+
+The block is flat, so the sign-off timing of ``tsu`` is its flat timing: there is no partition whose
+timing view could differ from the registers it stands for, and no separate flat analysis is needed.
 
 Floorplan
 ---------
 
-The outline comes from the first synthesis at six slots (run 011 in ``runs/``). The cell area with scan flops is 11,492.4 um2
-and the ten macros take 4,494.3 um2, so a starting utilization of 53% needs a core of 30,163 um2. At 1.2
-to 1 that is 190.242 um wide by 158.490 um tall on the site and row grid, inside a die of 194.562 by
-162.810 um with eight rows of margin. The core is larger than the plan's estimate of 154.9 by 129.1 um
-because the logic is, and the macro groups keep their planned widths, so the extra width east of the
-caches holds logic. The outline is computed again at each synthesis until RTL freeze, when it is fixed.
+The outline is fixed at RTL freeze (see below). The cell area with scan flops is 11,685.4 um2 and the
+ten macros take 4,494.3 um2, so a starting utilization of 53% needs a core of 30,528 um2. At 1.2 to 1
+on the site and row grid that is 191.376 um wide by 159.570 um tall (30,537.9 um2, utilization 52.98%),
+inside a die of 195.696 by 163.890 um (32,072.6 um2) with eight rows of margin. The core is larger than
+the plan's estimate of 154.9 by 129.1 um because the logic is, and the macro groups keep their planned
+widths, so the extra width east of the caches holds logic.
 
 The data flows from the array ports on the west edge into the ring buffers and on to the overlap caches,
 so the macros are placed in that order from west to east. A 15 um west band holds the lane queues beside
@@ -211,3 +254,14 @@ Standard cells use the M1 and M2 rails. Sparse M5 straps cross the macros' M4 su
 mesh is M8 horizontal and M9 vertical. Signal routing stops at M7. The rails are fed on M9 from the bump
 array above the block, on a 40 um grid with VSS offset by half a pitch, each bump as a group of points
 over its 16 um pad. The static drop limit is 3% per rail, with 3 mW per ring buffer and 2 mW per cache.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 6cc7517, the last change to ``rtl/``, with ``SLOTS = 6``. Synthesis of that
+RTL gives 79,123 cells in 15,392.4 um2, of which 10,989.4 um2 are standard cells and 4,403.0 um2 the
+macros' Liberty areas. Once the flops are scan flops and ABC's buffers are removed, the cells take
+11,685.4 um2. With the macros' 4,494.3 um2 of LEF area, 53% and 1.2 to 1 give the outline above: core
+191.376 x 159.570 um (30,537.9 um2) and die 195.696 x 163.890 um (32,072.6 um2). These figures come from
+``make flow-place`` on that RTL (run 012 in ``runs/``). A later change to the RTL needs a reason from a
+report, a review row or a failing test, and is recorded with it.

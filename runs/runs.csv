@@ -27,3 +27,6 @@ run,commit,stage,slots,clock_mhz,wns_ps,tns_ps,hold_ps,overflow,drc,instances,ce
 010,1224ed6,place,6,850,-25.8,-359.9,10.6,,,77609,12091.6,191.376x159.570,same database at 1176.5 ps; 132 endpoints under 43 ps
 010,1224ed6,global_route,6,820,-21.2,-137.2,,0,,77609,12091.6,191.376x159.570,no overflow; M5 straps every 5.4 um
 010,1224ed6,irdrop,6,820,,,,,,77609,12091.6,191.376x159.570,VDD 1.55% VSS 1.42% at TT
+012,6cc7517,place,6,820,17.2,0.0,10.6,,,77609,12091.6,191.376x159.570,rebuild of run 010 on the frozen RTL; ideal clocks
+012,8422a54,cts,6,820,-0.3,-0.3,-85.8,,,98600,14062.6,191.376x159.570,gated branches balanced by 40 buffers; macros clocked ahead of the registers; 3896 hold buffers; SLVT 0.6%
+012,bdc17e0,global_route,6,820,20.1,0.0,-80.7,0,,,,191.376x159.570,no overflow after four extra iterations; hold repair stopped after an hour

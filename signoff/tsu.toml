@@ -82,3 +82,14 @@ name = "scan_*"
 modes = ["func"]
 input_pct = [0, 50]
 output_pct = [0, 50]
+
+# Outline fixed at RTL freeze: 53% starting utilization at 1.2 to 1 (plan, RTL freeze)
+[[goal]]
+figure = "core_width_um"
+min = 191.37
+max = 191.38
+
+[[goal]]
+figure = "core_height_um"
+min = 159.56
+max = 159.58
