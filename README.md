@@ -16,9 +16,10 @@ tests that cover them). Run records are in `runs/`.
 
 ## Status
 
-The design is not signed off. The RTL, reference model, testbench, constraints and the flow through
-placement and global route exist. Clock tree, detailed routing, GDS and a whole sign-off run have not been
-done, so no figure below is a sign-off figure.
+The design is not signed off. The RTL is frozen at commit 6cc7517 (`SLOTS = 6`, outline 191.376 x
+159.570 um core, see `doc/plan.rst`, RTL freeze). The flow runs to the clock tree and global route (run
+012), and detailed routing, GDS and the first whole sign-off run follow in the same run. No figure below
+is a sign-off figure, and the figures are from the commits and runs named in each row.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
@@ -28,7 +29,11 @@ done, so no figure below is a sign-off figure.
 | Endpoints under 43 ps at 820 MHz | recorded | 33 | run 008 |
 | Utilization at the floorplan | 53% | 52.98% | run 010 |
 | Core outline | 1.2 : 1 | 191.376 x 159.570 um | run 010 |
-| Global route overflow | 0 | 0 | run 010 |
+| Global route overflow | 0 | 0 after the clock tree and hold repair | run 012 |
+| WNS at SS after the clock tree, 820 MHz | 0 | -0.3 ps, TNS -0.3 ps | run 012 |
+| Worst hold at SS after the clock tree | 0 | -85.8 ps (hold repair left misses) | run 012 |
+| Cells after the clock tree and repair | about 51,000 | 98,600 | run 012 |
+| Clock skew at SS after the tree (gated, ungated, macro) | reported | 87, 54, 95 ps | run 012 |
 | Static IR drop per rail (estimate) | 3% | VDD 1.55%, VSS 1.42% | run 010 |
 | SLVT share | at most 32% | 0% | run 010 |
 | `stream_issue_permille` | at least 1000 | 1000 | bench, commit c90d8d7 |
@@ -59,6 +64,9 @@ platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
 | `make ci` | The test command that CI runs: the model check, the four-state check, `signoff run --only lock,design,bench,mutants,coverage`, the flow through global placement, the floorplan check and `signoff run --early` on the placed database |
 | `make flow-place` | Synthesis, floorplan, power grid, global placement, scan stitching and placement repair into `build/flow` |
 | `make flow-groute`, `make flow-ir` | Global route and the grid's static drop on the placed database |
+| `make flow-cts`, `make flow-route`, `make flow-final` | Clock tree, global and detailed route, and the final database, netlist, DEF, GDS and reports |
+| `make signoff` | The rebuild to GDS, `signoff run signoff/tsu.toml` whole, and the project's own scripts (scan shift, four-state, own checks) |
+| `make scan-shift` | Flush a pattern through all 17 scan chains of `SCAN_DB` at gate level |
 | `make model-check`, `make cases` | Check the reference model against an untiled walk, and regenerate the bench cases |
 | `make sim BENCH_TEST=halos` | Build and run one bench run with Verilator |
 | `make own-checks` | The SLVT share, the floorplan and pin check, and the idle power ratio on `SIGNOFF_DB` (default `build/flow/6_final.odb`) |
