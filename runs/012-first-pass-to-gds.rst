@@ -76,3 +76,50 @@ The first detailed route stopped at its first command, since this router takes i
 ``set_routing_layers`` only (DRT-0509). A filler placement on a copy of ``4_cts.odb`` stopped with
 DPL-0050 on rows with SLVT cells, so the fill now lists the fillers of all three flavours, and the
 routed database is saved before fill.
+
+Detailed route
+--------------
+
+Detailed routing on 12 threads took 49 minutes for its first pass and ended it with 34,219 violations,
+most of them end-of-line keep-outs, shorts and spacing on M2 and M3 (``5_2_droute.log``)::
+
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   EOL                  0   1781      0    491      0    222      0     31      0      6      0      0
+   Metal Spacing      108    853      0   2644      0    769      0    369      0     29      0      7
+   Short                0   3219    137   1080     36    507     68    267      1      9      0      0
+   eolKeepOut           0  10164      0   1562      0   1010      0    141      0     15      0      1
+   DRT-0199   Number of violations = 34219.
+   DRT-0267 cpu time = 09:15:35, elapsed time = 00:48:59, memory = 29100.58 (MB), peak = 32195.18 (MB)
+
+The second pass needed about six minutes for each tenth of the die, and the run was stopped in it, so
+no routed database, GDS or whole sign-off run came out of this run.
+
+What was not run
+----------------
+
+``signoff run signoff/tsu.toml`` was not run whole, because there is no final database. The scan shift
+simulation passed on ``3_place.odb`` and on the tree before repair (all 17 chains, 15,716 flops), and
+the own checks ran on ``3_place.odb`` and ``4_cts.odb`` only. Every timing figure above is the flow's own,
+with estimated parasitics.
+
+Next fixes
+----------
+
+- Most of the 720 ps of insertion delay is a chain of 17 delay buffers that the tree builder adds at the
+  root to match the gates' branches. A shorter tree cuts the derate pessimism that made 13,522 hold
+  misses, and with it most of the 21,000 cells that the tree and hold repair added. It also cuts the
+  ungated tree's share of idle power (0.72 of 1.83 mW after the tree).
+- The scan chains are stitched by location only, so many chain links cross from one clock group to
+  another with no logic between them. Ordering each chain within a clock group removes those hold misses.
+- The M2 keep-out and short markers sit where hold buffers filled the rows to 61%. Fewer hold buffers, or
+  cell padding in the repair after the tree, are to be judged at global route before the next detailed
+  route.
+
+==========================  ==============  ================  ================
+Figure                      Placement       After the tree    Global route
+==========================  ==============  ================  ================
+Cells                       77,609          98,600            98,603
+WNS at 820 MHz, SS (ps)     +17.2 (ideal)   -0.3              +20.1
+Worst hold, SS (ps)         +10.6 (ideal)   -85.8             -80.7
+Overflow                    0 (run 010)                       0
+==========================  ==============  ================  ================

@@ -30,3 +30,4 @@ run,commit,stage,slots,clock_mhz,wns_ps,tns_ps,hold_ps,overflow,drc,instances,ce
 012,6cc7517,place,6,820,17.2,0.0,10.6,,,77609,12091.6,191.376x159.570,rebuild of run 010 on the frozen RTL; ideal clocks
 012,8422a54,cts,6,820,-0.3,-0.3,-85.8,,,98600,14062.6,191.376x159.570,gated branches balanced by 40 buffers; macros clocked ahead of the registers; 3896 hold buffers; SLVT 0.6%
 012,bdc17e0,global_route,6,820,20.1,0.0,-80.7,0,,,,191.376x159.570,no overflow after four extra iterations; hold repair stopped after an hour
+012,a77343f,detailed_route,6,820,,,,,34219,98603,,191.376x159.570,first pass 49 min on 12 threads; stopped in the second pass; no final database

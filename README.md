@@ -16,10 +16,14 @@ tests that cover them). Run records are in `runs/`.
 
 ## Status
 
-The design is not signed off. The RTL is frozen at commit 6cc7517 (`SLOTS = 6`, outline 191.376 x
-159.570 um core, see `doc/plan.rst`, RTL freeze). The flow runs to the clock tree and global route (run
-012), and detailed routing, GDS and the first whole sign-off run follow in the same run. No figure below
-is a sign-off figure, and the figures are from the commits and runs named in each row.
+The design is not signed off. The RTL is frozen at commit 6cc7517 (`SLOTS = 6`, core 191.376 x 159.570
+um, die 195.696 x 163.890 um, see `doc/plan.rst`, RTL freeze). The flow runs through the clock tree and
+global route with no overflow (run 012). Detailed routing has not finished: its first pass left 34,219
+router violations and the run was stopped in the second pass, so there is no final database, GDS or whole
+sign-off run yet, and no figure below is a sign-off figure. The figures come from the commits and runs
+named in each row. Closed: RTL and bench (14 bench items pass), coverage (99.17% of lines, 99.33% of
+branches), CI, the floorplan, scan chains and the scan shift simulation on the placement. Open: the rows
+of `signoff/pending` (mutant bars, idle power, routing, slack) and the 850 MHz revision.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
@@ -35,17 +39,17 @@ is a sign-off figure, and the figures are from the commits and runs named in eac
 | Cells after the clock tree and repair | about 51,000 | 98,600 | run 012 |
 | Clock skew at SS after the tree (gated, ungated, macro) | reported | 87, 54, 95 ps | run 012 |
 | Static IR drop per rail (estimate) | 3% | VDD 1.55%, VSS 1.42% | run 010 |
-| SLVT share | at most 32% | 0% | run 010 |
-| `stream_issue_permille` | at least 1000 | 1000 | bench, commit c90d8d7 |
-| `cmd_to_addr_cycles` | at most `SLOTS + 8` (14) | 7 | bench, commit c90d8d7 |
-| `ring_grant_permille` | at least 1000 | 1000 | bench, commit c90d8d7 |
-| `tile_gap_cycles` | recorded | 149 | bench, commit c90d8d7 |
+| SLVT share | at most 32% | 0% placed, 0.6% after the clock tree | runs 010 and 012 |
+| `stream_issue_permille` | at least 1000 | 1000 | bench, commit 050c402 |
+| `cmd_to_addr_cycles` | at most `SLOTS + 8` (14) | 7 | bench, commit 050c402 |
+| `ring_grant_permille` | at least 1000 | 1000 | bench, commit 050c402 |
+| `tile_gap_cycles` | recorded | 149 | bench, commit 050c402 |
 | Mutants caught | 26 of 30, 14 of 20 | 25 of 30, 13 of 20 | mutants, commit 6f86daf |
 | Line and branch coverage | at least 90% each | 99.17%, 99.33% | coverage, commit 6f86daf |
 | Idle power ratio (standard cells, TT, estimate) | at most 15% | 18.89% placed, 24.83% after the clock tree (not met) | `make idle-power` on `3_place.odb` and `4_cts.odb` |
 
 Runs are listed in `runs/runs.csv` with the commit of each, and each has a record in `runs/`. The bench
-figures come from `signoff run signoff/tsu.toml --only design,bench` on commit c90d8d7, and the mutant
+figures come from `signoff run signoff/tsu.toml --only design,bench` on commit 050c402, and the mutant
 and coverage figures from `--only mutants` and `--only design,bench,coverage` on commit 6f86daf. The
 bench still gives the same four figures there.
 
