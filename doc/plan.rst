@@ -181,16 +181,25 @@ is active is not lost.
 
 The gated branches carry one gate delay more than the ungated ones, and the tree must balance the groups.
 The tree builder takes every clock gate as a sink of the trunk and builds a branch below each gate on its
-own estimate, which leaves the units behind two levels of gating (the extent engine and the descriptor
-table, behind their unit gate and the inferred gates) up to 170 ps ahead of the ungated registers. The
-clock tree stage therefore measures each top clock gate's registers after the tree is built and puts
-buffers in front of the gate until their mean arrival is within one buffer delay of the ungated
-registers' mean. Clock wires are estimated on M5, and the trunk uses a non-default rule.
+own estimate, and it matches the branches with chains of delay buffers in the trunk. That left the groups
+spread over 87 ps at SS (run 012). The deepest branch, two levels of gating below the overlap controller's
+gate, reaches about 650 ps on its own, so the tree cannot be much shorter with this gating; neither
+``-delay_buffer_derate 0`` nor ``-no_insertion_delay`` gave a shorter tree (run 013).
+
+The clock tree stage therefore balances the groups itself after the tree is built. It splits each clock's
+tree into balance points: every clock gate, the root buffer of each register tree that the builder hangs
+beside a net's clock gates, and each buffer that drives ungated registers. A point's group is the registers
+that it reaches without passing another point. Each group's mean arrival is compared with the latest
+group's, and buffers of about 25 ps go in front of a point while every group below it is early. A point
+waits until its parent has taken what it can, so that shared delay goes as near the root as possible.
+Clock wires are estimated on M5, and the trunk uses a non-default rule.
 
 The macro clock pins are taken off the clock net before clock tree synthesis, so that the tree builder
 does not give the macros a tree of their own. Afterwards each macro gets a clock buffer beside its pins,
-fed from the ungated tree where the edge arrives 40 ps ahead of the registers' tenth percentile. The
-macros are then clocked just ahead of most registers, so their 50 ps of hold at every corner is met by
+fed from the ungated tree so that the edge reaches the macro's pins within 60 ps below a target 40 ps
+ahead of the registers' tenth percentile. The buffer's own delay depends on its input slew and its load,
+so each macro is fed again from an earlier or later net of the tree for up to four rounds, and keeps the
+feed that came nearest the middle of that window. The macros are then clocked just ahead of most registers, so their 50 ps of hold at every corner is met by
 the registers' own clock-to-output, while their 218 ps read delay still reaches the registers in the
 same cycle.
 
@@ -220,6 +229,18 @@ and FF, after the tree and on the routed database. After the tree (run 012) the 
      - 92
      - 177 / 190 / 201
      - 24
+
+Scan chains
+-----------
+
+The flops become the kit's scan flops at the floorplan, and ``flow/scan_chains.py`` stitches 16 chains in
+``clk_core`` and one in ``pclk`` after global placement. No chain ends on a synchronizer's first stage.
+Within a clock, the registers of each clock gate are kept together: the groups follow each other in
+serpentine order of their centres, and the registers of a group in serpentine order of their own, before
+the sequence is cut into chains of equal length. A shift link then joins two registers of one branch of the
+tree. Stitched by location alone (run 012), 3,600 of the 6,503 scan and data endpoints under 10 ps of hold
+at SS after the tree were scan inputs, since a link between branches carries the derates of both branches'
+insertion delay against a clock-to-output with no logic; kept within a group, 89 were (run 013).
 
 Flat timing
 -----------

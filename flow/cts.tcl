@@ -8,6 +8,10 @@ set_dont_use $::env(FLOW_DONT_USE)
 source $platform/setRC.tcl
 set block [ord::get_db_block]
 
+# Keep free sites beside each cell in legalization, so that the router reaches the pins of neighbouring
+# cells on M2 without end-of-line and short markers
+set_placement_padding -global -left $::env(FLOW_DETAIL_PAD) -right $::env(FLOW_DETAIL_PAD)
+
 # Estimate clock wires on M5, whose resistance is far below the platform's default for clocks
 set_wire_rc -clock -layer M5
 
@@ -62,41 +66,75 @@ proc ungated_tree_nets {block port} {
   return $found
 }
 
-# Find the registers below a clock gate, through buffers, inverters and further gates
-proc gate_sinks {gate} {
-  set sinks {}
-  set queue [list [[$gate findITerm GCLK] getNet]]
-  while {[llength $queue]} {
-    set net [lindex $queue 0]
-    set queue [lrange $queue 1 end]
-    if {$net eq "NULL"} {
-      continue
+# Tell whether an output drives a register's clock pin
+proc drives_register {output} {
+  set net [$output getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [string match SDF* [[[$iterm getInst] getMaster] getName]]} {
+      return 1
     }
+  }
+  return 0
+}
+
+# Split a clock's tree into balance points: the clock gates, the root buffer of each register tree that
+# the builder hangs beside a net's clock gates (clkbuf_regs_*), and each buffer that drives ungated
+# registers, which could not be delayed otherwise. Each point has the registers that it reaches
+# without passing another point, and the points directly below it. The port is the root point.
+proc balance_points {block port} {
+  set ::bp_parent($port) ""
+  set ::bp_children($port) {}
+  set ::bp_sinks($port) {}
+  set ::bp_pin($port) ""
+  set queue [list [list [[$block findBTerm $port] getNet] $port]]
+  while {[llength $queue]} {
+    lassign [lindex $queue 0] net point
+    set queue [lrange $queue 1 end]
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} {
         continue
       }
       set inst [$iterm getInst]
-      set name [[$inst getMaster] getName]
-      if {[string match SDF* $name]} {
-        lappend sinks [$inst getName]/CLK
-      } elseif {[string match ICG* $name]} {
-        lappend queue [[$inst findITerm GCLK] getNet]
-      } elseif {[regexp {^(BUF|INV)} $name]} {
-        foreach output [$inst getITerms] {
-          if {[$output isOutputSignal]} {
-            lappend queue [$output getNet]
-          }
+      set name [$inst getName]
+      set master [[$inst getMaster] getName]
+      set child ""
+      if {[string match SDF* $master]} {
+        lappend ::bp_sinks($point) $name/CLK
+        continue
+      } elseif {[string match ICG* $master]} {
+        set child $name
+        set pin $name/CLK
+        set output [$inst findITerm GCLK]
+      } elseif {[regexp {^(BUF|INV)} $master]} {
+        set output [$inst findITerm Y]
+        if {[string match clkbuf_regs_* $name] || ($point eq $port && [drives_register $output])} {
+          set child $name
+          set pin $name/A
         }
+      } else {
+        continue
+      }
+      set next $point
+      if {$child ne ""} {
+        set ::bp_parent($child) $point
+        set ::bp_children($child) {}
+        set ::bp_sinks($child) {}
+        set ::bp_pin($child) $pin
+        lappend ::bp_children($point) $child
+        set next $child
+      }
+      if {[$output getNet] ne "NULL"} {
+        lappend queue [list [$output getNet] $next]
       }
     }
   }
-  return $sinks
 }
 
 # Give the mean arrival of the rising clock edge at a list of pins
 proc mean_arrival {pins} {
-  sta::worst_slack_cmd max
   set total 0.0
   foreach pin $pins {
     set total [expr {$total + [clock_rise_arrival $pin]}]
@@ -104,55 +142,104 @@ proc mean_arrival {pins} {
   return [expr {$total / [llength $pins]}]
 }
 
-# Delay the groups that the tree leaves early, by buffers in front of their top clock gates. The tree builder
-# balances each gate's branch on its own estimate, so the units behind two levels of gating come out up to
-# 170 ps ahead of the ungated registers, which shows as hold misses between units.
-set ungated_pins {}
-set top_gates {}
-foreach net [ungated_tree_nets $block clk_core] {
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set inst [$iterm getInst]
-    set name [[$inst getMaster] getName]
-    if {[string match SDF* $name]} {
-      lappend ungated_pins [$inst getName]/CLK
-    } elseif {[string match ICG* $name]} {
-      lappend top_gates $inst
+# Give the latest mean arrival of any group of registers at or below a point, or "" if it reaches none
+proc subtree_latest {point} {
+  set latest ""
+  if {[llength $::bp_sinks($point)]} {
+    set latest [mean_arrival $::bp_sinks($point)]
+  }
+  set ::bp_mean($point) $latest
+  foreach child $::bp_children($point) {
+    set below [subtree_latest $child]
+    if {$below ne "" && ($latest eq "" || $below > $latest)} {
+      set latest $below
     }
   }
+  set ::bp_latest($point) $latest
+  return $latest
 }
+
+# Balance a clock's register groups to the latest group's mean, top down. The tree builder matches the
+# gates' branches by its own estimate of each gate's insertion delay, with chains of delay buffers in the
+# trunk, and left the groups spread over 87 ps (run 012); neither -delay_buffer_derate 0 nor
+# -no_insertion_delay gave a shorter tree, since the deepest branch (two levels of gating below the overlap
+# controller's gate) already reaches 650 ps on its own. Here a point is delayed by buffers in front of it
+# while every group below it is early; a point waits until its parent has taken what it can, so that delay
+# goes as near the root as possible and is shared.
+proc balance_clock {block port step buffer_cell} {
+  balance_points $block $port
+  set inserted 0
+  for {set round 0} {$round < 6} {incr round} {
+    sta::worst_slack_cmd max
+    set target [subtree_latest $port]
+    if {$round == 0} {
+      puts [format "cts: %s, latest register group mean %.1f ps before balancing" $port $target]
+      set means {}
+      foreach point [array names ::bp_mean] {
+        if {$::bp_mean($point) ne ""} {
+          lappend means [list $point $::bp_mean($point) [llength $::bp_sinks($point)]]
+        }
+      }
+      foreach entry [lrange [lsort -real -decreasing -index 1 $means] 0 4] {
+        puts [format "cts: %s, late group %s, %d registers, mean %.1f ps" $port {*}[lrange $entry 0 0] [lindex $entry 2] [lindex $entry 1]]
+      }
+    }
+    set plan {}
+    foreach point [array names ::bp_parent] {
+      set parent $::bp_parent($point)
+      if {$parent eq "" || $::bp_latest($point) eq ""} {
+        continue
+      }
+      set count [expr {int(($target - $::bp_latest($point)) / $step)}]
+      set parent_count [expr {$parent eq $port ? 0 : int(($target - $::bp_latest($parent)) / $step)}]
+      if {$count > 0 && $parent_count == 0} {
+        lappend plan [list $point $count [expr {$target - $::bp_latest($point)}]]
+      }
+    }
+    if {![llength $plan]} {
+      break
+    }
+    foreach entry [lsort -index 0 $plan] {
+      lassign $entry point count deficit
+      set pin $::bp_pin($point)
+      lassign [[[ord::get_db_block] findITerm $pin] getAvgXY] placed x y
+      for {set i 0} {$i < $count} {incr i} {
+        insert_buffer -buffer_cell $buffer_cell -load_pins [list $pin] \
+          -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+          -buffer_name clkbal_${port}_${inserted} -net_name clkbal_net_${port}_${inserted}
+        incr inserted
+      }
+      puts [format "cts: balance round %d, %s %.1f ps early, %d buffers" $round $pin $deficit $count]
+    }
+    estimate_parasitics -placement
+  }
+  sta::worst_slack_cmd max
+  set target [subtree_latest $port]
+  set spread {}
+  foreach point [array names ::bp_mean] {
+    if {$::bp_mean($point) ne ""} {
+      lappend spread $::bp_mean($point)
+    }
+  }
+  set spread [lsort -real $spread]
+  puts [format "cts: %s, %d balance buffers, group means %.1f to %.1f ps over %d groups" \
+    $port $inserted [lindex $spread 0] [lindex $spread end] [llength $spread]]
+  array unset ::bp_parent
+  array unset ::bp_children
+  array unset ::bp_sinks
+  array unset ::bp_pin
+  array unset ::bp_mean
+  array unset ::bp_latest
+  return $inserted
+}
+
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 estimate_parasitics -placement
-set target [mean_arrival $ungated_pins]
-puts [format "cts: %d top clock gates, ungated registers' mean arrival %.1f ps" [llength $top_gates] $target]
 set step $::env(FLOW_CTS_BALANCE_STEP)
-set inserted 0
-for {set round 0} {$round < 2} {incr round} {
-  set plan {}
-  foreach gate $top_gates {
-    set sinks [gate_sinks $gate]
-    if {![llength $sinks]} continue
-    set deficit [expr {$target - [mean_arrival $sinks]}]
-    set count [expr {int($deficit / $step)}]
-    if {$count > 0} {
-      lappend plan [list $gate $count $deficit]
-    }
-  }
-  foreach entry $plan {
-    lassign $entry gate count deficit
-    lassign [[$gate findITerm CLK] getAvgXY] placed x y
-    for {set i 0} {$i < $count} {incr i} {
-      insert_buffer -buffer_cell $::env(FLOW_CTS_BALANCE_BUF) -load_pins [list [$gate getName]/CLK] \
-        -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
-        -buffer_name clkbal_${inserted} -net_name clkbal_net_${inserted}
-      incr inserted
-    }
-    puts [format "cts: balance round %d, %s %.1f ps early, %d buffers" $round [$gate getName] $deficit $count]
-  }
-  estimate_parasitics -placement
+foreach port {clk_core pclk} {
+  balance_clock $block $port $step $::env(FLOW_CTS_BALANCE_BUF)
 }
-puts "cts: $inserted balance buffers inserted"
 
 # Find when the tree's rising edge reaches every register and every net of the ungated tree
 sta::worst_slack_cmd max
@@ -169,53 +256,111 @@ puts [format "cts: register arrival %.1f to %.1f ps, tenth percentile %.1f ps, m
   [lindex $register_arrivals 0] [lindex $register_arrivals end] $early $target]
 
 # Drive each macro's clock pins from a buffer of its own beside them, fed from the nearest net of the ungated
-# tree that is reached near the target. The macros then clock ahead of most registers, so that their 50 ps of
-# hold is met by the registers' own clock-to-output, while the macros' read data still reaches the registers in time.
+# tree that is reached early enough for the macro's pins to see the edge at the target. The macros then clock
+# ahead of most registers, so that their 50 ps of hold is met by the registers' own clock-to-output, while the
+# macros' read data still reaches the registers in time. The buffer's own delay depends on its input slew and
+# the wire to the macro, so each macro is fed again from an earlier or later net until its pins arrive within
+# the window below the target.
 set taps {}
 foreach net [ungated_tree_nets $block clk_core] {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
       set arrival [clock_rise_arrival [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-      if {$arrival <= $target && $arrival >= $target - $::env(FLOW_CTS_MACRO_WINDOW)} {
-        lappend taps [list $net {*}[$iterm getAvgXY]]
-      }
+      lappend taps [list $net $arrival {*}[lrange [$iterm getAvgXY] 1 2]]
     }
   }
 }
-if {![llength $taps]} {
-  error "cts: no net of the ungated tree is reached within the macro clock window"
-}
-set macro_buffer [[ord::get_db] findMaster $::env(FLOW_CTS_MACRO_BUF)]
-set clock_pins_of {}
-foreach iterm $macro_pins {
-  dict lappend clock_pins_of [$iterm getInst] $iterm
-}
-set index 0
-dict for {inst iterms} $clock_pins_of {
-  lassign [[lindex $iterms 0] getAvgXY] placed x y
+proc nearest_tap {taps x y low high} {
   set best ""
   set best_distance 0
   foreach tap $taps {
-    lassign $tap net placed leaf_x leaf_y
+    lassign $tap net arrival leaf_x leaf_y
+    if {$arrival > $high || $arrival < $low} {
+      continue
+    }
     set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
     if {$best eq "" || $distance < $best_distance} {
       set best $net
       set best_distance $distance
     }
   }
+  return $best
+}
+set macro_buffer [[ord::get_db] findMaster $::env(FLOW_CTS_MACRO_BUF)]
+set window $::env(FLOW_CTS_MACRO_WINDOW)
+set clock_pins_of {}
+foreach iterm $macro_pins {
+  dict lappend clock_pins_of [$iterm getInst] $iterm
+}
+set macro_buffers {}
+set index 0
+dict for {inst iterms} $clock_pins_of {
+  lassign [[lindex $iterms 0] getAvgXY] placed x y
   set buffer [odb::dbInst_create $block $macro_buffer clkbuf_macro_$index]
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
   set net [odb::dbNet_create $block clk_macro_$index]
   $net setSigType CLOCK
-  [$buffer findITerm A] connect $best
   [$buffer findITerm Y] connect $net
   foreach iterm $iterms {
     $iterm connect $net
   }
+  # Start from an estimate of the buffer's delay into the macro's clock pins
+  lappend macro_buffers [list $buffer [lindex $iterms 0] $x $y [expr {$target - 60.0}]]
   incr index
 }
-puts "cts: $index macro clock buffers fed from [llength $taps] nets of the ungated tree"
+set centre [expr {$target - $window / 2.0}]
+array set best_tap {}
+for {set round 0} {$round < 4} {incr round} {
+  set next {}
+  foreach entry $macro_buffers {
+    lassign $entry buffer pin x y feed
+    set tap [nearest_tap $taps $x $y [expr {$feed - $window}] $feed]
+    if {$tap eq ""} {
+      error "cts: no net of the ungated tree is reached between [format %.1f [expr {$feed - $window}]] and [format %.1f $feed] ps"
+    }
+    set input [$buffer findITerm A]
+    if {[$input getNet] ne "NULL"} {
+      $input disconnect
+    }
+    $input connect $tap
+    lappend next [list $buffer $pin $x $y $feed $tap]
+  }
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  set macro_buffers {}
+  set misses 0
+  foreach entry $next {
+    lassign $entry buffer pin x y feed tap
+    set arrival [clock_rise_arrival [[$pin getInst] getName]/[[$pin getMTerm] getName]]
+    set name [$buffer getName]
+    if {![info exists best_tap($name)] || abs($arrival - $centre) < abs([lindex $best_tap($name) 1] - $centre)} {
+      set best_tap($name) [list $tap $arrival]
+    }
+    if {$arrival > $target || $arrival < $target - $window} {
+      incr misses
+      set feed [expr {$feed - ($arrival - $centre)}]
+    }
+    lappend macro_buffers [list $buffer $pin $x $y $feed]
+  }
+  puts [format "cts: macro round %d, %d macros outside %.1f to %.1f ps" $round $misses [expr {$target - $window}] $target]
+  if {!$misses} {
+    break
+  }
+}
+
+# Keep for each macro the feed that came nearest the middle of the window
+set arrivals {}
+foreach entry $macro_buffers {
+  set buffer [lindex $entry 0]
+  set input [$buffer findITerm A]
+  $input disconnect
+  $input connect [lindex $best_tap([$buffer getName]) 0]
+  lappend arrivals [lindex $best_tap([$buffer getName]) 1]
+}
+set arrivals [lsort -real $arrivals]
+puts [format "cts: macro clock pins %.1f to %.1f ps, target %.1f ps" [lindex $arrivals 0] [lindex $arrivals end] $target]
+puts "cts: $index macro clock buffers fed from the ungated tree"
 estimate_parasitics -placement
 repair_clock_nets
 

@@ -24,6 +24,7 @@ export FLOW_SLOTS := $(SLOTS)
 export FLOW_THREADS
 export FLOW_SDC := sdc/tsu_flow.sdc
 export FLOW_DONT_USE
+export FLOW_DETAIL_PAD := $(DETAIL_PAD_SITES)
 export TSU_CORE_PERIOD_PS := $(CLOCK_PERIOD_PS)
 
 # Run a tool into its log, printing the lines that report progress
@@ -87,14 +88,21 @@ $(FLOW_DIR)/2_floorplan.odb: $(FLOW_DIR)/2_floorplan.stamp
 
 # Global placement, scan chains by location, and the landing checks
 $(FLOW_DIR)/3_global.stamp: $(FLOW_DIR)/2_floorplan.odb FORCE
-	@$(FLOW_STAMP) $@ $< flow/common.tcl flow/global_place.tcl flow/scan_chains.py flow/checks.tcl sdc/tsu_common.sdc sdc/tsu_flow.sdc -- \
-	  $(PLACE_DENSITY) $(CELL_PAD_SITES) $(CORE_CHAINS) $(SCAN_STRIP_UM) "$(FLOW_DONT_USE)" $(CLOCK_PERIOD_PS)
+	@$(FLOW_STAMP) $@ $< flow/common.tcl flow/global_place.tcl sdc/tsu_common.sdc sdc/tsu_flow.sdc -- \
+	  $(PLACE_DENSITY) $(CELL_PAD_SITES) "$(FLOW_DONT_USE)" $(CLOCK_PERIOD_PS)
 
-$(FLOW_DIR)/3_2_scan.odb: $(FLOW_DIR)/3_global.stamp
+$(FLOW_DIR)/3_1_global_place.odb: $(FLOW_DIR)/3_global.stamp
 	@echo "flow: global placement"
 	$(call flow_run,FLOW_PLACE_DENSITY=$(PLACE_DENSITY) FLOW_CELL_PAD=$(CELL_PAD_SITES) \
 	  $(FLOW_OPENROAD) flow/global_place.tcl,$(FLOW_LOG)/3_1_global_place.log,^global_place:|GPL-0(00[0-9]|10[0-9])|worst slack|tns)
 	$(call flow_no_sta_warnings,$(FLOW_LOG)/3_1_global_place.log)
+
+# The scan stage restarts from the global placement when only the stitching or the checks change
+$(FLOW_DIR)/3_scan.stamp: $(FLOW_DIR)/3_1_global_place.odb FORCE
+	@$(FLOW_STAMP) $@ $< flow/common.tcl flow/scan_chains.py flow/checks.tcl sdc/tsu_common.sdc sdc/tsu_flow.sdc -- \
+	  $(CORE_CHAINS) $(SCAN_STRIP_UM)
+
+$(FLOW_DIR)/3_2_scan.odb: $(FLOW_DIR)/3_scan.stamp
 	$(call flow_run,FLOW_CORE_CHAINS=$(CORE_CHAINS) FLOW_SCAN_STRIP=$(SCAN_STRIP_UM) \
 	  $(FLOW_PYTHON) flow/scan_chains.py $(FLOW_DIR)/3_1_global_place.odb $(FLOW_DIR)/3_2_scan.tmp.odb $(FLOW_DIR)/3_scan_chains.rpt \
 	 ,$(FLOW_LOG)/3_2_scan.log,^scan_chains:)
@@ -105,7 +113,7 @@ $(FLOW_DIR)/3_2_scan.odb: $(FLOW_DIR)/3_global.stamp
 # Repair, legalization and timing repair
 $(FLOW_DIR)/3_place.stamp: $(FLOW_DIR)/3_2_scan.odb FORCE
 	@$(FLOW_STAMP) $@ $< flow/common.tcl flow/place.tcl flow/picture.tcl flow/report.tcl sdc/tsu_common.sdc sdc/tsu_flow.sdc -- \
-	  "$(FLOW_DONT_USE)" $(CLOCK_PERIOD_PS) $(ECO_PERIOD_PS) $(SETUP_MARGIN_PS) $(REPAIR_PASSES)
+	  "$(FLOW_DONT_USE)" $(CLOCK_PERIOD_PS) $(ECO_PERIOD_PS) $(SETUP_MARGIN_PS) $(REPAIR_PASSES) $(DETAIL_PAD_SITES)
 
 $(FLOW_DIR)/3_place.odb: $(FLOW_DIR)/3_place.stamp
 	@echo "flow: repair and detailed placement"
@@ -140,7 +148,7 @@ $(FLOW_DIR)/3_irdrop.rpt: $(FLOW_DIR)/3_irdrop.stamp
 $(FLOW_DIR)/4_cts.stamp: $(FLOW_DIR)/3_place.odb FORCE
 	@$(FLOW_STAMP) $@ $< flow/common.tcl flow/clock_arrival.tcl flow/cts.tcl sdc/tsu_common.sdc sdc/tsu_flow.sdc -- \
 	  "$(FLOW_DONT_USE)" $(CLOCK_PERIOD_PS) $(SETUP_MARGIN_PS) $(HOLD_MARGIN_PS) $(REPAIR_PASSES) "$(REPAIR_CORNERS)" \
-	  $(CTS_ROOT_BUF) $(CTS_MACRO_BUF) $(CTS_MACRO_LEAD_PS) $(CTS_MACRO_WINDOW_PS) $(CTS_BALANCE_BUF) $(CTS_BALANCE_STEP_PS) "$(CTS_BUFFERS)" $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER)
+	  $(CTS_ROOT_BUF) $(CTS_MACRO_BUF) $(CTS_MACRO_LEAD_PS) $(CTS_MACRO_WINDOW_PS) $(CTS_BALANCE_BUF) $(CTS_BALANCE_STEP_PS) "$(CTS_BUFFERS)" $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER) $(DETAIL_PAD_SITES)
 
 $(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/4_cts.stamp
 	@echo "flow: clock tree"
@@ -166,12 +174,12 @@ $(FLOW_DIR)/4_cts_820.summary: $(FLOW_DIR)/4_cts.odb flow/report.tcl
 $(FLOW_DIR)/5_1_groute.stamp: $(FLOW_DIR)/4_cts.odb FORCE
 	@$(FLOW_STAMP) $@ $< flow/common.tcl flow/route_global.tcl sdc/tsu_common.sdc sdc/tsu_flow.sdc -- \
 	  "$(FLOW_DONT_USE)" $(CLOCK_PERIOD_PS) $(SETUP_MARGIN_PS) $(HOLD_MARGIN_PS) $(REPAIR_PASSES) "$(REPAIR_CORNERS)" \
-	  $(ROUTE_TOP_LAYER) $(ROUTE_ADJUSTMENT) $(ROUTE_HOLD_REPAIR)
+	  $(ROUTE_TOP_LAYER) "$(ROUTE_ADJUSTMENTS)" $(ROUTE_HOLD_REPAIR) $(DETAIL_PAD_SITES)
 
 $(FLOW_DIR)/5_1_groute.odb: $(FLOW_DIR)/5_1_groute.stamp
 	@echo "flow: global route"
 	$(call flow_run,FLOW_CORNERS="$(REPAIR_CORNERS)" FLOW_SETUP_MARGIN=$(SETUP_MARGIN_PS) FLOW_HOLD_MARGIN=$(HOLD_MARGIN_PS) \
-	  FLOW_REPAIR_PASSES=$(REPAIR_PASSES) FLOW_ROUTE_TOP=$(ROUTE_TOP_LAYER) FLOW_ROUTE_ADJUSTMENT=$(ROUTE_ADJUSTMENT) FLOW_ROUTE_HOLD_REPAIR=$(ROUTE_HOLD_REPAIR) \
+	  FLOW_REPAIR_PASSES=$(REPAIR_PASSES) FLOW_ROUTE_TOP=$(ROUTE_TOP_LAYER) FLOW_ROUTE_ADJUSTMENTS="$(ROUTE_ADJUSTMENTS)" FLOW_ROUTE_HOLD_REPAIR=$(ROUTE_HOLD_REPAIR) \
 	  $(FLOW_OPENROAD) flow/route_global.tcl,$(FLOW_LOG)/5_1_groute.log,^route_global:|GRT-0(096|101|102|103|111|116|118)|[Oo]verflow|RSZ-00(3[4-9]|4[0-9]|6[0-9]))
 	$(call flow_no_sta_warnings,$(FLOW_LOG)/5_1_groute.log)
 

@@ -7,6 +7,10 @@ set_dont_use $::env(FLOW_DONT_USE)
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
 
+# Keep free sites beside each cell in legalization, so that the router reaches the pins of neighbouring
+# cells on M2 without end-of-line and short markers
+set_placement_padding -global -left $::env(FLOW_DETAIL_PAD) -right $::env(FLOW_DETAIL_PAD)
+
 # Split the tie cells, then repair slew, capacitance and fanout
 repair_tie_fanout TIELOx1_ASAP7_75t_L/L
 repair_tie_fanout TIEHIx1_ASAP7_75t_L/H

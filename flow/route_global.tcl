@@ -8,10 +8,17 @@ set_dont_use $::env(FLOW_DONT_USE)
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
 
+# Keep free sites beside each cell in legalization, so that the router reaches the pins of neighbouring
+# cells on M2 without end-of-line and short markers
+set_placement_padding -global -left $::env(FLOW_DETAIL_PAD) -right $::env(FLOW_DETAIL_PAD)
+
 # Route signals from M2 to M7 and clocks from M4, M1 is for pin access only
 set top $::env(FLOW_ROUTE_TOP)
 set_routing_layers -signal M2-$top -clock M4-$top
-set_global_routing_layer_adjustment M2-$top $::env(FLOW_ROUTE_ADJUSTMENT)
+foreach entry $::env(FLOW_ROUTE_ADJUSTMENTS) {
+  lassign [split $entry :] layer adjustment
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 pin_access
 global_route -congestion_report_file $out/5_1_congestion.rpt -verbose
 

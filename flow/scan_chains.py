@@ -78,6 +78,29 @@ def serpentine(insts):
     return sorted(insts, key=key)
 
 
+def by_clock_group(insts):
+    # Keep each clock gate's registers together on a chain, so that a shift link joins two registers of
+    # one branch of the tree. A link between branches carries the derates of both branches' insertion delay
+    # against a clock-to-output with no logic, and fails hold. Groups follow each other in serpentine order
+    # of their centres, and the registers of a group in serpentine order of their own.
+    groups = {}
+    for inst in insts:
+        groups.setdefault(inst.findITerm("CLK").getNet().getName(), []).append(inst)
+    band_height = 4 * strip
+
+    def centre_key(name):
+        members = groups[name]
+        x = sum(inst.getLocation()[0] for inst in members) / len(members)
+        y = sum(inst.getLocation()[1] for inst in members) / len(members)
+        band = int(y // band_height)
+        return (band, x if band % 2 == 0 else -x, name)
+    ordered = []
+    for name in sorted(groups, key=centre_key):
+        ordered.extend(serpentine(groups[name]))
+    print(f"scan_chains: {len(insts)} flops in {len(groups)} clock groups")
+    return ordered
+
+
 def feeds_only_a_flop(inst):
     # A synchronizer's first stage feeds only the second stage, so no chain may end there
     net = inst.findITerm("QN").getNet()
@@ -97,7 +120,7 @@ def split(flops, count):
     return chains
 
 
-chains = split(serpentine(domains["clk_core"]), core_chains) + [serpentine(domains["pclk"])]
+chains = split(by_clock_group(domains["clk_core"]), core_chains) + [by_clock_group(domains["pclk"])]
 report = open(report_path, "w")
 report.write("chain clock length first last\n")
 for number, chain in enumerate(chains):

@@ -35,6 +35,8 @@ MACRO_M5_PITCH_UM ?= 2.16
 # Placement
 PLACE_DENSITY ?= 0.60
 CELL_PAD_SITES ?= 1
+# Free sites kept beside each cell in legalization, from placement on
+DETAIL_PAD_SITES ?= 1
 CORE_CHAINS ?= 16
 SCAN_STRIP_UM ?= 10.8
 FLOW_DONT_USE ?= *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* *_ASAP7_75t_R
@@ -56,7 +58,9 @@ CTS_CLUSTER_DIAMETER ?= 40
 
 # Routing
 ROUTE_TOP_LAYER ?= M7
-ROUTE_ADJUSTMENT ?= 0.25
+# Global route capacity held back per layer. M2 and M3 keep more for the detailed router's pin access, since
+# the first detailed route of run 012 left most of its markers there
+ROUTE_ADJUSTMENTS ?= M2:0.5 M3:0.4 M4:0.25 M5:0.25 M6:0.25 M7:0.25
 ROUTE_HOLD_REPAIR ?= 0
 DROUTE_ITERATIONS ?= 64
 FILL_CELLS ?= $(foreach flavour,L SL R,FILLER_ASAP7_75t_$(flavour) FILLERxp5_ASAP7_75t_$(flavour))
