@@ -238,9 +238,9 @@ The flops become the kit's scan flops at the floorplan, and ``flow/scan_chains.p
 Within a clock, the registers of each clock gate are kept together: the groups follow each other in
 serpentine order of their centres, and the registers of a group in serpentine order of their own, before
 the sequence is cut into chains of equal length. A shift link then joins two registers of one branch of the
-tree. Stitched by location alone (run 012), 3,600 of the 6,503 scan and data endpoints under 10 ps of hold
-at SS after the tree were scan inputs, since a link between branches carries the derates of both branches'
-insertion delay against a clock-to-output with no logic; kept within a group, 89 were (run 013).
+tree. Stitched by location alone (run 012), 3,600 of the 6,503 endpoints under 10 ps of hold at SS on the
+tree before repair were scan inputs, since a link between branches carries the derates of both branches'
+insertion delay against a clock-to-output with no logic. Kept within a group, 24 of 2,763 were (run 013).
 
 Flat timing
 -----------

@@ -217,9 +217,9 @@ $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.odb
 	  --lef-files $(FLOW_PLATFORM)/lef/asap7_tech_1x_201209.lef $(foreach flavour,L SL R,$(FLOW_PLATFORM)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
 	  $(FLOW_PLATFORM)/lef/fakeregfile_128x64.lef $(FLOW_PLATFORM)/lef/fakeram_256x64.lef
 	set -o pipefail; GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$(FLOW_TOP) -rd in_def=$(FLOW_DIR)/6_final.def \
-	  -rd in_files="$(GDS_CELLS)" -rd seal_file="" -rd out_file=$@.tmp -rd tech_file=$(FLOW_DIR)/klayout.lyt -rd layer_map="" \
+	  -rd in_files="$(GDS_CELLS)" -rd seal_file="" -rd out_file=$(FLOW_DIR)/6_final.tmp.gds -rd tech_file=$(FLOW_DIR)/klayout.lyt -rd layer_map="" \
 	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(FLOW_LOG)/6_5_gds.log | { grep -E 'ERROR|Error|WARN' || true; }
-	mv $@.tmp $@
+	mv $(FLOW_DIR)/6_final.tmp.gds $@
 
 # Bump feed points for sign-off, generated from the drop analysis and committed
 $(FLOW_DIR)/tsu_bumps.toml: $(FLOW_DIR)/3_irdrop.rpt scripts/bump_sources.py

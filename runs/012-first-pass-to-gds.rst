@@ -51,7 +51,9 @@ The insertion delay is still about 720 ps at SS, 17 stages of it delay buffers t
 the root to match the gates' branches. With 5% derates early and late, every hold check between two
 branches carries about 70 ps of pessimism, and the port inputs, whose minimum delay counts from the mean
 arrival, carry it as well. Hold repair after the tree therefore still found 13,522 endpoints at SS and FF
-with its 10 ps margin, and inserted 3,896 hold buffers; the design grew from 77,609 to 98,600 cells
+with its 10 ps margin. Its summary line (RSZ-0032) says 3,896 hold buffers, but the database of this run's
+global route holds 17,450 instances named ``hold*``, counted by name in a later session; the design grew
+from 77,609 to 98,600 cells
 (``4_cts_820.summary``)::
 
    cts: worst slack -0.5 ps, tns -0.8 ps, hold -97.3 ps

@@ -28,6 +28,12 @@ run,commit,stage,slots,clock_mhz,wns_ps,tns_ps,hold_ps,overflow,drc,instances,ce
 010,1224ed6,global_route,6,820,-21.2,-137.2,,0,,77609,12091.6,191.376x159.570,no overflow; M5 straps every 5.4 um
 010,1224ed6,irdrop,6,820,,,,,,77609,12091.6,191.376x159.570,VDD 1.55% VSS 1.42% at TT
 012,6cc7517,place,6,820,17.2,0.0,10.6,,,77609,12091.6,191.376x159.570,rebuild of run 010 on the frozen RTL; ideal clocks
-012,8422a54,cts,6,820,-0.3,-0.3,-85.8,,,98600,14062.6,191.376x159.570,gated branches balanced by 40 buffers; macros clocked ahead of the registers; 3896 hold buffers; SLVT 0.6%
+012,8422a54,cts,6,820,-0.3,-0.3,-85.8,,,98600,14062.6,191.376x159.570,gated branches balanced by 40 buffers; macros clocked ahead of the registers; 17450 hold buffers by name (the RSZ-0032 line says 3896); SLVT 0.6%
 012,bdc17e0,global_route,6,820,20.1,0.0,-80.7,0,,,,191.376x159.570,no overflow after four extra iterations; hold repair stopped after an hour
 012,a77343f,detailed_route,6,820,,,,,34219,98603,,191.376x159.570,first pass 49 min on 12 threads; stopped in the second pass; no final database
+013,8e425e3,place,6,820,21.5,0.0,10.0,,,77610,12090.6,191.376x159.570,chains by clock group and one free site beside each cell; global placement of run 012 kept
+013,8e425e3,place,6,850,-21.5,-390.5,10.0,,,77610,12090.6,191.376x159.570,same database at 1176.5 ps; 122 endpoints under 43 ps
+013,8e425e3,cts,6,820,-2.7,-2.7,-36.9,,,91701,13570.9,191.376x159.570,groups balanced top down by 437 buffers; 10150 hold buffers by name; SLVT 0.6%
+013,8e425e3,global_route,6,820,15.8,0.0,-45.7,0,,,,191.376x159.570,M2 0.5 and M3 0.4 adjustments; no overflow after six extra iterations
+013,8e425e3,detailed_route,6,820,,,,,0,,,191.376x159.570,eight passes in 2 h 52 min on 14 threads; 0 antenna violations
+013,8e425e3,signoff,6,820,-20.3,,-35.1,,17502,91710,,191.376x159.570,make signoff whole: FAIL (structure crossings drc clocks electrical record; open mutants slack); lvs and ir pass; idle power 24.76%

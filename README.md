@@ -17,13 +17,15 @@ tests that cover them). Run records are in `runs/`.
 ## Status
 
 The design is not signed off. The RTL is frozen at commit 6cc7517 (`SLOTS = 6`, core 191.376 x 159.570
-um, die 195.696 x 163.890 um, see `doc/plan.rst`, RTL freeze). The flow runs through the clock tree and
-global route with no overflow (run 012). Detailed routing has not finished: its first pass left 34,219
-router violations and the run was stopped in the second pass, so there is no final database, GDS or whole
-sign-off run yet, and no figure below is a sign-off figure. The figures come from the commits and runs
-named in each row. Closed: RTL and bench (14 bench items pass), coverage (99.17% of lines, 99.33% of
-branches), CI, the floorplan, scan chains and the scan shift simulation on the placement. Open: the rows
-of `signoff/pending` (mutant bars, idle power, routing, slack) and the 850 MHz revision.
+um, die 195.696 x 163.890 um, see `doc/plan.rst`, RTL freeze). Run 013 (flow scripts of commit 8e425e3)
+took the design to a routed database with no router or antenna violations and a GDS, and `make signoff`
+ran whole on it: SIGNOFF FAIL, with 20 checks passed (lvs, ir, gatesim, equiv, rtl, power and the rest),
+failed structure, crossings, routing (a stale pending row, now removed), drc, clocks, electrical and
+record, and open mutants and slack. Each miss stands in `signoff/pending` with its figure. Closed: RTL and
+bench (14 items), coverage, CI, floorplan, scan chains and the scan shift simulation on the routed
+database, LVS and static drop. Open: the pending rows and the 850 MHz revision.
+
+![Routed layout, run 013](runs/013-routed.png)
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
@@ -46,7 +48,13 @@ of `signoff/pending` (mutant bars, idle power, routing, slack) and the 850 MHz r
 | `tile_gap_cycles` | recorded | 149 | bench, commit 050c402 |
 | Mutants caught | 26 of 30, 14 of 20 | 25 of 30, 13 of 20 | mutants, commit 6f86daf |
 | Line and branch coverage | at least 90% each | 99.17%, 99.33% | coverage, commit 6f86daf |
-| Idle power ratio (standard cells, TT, estimate) | at most 15% | 18.89% placed, 24.83% after the clock tree (not met) | `make idle-power` on `3_place.odb` and `4_cts.odb` |
+| Idle power ratio (standard cells, TT) | at most 15% | 24.76% on the routed database (not met) | run 013, `make signoff` own checks |
+| Cells after the clock tree and repair, run 013 | about 51,000 | 91,701 (10,150 hold buffers) | run 013 |
+| Detailed route violations | 0 | 0 after eight passes, 0 antenna | run 013 |
+| Sign-off setup WNS at SS, 820 MHz | 0 | -20.3 ps, 3 endpoints | run 013, signoff |
+| Sign-off hold at SS, TT, FF | 0 | -26.5, -29.3, -35.1 ps (26, 49, 132 endpoints) | run 013, signoff |
+| DRC (KLayout deck) | 0 | 17,219 V6 spacing, 283 M6 width in grid vias | run 013, signoff |
+| SLVT share | at most 32% | 0.72% routed | run 013, own checks |
 
 Runs are listed in `runs/runs.csv` with the commit of each, and each has a record in `runs/`. The bench
 figures come from `signoff run signoff/tsu.toml --only design,bench` on commit 050c402, and the mutant
