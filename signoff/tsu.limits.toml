@@ -97,9 +97,10 @@ load_ff = 10
 figure = "bench_stream_issue_permille"
 min = 1000
 
+# Slot count plus eight cycles, at SLOTS = 6
 [[goal]]
 figure = "bench_cmd_to_addr_cycles"
-max = 16
+max = 14
 
 [[goal]]
 figure = "bench_ring_grant_permille"
@@ -108,3 +109,9 @@ min = 1000
 # Recorded, with its bound in the specification
 [[goal]]
 figure = "bench_tile_gap_cycles"
+
+# Outline fixed at RTL freeze: 53% starting utilization at 1.2 to 1, die 195.696 x 163.890 um
+[[goal]]
+figure = "die_area_um2"
+min = 32072
+max = 32073
