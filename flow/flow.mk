@@ -67,8 +67,9 @@ $(FLOW_DIR)/1_synth.v: $(FLOW_DIR)/1_synth.stamp $(FLOW_LIB)/.unpacked | $(FLOW_
 	@tail -3 $(FLOW_DIR)/1_synth_area.rpt
 
 # Floorplan: outline and scan flops, macros, pins, taps and grid
+PIN_ORDER := flow/tsu_pin_order.csv
 $(FLOW_DIR)/2_floorplan.stamp: $(FLOW_DIR)/1_synth.v FORCE
-	@$(FLOW_STAMP) $@ $< flow/common.tcl flow/floorplan.tcl flow/macros.py flow/pins.py flow/power.tcl sdc/tsu_common.sdc sdc/tsu_flow.sdc -- \
+	@$(FLOW_STAMP) $@ $< flow/common.tcl flow/floorplan.tcl flow/macros.py flow/pins.py $(PIN_ORDER) flow/power.tcl sdc/tsu_common.sdc sdc/tsu_flow.sdc -- \
 	  $(FLOORPLAN_UTILIZATION) $(FLOORPLAN_ASPECT) $(WEST_BAND_UM) $(GROUP_GAP_UM) $(PIN_CHANNEL_UM) $(STREET_UM) $(MACRO_HALO_UM) \
 	  $(PIN_MOUTH_UM) $(PIN_LAYER_WEST) $(PIN_LAYER_NORTH) $(PIN_LAYER_SOUTH) $(MESH_PITCH_UM) $(M5_PITCH_UM) $(MACRO_M5_PITCH_UM)
 
@@ -265,3 +266,4 @@ floorplan-check-fault: $(FLOORPLAN_CHECK_DB)
 	@grep -q '^floorplan_check: FAIL ring row' build/flow-scratch/damaged.log && grep -q '^floorplan_check: FAIL west pins' build/flow-scratch/damaged.log \
 	  || { echo "floorplan-check-fault: the check failed, but not on the turned macro and the moved pin"; exit 1; }
 	@echo "floorplan-check-fault: the check failed on the damaged database, as it must"
+
