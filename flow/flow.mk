@@ -39,7 +39,7 @@ define flow_no_sta_warnings
 	  echo "flow: timing warnings in $(1)"; exit 1; fi
 endef
 
-.PHONY: flow flow-synth flow-floorplan flow-place flow-groute flow-ir flow-cts flow-route flow-final flow-ci bumps bumps-check flow-report floorplan-check floorplan-check-fault FORCE
+.PHONY: flow flow-synth flow-floorplan flow-place flow-groute flow-ir flow-cts flow-route flow-final flow-ci bumps bumps-check flow-report floorplan-check floorplan-check-fault pin-order-check FORCE
 FORCE:
 
 $(FLOW_DIR) $(FLOW_LOG):
@@ -267,3 +267,12 @@ floorplan-check-fault: $(FLOORPLAN_CHECK_DB)
 	  || { echo "floorplan-check-fault: the check failed, but not on the turned macro and the moved pin"; exit 1; }
 	@echo "floorplan-check-fault: the check failed on the damaged database, as it must"
 
+# Pin order of a database against the committed one. The database is read as it stands, never rebuilt here.
+PIN_ORDER_DB ?= $(FLOW_DIR)/6_final.odb
+PIN_ORDER_OUT := build/pin-order/$(subst /,-,$(PIN_ORDER_DB:.odb=)).csv
+pin-order-check:
+	@mkdir -p $(dir $(PIN_ORDER_OUT))
+	$(FLOW_PYTHON) scripts/pin_order.py $(PIN_ORDER_DB) $(PIN_ORDER_OUT)
+	@diff -u $(PIN_ORDER) $(PIN_ORDER_OUT) > $(PIN_ORDER_OUT).diff \
+	  || { head -40 $(PIN_ORDER_OUT).diff; echo "pin-order-check: FAIL $(PIN_ORDER_DB) differs from $(PIN_ORDER), see $(PIN_ORDER_OUT).diff"; exit 1; }
+	@echo "pin-order-check: PASS $(PIN_ORDER_DB) gives $(PIN_ORDER) exactly"
