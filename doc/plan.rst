@@ -268,6 +268,22 @@ buffers as two columns of two, the west column mirrored, around one channel that
 controller. The generators sit in the north band under the ``as_*`` pins, and the command logic, extent
 engine, descriptor table and APB bridge in the south band over their pins.
 
+Pin order
+~~~~~~~~~
+
+The block's pin order is committed as ``flow/tsu_pin_order.csv``, and it is the file that chip integration
+receives. Each port bit has one row with its edge, layer, centre along the edge, pin box in um from the
+die's lower-left corner, and index along the edge. The array ports are on M4 on the west edge, lane 0 at
+the north end with each lane's bits together. The address streams are on M5 on the north edge in slot
+order from west to east, and the command, done, clock, reset, test and APB pins are on M5 on the south
+edge. Pins stand on every fifth M4 track or every sixteenth M5 track, with six such steps between groups.
+
+The floorplan stage places exactly the pins of the file. It stops on a port that has no row, a row that
+names no port, and a box that is off its edge or off its layer's tracks. The pins are frozen for the
+850 MHz revision, so ``make pin-order-check`` writes the file again from a database (``PIN_ORDER_DB``,
+the final one by default) and fails on any difference. To move pins, you change the rules in
+``scripts/pin_order.py`` and write the file again with its ``--plan`` mode, as the file's title says.
+
 Power
 -----
 
