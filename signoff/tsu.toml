@@ -46,15 +46,28 @@ modes = ["shift", "capture"]
 reason = "test_mode bypasses both reset synchronizers; the tester holds the resets static around each capture"
 
 # APB request and acknowledge handshake
+# Registers by their netlist names, which synthesis takes from the top-level nets (u_apb.req is req_reg,
+# u_regs.rdata_hold is ack_rdata[*]_reg)
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_apb.req", "u_regs.ack", "rst_n"]
+from = ["req_reg", "ack_reg", "u_core_reset_sync.reset_out_reg"]
 reason = "four-phase request and acknowledge levels, and the core's synchronized reset into pclk"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_apb.req_write", "u_apb.req_addr", "u_apb.req_wdata", "u_apb.req_strb", "u_regs.rdata_hold"]
+from = ["req_write_reg", "req_addr[*]_reg", "req_wdata[*]_reg", "req_strb[*]_reg", "ack_rdata[*]_reg"]
 reason = "held stable from before the request rises until the acknowledge has fallen"
+
+# Ports that the interface specification leaves constant or unread
+[[allow]]
+what = "constant_output"
+names = ["done_data[15]", "done_data[14]", "done_data[13]", "done_data[12]", "done_data[11]", "done_data[10]", "done_data[9]", "done_data[8]"]
+reason = "the upper byte of the done status is zero, since done_data is {8'h00, TAG} (TSU interface specification, section Done status)"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[1]", "apb_paddr[0]"]
+reason = "registers are 32 bits wide at word addresses, and bits 1:0 of the byte address are ignored (TSU interface specification, sections Ports and Registers)"
 
 # Scan ports and the clock gates' test enables are joined after synthesis
 [[inserted]]
