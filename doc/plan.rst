@@ -286,3 +286,41 @@ macros' Liberty areas. Once the flops are scan flops and ABC's buffers are remov
 191.376 x 159.570 um (30,537.9 um2) and die 195.696 x 163.890 um (32,072.6 um2). These figures come from
 ``make flow-place`` on that RTL (run 012 in ``runs/``). A later change to the RTL needs a reason from a
 report, a review row or a failing test, and is recorded with it.
+
+Changes after freeze
+~~~~~~~~~~~~~~~~~~~~
+
+Each change below names the report figure that allowed it. None of them changes a latency, an order or
+any other behaviour that the interface specification states, and every bench test gives the same output
+before and after.
+
+**Lane queue clock gating.** The idle-power ratio on the routed database of run 013 was 24.76% against the
+specification's 15% (pending row ``idle-power``). Most of the ungated clock went to about 470 lane queue
+registers of ``u_xbar_wr`` and ``u_xbar_rd`` that were loaded in every cycle, which the tree also had to
+delay with a chain of buffers to match the gated branches. The queue heads of both crossbars now load only
+on a pop or on a push into an empty queue, and the write crossbar's ordering flags only on a push into
+their entry or a pop on any lane. Synthesis therefore gates their clock. The own lane's ordering flags are
+never set and are no longer read, so synthesis removes them. Only the valid, pointer and ready registers
+of the queues, the registered row ends and the slot error flags stay on the ungated clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Synthesized netlist
+     - Frozen RTL
+     - After the change
+   * - Flops clocked straight by ``clk_core``, ``u_xbar_rd``
+     - 120
+     - 48
+   * - Flops clocked straight by ``clk_core``, ``u_xbar_wr``
+     - 352
+     - 40
+   * - Flops clocked straight by ``clk_core``, whole block
+     - 538
+     - 154
+   * - Cells
+     - 79,123
+     - 78,221
+   * - Area (um2, macros included)
+     - 15,392.4
+     - 15,292.3

@@ -53,6 +53,7 @@ module tsu_xbar_rd #(
   logic [LANES-1:0]                             drop;
 
   logic [LANES-1:0]                             head_valid;
+  logic [LANES-1:0]                             head_load;
   logic [LANES-1:0][3:0]                        head_slot;
   logic [LANES-1:0][6:0]                        head_word;
   logic [LANES-1:0][SLOTS-1:0]                  head_target;
@@ -93,10 +94,6 @@ module tsu_xbar_rd #(
     logic                    in_error;
     logic [SLOTS-1:0]        in_target;
     logic                    stay_valid;
-    logic [3:0]              stay_slot;
-    logic [6:0]              stay_word;
-    logic [SLOTS-1:0]        stay_target;
-    logic                    stay_error;
     logic                    advance_valid;
     logic [3:0]              advance_slot;
     logic [6:0]              advance_word;
@@ -131,16 +128,8 @@ module tsu_xbar_rd #(
     // its own register and the pop selects between the two at the end
     always_comb begin
       stay_valid = entry_valid[lane][read_pointer[lane]];
-      stay_slot = entry_slot[lane][read_pointer[lane]];
-      stay_word = entry_word[lane][read_pointer[lane]];
-      stay_target = entry_target[lane][read_pointer[lane]];
-      stay_error = entry_error[lane][read_pointer[lane]];
       if (push[lane] && write_pointer[lane] == read_pointer[lane]) begin
         stay_valid = 1'b1;
-        stay_slot = in_slot;
-        stay_word = in_word;
-        stay_target = in_target;
-        stay_error = in_error;
       end
       advance_valid = entry_valid[lane][next_pointer];
       advance_slot = entry_slot[lane][next_pointer];
@@ -164,11 +153,17 @@ module tsu_xbar_rd #(
       end
     end
 
+    // Load the head only when it changes, so that synthesis gates its clock. The head always equals
+    // the entry at the read pointer, and it moves only on a pop or on a push into an empty queue.
+    assign head_load[lane] = pop[lane] | (push[lane] & (write_pointer[lane] == read_pointer[lane]));
+
     always_ff @(posedge clk) begin
-      head_slot[lane] <= pop[lane] ? advance_slot : stay_slot;
-      head_word[lane] <= pop[lane] ? advance_word : stay_word;
-      head_target[lane] <= pop[lane] ? advance_target : stay_target;
-      head_error[lane] <= pop[lane] ? advance_error : stay_error;
+      if (head_load[lane]) begin
+        head_slot[lane] <= pop[lane] ? advance_slot : in_slot;
+        head_word[lane] <= pop[lane] ? advance_word : in_word;
+        head_target[lane] <= pop[lane] ? advance_target : in_target;
+        head_error[lane] <= pop[lane] ? advance_error : in_error;
+      end
     end
 
     // Wait for any queued write to the same word

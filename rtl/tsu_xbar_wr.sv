@@ -66,6 +66,7 @@ module tsu_xbar_wr #(
   logic [LANES-1:0]                              head_wait;
 
   logic [LANES-1:0]                              head_valid;
+  logic [LANES-1:0]                              head_load;
   logic [LANES-1:0][6:0]                         head_word;
   logic [LANES-1:0][SLOTS-1:0]                   head_target;
   logic [LANES-1:0]                              head_error;
@@ -89,9 +90,6 @@ module tsu_xbar_wr #(
     logic                    in_error;
     logic [SLOTS-1:0]        in_target;
     logic                    stay_valid;
-    logic [6:0]              stay_word;
-    logic [SLOTS-1:0]        stay_target;
-    logic                    stay_error;
     logic                    advance_valid;
     logic [6:0]              advance_word;
     logic [SLOTS-1:0]        advance_target;
@@ -124,14 +122,8 @@ module tsu_xbar_wr #(
     // control fields sit in their own register and the pop selects between the two at the end
     always_comb begin
       stay_valid = entry_valid[lane][read_pointer[lane]];
-      stay_word = entry_word[lane][read_pointer[lane]];
-      stay_target = entry_target[lane][read_pointer[lane]];
-      stay_error = entry_error[lane][read_pointer[lane]];
       if (push[lane] && write_pointer[lane] == read_pointer[lane]) begin
         stay_valid = 1'b1;
-        stay_word = in_word;
-        stay_target = in_target;
-        stay_error = in_error;
       end
       advance_valid = entry_valid[lane][next_pointer];
       advance_word = entry_word[lane][next_pointer];
@@ -153,14 +145,24 @@ module tsu_xbar_wr #(
       end
     end
 
+    // Load the head's control fields only when they change, so that synthesis gates their clock. They
+    // always equal the entry at the read pointer, which moves only on a pop or a push into an empty queue.
+    assign head_load[lane] = pop[lane] | (push[lane] & (write_pointer[lane] == read_pointer[lane]));
+
     always_ff @(posedge clk) begin
-      head_word[lane] <= pop[lane] ? advance_word : stay_word;
-      head_target[lane] <= pop[lane] ? advance_target : stay_target;
-      head_error[lane] <= pop[lane] ? advance_error : stay_error;
+      if (head_load[lane]) begin
+        head_word[lane] <= pop[lane] ? advance_word : in_word;
+        head_target[lane] <= pop[lane] ? advance_target : in_target;
+        head_error[lane] <= pop[lane] ? advance_error : in_error;
+      end
     end
 
     assign head_data[lane] = entry_data[lane][read_pointer[lane]];
-    assign head_wait[lane] = |entry_wait[lane][read_pointer[lane]];
+
+    // Leave out the own lane's wait flags, which are never set, so that synthesis drops their registers
+    localparam logic [WRITES-1:0] OWN_WAITS = WRITES'({WRITE_DEPTH{1'b1}}) << (lane * WRITE_DEPTH);
+
+    assign head_wait[lane] = |(entry_wait[lane][read_pointer[lane]] & ~OWN_WAITS);
 
     // Flag a head that may complete a row of its ring
     always_comb begin
@@ -207,7 +209,9 @@ module tsu_xbar_wr #(
 
     // Keep writes to one word in the order of acceptance across lanes. An accepted write waits for
     // every older write to its word on the other lanes, and for one accepted in the same cycle on a
-    // lower lane, so that two writes to one word never pass each other in the lane queues.
+    // lower lane, so that two writes to one word never pass each other in the lane queues. A wait
+    // changes only on a push into its entry or a pop on some lane, so the flags load only then and
+    // synthesis gates their clock.
     always_ff @(posedge clk) begin
       for (int entry = 0; entry < WRITE_DEPTH; entry++) begin
         if (push[lane] && 32'(write_pointer[lane]) == entry) begin
@@ -224,7 +228,7 @@ module tsu_xbar_wr #(
               end
             end
           end
-        end else begin
+        end else if (|pop) begin
           entry_wait[lane][entry] <= entry_wait[lane][entry] & ~entry_pop;
         end
       end
