@@ -324,3 +324,43 @@ of the queues, the registered row ends and the slot error flags stay on the unga
    * - Area (um2, macros included)
      - 15,392.4
      - 15,292.3
+
+**Read ordering checks one cycle ahead.** Sign-off at SS on run 013 missed setup by 20.3 ps on three
+endpoints, from ``u_xbar_rd.head_word`` to ``ring_rd_addr`` (pending row ``tsu:slack``), and the same
+paths miss at 850 MHz. They ran from the head of a read queue through its ordering checks (the queued
+writes to its word and the restore spans of its ring) into the hold, the round-robin winner and the
+winner's address. The read crossbar now checks the next head one cycle ahead and registers the result as
+one match flag per queued write and one span flag per lane. The next head is the present head, the entry
+behind it or the incoming read, and each is checked on its own, so that the late pop and push only select
+a result. The write crossbar passes its pushes and arriving addresses (``wr_queue_push``, ``wr_in_addr``)
+for this. In the cycle itself the hold only combines the registered flags with the valid bits of the
+queued writes and the row-end flags. The flags see the restore spans one cycle late, as the span registers
+that they replace did, so the read latency, the order and the hold rules are unchanged.
+
+The figures below come from the synthesized netlist, timed by OpenSTA at SS with ideal clocks and the
+850 MHz period (1176.5 ps). The remaining worst endpoint is the registered row end of the write crossbar,
+whose logic is unchanged and whose slack moves with the mapping. The ordering flags add about 3,800 cells
+to the 78,221 left after the queue gating, so the two changes together add about 2,900 cells to the
+frozen RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Synthesized netlist, SS, 1176.5 ps
+     - Frozen RTL
+     - After both changes
+   * - Worst slack, ``u_xbar_rd.head_*`` to ``ring_rd_addr``
+     - 379.8 ps (21 cells, 746 ps)
+     - 597.2 ps (15 cells, 526 ps)
+   * - Worst slack of ``clk_core`` endpoints
+     - 224.7 ps (``next_start`` of the extent engine)
+     - 194.2 ps (``wr_row_end``)
+   * - Worst slack of the new span flags
+     -
+     - 215.0 ps
+   * - Cells
+     - 79,123
+     - 82,033
+   * - Area (um2, macros included)
+     - 15,392.4
+     - 15,750.3

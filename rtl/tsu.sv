@@ -156,6 +156,8 @@ module tsu #(
   // Write queue contents for the read ordering
   logic [LANES*WRITE_DEPTH-1:0]       wr_queue_valid;
   logic [LANES*WRITE_DEPTH-1:0][10:0] wr_queue_addr;
+  logic [LANES*WRITE_DEPTH-1:0]       wr_queue_push;
+  logic [LANES-1:0][10:0]             wr_in_addr;
   logic [SLOTS-1:0]                   wr_row_end;
   logic                               wr_slot_error;
 
@@ -411,6 +413,8 @@ module tsu #(
     .restore_grant      (restore_grant),
     .wr_queue_valid     (wr_queue_valid),
     .wr_queue_addr      (wr_queue_addr),
+    .wr_queue_push      (wr_queue_push),
+    .wr_in_addr         (wr_in_addr),
     .wr_row_end         (wr_row_end),
     .wr_slot_error      (wr_slot_error)
   );
@@ -438,6 +442,8 @@ module tsu #(
     .ring_rd_data       (ring_rd_data),
     .wr_queue_valid     (wr_queue_valid),
     .wr_queue_addr      (wr_queue_addr),
+    .wr_queue_push      (wr_queue_push),
+    .wr_in_addr         (wr_in_addr),
     .wr_row_end         (wr_row_end),
     .wr_slot_error      (wr_slot_error),
     .restore_span_valid (restore_span_valid),

@@ -22,6 +22,8 @@ module tsu_xbar_rd #(
 
   input  logic [LANES*WRITE_DEPTH-1:0]        wr_queue_valid,
   input  logic [LANES*WRITE_DEPTH-1:0][10:0]  wr_queue_addr,
+  input  logic [LANES*WRITE_DEPTH-1:0]        wr_queue_push,
+  input  logic [LANES-1:0][10:0]              wr_in_addr,
   input  logic [SLOTS-1:0]                    wr_row_end,
   input  logic                                wr_slot_error,
 
@@ -53,12 +55,15 @@ module tsu_xbar_rd #(
   logic [LANES-1:0]                             drop;
 
   logic [LANES-1:0]                             head_valid;
+  logic [LANES-1:0]                             head_valid_next;
   logic [LANES-1:0]                             head_load;
   logic [LANES-1:0][3:0]                        head_slot;
   logic [LANES-1:0][6:0]                        head_word;
   logic [LANES-1:0][SLOTS-1:0]                  head_target;
   logic [LANES-1:0]                             head_error;
   logic [LANES-1:0]                             head_hold;
+  logic [LANES-1:0][WRITES-1:0]                 word_match;
+  logic [LANES-1:0]                             span_hold;
   logic [LANES-1:0][LANES-1:0]                  same_word;
 
   // Arbitration and return pipeline, on the gated clock
@@ -78,14 +83,6 @@ module tsu_xbar_rd #(
   logic [LANES-1:0][63:0]                       return_data;
   logic                                         rd_slot_error;
 
-  // Restore spans as registered here
-  logic [SLOTS-1:0]                             restore_valid_q;
-  logic [SLOTS-1:0][6:0]                        restore_first_q;
-  logic [SLOTS-1:0][6:0]                        restore_last_q;
-  logic [SLOTS-1:0]                             next_valid_q;
-  logic [SLOTS-1:0][6:0]                        next_first_q;
-  logic [SLOTS-1:0][6:0]                        next_last_q;
-
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     logic [3:0] in_slot;
     logic [6:0] in_word;
@@ -93,25 +90,31 @@ module tsu_xbar_rd #(
     logic [READ_DEPTH-1:0]   push_slot;
     logic                    in_error;
     logic [SLOTS-1:0]        in_target;
+    logic                    push_empty;
+    logic                    push_next;
     logic                    stay_valid;
     logic                    advance_valid;
     logic [3:0]              advance_slot;
     logic [6:0]              advance_word;
     logic [SLOTS-1:0]        advance_target;
     logic                    advance_error;
-    logic       word_conflict;
-    logic       row_conflict;
-    logic       span_conflict;
-    logic       restore_valid_mux;
-    logic [6:0] restore_first_mux;
-    logic [6:0] restore_last_mux;
-    logic       next_valid_mux;
-    logic [6:0] next_first_mux;
-    logic [6:0] next_last_mux;
+    logic [2:0][3:0]         candidate_slot;
+    logic [2:0][6:0]         candidate_word;
+    logic [1:0][SLOTS-1:0]   candidate_target;
+    logic [2:0][WRITES-1:0]  candidate_match;
+    logic [2:0]              candidate_span;
+    logic [SLOTS-1:0]        in_span;
+    logic                    take_head;
+    logic                    take_queued;
+    logic                    take_in;
+    logic                    word_conflict;
+    logic                    row_conflict;
 
     assign in_slot = arr_rd_addr[11*lane+7 +: 4];
     assign in_word = arr_rd_addr[11*lane +: 7];
     assign push[lane] = arr_rd_valid[lane] & ready[lane];
+    assign push_empty = push[lane] & (write_pointer[lane] == read_pointer[lane]);
+    assign push_next = push[lane] & (write_pointer[lane] == next_pointer);
     assign push_slot = push[lane] ? READ_DEPTH'(1) << write_pointer[lane] : '0;
     assign drop[lane] = head_valid[lane] & head_error[lane];
     assign pop[lane] = drop[lane] | lane_granted[lane];
@@ -128,7 +131,7 @@ module tsu_xbar_rd #(
     // its own register and the pop selects between the two at the end
     always_comb begin
       stay_valid = entry_valid[lane][read_pointer[lane]];
-      if (push[lane] && write_pointer[lane] == read_pointer[lane]) begin
+      if (push_empty) begin
         stay_valid = 1'b1;
       end
       advance_valid = entry_valid[lane][next_pointer];
@@ -136,7 +139,7 @@ module tsu_xbar_rd #(
       advance_word = entry_word[lane][next_pointer];
       advance_target = entry_target[lane][next_pointer];
       advance_error = entry_error[lane][next_pointer];
-      if (push[lane] && write_pointer[lane] == next_pointer) begin
+      if (push_next) begin
         advance_valid = 1'b1;
         advance_slot = in_slot;
         advance_word = in_word;
@@ -145,17 +148,19 @@ module tsu_xbar_rd #(
       end
     end
 
+    assign head_valid_next[lane] = pop[lane] ? advance_valid : stay_valid;
+
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         head_valid[lane] <= 1'b0;
       end else begin
-        head_valid[lane] <= pop[lane] ? advance_valid : stay_valid;
+        head_valid[lane] <= head_valid_next[lane];
       end
     end
 
     // Load the head only when it changes, so that synthesis gates its clock. The head always equals
     // the entry at the read pointer, and it moves only on a pop or on a push into an empty queue.
-    assign head_load[lane] = pop[lane] | (push[lane] & (write_pointer[lane] == read_pointer[lane]));
+    assign head_load[lane] = pop[lane] | push_empty;
 
     always_ff @(posedge clk) begin
       if (head_load[lane]) begin
@@ -166,43 +171,111 @@ module tsu_xbar_rd #(
       end
     end
 
-    // Wait for any queued write to the same word
-    always_comb begin
-      word_conflict = 1'b0;
-      for (int write = 0; write < WRITES; write++) begin
-        if (wr_queue_valid[write] && wr_queue_addr[write] == {head_slot[lane], head_word[lane]}) begin
-          word_conflict = 1'b1;
+    // Check the ordering terms of the next head one cycle ahead, so that the hold reaches the grant
+    // from registers. The next head is the present head, the queued entry behind it or the incoming
+    // read. Each is checked on its own, and the late pop and push only select the result.
+    assign candidate_slot = {in_slot, entry_slot[lane][next_pointer], head_slot[lane]};
+    assign candidate_word = {in_word, entry_word[lane][next_pointer], head_word[lane]};
+    assign candidate_target = {entry_target[lane][next_pointer], head_target[lane]};
+
+    // Match every queued write as it stands after this edge, which is the arriving write where a
+    // lane pushes. The head's matches with the entries that keep their write are its registered ones.
+    // The push selects with an AND-OR so that synthesis keeps it after the comparators.
+    for (genvar candidate = 0; candidate < 3; candidate++) begin : g_candidate
+      logic [10:0]       candidate_addr;
+      logic [LANES-1:0]  arrival_match;
+      logic [WRITES-1:0] queued_match;
+
+      assign candidate_addr = {candidate_slot[candidate], candidate_word[candidate]};
+
+      for (genvar other = 0; other < LANES; other++) begin : g_arrival
+        assign arrival_match[other] = (wr_in_addr[other] == candidate_addr);
+      end
+
+      for (genvar write = 0; write < WRITES; write++) begin : g_write
+        if (candidate == 0) begin : g_head
+          assign queued_match[write] = word_match[lane][write];
+        end else begin : g_compare
+          assign queued_match[write] = (wr_queue_addr[write] == candidate_addr);
         end
+
+        assign candidate_match[candidate][write] = (wr_queue_push[write] & arrival_match[write / WRITE_DEPTH])
+                                                 | (~wr_queue_push[write] & queued_match[write]);
       end
     end
 
-    // Wait for a write that completes a row, and for restores still to be written
+    // Match the restores still to be written. The spans are seen one cycle late, as a register of
+    // them would be. A span grows only behind a row-completing write, which the write crossbar's
+    // row-end register still shows in that cycle.
+    for (genvar candidate = 0; candidate < 2; candidate++) begin : g_span
+      logic       restore_valid_mux;
+      logic [6:0] restore_first_mux;
+      logic [6:0] restore_last_mux;
+      logic       next_valid_mux;
+      logic [6:0] next_first_mux;
+      logic [6:0] next_last_mux;
+
+      always_comb begin
+        restore_valid_mux = 1'b0;
+        restore_first_mux = '0;
+        restore_last_mux = '0;
+        next_valid_mux = 1'b0;
+        next_first_mux = '0;
+        next_last_mux = '0;
+        for (int s = 0; s < SLOTS; s++) begin
+          if (candidate_target[candidate][s]) begin
+            restore_valid_mux = restore_valid_mux | restore_span_valid[s];
+            restore_first_mux = restore_first_mux | restore_span_first[s];
+            restore_last_mux = restore_last_mux | restore_span_last[s];
+            next_valid_mux = next_valid_mux | next_span_valid[s];
+            next_first_mux = next_first_mux | next_span_first[s];
+            next_last_mux = next_last_mux | next_span_last[s];
+          end
+        end
+      end
+
+      assign candidate_span[candidate] =
+          (restore_valid_mux && candidate_word[candidate] >= restore_first_mux
+           && candidate_word[candidate] <= restore_last_mux)
+        | (next_valid_mux && candidate_word[candidate] >= next_first_mux
+           && candidate_word[candidate] <= next_last_mux);
+    end
+
+    // Check the incoming read against every ring's spans and pick its ring last, because its
+    // address arrives late in the cycle
     always_comb begin
-      row_conflict = 1'b0;
-      restore_valid_mux = 1'b0;
-      restore_first_mux = '0;
-      restore_last_mux = '0;
-      next_valid_mux = 1'b0;
-      next_first_mux = '0;
-      next_last_mux = '0;
       for (int s = 0; s < SLOTS; s++) begin
-        if (head_target[lane][s]) begin
-          row_conflict = row_conflict | wr_row_end[s];
-          restore_valid_mux = restore_valid_mux | restore_valid_q[s];
-          restore_first_mux = restore_first_mux | restore_first_q[s];
-          restore_last_mux = restore_last_mux | restore_last_q[s];
-          next_valid_mux = next_valid_mux | next_valid_q[s];
-          next_first_mux = next_first_mux | next_first_q[s];
-          next_last_mux = next_last_mux | next_last_q[s];
-        end
+        in_span[s] = (restore_span_valid[s] && in_word >= restore_span_first[s]
+                      && in_word <= restore_span_last[s])
+                   | (next_span_valid[s] && in_word >= next_span_first[s] && in_word <= next_span_last[s]);
       end
     end
 
-    assign span_conflict = (restore_valid_mux && head_word[lane] >= restore_first_mux
-                            && head_word[lane] <= restore_last_mux)
-                         | (next_valid_mux && head_word[lane] >= next_first_mux
-                            && head_word[lane] <= next_last_mux);
-    assign head_hold[lane] = word_conflict | row_conflict | span_conflict;
+    assign candidate_span[2] = |(in_target & in_span);
+
+    assign take_in = pop[lane] ? push_next : push_empty;
+    assign take_queued = pop[lane] & ~take_in;
+    assign take_head = ~pop[lane] & ~take_in;
+
+    // Load the terms whenever the next head is valid, since they matter only then. The select is an
+    // AND-OR, because synthesis would share one comparator behind a multiplexer and put the pop
+    // ahead of it.
+    always_ff @(posedge clk) begin
+      if (head_valid_next[lane]) begin
+        word_match[lane] <= ({WRITES{take_head}} & candidate_match[0])
+                          | ({WRITES{take_queued}} & candidate_match[1])
+                          | ({WRITES{take_in}} & candidate_match[2]);
+        span_hold[lane] <= (take_head & candidate_span[0])
+                         | (take_queued & candidate_span[1])
+                         | (take_in & candidate_span[2]);
+      end
+    end
+
+    // Wait for any queued write to the same word, for a write that completes a row, and for
+    // restores still to be written
+    assign word_conflict = |(wr_queue_valid & word_match[lane]);
+    assign row_conflict = |(head_target[lane] & wr_row_end);
+    assign head_hold[lane] = word_conflict | row_conflict | span_hold[lane];
 
     for (genvar other = 0; other < LANES; other++) begin : g_same
       assign same_word[lane][other] = (head_word[lane] == head_word[other]);
@@ -355,25 +428,6 @@ module tsu_xbar_rd #(
     end
   end
 
-  // Register the restore spans where the reads are arbitrated. A span grows only behind a
-  // row-completing write, which the write crossbar's row-end register still shows in that cycle.
-  always_ff @(posedge gclk) begin
-    if (!rst_n) begin
-      restore_valid_q <= '0;
-      next_valid_q <= '0;
-    end else begin
-      restore_valid_q <= restore_span_valid;
-      next_valid_q <= next_span_valid;
-    end
-  end
-
-  always_ff @(posedge gclk) begin
-    restore_first_q <= restore_span_first;
-    restore_last_q <= restore_span_last;
-    next_first_q <= next_span_first;
-    next_last_q <= next_span_last;
-  end
-
   // Report accesses to absent slots
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -385,7 +439,6 @@ module tsu_xbar_rd #(
     end
   end
 
-  assign clock_enable = (|entry_valid) | (|ring_rd_en) | (|ring_read_done) | (|stage_valid) | (|return_valid)
-                      | (|restore_span_valid) | (|next_span_valid) | (|restore_valid_q) | (|next_valid_q);
+  assign clock_enable = (|entry_valid) | (|ring_rd_en) | (|ring_read_done) | (|stage_valid) | (|return_valid);
 
 endmodule

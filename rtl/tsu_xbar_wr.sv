@@ -36,6 +36,8 @@ module tsu_xbar_wr #(
 
   output logic [LANES*WRITE_DEPTH-1:0]        wr_queue_valid,
   output logic [LANES*WRITE_DEPTH-1:0][10:0]  wr_queue_addr,
+  output logic [LANES*WRITE_DEPTH-1:0]        wr_queue_push,
+  output logic [LANES-1:0][10:0]              wr_in_addr,
   output logic [SLOTS-1:0]                    wr_row_end,
   output logic                                wr_slot_error
 );
@@ -89,6 +91,7 @@ module tsu_xbar_wr #(
     logic [WRITE_DEPTH-1:0]  push_slot;
     logic                    in_error;
     logic [SLOTS-1:0]        in_target;
+    logic                    push_empty;
     logic                    stay_valid;
     logic                    advance_valid;
     logic [6:0]              advance_word;
@@ -96,9 +99,11 @@ module tsu_xbar_wr #(
     logic                    advance_error;
 
     assign in_addr[lane] = arr_wr_addr[11*lane +: 11];
+    assign wr_in_addr[lane] = in_addr[lane];
     assign in_slot = in_addr[lane][10:7];
     assign in_word = in_addr[lane][6:0];
     assign push[lane] = arr_wr_valid[lane] & ready[lane];
+    assign push_empty = push[lane] & (write_pointer[lane] == read_pointer[lane]);
     assign push_slot = push[lane] ? WRITE_DEPTH'(1) << write_pointer[lane] : '0;
     assign next_pointer = POINTER_BITS'((32'(read_pointer[lane]) + 1) % WRITE_DEPTH);
     assign in_error = (32'(in_slot) >= SLOTS);
@@ -122,7 +127,7 @@ module tsu_xbar_wr #(
     // control fields sit in their own register and the pop selects between the two at the end
     always_comb begin
       stay_valid = entry_valid[lane][read_pointer[lane]];
-      if (push[lane] && write_pointer[lane] == read_pointer[lane]) begin
+      if (push_empty) begin
         stay_valid = 1'b1;
       end
       advance_valid = entry_valid[lane][next_pointer];
@@ -147,7 +152,7 @@ module tsu_xbar_wr #(
 
     // Load the head's control fields only when they change, so that synthesis gates their clock. They
     // always equal the entry at the read pointer, which moves only on a pop or a push into an empty queue.
-    assign head_load[lane] = pop[lane] | (push[lane] & (write_pointer[lane] == read_pointer[lane]));
+    assign head_load[lane] = pop[lane] | push_empty;
 
     always_ff @(posedge clk) begin
       if (head_load[lane]) begin
@@ -194,6 +199,7 @@ module tsu_xbar_wr #(
       assign entry_pop[lane*WRITE_DEPTH+entry] = pop[lane] && 32'(read_pointer[lane]) == entry;
       assign wr_queue_valid[lane*WRITE_DEPTH+entry] = entry_valid[lane][entry] & ~entry_error[lane][entry];
       assign wr_queue_addr[lane*WRITE_DEPTH+entry] = {entry_slot[lane][entry], entry_word[lane][entry]};
+      assign wr_queue_push[lane*WRITE_DEPTH+entry] = push[lane] && 32'(write_pointer[lane]) == entry;
     end
 
     // Store an accepted write
