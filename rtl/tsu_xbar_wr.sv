@@ -36,6 +36,8 @@ module tsu_xbar_wr #(
 
   output logic [LANES*WRITE_DEPTH-1:0]        wr_queue_valid,
   output logic [LANES*WRITE_DEPTH-1:0][10:0]  wr_queue_addr,
+  output logic [LANES*WRITE_DEPTH-1:0]        wr_queue_push,
+  output logic [LANES-1:0][10:0]              wr_in_addr,
   output logic [SLOTS-1:0]                    wr_row_end,
   output logic                                wr_slot_error
 );
@@ -66,6 +68,7 @@ module tsu_xbar_wr #(
   logic [LANES-1:0]                              head_wait;
 
   logic [LANES-1:0]                              head_valid;
+  logic [LANES-1:0]                              head_load;
   logic [LANES-1:0][6:0]                         head_word;
   logic [LANES-1:0][SLOTS-1:0]                   head_target;
   logic [LANES-1:0]                              head_error;
@@ -88,19 +91,19 @@ module tsu_xbar_wr #(
     logic [WRITE_DEPTH-1:0]  push_slot;
     logic                    in_error;
     logic [SLOTS-1:0]        in_target;
+    logic                    push_empty;
     logic                    stay_valid;
-    logic [6:0]              stay_word;
-    logic [SLOTS-1:0]        stay_target;
-    logic                    stay_error;
     logic                    advance_valid;
     logic [6:0]              advance_word;
     logic [SLOTS-1:0]        advance_target;
     logic                    advance_error;
 
     assign in_addr[lane] = arr_wr_addr[11*lane +: 11];
+    assign wr_in_addr[lane] = in_addr[lane];
     assign in_slot = in_addr[lane][10:7];
     assign in_word = in_addr[lane][6:0];
     assign push[lane] = arr_wr_valid[lane] & ready[lane];
+    assign push_empty = push[lane] & (write_pointer[lane] == read_pointer[lane]);
     assign push_slot = push[lane] ? WRITE_DEPTH'(1) << write_pointer[lane] : '0;
     assign next_pointer = POINTER_BITS'((32'(read_pointer[lane]) + 1) % WRITE_DEPTH);
     assign in_error = (32'(in_slot) >= SLOTS);
@@ -124,14 +127,8 @@ module tsu_xbar_wr #(
     // control fields sit in their own register and the pop selects between the two at the end
     always_comb begin
       stay_valid = entry_valid[lane][read_pointer[lane]];
-      stay_word = entry_word[lane][read_pointer[lane]];
-      stay_target = entry_target[lane][read_pointer[lane]];
-      stay_error = entry_error[lane][read_pointer[lane]];
-      if (push[lane] && write_pointer[lane] == read_pointer[lane]) begin
+      if (push_empty) begin
         stay_valid = 1'b1;
-        stay_word = in_word;
-        stay_target = in_target;
-        stay_error = in_error;
       end
       advance_valid = entry_valid[lane][next_pointer];
       advance_word = entry_word[lane][next_pointer];
@@ -153,14 +150,24 @@ module tsu_xbar_wr #(
       end
     end
 
+    // Load the head's control fields only when they change, so that synthesis gates their clock. They
+    // always equal the entry at the read pointer, which moves only on a pop or a push into an empty queue.
+    assign head_load[lane] = pop[lane] | push_empty;
+
     always_ff @(posedge clk) begin
-      head_word[lane] <= pop[lane] ? advance_word : stay_word;
-      head_target[lane] <= pop[lane] ? advance_target : stay_target;
-      head_error[lane] <= pop[lane] ? advance_error : stay_error;
+      if (head_load[lane]) begin
+        head_word[lane] <= pop[lane] ? advance_word : in_word;
+        head_target[lane] <= pop[lane] ? advance_target : in_target;
+        head_error[lane] <= pop[lane] ? advance_error : in_error;
+      end
     end
 
     assign head_data[lane] = entry_data[lane][read_pointer[lane]];
-    assign head_wait[lane] = |entry_wait[lane][read_pointer[lane]];
+
+    // Leave out the own lane's wait flags, which are never set, so that synthesis drops their registers
+    localparam logic [WRITES-1:0] OWN_WAITS = WRITES'({WRITE_DEPTH{1'b1}}) << (lane * WRITE_DEPTH);
+
+    assign head_wait[lane] = |(entry_wait[lane][read_pointer[lane]] & ~OWN_WAITS);
 
     // Flag a head that may complete a row of its ring
     always_comb begin
@@ -192,6 +199,7 @@ module tsu_xbar_wr #(
       assign entry_pop[lane*WRITE_DEPTH+entry] = pop[lane] && 32'(read_pointer[lane]) == entry;
       assign wr_queue_valid[lane*WRITE_DEPTH+entry] = entry_valid[lane][entry] & ~entry_error[lane][entry];
       assign wr_queue_addr[lane*WRITE_DEPTH+entry] = {entry_slot[lane][entry], entry_word[lane][entry]};
+      assign wr_queue_push[lane*WRITE_DEPTH+entry] = push[lane] && 32'(write_pointer[lane]) == entry;
     end
 
     // Store an accepted write
@@ -207,7 +215,9 @@ module tsu_xbar_wr #(
 
     // Keep writes to one word in the order of acceptance across lanes. An accepted write waits for
     // every older write to its word on the other lanes, and for one accepted in the same cycle on a
-    // lower lane, so that two writes to one word never pass each other in the lane queues.
+    // lower lane, so that two writes to one word never pass each other in the lane queues. A wait
+    // changes only on a push into its entry or a pop on some lane, so the flags load only then and
+    // synthesis gates their clock.
     always_ff @(posedge clk) begin
       for (int entry = 0; entry < WRITE_DEPTH; entry++) begin
         if (push[lane] && 32'(write_pointer[lane]) == entry) begin
@@ -224,7 +234,7 @@ module tsu_xbar_wr #(
               end
             end
           end
-        end else begin
+        end else if (|pop) begin
           entry_wait[lane][entry] <= entry_wait[lane][entry] & ~entry_pop;
         end
       end
