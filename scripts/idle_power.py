@@ -56,8 +56,12 @@ def window_power(args, name, vcd):
     log = os.path.join(args.out, f"{name}_power.log")
     if os.path.exists(out):
         os.remove(out)
+    groups_out = os.path.join(args.out, f"{name}_groups.tsv")
+    if os.path.exists(groups_out):
+        os.remove(groups_out)
     env = dict(os.environ, POWER_DB=args.db, POWER_SDC=args.sdc, POWER_VCD=vcd, POWER_SCOPE=args.scope,
-               POWER_JSON=out, POWER_SPEF=args.spef or "", FLOW_CORNER=args.corner, FLOW_OUT=args.out)
+               POWER_JSON=out, POWER_GROUPS=groups_out, POWER_SPEF=args.spef or "", FLOW_CORNER=args.corner,
+               FLOW_OUT=args.out)
     command = ["openroad", "-no_init", "-no_splash", "-threads", str(args.threads), "-exit",
                os.path.join(HERE, "window_power.tcl")]
     text = run(command, log, env, args.timeout)
@@ -94,7 +98,28 @@ def window_power(args, name, vcd):
         fail(f"{name}: standard-cell power is {cells} W")
     parts = ", ".join(f"{group.lower()} {1000 * groups[group]['total']:.3f}" for group in ("Sequential", "Combinational", "Clock"))
     print(f"idle_power: {name}: standard cells {1000 * cells:.3f} mW ({parts}), macros {1000 * macro:.3f} mW left out")
-    return cells
+
+    # Read the power of each group of cells
+    if not os.path.isfile(groups_out):
+        fail(f"{name}: no group report {groups_out}")
+    cell_groups = {}
+    with open(groups_out) as handle:
+        for line in handle:
+            fields = line.rstrip("\n").split("\t")
+            if len(fields) != 4:
+                fail(f"{name}: cannot read the line '{line.strip()}' of {groups_out}")
+            cell_groups[fields[0]] = (int(fields[1]), float(fields[2]), float(fields[3]))
+    return cells, cell_groups
+
+
+def print_groups(idle, workload):
+    # Tabulate each group's dynamic and leakage power in both windows, largest idle share first
+    print(f"idle_power: {'group':30s} {'cells':>7s} {'idle dyn uW':>12s} {'idle leak uW':>13s} {'workload uW':>12s}")
+    names = sorted(set(idle) | set(workload), key=lambda name: -sum(idle.get(name, (0, 0, 0))[1:]))
+    for name in names:
+        count, dynamic, leak = idle.get(name, (0, 0.0, 0.0))
+        work = sum(workload.get(name, (0, 0.0, 0.0))[1:])
+        print(f"idle_power: {name:30s} {count:7d} {1e6 * dynamic:12.1f} {1e6 * leak:13.1f} {1e6 * work:12.1f}")
 
 
 def main():
@@ -128,8 +153,9 @@ def main():
     print(text.strip())
 
     # Compare the windows
-    workload = window_power(args, "workload", workload_vcd)
-    idle = window_power(args, "idle", idle_vcd)
+    workload, workload_groups = window_power(args, "workload", workload_vcd)
+    idle, idle_groups = window_power(args, "idle", idle_vcd)
+    print_groups(idle_groups, workload_groups)
     ratio = 100 * idle / workload
     print(f"idle_power: {args.db}, {args.corner} corner: workload {1000 * workload:.3f} mW, idle {1000 * idle:.3f} mW")
     print(f"idle_power: idle over workload {ratio:.2f}%, limit {args.max_pct:g}%")
