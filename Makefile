@@ -30,13 +30,24 @@ ci-early: build/flow/3_place.odb
 ci: model-check fourstate ci-function flow-ci floorplan-check ci-early
 	@echo "ci: all checks passed"
 
-# Rebuild to GDS, then run every sign-off check and the project's own scripts, and fail at the end if any failed
+# Rebuild to GDS, then run the sign-off command and the project's own scripts side by side, each into its own
+# log, and fail at the end if any failed. The sign-off run records its figures in runs/signoff.csv.
 SIGNOFF_DB ?= build/flow/6_final.odb
+SIGNOFF_RECORD ?= --record
+SIGNOFF_LOGS := build/signoff-logs
 signoff: flow-final
+	@mkdir -p $(SIGNOFF_LOGS)
+	@echo "signoff: sign-off run, scan shift, four-state and own checks on $(SIGNOFF_DB), started $$(date -u +%H:%M)"
 	@failed=""; \
-	signoff run signoff/tsu.toml -j $(SIGNOFF_JOBS) || failed="$$failed signoff"; \
-	$(MAKE) scan-shift SCAN_DB=$(SIGNOFF_DB) || failed="$$failed scan-shift"; \
-	$(MAKE) fourstate || failed="$$failed fourstate"; \
-	$(MAKE) own-checks SIGNOFF_DB=$(SIGNOFF_DB) || failed="$$failed own-checks"; \
-	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
-	echo "signoff: sign-off run and own scripts completed"
+	signoff run signoff/tsu.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) > $(SIGNOFF_LOGS)/signoff.log 2>&1 & run=$$!; \
+	$(MAKE) --no-print-directory scan-shift SCAN_DB=$(SIGNOFF_DB) > $(SIGNOFF_LOGS)/scan-shift.log 2>&1 & scan=$$!; \
+	$(MAKE) --no-print-directory fourstate > $(SIGNOFF_LOGS)/fourstate.log 2>&1 & four=$$!; \
+	$(MAKE) --no-print-directory own-checks SIGNOFF_DB=$(SIGNOFF_DB) > $(SIGNOFF_LOGS)/own-checks.log 2>&1 & own=$$!; \
+	wait $$run || failed="$$failed signoff"; \
+	wait $$scan || failed="$$failed scan-shift"; \
+	wait $$four || failed="$$failed fourstate"; \
+	wait $$own || failed="$$failed own-checks"; \
+	tail -1 $(SIGNOFF_LOGS)/signoff.log; \
+	echo "signoff: ended $$(date -u +%H:%M)"; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed (logs in $(SIGNOFF_LOGS))"; exit 1; fi; \
+	echo "signoff: sign-off run and own scripts passed"
