@@ -40,6 +40,22 @@ clock_tree_synthesis \
   -apply_ndr root_only \
   -repair_clock_nets
 
+# Take out the builder's chains of delay buffers, which sit in the trunk ahead of the gates and toggle in idle
+# (run 013: 70 BUFx12, 450 uW of the 1,840 uW idle figure). The balance step below puts its delay after the
+# gates, and one shared chain ahead of the ungated register tree.
+if {!$::env(FLOW_CTS_KEEP_DELAY_BUFFERS)} {
+  set delay_buffers {}
+  foreach inst [$block getInsts] {
+    if {[string match delaybuf_* [$inst getName]]} {
+      lappend delay_buffers [$inst getName]
+    }
+  }
+  if {[llength $delay_buffers]} {
+    remove_buffers {*}$delay_buffers
+  }
+  puts "cts: [llength $delay_buffers] delay buffers of the tree builder removed"
+}
+
 # Find the nets of the ungated clk_core tree, from the port down through the tree's buffers and inverters
 proc ungated_tree_nets {block port} {
   set found {}
@@ -106,7 +122,7 @@ proc balance_points {block port} {
         continue
       } elseif {[string match ICG* $master]} {
         set child $name
-        set pin $name/CLK
+        set pin $name/GCLK
         set output [$inst findITerm GCLK]
       } elseif {[regexp {^(BUF|INV)} $master]} {
         set output [$inst findITerm Y]
@@ -159,13 +175,26 @@ proc subtree_latest {point} {
   return $latest
 }
 
-# Balance a clock's register groups to the latest group's mean, top down. The tree builder matches the
-# gates' branches by its own estimate of each gate's insertion delay, with chains of delay buffers in the
-# trunk, and left the groups spread over 87 ps (run 012); neither -delay_buffer_derate 0 nor
-# -no_insertion_delay gave a shorter tree, since the deepest branch (two levels of gating below the overlap
-# controller's gate) already reaches 650 ps on its own. Here a point is delayed by buffers in front of it
-# while every group below it is early; a point waits until its parent has taken what it can, so that delay
-# goes as near the root as possible and is shared.
+# Give the pins that a balance buffer drives: the point's own input, or every load of a clock gate's output, so
+# that the delay of a gated group stops with its clock
+proc balance_loads {pin} {
+  set iterm [[ord::get_db_block] findITerm $pin]
+  if {![$iterm isOutputSignal]} {
+    return [list $pin]
+  }
+  set loads {}
+  foreach load [[$iterm getNet] getITerms] {
+    if {[$load isInputSignal]} {
+      lappend loads [[$load getInst] getName]/[[$load getMTerm] getName]
+    }
+  }
+  return $loads
+}
+
+# Balance a clock's register groups to the latest group's mean, top down. A point is delayed by buffers
+# while every group below it is early, and waits until its parent has taken what it can, so that delay goes
+# as near the root as possible and is shared. A clock gate takes its delay after its output, where it stops
+# with the gate: the trunk ahead of the gates toggles in idle, and held 64% of the idle power of run 013.
 proc balance_clock {block port step buffer_cell} {
   balance_points $block $port
   set inserted 0
@@ -204,7 +233,7 @@ proc balance_clock {block port step buffer_cell} {
       set pin $::bp_pin($point)
       lassign [[[ord::get_db_block] findITerm $pin] getAvgXY] placed x y
       for {set i 0} {$i < $count} {incr i} {
-        insert_buffer -buffer_cell $buffer_cell -load_pins [list $pin] \
+        insert_buffer -buffer_cell $buffer_cell -load_pins [balance_loads $pin] \
           -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
           -buffer_name clkbal_${port}_${inserted} -net_name clkbal_net_${port}_${inserted}
         incr inserted
@@ -368,6 +397,9 @@ repair_clock_nets
 detailed_placement
 check_placement
 write_db $out/4_1_tree.odb
+if {[info exists ::env(FLOW_CTS_TREE_ONLY)]} {
+  exit
+}
 
 # Time against the built tree, with the port budgets counted from the registers' mean arrival
 read_sdc $::env(FLOW_SDC)

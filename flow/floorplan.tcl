@@ -64,17 +64,13 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Size the core from the utilization and aspect, on the site grid
-set site_width 0.054
-set row_height 0.27
-set core_area [expr {($cell_area + $macro_area) / $::env(FLOW_UTILIZATION)}]
-set core_height [expr {sqrt($core_area / $::env(FLOW_ASPECT))}]
-set core_width [expr {$core_height * $::env(FLOW_ASPECT)}]
-set core_width [expr {round($core_width / $site_width) * $site_width}]
-set core_height [expr {round($core_height / $row_height) * $row_height}]
+# The core was sized at RTL freeze from the synthesized area with scan flops, at the starting utilization and
+# aspect, and stays fixed since then
+set core_width $::env(FLOW_CORE_WIDTH)
+set core_height $::env(FLOW_CORE_HEIGHT)
 
 # Keep a margin of eight rows, which is also a whole number of M4 pitches for the macro pins
-set margin [expr {8 * $row_height}]
+set margin [expr {8 * 0.27}]
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
 initialize_floorplan -site asap7sc7p5t \

@@ -70,12 +70,12 @@ $(FLOW_DIR)/1_synth.v: $(FLOW_DIR)/1_synth.stamp $(FLOW_LIB)/.unpacked | $(FLOW_
 PIN_ORDER := flow/tsu_pin_order.csv
 $(FLOW_DIR)/2_floorplan.stamp: $(FLOW_DIR)/1_synth.v FORCE
 	@$(FLOW_STAMP) $@ $< flow/common.tcl flow/floorplan.tcl flow/macros.py flow/pins.py $(PIN_ORDER) flow/power.tcl sdc/tsu_common.sdc sdc/tsu_flow.sdc -- \
-	  $(FLOORPLAN_UTILIZATION) $(FLOORPLAN_ASPECT) $(WEST_BAND_UM) $(GROUP_GAP_UM) $(PIN_CHANNEL_UM) $(STREET_UM) $(MACRO_HALO_UM) \
+	  $(CORE_WIDTH_UM) $(CORE_HEIGHT_UM) $(WEST_BAND_UM) $(GROUP_GAP_UM) $(PIN_CHANNEL_UM) $(STREET_UM) $(MACRO_HALO_UM) \
 	  $(PIN_MOUTH_UM) $(PIN_LAYER_WEST) $(PIN_LAYER_NORTH) $(PIN_LAYER_SOUTH) $(MESH_PITCH_UM) $(M5_PITCH_UM) $(MACRO_M5_PITCH_UM)
 
 $(FLOW_DIR)/2_floorplan.odb: $(FLOW_DIR)/2_floorplan.stamp
 	@echo "flow: floorplan"
-	$(call flow_run,FLOW_UTILIZATION=$(FLOORPLAN_UTILIZATION) FLOW_ASPECT=$(FLOORPLAN_ASPECT) \
+	$(call flow_run,FLOW_CORE_WIDTH=$(CORE_WIDTH_UM) FLOW_CORE_HEIGHT=$(CORE_HEIGHT_UM) \
 	  $(FLOW_OPENROAD) flow/floorplan.tcl,$(FLOW_LOG)/2_1_floorplan.log,^(floorplan|scan swap):)
 	$(call flow_run,FLOW_WEST_BAND=$(WEST_BAND_UM) FLOW_GROUP_GAP=$(GROUP_GAP_UM) FLOW_PIN_CHANNEL=$(PIN_CHANNEL_UM) \
 	  FLOW_STREET=$(STREET_UM) FLOW_MACRO_HALO=$(MACRO_HALO_UM) FLOW_PIN_MOUTH=$(PIN_MOUTH_UM) \
@@ -114,11 +114,11 @@ $(FLOW_DIR)/3_2_scan.odb: $(FLOW_DIR)/3_scan.stamp
 # Repair, legalization and timing repair
 $(FLOW_DIR)/3_place.stamp: $(FLOW_DIR)/3_2_scan.odb FORCE
 	@$(FLOW_STAMP) $@ $< flow/common.tcl flow/place.tcl flow/picture.tcl flow/report.tcl sdc/tsu_common.sdc sdc/tsu_flow.sdc -- \
-	  "$(FLOW_DONT_USE)" $(CLOCK_PERIOD_PS) $(ECO_PERIOD_PS) $(SETUP_MARGIN_PS) $(REPAIR_PASSES) $(DETAIL_PAD_SITES)
+	  "$(FLOW_DONT_USE)" $(CLOCK_PERIOD_PS) $(ECO_PERIOD_PS) $(SETUP_MARGIN_PS) $(REPAIR_PASSES) $(DETAIL_PAD_SITES) $(PORT_BUFFER)
 
 $(FLOW_DIR)/3_place.odb: $(FLOW_DIR)/3_place.stamp
 	@echo "flow: repair and detailed placement"
-	$(call flow_run,FLOW_SETUP_MARGIN=$(SETUP_MARGIN_PS) FLOW_REPAIR_PASSES=$(REPAIR_PASSES) \
+	$(call flow_run,FLOW_SETUP_MARGIN=$(SETUP_MARGIN_PS) FLOW_REPAIR_PASSES=$(REPAIR_PASSES) FLOW_PORT_BUFFER=$(PORT_BUFFER) \
 	  $(FLOW_OPENROAD) flow/place.tcl,$(FLOW_LOG)/3_4_place.log,^place:|RSZ-00(3[4-9]|4[0-9])|DPL-|worst slack|tns)
 	$(call flow_no_sta_warnings,$(FLOW_LOG)/3_4_place.log)
 	$(call flow_run,$(FLOW_OPENROAD_GUI) flow/picture.tcl,$(FLOW_LOG)/3_5_picture.log,^picture:)
@@ -149,14 +149,14 @@ $(FLOW_DIR)/3_irdrop.rpt: $(FLOW_DIR)/3_irdrop.stamp
 $(FLOW_DIR)/4_cts.stamp: $(FLOW_DIR)/3_place.odb FORCE
 	@$(FLOW_STAMP) $@ $< flow/common.tcl flow/clock_arrival.tcl flow/cts.tcl sdc/tsu_common.sdc sdc/tsu_flow.sdc -- \
 	  "$(FLOW_DONT_USE)" $(CLOCK_PERIOD_PS) $(SETUP_MARGIN_PS) $(HOLD_MARGIN_PS) $(REPAIR_PASSES) "$(REPAIR_CORNERS)" \
-	  $(CTS_ROOT_BUF) $(CTS_MACRO_BUF) $(CTS_MACRO_LEAD_PS) $(CTS_MACRO_WINDOW_PS) $(CTS_BALANCE_BUF) $(CTS_BALANCE_STEP_PS) "$(CTS_BUFFERS)" $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER) $(DETAIL_PAD_SITES)
+	  $(CTS_ROOT_BUF) $(CTS_MACRO_BUF) $(CTS_MACRO_LEAD_PS) $(CTS_MACRO_WINDOW_PS) $(CTS_BALANCE_BUF) $(CTS_BALANCE_STEP_PS) "$(CTS_BUFFERS)" $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER) $(CTS_KEEP_DELAY_BUFFERS) $(DETAIL_PAD_SITES)
 
 $(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/4_cts.stamp
 	@echo "flow: clock tree"
 	$(call flow_run,FLOW_CORNERS="$(REPAIR_CORNERS)" FLOW_SETUP_MARGIN=$(SETUP_MARGIN_PS) FLOW_HOLD_MARGIN=$(HOLD_MARGIN_PS) \
 	  FLOW_REPAIR_PASSES=$(REPAIR_PASSES) FLOW_CTS_ROOT_BUF=$(CTS_ROOT_BUF) FLOW_CTS_MACRO_BUF=$(CTS_MACRO_BUF) FLOW_CTS_MACRO_LEAD=$(CTS_MACRO_LEAD_PS) FLOW_CTS_MACRO_WINDOW=$(CTS_MACRO_WINDOW_PS) \
 	  FLOW_CTS_BALANCE_BUF=$(CTS_BALANCE_BUF) FLOW_CTS_BALANCE_STEP=$(CTS_BALANCE_STEP_PS) FLOW_CTS_BUFFERS="$(CTS_BUFFERS)" \
-	  FLOW_CTS_CLUSTER_SIZE=$(CTS_CLUSTER_SIZE) FLOW_CTS_CLUSTER_DIAMETER=$(CTS_CLUSTER_DIAMETER) \
+	  FLOW_CTS_CLUSTER_SIZE=$(CTS_CLUSTER_SIZE) FLOW_CTS_CLUSTER_DIAMETER=$(CTS_CLUSTER_DIAMETER) FLOW_CTS_KEEP_DELAY_BUFFERS=$(CTS_KEEP_DELAY_BUFFERS) \
 	  $(FLOW_OPENROAD) flow/cts.tcl,$(FLOW_LOG)/4_1_cts.log,^cts:|CTS-00(0[0-9]|1[0-9]|9[0-9])|RSZ-00(3[4-9]|4[0-9]|6[0-9])|DPL-)
 	$(call flow_no_sta_warnings,$(FLOW_LOG)/4_1_cts.log)
 
@@ -201,7 +201,7 @@ $(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/6_final.stamp
 	@echo "flow: final views"
 	$(call flow_run,$(FLOW_OPENROAD) flow/final.tcl,$(FLOW_LOG)/6_1_final.log,^final:)
 
-$(FLOW_DIR)/6_final_%.summary: $(FLOW_DIR)/6_final.odb flow/report.tcl
+$(FLOW_DIR)/6_final_%.summary: $(FLOW_DIR)/6_final.odb flow/report.tcl flow/routed_timing.tcl sdc/tsu_common.sdc sdc/tsu_func.sdc
 	$(call flow_run,FLOW_REPORT_DB=$< FLOW_REPORT_TAG=6_final_$* FLOW_REPORT_STAGE=routed \
 	  TSU_CORE_PERIOD_PS=$(if $(filter 850,$*),$(ECO_PERIOD_PS),$(CLOCK_PERIOD_PS)) \
 	  $(FLOW_OPENROAD) flow/report.tcl,$(FLOW_LOG)/6_2_report_$*.log,^report:)

@@ -14,6 +14,42 @@ set_placement_padding -global -left $::env(FLOW_DETAIL_PAD) -right $::env(FLOW_D
 # Split the tie cells, then repair slew, capacitance and fanout
 repair_tie_fanout TIELOx1_ASAP7_75t_L/L
 repair_tie_fanout TIEHIx1_ASAP7_75t_L/H
+
+# Give every port but the clocks a buffer of its own beside its pin, unless the port already meets exactly one
+# buffer or inverter. buffer_ports skips the test inputs under case analysis, and chains stitched after global
+# placement left scan_out on a flop's output, so the buffers are added here by hand.
+set block [ord::get_db_block]
+set port_buffer [[ord::get_db] findMaster $::env(FLOW_PORT_BUFFER)]
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getSigType] in {POWER GROUND} || [$bterm getName] in {clk_core pclk} || $net eq "NULL"} {
+    continue
+  }
+  set iterms [$net getITerms]
+  if {[llength $iterms] == 1 && [regexp {^(BUF|INV)} [[[[lindex $iterms 0] getInst] getMaster] getName]]} {
+    continue
+  }
+  set port_net [odb::dbNet_create $block port_net_$port_buffers]
+  set buffer [odb::dbInst_create $block $port_buffer port_buffer_$port_buffers]
+  $bterm disconnect
+  $bterm connect $port_net
+  if {[$bterm getIoType] eq "INPUT"} {
+    [$buffer findITerm A] connect $port_net
+    [$buffer findITerm Y] connect $net
+  } else {
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $port_net
+  }
+  set pin [$bterm getBBox]
+  set core [$block getCoreArea]
+  set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth])}]
+  set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  incr port_buffers
+}
+puts "place: $port_buffers port buffers added"
 estimate_parasitics -placement
 repair_design
 

@@ -17,6 +17,9 @@ SYNTH_DONT_USE_FLOPS ?= DFFHQx4* SDF* ICG*
 # Floorplan
 FLOORPLAN_UTILIZATION ?= 0.53
 FLOORPLAN_ASPECT ?= 1.2
+# Core fixed at RTL freeze: 53% of the synthesized area with scan flops and macros, 1.2 to 1, on the site grid
+CORE_WIDTH_UM ?= 191.376
+CORE_HEIGHT_UM ?= 159.570
 WEST_BAND_UM ?= 15
 GROUP_GAP_UM ?= 5
 PIN_CHANNEL_UM ?= 12
@@ -40,7 +43,9 @@ DETAIL_PAD_SITES ?= 1
 CORE_CHAINS ?= 16
 SCAN_STRIP_UM ?= 10.8
 FLOW_DONT_USE ?= *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* *_ASAP7_75t_R
-SETUP_MARGIN_PS ?= 20
+# Repair toward the 850 MHz period: 1219.5 - 1176.5 = 43 ps, plus 2 ps so that the raised clock starts at zero or better
+SETUP_MARGIN_PS ?= 45
+PORT_BUFFER ?= BUFx2_ASAP7_75t_L
 REPAIR_PASSES ?= 200
 
 # Clock tree and repair after it
@@ -54,7 +59,8 @@ CTS_BALANCE_BUF ?= BUFx4_ASAP7_75t_L
 CTS_BALANCE_STEP_PS ?= 25
 CTS_BUFFERS ?= BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 CTS_CLUSTER_SIZE ?= 20
-CTS_CLUSTER_DIAMETER ?= 40
+CTS_CLUSTER_DIAMETER ?= 25
+CTS_KEEP_DELAY_BUFFERS ?= 0
 
 # Routing
 ROUTE_TOP_LAYER ?= M7

@@ -23,7 +23,7 @@ def settings():
             match = re.match(r"^(\w+)\s*\??=\s*(.*?)\s*$", line)
             if match:
                 found[match.group(1)] = match.group(2)
-    for name in ("FLOORPLAN_UTILIZATION", "FLOORPLAN_ASPECT", "PIN_CHANNEL_UM", "MACRO_HALO_UM", "ROUTE_TOP_LAYER", "SLOTS"):
+    for name in ("FLOORPLAN_UTILIZATION", "FLOORPLAN_ASPECT", "CORE_WIDTH_UM", "CORE_HEIGHT_UM", "PIN_CHANNEL_UM", "MACRO_HALO_UM", "ROUTE_TOP_LAYER", "SLOTS"):
         if name not in found:
             sys.exit(f"floorplan_check: {SETTINGS} has no {name}")
     return found
@@ -126,7 +126,13 @@ def main():
     floorplan_core = floorplan.getCoreArea()
     utilization = area / (floorplan_core.dx() * floorplan_core.dy())
     target = float(config["FLOORPLAN_UTILIZATION"])
-    check("utilization", abs(utilization - target) <= 0.005, f"{100 * utilization:.2f}% at the floorplan, target {100 * target:.0f}%")
+    print(f"floorplan_check: utilization {100 * utilization:.2f}% at the floorplan, {100 * target:.0f}% when the outline was fixed")
+
+    # Outline fixed at RTL freeze
+    width = float(config["CORE_WIDTH_UM"])
+    height = float(config["CORE_HEIGHT_UM"])
+    same = abs(core.dx() / dbu - width) < 0.001 and abs(core.dy() / dbu - height) < 0.001
+    check("outline", same, f"core {core.dx() / dbu:.3f} x {core.dy() / dbu:.3f} um, fixed at {width:.3f} x {height:.3f} um")
 
     # Aspect of the core
     aspect = core.dx() / core.dy()
