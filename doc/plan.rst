@@ -169,6 +169,25 @@ buffered wire.
      - 2500 / 2500
      - 2500 / 2500
 
+Every port but the two clocks has a buffer of its own beside its pin (``BUFx2``), added at placement where
+the port does not already meet exactly one buffer or inverter. Sign-off asks for a buffer at each port
+that switches, and the scan ports only meet their chains after global placement.
+
+Setup and hold margins
+~~~~~~~~~~~~~~~~~~~~~~
+
+The 850 MHz revision may touch at most 4% of the base revision's instances, and a swap from LVT to SLVT
+gains only about 5 ps at SS, so the base revision must leave few endpoints that the raised clock breaks.
+The 850 MHz period is 43.0 ps shorter than the 820 MHz one. Placement, the tree stage and global route
+therefore repair setup at 820 MHz with a margin of 45 ps, which aims every endpoint at zero slack or better
+at 850 MHz. With the earlier 20 ps margin, the placement of run 013 left 122 endpoints under 43 ps at
+820 MHz, 35 of them failing at 850 MHz, and the routed database 104. The repair may use SLVT within the
+specification's 32% cap; run 013 used 0.72%.
+
+Hold is repaired after the tree at SS and FF with a 10 ps margin on the placement estimate. What the
+extracted routed database still misses is repaired by the closure ECO stage, which times it as sign-off
+does (``flow/routed_timing.tcl``).
+
 Clock gating and the clock tree
 -------------------------------
 
@@ -179,20 +198,33 @@ logic, the lane queues' valid and ready registers, the reset synchronizers and t
 on the ungated clock. The lane queues wake the crossbars, so an array access that arrives while no tile
 is active is not lost.
 
-The gated branches carry one gate delay more than the ungated ones, and the tree must balance the groups.
-The tree builder takes every clock gate as a sink of the trunk and builds a branch below each gate on its
-own estimate, and it matches the branches with chains of delay buffers in the trunk. That left the groups
-spread over 87 ps at SS (run 012). The deepest branch, two levels of gating below the overlap controller's
-gate, reaches about 650 ps on its own, so the tree cannot be much shorter with this gating; neither
-``-delay_buffer_derate 0`` nor ``-no_insertion_delay`` gave a shorter tree (run 013).
+The gated branches carry one or two gate delays more than the ungated ones, and the tree must balance the
+groups. Every part of the tree ahead of the gates toggles while the block is idle, so the balancing delay
+is placed after the gates wherever it can be. On the routed database of run 013 the idle figure of
+2,106 uW (TT, standard cells) was 1,149 uW of tree ahead of the gates, 571 uW of ungated registers with
+their clock pins, 193 uW of the macros' clock buffers and about 175 uW of leakage, against 8,873 uW in the
+sustained workload (23.7%). The tree builder had matched the gates' branches with 70 BUFx12 delay buffers
+in the trunk, and the balance step had added 41 more buffers in front of gates.
 
-The clock tree stage therefore balances the groups itself after the tree is built. It splits each clock's
-tree into balance points: every clock gate, the root buffer of each register tree that the builder hangs
-beside a net's clock gates, and each buffer that drives ungated registers. A point's group is the registers
-that it reaches without passing another point. Each group's mean arrival is compared with the latest
-group's, and buffers of about 25 ps go in front of a point while every group below it is early. A point
-waits until its parent has taken what it can, so that shared delay goes as near the root as possible.
-Clock wires are estimated on M5, and the trunk uses a non-default rule.
+The clock tree stage therefore takes the builder's delay buffers out once the tree is built, and balances
+the groups itself. It splits each clock's tree into balance points: every clock gate, the root buffer of
+each register tree that the builder hangs beside a net's clock gates, and each buffer that drives ungated
+registers. A point's group is the registers that it reaches without passing another point. Each group's
+mean arrival is compared with the latest group's, and buffers of about 25 ps go in while every group below
+a point is early. A clock gate takes its buffers after its output, where they stop with the gate, and any
+other point takes them in front of its input. A point waits until its parent has taken what it can, so
+that shared delay goes as near the root as possible. The ungated registers then share one chain ahead of
+their own tree. Clock wires are estimated on M5, the trunk uses a non-default rule, and leaf clusters are
+at most 25 um across, since 36 register clock pins of run 013 had more than 60 ps of slew at TT behind
+40 um clusters.
+
+Hanging every inferred gate straight on the root clock, with its enable ANDed with the unit's, cuts the
+deepest branch from 726 ps to 492 ps. It was tried on the placement of run 013 (run 016) and rejected: the trunk
+must then reach all 282 gates and toggles in idle, so the tree's always-on power (buffers ahead of the
+gates, gate clock pins and ungated registers, at TT with the default activity) rose from 1,764 uW to
+2,361 uW, against 2,277 uW for run 013's own tree. With the two-level gating kept and the balancing after
+the gates it fell to 1,764 uW, mostly because the buffers ahead of the gates went from 203 (1,344 uW) to 107
+(916 uW).
 
 The macro clock pins are taken off the clock net before clock tree synthesis, so that the tree builder
 does not give the macros a tree of their own. Afterwards each macro gets a clock buffer beside its pins,
