@@ -39,7 +39,7 @@ define flow_no_sta_warnings
 	  echo "flow: timing warnings in $(1)"; exit 1; fi
 endef
 
-.PHONY: flow flow-synth flow-floorplan flow-place flow-groute flow-ir flow-cts flow-route flow-final flow-ci bumps bumps-check flow-report floorplan-check floorplan-check-fault FORCE
+.PHONY: flow flow-synth flow-floorplan flow-floorplan-gds flow-place flow-groute flow-ir flow-cts flow-route flow-final flow-ci bumps bumps-check flow-report floorplan-check floorplan-check-fault FORCE
 FORCE:
 
 $(FLOW_DIR) $(FLOW_LOG):
@@ -210,6 +210,8 @@ $(FLOW_DIR)/6_final.png: $(FLOW_DIR)/6_final.odb flow/picture.tcl
 
 # Stream the GDS with the platform's layer map, from a technology file whose LEF paths count from the DEF's folder
 GDS_CELLS := $(foreach flavour,L SL R,$(FLOW_PLATFORM)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
+GDS_LEFS := $(FLOW_PLATFORM)/lef/asap7_tech_1x_201209.lef $(foreach flavour,L SL R,$(FLOW_PLATFORM)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+  $(FLOW_PLATFORM)/lef/fakeregfile_128x64.lef $(FLOW_PLATFORM)/lef/fakeram_256x64.lef
 $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.odb
 	@echo "flow: GDS"
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(FLOW_PLATFORM)/KLayout/asap7.lyt \
@@ -220,6 +222,17 @@ $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.odb
 	  -rd in_files="$(GDS_CELLS)" -rd seal_file="" -rd out_file=$(FLOW_DIR)/6_final.tmp.gds -rd tech_file=$(FLOW_DIR)/klayout.lyt -rd layer_map="" \
 	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(FLOW_LOG)/6_5_gds.log | { grep -E 'ERROR|Error|WARN' || true; }
 	mv $(FLOW_DIR)/6_final.tmp.gds $@
+
+# Stream the floorplan's GDS to check the grid with the platform's deck. The standard cells are not placed
+# yet and are left out, so it holds the macros, taps, pins and supply wires.
+$(FLOW_DIR)/2_floorplan.gds: $(FLOW_DIR)/2_floorplan.odb
+	@echo "flow: floorplan GDS"
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(FLOW_PLATFORM)/KLayout/asap7.lyt \
+	  --output $(FLOW_DIR)/klayout.lyt --reference-dir $(FLOW_DIR) --lef-files $(GDS_LEFS)
+	set -o pipefail; GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$(FLOW_TOP) -rd in_def=$(FLOW_DIR)/2_floorplan.def \
+	  -rd in_files="$(GDS_CELLS)" -rd seal_file="" -rd out_file=$(FLOW_DIR)/2_floorplan.tmp.gds -rd tech_file=$(FLOW_DIR)/klayout.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(FLOW_LOG)/2_5_gds.log | { grep -E 'ERROR|Error|WARN' || true; }
+	mv $(FLOW_DIR)/2_floorplan.tmp.gds $@
 
 # Bump feed points for sign-off, generated from the drop analysis and committed
 $(FLOW_DIR)/tsu_bumps.toml: $(FLOW_DIR)/3_irdrop.rpt scripts/bump_sources.py
@@ -234,6 +247,7 @@ bumps-check: $(FLOW_DIR)/tsu_bumps.toml
 
 flow-synth: $(FLOW_DIR)/1_synth.v
 flow-floorplan: $(FLOW_DIR)/2_floorplan.odb
+flow-floorplan-gds: $(FLOW_DIR)/2_floorplan.gds
 flow-place: $(FLOW_DIR)/3_place.odb
 flow-groute: $(FLOW_DIR)/3_groute.rpt
 flow-ir: $(FLOW_DIR)/3_irdrop.rpt

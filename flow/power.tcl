@@ -48,7 +48,12 @@ add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.8 -pitch $mesh_pitch -
 puts [format "power: mesh doubled over the ring buffers, %d M9 and %d M8 pairs" $count_x $count_y]
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-add_pdn_connect -grid core -layers {M5 M8}
+
+# Space the M5 to M8 stack cuts at 78 nm and keep eight rows, because the default V6 pitch leaves 34 nm
+# where the deck wants 45, and a stack as tall as the M8 strap leaves M6 landings over the 640 nm limit
+set stack_vias {-cut_pitch 0.078 -max_rows 8}
+add_pdn_connect -grid core -layers {M5 M8} {*}$stack_vias
+
 # Via arrays between the wide M8 and M9 straps break the cut spacing at the default pitch
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
@@ -57,7 +62,7 @@ define_pdn_grid -name macros -voltage_domains CORE -macro \
   -cells {fakeregfile_128x64 fakeram_256x64} -halo [list $halo $halo $halo $halo]
 add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch $::env(FLOW_MACRO_M5_PITCH) -offset 0.5
 add_pdn_connect -grid macros -layers {M4 M5}
-add_pdn_connect -grid macros -layers {M5 M8}
+add_pdn_connect -grid macros -layers {M5 M8} {*}$stack_vias
 pdngen
 
 # Check every supply pin and the grid
@@ -79,3 +84,4 @@ if {$unconnected} {
 puts "power: every supply pin is connected"
 
 write_db $out/2_floorplan.odb
+write_def $out/2_floorplan.def
