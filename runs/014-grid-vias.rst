@@ -51,8 +51,8 @@ sections of M5 to M9 and V4 to V9 were run on their own, each in about a minute.
 marker once in each via cell, so the counts below are multiplied by the placements of that cell.
 
 The whole deck was started on both GDS files as well. It spends its time in the V1 enclosure rules on
-the M1 and M2 rail vias, which the change does not touch, and it had not finished after 30 minutes, when
-this record was written, so the rules below M5 are not reported here.
+the M1 and M2 rail vias, which the change does not touch. It was stopped after 39 and 35 minutes in the
+same step, so the rules below M5 were not run and are not reported here.
 
 =================================  ========  =======  ======================================
 Rule                               Before    After    Note
