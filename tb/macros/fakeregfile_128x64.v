@@ -33,20 +33,22 @@ module fakeregfile_128x64 (
     end
   end
 
-  // Arm the collision check at the first edge with a port idle. Before reset has acted, the
-  // registered enables and addresses hold the start state and may collide. Reset clears both
-  // enables, and one that is clear stays clear until reset ends.
+  // Arm the collision check at the first edge after the design's first core reset. Before that,
+  // the registered enables and addresses hold the start state and may collide. The macro has no
+  // reset pin, so the model watches the reset pin of the tsu instance above it by an upward name.
+  reg reset_seen = 1'b0;
   reg armed = 1'b0;
 
-  always @(posedge rclk) begin
-    if (!ren_in || !wen_in) begin
-      armed <= 1'b1;
-    end
+  always @(negedge tsu.core_rst_n) begin
+    reset_seen <= 1'b1;
   end
 
-  // The design must never read and write one word at one edge. This check assumes that both
-  // clock pins share one clock.
+  // The design must never read and write one word at one edge, from the end of its first core reset
+  // on. This check assumes that both clock pins share one clock.
   always @(posedge rclk) begin
+    if (reset_seen && tsu.core_rst_n) begin
+      armed = 1'b1;
+    end
     if (armed && ren_in && wen_in && raddr_in == waddr_in) begin
       $error("fakeregfile_128x64 %m: read and write of word %0d at one edge", raddr_in);
     end
