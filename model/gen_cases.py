@@ -14,7 +14,8 @@ PROGRAM_MAGIC = 0x50524F47
 SLOT_WORDS = 8
 TILE_WORDS = 2 + 4 * SLOTS + 4 * SLOTS
 
-# Groups of each run, with the tiles that the run sends: all, the first few, or the last
+# Groups of each run, with the tiles that the run sends: all, the first few, the last, or all and
+# then the first two of the next frame
 RUNS = {
     "workload": [("workload", None)],
     "apb": [("registers", None), ("single", None)],
@@ -22,7 +23,7 @@ RUNS = {
                 ("far_tile", "last"), ("near_end", None)],
     "halos": [("halo_wide_rows", None), ("halo_corners", 6), ("halo_recompute", None), ("halo_deep", 6),
               ("halo_deep_even", 6), ("halo_whole_save", 2), ("halo_deep", 6), ("halo_deep_even", 6),
-              ("halo_deep_short", 6)],
+              ("halo_deep_short", 6), ("halo_frames", "next_frame")],
     "lanes": [("lanes", None)],
     "core_reset": [("halo_deep", 6)],
     "apb_reset": [("reset_traffic", None)],
@@ -131,6 +132,8 @@ def case_words(run, seed):
         tiles = program.tiles()
         if count == "last":
             tiles = tiles[-1:]
+        elif count == "next_frame":
+            tiles = tiles + tiles[:2]
         elif count is not None:
             tiles = tiles[:count]
         problems = check_program(program, tiles)

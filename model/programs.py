@@ -162,7 +162,7 @@ def reset_traffic():
 # only in part, so their other tiles are not checked.
 ALL = ["workload", "halo_wide_rows", "halo_corners", "halo_recompute", "streams",
        "streams_wide_strides", "lanes", "pointwise", "cache_rate", "reset_traffic", "single", "halo_deep", "halo_deep_even", "halo_deep_short", "near_end",
-       "stream_shapes"]
+       "stream_shapes", "halo_frames"]
 
 
 def single():
@@ -205,6 +205,17 @@ def near_end():
     slots = [layer(ksize=1, size=(8, 4), rows=2, reuse=False, channels=channels[index],
                    base=0x0E00_0000 + 0x10_0000 * index) for index in range(SLOTS)]
     return group(slots, tile=(4, 2), out=(8, 4))
+
+
+def halo_frames():
+    """Two by two tiles, sent for one frame and the start of the next. Ring 0 holds two rows and its
+    bottom-right tile restores two leading rows and two leading words, so they wrap the ring, while
+    the first tile of the next frame restores nothing."""
+    return allocate_caches(group([
+        layer(size=(32, 12), rows=2, base=0x0F00_0000),
+        layer(size=(32, 12), rows=3, base=0x0F10_0000),
+        layer(size=(32, 12), rows=4, reuse=False, base=0x0F20_0000),
+    ], tile=(16, 6), out=(32, 12)))
 
 
 def halo_whole_save():

@@ -1971,7 +1971,7 @@ module tsu_tb;
   // Row procedure for each halo group: 0 one lane, 1 fast rows on two read lanes, 2 whole tiles
   function automatic int halo_mode(input int group_number);
     case (group_number)
-      0, 6, 7, 8: return 0;
+      0, 6, 7, 8, 9: return 0;
       1, 4: return 1;
       default: return 2;
     endcase
