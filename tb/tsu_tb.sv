@@ -865,6 +865,38 @@ module tsu_tb;
   end
 
   // ---------------------------------------------------------------------
+  // Idle block
+
+  // Cycles in a row with no tile, lane access or APB access in flight and both domains out of
+  // reset. The clock gate check (tb/gates) holds every unit clock stopped once this passes
+  // IDLE_SETTLE.
+  localparam int IDLE_SETTLE = 32;
+
+  int quiet_cycles = 0;
+
+  always @(posedge clk_core) begin
+    logic quiet;
+    quiet = checking && core_rst_n && core_high > 2 && presetn && p_high > 2 && !scan_en && !apb_psel
+            && !cmd_valid && cmd_sent == done_count && arr_wr_valid == 4'b0 && arr_rd_valid == 4'b0
+            && as_valid == '0;
+    for (int l = 0; l < LANES; l++) begin
+      if (rq_head[l] != rq_tail[l]) quiet = 1'b0;
+    end
+    quiet_cycles = quiet ? quiet_cycles + 1 : 0;
+  end
+
+  // End every run with the block idle for a while
+  task automatic wait_idle();
+    int waited;
+    waited = 0;
+    while (quiet_cycles < IDLE_SETTLE + 16 && waited < 400) begin
+      @(negedge clk_core);
+      waited++;
+    end
+    if (quiet_cycles < IDLE_SETTLE + 16) fail("the block does not return to idle at the end of the run");
+  endtask
+
+  // ---------------------------------------------------------------------
   // Register model
 
   logic [31:0] reg_model [1024];
@@ -2696,6 +2728,7 @@ module tsu_tb;
       if (rq_head[l] != rq_tail[l]) fail($sformatf("lane %0d has reads that never returned", l));
     end
     if (done_count != cmd_sent) fail("tiles accepted without a done status");
+    wait_idle();
     $display("bench: %0d reads checked, %0d unchecked, %0d words written, %0d rows, latency up to %0d cycles",
              reads_checked, reads_unchecked, words_written, rows_checked, read_latency_max);
     finish_run();
