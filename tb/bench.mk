@@ -15,7 +15,7 @@ MACRO_MODELS = tb/macros/fakeregfile_128x64.v tb/macros/fakeram_256x64.v
 KIT_CELLS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 BENCH_FILES = tb/tsu_tb.sv
 
-.PHONY: model-check cases sim fourstate
+.PHONY: model-check cases sim fourstate clock-stop
 
 # Check the model over whole images and the committed cases against it
 model-check:
@@ -60,3 +60,28 @@ fourstate:
 	  $(MACRO_MODELS) $(KIT_CELLS) $(FOURSTATE_DIR)/tsu_rtl.v tb/fourstate/tsu_fourstate_tb.sv
 	$(VVP) -n $(FOURSTATE_DIR)/fourstate.vvp | tee $(FOURSTATE_DIR)/fourstate.log
 	grep -qx "FOURSTATE PASS" $(FOURSTATE_DIR)/fourstate.log
+
+# Run every bench run again inside a wrapper that watches the RTL's clock gates, and check that
+# each unit's clock stops while the block is idle. The sign-off bench sees only the ports.
+GATES_DIR = $(BENCH_DIR)/gates
+BENCH_RUNS = $(shell $(PYTHON) -c 'import json; print(" ".join(a.replace(" ", ",") for a in json.load(open("design.json"))["bench"]["plusargs"]))')
+
+$(GATES_DIR)/obj/Vtsu_gates_tb: $(DESIGN_FILES) $(MACRO_MODELS) $(BENCH_FILES) tb/sim/kit_cells.sv tb/gates/tsu_gates_tb.sv
+	@command -v $(VERILATOR) >/dev/null || { echo "clock-stop: verilator not found"; exit 1; }
+	$(VERILATOR) --binary --timing -j $(BENCH_JOBS) --top-module tsu_gates_tb -Wno-fatal -Wno-lint -Wno-style \
+	  --timescale 1ns/1ps --Mdir $(GATES_DIR)/obj -o Vtsu_gates_tb tb/sim/kit_cells.sv $(MACRO_MODELS) $(DESIGN_FILES) \
+	  $(BENCH_FILES) tb/gates/tsu_gates_tb.sv
+
+clock-stop: $(GATES_DIR)/obj/Vtsu_gates_tb
+	@failed=""; \
+	for run in $(BENCH_RUNS); do \
+	  log=$(GATES_DIR)/$$run.log; \
+	  $(GATES_DIR)/obj/Vtsu_gates_tb $$(echo $$run | tr ',' ' ') +period_ns=$(PERIOD_NS) > $$log 2>&1; \
+	  echo "clock-stop: $$run: $$(grep -E '^gates: [0-9]+ clock gates checked' $$log)"; \
+	  if ! grep -qx "BENCH PASS" $$log || grep -q "BENCH FAIL" $$log \
+	     || ! grep -qE '^gates: [1-9][0-9]* clock gates checked over [1-9][0-9]* idle cycles' $$log; then \
+	    grep -E "^ERROR" $$log | head -5; failed="$$failed $$run"; \
+	  fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "clock-stop: FAIL$$failed"; exit 1; fi; \
+	echo "clock-stop: every unit clock stops while the block is idle"
