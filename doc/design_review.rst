@@ -105,7 +105,8 @@ the test or run that covers it. Bench runs are named by their ``+test=`` argumen
      - high
      - Slots are spread over the four caches (slot ``s`` uses cache ``s mod 4``) with save queues. A
        slot whose saves fall behind holds its ring writes, so no save is lost.
-     - ``cache_rate``
+     - ``cache_rate`` (two slots on one cache, then every halo ring written at once on all four lanes
+       with its save queue full while restores are due)
    * - D4
      - Done tied to the last save comes early when a stream is stalled, or never when a tile has no halo.
      - high

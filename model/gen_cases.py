@@ -29,7 +29,7 @@ RUNS = {
     "apb_reset": [("reset_traffic", None)],
     "both_resets": [("halo_deep", 6)],
     "done": [("pointwise", None), ("halo_deep", 6)],
-    "cache_rate": [("cache_rate", None)],
+    "cache_rate": [("cache_rate", None), ("save_limit", 5)],
 }
 
 

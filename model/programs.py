@@ -162,7 +162,7 @@ def reset_traffic():
 # only in part, so their other tiles are not checked.
 ALL = ["workload", "halo_wide_rows", "halo_corners", "halo_recompute", "streams",
        "streams_wide_strides", "lanes", "pointwise", "cache_rate", "reset_traffic", "single", "halo_deep", "halo_deep_even", "halo_deep_short", "near_end",
-       "stream_shapes", "halo_frames"]
+       "stream_shapes", "halo_frames", "save_limit"]
 
 
 def single():
@@ -216,6 +216,14 @@ def halo_frames():
         layer(size=(32, 12), rows=3, base=0x0F10_0000),
         layer(size=(32, 12), rows=4, reuse=False, base=0x0F20_0000),
     ], tile=(16, 6), out=(32, 12)))
+
+
+def save_limit():
+    """Five halo rings of 3x3 layers over three by three tiles. In the middle tile every ring restores
+    and saves two rows and two columns, and slots 0 and 4 share cache 0."""
+    slots = [layer(size=(18, 12), rows=3, base=0x0F80_0000 + 0x10_0000 * index) for index in range(SLOTS - 1)]
+    slots.append(layer(size=(18, 12), rows=2, reuse=False, base=0x0FF0_0000))
+    return allocate_caches(group(slots, tile=(6, 4), out=(18, 12)))
 
 
 def halo_whole_save():

@@ -1771,6 +1771,253 @@ module tsu_tb;
     agents_running--;
   endtask
 
+  // Every halo ring at once on all four lanes, as fast as the ports take them. The write lanes all
+  // turn to one ring in turn and move on to others while its words wait, so each ring's saves and
+  // restores run against the lane writes of every other ring. Each row is read back once it is
+  // complete, the tile's last row before its last word, and a row's place is written again only
+  // after its reads have returned.
+  localparam int LIMIT_ROWS = 32;
+  localparam int LIMIT_READS = 256;
+
+  int          lim_tile [SLOTS];
+  logic        lim_on [SLOTS];
+  int          lim_width [SLOTS];
+  int          lim_height [SLOTS];
+  int          lim_depth [SLOTS];
+  int          lim_rx [SLOTS];
+  int          lim_ry [SLOTS];
+  int          lim_ox [SLOTS];
+  int          lim_oy [SLOTS];
+  int          lim_row [SLOTS];
+  int          lim_col [SLOTS];
+  int          lim_taken [SLOTS];
+  logic        lim_last [SLOTS];
+  logic        lim_final_read [SLOTS];
+  int          lim_back [SLOTS];
+  logic        lim_queued [SLOTS][LIMIT_ROWS];
+  int          lim_unread [SLOTS][LIMIT_ROWS];
+  int          lim_need [SLOTS][LIMIT_ROWS][LANES];
+  logic [6:0]  lim_read_word [SLOTS][LIMIT_READS];
+  int          lim_read_row [SLOTS][LIMIT_READS];
+  logic [63:0] lim_read_data [SLOTS][LIMIT_READS];
+  int          lim_read_head [SLOTS];
+  int          lim_read_tail [SLOTS];
+
+  // Queue reads of columns [first, last) of a row of the ring's tile
+  function automatic void limit_queue_reads(input int r, input int j, input int first, input int last);
+    for (int c = first; c < last; c++) begin
+      lim_read_word[r][lim_read_tail[r]] = 7'((j % lim_depth[r]) * lim_width[r] + c);
+      lim_read_row[r][lim_read_tail[r]] = j;
+      lim_read_data[r][lim_read_tail[r]] = ring_expect(r, lim_ox[r], lim_oy[r], lim_depth[r], lim_rx[r],
+                                                       lim_ry[r], j, c);
+      lim_read_tail[r] = (lim_read_tail[r] + 1) % LIMIT_READS;
+      lim_unread[r][j % LIMIT_ROWS]++;
+    end
+    lim_queued[r][j % LIMIT_ROWS] = 1'b1;
+  endfunction
+
+  // Whether rows 0 to j of the ring's tile have all been read back
+  function automatic logic limit_read_back(input int r, input int j);
+    logic back;
+    while (lim_back[r] < lim_height[r] && lim_queued[r][lim_back[r] % LIMIT_ROWS]
+           && lim_unread[r][lim_back[r] % LIMIT_ROWS] == 0) begin
+      back = 1'b1;
+      for (int l = 0; l < LANES; l++) begin
+        if (rd_returned[l] < lim_need[r][lim_back[r] % LIMIT_ROWS][l]) back = 1'b0;
+      end
+      if (!back) break;
+      lim_back[r]++;
+    end
+    return lim_back[r] > j;
+  endfunction
+
+  task automatic limit_start_tile(input int r);
+    logic [31:0] size;
+    logic [31:0] rows;
+    logic [31:0] halo;
+    logic [31:0] origin;
+    int t;
+    t = lim_tile[r];
+    size = ring_field(t, r, 0);
+    rows = ring_field(t, r, 1);
+    halo = ring_field(t, r, 2);
+    origin = ring_field(t, r, 3);
+    lim_width[r] = size[15:0];
+    lim_height[r] = size[31:16];
+    lim_depth[r] = rows[7:0];
+    lim_rx[r] = halo[7:0];
+    lim_ry[r] = halo[15:8];
+    lim_ox[r] = origin[15:0];
+    lim_oy[r] = origin[31:16];
+    if (lim_depth[r] < 2) fail($sformatf("ring %0d holds one row, which the save limit agent cannot read back", r));
+    for (int k = 0; k < LIMIT_ROWS; k++) begin
+      lim_queued[r][k] = 1'b0;
+      lim_unread[r][k] = 0;
+      for (int l = 0; l < LANES; l++) lim_need[r][k][l] = 0;
+    end
+    for (int word = 0; word < 128; word++) shadow_known[r * 128 + word] = 1'b0;
+    lim_back[r] = 0;
+    lim_row[r] = lim_ry[r];
+    lim_col[r] = lim_rx[r];
+    lim_taken[r] = 0;
+    lim_last[r] = 1'b0;
+    lim_final_read[r] = 1'b0;
+    for (int j = 0; j < lim_ry[r]; j++) limit_queue_reads(r, j, 0, lim_width[r]);
+    lim_on[r] = 1'b1;
+  endtask
+
+  // Column to offer next on a ring, or -1
+  function automatic int limit_next_column(input int r);
+    int j;
+    j = lim_row[r];
+    if (!lim_on[r] || lim_last[r]) return -1;
+    if (lim_col[r] < lim_width[r] - 1) begin
+      return limit_read_back(r, j - lim_depth[r]) ? lim_col[r] : -1;
+    end
+    if (lim_taken[r] < lim_width[r] - 1 - lim_rx[r]) return -1;
+    if (j < lim_height[r] - 1) return limit_read_back(r, j + 1 - lim_depth[r]) ? lim_col[r] : -1;
+    if (!lim_final_read[r]) begin
+      limit_queue_reads(r, j, 0, lim_width[r] - 1);
+      lim_final_read[r] = 1'b1;
+    end
+    return limit_read_back(r, j) ? lim_col[r] : -1;
+  endfunction
+
+  task automatic limit_agent();
+    int rings;
+    int t;
+    int focus;
+    int r;
+    int col;
+    int lane_ring [LANES];
+    int lane_col [LANES];
+    int lane_read_ring [LANES];
+    int lane_read_row [LANES];
+    logic w_take [LANES];
+    logic r_take [LANES];
+    logic busy;
+    int read_next;
+    agents_running++;
+    rings = layers - 1;
+    for (int k = 0; k < rings; k++) begin
+      lim_tile[k] = 0;
+      lim_on[k] = 1'b0;
+      lim_read_head[k] = 0;
+      lim_read_tail[k] = 0;
+    end
+    claim_lanes(4'hF, 4'hF);
+    read_next = 0;
+    @(negedge clk_core);
+    busy = 1'b1;
+    while (busy && !core_abort) begin
+
+      // Start a ring on its next tile once it has the tile's geometry
+      for (int k = 0; k < rings; k++) begin
+        t = lim_tile[k];
+        if (!lim_on[k] && t < cmd_limit && cmd_sent > t && cycle >= cmd_accept_cycle[t] + SLOTS + 10
+            && stream_first_seen[t][k+1] >= 0 && cycle >= stream_first_seen[t][k+1] + 2
+            && lim_read_head[k] == lim_read_tail[k]) begin
+          limit_start_tile(k);
+        end
+      end
+
+      // Offer writes, every free lane to the ring in focus first
+      focus = (cycle / 40) % rings;
+      for (int l = 0; l < LANES; l++) begin
+        if (wr_valid[l]) continue;
+        for (int k = 0; k < rings; k++) begin
+          r = (focus + k) % rings;
+          col = limit_next_column(r);
+          if (col < 0) continue;
+          wr_valid[l] = 1'b1;
+          wr_addr[l] = {4'(r), 7'((lim_row[r] % lim_depth[r]) * lim_width[r] + col)};
+          wr_data[l] = word_data(r, lim_ox[r] + col, lim_oy[r] + lim_row[r]);
+          lane_ring[l] = r;
+          lane_col[l] = col;
+          if (col == lim_width[r] - 1) begin
+            lim_last[r] = 1'b1;
+            if (lim_row[r] == lim_height[r] - 1) begin
+              ring_done_cycle[lim_tile[r]][r] = cycle;
+              words_unread++;
+            end
+          end else begin
+            lim_col[r]++;
+          end
+          break;
+        end
+      end
+
+      // Offer reads, ring by ring in turn
+      for (int l = 0; l < LANES; l++) begin
+        if (rd_valid[l]) continue;
+        for (int k = 0; k < rings; k++) begin
+          r = (read_next + k) % rings;
+          if (lim_read_head[r] == lim_read_tail[r]) continue;
+          rd_valid[l] = 1'b1;
+          rd_addr[l] = {4'(r), lim_read_word[r][lim_read_head[r]]};
+          rd_mode[l] = READ_EXACT;
+          rd_expect[l] = lim_read_data[r][lim_read_head[r]];
+          lane_read_ring[l] = r;
+          lane_read_row[l] = lim_read_row[r][lim_read_head[r]];
+          lim_read_head[r] = (lim_read_head[r] + 1) % LIMIT_READS;
+          read_next = (r + 1) % rings;
+          break;
+        end
+      end
+
+      for (int l = 0; l < LANES; l++) begin
+        w_take[l] = wr_valid[l] && arr_wr_ready[l];
+        r_take[l] = rd_valid[l] && arr_rd_ready[l];
+      end
+      @(negedge clk_core);
+      if (core_abort) break;
+
+      // Writes taken at the edge
+      for (int l = 0; l < LANES; l++) begin
+        if (!w_take[l]) continue;
+        wr_valid[l] = 1'b0;
+        words_written++;
+        r = lane_ring[l];
+        if (lane_col[l] < lim_width[r] - 1) begin
+          lim_taken[r]++;
+        end else begin
+          if (lim_row[r] < lim_height[r] - 1) limit_queue_reads(r, lim_row[r], 0, lim_width[r]);
+          rows_checked++;
+          lim_row[r]++;
+          lim_col[r] = lim_rx[r];
+          lim_taken[r] = 0;
+          lim_last[r] = 1'b0;
+          lim_final_read[r] = 1'b0;
+          if (lim_row[r] == lim_height[r]) begin
+            lim_on[r] = 1'b0;
+            lim_tile[r]++;
+          end
+        end
+      end
+
+      // Reads taken at the edge
+      for (int l = 0; l < LANES; l++) begin
+        if (!r_take[l]) continue;
+        rd_valid[l] = 1'b0;
+        r = lane_read_ring[l];
+        lim_unread[r][lane_read_row[l] % LIMIT_ROWS]--;
+        lim_need[r][lane_read_row[l] % LIMIT_ROWS][l] = rd_accepted[l];
+      end
+
+      busy = 1'b0;
+      for (int k = 0; k < rings; k++) begin
+        if (lim_tile[k] < cmd_limit || lim_read_head[k] != lim_read_tail[k]) busy = 1'b1;
+      end
+      for (int l = 0; l < LANES; l++) begin
+        if (wr_valid[l] || rd_valid[l]) busy = 1'b1;
+      end
+    end
+    drop_all_inputs();
+    wait_reads(4'hF);
+    release_lanes(4'hF, 4'hF);
+    agents_running--;
+  endtask
+
   // Wait for the agents and then for every done status
   task automatic wait_tiles(input int limit_cycles);
     int start;
@@ -2687,6 +2934,26 @@ module tsu_tb;
     fell = wr_ready_fell[0] || wr_ready_fell[1];
     $display("bench: cache rate, arr_wr_ready fell on lane 0 %b, lane 1 %b", wr_ready_fell[0], wr_ready_fell[1]);
     if (!fell) fail("arr_wr_ready never fell although saves exceed the cache port");
+
+    // Every halo ring saves and restores in each row of the middle tile while all four lanes write
+    // the rings as fast as they are taken, so the save queues fill with restores due
+    select_program(1);
+    load_program();
+    $display("bench: save limit, %0d layers, %0d tiles", layers, prog_tiles);
+    for (int l = 0; l < LANES; l++) wr_ready_fell[l] = 1'b0;
+    cmd_limit = prog_tiles;
+    clear_tiles();
+    fork
+      drive_commands(0);
+      limit_agent();
+    join_none
+    #0;
+    wait_tiles(100000);
+    $display("bench: save limit done, %0d rows checked, arr_wr_ready fell on lanes %b%b%b%b", rows_checked,
+             wr_ready_fell[3], wr_ready_fell[2], wr_ready_fell[1], wr_ready_fell[0]);
+    for (int l = 0; l < LANES; l++) begin
+      if (!wr_ready_fell[l]) fail($sformatf("arr_wr_ready[%0d] never fell although the rings save faster than their caches", l));
+    end
   endtask
 
   // ---------------------------------------------------------------------
