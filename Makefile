@@ -27,7 +27,7 @@ ci-function:
 ci-early: build/flow/3_place.odb
 	signoff run signoff/tsu.toml --early build/flow/3_place.odb -j $(SIGNOFF_JOBS) --out build/signoff/ci-early
 
-ci: model-check fourstate ci-function flow-ci floorplan-check ci-early
+ci: model-check fourstate clock-stop ci-function flow-ci floorplan-check ci-early
 	@echo "ci: all checks passed"
 
 # Rebuild to GDS, then run the sign-off command and the project's own scripts side by side, each into its own

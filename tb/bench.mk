@@ -32,6 +32,7 @@ cases:
 # Build the testbench and run one test
 $(BENCH_DIR)/obj/Vtsu_tb: $(DESIGN_FILES) $(MACRO_MODELS) $(BENCH_FILES) tb/sim/kit_cells.sv
 	@command -v $(VERILATOR) >/dev/null || { echo "sim: verilator not found"; exit 1; }
+	mkdir -p $(BENCH_DIR)
 	$(VERILATOR) --binary --timing -j $(BENCH_JOBS) --top-module tsu_tb -Wno-fatal -Wno-lint -Wno-style \
 	  --timescale 1ns/1ps --Mdir $(BENCH_DIR)/obj -o Vtsu_tb tb/sim/kit_cells.sv $(MACRO_MODELS) $(DESIGN_FILES) $(BENCH_FILES)
 
@@ -68,6 +69,7 @@ BENCH_RUNS = $(shell $(PYTHON) -c 'import json; print(" ".join(a.replace(" ", ",
 
 $(GATES_DIR)/obj/Vtsu_gates_tb: $(DESIGN_FILES) $(MACRO_MODELS) $(BENCH_FILES) tb/sim/kit_cells.sv tb/gates/tsu_gates_tb.sv
 	@command -v $(VERILATOR) >/dev/null || { echo "clock-stop: verilator not found"; exit 1; }
+	mkdir -p $(GATES_DIR)
 	$(VERILATOR) --binary --timing -j $(BENCH_JOBS) --top-module tsu_gates_tb -Wno-fatal -Wno-lint -Wno-style \
 	  --timescale 1ns/1ps --Mdir $(GATES_DIR)/obj -o Vtsu_gates_tb tb/sim/kit_cells.sv $(MACRO_MODELS) $(DESIGN_FILES) \
 	  $(BENCH_FILES) tb/gates/tsu_gates_tb.sv
