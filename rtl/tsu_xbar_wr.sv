@@ -213,11 +213,11 @@ module tsu_xbar_wr #(
       end
     end
 
-    // Keep writes to one word in the order of acceptance across lanes. An accepted write waits for
-    // every older write to its word on the other lanes, and for one accepted in the same cycle on a
-    // lower lane, so that two writes to one word never pass each other in the lane queues. A wait
-    // changes only on a push into its entry or a pop on some lane, so the flags load only then and
-    // synthesis gates their clock.
+    // Keep writes to one ring in the order of acceptance across lanes. An accepted write waits for
+    // every older write to its ring on the other lanes, and for one accepted in the same cycle on a
+    // lower lane. Rows and saves follow acceptance order, so no write may pass the write that
+    // completes its row, nor that write the rest of its row. A wait changes only on a push into its
+    // entry or a pop on some lane, so the flags load only then and synthesis gates their clock.
     always_ff @(posedge clk) begin
       for (int entry = 0; entry < WRITE_DEPTH; entry++) begin
         if (push[lane] && 32'(write_pointer[lane]) == entry) begin
@@ -225,11 +225,11 @@ module tsu_xbar_wr #(
             for (int older = 0; older < WRITE_DEPTH; older++) begin
               entry_wait[lane][entry][other*WRITE_DEPTH+older] <= 1'b0;
               if (other != lane && entry_valid[other][older] && !entry_pop[other*WRITE_DEPTH+older]
-                  && {entry_slot[other][older], entry_word[other][older]} == in_addr[lane]) begin
+                  && entry_slot[other][older] == in_slot) begin
                 entry_wait[lane][entry][other*WRITE_DEPTH+older] <= 1'b1;
               end
               if (other < lane && push[other] && 32'(write_pointer[other]) == older
-                  && in_addr[other] == in_addr[lane]) begin
+                  && in_addr[other][10:7] == in_slot) begin
                 entry_wait[lane][entry][other*WRITE_DEPTH+older] <= 1'b1;
               end
             end
