@@ -412,3 +412,22 @@ frozen RTL.
    * - Area (um2, macros included)
      - 15,392.4
      - 15,750.3
+
+**Write order across lanes.** The bench run ``cache_rate`` failed in its save limit case, in which every
+save queue is full while restores are due and all four lanes write one ring ("lane 0 read of slot 3 word
+8 accepted at cycle 4767 returns 0000000000000000, expected fde1e1d36a06fef0"). The write port granted
+the lane heads round robin, so a word of the next row accepted on one lane could reach the ring before
+the row's last word, which another lane had accepted a cycle earlier. That word fell outside the current
+row and was stored but not saved, and a later tile restored stale data. The interface specification
+defines rows and saves in acceptance order, so the write crossbar now keeps every write to one ring in
+that order. A write waits for each older write to its ring on the other lanes and for one accepted in the
+same cycle on a lower lane. The ordering flags that kept writes to one word in order now compare the slot
+alone, so no register is added. Unlike the two changes above, this one changes the order in which writes
+from different lanes reach a ring, to the order that the specification states, and ``cache_rate`` now
+passes. Every wait points to an older write, and neither the ring holds, the restores nor the cache port
+wait for a lane queue, so the oldest write to each ring always drains and the waits cannot deadlock. The
+four workload figures are unchanged (1000, 7, 1000 and 149), because each ring there is written from one
+lane. Timed as above, the synthesized netlist has 81,539 cells in 15,673.9 um2 (82,033 and 15,750.3
+before). The worst ``clk_core`` endpoint is still ``wr_row_end``, at 207.2 ps (194.2 ps before), the
+ordering flags' inputs have 263.8 ps (268.2 ps) and the paths from the flags to the write port 380.2 ps
+(397.2 ps).
