@@ -93,6 +93,10 @@ module tsu_xbar_rd #(
     logic                    push_empty;
     logic                    push_next;
     logic                    stay_valid;
+    logic [3:0]              stay_slot;
+    logic [6:0]              stay_word;
+    logic [SLOTS-1:0]        stay_target;
+    logic                    stay_error;
     logic                    advance_valid;
     logic [3:0]              advance_slot;
     logic [6:0]              advance_word;
@@ -131,8 +135,16 @@ module tsu_xbar_rd #(
     // its own register and the pop selects between the two at the end
     always_comb begin
       stay_valid = entry_valid[lane][read_pointer[lane]];
+      stay_slot = entry_slot[lane][read_pointer[lane]];
+      stay_word = entry_word[lane][read_pointer[lane]];
+      stay_target = entry_target[lane][read_pointer[lane]];
+      stay_error = entry_error[lane][read_pointer[lane]];
       if (push_empty) begin
         stay_valid = 1'b1;
+        stay_slot = in_slot;
+        stay_word = in_word;
+        stay_target = in_target;
+        stay_error = in_error;
       end
       advance_valid = entry_valid[lane][next_pointer];
       advance_slot = entry_slot[lane][next_pointer];
@@ -158,16 +170,17 @@ module tsu_xbar_rd #(
       end
     end
 
-    // Load the head only when it changes, so that synthesis gates its clock. The head always equals
-    // the entry at the read pointer, and it moves only on a pop or on a push into an empty queue.
-    assign head_load[lane] = pop[lane] | push_empty;
+    // Load the head only while the queue holds or takes a read, so that synthesis gates its clock in
+    // idle. The enable must not wait for the pop: it reaches a clock gate that is clocked ahead of the
+    // registers, and the pop comes from this cycle's arbitration.
+    assign head_load[lane] = push[lane] | (|entry_valid[lane]);
 
     always_ff @(posedge clk) begin
       if (head_load[lane]) begin
-        head_slot[lane] <= pop[lane] ? advance_slot : in_slot;
-        head_word[lane] <= pop[lane] ? advance_word : in_word;
-        head_target[lane] <= pop[lane] ? advance_target : in_target;
-        head_error[lane] <= pop[lane] ? advance_error : in_error;
+        head_slot[lane] <= pop[lane] ? advance_slot : stay_slot;
+        head_word[lane] <= pop[lane] ? advance_word : stay_word;
+        head_target[lane] <= pop[lane] ? advance_target : stay_target;
+        head_error[lane] <= pop[lane] ? advance_error : stay_error;
       end
     end
 
@@ -257,11 +270,11 @@ module tsu_xbar_rd #(
     assign take_queued = pop[lane] & ~take_in;
     assign take_head = ~pop[lane] & ~take_in;
 
-    // Load the terms whenever the next head is valid, since they matter only then. The select is an
+    // Load the terms with the head, since they matter only while it is valid. The select is an
     // AND-OR, because synthesis would share one comparator behind a multiplexer and put the pop
     // ahead of it.
     always_ff @(posedge clk) begin
-      if (head_valid_next[lane]) begin
+      if (head_load[lane]) begin
         word_match[lane] <= ({WRITES{take_head}} & candidate_match[0])
                           | ({WRITES{take_queued}} & candidate_match[1])
                           | ({WRITES{take_in}} & candidate_match[2]);

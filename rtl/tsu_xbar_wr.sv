@@ -93,6 +93,9 @@ module tsu_xbar_wr #(
     logic [SLOTS-1:0]        in_target;
     logic                    push_empty;
     logic                    stay_valid;
+    logic [6:0]              stay_word;
+    logic [SLOTS-1:0]        stay_target;
+    logic                    stay_error;
     logic                    advance_valid;
     logic [6:0]              advance_word;
     logic [SLOTS-1:0]        advance_target;
@@ -127,8 +130,14 @@ module tsu_xbar_wr #(
     // control fields sit in their own register and the pop selects between the two at the end
     always_comb begin
       stay_valid = entry_valid[lane][read_pointer[lane]];
+      stay_word = entry_word[lane][read_pointer[lane]];
+      stay_target = entry_target[lane][read_pointer[lane]];
+      stay_error = entry_error[lane][read_pointer[lane]];
       if (push_empty) begin
         stay_valid = 1'b1;
+        stay_word = in_word;
+        stay_target = in_target;
+        stay_error = in_error;
       end
       advance_valid = entry_valid[lane][next_pointer];
       advance_word = entry_word[lane][next_pointer];
@@ -150,15 +159,16 @@ module tsu_xbar_wr #(
       end
     end
 
-    // Load the head's control fields only when they change, so that synthesis gates their clock. They
-    // always equal the entry at the read pointer, which moves only on a pop or a push into an empty queue.
-    assign head_load[lane] = pop[lane] | push_empty;
+    // Load the head's control fields only while the queue holds or takes a write, so that synthesis
+    // gates their clock in idle. The enable must not wait for the pop: it reaches a clock gate that is
+    // clocked ahead of the registers, and the pop comes from this cycle's arbitration.
+    assign head_load[lane] = push[lane] | (|entry_valid[lane]);
 
     always_ff @(posedge clk) begin
       if (head_load[lane]) begin
-        head_word[lane] <= pop[lane] ? advance_word : in_word;
-        head_target[lane] <= pop[lane] ? advance_target : in_target;
-        head_error[lane] <= pop[lane] ? advance_error : in_error;
+        head_word[lane] <= pop[lane] ? advance_word : stay_word;
+        head_target[lane] <= pop[lane] ? advance_target : stay_target;
+        head_error[lane] <= pop[lane] ? advance_error : stay_error;
       end
     end
 
@@ -216,8 +226,9 @@ module tsu_xbar_wr #(
     // Keep writes to one ring in the order of acceptance across lanes. An accepted write waits for
     // every older write to its ring on the other lanes, and for one accepted in the same cycle on a
     // lower lane. Rows and saves follow acceptance order, so no write may pass the write that
-    // completes its row, nor that write the rest of its row. A wait changes only on a push into its
-    // entry or a pop on some lane, so the flags load only then and synthesis gates their clock.
+    // completes its row, nor that write the rest of its row. The flags of an empty entry are never read,
+    // so they load only on a push into the entry or while it holds a write, and synthesis gates their
+    // clock in idle without waiting for this cycle's pops.
     always_ff @(posedge clk) begin
       for (int entry = 0; entry < WRITE_DEPTH; entry++) begin
         if (push[lane] && 32'(write_pointer[lane]) == entry) begin
@@ -234,7 +245,7 @@ module tsu_xbar_wr #(
               end
             end
           end
-        end else if (|pop) begin
+        end else if (entry_valid[lane][entry]) begin
           entry_wait[lane][entry] <= entry_wait[lane][entry] & ~entry_pop;
         end
       end
