@@ -1,0 +1,33 @@
+# TSU closure ECO stage
+
+# Corners timed in the round, the first for setup
+ECO_CORNERS ?= SS TT FF
+# Margins under the slew and capacitance limits for repair_design, in percent
+ECO_SLEW_MARGIN_PCT ?= 10
+ECO_CAP_MARGIN_PCT ?= 10
+# Hold misses that repair_timing leaves get this buffer in front of the endpoint, for at most this many
+# rounds, where the endpoint keeps at least this much setup slack
+ECO_HOLD_BUFFER ?= BUFx2_ASAP7_75t_L
+ECO_HOLD_ROUNDS ?= 3
+ECO_HOLD_SETUP_FLOOR_PS ?= 60
+
+.PHONY: flow-eco
+
+# Repair on extracted parasitics, incremental global and detailed route, fill
+$(FLOW_DIR)/5_3_eco.stamp: $(FLOW_DIR)/5_route.odb FORCE
+	@$(FLOW_STAMP) $@ $< flow/common.tcl flow/eco_repair.tcl sdc/tsu_common.sdc sdc/tsu_flow.sdc -- \
+	  "$(FLOW_DONT_USE)" $(CLOCK_PERIOD_PS) $(SETUP_MARGIN_PS) $(HOLD_MARGIN_PS) $(REPAIR_PASSES) "$(ECO_CORNERS)" \
+	  $(ECO_SLEW_MARGIN_PCT) $(ECO_CAP_MARGIN_PCT) $(ECO_HOLD_BUFFER) $(ECO_HOLD_ROUNDS) $(ECO_HOLD_SETUP_FLOOR_PS) \
+	  $(ROUTE_TOP_LAYER) "$(ROUTE_ADJUSTMENTS)" $(DROUTE_ITERATIONS) "$(FILL_CELLS)" $(DETAIL_PAD_SITES)
+
+$(FLOW_DIR)/5_3_eco.odb: $(FLOW_DIR)/5_3_eco.stamp
+	@echo "flow: closure ECO"
+	$(call flow_run,FLOW_CORNERS="$(ECO_CORNERS)" FLOW_SETUP_MARGIN=$(SETUP_MARGIN_PS) FLOW_HOLD_MARGIN=$(HOLD_MARGIN_PS) \
+	  FLOW_REPAIR_PASSES=$(REPAIR_PASSES) FLOW_ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN_PCT) FLOW_ECO_CAP_MARGIN=$(ECO_CAP_MARGIN_PCT) \
+	  FLOW_ECO_HOLD_BUFFER=$(ECO_HOLD_BUFFER) FLOW_ECO_HOLD_ROUNDS=$(ECO_HOLD_ROUNDS) FLOW_ECO_HOLD_SETUP_FLOOR=$(ECO_HOLD_SETUP_FLOOR_PS) \
+	  FLOW_ROUTE_TOP=$(ROUTE_TOP_LAYER) FLOW_ROUTE_ADJUSTMENTS="$(ROUTE_ADJUSTMENTS)" \
+	  FLOW_DROUTE_ITERATIONS=$(DROUTE_ITERATIONS) FLOW_FILL_CELLS="$(FILL_CELLS)" \
+	  $(FLOW_OPENROAD) flow/eco_repair.tcl,$(FLOW_LOG)/5_3_eco.log,^eco:|RSZ-00(3[4-9]|4[0-9]|6[0-9])|DRT-0(19[5-9]|267|1231)|Number of violations|ANT-|DPL-)
+	$(call flow_no_sta_warnings,$(FLOW_LOG)/5_3_eco.log)
+
+flow-eco: $(FLOW_DIR)/5_3_eco.odb
