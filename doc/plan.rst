@@ -324,6 +324,22 @@ mesh is M8 horizontal and M9 vertical. Signal routing stops at M7. The rails are
 array above the block, on a 40 um grid with VSS offset by half a pitch, each bump as a group of points
 over its 16 um pad. The static drop limit is 3% per rail, with 3 mW per ring buffer and 2 mW per cache.
 
+Closure ECO
+-----------
+
+Misses that remain after the detailed route are repaired on the routed database by ``flow/eco_repair.tcl``,
+never by a fresh route. Its stage, ``5_3_eco.odb``, stands between the detailed route and the final views.
+The stage extracts the routed wires with the platform's rules and sign-off's via resistances, which serve
+every corner, and times the flow constraints at SS, TT and FF in one session. It repairs slew, capacitance
+and fanout with a 10% margin, then setup with ``SETUP_MARGIN_PS`` and hold with ``HOLD_MARGIN_PS``, using
+only resizing, threshold-voltage swaps and buffers. A hold endpoint that the repair leaves gets one more
+buffer if it keeps 60 ps of setup slack. The new and resized cells are legalized with every other cell
+locked, every net whose pins changed or moved is unrouted, and the global and detailed routes are run
+incrementally. The stage fails on any route or antenna violation that is left. On run 013 its timing
+before the repair agreed with sign-off's within 0.6 ps, and the repair touched 1,734 instances (1.8%),
+1,660 of them hold buffers (run 018). Its detailed route then took as long as a full route's first pass,
+and that run was stopped before the route ended.
+
 RTL freeze
 ----------
 
@@ -345,9 +361,12 @@ before and after.
 **Lane queue clock gating.** The idle-power ratio on the routed database of run 013 was 24.76% against the
 specification's 15% (pending row ``idle-power``). Most of the ungated clock went to about 470 lane queue
 registers of ``u_xbar_wr`` and ``u_xbar_rd`` that were loaded in every cycle, which the tree also had to
-delay with a chain of buffers to match the gated branches. The queue heads of both crossbars now load only
-on a pop or on a push into an empty queue, and the write crossbar's ordering flags only on a push into
-their entry or a pop on any lane. Synthesis therefore gates their clock. The own lane's ordering flags are
+delay with a chain of buffers to match the gated branches. The queue heads of both crossbars, with the
+read crossbar's ordering terms, now load only while their queue holds or takes an access, and the write
+crossbar's ordering flags only on a push into their entry or while it holds a write. Synthesis therefore
+gates their clock, and every queue is empty in idle. A first version loaded them on the pop itself, which
+comes from the same cycle's arbitration, and the inferred gates' enable checks then failed on the tree
+(run 017), because a gate is clocked ahead of its registers. The own lane's ordering flags are
 never set and are no longer read, so synthesis removes them. Only the valid, pointer and ready registers
 of the queues, the registered row ends and the slot error flags stay on the ungated clock.
 

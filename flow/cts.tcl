@@ -40,21 +40,18 @@ clock_tree_synthesis \
   -apply_ndr root_only \
   -repair_clock_nets
 
-# Take out the builder's chains of delay buffers, which sit in the trunk ahead of the gates and toggle in idle
-# (run 013: 70 BUFx12, 450 uW of the 1,840 uW idle figure). The balance step below puts its delay after the
-# gates, and one shared chain ahead of the ungated register tree.
-if {!$::env(FLOW_CTS_KEEP_DELAY_BUFFERS)} {
-  set delay_buffers {}
-  foreach inst [$block getInsts] {
-    if {[string match delaybuf_* [$inst getName]]} {
-      lappend delay_buffers [$inst getName]
-    }
+# Shrink the builder's delay buffers, which it takes from the largest buffer of the list. Each drives one
+# buffer's input, and the trunk ahead of the gates toggles in idle: in run 013, 70 of them in BUFx12 drew
+# 450 uW of the 2,106 uW idle figure. The balance step below makes up the delay that this changes.
+set delay_master [[ord::get_db] findMaster $::env(FLOW_CTS_DELAY_BUF)]
+set resized 0
+foreach inst [$block getInsts] {
+  if {[string match delaybuf_* [$inst getName]] && [[$inst getMaster] getName] ne [$delay_master getName]} {
+    $inst swapMaster $delay_master
+    incr resized
   }
-  if {[llength $delay_buffers]} {
-    remove_buffers {*}$delay_buffers
-  }
-  puts "cts: [llength $delay_buffers] delay buffers of the tree builder removed"
 }
+puts "cts: $resized delay buffers of the tree builder set to [$delay_master getName]"
 
 # Find the nets of the ungated clk_core tree, from the port down through the tree's buffers and inverters
 proc ungated_tree_nets {block port} {
@@ -122,7 +119,7 @@ proc balance_points {block port} {
         continue
       } elseif {[string match ICG* $master]} {
         set child $name
-        set pin $name/GCLK
+        set pin $name/CLK
         set output [$inst findITerm GCLK]
       } elseif {[regexp {^(BUF|INV)} $master]} {
         set output [$inst findITerm Y]
@@ -175,26 +172,11 @@ proc subtree_latest {point} {
   return $latest
 }
 
-# Give the pins that a balance buffer drives: the point's own input, or every load of a clock gate's output, so
-# that the delay of a gated group stops with its clock
-proc balance_loads {pin} {
-  set iterm [[ord::get_db_block] findITerm $pin]
-  if {![$iterm isOutputSignal]} {
-    return [list $pin]
-  }
-  set loads {}
-  foreach load [[$iterm getNet] getITerms] {
-    if {[$load isInputSignal]} {
-      lappend loads [[$load getInst] getName]/[[$load getMTerm] getName]
-    }
-  }
-  return $loads
-}
-
-# Balance a clock's register groups to the latest group's mean, top down. A point is delayed by buffers
-# while every group below it is early, and waits until its parent has taken what it can, so that delay goes
-# as near the root as possible and is shared. A clock gate takes its delay after its output, where it stops
-# with the gate: the trunk ahead of the gates toggles in idle, and held 64% of the idle power of run 013.
+# Balance a clock's register groups to the latest group's mean, top down. A point is delayed by buffers in
+# front of it while every group below it is early, and waits until its parent has taken what it can, so that
+# delay goes as near the root as possible and is shared. Delay after a clock gate would stop with the gate
+# in idle, but the gates' enables come from registers of the same late tree, and with the gates clocked
+# early their checks failed by up to 534 ps (run 017), so the delay stays in front of the gates.
 proc balance_clock {block port step buffer_cell} {
   balance_points $block $port
   set inserted 0
@@ -233,7 +215,7 @@ proc balance_clock {block port step buffer_cell} {
       set pin $::bp_pin($point)
       lassign [[[ord::get_db_block] findITerm $pin] getAvgXY] placed x y
       for {set i 0} {$i < $count} {incr i} {
-        insert_buffer -buffer_cell $buffer_cell -load_pins [balance_loads $pin] \
+        insert_buffer -buffer_cell $buffer_cell -load_pins [list $pin] \
           -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
           -buffer_name clkbal_${port}_${inserted} -net_name clkbal_net_${port}_${inserted}
         incr inserted

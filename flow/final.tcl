@@ -1,7 +1,7 @@
 # TSU final database and views
 
 source [file join [file dirname [info script]] common.tcl]
-read_db $out/5_route.odb
+read_db $out/5_3_eco.odb
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 
