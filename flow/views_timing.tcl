@@ -32,6 +32,17 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
 
+# List the worst hold endpoints. The clocks are asynchronous and share no period, which the report would
+# warn about although the crossing paths are bounded by set_max_delay.
+suppress_message STA 1010
+report_checks -path_delay min -format end -group_path_count 5
+unsuppress_message STA 1010
+
+# Report the registers' mean clock arrival, which the port budgets count from
+foreach clock {clk_core pclk} {
+  puts [format "views_timing: %s mean clock arrival %.1f ps" $clock [mean_clock_arrival $clock]]
+}
+
 # Prepend the title line to a written view
 proc add_title {file line} {
   set handle [open $file]
