@@ -5,6 +5,7 @@ SHELL := /bin/bash
 SIGNOFF_JOBS ?= 8
 
 include flow/flow.mk
+include flow/views.mk
 include tb/bench.mk
 include tb/scan/scan.mk
 include scripts/checks.mk
@@ -13,7 +14,7 @@ include scripts/checks.mk
 
 help:
 	@echo "make ci         checks run on every landing (function, flow to global placement, early sign-off)"
-	@echo "make signoff    whole rebuild to GDS and the full sign-off run"
+	@echo "make signoff    whole rebuild to GDS, the hand-off views and the full sign-off run"
 
 # Copy the locked limits
 lock:
@@ -35,7 +36,7 @@ ci: model-check fourstate clock-stop ci-function flow-ci floorplan-check ci-earl
 SIGNOFF_DB ?= build/flow/6_final.odb
 SIGNOFF_RECORD ?= --record
 SIGNOFF_LOGS := build/signoff-logs
-signoff: flow-final
+signoff: flow-final views
 	@mkdir -p $(SIGNOFF_LOGS)
 	@echo "signoff: sign-off run, scan shift, four-state and own checks on $(SIGNOFF_DB), started $$(date -u +%H:%M)"
 	@failed=""; \

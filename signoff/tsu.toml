@@ -106,3 +106,20 @@ max = 191.38
 figure = "core_height_um"
 min = 159.56
 max = 159.58
+
+# Hand-off views, committed from the signed-off database and built again by make views
+[[rebuilt]]
+committed = "views/base/tsu.lef"
+built = "build/views/base/tsu.lef"
+
+[[rebuilt]]
+committed = "views/base/tsu_*.lib"
+built = "build/views/base/tsu_*.lib"
+
+[[rebuilt]]
+committed = "views/base/tsu_*.sdc"
+built = "build/views/base/tsu_*.sdc"
+
+[[rebuilt]]
+committed = "views/base/tsu_pin_order.csv"
+built = "build/views/base/tsu_pin_order.csv"
