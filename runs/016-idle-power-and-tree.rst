@@ -94,7 +94,8 @@ reach all 282 gates, and it toggles in idle. With ``-no_insertion_delay`` the un
 trunk's own leaves and the balancing put a chain in front of each leaf, 237 ps to 700 ps apart after six
 rounds (ungated skew 464 ps). Removing the builder's delay buffers and balancing after the gates left one
 shared chain ahead of the ungated registers' tree and cut the always-on power by 513 uW, at the cost of
-1,028 balance buffers below the gates. That tree is kept (commit 99bb62d, ``CTS_KEEP_DELAY_BUFFERS = 0``).
+1,028 balance buffers below the gates. That tree went into commit 99bb62d, and was taken out again once
+the rebuild's tree was timed (below).
 
 Its groups at SS before repair (``flow/clock_report.tcl``):
 
@@ -110,9 +111,59 @@ The ungated group ends 43 ps later than the gated mean, since its shared chain s
 is repaired after the chain. This is watched in the rebuild, because the port registers must lie within
 61 ps of the mean.
 
+The clock gates' enable checks
+------------------------------
+
+The rebuild (run 017, commit 99bb62d with the RTL changes after freeze) built that tree on its own
+placement. Before repair it read ``cts: before repair, worst slack -534.5 ps, hold -134.6 ps``, and every
+worst endpoint was a clock gate's enable::
+
+   Startpoint: u_xbar_wr.entry_valid[8]_reg ... 837.6 ^ u_xbar_wr.entry_valid[8]_reg/CLK
+   Endpoint: _143784_ (rising clock gating-check end-point clocked by clk_core)
+      1913.1 v _143784_/ENA (ICGx1_ASAP7_75t_R)
+      1475.1 ^ _143784_/CLK ... -61.5 library setup time ... 1378.6 data required time
+      -534.5 slack (VIOLATED)
+
+A gate's enable comes from registers on the same late tree, so the gate must be clocked about as late as
+its own registers. With the delay after the gates, the gates were clocked at about 250 ps and the registers
+at 840. The lane queue gates of the first RTL change also took this cycle's pop as enable, which made their
+paths longer still; the RTL now loads those registers while their queue is busy. The balancing went back in
+front of the gates, and the builder's delay buffers were kept but set to a smaller cell. Three trees of
+that kind on the rebuild's placement, judged as above (balance buffers in BUFx4):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Builder's delay buffers
+     - Insertion
+     - Balance buffers
+     - Ahead of gates
+     - Always-on power
+   * - BUFx12, as built
+     - 779 ps
+     - 460
+     - 287 buffers, 1,512 uW
+     - 2,129 uW
+   * - BUFx4
+     - 892 ps
+     - 639
+     - 362 buffers, 1,339 uW
+     - 1,954 uW
+   * - BUFx2
+     - 886 ps
+     - 785
+     - 465 buffers, 1,480 uW
+     - 2,095 uW
+
+The BUFx4 tree's buffers ahead of the gates split into 64 trunk buffers (639 uW), 94 delay buffers (260 uW),
+189 balance buffers (426 uW) and 15 load buffers (15 uW). The ungated registers fell from 513 uW to 159 uW
+with the RTL change. BUFx4 is kept (``CTS_DELAY_BUF``). Scaled by run 013's ratio between this figure and
+the measured one, the tree ahead of the gates still draws about 1,140 uW in idle, so the idle ratio is
+expected near 20%, not 15%. Meeting it needs the gates clocked early, which needs enables that are
+registered a cycle ahead, or far cheaper delay than a buffer chain.
+
 Not run
 -------
 
-The idle ratio itself was not measured on these trees, which had neither the RTL changes nor repair. The
-scratch trees were not kept. The rebuild (run 017) measures the ratio after the tree and on the routed
-database.
+The idle ratio itself was not measured on these trial trees, which had no repair. The scratch trees were
+not kept. The rebuild (run 017) measures the ratio after the tree.

@@ -37,3 +37,6 @@ run,commit,stage,slots,clock_mhz,wns_ps,tns_ps,hold_ps,overflow,drc,instances,ce
 013,8e425e3,global_route,6,820,15.8,0.0,-45.7,0,,,,191.376x159.570,M2 0.5 and M3 0.4 adjustments; no overflow after six extra iterations
 013,8e425e3,detailed_route,6,820,,,,,0,,,191.376x159.570,eight passes in 2 h 52 min on 14 threads; 0 antenna violations
 013,8e425e3,signoff,6,820,-20.3,,-35.1,,17502,91710,,191.376x159.570,make signoff whole: FAIL (structure crossings drc clocks electrical record; open mutants slack); lvs and ir pass; idle power 24.76%
+014,6651e46,signoff,6,820,-20.3,-32.0,-35.6,,,,,191.376x159.570,flow's routed report read back as SPEF on run 013's database: within 0.7 ps of sign-off at SS and FF (was +195.1 and -83.1)
+015,e95e7f5,floorplan,6,820,,,,,0,,,191.376x159.570,grid vias at 78 nm pitch and eight rows: V6.S.1-2-3 and M6.W.2 at 0 on the whole floorplan GDS (were 96510 and 1384); drop 1.78% and 2.07%
+016,99bb62d,cts,6,820,,,,,,,,191.376x159.570,idle power by group on run 013 (23.74% with wires) and five trial trees on run 013's placement judged by always-on clock power; no repair
