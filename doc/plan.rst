@@ -199,32 +199,32 @@ on the ungated clock. The lane queues wake the crossbars, so an array access tha
 is active is not lost.
 
 The gated branches carry one or two gate delays more than the ungated ones, and the tree must balance the
-groups. Every part of the tree ahead of the gates toggles while the block is idle, so the balancing delay
-is placed after the gates wherever it can be. On the routed database of run 013 the idle figure of
-2,106 uW (TT, standard cells) was 1,149 uW of tree ahead of the gates, 571 uW of ungated registers with
-their clock pins, 193 uW of the macros' clock buffers and about 175 uW of leakage, against 8,873 uW in the
-sustained workload (23.7%). The tree builder had matched the gates' branches with 70 BUFx12 delay buffers
-in the trunk, and the balance step had added 41 more buffers in front of gates.
+groups. Every part of the tree ahead of the gates toggles while the block is idle. On the routed database
+of run 013 the idle figure of 2,106 uW (TT, standard cells) was 1,149 uW of tree ahead of the gates, 571 uW
+of ungated registers with their clock pins, 193 uW of the macros' clock buffers and about 175 uW of
+leakage, against 8,873 uW in the sustained workload (23.7%). The ungated registers were mostly the lane
+queues, which the RTL now gates (RTL freeze, changes after freeze).
 
-The clock tree stage therefore takes the builder's delay buffers out once the tree is built, and balances
-the groups itself. It splits each clock's tree into balance points: every clock gate, the root buffer of
-each register tree that the builder hangs beside a net's clock gates, and each buffer that drives ungated
-registers. A point's group is the registers that it reaches without passing another point. Each group's
-mean arrival is compared with the latest group's, and buffers of about 25 ps go in while every group below
-a point is early. A clock gate takes its buffers after its output, where they stop with the gate, and any
-other point takes them in front of its input. A point waits until its parent has taken what it can, so
-that shared delay goes as near the root as possible. The ungated registers then share one chain ahead of
-their own tree. Clock wires are estimated on M5, the trunk uses a non-default rule, and leaf clusters are
-at most 25 um across, since 36 register clock pins of run 013 had more than 60 ps of slew at TT behind
-40 um clusters.
+The balancing delay cannot move after the gates. A gate's enable comes from registers on the same late
+tree, so a gate must be clocked about as late as its own registers: with the delay after the gates, their
+enable checks failed by up to 534 ps (run 016). The tree builder matches the gates' branches with chains of
+delay buffers in the trunk, which the stage keeps but sets to ``BUFx4`` (``CTS_DELAY_BUF``) in place of the
+builder's ``BUFx12``, and then balances the groups itself. It splits each clock's tree into balance points:
+every clock gate, the root buffer of each register tree that the builder hangs beside a net's clock gates,
+and each buffer that drives ungated registers. A point's group is the registers that it reaches without
+passing another point. Each group's mean arrival is compared with the latest group's, and buffers of about
+25 ps go in front of a point while every group below it is early. A point waits until its parent has taken
+what it can, so that shared delay goes as near the root as possible. Clock wires are estimated on M5, the
+trunk uses a non-default rule, and leaf clusters are at most 25 um across, since 36 register clock pins of
+run 013 had more than 60 ps of slew at TT behind 40 um clusters.
 
-Hanging every inferred gate straight on the root clock, with its enable ANDed with the unit's, cuts the
-deepest branch from 726 ps to 492 ps. It was tried on the placement of run 013 (run 016) and rejected: the trunk
-must then reach all 282 gates and toggles in idle, so the tree's always-on power (buffers ahead of the
-gates, gate clock pins and ungated registers, at TT with the default activity) rose from 1,764 uW to
-2,361 uW, against 2,277 uW for run 013's own tree. With the two-level gating kept and the balancing after
-the gates it fell to 1,764 uW, mostly because the buffers ahead of the gates went from 203 (1,344 uW) to 107
-(916 uW).
+Trial trees were judged by their always-on power (buffers ahead of the gates, gate clock pins and ungated
+registers, at TT with the default activity, run 016). Hanging every inferred gate straight on the root
+clock, with its enable ANDed with the unit's, cuts the deepest branch from 726 ps to 492 ps, but the trunk
+must then reach all 282 gates, and the figure rose from 2,277 uW to 2,361 uW. On the rebuild's placement,
+the builder's delay buffers in ``BUFx12``, ``BUFx4`` and ``BUFx2`` gave 2,129, 1,954 and 2,095 uW. The tree
+ahead of the gates still draws about 1,140 uW in idle, so the idle ratio is expected near 20%: meeting 15%
+needs gates that can be clocked early, with enables registered a cycle ahead.
 
 The macro clock pins are taken off the clock net before clock tree synthesis, so that the tree builder
 does not give the macros a tree of their own. Afterwards each macro gets a clock buffer beside its pins,
