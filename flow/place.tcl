@@ -30,7 +30,10 @@ foreach bterm [$block getBTerms] {
   if {[llength $iterms] == 1 && [regexp {^(BUF|INV)} [[[[lindex $iterms 0] getInst] getMaster] getName]]} {
     continue
   }
-  set port_net [odb::dbNet_create $block port_net_$port_buffers]
+  # The port keeps a net of its own name, which the written netlist needs, and the old net is renamed
+  set name [$net getName]
+  $net rename port_net_$port_buffers
+  set port_net [odb::dbNet_create $block $name]
   set buffer [odb::dbInst_create $block $port_buffer port_buffer_$port_buffers]
   $bterm disconnect
   $bterm connect $port_net
