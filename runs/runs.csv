@@ -40,3 +40,7 @@ run,commit,stage,slots,clock_mhz,wns_ps,tns_ps,hold_ps,overflow,drc,instances,ce
 014,6651e46,signoff,6,820,-20.3,-32.0,-35.6,,,,,191.376x159.570,flow's routed report read back as SPEF on run 013's database: within 0.7 ps of sign-off at SS and FF (was +195.1 and -83.1)
 015,e95e7f5,floorplan,6,820,,,,,0,,,191.376x159.570,grid vias at 78 nm pitch and eight rows: V6.S.1-2-3 and M6.W.2 at 0 on the whole floorplan GDS (were 96510 and 1384); drop 1.78% and 2.07%
 016,99bb62d,cts,6,820,,,,,,,,191.376x159.570,idle power by group on run 013 (23.74% with wires) and five trial trees on run 013's placement judged by always-on clock power; no repair
+017,3f40a47,place,6,820,43.5,0.0,25.8,,,81069,12674.3,191.376x159.570,RTL changes after freeze; 500 port buffers; 45 ps setup margin; 0 endpoints under 43 ps
+017,3f40a47,place,6,850,5.0,0.0,25.8,,,81069,12674.3,191.376x159.570,same database at 1176.5 ps; 0 violating; 54 endpoints under 43 ps
+017,3f40a47,cts,6,820,-10.9,-40.4,9.9,,,96096,14227.4,191.376x159.570,delay buffers in BUFx4; 823 balance buffers; gated skew 65.7 ps; insertion about 940 ps; idle ratio 21.44% (port net names patched in a copy)
+017,3f40a47,global_route,6,820,39.2,0.0,-16.5,0,,96138,,191.376x159.570,no overflow; 1043378 um; no hold repair at this stage; detailed route not started
