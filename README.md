@@ -8,60 +8,73 @@ neighbouring tiles share in four 256 x 64 overlap caches. The block is flat, wit
 targets 820 MHz for the base revision and 850 MHz after a timing ECO. The ring buffers stand in two rows
 west of centre with the lane street between them, and the caches east of them around one channel.
 
-![Placed cells and macros at SLOTS = 6, run 011](runs/011-placement-cells.png)
+![Placed cells and macros at SLOTS = 6, run 017](runs/017-placement.png)
 
 The specification is in `doc/interface.rst` (ports, registers and behaviour), `doc/plan.rst` (units,
 clocking, floorplan and the derived sizes) and `doc/design_review.rst` (faults found in the plan and the
-tests that cover them). Run records are in `runs/`.
+tests that cover them). `doc/integration.rst` is the guide for chip integration. Run records are in
+`runs/`.
 
 ## Status
 
-The design is not signed off. The RTL is frozen at commit 6cc7517 (`SLOTS = 6`, core 191.376 x 159.570
-um, die 195.696 x 163.890 um, see `doc/plan.rst`, RTL freeze). Run 013 (flow scripts of commit 8e425e3)
-took the design to a routed database with no router or antenna violations and a GDS, and `make signoff`
-ran whole on it: SIGNOFF FAIL, with 20 checks passed (lvs, ir, gatesim, equiv, rtl, power and the rest),
-failed structure, crossings, routing (a stale pending row, now removed), drc, clocks, electrical and
-record, and open mutants and slack. Each miss stands in `signoff/pending` with its figure. Closed: RTL and
-bench (14 items), coverage, CI, floorplan, scan chains and the scan shift simulation on the routed
-database, LVS and static drop. Open: the pending rows and the 850 MHz revision.
+The design is not signed off, and the 850 MHz revision has not been started. The figures below come from
+the commits named in their rows; this README was written at the commit that adds it.
 
-![Routed layout, run 013](runs/013-routed.png)
+The RTL was frozen at commit 6cc7517 (`SLOTS = 6`, core 191.376 x 159.570 um, die 195.696 x 163.890 um)
+and changed three times since, each for a named report or test (`doc/plan.rst`, RTL freeze): the lane
+queues are clock gated (idle power), the read crossbar checks its ordering terms a cycle ahead (setup),
+and lane writes to one ring keep acceptance order (a bench case at the overlap controller's limit found
+stale restored data). Run 013 routed the frozen RTL and ran `make signoff` whole: SIGNOFF FAIL. Run 017
+rebuilt the changed RTL with the closure fixes (grid via spacing, a buffer at every port, a 45 ps setup
+margin toward 850 MHz, narrower leaf clusters) through global route; it has not been detail routed or
+signed off.
+
+Closed since run 013: structure and crossings entries (pass on run 013's database), the flow's routed
+timing report (within 0.7 ps of sign-off, run 014), the grid's V6 spacing and M6 width markers on the
+whole floorplan GDS (run 015), the setup miss of run 013's head_word path (restructured), and the bench
+case at the overlap controller's limit. Open, each in `signoff/pending` with its figure: idle power
+(21.44% after run 017's tree, against 15%), slack, DRC, electrical and clock slew on a routed database of
+the new flow, mutants, record and the rebuilt views. Detailed routing took 2 h 52 min on run 013 and has not
+yet been run on run 017; the closure ECO stage is written (run 018) but its incremental detailed route ran
+as long as a full route's first pass and was stopped.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Instances after placement | about 51,000 | 77,609 | run 010 |
-| Placed WNS at SS, 820 MHz, ideal clocks | within 5% of the period (-61 ps) | +17.2 ps, TNS 0 | run 010 |
-| Placed WNS at SS, 850 MHz, ideal clocks | reported | -25.8 ps, TNS -359.9 ps | run 010 |
-| Endpoints under 43 ps at 820 MHz | recorded | 33 | run 008 |
-| Utilization at the floorplan | 53% | 52.98% | run 010 |
-| Core outline | 1.2 : 1 | 191.376 x 159.570 um | run 010 |
-| Global route overflow | 0 | 0 after the clock tree and hold repair | run 012 |
-| WNS at SS after the clock tree, 820 MHz | 0 | -0.3 ps, TNS -0.3 ps | run 012 |
-| Worst hold at SS after the clock tree | 0 | -85.8 ps (hold repair left misses) | run 012 |
-| Cells after the clock tree and repair | about 51,000 | 98,600 | run 012 |
-| Clock skew at SS after the tree (gated, ungated, macro) | reported | 87, 54, 95 ps | run 012 |
-| Static IR drop per rail (estimate) | 3% | VDD 1.55%, VSS 1.42% | run 010 |
-| SLVT share | at most 32% | 0% placed, 0.6% after the clock tree | runs 010 and 012 |
-| `stream_issue_permille` | at least 1000 | 1000 | bench, commit 050c402 |
-| `cmd_to_addr_cycles` | at most `SLOTS + 8` (14) | 7 | bench, commit 050c402 |
-| `ring_grant_permille` | at least 1000 | 1000 | bench, commit 050c402 |
-| `tile_gap_cycles` | recorded | 149 | bench, commit 050c402 |
-| Mutants caught | 26 of 30, 14 of 20 | 25 of 30, 13 of 20 | mutants, commit 6f86daf |
-| Line and branch coverage | at least 90% each | 99.17%, 99.33% | coverage, commit 6f86daf |
-| Idle power ratio (standard cells, TT) | at most 15% | 24.76% on the routed database (not met) | run 013, `make signoff` own checks |
-| Cells after the clock tree and repair, run 013 | about 51,000 | 91,701 (10,150 hold buffers) | run 013 |
-| Detailed route violations | 0 | 0 after eight passes, 0 antenna | run 013 |
-| Sign-off setup WNS at SS, 820 MHz | 0 | -20.3 ps, 3 endpoints | run 013, signoff |
-| Sign-off hold at SS, TT, FF | 0 | -26.5, -29.3, -35.1 ps (26, 49, 132 endpoints) | run 013, signoff |
-| DRC (KLayout deck) | 0 | 17,219 V6 spacing, 283 M6 width in grid vias | run 013, signoff |
-| SLVT share | at most 32% | 0.72% routed | run 013, own checks |
+| Core outline | 1.2 : 1, fixed at RTL freeze | 191.376 x 159.570 um | runs 010, 017 |
+| Utilization at the floorplan | 53% at freeze | 52.98% at freeze, 53.98% after the RTL changes | runs 010, 017 |
+| Cells after placement | about 51,000 (estimate) | 81,069 | run 017 |
+| Placed WNS at SS, 820 MHz | 0 (repair margin 45 ps) | +43.5 ps, 0 endpoints under 43 ps | run 017 |
+| Placed WNS at SS, 850 MHz | reported | +5.0 ps, 0 violating | run 017 |
+| Clock skew after the tree, gated group, SS | reported | 65.7 ps (run 013: 100.5 ps) | run 017 |
+| Cells after the tree and hold repair | reported | 96,096 | run 017 |
+| Global route overflow | 0 | 0 | run 017 |
+| WNS at SS after global route, 820 MHz | 0 | +39.2 ps | run 017 |
+| Idle power ratio (standard cells, TT) | at most 15% | 21.44% after the tree (not met); 24.76% routed in run 013 | runs 017, 013 |
+| SLVT share | at most 32% | 0.8% after the tree | run 017 |
+| Sign-off setup WNS at SS, 820 MHz | 0 | -20.3 ps on run 013 | run 013, signoff |
+| Sign-off hold at SS, TT, FF | 0 | -26.5, -29.3, -35.1 ps on run 013 | run 013, signoff |
+| Flow's routed report against sign-off | within 5 ps | 0.0 ps setup, 0.5 ps hold | run 014 |
+| Grid DRC (V6.S.1-2-3, M6.W.2) | 0 | 0 on the floorplan GDS (run 013: 17,219 and 283) | run 015 |
+| Static IR drop per rail (estimate) | 3% | 1.78% VDD, 2.07% VSS on the new grid (flow's analysis); sign-off read 2.56% and 2.78% on run 013's grid | runs 015, 013 |
+| Detailed route violations | 0 | 0 on run 013; not run on run 017 | run 013 |
+| `stream_issue_permille` | at least 1000 | 1000 | bench, commit 518d320 |
+| `cmd_to_addr_cycles` | at most `SLOTS + 8` (14) | 7 | bench, commit 518d320 |
+| `ring_grant_permille` | at least 1000 | 1000 | bench, commit 518d320 |
+| `tile_gap_cycles` | recorded | 149 | bench, commit 518d320 |
+| Mutants caught | 26 of 30, 14 of 20 | MUTANTS | MUTANTS_RUN |
+| Line and branch coverage | at least 90% each | passes | CI, commit 0981940 |
 
 Runs are listed in `runs/runs.csv` with the commit of each, and each has a record in `runs/`. The bench
-figures come from `signoff run signoff/tsu.toml --only design,bench` on commit 050c402, and the mutant
-and coverage figures from `--only mutants` and `--only design,bench,coverage` on commit 6f86daf. The
-bench still gives the same four figures there.
+figures come from `signoff run signoff/tsu.toml --only lock,design,bench` on the named commit.
 
-Open items stand in `signoff/pending` with their figures.
+## Hand-off views
+
+`make views VIEWS_DB=build/flow/6_final.odb VIEWS_TAG=base` writes the views for chip integration into
+`build/views/base`: the GDS, a LEF abstract, timing models at SS, TT and FF, the netlist with and without
+supply pins, SPEF and the SDC of each mode. `make views-update` copies the small ones into `views/base`,
+with the sizes and SHA-256 checksums of the large ones in `views/base/manifest.csv`. The views committed
+now come from the routed database of run 013, which is not signed off. `flow/tsu_pin_order.csv` is the
+block's pin order, which the floorplan's pin placement reads.
 
 ## Tools
 
@@ -77,7 +90,12 @@ platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
 | `make flow-place` | Synthesis, floorplan, power grid, global placement, scan stitching and placement repair into `build/flow` |
 | `make flow-groute`, `make flow-ir` | Global route and the grid's static drop on the placed database |
 | `make flow-cts`, `make flow-route`, `make flow-final` | Clock tree, global and detailed route, and the final database, netlist, DEF, GDS and reports |
-| `make signoff` | The rebuild to GDS, `signoff run signoff/tsu.toml` whole, and the project's own scripts (scan shift, four-state, own checks) |
+| `make signoff` | The rebuild to GDS, the hand-off views, and side by side `signoff run signoff/tsu.toml --record`, the scan shift, four-state and own checks, with their logs in `build/signoff-logs` |
+| `make flow-eco` | The closure ECO stage on the routed database (repair on the extraction, incremental route), which `make flow-final` runs before the final views |
+| `make views VIEWS_DB=... VIEWS_TAG=base`, `make views-update` | Hand-off views of a routed database into `build/views/TAG`, and the small ones with the manifest of the large ones into `views/TAG` |
+| `make pin-order-check` | Write the pin order from a database and compare it with `flow/tsu_pin_order.csv` |
+| `make clock-stop` | Run the bench again inside a wrapper that checks that every unit clock stops while the block is idle |
+| `make flow-floorplan-gds` | Stream a GDS of the floorplan stage, for the grid's DRC |
 | `make scan-shift` | Flush a pattern through all 17 scan chains of `SCAN_DB` at gate level |
 | `make model-check`, `make cases` | Check the reference model against an untiled walk, and regenerate the bench cases |
 | `make sim BENCH_TEST=halos` | Build and run one bench run with Verilator |
