@@ -24,7 +24,7 @@ RUNS = {
     "halos": [("halo_wide_rows", None), ("halo_corners", 6), ("halo_recompute", None), ("halo_deep", 6),
               ("halo_deep_even", 6), ("halo_whole_save", 2), ("halo_deep", 6), ("halo_deep_even", 6),
               ("halo_deep_short", 6), ("halo_frames", "next_frame")],
-    "lanes": [("lanes", None)],
+    "lanes": [("lanes", None), ("halo_deep", 6), ("halo_lag", 2)],
     "core_reset": [("halo_deep", 6)],
     "apb_reset": [("reset_traffic", None)],
     "both_resets": [("halo_deep", 6)],

@@ -158,8 +158,8 @@ def reset_traffic():
     ], tile=(8, 4), out=(16, 8)))
 
 
-# Groups that model_check runs over their whole image. halo_whole_save and far_tile are sent
-# only in part, so their other tiles are not checked.
+# Groups that model_check runs over their whole image. halo_whole_save, far_tile and halo_lag are
+# sent only in part, so their other tiles are not checked.
 ALL = ["workload", "halo_wide_rows", "halo_corners", "halo_recompute", "streams",
        "streams_wide_strides", "lanes", "pointwise", "cache_rate", "reset_traffic", "single", "halo_deep", "halo_deep_even", "halo_deep_short", "near_end",
        "stream_shapes", "halo_frames", "save_limit"]
@@ -250,3 +250,12 @@ def far_tile():
     return group([layer(ksize=1, size=(9000, 9000), rows=1, reuse=False, channels=(1, 1),
                         base=0x0D00_0000, strides=(4, 8, 0x1_0000, 0))],
                  tile=(4096, 4096), out=(8194, 8194))
+
+
+def halo_lag():
+    """Six 5x5 layers on two-pixel tiles with column halos only, so that every row of a halo ring
+    restores four of its six words and its last word can pass the restores."""
+    slots = [layer(ksize=5, size=(16, 3), rows=3, reuse=(True, False), base=0x1000_0000 + 0x10_0000 * index)
+             for index in range(SLOTS - 1)]
+    slots.append(layer(ksize=5, size=(16, 3), rows=3, reuse=False, base=0x1050_0000))
+    return allocate_caches(group(slots, tile=(2, 3), out=(16, 3)))
