@@ -1318,6 +1318,7 @@ module tsu_tb;
   localparam int AGENT_INTERLEAVE = 2;
   localparam int AGENT_EARLY_RESTORE = 4;
   localparam int AGENT_FAST = 8;
+  localparam int AGENT_RUSH = 16;
 
   int rows_checked = 0;
   int words_written = 0;
@@ -1385,6 +1386,7 @@ module tsu_tb;
     int first_rd;
     int other_rd;
     int restores;
+    logic rushed;
 
     size = ring_field(t, s, 0);
     rows = ring_field(t, s, 1);
@@ -1427,8 +1429,11 @@ module tsu_tb;
         if (row_gap[s][c] < 1) row_gap[s][c] = 1;
       end
     end
+    // Leave the reads of a rushed row until after its last word, so that its restores can lag
+    // behind the array's writes
+    rushed = (options & AGENT_RUSH) && j >= ry && j < height - 1;
     count = 0;
-    for (int c = 0; c < (j >= ry ? width - 1 : width); c++) begin
+    for (int c = 0; c < (j >= ry ? width - 1 : width) && !rushed; c++) begin
       lane = nth_lane(rd_set, count);
       row_rcol[s][lane][row_rn[s][lane]] = c;
       row_rn[s][lane]++;
@@ -1497,7 +1502,7 @@ module tsu_tb;
     end
 
     // Reads of a row may stay in flight while the next row is written, but not across a tile change
-    if (!(options & AGENT_FAST) || j == height - 1) wait_reads(rd_set);
+    if (!(options & (AGENT_FAST | AGENT_RUSH)) || j == height - 1) wait_reads(rd_set);
 
     // Last word of the row, read back in the cycle of its write
     if (j == height - 1 && hold_ring[t] == s) repeat (200) @(negedge clk_core);
@@ -1548,7 +1553,15 @@ module tsu_tb;
                       ring_expect(s, ox, oy, depth, rx, ry, j + 1, k % restores));
           end
         end
-        if (!(options & AGENT_FAST) || j == height - 1) wait_reads(rd_set);
+
+        // Read back the rushed row
+        if (rushed) begin
+          for (int c = 0; c < width - 1 && !core_abort; c++) begin
+            lane_read(nth_lane(rd_set, c + j), s, (j % depth) * width + c, READ_EXACT,
+                      ring_expect(s, ox, oy, depth, rx, ry, j, c));
+          end
+        end
+        if (!(options & (AGENT_FAST | AGENT_RUSH)) || j == height - 1) wait_reads(rd_set);
       end
     end
     release_lanes(wr_set, rd_set);
@@ -2309,6 +2322,54 @@ module tsu_tb;
     wait_tiles(200000);
     $display("bench: lanes, %0d reads checked, latency up to %0d", reads_checked, read_latency_max);
     plain_tests();
+
+    // Every lane completes rows of every halo ring, with the next row's restored words read on
+    // the other lanes from the same cycle on, and rows whose restores lag behind their last word
+    select_program(1);
+    load_program();
+    $display("bench: lanes, row ends on every lane, %0d layers, %0d tiles", layers, prog_tiles);
+    run_group(prog_tiles, 15, AGENT_EARLY_RESTORE | AGENT_RUSH, 0, 200000);
+    $display("bench: lanes, row ends done, %0d rows checked", rows_checked);
+    select_program(2);
+    load_program();
+    $display("bench: lanes, last words ahead of their restores, %0d layers, %0d tiles", layers, prog_tiles);
+    run_group(prog_tiles, 15, AGENT_EARLY_RESTORE | AGENT_RUSH, 0, 200000);
+    $display("bench: lanes, last words ahead done, %0d rows checked", rows_checked);
+  endtask
+
+  // A read that waits for its ring's read port while another lane's write to its word arrives.
+  // Lanes 1 and 2 keep the port busy, so the read is granted in some cycle after the write is
+  // accepted, and either data may return, but never a word read and written at one edge.
+  task automatic read_meets_late_write();
+    logic [63:0] value;
+    for (int ring = 0; ring < SLOTS; ring++) begin
+      for (int delay = 0; delay < 6; delay++) begin
+        for (int reader = 0; reader < LANES; reader++) begin
+          automatic int read_lane = reader;
+          automatic int write_lane = (reader + 3) % LANES;
+          automatic int busy_first = (reader + 1) % LANES;
+          automatic int busy_second = (reader + 2) % LANES;
+          automatic int target = ring;
+          automatic int word = 70 + delay;
+          automatic int wait_cycles = delay;
+          value = {$urandom, $urandom};
+          lane_write(write_lane, target, word, value);
+          fork
+            for (int k = 0; k < 8; k++) lane_read(busy_first, target, 2 * k, READ_SHADOW, '0);
+            for (int k = 0; k < 8; k++) lane_read(busy_second, target, 2 * k + 1, READ_SHADOW, '0);
+            begin
+              @(negedge clk_core);
+              lane_read(read_lane, target, word, READ_SHADOW, '0);
+            end
+            begin
+              repeat (1 + wait_cycles) @(negedge clk_core);
+              lane_write(write_lane, target, word, ~value);
+            end
+          join
+          wait_reads(4'hF);
+        end
+      end
+    end
   endtask
 
   // Ring agent that alternates two-lane and four-lane rows, interleaved reads and early restores
@@ -2547,6 +2608,9 @@ module tsu_tb;
       end
       wait_reads(4'hF);
     end
+
+    $display("bench: plain memory, reads that meet a later write");
+    read_meets_late_write();
 
     // An absent slot on every lane and queue entry touches no ring, in particular not the slot 8 below it
     for (int n = 0; n < 6 * LANES; n++) begin
