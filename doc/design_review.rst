@@ -99,7 +99,9 @@ the test or run that covers it. Bench runs are named by their ``+test=`` argumen
      - high
      - A read waits while any lane holds a write to its word or the write that completes its ring's
        row, and while a restore to its word is pending. The rule is in the interface specification.
-     - ``lanes``
+     - ``lanes`` (rows of every halo ring completed on each lane while other lanes read the next row's
+       restored words, and reads that wait for their ring's read port while another lane's write to
+       their word arrives)
    * - D3
      - Column halos of four slots on one single-port cache need twice its bandwidth.
      - high
