@@ -18,7 +18,8 @@ tests that cover them). `doc/integration.rst` is the guide for chip integration.
 ## Status
 
 The design is not signed off, and the 850 MHz revision has not been started. The figures below come from
-the commits named in their rows; this README was written at the commit that adds it.
+the commits named in their rows. `make ci` passed on a clean clone of commit d0b9146 with an empty HOME (59
+minutes); later commits change only documents, run records and `signoff/pending`.
 
 The RTL was frozen at commit 6cc7517 (`SLOTS = 6`, core 191.376 x 159.570 um, die 195.696 x 163.890 um)
 and changed three times since, each for a named report or test (`doc/plan.rst`, RTL freeze): the lane
