@@ -5,9 +5,10 @@ read_db $out/5_1_groute.odb
 set top $::env(FLOW_ROUTE_TOP)
 set_routing_layers -signal M2-$top -clock M4-$top
 
-# Route on the global route's guides
+# Route on the global route's guides, with a marker report after every pass to show where the markers sit
 detailed_route \
   -output_drc $out/5_2_route_drc.rpt \
+  -drc_report_iter_step 1 \
   -droute_end_iter $::env(FLOW_DROUTE_ITERATIONS) \
   -or_seed 1 \
   -save_guide_updates \
