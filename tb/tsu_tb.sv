@@ -1767,6 +1767,132 @@ module tsu_tb;
     agents_running--;
   endtask
 
+  // A tile's rows on one ring written without pause, with the lanes held for the whole tile. The
+  // next row's restores count as accepted with a row's last word, however long they then wait
+  // behind the saves of the rows before, so the next row's restored words are read again and again
+  // from the following cycle on, and every read must return the restored data.
+  localparam int LAG_READS = 16;
+
+  logic [6:0]  lag_word [SLOTS][LAG_READS];
+  logic [63:0] lag_data [SLOTS][LAG_READS];
+  int          lag_head [SLOTS];
+  int          lag_tail [SLOTS];
+  int          lag_reads = 0;
+
+  task automatic lag_tile(input int s, input int t, input int wl, input int rl);
+    logic [31:0] size;
+    logic [31:0] rows;
+    logic [31:0] halo;
+    logic [31:0] origin;
+    int width;
+    int height;
+    int depth;
+    int rx;
+    int ry;
+    int ox;
+    int oy;
+    int wrow;
+    int wcol;
+    int col;
+    logic w_off;
+    logic r_off;
+    logic w_take;
+    logic r_take;
+
+    size = ring_field(t, s, 0);
+    rows = ring_field(t, s, 1);
+    halo = ring_field(t, s, 2);
+    origin = ring_field(t, s, 3);
+    width = size[15:0];
+    height = size[31:16];
+    depth = rows[7:0];
+    rx = halo[7:0];
+    ry = halo[15:8];
+    ox = origin[15:0];
+    oy = origin[31:16];
+
+    claim_lanes(4'(1 << wl), 4'(1 << rl));
+    for (int word = 0; word < 128; word++) shadow_known[s * 128 + word] = 1'b0;
+    if (verbose > 1) $display("trace cycle %0d: ring %0d tile %0d without pause, W %0d H %0d N %0d rx %0d ry %0d",
+                              cycle, s, t, width, height, depth, rx, ry);
+    lag_head[s] = 0;
+    lag_tail[s] = 0;
+    wrow = ry;
+    wcol = rx;
+    w_off = 1'b0;
+    r_off = 1'b0;
+    @(negedge clk_core);
+    while (!core_abort && (wrow < height || lag_head[s] != lag_tail[s])) begin
+
+      // Hold each last word until the reads queued before it are taken. A last word in a lane queue
+      // would itself hold the reads, and the restores after it may overwrite the words read.
+      if (!w_off && wrow < height && (wcol < width - 1 || lag_head[s] == lag_tail[s])) begin
+        wr_valid[wl] = 1'b1;
+        wr_addr[wl] = {4'(s), 7'((wrow % depth) * width + wcol)};
+        wr_data[wl] = word_data(s, ox + wcol, oy + wrow);
+        w_off = 1'b1;
+      end
+      if (w_off && wrow == height - 1 && wcol == width - 1) ring_done_cycle[t][s] = cycle;
+
+      // Offer the oldest queued read
+      if (!r_off && lag_head[s] != lag_tail[s]) begin
+        rd_valid[rl] = 1'b1;
+        rd_addr[rl] = {4'(s), lag_word[s][lag_head[s]]};
+        rd_mode[rl] = READ_EXACT;
+        rd_expect[rl] = lag_data[s][lag_head[s]];
+        r_off = 1'b1;
+      end
+
+      w_take = w_off && arr_wr_ready[wl];
+      r_take = r_off && arr_rd_ready[rl];
+      @(negedge clk_core);
+      if (w_take) begin
+        w_off = 1'b0;
+        wr_valid[wl] = 1'b0;
+        words_written++;
+        if (wcol < width - 1) begin
+          wcol++;
+        end else begin
+
+          // Queue the next row's restored words
+          if (wrow + 1 < height && rx > 0) begin
+            lag_head[s] = 0;
+            for (int k = 0; k < LAG_READS; k++) begin
+              col = k % rx;
+              lag_word[s][k] = 7'(((wrow + 1) % depth) * width + col);
+              lag_data[s][k] = ring_expect(s, ox, oy, depth, rx, ry, wrow + 1, col);
+            end
+            lag_tail[s] = LAG_READS;
+          end
+          rows_checked++;
+          wrow++;
+          wcol = rx;
+        end
+      end
+      if (r_take) begin
+        r_off = 1'b0;
+        rd_valid[rl] = 1'b0;
+        lag_head[s]++;
+        lag_reads++;
+      end
+    end
+    wait_reads(4'(1 << rl));
+    release_lanes(4'(1 << wl), 4'(1 << rl));
+  endtask
+
+  task automatic lag_agent(input int s, input int wl, input int rl);
+    agents_running++;
+    for (int t = 0; t < cmd_limit && !core_abort; t++) begin
+      while (!core_abort && !(cmd_sent > t && cycle >= cmd_accept_cycle[t] + SLOTS + 10
+                              && stream_first_seen[t][s+1] >= 0 && cycle >= stream_first_seen[t][s+1] + 2)) begin
+        @(negedge clk_core);
+      end
+      if (core_abort) break;
+      lag_tile(s, t, wl, rl);
+    end
+    agents_running--;
+  endtask
+
   // Random writes and reads of a plain ring, checked against the shadow
   task automatic plain_agent(input int s, input int count, input logic [3:0] wr_set, input logic [3:0] rd_set);
     int word;
@@ -2335,6 +2461,24 @@ module tsu_tb;
     $display("bench: lanes, last words ahead of their restores, %0d layers, %0d tiles", layers, prog_tiles);
     run_group(prog_tiles, 15, AGENT_EARLY_RESTORE | AGENT_RUSH, 0, 200000);
     $display("bench: lanes, last words ahead done, %0d rows checked", rows_checked);
+
+    // Write every halo ring's rows without pause, rings 0 and 4 at once on the cache that they
+    // share, so that a row's restores still wait behind saves after its last word
+    $display("bench: lanes, restores behind saves, %0d layers, %0d tiles", layers, prog_tiles);
+    cmd_limit = prog_tiles;
+    clear_tiles();
+    fork
+      drive_commands(0);
+      lag_agent(0, 0, 1);
+      lag_agent(4, 1, 0);
+      lag_agent(1, 2, 3);
+      lag_agent(2, 3, 2);
+      lag_agent(3, 2, 3);
+    join_none
+    #0;
+    wait_tiles(200000);
+    $display("bench: lanes, restores behind saves done, %0d next-row restored words read", lag_reads);
+    if (lag_reads == 0) fail("no restored word of a next row was read after its row's last word");
   endtask
 
   // A read that waits for its ring's read port while another lane's write to its word arrives.
