@@ -227,7 +227,11 @@ module tsu_tb;
     return tile_word(t, 2 + 4 * SLOTS + 4 * r + k);
   endfunction
 
-  // Data that the array writes for one pixel, as the model defines it
+  // Image frame that the array works on. A core reset can start a new one, so that words left in
+  // the caches from before the reset differ from those that the new frame saves.
+  int frame = 0;
+
+  // Data that the array writes for one pixel, as the model defines it for frame 0
   function automatic logic [63:0] word_data(input int slot, input int x, input int y);
     logic [63:0] value;
     logic [3:0] slot_bits;
@@ -236,7 +240,7 @@ module tsu_tb;
     slot_bits = slot[3:0];
     x_bits = x[19:0];
     y_bits = y[19:0];
-    value = {20'b0, slot_bits, x_bits, y_bits};
+    value = {20'(frame), slot_bits, x_bits, y_bits};
     value = value * 64'h9E3779B97F4A7C15;
     return value ^ (value >> 29);
   endfunction
@@ -2805,7 +2809,8 @@ module tsu_tb;
       if (k % 2 == 0) check_all_registers();
       if (k == 1) check_first_cycle_after_core_reset();
 
-      // The first two tiles again, so that state left over from before the reset shows
+      // The first two tiles again on a new frame, so that state left over from before the reset shows
+      frame++;
       load_program();
       run_group(2, k % 2 ? 3 : 0, 0, 0, 50000);
     end
