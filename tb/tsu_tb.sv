@@ -1161,6 +1161,10 @@ module tsu_tb;
   task automatic core_reset(input real offset_ns, input real length_ns);
     @(posedge clk_core);
     #(offset_ns);
+    core_reset_now(length_ns);
+  endtask
+
+  task automatic core_reset_now(input real length_ns);
     core_abort = 1'b1;
     core_rst_n = 1'b0;
     core_fall_ns = $realtime;
@@ -1344,8 +1348,12 @@ module tsu_tb;
   // Ring that holds back its last write, by tile
   int hold_ring [MAX_TILES];
 
+  // Cycle of the first write into a ring's corner halo (bottom rows, right columns), -1 before it
+  int corner_write_cycle [SLOTS];
+
   initial begin
     for (int t = 0; t < MAX_TILES; t++) hold_ring[t] = -1;
+    for (int s = 0; s < SLOTS; s++) corner_write_cycle[s] = -1;
   end
 
   // One ring row: the words before the last, then its last word with a read in the same cycle
@@ -1489,6 +1497,7 @@ module tsu_tb;
       for (int l = 0; l < LANES; l++) begin
         if (row_w_take[s][l]) begin
           col = row_wcol[s][l][row_wi[s][l]];
+          if (col >= width - sx && j >= height - sy && corner_write_cycle[s] < 0) corner_write_cycle[s] = cycle;
           row_written[s][col] = 1'b1;
           row_wi[s][l]++;
           writes_left--;
@@ -1543,6 +1552,7 @@ module tsu_tb;
         end
         if (j == height - 1) ring_done_cycle[t][s] = cycle;
         @(negedge clk_core);
+        if (sx > 0 && j >= height - sy && corner_write_cycle[s] < 0) corner_write_cycle[s] = cycle;
         words_written++;
         wr_valid[first_wr] = 1'b0;
         rd_valid[first_rd] = 1'b0;
@@ -2788,9 +2798,11 @@ module tsu_tb;
     apb_check_read(12'h004);
   endtask
 
-  // 6. Core reset alone, in traffic and in every core cycle of an APB access
+  // 6. Core reset alone, in traffic, in each cycle after a ring's first corner write, and in every
+  // core cycle of an APB access
   task automatic test_core_reset();
     logic [31:0] rdata;
+    logic [31:0] halo;
     int result;
     int span;
     select_program(0);
@@ -2815,6 +2827,15 @@ module tsu_tb;
       run_group(2, k % 2 ? 3 : 0, 0, 0, 50000);
     end
 
+    // Core reset while each halo ring saves its first corner words
+    load_program();
+    for (int s = 0; s < layers - 1; s++) begin
+      halo = ring_field(0, s, 2);
+      if (halo[23:16] == 0 || halo[31:24] == 0) continue;
+      $display("bench: core reset sweep over %0d cycles after ring %0d's first corner write", CORNER_SWEEP, s);
+      for (int delay = 0; delay < CORNER_SWEEP; delay++) reset_after_corner_write(s, delay);
+    end
+
     // Normal operation after a reset
     load_program();
     run_group(prog_tiles, 0, 0, 0, 100000);
@@ -2830,6 +2851,38 @@ module tsu_tb;
 
     $display("bench: core reset in test_mode");
     test_mode_core_reset();
+  endtask
+
+  localparam int CORNER_SWEEP = 12;
+
+  // Core reset a given number of cycles after the first corner write of tile 0 on one ring. The
+  // first two tiles then run on a new frame, and the second one reads back the column halo that
+  // the first saved after the reset, which differs from every word saved before it.
+  task automatic reset_after_corner_write(input int ring, input int delay);
+    int start;
+    for (int s = 0; s < SLOTS; s++) corner_write_cycle[s] = -1;
+    start_group(1, 0, 0, 0);
+    start = cycle;
+
+    // Look just after each falling edge, once the ring agent has noted its writes
+    while (corner_write_cycle[ring] < 0 && cycle - start < 20000) begin
+      @(negedge clk_core);
+      #(0.1 * period_ns);
+    end
+    if (corner_write_cycle[ring] < 0) fail($sformatf("ring %0d never writes a corner word", ring));
+
+    // Assert the pin so that its first edge is the given number of edges after the write's
+    #(delay * period_ns);
+    if (verbose > 0) $display("trace cycle %0d: core reset seen %0d edges after ring %0d's corner write",
+                              cycle, delay + 1, ring);
+    core_reset_now(core_reset_ns);
+    settle_after_abort();
+    core_abort = 1'b0;
+
+    // Start a new frame
+    frame++;
+    load_program();
+    run_group(2, 0, 0, 0, 50000);
   endtask
 
   // In test_mode the pin resets the core directly, so the ports are ready after the first edge
