@@ -62,7 +62,7 @@ as long as a full route's first pass and was stopped.
 | `cmd_to_addr_cycles` | at most `SLOTS + 8` (14) | 7 | bench, commit 518d320 |
 | `ring_grant_permille` | at least 1000 | 1000 | bench, commit 518d320 |
 | `tile_gap_cycles` | recorded | 149 | bench, commit 518d320 |
-| Mutants caught | 26 of 30, 14 of 20 | 25 of 30, 13 of 20 (not met) | mutants, commit 7a50490 |
+| Mutants caught | 26 of 30, 14 of 20 | 25 of 30 (not met), 14 of 20 | mutants, commit 8b4321d |
 | Line and branch coverage | at least 90% each | passes | CI, commit 0981940 |
 
 Runs are listed in `runs/runs.csv` with the commit of each, and each has a record in `runs/`. The bench
