@@ -44,3 +44,6 @@ run,commit,stage,slots,clock_mhz,wns_ps,tns_ps,hold_ps,overflow,drc,instances,ce
 017,3f40a47,place,6,850,5.0,0.0,25.8,,,81069,12674.3,191.376x159.570,same database at 1176.5 ps; 0 violating; 54 endpoints under 43 ps
 017,3f40a47,cts,6,820,-10.9,-40.4,9.9,,,96096,14227.4,191.376x159.570,delay buffers in BUFx4; 823 balance buffers; gated skew 65.7 ps; insertion about 940 ps; idle ratio 21.44% (port net names patched in a copy)
 017,3f40a47,global_route,6,820,39.2,0.0,-16.5,0,,96138,,191.376x159.570,no overflow; 1043378 um; no hold repair at this stage; detailed route not started
+019,a5cdeb7,place,6,820,43.5,0.0,25.8,,,81069,12674.3,191.376x159.570,rebuild from placement with the port naming fix; same figures as run 017
+019,a5cdeb7,cts,6,820,-10.9,-40.4,9.9,,,96096,14227.4,191.376x159.570,same tree as run 017; idle ratio 21.44% on the tree's own netlist; 10543 hold* cells (7745 between registers)
+019,a5cdeb7,global_route,6,820,44.6,0.0,-17.7,0,,96130,,191.376x159.570,no overflow; 1044030 um
