@@ -9,6 +9,7 @@ include flow/views.mk
 include tb/bench.mk
 include tb/scan/scan.mk
 include scripts/checks.mk
+include flow/eco850.mk
 
 .PHONY: help ci ci-function ci-early signoff lock
 

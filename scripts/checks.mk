@@ -2,6 +2,8 @@
 
 SIGNOFF_DB ?= build/flow/6_final.odb
 OWN_CHECKS_DIR ?= build/power/$(basename $(notdir $(SIGNOFF_DB)))
+# Floorplan stage that gave the database, for the utilization at the floorplan
+OWN_FLOORPLAN_DB ?= $(dir $(SIGNOFF_DB))2_floorplan.odb
 OWN_JOBS ?= 2
 IDLE_POWER_MAX_PCT ?= 15
 SLVT_MAX_PCT ?= 32
@@ -74,7 +76,7 @@ slvt-share:
 
 # Utilization, pin edges and the rest of the floorplan on the database
 floorplan-final:
-	$(FLOW_PYTHON) scripts/floorplan_check.py $(SIGNOFF_DB)
+	$(FLOW_PYTHON) scripts/floorplan_check.py --floorplan $(OWN_FLOORPLAN_DB) $(SIGNOFF_DB)
 
 # Every check must fail on a bad input: a lowered idle limit, an SLVT-heavy copy, a moved pin
 own-checks-fault: $(OWN_CHECKS_DIR)/workload.log

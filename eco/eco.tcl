@@ -1,0 +1,211 @@
+# TSU 850 MHz ECO round steps
+
+source [file join [file dirname [info script]] .. flow common.tcl]
+
+# The two clocks are asynchronous and their crossings are bounded by set_max_delay, so the timer's note that
+# they share no period is expected on every path search
+suppress_message STA 1010
+set round $::env(ECO_ROUND)
+set started [clock seconds]
+set lap $started
+
+# Print the time of a step and of the round so far
+proc step_done {name} {
+  global lap started round
+  set now [clock seconds]
+  puts [format "eco850: %s: %s in %d s (%d s so far)" $round $name [expr {$now - $lap}] [expr {$now - $started}]]
+  set lap $now
+}
+
+# Read the round's start and time it at 850 MHz on the wires that eco/extract.tcl extracted from it. The
+# SDC's arrival queries keep each net's reduced model from before set_load, so the parasitics are read again
+# after it.
+proc read_round {db spef} {
+  global corners
+  read_db $db
+  set_dont_use $::env(FLOW_DONT_USE)
+  source $::platform/setRC.tcl
+  set_wire_rc -clock -layer M5
+  foreach each $corners {
+    read_spef -corner $each $spef
+  }
+  set ::clock_tree_built 1
+  read_sdc $::env(FLOW_SDC)
+  foreach clock [all_clocks] {
+    if {![$clock is_virtual]} {
+      set_propagated_clock $clock
+    }
+  }
+  sta::set_analysis_type_cmd on_chip_variation
+  sta::set_recovery_removal_checks_enabled 1
+  sta::set_gated_clk_checks_enabled 1
+  foreach each $corners {
+    read_spef -corner $each $spef
+  }
+  report_parasitic_annotation
+}
+
+# Print setup and hold for each corner with the slew, capacitance and fanout misses, and keep the first
+# corner's setup and the worst hold for the round's table
+proc report_figures {label} {
+  global corners out round figures
+  set first [sta::find_scene [lindex $corners 0]]
+  dict set figures ${label}_worst_slack_ps [format %.1f [expr {[sta::worst_slack_scene $first max] * 1e12}]]
+  dict set figures ${label}_wns_ps [format %.1f [expr {min(0.0, [sta::worst_slack_scene $first max] * 1e12)}]]
+  dict set figures ${label}_tns_ps [format %.1f [expr {[sta::total_negative_slack_scene_cmd $first max] * 1e12}]]
+  dict set figures ${label}_hold_ps [format %.1f [expr {[sta::worst_slack_cmd min] * 1e12}]]
+  foreach each $corners {
+    set scene [sta::find_scene $each]
+    set setup [expr {[sta::worst_slack_scene $scene max] * 1e12}]
+    set total [expr {[sta::total_negative_slack_scene_cmd $scene max] * 1e12}]
+    set hold [expr {[sta::worst_slack_scene $scene min] * 1e12}]
+    set setup_ends [llength [sta::find_timing_paths -path_delay max -scenes $scene -group_path_count 100000 -slack_max -0.001]]
+    set hold_ends [llength [sta::find_timing_paths -path_delay min -scenes $scene -group_path_count 100000 -slack_max -0.001]]
+    puts [format "eco850: %s: %s %s: worst slack %.1f ps (%d endpoints), tns %.1f ps, hold %.1f ps (%d endpoints)" \
+      $round $label $each $setup $setup_ends $total $hold $hold_ends]
+  }
+  tee -quiet -variable checks {report_check_types -max_slew -max_capacitance -max_fanout -violators -no_line_splits}
+  dict set figures ${label}_electrical [regexp -all {VIOLATED} $checks]
+  puts "eco850: $round: $label: [regexp -all {VIOLATED} $checks] slew, capacitance and fanout misses"
+  report_checks -path_delay max -group_path_count 5 -format end > $out/${round}_$label.rpt
+  report_checks -path_delay min -group_path_count 20 -format end >> $out/${round}_$label.rpt
+}
+
+# Record each instance's master and place, and each net's pins, to find what the round changed
+proc snapshot {} {
+  set instances [dict create]
+  set nets [dict create]
+  set block [ord::get_db_block]
+  foreach inst [$block getInsts] {
+    dict set instances [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  }
+  foreach net [$block getNets] {
+    dict set nets [$net getName] [lsort [lmap term [$net getITerms] { $term getName }]]
+  }
+  return [list $instances $nets]
+}
+
+# Take out the fillers and set up legalization and the router's layers as the flow does
+proc prepare_edits {} {
+  global instances_before nets_before
+  set top $::env(FLOW_ROUTE_TOP)
+  set_routing_layers -signal M2-$top -clock M4-$top
+  set_placement_padding -global -left $::env(FLOW_DETAIL_PAD) -right $::env(FLOW_DETAIL_PAD)
+  remove_fillers
+  lassign [snapshot] instances_before nets_before
+}
+
+# Legalize the new and resized cells with every unchanged cell locked in place, then fill again
+proc legalize_edits {} {
+  global instances_before
+  set block [ord::get_db_block]
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $instances_before $name]} {
+      continue
+    }
+    if {[lindex [dict get $instances_before $name] 0] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement
+  step_done "detailed_placement with [llength $locked] cells locked"
+}
+
+# Count what the round changed, list the touched instances, and unroute every net whose pins changed or
+# whose cells were touched, so that the routing step connects it afresh
+proc finish_round {} {
+  global instances_before nets_before figures out round
+  set block [ord::get_db_block]
+  lassign [snapshot] instances_after nets_after
+  set added 0
+  set removed 0
+  set resized 0
+  set moved 0
+  set touched {}
+  dict for {name state} $instances_after {
+    if {![dict exists $instances_before $name]} {
+      if {![string match FILLER* [lindex $state 0]]} {
+        incr added
+        dict set touched $name 1
+      }
+      continue
+    }
+    set old [dict get $instances_before $name]
+    if {[lindex $old 0] ne [lindex $state 0]} {
+      incr resized
+      dict set touched $name 1
+    }
+    if {[lrange $old 1 2] ne [lrange $state 1 2]} {
+      incr moved
+      dict set touched $name 1
+    }
+  }
+  dict for {name state} $instances_before {
+    if {![dict exists $instances_after $name]} {
+      incr removed
+      dict set touched $name 1
+    }
+  }
+  set counted [dict size $instances_before]
+  set share [expr {100.0 * [dict size $touched] / $counted}]
+  puts [format "eco850: %s: %d added, %d removed, %d resized, %d moved, %d instances touched (%.2f%% of %d)" \
+    $round $added $removed $resized $moved [dict size $touched] $share $counted]
+  foreach {key value} [list added $added removed $removed resized $resized moved $moved touched [dict size $touched] start_instances $counted] {
+    dict set figures $key $value
+  }
+  set listing [open $out/${round}_touched.txt w]
+  puts $listing [join [lsort [dict keys $touched]] \n]
+  close $listing
+
+  # Unroute the changed nets and list them for the routing step
+  set unrouted {}
+  dict for {name pins} $nets_after {
+    set net [$block findNet $name]
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set changed [expr {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins}]
+    if {!$changed} {
+      foreach term [$net getITerms] {
+        if {[dict exists $touched [[$term getInst] getName]]} {
+          set changed 1
+          break
+        }
+      }
+    }
+    if {$changed} {
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+      lappend unrouted $name
+    }
+  }
+  dict set figures nets_unrouted [llength $unrouted]
+  set listing [open $::env(ECO_NETS) w]
+  puts $listing [join [lsort $unrouted] \n]
+  close $listing
+  puts "eco850: $round: [llength $unrouted] nets unrouted and listed in $::env(ECO_NETS)"
+
+  # Fill the rows again and connect the supplies of the new cells
+  filler_placement $::env(FLOW_FILL_CELLS)
+  check_placement
+  global_connect
+  write_db $::env(ECO_OUT).tmp
+  file rename -force $::env(ECO_OUT).tmp $::env(ECO_OUT)
+
+  # Write the round's figures, one per line
+  set listing [open $out/${round}_edit.figures w]
+  dict for {key value} $figures {
+    puts $listing "$key $value"
+  }
+  close $listing
+  step_done "wrote [file tail $::env(ECO_OUT)]"
+}

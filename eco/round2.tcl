@@ -1,0 +1,52 @@
+# ECO round 2: hold at every corner
+
+source [file join [file dirname [info script]] eco.tcl]
+set figures [dict create]
+
+# Time round 1's result
+read_round $::env(ECO_IN) $::env(ECO_SPEF)
+report_figures before
+step_done "read, extraction and timing"
+prepare_edits
+
+# Repair hold, keeping the setup slack that round 1 reached
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 5
+step_done "repair_timing -hold"
+
+# Mend the hold misses that repair_timing leaves (RSZ-0064) with one delay buffer in front of the endpoint per
+# pass, as long as its setup slack can pay for the buffer
+set block [ord::get_db_block]
+set mended 0
+set refused {}
+for {set pass 1} {$pass <= $::env(ECO_HOLD_ROUNDS)} {incr pass} {
+  set ends {}
+  foreach path [sta::find_timing_paths -path_delay min -group_path_count 100000 -slack_max -0.001] {
+    set pin [$path pin]
+    if {![$pin is_top_level_port]} {
+      dict set ends [sta::get_full_name $pin] $pin
+    }
+  }
+  if {[dict size $ends] == 0} {
+    break
+  }
+  foreach {name pin} $ends {
+    if {[get_property $pin slack_max] < $::env(ECO_HOLD_SETUP_FLOOR)} {
+      dict set refused $name 1
+      continue
+    }
+    set inst [[sta::sta_to_db_inst [$pin instance]] getName]
+    set where [[$block findInst $inst] getLocation]
+    incr mended
+    insert_buffer -buffer_cell $::env(ECO_HOLD_BUFFER) -load_pins [get_pins $name] \
+      -buffer_name eco850_hold_$mended -net_name eco850_hold_net_$mended \
+      -location [list [ord::dbu_to_microns [lindex $where 0]] [ord::dbu_to_microns [lindex $where 1]]]
+  }
+  puts "eco850: $round: hold mend pass $pass, [dict size $ends] endpoints"
+}
+puts "eco850: $round: $mended hold buffers inserted by hand, [dict size $refused] endpoints left for want of setup slack"
+step_done "hold mend"
+
+# Time the edits on the wires that stay, and finish the round
+report_figures edited
+legalize_edits
+finish_round

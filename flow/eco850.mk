@@ -1,0 +1,149 @@
+# TSU 850 MHz timing ECO
+
+# The routed base revision, which the rounds never write
+ECO_BASE_DB ?= build/flow/6_final.odb
+ECO850_DIR ?= build/eco850
+ECO850_LOG := $(ECO850_DIR)/logs
+ECO850_DB := $(ECO850_DIR)/6_final.odb
+ECO850_PERIOD_NS := $(shell python3 -c 'print($(ECO_PERIOD_PS) / 1000)')
+ECO850_SIGNOFF_JOBS ?= $(SIGNOFF_JOBS)
+
+# Corners timed in every round, the first for setup
+ECO850_CORNERS ?= SS TT FF
+# Margins under the slew and capacitance limits for repair_design, in percent
+ECO850_SLEW_MARGIN_PCT ?= 10
+ECO850_CAP_MARGIN_PCT ?= 10
+# Setup margin at 850 MHz, small because the touch limit pays for every picosecond
+ECO850_SETUP_MARGIN_PS ?= 5
+ECO850_HOLD_MARGIN_PS ?= $(HOLD_MARGIN_PS)
+# Hold misses that repair_timing leaves get this buffer in front of the endpoint, for at most this many
+# passes, where the endpoint keeps at least this much setup slack at 850 MHz
+ECO850_HOLD_BUFFER ?= BUFx2_ASAP7_75t_L
+ECO850_HOLD_PASSES ?= 3
+ECO850_HOLD_SETUP_FLOOR_PS ?= 40
+
+.PHONY: eco850 eco850-table eco850-signoff eco850-own-checks eco850-frozen eco850-frozen-fault
+
+$(ECO850_DIR) $(ECO850_LOG):
+	mkdir -p $@
+
+# Copy of the base database, redone only when the base's content changes
+$(ECO850_DIR)/base.stamp: FORCE | $(ECO850_LOG)
+	@$(FLOW_STAMP) $@ $(ECO_BASE_DB)
+
+$(ECO850_DIR)/base.odb: $(ECO850_DIR)/base.stamp
+	cp $(ECO_BASE_DB) $@.tmp
+	mv $@.tmp $@
+
+# Base timing at 850 MHz, the first row of the round table
+$(ECO850_DIR)/base.summary: $(ECO850_DIR)/base.odb flow/report.tcl flow/routed_timing.tcl sdc/tsu_common.sdc sdc/tsu_func.sdc
+	$(call flow_run,FLOW_OUT=$(ECO850_DIR) FLOW_REPORT_DB=$< FLOW_REPORT_TAG=base FLOW_REPORT_STAGE=routed TSU_CORE_PERIOD_PS=$(ECO_PERIOD_PS) \
+	  $(FLOW_OPENROAD) flow/report.tcl,$(ECO850_LOG)/base_report.log,^report:)
+
+# One round: the extraction of its start (NAME_start.spef), the edits (NAME_edit.odb, with the changed nets
+# unrouted and listed in NAME_nets.txt), the routing of those nets (NAME.odb), and its timing on a fresh
+# extraction (NAME.summary). Arguments: the round's name and its start.
+define eco850_round
+$(ECO850_DIR)/$(1)_start.spef: $(2) eco/extract.tcl | $(ECO850_LOG)
+	$$(call flow_run,FLOW_OUT=$(ECO850_DIR) ECO_IN=$(2) ECO_SPEF=$$@ \
+	  $$(FLOW_OPENROAD) eco/extract.tcl,$(ECO850_LOG)/$(1)_extract.log,^eco850:|RCX-0045)
+
+$(ECO850_DIR)/$(1).stamp: $(2) FORCE | $(ECO850_LOG)
+	@$$(FLOW_STAMP) $$@ $(2) flow/common.tcl eco/eco.tcl eco/$(1).tcl sdc/tsu_common.sdc sdc/tsu_flow.sdc -- \
+	  "$$(FLOW_DONT_USE)" $$(ECO_PERIOD_PS) "$$(ECO850_CORNERS)" $$(ECO850_SLEW_MARGIN_PCT) $$(ECO850_CAP_MARGIN_PCT) \
+	  $$(ECO850_SETUP_MARGIN_PS) $$(ECO850_HOLD_MARGIN_PS) $$(REPAIR_PASSES) $$(ECO850_HOLD_BUFFER) $$(ECO850_HOLD_PASSES) \
+	  $$(ECO850_HOLD_SETUP_FLOOR_PS) $$(ROUTE_TOP_LAYER) "$$(FILL_CELLS)" $$(DETAIL_PAD_SITES)
+
+$(ECO850_DIR)/$(1)_edit.odb: $(ECO850_DIR)/$(1).stamp $(ECO850_DIR)/$(1)_start.spef
+	@echo "eco850: $(1) on $(2)"
+	$$(call flow_run,FLOW_OUT=$(ECO850_DIR) FLOW_CORNERS="$$(ECO850_CORNERS)" TSU_CORE_PERIOD_PS=$$(ECO_PERIOD_PS) \
+	  ECO_ROUND=$(1) ECO_IN=$(2) ECO_SPEF=$(ECO850_DIR)/$(1)_start.spef ECO_OUT=$$@ ECO_NETS=$(ECO850_DIR)/$(1)_nets.txt \
+	  ECO_SLEW_MARGIN=$$(ECO850_SLEW_MARGIN_PCT) ECO_CAP_MARGIN=$$(ECO850_CAP_MARGIN_PCT) \
+	  ECO_SETUP_MARGIN=$$(ECO850_SETUP_MARGIN_PS) ECO_HOLD_MARGIN=$$(ECO850_HOLD_MARGIN_PS) ECO_REPAIR_PASSES=$$(REPAIR_PASSES) \
+	  ECO_HOLD_BUFFER=$$(ECO850_HOLD_BUFFER) ECO_HOLD_ROUNDS=$$(ECO850_HOLD_PASSES) ECO_HOLD_SETUP_FLOOR=$$(ECO850_HOLD_SETUP_FLOOR_PS) \
+	  FLOW_ROUTE_TOP=$$(ROUTE_TOP_LAYER) FLOW_FILL_CELLS="$$(FILL_CELLS)" \
+	  $$(FLOW_OPENROAD) eco/$(1).tcl,$(ECO850_LOG)/$(1).log,^eco850:|RSZ-00(3[4-9]|4[0-9]|6[0-9])|DPL-)
+	$$(call flow_no_sta_warnings,$(ECO850_LOG)/$(1).log)
+
+$(ECO850_DIR)/$(1).odb: $(ECO850_DIR)/$(1)_edit.odb flow/eco_route.tcl
+	@echo "eco850: routing the nets that $(1) changed"
+	$$(call flow_run,ECO_ROUTE_IN=$(ECO850_DIR)/$(1)_edit.odb ECO_ROUTE_OUT=$$@.tmp ECO_ROUTE_NETS=$(ECO850_DIR)/$(1)_nets.txt \
+	  FLOW_OUT=$(ECO850_DIR) FLOW_ROUTE_TOP=$$(ROUTE_TOP_LAYER) FLOW_ROUTE_ADJUSTMENTS="$$(ROUTE_ADJUSTMENTS)" \
+	  $$(FLOW_OPENROAD) flow/eco_route.tcl,$(ECO850_LOG)/$(1)_route.log,^eco_route:|DRT-0(19[5-9]|267|1231)|Number of violations|ANT-)
+	mv $$@.tmp $$@
+
+$(ECO850_DIR)/$(1).summary: $(ECO850_DIR)/$(1).odb flow/report.tcl flow/routed_timing.tcl sdc/tsu_common.sdc sdc/tsu_func.sdc
+	$$(call flow_run,FLOW_OUT=$(ECO850_DIR) FLOW_REPORT_DB=$$< FLOW_REPORT_TAG=$(1) FLOW_REPORT_STAGE=routed TSU_CORE_PERIOD_PS=$$(ECO_PERIOD_PS) \
+	  $$(FLOW_OPENROAD) flow/report.tcl,$(ECO850_LOG)/$(1)_report.log,^report:)
+endef
+
+# Round 1 repairs setup at 850 MHz, round 2 hold at every corner
+$(eval $(call eco850_round,round1,$(ECO850_DIR)/base.odb))
+$(eval $(call eco850_round,round2,$(ECO850_DIR)/round1.odb))
+ECO850_LAST := $(ECO850_DIR)/round2.odb
+ECO850_SUMMARIES := $(ECO850_DIR)/base.summary $(ECO850_DIR)/round1.summary $(ECO850_DIR)/round2.summary
+
+# Final database, DEF, netlist and constraints of the last round
+$(ECO850_DB): $(ECO850_LAST) eco/final.tcl
+	@echo "eco850: final views"
+	$(call flow_run,FLOW_OUT=$(ECO850_DIR) ECO_IN=$< TSU_CORE_PERIOD_PS=$(ECO_PERIOD_PS) \
+	  $(FLOW_OPENROAD) eco/final.tcl,$(ECO850_LOG)/final.log,^eco850:)
+
+# Stream the GDS as the base flow does, with a technology file whose LEF paths count from this folder
+$(ECO850_DIR)/6_final.gds: $(ECO850_DB)
+	@echo "eco850: GDS"
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(FLOW_PLATFORM)/KLayout/asap7.lyt \
+	  --output $(ECO850_DIR)/klayout.lyt --reference-dir $(ECO850_DIR) --lef-files $(GDS_LEFS)
+	set -o pipefail; GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$(FLOW_TOP) -rd in_def=$(ECO850_DIR)/6_final.def \
+	  -rd in_files="$(GDS_CELLS)" -rd seal_file="" -rd out_file=$(ECO850_DIR)/6_final.tmp.gds -rd tech_file=$(ECO850_DIR)/klayout.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(ECO850_LOG)/gds.log | { grep -E 'ERROR|Error|WARN' || true; }
+	mv $(ECO850_DIR)/6_final.tmp.gds $@
+
+# Round table: timing after each round's routing and the instances that it touched
+$(ECO850_DIR)/rounds.csv: $(ECO850_SUMMARIES) eco/rounds_table.py
+	python3 eco/rounds_table.py --dir $(ECO850_DIR) --rounds round1 round2 --out $@
+
+eco850: $(ECO850_DB) $(ECO850_DIR)/6_final.gds $(ECO850_DIR)/rounds.csv
+eco850-table: $(ECO850_DIR)/rounds.csv
+
+# Macros and scan chains against the base, which [frozen] does not cover
+ECO850_FROZEN_DB ?= $(ECO850_DB)
+eco850-frozen:
+	$(FLOW_PYTHON) scripts/frozen_compare.py $(ECO_BASE_DB) $(ECO850_FROZEN_DB)
+
+# The comparison must fail on a copy of the base with one macro moved
+eco850-frozen-fault: | $(ECO850_LOG)
+	$(FLOW_PYTHON) scripts/frozen_compare.py --damage $(ECO_BASE_DB) $(ECO850_DIR)/macro-moved.odb
+	@if $(FLOW_PYTHON) scripts/frozen_compare.py $(ECO_BASE_DB) $(ECO850_DIR)/macro-moved.odb > $(ECO850_LOG)/frozen-fault.log 2>&1; then \
+	  cat $(ECO850_LOG)/frozen-fault.log; echo "eco850-frozen-fault: the comparison passed a moved macro"; exit 1; fi
+	@grep -q '^frozen_compare: FAIL macro ' $(ECO850_LOG)/frozen-fault.log \
+	  || { cat $(ECO850_LOG)/frozen-fault.log; echo "eco850-frozen-fault: the comparison failed, but not on the moved macro"; exit 1; }
+	@grep '^frozen_compare: FAIL' $(ECO850_LOG)/frozen-fault.log
+	rm -f $(ECO850_DIR)/macro-moved.odb
+	@echo "eco850-frozen-fault: the comparison failed on the moved macro, as it must"
+
+# The project's own checks on the ECO database: SLVT share, floorplan and pins, and idle power at 850 MHz,
+# the scan shift, the pin order, the macros and chains against the base, and the four-state run (RTL only)
+eco850-own-checks: $(ECO850_DB)
+	@failed=""; \
+	echo "eco850-own-checks: own checks on $(ECO850_DB)"; \
+	$(MAKE) --no-print-directory own-checks SIGNOFF_DB=$(ECO850_DB) OWN_CHECKS_DIR=$(ECO850_DIR)/power OWN_FLOORPLAN_DB=$(FLOW_DIR)/2_floorplan.odb \
+	  PERIOD_NS=$(ECO850_PERIOD_NS) TSU_CORE_PERIOD_PS=$(ECO_PERIOD_PS) || failed="$$failed own-checks"; \
+	$(MAKE) --no-print-directory scan-shift SCAN_DB=$(ECO850_DB) SCAN_DIR=$(ECO850_DIR)/scan || failed="$$failed scan-shift"; \
+	$(MAKE) --no-print-directory pin-order-check PIN_ORDER_DB=$(ECO850_DB) || failed="$$failed pin-order-check"; \
+	$(MAKE) --no-print-directory eco850-frozen ECO850_FROZEN_DB=$(ECO850_DB) || failed="$$failed eco850-frozen"; \
+	$(MAKE) --no-print-directory fourstate || failed="$$failed fourstate"; \
+	if [ -n "$$failed" ]; then echo "eco850-own-checks: FAIL$$failed"; exit 1; fi; \
+	echo "eco850-own-checks: all passed on $(ECO850_DB)"
+
+# Sign-off of the ECO revision and its own checks, each into its own log, failing at the end if either failed
+eco850-signoff: eco850
+	@mkdir -p $(SIGNOFF_LOGS)
+	@failed=""; \
+	signoff run signoff/tsu_eco850.toml -j $(ECO850_SIGNOFF_JOBS) --out build/signoff/tsu_eco850 \
+	  > $(SIGNOFF_LOGS)/eco850-signoff.log 2>&1 || failed="$$failed signoff"; \
+	tail -1 $(SIGNOFF_LOGS)/eco850-signoff.log; \
+	$(MAKE) --no-print-directory eco850-own-checks > $(SIGNOFF_LOGS)/eco850-own-checks.log 2>&1 || failed="$$failed eco850-own-checks"; \
+	tail -1 $(SIGNOFF_LOGS)/eco850-own-checks.log; \
+	if [ -n "$$failed" ]; then echo "eco850-signoff: failed:$$failed (logs in $(SIGNOFF_LOGS))"; exit 1; fi; \
+	echo "eco850-signoff: sign-off run and own checks passed"
