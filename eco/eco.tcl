@@ -153,7 +153,20 @@ proc finish_round {} {
       dict set touched $name 1
     }
   }
-  set counted [dict size $instances_before]
+
+  # Count the start's logic cells as sign-off's placed_cells does, without macros, taps and fill
+  set counted 0
+  set logic [dict create]
+  dict for {name state} $instances_before {
+    set master_name [lindex $state 0]
+    if {![dict exists $logic $master_name]} {
+      set master [[ord::get_db] findMaster $master_name]
+      set types [lmap term [$master getMTerms] { $term getSigType }]
+      set signal [expr {![$master isBlock] && [llength [lsearch -all -inline -not -regexp $types {POWER|GROUND}]] > 0}]
+      dict set logic $master_name [expr {$signal && ![string match FILLER* $master_name]}]
+    }
+    incr counted [dict get $logic $master_name]
+  }
   set share [expr {100.0 * [dict size $touched] / $counted}]
   puts [format "eco850: %s: %d added, %d removed, %d resized, %d moved, %d instances touched (%.2f%% of %d)" \
     $round $added $removed $resized $moved [dict size $touched] $share $counted]
