@@ -140,7 +140,7 @@ eco850-own-checks: $(ECO850_DB)
 eco850-signoff: eco850
 	@mkdir -p $(SIGNOFF_LOGS)
 	@failed=""; \
-	signoff run signoff/tsu_eco850.toml -j $(ECO850_SIGNOFF_JOBS) --out build/signoff/tsu_eco850 \
+	signoff run signoff/tsu_eco850.toml -j $(ECO850_SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out build/signoff/tsu_eco850 \
 	  > $(SIGNOFF_LOGS)/eco850-signoff.log 2>&1 || failed="$$failed signoff"; \
 	tail -1 $(SIGNOFF_LOGS)/eco850-signoff.log; \
 	$(MAKE) --no-print-directory eco850-own-checks > $(SIGNOFF_LOGS)/eco850-own-checks.log 2>&1 || failed="$$failed eco850-own-checks"; \

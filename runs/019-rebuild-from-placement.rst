@@ -111,7 +111,20 @@ The detailed route started at 23:00 on 12 threads; its passes are listed below a
 Pass          Markers       Elapsed
 ============  ============  ===========
 0             30,337        68.5 min
+1             4,390         90.6 min
 ============  ============  ===========
 
 The first pass took 68.5 min against 41 min in run 013 on 14 threads, with the machine loaded to 16 to
 18 runnable threads by other work.
+
+The router's report after the second pass (``5_2_route_drc.rpt-1.rpt``) places its 4,390 markers. They
+are spread over the die: the west band holds 9.4% of them on 8.8% of the area, so the band costs time
+(above) without leaving more markers at the end of a pass. 993 markers involve a supply net, and 595 of
+the 703 M3 spacing markers are against the grid's own M3 shapes, the landing pads of the M2 to M5 via
+stacks at every crossing of an M5 strap with a rail::
+
+   violation type: Metal Spacing
+   	srcs: net:_004607_ net:VDD
+   	bbox = (8.6940, 32.6530) - (8.7070, 32.6870) on Layer M3
+
+Those pads stand every 0.54 um along each M5 strap, so the router meets them in every column it crosses.
