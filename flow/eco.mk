@@ -15,7 +15,7 @@ ECO_HOLD_SETUP_FLOOR_PS ?= 60
 
 # Repair on extracted parasitics, incremental global and detailed route, fill
 $(FLOW_DIR)/5_3_eco.stamp: $(FLOW_DIR)/5_route.odb FORCE
-	@$(FLOW_STAMP) $@ $< flow/common.tcl flow/eco_repair.tcl sdc/tsu_common.sdc sdc/tsu_flow.sdc -- \
+	@$(FLOW_STAMP) $@ $< flow/common.tcl flow/eco_repair.tcl flow/eco_route.tcl flow/eco_route.py sdc/tsu_common.sdc sdc/tsu_flow.sdc -- \
 	  "$(FLOW_DONT_USE)" $(CLOCK_PERIOD_PS) $(SETUP_MARGIN_PS) $(HOLD_MARGIN_PS) $(REPAIR_PASSES) "$(ECO_CORNERS)" \
 	  $(ECO_SLEW_MARGIN_PCT) $(ECO_CAP_MARGIN_PCT) $(ECO_HOLD_BUFFER) $(ECO_HOLD_ROUNDS) $(ECO_HOLD_SETUP_FLOOR_PS) \
 	  $(ROUTE_TOP_LAYER) "$(ROUTE_ADJUSTMENTS)" $(DROUTE_ITERATIONS) "$(FILL_CELLS)" $(DETAIL_PAD_SITES)
@@ -27,7 +27,7 @@ $(FLOW_DIR)/5_3_eco.odb: $(FLOW_DIR)/5_3_eco.stamp
 	  FLOW_ECO_HOLD_BUFFER=$(ECO_HOLD_BUFFER) FLOW_ECO_HOLD_ROUNDS=$(ECO_HOLD_ROUNDS) FLOW_ECO_HOLD_SETUP_FLOOR=$(ECO_HOLD_SETUP_FLOOR_PS) \
 	  FLOW_ROUTE_TOP=$(ROUTE_TOP_LAYER) FLOW_ROUTE_ADJUSTMENTS="$(ROUTE_ADJUSTMENTS)" \
 	  FLOW_DROUTE_ITERATIONS=$(DROUTE_ITERATIONS) FLOW_FILL_CELLS="$(FILL_CELLS)" \
-	  $(FLOW_OPENROAD) flow/eco_repair.tcl,$(FLOW_LOG)/5_3_eco.log,^eco:|RSZ-00(3[4-9]|4[0-9]|6[0-9])|DRT-0(19[5-9]|267|1231)|Number of violations|ANT-|DPL-)
+	  $(FLOW_OPENROAD) flow/eco_repair.tcl,$(FLOW_LOG)/5_3_eco.log,^eco(_route)?:|RSZ-00(3[4-9]|4[0-9]|6[0-9])|DRT-0(19[5-9]|267|1231)|Number of violations|ANT-|DPL-)
 	$(call flow_no_sta_warnings,$(FLOW_LOG)/5_3_eco.log)
 
 flow-eco: $(FLOW_DIR)/5_3_eco.odb

@@ -249,42 +249,15 @@ puts "eco: $unrouted nets unrouted"
 global_route -end_incremental -congestion_report_file $out/5_3_eco_congestion.rpt
 step_done "incremental global route"
 
-# Route the changed nets. The router can stop on a pin of an untouched net that it finds without an access
-# point (DRT-1231), so unroute that net as well and route again.
+# Route the changed nets alone in a scratch session, with every other net held as special wiring, and copy
+# their wires back. A plain detailed_route here reworks the whole die as a fresh route does. The step fails
+# on any route or antenna violation, open net or change to a held net's shapes.
+source [file join [file dirname [info script]] eco_route.tcl]
 proc route_detail {} {
-  global out
-  set attempts 0
-  while {1} {
-    incr attempts
-    set log $out/5_3_eco_droute_$attempts.log
-    set route [list detailed_route -output_drc $out/5_3_eco_drc.rpt -droute_end_iter $::env(FLOW_DROUTE_ITERATIONS) \
-      -or_seed 1 -save_guide_updates -verbose 1]
-    set failed [catch { tee -file $log $route } message]
-    if {!$failed} {
-      return
-    }
-    set channel [open $log]
-    set routed [read $channel]
-    close $channel
-    set pins [regexp -all -inline {No access point for ([^ ]+/[^ ]+) } $routed]
-    if {![string match *DRT-1231* $message] && ![string match *DRT-1231* $routed] || [llength $pins] == 0 || $attempts >= 4} {
-      error "eco: detailed route failed: $message"
-    }
-    set block [ord::get_db_block]
-    foreach {match pin} $pins {
-      set term [$block findITerm $pin]
-      if {$term eq "NULL"} {
-        set term [$block findITerm [string map {\\ {}} $pin]]
-      }
-      if {$term ne "NULL" && [$term getNet] ne "NULL"} {
-        unroute [$term getNet]
-        puts "eco: DRT-1231 on $pin, net [[$term getNet] getName] unrouted"
-      }
-    }
-  }
+  eco_route
+  return 0
 }
-route_detail
-set violations [drt::detailed_route_num_drvs]
+set violations [route_detail]
 puts "eco: detailed route left $violations violations"
 step_done "detailed route"
 
@@ -293,8 +266,7 @@ check_antennas -report_file $out/5_3_eco_antennas.rpt
 set antennas [ant::antenna_violation_count]
 if {$antennas > 0} {
   repair_antennas -jumper_only
-  route_detail
-  set violations [drt::detailed_route_num_drvs]
+  set violations [route_detail]
   check_antennas -report_file $out/5_3_eco_antennas.rpt
   set antennas [ant::antenna_violation_count]
 }
