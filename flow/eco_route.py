@@ -254,7 +254,9 @@ with open(f"{scratch}/nets.txt") as listing:
     names = set(listing.read().split())
 say(f"read the DEF, {len(names)} nets to route")
 
-# Hold every other net as special wiring with exactly its shapes, so that the router keeps it as it is
+# Hold every other net as special wiring with exactly its shapes, so that the router keeps it as it is.
+# Note that a held clock net's non-default spacing is then no longer kept by the router, which spaces new
+# wires from it by the layer's own rules.
 held = 0
 held_lines = []
 routed = []
@@ -302,9 +304,9 @@ for entry in env["FLOW_ROUTE_ADJUSTMENTS"].split():
 design.evalTclString(f"global_route -congestion_report_file {scratch}/congestion.rpt")
 say("global route")
 
-# Keep only what lies near the routed nets' guides. The router otherwise works through every shape of the
-# die in each pass (8 min and 11 GB a pass for 80 nets). Shapes are kept or removed whole, and the route is
-# checked below to stay clear of the window's edge, so every shape that a routed wire can meet is present.
+# Keep only what lies near the routed nets' guides, because the router otherwise works through every shape
+# of the die in each pass. Shapes are kept or removed whole, and the route is checked below to stay clear
+# of the window's edge, so every shape that a routed wire can meet is present.
 window = Window(block, float(env.get("ECO_ROUTE_MARGIN", 1.5)))
 for net in routed:
     for guide in net.getGuides():

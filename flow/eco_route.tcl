@@ -243,6 +243,7 @@ proc eco_route {{listing {}}} {
 # Run as a step on ECO_ROUTE_IN, writing ECO_ROUTE_OUT only when every check passes
 if {[info exists ::env(ECO_ROUTE_IN)]} {
   source [file join [file dirname [info script]] common.tcl]
+  file delete -force $::env(ECO_ROUTE_OUT)
   read_db $::env(ECO_ROUTE_IN)
   set top $::env(FLOW_ROUTE_TOP)
   set_routing_layers -signal M2-$top -clock M4-$top
