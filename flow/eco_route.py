@@ -20,11 +20,36 @@ def fail(message):
     sys.exit(1)
 
 
+def patches(wire):
+    # The path iterator skips patches, so decode them: each is offset from the point before it, and its
+    # offsets are read from the wire's data because the binding cannot return them
+    found = []
+    decoder = odb.dbWireDecoder()
+    decoder.begin(wire)
+    point = None
+    while True:
+        opcode = decoder.next()
+        if opcode == odb.dbWireDecoder.END_DECODE:
+            return found
+        if opcode == odb.dbWireDecoder.POINT:
+            point = decoder.getPoint()
+        elif opcode == odb.dbWireDecoder.POINT_EXT:
+            point = decoder.getPoint_ext()[:2]
+        elif opcode == odb.dbWireDecoder.RECT:
+            first = decoder.getJunctionId()
+            if [wire.getOpcode(first + step) & 0x1F for step in range(4)] != [14, 11, 11, 11]:
+                fail(f"net {wire.getNet().getName()} has a patch that cannot be read")
+            x1, y1, x2, y2 = (wire.getData(first + step) for step in range(4))
+            found.append((decoder.getLayer(), point[0] + x1, point[1] + y1, point[0] + x2, point[1] + y2))
+
+
 def wire_shapes(net):
     lines = []
     wire = net.getWire()
     if wire is None:
         return lines
+    for layer, x1, y1, x2, y2 in patches(wire):
+        lines.append(f"{net.getName()} {layer.getName()} {x1} {y1} {x2} {y2}")
     paths = odb.dbWirePathItr()
     path = odb.dbWirePath()
     item = odb.dbWirePathShape()
@@ -118,6 +143,9 @@ def connected(net):
                     add(shape.getTechLayer().getName(),
                         (shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax()), group)
                 group += 1
+        for layer, x1, y1, x2, y2 in patches(wire):
+            add(layer.getName(), (x1, y1, x2, y2), group)
+            group += 1
     if len(pins) < 2:
         return True
 
@@ -222,8 +250,6 @@ def decode(net):
         elif opcode == codes.VIA:
             lines.append(f"V {decoder.getVia().getName()} {decoder.getJunctionId()}")
         elif opcode == codes.RECT:
-            # The binding cannot return the patch's offsets, so read them from the wire's data: the
-            # patch entry and its three operands follow the junction id
             first = decoder.getJunctionId()
             if [wire.getOpcode(first + step) & 0x1F for step in range(4)] != [14, 11, 11, 11]:
                 fail(f"net {net.getName()} has a patch that cannot be read")
@@ -288,6 +314,8 @@ for net in block.getNets():
                 else:
                     odb.dbSBox.create(swire, shape.getTechLayer(), shape.xMin(), shape.yMin(),
                                       shape.xMax(), shape.yMax(), "NONE")
+        for layer, x1, y1, x2, y2 in patches(wire):
+            odb.dbSBox.create(swire, layer, x1, y1, x2, y2, "NONE")
         odb.dbWire.destroy(wire)
     net.setSpecial()
     held += 1

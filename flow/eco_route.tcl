@@ -28,6 +28,25 @@ proc eco_route_shapes {net} {
       }
     }
   }
+
+  # Add the patches, which the path iterator skips. Each is offset from the point before it.
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$opcode == $odb::dbWireDecoder_POINT} {
+      set point [$decoder getPoint]
+    } elseif {$opcode == $odb::dbWireDecoder_POINT_EXT} {
+      set point [lrange [$decoder getPoint_ext] 0 1]
+    } elseif {$opcode == $odb::dbWireDecoder_RECT} {
+      set first [$decoder getJunctionId]
+      lassign $point x y
+      set corners {}
+      foreach step {0 1 2 3} offset [list $x $y $x $y] {
+        lappend corners [expr {$offset + [$wire getData [expr {$first + $step}]]}]
+      }
+      lappend lines "$name [[$decoder getLayer] getName] [join $corners]"
+    }
+  }
   return $lines
 }
 
