@@ -2,6 +2,7 @@
 
 import hashlib
 import os
+import resource
 import sys
 import time
 
@@ -43,13 +44,13 @@ def patches(wire):
             found.append((decoder.getLayer(), point[0] + x1, point[1] + y1, point[0] + x2, point[1] + y2))
 
 
-def wire_shapes(net):
-    lines = []
+def wire_items(net):
+    # Each shape of a net's wire, patches included: ("via", via, x, y) or (layer, x1, y1, x2, y2)
+    items = []
     wire = net.getWire()
     if wire is None:
-        return lines
-    for layer, x1, y1, x2, y2 in patches(wire):
-        lines.append(f"{net.getName()} {layer.getName()} {x1} {y1} {x2} {y2}")
+        return items
+    items += patches(wire)
     paths = odb.dbWirePathItr()
     path = odb.dbWirePath()
     item = odb.dbWirePathShape()
@@ -58,13 +59,30 @@ def wire_shapes(net):
         while paths.getNextShape(item):
             shape = item.shape
             if shape.isVia():
-                via = shape.getTechVia() or shape.getVia()
                 x, y = shape.getViaXY()
-                lines.append(f"{net.getName()} via {via.getName()} {x} {y}")
+                items.append(("via", shape.getTechVia() or shape.getVia(), x, y))
             else:
-                lines.append(f"{net.getName()} {shape.getTechLayer().getName()} "
-                             f"{shape.xMin()} {shape.yMin()} {shape.xMax()} {shape.yMax()}")
-    return lines
+                items.append((shape.getTechLayer(), shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax()))
+    return items
+
+
+def shape_line(name, item):
+    if item[0] == "via":
+        return f"{name} via {item[1].getName()} {item[2]} {item[3]}"
+    return f"{name} {item[0].getName()} {item[1]} {item[2]} {item[3]} {item[4]}"
+
+
+def wire_shapes(net):
+    return [shape_line(net.getName(), item) for item in wire_items(net)]
+
+
+def item_boxes(item):
+    # Boxes of one shape as (layer name, x1, y1, x2, y2), a via's boxes placed at its origin
+    if item[0] != "via":
+        return [(item[0].getName(), *item[1:])]
+    _, via, x, y = item
+    return [(box.getTechLayer().getName(), box.xMin() + x, box.yMin() + y, box.xMax() + x, box.yMax() + y)
+            for box in via.getBoxes() if box.getTechLayer() is not None]
 
 
 def special_shapes(net):
@@ -260,148 +278,324 @@ def decode(net):
     return lines
 
 
+def held_lines(block):
+    return [line for net in block.getNets() if net.isSpecial() and net.getSigType() not in ("POWER", "GROUND")
+            for line in special_shapes(net)]
+
+
+def read_names(path):
+    if not os.path.exists(path):
+        return []
+    with open(path) as listing:
+        return listing.read().split()
+
+
+def write_names(path, names):
+    with open(path, "w") as listing:
+        listing.write("".join(f"{name}\n" for name in names))
+
+
+def run_tcl(command):
+    design.evalTclString(command)
+
+
+def prepare():
+    # Read the kit and the DEF of the patched design
+    for name in ["asap7_tech_1x_201209"] + [f"asap7sc7p5t_28_{flavour}_1x_220121a" for flavour in ("L", "SL", "R")] \
+            + ["fakeregfile_128x64", "fakeram_256x64"]:
+        tech.readLef(f"{platform}/lef/{name}.lef")
+    design.readDef(f"{scratch}/patched.def")
+    block = design.getBlock()
+    names = set(read_names(f"{work}/nets.txt"))
+    say(f"read the DEF, {len(names)} nets to route")
+
+    # Find the signal pins of the new and moved cells, and of the cells that the last round could not reach,
+    # in bins of one micron
+    unit = block.getDbUnitsPerMicron()
+    pins = {}
+    cells = read_names(f"{work}/cells.txt")
+    for name in cells:
+        inst = block.findInst(name)
+        if inst is None:
+            continue
+        transform = inst.getTransform()
+        for iterm in inst.getITerms():
+            if iterm.getSigType() in ("POWER", "GROUND"):
+                continue
+            for pin in iterm.getMTerm().getMPins():
+                for box in pin.getGeometry():
+                    corners = [odb.Point(box.xMin(), box.yMin()), odb.Point(box.xMax(), box.yMax())]
+                    for corner in corners:
+                        transform.apply(corner)
+                    xs = sorted(corner.x() for corner in corners)
+                    ys = sorted(corner.y() for corner in corners)
+                    for column in range(xs[0] // unit, xs[1] // unit + 1):
+                        for row in range(ys[0] // unit, ys[1] // unit + 1):
+                            pins.setdefault((column, row), []).append((xs[0], ys[0], xs[1], ys[1], inst))
+
+    def over_pin(net, item):
+        for layer, x1, y1, x2, y2 in item_boxes(item):
+            if layer not in ("M1", "M2"):
+                continue
+            for column in range(x1 // unit, x2 // unit + 1):
+                for row in range(y1 // unit, y2 // unit + 1):
+                    for px1, py1, px2, py2, inst in pins.get((column, row), ()):
+                        if x1 <= px2 and px1 <= x2 and y1 <= py2 and py1 <= y2 \
+                                and not any(iterm.getInst() == inst for iterm in net.getITerms()):
+                            return True
+        return False
+
+    # Release every net with wiring on M1 or M2 over one of those pins, because a held wire there can block
+    # the pin for good. Hold every other net as special wiring with exactly its shapes, so that the router
+    # keeps it as it is. Note that a held clock net's non-default spacing is then no longer kept by the router,
+    # which spaces new wires from it by the layer's own rules.
+    held = 0
+    lines = []
+    released = []
+    routed = []
+    for net in block.getNets():
+        if net.getSigType() in ("POWER", "GROUND"):
+            continue
+        name = net.getName()
+        items = [] if name in names else wire_items(net)
+        if name not in names and pins and any(over_pin(net, item) for item in items):
+            released.append(name)
+            names.add(name)
+        if name in names:
+            if net.isSpecial() or net.getSWires():
+                fail(f"net {name} to route has special wiring")
+            if net.getWire() is not None:
+                odb.dbWire.destroy(net.getWire())
+            routed.append(net)
+            continue
+        lines += [shape_line(name, item) for item in items]
+        wire = net.getWire()
+        if wire is not None:
+            swire = odb.dbSWire.create(net, "ROUTED")
+            for item in items:
+                if item[0] == "via":
+                    odb.dbSBox.create(swire, item[1], item[2], item[3], "NONE")
+                else:
+                    odb.dbSBox.create(swire, *item, "NONE")
+            odb.dbWire.destroy(wire)
+        net.setSpecial()
+        held += 1
+    if len(routed) != len(names):
+        fail(f"{len(names) - len(routed)} listed nets are not in the design")
+    converted = digest(lines)
+    say(f"{len(released)} held nets released over the pins of {len(cells)} cells, {held} nets held as special wiring "
+        f"with {len(lines)} shapes, digest {converted[:16]}")
+
+    # Route the remaining nets as the flow's global route does
+    run_tcl(f"set_routing_layers -signal M2-{top} -clock M4-{top}")
+    for entry in env["FLOW_ROUTE_ADJUSTMENTS"].split():
+        layer, adjustment = entry.split(":")
+        run_tcl(f"set_global_routing_layer_adjustment {layer} {adjustment}")
+    run_tcl(f"global_route -congestion_report_file {work}/congestion.rpt")
+    say("global route")
+
+    # Group the routed nets whose windows lie within a micron of each other, so that each group is routed in
+    # a window of its own
+    window = Window(block, margin + 1.0)
+    owner = {}
+    parent = list(range(len(routed)))
+
+    def find(index):
+        while parent[index] != index:
+            parent[index] = parent[parent[index]]
+            index = parent[index]
+        return index
+
+    for index, net in enumerate(routed):
+        rects = [guide.getBox() for guide in net.getGuides()] + [iterm.getBBox() for iterm in net.getITerms()]
+        for rect in rects:
+            x1, y1, x2, y2 = window.span(rect, window.margin)
+            for row in range(y1, y2 + 1):
+                for column in range(x1, x2 + 1):
+                    other = owner.setdefault((column, row), index)
+                    if other != index:
+                        parent[find(other)] = find(index)
+    groups = {}
+    for index, net in enumerate(routed):
+        groups.setdefault(find(index), []).append(net.getName())
+
+    # Route small groups together, up to a share of the die in one window, because each session spends half
+    # a minute on reading and cutting the design. The router's time and memory follow the window's area.
+    inner = Window(block, margin)
+    shares = {}
+    for root, group in groups.items():
+        bins = set()
+        for name in group:
+            for guide in block.findNet(name).getGuides():
+                x1, y1, x2, y2 = inner.span(guide.getBox(), inner.margin)
+                bins.update((column, row) for column in range(x1, x2 + 1) for row in range(y1, y2 + 1))
+        shares[root] = 100.0 * len(bins) / (inner.rows * inner.columns)
+    cap = float(env.get("ECO_ROUTE_BATCH", 4.0))
+    batches = []
+    for root in sorted(groups, key=lambda root: shares[root], reverse=True):
+        for batch in batches:
+            if batch["share"] + shares[root] <= cap:
+                break
+        else:
+            batch = {"share": 0.0, "groups": 0, "nets": []}
+            batches.append(batch)
+        batch["share"] += shares[root]
+        batch["groups"] += 1
+        batch["nets"] += groups[root]
+    with open(f"{work}/windows.txt", "w") as listing:
+        for batch in batches:
+            listing.write(" ".join(sorted(batch["nets"])) + "\n")
+    say(f"{len(groups)} groups in {len(batches)} windows: "
+        + ", ".join(f"{batch['groups']} groups of {len(batch['nets'])} nets in {batch['share']:.2f}%"
+                    for batch in batches))
+
+    design.writeDb(f"{work}/prepared.odb")
+    write_names(f"{work}/released.txt", released)
+    with open(f"{work}/result.txt", "w") as result:
+        result.write(f"held {held}\nheld_converted {converted}\nreleased {len(released)}\n"
+                     f"groups {len(groups)}\nwindows {len(batches)}\n")
+    say("wrote the prepared database")
+
+
+def markers(block, report):
+    # Find the held nets that own a shape in a marker, and the cells named in one
+    nets = set()
+    cells = set()
+    boxes = []
+    with open(report) as lines:
+        for line in lines:
+            fields = line.split()
+            if fields[:1] == ["srcs:"]:
+                for source in fields[1:]:
+                    kind, _, name = source.partition(":")
+                    if kind == "net":
+                        nets.add(name)
+                    elif kind == "inst":
+                        cells.add(name)
+                    elif kind == "iterm":
+                        cells.add(name.rpartition("/")[0])
+            elif fields[:1] == ["bbox"]:
+                numbers = [float(value) for value in line.replace("(", " ").replace(")", " ").replace(",", " ")
+                           .replace("-", " ").split()[2:6]]
+                boxes.append((fields[-1], [int(round(value * block.getDbUnitsPerMicron())) for value in numbers]))
+    for net in block.getNets():
+        if not net.isSpecial() or net.getSigType() in ("POWER", "GROUND"):
+            continue
+        for swire in net.getSWires():
+            for box in swire.getWires():
+                for item in ([("via", box.getTechVia() or box.getBlockVia(), *box.getViaXY())] if box.isVia()
+                             else [(box.getTechLayer(), box.xMin(), box.yMin(), box.xMax(), box.yMax())]):
+                    for layer, x1, y1, x2, y2 in item_boxes(item):
+                        for marker_layer, (mx1, my1, mx2, my2) in boxes:
+                            if layer == marker_layer and x1 <= mx2 and mx1 <= x2 and y1 <= my2 and my1 <= y2:
+                                nets.add(net.getName())
+    held = {net.getName() for net in block.getNets()
+            if net.isSpecial() and net.getSigType() not in ("POWER", "GROUND")}
+    return sorted(nets & held), sorted(cell for cell in cells if block.findInst(cell) is not None)
+
+
+def route_window():
+    # Read the prepared design and keep only this window's routed nets
+    design.readDb(f"{prepared}/prepared.odb")
+    block = design.getBlock()
+    windows = [line.split() for line in open(f"{prepared}/windows.txt")]
+    names = set(windows[int(env["ECO_ROUTE_WINDOW"])])
+    others = {name for nets in windows for name in nets} - names
+    for name in others:
+        odb.dbNet.destroy(block.findNet(name))
+    routed = [block.findNet(name) for name in sorted(names)]
+    say(f"read the prepared design, {len(routed)} nets to route, {len(others)} of other windows removed")
+
+    # Keep only what lies near the routed nets' guides, because the router otherwise works through every
+    # shape of the die in each pass. Shapes are kept or removed whole, and the route is checked below to stay
+    # clear of the window's edge, so every shape that a routed wire can meet is present.
+    window = Window(block, margin)
+    for net in routed:
+        for guide in net.getGuides():
+            window.mark(guide.getBox())
+    window.close()
+    removed = 0
+    for inst in list(block.getInsts()):
+        if not window.touches(rectangle(inst.getBBox())):
+            odb.dbInst.destroy(inst)
+            removed += 1
+    boxes = 0
+    for net in block.getNets():
+        if not net.isSpecial():
+            continue
+        for swire in net.getSWires():
+            for box in list(swire.getWires()):
+                if not window.touches(rectangle(box)):
+                    odb.dbSBox.destroy(box)
+                    boxes += 1
+    kept = digest(held_lines(block))
+    say(f"window of {100.0 * window.share():.2f}% of the die, {removed} instances and {boxes} special shapes "
+        f"outside it removed")
+
+    run_tcl(f"set_routing_layers -signal M2-{top} -clock M4-{top}")
+    run_tcl(f"detailed_route -output_drc {work}/drc.rpt -droute_end_iter {passes} -or_seed 1 -verbose 1")
+    violations = int(design.evalTclString("drt::detailed_route_num_drvs"))
+    say(f"detailed route, {violations} violations")
+
+    # Check the result: every routed net connected, held wiring untouched, no wire near the window's edge
+    opens = [net.getName() for net in routed if not connected(net)]
+    say(f"{len(routed) - len(opens)} of {len(routed)} routed nets connected")
+    for name in opens[:20]:
+        print(f"eco_route: open net {name}", flush=True)
+    after = digest(held_lines(block))
+    say(f"held shapes in the window {'unchanged' if after == kept else 'CHANGED'} by the route")
+    clearance = int(float(env.get("ECO_ROUTE_CLEARANCE", 0.5)) * block.getDbUnitsPerMicron())
+    strays = 0
+    for net in routed:
+        for item in wire_items(net):
+            if item[0] == "via":
+                x, y = item[2], item[3]
+                rect = odb.Rect(x - clearance, y - clearance, x + clearance, y + clearance)
+            else:
+                rect = odb.Rect(item[1] - clearance, item[2] - clearance, item[3] + clearance, item[4] + clearance)
+            if not window.contains(rect):
+                strays += 1
+    say(f"{strays} routed shapes nearer than {clearance / block.getDbUnitsPerMicron()} um to the window's edge")
+
+    # Find what to release in the next round
+    release, cells = markers(block, f"{work}/drc.rpt") if violations else ([], [])
+    if violations:
+        say(f"{len(release)} held nets and {len(cells)} cells in the markers")
+
+    # Write the routed nets' wires for the copy into the original database
+    routed_lines = []
+    with open(f"{work}/wires.txt", "w") as dump:
+        for net in routed:
+            if net.getWire() is None:
+                continue
+            dump.write("\n".join(decode(net)) + "\n")
+            routed_lines += wire_shapes(net)
+        for via in block.getVias():
+            dump.write(f"A {via.getName()}" + "".join(
+                f" {box.getTechLayer().getName()} {box.xMin()} {box.yMin()} {box.xMax()} {box.yMax()}"
+                for box in via.getBoxes()) + "\n")
+    peak = resource.getrusage(resource.RUSAGE_SELF).ru_maxrss / 1024
+    with open(f"{work}/result.txt", "w") as result:
+        result.write(f"violations {violations}\nopens {len(opens)}\nrouted {len(routed)}\n"
+                     f"window {100.0 * window.share():.2f}\nwindow_changed {int(after != kept)}\n"
+                     f"strays {strays}\nrouted_digest {digest(routed_lines)}\npeak {peak:.0f}\n")
+    write_names(f"{work}/release.txt", release)
+    write_names(f"{work}/reach.txt", cells)
+    say(f"wrote the routed wires, peak memory {peak:.0f} MB")
+
+
 env = os.environ
 platform = f"{env['FLOW_HOME']}/platforms/asap7"
 scratch = env["ECO_ROUTE_SCRATCH"]
+work = env["ECO_ROUTE_WORK"]
+prepared = env.get("ECO_ROUTE_PREPARED", work)
 top = env["FLOW_ROUTE_TOP"]
-
-# Read the kit and the DEF of the patched design
+margin = float(env.get("ECO_ROUTE_MARGIN", 1.5))
+passes = env.get("ECO_ROUTE_PASSES", env.get("FLOW_DROUTE_ITERATIONS", 64))
 tech = Tech()
-tech.readLef(f"{platform}/lef/asap7_tech_1x_201209.lef")
-for flavour in ("L", "SL", "R"):
-    tech.readLef(f"{platform}/lef/asap7sc7p5t_28_{flavour}_1x_220121a.lef")
-for macro in ("fakeregfile_128x64", "fakeram_256x64"):
-    tech.readLef(f"{platform}/lef/{macro}.lef")
 design = Design(tech)
-design.evalTclString(f"set_thread_count {env['FLOW_THREADS']}")
-design.readDef(f"{scratch}/patched.def")
-block = design.getBlock()
-with open(f"{scratch}/nets.txt") as listing:
-    names = set(listing.read().split())
-say(f"read the DEF, {len(names)} nets to route")
-
-# Hold every other net as special wiring with exactly its shapes, so that the router keeps it as it is.
-# Note that a held clock net's non-default spacing is then no longer kept by the router, which spaces new
-# wires from it by the layer's own rules.
-held = 0
-held_lines = []
-routed = []
-for net in block.getNets():
-    if net.getSigType() in ("POWER", "GROUND"):
-        continue
-    if net.getName() in names:
-        if net.isSpecial() or net.getSWires():
-            fail(f"net {net.getName()} to route has special wiring")
-        if net.getWire() is not None:
-            odb.dbWire.destroy(net.getWire())
-        routed.append(net)
-        continue
-    lines = wire_shapes(net)
-    held_lines += lines
-    wire = net.getWire()
-    if wire is not None:
-        swire = odb.dbSWire.create(net, "ROUTED")
-        paths = odb.dbWirePathItr()
-        path = odb.dbWirePath()
-        item = odb.dbWirePathShape()
-        paths.begin(wire)
-        while paths.getNextPath(path):
-            while paths.getNextShape(item):
-                shape = item.shape
-                if shape.isVia():
-                    x, y = shape.getViaXY()
-                    odb.dbSBox.create(swire, shape.getTechVia() or shape.getVia(), x, y, "NONE")
-                else:
-                    odb.dbSBox.create(swire, shape.getTechLayer(), shape.xMin(), shape.yMin(),
-                                      shape.xMax(), shape.yMax(), "NONE")
-        for layer, x1, y1, x2, y2 in patches(wire):
-            odb.dbSBox.create(swire, layer, x1, y1, x2, y2, "NONE")
-        odb.dbWire.destroy(wire)
-    net.setSpecial()
-    held += 1
-if len(routed) != len(names):
-    fail(f"{len(names) - len(routed)} listed nets are not in the design")
-converted = digest(held_lines)
-say(f"{held} nets held as special wiring with {len(held_lines)} shapes, digest {converted[:16]}")
-
-# Route the remaining nets as the flow's global route does
-design.evalTclString(f"set_routing_layers -signal M2-{top} -clock M4-{top}")
-for entry in env["FLOW_ROUTE_ADJUSTMENTS"].split():
-    layer, adjustment = entry.split(":")
-    design.evalTclString(f"set_global_routing_layer_adjustment {layer} {adjustment}")
-design.evalTclString(f"global_route -congestion_report_file {scratch}/congestion.rpt")
-say("global route")
-
-# Keep only what lies near the routed nets' guides, because the router otherwise works through every shape
-# of the die in each pass. Shapes are kept or removed whole, and the route is checked below to stay clear
-# of the window's edge, so every shape that a routed wire can meet is present.
-window = Window(block, float(env.get("ECO_ROUTE_MARGIN", 1.5)))
-for net in routed:
-    for guide in net.getGuides():
-        window.mark(guide.getBox())
-window.close()
-removed = 0
-for inst in list(block.getInsts()):
-    if not window.touches(rectangle(inst.getBBox())):
-        odb.dbInst.destroy(inst)
-        removed += 1
-boxes = 0
-for net in block.getNets():
-    if not net.isSpecial():
-        continue
-    for swire in net.getSWires():
-        for box in list(swire.getWires()):
-            if not window.touches(rectangle(box)):
-                odb.dbSBox.destroy(box)
-                boxes += 1
-kept = digest([line for net in block.getNets() if net.isSpecial() and net.getSigType() not in ("POWER", "GROUND")
-               for line in special_shapes(net)])
-say(f"window of {100.0 * window.share():.1f}% of the die, {removed} instances and {boxes} special shapes "
-    f"outside it removed")
-
-design.evalTclString(f"detailed_route -output_drc {scratch}/drc.rpt "
-                     f"-droute_end_iter {env.get('FLOW_DROUTE_ITERATIONS', 64)} -or_seed 1 -verbose 1")
-violations = int(design.evalTclString("drt::detailed_route_num_drvs"))
-say(f"detailed route, {violations} violations")
-
-# Check the result: no violation, every routed net connected, held wiring untouched
-opens = [net.getName() for net in routed if not connected(net)]
-say(f"{len(routed) - len(opens)} of {len(routed)} routed nets connected")
-for name in opens[:20]:
-    print(f"eco_route: open net {name}", flush=True)
-after = digest([line for net in block.getNets() if net.isSpecial() and net.getSigType() not in ("POWER", "GROUND")
-                for line in special_shapes(net)])
-say(f"held shapes in the window {'unchanged' if after == kept else 'CHANGED'} by the route")
-clearance = int(float(env.get("ECO_ROUTE_CLEARANCE", 0.5)) * block.getDbUnitsPerMicron())
-strays = 0
-for net in routed:
-    for line in wire_shapes(net):
-        fields = line.split()
-        if fields[1] == "via":
-            x, y = int(fields[3]), int(fields[4])
-            rect = odb.Rect(x - clearance, y - clearance, x + clearance, y + clearance)
-        else:
-            x1, y1, x2, y2 = (int(value) for value in fields[2:6])
-            rect = odb.Rect(x1 - clearance, y1 - clearance, x2 + clearance, y2 + clearance)
-        if not window.contains(rect):
-            strays += 1
-say(f"{strays} routed shapes nearer than {clearance / block.getDbUnitsPerMicron()} um to the window's edge")
-
-# Write the routed nets' wires for the copy into the original database
-routed_lines = []
-with open(f"{scratch}/wires.txt", "w") as dump:
-    for net in routed:
-        if net.getWire() is None:
-            continue
-        dump.write("\n".join(decode(net)) + "\n")
-        routed_lines += wire_shapes(net)
-    for via in block.getVias():
-        dump.write(f"A {via.getName()}" + "".join(
-            f" {box.getTechLayer().getName()} {box.xMin()} {box.yMin()} {box.xMax()} {box.yMax()}"
-            for box in via.getBoxes()) + "\n")
-with open(f"{scratch}/result.txt", "w") as result:
-    result.write(f"violations {violations}\nopens {len(opens)}\nrouted {len(routed)}\n"
-                 f"held {held}\nheld_converted {converted}\nwindow_changed {int(after != kept)}\n"
-                 f"strays {strays}\n"
-                 f"routed_digest {digest(routed_lines)}\n")
-say("wrote the routed wires")
+run_tcl(f"set_thread_count {env['FLOW_THREADS']}")
+if env["ECO_ROUTE_STAGE"] == "prepare":
+    prepare()
+else:
+    route_window()

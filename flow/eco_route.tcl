@@ -72,7 +72,22 @@ proc eco_route_copy {block dump} {
 
   # Create the block vias that the router added
   foreach line $lines {
-    if {[lindex $line 0] ne "A" || [$block findVia [lindex $line 1]] ne "NULL"} {
+    if {[lindex $line 0] ne "A"} {
+      continue
+    }
+    set via [$block findVia [lindex $line 1]]
+    if {$via ne "NULL"} {
+      set boxes {}
+      foreach box [$via getBoxes] {
+        lappend boxes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+      set copied {}
+      foreach {layer x1 y1 x2 y2} [lrange $line 2 end] {
+        lappend copied [list $layer $x1 $y1 $x2 $y2]
+      }
+      if {[lsort $boxes] ne [lsort $copied]} {
+        error "eco_route: via [lindex $line 1] of the route differs from the one in the database"
+      }
       continue
     }
     set via [odb::dbVia_create $block [lindex $line 1]]
@@ -147,12 +162,48 @@ proc eco_route_copy {block dump} {
   return $copied
 }
 
-# Route the changed nets of the session's database in a scratch session, with every other signal net held
-# as special wiring, and copy their wires back. The listed nets are routed, or with no list every signal
-# net with two or more pins and no wire. Fails on route violations, antenna violations, an open net or any
-# change to a held net's shapes, and returns the number of nets routed.
-proc eco_route {{listing {}}} {
+proc eco_route_read {path} {
+  set channel [open $path]
+  set contents [read $channel]
+  close $channel
+  return $contents
+}
+
+# Names are read by splitting on white space, because a Tcl list drops the backslashes of escaped names
+proc eco_route_names {path} {
+  return [lsearch -all -inline -not -exact [split [eco_route_read $path] " \n"] {}]
+}
+
+proc eco_route_write {path names} {
+  set channel [open $path w]
+  puts $channel [join $names \n]
+  close $channel
+}
+
+# Run one scratch session of the given stage in its own folder and return its result
+proc eco_route_session {stage work args} {
   global eco_route_scratch eco_route_home
+  file mkdir $work
+  set log $work/scratch.log
+  set environment [list ECO_ROUTE_SCRATCH=$eco_route_scratch ECO_ROUTE_WORK=$work ECO_ROUTE_STAGE=$stage {*}$args]
+  if {[catch {exec env {*}$environment openroad -python -no_splash -threads $::env(FLOW_THREADS) \
+      $eco_route_home/eco_route.py >& $log} message]} {
+    puts [exec tail -20 $log]
+    error "eco_route: scratch session failed, see $log"
+  }
+  return [dict create {*}[eco_route_read $work/result.txt]]
+}
+
+# Route the changed nets of the session's database in scratch sessions, with every other signal net held
+# as special wiring, and copy their wires back. The listed nets are routed, or with no list every signal net
+# with two or more pins and no wire. Held nets with wiring on M1 or M2 over a signal pin of the listed cells
+# (the new and moved ones) are routed again as well. Nets that lie close together form a group, and each
+# group is routed in a window of its own, small groups several to a session. A window left with violations
+# is routed again with the held nets in its markers or over its unreachable pins released, for at most
+# ECO_ROUTE_ROUNDS rounds. Fails on route violations, antenna violations, an open net or any change to a held
+# net's shapes, and returns the number of nets routed.
+proc eco_route {{listing {}} {cell_listing {}}} {
+  global eco_route_scratch
   set started [clock seconds]
   set block [ord::get_db_block]
   set eco_route_scratch $::env(FLOW_OUT)/eco_route
@@ -160,63 +211,128 @@ proc eco_route {{listing {}}} {
   file mkdir $eco_route_scratch
 
   # Sort the nets into routed and held
-  set routed {}
-  set listed [dict create]
+  set routed [dict create]
   if {$listing ne ""} {
-    set channel [open $listing]
-    set routed [lsort -unique [split [string trim [read $channel]]]]
-    close $channel
-    foreach name $routed {
-      dict set listed $name 1
-    }
-  }
-  set held {}
-  foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} {
-      continue
-    }
-    set name [$net getName]
-    if {$listing eq ""} {
-      if {[$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
-        lappend routed $name
-        continue
+    foreach name [eco_route_names $listing] {
+      if {[$block findNet $name] eq "NULL"} {
+        error "eco_route: listed net $name is not in the database"
       }
-    } elseif {[dict exists $listed $name]} {
-      continue
+      dict set routed $name 1
     }
-    lappend held $name
-  }
-  foreach name $routed {
-    if {[$block findNet $name] eq "NULL"} {
-      error "eco_route: listed net $name is not in the database"
+  } else {
+    foreach net [$block getNets] {
+      if {[$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL"
+          && [llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
+        dict set routed [$net getName] 1
+      }
     }
   }
-  set channel [open $eco_route_scratch/nets.txt w]
-  puts $channel [join $routed \n]
-  close $channel
-  set before [eco_route_digest $block $held]
-  puts "eco_route: [llength $routed] nets to route, [llength $held] held, digest [string range $before 0 15]"
-
-  # Route in the scratch session
+  set cells [dict create]
+  if {$cell_listing ne ""} {
+    foreach name [eco_route_names $cell_listing] {
+      dict set cells $name 1
+    }
+  }
+  puts "eco_route: [dict size $routed] nets to route, [dict size $cells] new or moved cells"
   write_def $eco_route_scratch/patched.def
   puts "eco_route: wrote the DEF in [expr {[clock seconds] - $started}] s"
-  set script $eco_route_home/eco_route.py
-  set log $eco_route_scratch/scratch.log
-  set environment [list ECO_ROUTE_SCRATCH=$eco_route_scratch]
-  if {[catch {exec env {*}$environment openroad -python -no_splash -threads $::env(FLOW_THREADS) $script >& $log} message]} {
-    puts [exec tail -20 $log]
-    error "eco_route: scratch session failed, see $log"
-  }
-  foreach line [split [exec grep ^eco_route: $log] \n] {
-    puts $line
-  }
-  set channel [open $eco_route_scratch/result.txt]
-  set result [dict create {*}[read $channel]]
-  close $channel
 
-  # Copy the routed wires and check them against the scratch session's
-  set copied [eco_route_copy $block $eco_route_scratch/wires.txt]
-  set copy [eco_route_digest $block $routed]
+  # Route in rounds. A window that routed clean is kept as long as a later round forms it again.
+  set rounds [expr {[info exists ::env(ECO_ROUTE_ROUNDS)] ? $::env(ECO_ROUTE_ROUNDS) : 3}]
+  set clean [dict create]
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set work $eco_route_scratch/round$round
+    file mkdir $work
+    eco_route_write $work/nets.txt [dict keys $routed]
+    eco_route_write $work/cells.txt [dict keys $cells]
+    set prepared [eco_route_session prepare $work]
+    foreach name [eco_route_names $work/released.txt] {
+      dict set routed $name 1
+    }
+    set windows [split [string trim [eco_route_read $work/windows.txt]] \n]
+    puts "eco_route: round $round, [dict size $routed] nets to route in [dict get $prepared groups] groups and\
+      [llength $windows] windows, [dict get $prepared released] held nets released over cells,\
+      [expr {[clock seconds] - $started}] s"
+
+    set results {}
+    set release {}
+    set reach {}
+    set index 0
+    foreach nets $windows {
+      if {[dict exists $clean $nets]} {
+        lappend results [dict get $clean $nets]
+        incr index
+        continue
+      }
+      set folder $work/window$index
+      set result [eco_route_session route $folder ECO_ROUTE_PREPARED=$work ECO_ROUTE_WINDOW=$index]
+      dict set result folder $folder
+      dict set result nets [split $nets " "]
+      lappend results $result
+      set passes [regexp -all -inline {Number of violations = (\d+)} [eco_route_read $folder/scratch.log]]
+      puts "eco_route: round $round window $index, [llength [dict get $result nets]] nets in [dict get $result window]% of the\
+        die, violations by pass [join [lmap {line count} $passes {set count}] { }], peak [dict get $result peak] MB,\
+        [expr {[clock seconds] - $started}] s"
+      if {[dict get $result violations] == 0} {
+        dict set clean $nets $result
+      }
+      lappend release {*}[eco_route_names $folder/release.txt]
+      lappend reach {*}[eco_route_names $folder/reach.txt]
+
+      # Release the held nets over the pins that the router could not reach as well
+      foreach {line cell} [regexp -all -inline {DRT-1231\][^\n]* for ([^ /]+)/} [eco_route_read $folder/scratch.log]] {
+        lappend reach $cell
+      }
+      incr index
+    }
+    set violations 0
+    foreach result $results {
+      incr violations [dict get $result violations]
+    }
+    if {$violations == 0} {
+      break
+    }
+    puts "eco_route: round $round left $violations violations, [llength [lsort -unique $release]] held nets in the\
+      markers and [llength [lsort -unique $reach]] cells to clear"
+    if {$round == $rounds} {
+      break
+    }
+    set fresh 0
+    foreach name $release {
+      if {![dict exists $routed $name]} {
+        dict set routed $name 1
+        incr fresh
+      }
+    }
+    foreach name $reach {
+      if {![dict exists $cells $name]} {
+        dict set cells $name 1
+        incr fresh
+      }
+    }
+    if {$fresh == 0} {
+      break
+    }
+  }
+
+  # Hold every net that is not routed
+  set held {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && ![dict exists $routed [$net getName]]} {
+      lappend held [$net getName]
+    }
+  }
+  set before [eco_route_digest $block $held]
+
+  # Copy the routed wires and check them against the scratch sessions'
+  set copied 0
+  set differ 0
+  foreach result $results {
+    incr copied [eco_route_copy $block [dict get $result folder]/wires.txt]
+    if {[eco_route_digest $block [dict get $result nets]] ne [dict get $result routed_digest]} {
+      incr differ
+    }
+  }
   set after [eco_route_digest $block $held]
   puts "eco_route: $copied nets copied in [expr {[clock seconds] - $started}] s"
 
@@ -225,38 +341,44 @@ proc eco_route {{listing {}}} {
   set antennas [ant::antenna_violation_count]
 
   # Fail on any miss
+  set totals [dict create violations 0 opens 0 window_changed 0 strays 0]
+  foreach result $results {
+    foreach key [dict keys $totals] {
+      dict incr totals $key [dict get $result $key]
+    }
+  }
   set misses {}
-  if {[dict get $result violations] != 0} {
-    lappend misses "[dict get $result violations] route violations ($eco_route_scratch/drc.rpt)"
+  if {[dict get $totals violations] != 0} {
+    lappend misses "[dict get $totals violations] route violations ($work/window*/drc.rpt)"
   }
   if {$antennas != 0} {
     lappend misses "$antennas antenna violations"
   }
-  if {[dict get $result opens] != 0 || $copied != [llength $routed]} {
-    lappend misses "[dict get $result opens] open nets and [expr {[llength $routed] - $copied}] without wire"
+  if {[dict get $totals opens] != 0 || $copied != [dict size $routed]} {
+    lappend misses "[dict get $totals opens] open nets and [expr {[dict size $routed] - $copied}] without wire"
   }
-  if {[dict get $result held_converted] ne $before} {
+  if {[dict get $prepared held_converted] ne $before} {
     lappend misses "held wiring differs in the scratch session"
   }
-  if {[dict get $result window_changed] != 0} {
+  if {[dict get $totals window_changed] != 0} {
     lappend misses "held wiring changed by the route"
   }
-  if {[dict get $result strays] != 0} {
-    lappend misses "[dict get $result strays] routed shapes near the edge of the scratch window"
+  if {[dict get $totals strays] != 0} {
+    lappend misses "[dict get $totals strays] routed shapes near the edge of the scratch window"
   }
   if {$after ne $before} {
     lappend misses "held wiring changed by the copy"
   }
-  if {$copy ne [dict get $result routed_digest]} {
-    lappend misses "routed wiring differs from the scratch session's"
+  if {$differ != 0} {
+    lappend misses "routed wiring of $differ windows differs from the scratch session's"
   }
-  puts "eco_route: [dict get $result violations] route violations, $antennas antenna violations,\
-    [dict get $result opens] open nets, held digest before [string range $before 0 15] after [string range $after 0 15]"
+  puts "eco_route: [dict get $totals violations] route violations, $antennas antenna violations,\
+    [dict get $totals opens] open nets, held digest before [string range $before 0 15] after [string range $after 0 15]"
   if {[llength $misses] > 0} {
     error "eco_route: FAIL [join $misses {, }]"
   }
-  puts "eco_route: [llength $routed] nets routed in [expr {[clock seconds] - $started}] s"
-  return [llength $routed]
+  puts "eco_route: [dict size $routed] nets routed in [llength $results] windows in [expr {[clock seconds] - $started}] s"
+  return [dict size $routed]
 }
 
 # Run as a step on ECO_ROUTE_IN, writing ECO_ROUTE_OUT only when every check passes
@@ -267,7 +389,8 @@ if {[info exists ::env(ECO_ROUTE_IN)]} {
   set top $::env(FLOW_ROUTE_TOP)
   set_routing_layers -signal M2-$top -clock M4-$top
   set listing [expr {[info exists ::env(ECO_ROUTE_NETS)] ? $::env(ECO_ROUTE_NETS) : ""}]
-  if {[catch {eco_route $listing} message]} {
+  set cells [expr {[info exists ::env(ECO_ROUTE_CELLS)] ? $::env(ECO_ROUTE_CELLS) : ""}]
+  if {[catch {eco_route $listing $cells} message]} {
     puts $message
     exit 1
   }
