@@ -10,6 +10,10 @@ ECO_CAP_MARGIN_PCT ?= 10
 ECO_HOLD_BUFFER ?= BUFx2_ASAP7_75t_L
 ECO_HOLD_ROUNDS ?= 3
 ECO_HOLD_SETUP_FLOOR_PS ?= 60
+# Rounds of the windowed route, each after releasing the held nets in the last round's markers, and the
+# router's passes in each
+ECO_ROUTE_ROUNDS ?= 3
+ECO_ROUTE_PASSES ?= 16
 
 .PHONY: flow-eco
 
@@ -18,7 +22,8 @@ $(FLOW_DIR)/5_3_eco.stamp: $(FLOW_DIR)/5_route.odb FORCE
 	@$(FLOW_STAMP) $@ $< flow/common.tcl flow/eco_repair.tcl flow/eco_route.tcl flow/eco_route.py sdc/tsu_common.sdc sdc/tsu_flow.sdc -- \
 	  "$(FLOW_DONT_USE)" $(CLOCK_PERIOD_PS) $(SETUP_MARGIN_PS) $(HOLD_MARGIN_PS) $(REPAIR_PASSES) "$(ECO_CORNERS)" \
 	  $(ECO_SLEW_MARGIN_PCT) $(ECO_CAP_MARGIN_PCT) $(ECO_HOLD_BUFFER) $(ECO_HOLD_ROUNDS) $(ECO_HOLD_SETUP_FLOOR_PS) \
-	  $(ROUTE_TOP_LAYER) "$(ROUTE_ADJUSTMENTS)" $(DROUTE_ITERATIONS) "$(FILL_CELLS)" $(DETAIL_PAD_SITES)
+	  $(ROUTE_TOP_LAYER) "$(ROUTE_ADJUSTMENTS)" $(DROUTE_ITERATIONS) "$(FILL_CELLS)" $(DETAIL_PAD_SITES) \
+	  $(ECO_ROUTE_ROUNDS) $(ECO_ROUTE_PASSES)
 
 $(FLOW_DIR)/5_3_eco.odb: $(FLOW_DIR)/5_3_eco.stamp
 	@echo "flow: closure ECO"
@@ -27,6 +32,7 @@ $(FLOW_DIR)/5_3_eco.odb: $(FLOW_DIR)/5_3_eco.stamp
 	  FLOW_ECO_HOLD_BUFFER=$(ECO_HOLD_BUFFER) FLOW_ECO_HOLD_ROUNDS=$(ECO_HOLD_ROUNDS) FLOW_ECO_HOLD_SETUP_FLOOR=$(ECO_HOLD_SETUP_FLOOR_PS) \
 	  FLOW_ROUTE_TOP=$(ROUTE_TOP_LAYER) FLOW_ROUTE_ADJUSTMENTS="$(ROUTE_ADJUSTMENTS)" \
 	  FLOW_DROUTE_ITERATIONS=$(DROUTE_ITERATIONS) FLOW_FILL_CELLS="$(FILL_CELLS)" \
+	  ECO_ROUTE_ROUNDS=$(ECO_ROUTE_ROUNDS) ECO_ROUTE_PASSES=$(ECO_ROUTE_PASSES) \
 	  $(FLOW_OPENROAD) flow/eco_repair.tcl,$(FLOW_LOG)/5_3_eco.log,^eco(_route)?:|RSZ-00(3[4-9]|4[0-9]|6[0-9])|DRT-0(19[5-9]|267|1231)|Number of violations|ANT-|DPL-)
 	$(call flow_no_sta_warnings,$(FLOW_LOG)/5_3_eco.log)
 

@@ -249,12 +249,14 @@ puts "eco: $unrouted nets unrouted"
 global_route -end_incremental -congestion_report_file $out/5_3_eco_congestion.rpt
 step_done "incremental global route"
 
-# Route the changed nets alone in a scratch session, with every other net held as special wiring, and copy
-# their wires back. A plain detailed_route here reworks the whole die as a fresh route does. The step fails
-# on any route or antenna violation, open net or change to a held net's shapes.
+# Route the changed nets alone in scratch sessions, with every other net held as special wiring, and copy
+# their wires back. A plain detailed_route here reworks the whole die as a fresh route does. Held nets over
+# the touched cells are routed again too. The step fails on any route or antenna violation, open net or
+# change to a held net's shapes.
 source [file join [file dirname [info script]] eco_route.tcl]
 proc route_detail {} {
-  eco_route
+  global out
+  eco_route {} $out/5_3_eco_touched.txt
   return 0
 }
 set violations [route_detail]
