@@ -331,14 +331,21 @@ Misses that remain after the detailed route are repaired on the routed database 
 never by a fresh route. Its stage, ``5_3_eco.odb``, stands between the detailed route and the final views.
 The stage extracts the routed wires with the platform's rules and sign-off's via resistances, which serve
 every corner, and times the flow constraints at SS, TT and FF in one session. It repairs slew, capacitance
-and fanout with a 10% margin, then setup with ``SETUP_MARGIN_PS`` and hold with ``HOLD_MARGIN_PS``, using
-only resizing, threshold-voltage swaps and buffers. A hold endpoint that the repair leaves gets one more
-buffer if it keeps 60 ps of setup slack. The new and resized cells are legalized with every other cell
-locked, every net whose pins changed or moved is unrouted, and the global and detailed routes are run
-incrementally. The stage fails on any route or antenna violation that is left. On run 013 its timing
-before the repair agreed with sign-off's within 0.6 ps, and the repair touched 1,734 instances (1.8%),
-1,660 of them hold buffers (run 018). Its detailed route then took as long as a full route's first pass,
-and that run was stopped before the route ended.
+and fanout with a 10% margin, then setup with ``SETUP_MARGIN_PS`` and hold with ``ECO_HOLD_MARGIN_PS``
+(3 ps), using only resizing, threshold-voltage swaps and buffers. The hold margin is small because the
+stage times sign-off's own extraction; run 013's repair at 10 ps added 1,660 buffers, most of them on
+endpoints that met hold. A hold endpoint that the repair leaves gets one more buffer if it keeps 60 ps of
+setup slack. The new and resized cells are legalized with every other cell locked.
+
+A plain detailed route on the routed database reworks the whole die (run 018), so the changed nets are
+routed by ``flow/eco_route.tcl`` instead. It holds every other net as special wiring with its exact shapes,
+releases the held nets whose M1 or M2 wiring covers a pin of a new or moved cell, groups the changed nets
+by place, and routes each group in a window of the die that holds only the cells and shapes near it. Nets
+named in the markers are released and routed again, for at most ``ECO_ROUTE_ROUNDS`` rounds. The step
+fails on any route, antenna or open-net marker, on a routed shape at a window's edge, and on any change to
+a held net's shapes. The route's time follows the window's area, about 50 s per 1% of the die per pass on
+three threads, so a repair spread over the whole die still costs as much as a full route's pass. On a copy
+of run 013's database, 40 hold buffers (167 nets in five windows) routed clean in 38 min on three threads.
 
 RTL freeze
 ----------

@@ -2,6 +2,10 @@
 
 # Corners timed in the round, the first for setup
 ECO_CORNERS ?= SS TT FF
+# Hold margin of the repair. The stage times sign-off's own extraction (within 0.7 ps of it, run 014), so
+# the margin only covers the new wires; at 10 ps the repair of run 013 added 1,660 buffers, most of them on
+# endpoints that met hold, and spread so wide that the incremental route covered the whole die.
+ECO_HOLD_MARGIN_PS ?= 3
 # Margins under the slew and capacitance limits for repair_design, in percent
 ECO_SLEW_MARGIN_PCT ?= 10
 ECO_CAP_MARGIN_PCT ?= 10
@@ -20,14 +24,14 @@ ECO_ROUTE_PASSES ?= 16
 # Repair on extracted parasitics, incremental global and detailed route, fill
 $(FLOW_DIR)/5_3_eco.stamp: $(FLOW_DIR)/5_route.odb FORCE
 	@$(FLOW_STAMP) $@ $< flow/common.tcl flow/eco_repair.tcl flow/eco_route.tcl flow/eco_route.py sdc/tsu_common.sdc sdc/tsu_flow.sdc -- \
-	  "$(FLOW_DONT_USE)" $(CLOCK_PERIOD_PS) $(SETUP_MARGIN_PS) $(HOLD_MARGIN_PS) $(REPAIR_PASSES) "$(ECO_CORNERS)" \
+	  "$(FLOW_DONT_USE)" $(CLOCK_PERIOD_PS) $(SETUP_MARGIN_PS) $(ECO_HOLD_MARGIN_PS) $(REPAIR_PASSES) "$(ECO_CORNERS)" \
 	  $(ECO_SLEW_MARGIN_PCT) $(ECO_CAP_MARGIN_PCT) $(ECO_HOLD_BUFFER) $(ECO_HOLD_ROUNDS) $(ECO_HOLD_SETUP_FLOOR_PS) \
 	  $(ROUTE_TOP_LAYER) "$(ROUTE_ADJUSTMENTS)" $(DROUTE_ITERATIONS) "$(FILL_CELLS)" $(DETAIL_PAD_SITES) \
 	  $(ECO_ROUTE_ROUNDS) $(ECO_ROUTE_PASSES)
 
 $(FLOW_DIR)/5_3_eco.odb: $(FLOW_DIR)/5_3_eco.stamp
 	@echo "flow: closure ECO"
-	$(call flow_run,FLOW_CORNERS="$(ECO_CORNERS)" FLOW_SETUP_MARGIN=$(SETUP_MARGIN_PS) FLOW_HOLD_MARGIN=$(HOLD_MARGIN_PS) \
+	$(call flow_run,FLOW_CORNERS="$(ECO_CORNERS)" FLOW_SETUP_MARGIN=$(SETUP_MARGIN_PS) FLOW_HOLD_MARGIN=$(ECO_HOLD_MARGIN_PS) \
 	  FLOW_REPAIR_PASSES=$(REPAIR_PASSES) FLOW_ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN_PCT) FLOW_ECO_CAP_MARGIN=$(ECO_CAP_MARGIN_PCT) \
 	  FLOW_ECO_HOLD_BUFFER=$(ECO_HOLD_BUFFER) FLOW_ECO_HOLD_ROUNDS=$(ECO_HOLD_ROUNDS) FLOW_ECO_HOLD_SETUP_FLOOR=$(ECO_HOLD_SETUP_FLOOR_PS) \
 	  FLOW_ROUTE_TOP=$(ROUTE_TOP_LAYER) FLOW_ROUTE_ADJUSTMENTS="$(ROUTE_ADJUSTMENTS)" \
