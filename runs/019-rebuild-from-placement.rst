@@ -112,6 +112,7 @@ Pass          Markers       Elapsed
 ============  ============  ===========
 0             30,337        68.5 min
 1             4,390         90.6 min
+2             3,203         56.2 min
 ============  ============  ===========
 
 The first pass took 68.5 min against 41 min in run 013 on 14 threads, with the machine loaded to 16 to

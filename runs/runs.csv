@@ -47,3 +47,5 @@ run,commit,stage,slots,clock_mhz,wns_ps,tns_ps,hold_ps,overflow,drc,instances,ce
 019,a5cdeb7,place,6,820,43.5,0.0,25.8,,,81069,12674.3,191.376x159.570,rebuild from placement with the port naming fix; same figures as run 017
 019,a5cdeb7,cts,6,820,-10.9,-40.4,9.9,,,96096,14227.4,191.376x159.570,same tree as run 017; idle ratio 21.44% on the tree's own netlist; 10543 hold* cells (7745 between registers)
 019,a5cdeb7,global_route,6,820,44.6,0.0,-17.7,0,,96130,,191.376x159.570,no overflow; 1044030 um
+020,1a06ca0,eco850_edit,6,850,5.2,0.0,-35.3,,,,,191.376x159.570,round 1 on a copy of run 013's routed database before routing; 242 touched
+020,1a06ca0,eco850_edit,6,850,0.0,0.0,7.3,,,,,191.376x159.570,round 2 before routing; touched_pct 2.3236 by sign-off's frozen figures; not routed
