@@ -16,7 +16,7 @@ Placement repair           4.4      21:41
 Picture, reports           2.0      21:45
 Clock tree and repair      48.5     21:47
 Global route and repair    19.8     22:36
-Detailed route             (below)  23:00
+Detailed route and fill    262      23:00
 =========================  =======  =============
 
 Placement, tree and global route
@@ -105,7 +105,14 @@ smaller second term. Neither fix fits this rebuild, which had already passed the
 Detailed route
 --------------
 
-The detailed route started at 23:00 on 12 threads; its passes are listed below as they end.
+The detailed route ran on 12 threads from 23:00 and ended clean after six passes in 4 h 18 min (memory
+peak 35.1 GB), against 2 h 52 min on 14 threads in run 013::
+
+   [INFO DRT-0198] Complete detail routing.
+   [INFO DRT-0267] cpu time = 41:34:53, elapsed time = 04:17:54, memory = 30692.72 (MB), peak = 35073.18 (MB)
+   [INFO ANT-0002] Found 0 net violations.
+   [INFO DPL-0001] Placed 383271 filler instances.
+
 
 ============  ============  ===========
 Pass          Markers       Elapsed
@@ -113,10 +120,15 @@ Pass          Markers       Elapsed
 0             30,337        68.5 min
 1             4,390         90.6 min
 2             3,203         56.2 min
+3             130           34.5 min
+4             4             7.8 min
+5             0             0.1 min
 ============  ============  ===========
 
-The first pass took 68.5 min against 41 min in run 013 on 14 threads, with the machine loaded to 16 to
-18 runnable threads by other work.
+The passes ran 1.3 to 1.7 times longer than run 013's, on two threads fewer and with the machine loaded
+to 16 to 18 runnable threads by other work; the CPU time was 41.6 h against 33.2 h.
+
+.. image:: 019-routed.png
 
 The router's report after the second pass (``5_2_route_drc.rpt-1.rpt``) places its 4,390 markers. They
 are spread over the die: the west band holds 9.4% of them on 8.8% of the area, so the band costs time
@@ -129,3 +141,20 @@ stacks at every crossing of an M5 strap with a rail::
    	bbox = (8.6940, 32.6530) - (8.7070, 32.6870) on Layer M3
 
 Those pads stand every 0.54 um along each M5 strap, so the router meets them in every column it crosses.
+
+Routed timing
+-------------
+
+``flow/report.tcl`` on ``5_route.odb`` (routed stage: the wires extracted as sign-off extracts them and
+read back from SPEF, which agreed with sign-off within 0.7 ps in run 014; flow constraints, SS and FF)::
+
+   report: 5_route_820 by corner: SS setup 26.5 ps, hold -17.1 ps; FF setup 294.3 ps, hold -7.9 ps
+   report: 5_route_820 at 1219.5 ps: worst slack 26.5 ps, tns 0.0 ps, hold -17.1 ps
+   report: 479401 cells, 24968.6 um2, SLVT 0.9%, 73 of 33867 endpoints under 43 ps
+   report: 5_route_850 at 1176.5 ps: worst slack -16.5 ps, tns -460.1 ps, hold -17.1 ps
+   report: 479401 cells, 24968.6 um2, SLVT 0.9%, 317 of 33867 endpoints under 43 ps
+
+The cell count and area include the 383,271 fill cells. Setup at 820 MHz holds with 26.5 ps; 73
+endpoints are under 43 ps, which is the 850 MHz ECO's workload (review R8), against 253 under the 45 ps
+margin at global route. Hold misses by 17.1 ps at SS and 7.9 ps at FF, which the closure ECO stage is to
+repair. Neither the closure ECO, the final stage nor sign-off ran on this database in this session.

@@ -49,3 +49,5 @@ run,commit,stage,slots,clock_mhz,wns_ps,tns_ps,hold_ps,overflow,drc,instances,ce
 019,a5cdeb7,global_route,6,820,44.6,0.0,-17.7,0,,96130,,191.376x159.570,no overflow; 1044030 um
 020,1a06ca0,eco850_edit,6,850,5.2,0.0,-35.3,,,,,191.376x159.570,round 1 on a copy of run 013's routed database before routing; 242 touched
 020,1a06ca0,eco850_edit,6,850,0.0,0.0,7.3,,,,,191.376x159.570,round 2 before routing; touched_pct 2.3236 by sign-off's frozen figures; not routed
+019,a5cdeb7,route,6,820,26.5,0.0,-17.1,,0,479401,24968.6,191.376x159.570,detailed route clean in 4 h 18 min on 12 threads; cells include 383271 fill; 73 endpoints under 43 ps; flow report on sign-off's extraction
+019,a5cdeb7,route,6,850,-16.5,-460.1,-17.1,,0,479401,24968.6,191.376x159.570,same database at 1176.5 ps; 317 endpoints under 43 ps

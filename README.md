@@ -8,7 +8,7 @@ neighbouring tiles share in four 256 x 64 overlap caches. The block is flat, wit
 targets 820 MHz for the base revision and 850 MHz after a timing ECO. The ring buffers stand in two rows
 west of centre with the lane street between them, and the caches east of them around one channel.
 
-![Placed cells and macros at SLOTS = 6, run 017](runs/017-placement.png)
+![Routed layout at SLOTS = 6, run 019](runs/019-routed.png)
 
 The specification is in `doc/interface.rst` (ports, registers and behaviour), `doc/plan.rst` (units,
 clocking, floorplan and the derived sizes) and `doc/design_review.rst` (faults found in the plan and the
@@ -17,9 +17,9 @@ tests that cover them). `doc/integration.rst` is the guide for chip integration.
 
 ## Status
 
-The design is not signed off, and the 850 MHz revision has not been started. The figures below come from
-the commits named in their rows. `make ci` passed on a clean clone of commit d0b9146 with an empty HOME (59
-minutes); later commits change only documents, run records and `signoff/pending`.
+The design is not signed off. The figures below come from the commits named in their rows. `make ci` passed
+on a clean clone of commit 1a06ca0 with an empty HOME (63 minutes, beside a detailed route); later commits
+change only documents, run records and `signoff/pending`.
 
 The RTL was frozen at commit 6cc7517 (`SLOTS = 6`, core 191.376 x 159.570 um, die 195.696 x 163.890 um)
 and changed three times since, each for a named report or test (`doc/plan.rst`, RTL freeze): the lane
@@ -27,37 +27,52 @@ queues are clock gated (idle power), the read crossbar checks its ordering terms
 and lane writes to one ring keep acceptance order (a bench case at the overlap controller's limit found
 stale restored data). Run 013 routed the frozen RTL and ran `make signoff` whole: SIGNOFF FAIL. Run 017
 rebuilt the changed RTL with the closure fixes (grid via spacing, a buffer at every port, a 45 ps setup
-margin toward 850 MHz, narrower leaf clusters) through global route; it has not been detail routed or
-signed off.
+margin toward 850 MHz, narrower leaf clusters) through global route, and run 019 rebuilt it from placement
+with the port naming fix, with the same placement and tree, and routed it clean (0 markers, 0 antenna
+violations) in 4 h 18 min. On sign-off's extraction its routed database reads +26.5 ps of setup at
+820 MHz (73 endpoints under 43 ps) and -16.5 ps at 850 MHz, with hold at -17.1 ps (SS) and -7.9 ps (FF). Run 019's routed database has not been through the closure ECO, the final
+stage or sign-off.
 
 Closed since run 013: structure and crossings entries (pass on run 013's database), the flow's routed
 timing report (within 0.7 ps of sign-off, run 014), the grid's V6 spacing and M6 width markers on the
-whole floorplan GDS (run 015), the setup miss of run 013's head_word path (restructured), and the bench
-case at the overlap controller's limit. Open, each in `signoff/pending` with its figure: idle power
-(21.44% after run 017's tree, against 15%), slack, DRC, electrical and clock slew on a routed database of
-the new flow, mutants, record and the rebuilt views. Detailed routing took 2 h 52 min on run 013 and has not
-yet been run on run 017; the closure ECO stage is written (run 018) but its incremental detailed route ran
-as long as a full route's first pass and was stopped.
+whole floorplan GDS (run 015), the setup miss of run 013's head_word path (restructured), the bench case
+at the overlap controller's limit, and the control-logic mutant bar (14 of 20). Open, each in
+`signoff/pending` with its figure: idle power (21.44% after run 019's tree, against 15%, after four
+attempts), slack, DRC, electrical and clock slew on a routed database of the new flow, the mutant bar over
+all modules (25 of 30, five survivors that cannot show at the ports), record and the rebuilt views.
+
+Detailed routing is the long stage: run 019's first two passes took 68.5 and 90.6 min on 12 threads. Run
+019's record places the cost in the crowd of hold and port buffers along the west edge (2.7 times the
+router's time per cell of the east logic) and in the grid's M3 via pads, which meet 595 of the M3 spacing
+markers; the hold buffers (10,543, three quarters between registers) come from the skew of the late
+gated tree, so the fix lies in the tree, not in a router setting. The closure ECO stage now routes only
+the changed nets, in a window of the die with every other net held as special wiring (40 hold buffers routed clean on a copy of run 013's database; not yet run on a rebuilt database).
+The 850 MHz revision is scripted in `eco/` with `signoff/tsu_eco850.toml`; on run 013's database its two
+rounds met 850 MHz setup before routing with 2.32% of the instances touched (limit 4%), and it has not been
+routed or signed off.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
 | Core outline | 1.2 : 1, fixed at RTL freeze | 191.376 x 159.570 um | runs 010, 017 |
 | Utilization at the floorplan | 53% at freeze | 52.98% at freeze, 53.98% after the RTL changes | runs 010, 017 |
-| Cells after placement | about 51,000 (estimate) | 81,069 | run 017 |
+| Cells after placement | about 51,000 (estimate) | 81,069 | runs 017, 019 |
 | Placed WNS at SS, 820 MHz | 0 (repair margin 45 ps) | +43.5 ps, 0 endpoints under 43 ps | run 017 |
 | Placed WNS at SS, 850 MHz | reported | +5.0 ps, 0 violating | run 017 |
 | Clock skew after the tree, gated group, SS | reported | 65.7 ps (run 013: 100.5 ps) | run 017 |
-| Cells after the tree and hold repair | reported | 96,096 | run 017 |
-| Global route overflow | 0 | 0 | run 017 |
-| WNS at SS after global route, 820 MHz | 0 | +39.2 ps | run 017 |
-| Idle power ratio (standard cells, TT) | at most 15% | 21.44% after the tree (not met); 24.76% routed in run 013 | runs 017, 013 |
+| Cells after the tree and hold repair | reported | 96,096 (10,543 hold buffers) | runs 017, 019 |
+| Global route overflow | 0 | 0 | runs 017, 019 |
+| WNS at SS after global route, 820 MHz | 0 | +44.6 ps | run 019 |
+| Idle power ratio (standard cells, TT) | at most 15% | 21.44% after the tree (not met); 24.76% routed in run 013 | runs 019, 013 |
 | SLVT share | at most 32% | 0.8% after the tree | run 017 |
 | Sign-off setup WNS at SS, 820 MHz | 0 | -20.3 ps on run 013 | run 013, signoff |
 | Sign-off hold at SS, TT, FF | 0 | -26.5, -29.3, -35.1 ps on run 013 | run 013, signoff |
 | Flow's routed report against sign-off | within 5 ps | 0.0 ps setup, 0.5 ps hold | run 014 |
 | Grid DRC (V6.S.1-2-3, M6.W.2) | 0 | 0 on the floorplan GDS (run 013: 17,219 and 283) | run 015 |
 | Static IR drop per rail (estimate) | 3% | 1.78% VDD, 2.07% VSS on the new grid (flow's analysis); sign-off read 2.56% and 2.78% on run 013's grid | runs 015, 013 |
-| Detailed route violations | 0 | 0 on run 013; not run on run 017 | run 013 |
+| Detailed route violations | 0 | 0 on run 013, 0 on run 019 | runs 013, 019 |
+| Routed WNS at SS, flow report on sign-off's extraction | 0 at 820 MHz | +26.5 ps at 820 MHz, -16.5 ps at 850 MHz; hold -17.1 ps (SS), -7.9 ps (FF), before the closure ECO | run 019 |
+| Detailed route time | part of a `make signoff` within 4 h | 2 h 52 min on 14 threads (run 013), 4 h 18 min on 12 threads (run 019); not met | runs 013, 019 |
+| ECO touched share at 850 MHz | at most 4% | 2.32% before routing, on run 013's database | run 020 |
 | `stream_issue_permille` | at least 1000 | 1000 | bench, commit 518d320 |
 | `cmd_to_addr_cycles` | at most `SLOTS + 8` (14) | 7 | bench, commit 518d320 |
 | `ring_grant_permille` | at least 1000 | 1000 | bench, commit 518d320 |
@@ -94,6 +109,9 @@ platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
 | `make signoff` | The rebuild to GDS, the hand-off views, and side by side `signoff run signoff/tsu.toml --record`, the scan shift, four-state and own checks, with their logs in `build/signoff-logs` |
 | `make flow-eco` | The closure ECO stage on the routed database (repair on the extraction, incremental route), which `make flow-final` runs before the final views |
 | `make views VIEWS_DB=... VIEWS_TAG=base`, `make views-update` | Hand-off views of a routed database into `build/views/TAG`, and the small ones with the manifest of the large ones into `views/TAG` |
+| `make eco850`, `make eco850-table` | The 850 MHz ECO rounds of `eco/` on a copy of `ECO_BASE_DB` (default `build/flow/6_final.odb`), each routed incrementally, into `build/eco850`, with the table of rounds |
+| `make eco850-frozen`, `make eco850-frozen-fault` | Compare the ECO database's macros and scan chain order with the base, and show the comparison failing on a copy with a moved macro |
+| `make eco850-signoff`, `make eco850-own-checks` | `signoff run signoff/tsu_eco850.toml` and the own checks on the ECO database |
 | `make pin-order-check` | Write the pin order from a database and compare it with `flow/tsu_pin_order.csv` |
 | `make clock-stop` | Run the bench again inside a wrapper that checks that every unit clock stops while the block is idle |
 | `make flow-floorplan-gds` | Stream a GDS of the floorplan stage, for the grid's DRC |
