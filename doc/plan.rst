@@ -347,6 +347,19 @@ a held net's shapes. The route's time follows the window's area, about 50 s per 
 three threads, so a repair spread over the whole die still costs as much as a full route's pass. On a copy
 of run 013's database, 40 hold buffers (167 nets in five windows) routed clean in 38 min on three threads.
 
+The stage times the nets that its repair adds or changes without their wires until it has routed them. On
+run 021 it read +13.3 ps of setup at SS after its repair, and -59.9 ps once routed: two hold buffers on the
+input ``arr_wr_addr[42]``, one of them placed 28 um from its driver, and the rerouted fanout net behind them
+added 131 ps to the worst path. Two closure rounds therefore follow the stage, with the round scripts of
+the 850 MHz ECO (``eco/round1.tcl`` and ``eco/round2.tcl``, rules in ``flow/eco_round.mk``), each on a fresh
+extraction of the routed result before it. ``5_4_setup`` repairs setup at 820 MHz with a 5 ps margin
+(``CLOSE_SETUP_MARGIN_PS``), first by threshold-voltage swaps alone and then by resizing and buffers;
+``5_5_hold`` repairs hold with ``ECO_HOLD_MARGIN_PS``. The threshold-voltage flavours of an ASAP7 cell
+have the same outline, pins and obstructions on every routing and cut layer and differ only in their
+implant layers (all 424 pairs compared), so a swap keeps its wires and the round routes again only the nets
+of added, moved and resized cells. The margin is small for the same reason: the timed extraction is
+sign-off's, and only the rerouted nets can differ from it.
+
 RTL freeze
 ----------
 

@@ -6,6 +6,8 @@ source [file join [file dirname [info script]] .. flow common.tcl]
 # they share no period is expected on every path search
 suppress_message STA 1010
 set round $::env(ECO_ROUND)
+# Prefix of the log lines: eco850 for the 850 MHz revision, eco for the base revision's closure rounds
+set eco_tag [expr {[info exists ::env(ECO_TAG)] ? $::env(ECO_TAG) : "eco850"}]
 set started [clock seconds]
 set lap $started
 
@@ -13,7 +15,7 @@ set lap $started
 proc step_done {name} {
   global lap started round
   set now [clock seconds]
-  puts [format "eco850: %s: %s in %d s (%d s so far)" $round $name [expr {$now - $lap}] [expr {$now - $started}]]
+  puts [format "$::eco_tag: %s: %s in %d s (%d s so far)" $round $name [expr {$now - $lap}] [expr {$now - $started}]]
   set lap $now
 }
 
@@ -61,12 +63,12 @@ proc report_figures {label} {
     set hold [expr {[sta::worst_slack_scene $scene min] * 1e12}]
     set setup_ends [llength [sta::find_timing_paths -path_delay max -scenes $scene -group_path_count 100000 -slack_max -0.001]]
     set hold_ends [llength [sta::find_timing_paths -path_delay min -scenes $scene -group_path_count 100000 -slack_max -0.001]]
-    puts [format "eco850: %s: %s %s: worst slack %.1f ps (%d endpoints), tns %.1f ps, hold %.1f ps (%d endpoints)" \
+    puts [format "$::eco_tag: %s: %s %s: worst slack %.1f ps (%d endpoints), tns %.1f ps, hold %.1f ps (%d endpoints)" \
       $round $label $each $setup $setup_ends $total $hold $hold_ends]
   }
   tee -quiet -variable checks {report_check_types -max_slew -max_capacitance -max_fanout -violators -no_line_splits}
   dict set figures ${label}_electrical [regexp -all {VIOLATED} $checks]
-  puts "eco850: $round: $label: [regexp -all {VIOLATED} $checks] slew, capacitance and fanout misses"
+  puts "$::eco_tag: $round: $label: [regexp -all {VIOLATED} $checks] slew, capacitance and fanout misses"
   report_checks -path_delay max -group_path_count 5 -format end > $out/${round}_$label.rpt
   report_checks -path_delay min -group_path_count 20 -format end >> $out/${round}_$label.rpt
 }
@@ -95,7 +97,53 @@ proc prepare_edits {} {
   lassign [snapshot] instances_before nets_before
 }
 
-# Legalize the new and resized cells with every unchanged cell locked in place, then fill again
+# A master's outline, pin shapes and obstructions on every layer that the router sees. The threshold-voltage
+# flavours of one cell differ only in their implant layers, so a swap between them leaves every wire valid.
+proc routing_footprint {master} {
+  set shapes [list [$master getWidth] [$master getHeight]]
+  foreach term [$master getMTerms] {
+    set boxes {}
+    foreach pin [$term getMPins] {
+      foreach box [$pin getGeometry] {
+        lappend boxes [list [box_layer $box] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+    lappend shapes [list [$term getName] [lsort $boxes]]
+  }
+  set boxes {}
+  foreach box [$master getObstructions] {
+    set layer [$box getTechLayer]
+    if {$layer eq "NULL" || [$layer getType] ne "IMPLANT"} {
+      lappend boxes [list [box_layer $box] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  lappend shapes [lsort $boxes]
+  return $shapes
+}
+
+# A shape's layer, or the via's name for a via shape
+proc box_layer {box} {
+  set layer [$box getTechLayer]
+  if {$layer ne "NULL"} {
+    return [$layer getName]
+  }
+  return "via [[$box getTechVia] getName]"
+}
+
+# True where an instance that was resized from the old master keeps its routing footprint
+proc same_footprint {old_name new_name} {
+  global footprints
+  foreach name [list $old_name $new_name] {
+    if {![dict exists $footprints $name]} {
+      dict set footprints $name [routing_footprint [[ord::get_db] findMaster $name]]
+    }
+  }
+  return [expr {[dict get $footprints $old_name] eq [dict get $footprints $new_name]}]
+}
+set footprints [dict create]
+
+# Legalize the new and resized cells with every unchanged cell locked in place, then fill again. A cell
+# swapped to a master of the same footprint is locked too, so that its wires stay where they are.
 proc legalize_edits {} {
   global instances_before
   set block [ord::get_db_block]
@@ -105,7 +153,8 @@ proc legalize_edits {} {
     if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $instances_before $name]} {
       continue
     }
-    if {[lindex [dict get $instances_before $name] 0] eq [[$inst getMaster] getName]} {
+    set old_master [lindex [dict get $instances_before $name] 0]
+    if {$old_master eq [[$inst getMaster] getName] || [same_footprint $old_master [[$inst getMaster] getName]]} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
@@ -119,7 +168,8 @@ proc legalize_edits {} {
 }
 
 # Count what the round changed, list the touched instances, and unroute every net whose pins changed or
-# whose cells were touched, so that the routing step connects it afresh
+# whose cells were added, moved or resized to another footprint, so that the routing step connects it afresh.
+# A threshold-voltage swap in place counts as resized but keeps its wires.
 proc finish_round {} {
   global instances_before nets_before figures out round
   set block [ord::get_db_block]
@@ -127,13 +177,16 @@ proc finish_round {} {
   set added 0
   set removed 0
   set resized 0
+  set swapped 0
   set moved 0
   set touched {}
+  set rewired {}
   dict for {name state} $instances_after {
     if {![dict exists $instances_before $name]} {
       if {![string match FILLER* [lindex $state 0]]} {
         incr added
         dict set touched $name 1
+        dict set rewired $name 1
       }
       continue
     }
@@ -141,10 +194,16 @@ proc finish_round {} {
     if {[lindex $old 0] ne [lindex $state 0]} {
       incr resized
       dict set touched $name 1
+      if {[same_footprint [lindex $old 0] [lindex $state 0]]} {
+        incr swapped
+      } else {
+        dict set rewired $name 1
+      }
     }
     if {[lrange $old 1 2] ne [lrange $state 1 2]} {
       incr moved
       dict set touched $name 1
+      dict set rewired $name 1
     }
   }
   dict for {name state} $instances_before {
@@ -168,13 +227,16 @@ proc finish_round {} {
     incr counted [dict get $logic $master_name]
   }
   set share [expr {100.0 * [dict size $touched] / $counted}]
-  puts [format "eco850: %s: %d added, %d removed, %d resized, %d moved, %d instances touched (%.2f%% of %d)" \
-    $round $added $removed $resized $moved [dict size $touched] $share $counted]
-  foreach {key value} [list added $added removed $removed resized $resized moved $moved touched [dict size $touched] start_instances $counted] {
+  puts [format "$::eco_tag: %s: %d added, %d removed, %d resized (%d of them swapped in place), %d moved, %d instances touched (%.2f%% of %d)" \
+    $round $added $removed $resized $swapped $moved [dict size $touched] $share $counted]
+  foreach {key value} [list added $added removed $removed resized $resized swapped $swapped moved $moved touched [dict size $touched] start_instances $counted] {
     dict set figures $key $value
   }
   set listing [open $out/${round}_touched.txt w]
   puts $listing [join [lsort [dict keys $touched]] \n]
+  close $listing
+  set listing [open $out/${round}_rewired.txt w]
+  puts $listing [join [lsort [dict keys $rewired]] \n]
   close $listing
 
   # Unroute the changed nets and list them for the routing step
@@ -187,7 +249,7 @@ proc finish_round {} {
     set changed [expr {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins}]
     if {!$changed} {
       foreach term [$net getITerms] {
-        if {[dict exists $touched [[$term getInst] getName]]} {
+        if {[dict exists $rewired [[$term getInst] getName]]} {
           set changed 1
           break
         }
@@ -205,7 +267,7 @@ proc finish_round {} {
   set listing [open $::env(ECO_NETS) w]
   puts $listing [join [lsort $unrouted] \n]
   close $listing
-  puts "eco850: $round: [llength $unrouted] nets unrouted and listed in $::env(ECO_NETS)"
+  puts "$::eco_tag: $round: [llength $unrouted] nets unrouted and listed in $::env(ECO_NETS)"
 
   # Fill the rows again and connect the supplies of the new cells
   filler_placement $::env(FLOW_FILL_CELLS)

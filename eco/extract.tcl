@@ -1,6 +1,7 @@
 # ECO round start extraction
 
 source [file join [file dirname [info script]] .. flow common.tcl]
+set eco_tag [expr {[info exists ::env(ECO_TAG)] ? $::env(ECO_TAG) : "eco850"}]
 read_db $::env(ECO_IN)
 
 # Extract as sign-off does, with the kit's one set of rules and each cut layer's resistance. This session
@@ -13,4 +14,4 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $::env(ECO_SPEF).tmp
 file rename -force $::env(ECO_SPEF).tmp $::env(ECO_SPEF)
-puts "eco850: extracted [file tail $::env(ECO_IN)] into [file tail $::env(ECO_SPEF)]"
+puts "$::eco_tag: extracted [file tail $::env(ECO_IN)] into [file tail $::env(ECO_SPEF)]"

@@ -38,12 +38,12 @@ for {set pass 1} {$pass <= $::env(ECO_HOLD_ROUNDS)} {incr pass} {
     set where [[$block findInst $inst] getLocation]
     incr mended
     insert_buffer -buffer_cell $::env(ECO_HOLD_BUFFER) -load_pins [get_pins $name] \
-      -buffer_name eco850_hold_$mended -net_name eco850_hold_net_$mended \
+      -buffer_name ${::eco_tag}_${round}_hold_$mended -net_name ${::eco_tag}_${round}_hold_net_$mended \
       -location [list [ord::dbu_to_microns [lindex $where 0]] [ord::dbu_to_microns [lindex $where 1]]]
   }
-  puts "eco850: $round: hold mend pass $pass, [dict size $ends] endpoints"
+  puts "$::eco_tag: $round: hold mend pass $pass, [dict size $ends] endpoints"
 }
-puts "eco850: $round: $mended hold buffers inserted by hand, [dict size $refused] endpoints left for want of setup slack"
+puts "$::eco_tag: $round: $mended hold buffers inserted by hand, [dict size $refused] endpoints left for want of setup slack"
 step_done "hold mend"
 
 # Time the edits on the wires that stay, and finish the round

@@ -26,11 +26,12 @@ def main():
                         help="take each round's timing from its edits on the wires that stayed, before routing")
     args = parser.parse_args()
 
-    columns = ["round", "timing", "wns_ps", "tns_ps", "hold_ps", "added", "removed", "resized", "moved", "touched", "touched_pct"]
+    columns = ["round", "timing", "wns_ps", "tns_ps", "hold_ps", "added", "removed", "resized", "swapped", "moved", "touched",
+               "touched_pct"]
     rows = []
     if not args.unrouted:
         base = read_figures(os.path.join(args.dir, "base.summary"))
-        rows.append(["base", "routed", base["wns_ps"], base["tns_ps"], base["hold_ps"], "", "", "", "", "", ""])
+        rows.append(["base", "routed", base["wns_ps"], base["tns_ps"], base["hold_ps"], "", "", "", "", "", "", ""])
     base_count = None
     total = 0
     for name in args.rounds:
@@ -38,16 +39,16 @@ def main():
         if base_count is None:
             base_count = int(edit["start_instances"])
             if args.unrouted:
-                rows.append(["base", "routed", edit["before_wns_ps"], edit["before_tns_ps"], edit["before_hold_ps"], "", "", "", "", "", ""])
+                rows.append(["base", "routed", edit["before_wns_ps"], edit["before_tns_ps"], edit["before_hold_ps"], "", "", "", "", "", "", ""])
         total += int(edit["touched"])
         if args.unrouted:
             timing = ["edited, unrouted", edit["edited_wns_ps"], edit["edited_tns_ps"], edit["edited_hold_ps"]]
         else:
             routed = read_figures(os.path.join(args.dir, f"{name}.summary"))
             timing = ["routed", routed["wns_ps"], routed["tns_ps"], routed["hold_ps"]]
-        counts = [edit[key] for key in ("added", "removed", "resized", "moved", "touched")]
+        counts = [edit[key] for key in ("added", "removed", "resized", "swapped", "moved", "touched")]
         rows.append([name] + timing + counts + [f"{100.0 * int(edit['touched']) / base_count:.2f}"])
-    rows.append(["all rounds", "", "", "", "", "", "", "", "", str(total), f"{100.0 * total / base_count:.2f}"])
+    rows.append(["all rounds", "", "", "", "", "", "", "", "", "", str(total), f"{100.0 * total / base_count:.2f}"])
 
     with open(args.out, "w") as handle:
         handle.write(",".join(columns) + "\n")

@@ -21,6 +21,8 @@ ECO_ROUTE_PASSES ?= 16
 
 .PHONY: flow-eco
 
+include flow/eco_round.mk
+
 # Repair on extracted parasitics, incremental global and detailed route, fill
 $(FLOW_DIR)/5_3_eco.stamp: $(FLOW_DIR)/5_route.odb FORCE
 	@$(FLOW_STAMP) $@ $< flow/common.tcl flow/eco_repair.tcl flow/eco_route.tcl flow/eco_route.py sdc/tsu_common.sdc sdc/tsu_flow.sdc -- \
@@ -41,3 +43,27 @@ $(FLOW_DIR)/5_3_eco.odb: $(FLOW_DIR)/5_3_eco.stamp
 	$(call flow_no_sta_warnings,$(FLOW_LOG)/5_3_eco.log)
 
 flow-eco: $(FLOW_DIR)/5_3_eco.odb
+
+# Two closure rounds on the routed result of the stage above, each timed on a fresh extraction of it. The
+# stage times the nets that its repair adds or changes without their wires until it has routed them, and on
+# run 021 those wires cost 73 ps on the worst setup path (+13.3 ps in the stage, -59.9 ps routed, at SS,
+# 820 MHz). Round 5_4_setup repairs setup on the routed wires, by threshold-voltage swaps first, which keep
+# every wire, then by resizing and buffers; round 5_5_hold repairs hold after it. Both route only the nets
+# that they change, in windows.
+CLOSE_DIR := $(FLOW_DIR)
+CLOSE_LOG := $(FLOW_LOG)
+CLOSE_TAG := eco
+CLOSE_PERIOD_PS := $(CLOCK_PERIOD_PS)
+CLOSE_CORNERS := $(ECO_CORNERS)
+CLOSE_SLEW_MARGIN_PCT := $(ECO_SLEW_MARGIN_PCT)
+CLOSE_CAP_MARGIN_PCT := $(ECO_CAP_MARGIN_PCT)
+# Setup margin of the round at 820 MHz. Its swaps keep their wires and sign-off's extraction is the one timed,
+# so the margin only covers the nets that the round routes again.
+CLOSE_SETUP_MARGIN_PS ?= 5
+CLOSE_HOLD_MARGIN_PS := $(ECO_HOLD_MARGIN_PS)
+CLOSE_HOLD_BUFFER := $(ECO_HOLD_BUFFER)
+CLOSE_HOLD_PASSES := $(ECO_HOLD_ROUNDS)
+CLOSE_HOLD_SETUP_FLOOR_PS := $(ECO_HOLD_SETUP_FLOOR_PS)
+$(eval $(call eco_round,5_4_setup,$(FLOW_DIR)/5_3_eco.odb,CLOSE,round1))
+$(eval $(call eco_round,5_5_hold,$(FLOW_DIR)/5_4_setup.odb,CLOSE,round2))
+CLOSE_LAST := $(FLOW_DIR)/5_5_hold.odb

@@ -15,12 +15,16 @@ ECO850_SLEW_MARGIN_PCT ?= 10
 ECO850_CAP_MARGIN_PCT ?= 10
 # Setup margin at 850 MHz, small because the touch limit pays for every picosecond
 ECO850_SETUP_MARGIN_PS ?= 5
-ECO850_HOLD_MARGIN_PS ?= $(HOLD_MARGIN_PS)
+# Hold margin of round 2, the closure ECO's: the round times sign-off's own extraction, so the margin only
+# covers the new wires, and every buffer that a wider margin adds counts against the touch limit
+ECO850_HOLD_MARGIN_PS ?= $(ECO_HOLD_MARGIN_PS)
 # Hold misses that repair_timing leaves get this buffer in front of the endpoint, for at most this many
 # passes, where the endpoint keeps at least this much setup slack at 850 MHz
 ECO850_HOLD_BUFFER ?= BUFx2_ASAP7_75t_L
 ECO850_HOLD_PASSES ?= 3
 ECO850_HOLD_SETUP_FLOOR_PS ?= 40
+ECO850_PERIOD_PS := $(ECO_PERIOD_PS)
+ECO850_TAG := eco850
 
 .PHONY: eco850 eco850-table eco850-signoff eco850-own-checks eco850-frozen eco850-frozen-fault
 
@@ -40,46 +44,9 @@ $(ECO850_DIR)/base.summary: $(ECO850_DIR)/base.odb flow/report.tcl flow/routed_t
 	$(call flow_run,FLOW_OUT=$(ECO850_DIR) FLOW_REPORT_DB=$< FLOW_REPORT_TAG=base FLOW_REPORT_STAGE=routed TSU_CORE_PERIOD_PS=$(ECO_PERIOD_PS) \
 	  $(FLOW_OPENROAD) flow/report.tcl,$(ECO850_LOG)/base_report.log,^report:)
 
-# One round: the extraction of its start (NAME_start.spef), the edits (NAME_edit.odb, with the changed nets
-# unrouted and listed in NAME_nets.txt), the routing of those nets (NAME.odb), and its timing on a fresh
-# extraction (NAME.summary). Arguments: the round's name and its start.
-define eco850_round
-$(ECO850_DIR)/$(1)_start.spef: $(2) eco/extract.tcl | $(ECO850_LOG)
-	$$(call flow_run,FLOW_OUT=$(ECO850_DIR) ECO_IN=$(2) ECO_SPEF=$$@ \
-	  $$(FLOW_OPENROAD) eco/extract.tcl,$(ECO850_LOG)/$(1)_extract.log,^eco850:|RCX-0045)
-
-$(ECO850_DIR)/$(1).stamp: $(2) FORCE | $(ECO850_LOG)
-	@$$(FLOW_STAMP) $$@ $(2) flow/common.tcl eco/eco.tcl eco/$(1).tcl sdc/tsu_common.sdc sdc/tsu_flow.sdc -- \
-	  "$$(FLOW_DONT_USE)" $$(ECO_PERIOD_PS) "$$(ECO850_CORNERS)" $$(ECO850_SLEW_MARGIN_PCT) $$(ECO850_CAP_MARGIN_PCT) \
-	  $$(ECO850_SETUP_MARGIN_PS) $$(ECO850_HOLD_MARGIN_PS) $$(REPAIR_PASSES) $$(ECO850_HOLD_BUFFER) $$(ECO850_HOLD_PASSES) \
-	  $$(ECO850_HOLD_SETUP_FLOOR_PS) $$(ROUTE_TOP_LAYER) "$$(FILL_CELLS)" $$(DETAIL_PAD_SITES)
-
-$(ECO850_DIR)/$(1)_edit.odb: $(ECO850_DIR)/$(1).stamp $(ECO850_DIR)/$(1)_start.spef
-	@echo "eco850: $(1) on $(2)"
-	$$(call flow_run,FLOW_OUT=$(ECO850_DIR) FLOW_CORNERS="$$(ECO850_CORNERS)" TSU_CORE_PERIOD_PS=$$(ECO_PERIOD_PS) \
-	  ECO_ROUND=$(1) ECO_IN=$(2) ECO_SPEF=$(ECO850_DIR)/$(1)_start.spef ECO_OUT=$$@ ECO_NETS=$(ECO850_DIR)/$(1)_nets.txt \
-	  ECO_SLEW_MARGIN=$$(ECO850_SLEW_MARGIN_PCT) ECO_CAP_MARGIN=$$(ECO850_CAP_MARGIN_PCT) \
-	  ECO_SETUP_MARGIN=$$(ECO850_SETUP_MARGIN_PS) ECO_HOLD_MARGIN=$$(ECO850_HOLD_MARGIN_PS) ECO_REPAIR_PASSES=$$(REPAIR_PASSES) \
-	  ECO_HOLD_BUFFER=$$(ECO850_HOLD_BUFFER) ECO_HOLD_ROUNDS=$$(ECO850_HOLD_PASSES) ECO_HOLD_SETUP_FLOOR=$$(ECO850_HOLD_SETUP_FLOOR_PS) \
-	  FLOW_ROUTE_TOP=$$(ROUTE_TOP_LAYER) FLOW_FILL_CELLS="$$(FILL_CELLS)" \
-	  $$(FLOW_OPENROAD) eco/$(1).tcl,$(ECO850_LOG)/$(1).log,^eco850:|RSZ-00(3[4-9]|4[0-9]|6[0-9])|DPL-)
-	$$(call flow_no_sta_warnings,$(ECO850_LOG)/$(1).log)
-
-$(ECO850_DIR)/$(1).odb: $(ECO850_DIR)/$(1)_edit.odb flow/eco_route.tcl
-	@echo "eco850: routing the nets that $(1) changed"
-	$$(call flow_run,ECO_ROUTE_IN=$(ECO850_DIR)/$(1)_edit.odb ECO_ROUTE_OUT=$$@.tmp ECO_ROUTE_NETS=$(ECO850_DIR)/$(1)_nets.txt \
-	  FLOW_OUT=$(ECO850_DIR) FLOW_ROUTE_TOP=$$(ROUTE_TOP_LAYER) FLOW_ROUTE_ADJUSTMENTS="$$(ROUTE_ADJUSTMENTS)" \
-	  $$(FLOW_OPENROAD) flow/eco_route.tcl,$(ECO850_LOG)/$(1)_route.log,^eco_route:|DRT-0(19[5-9]|267|1231)|Number of violations|ANT-)
-	mv $$@.tmp $$@
-
-$(ECO850_DIR)/$(1).summary: $(ECO850_DIR)/$(1).odb flow/report.tcl flow/routed_timing.tcl sdc/tsu_common.sdc sdc/tsu_func.sdc
-	$$(call flow_run,FLOW_OUT=$(ECO850_DIR) FLOW_REPORT_DB=$$< FLOW_REPORT_TAG=$(1) FLOW_REPORT_STAGE=routed TSU_CORE_PERIOD_PS=$$(ECO_PERIOD_PS) \
-	  $$(FLOW_OPENROAD) flow/report.tcl,$(ECO850_LOG)/$(1)_report.log,^report:)
-endef
-
 # Round 1 repairs setup at 850 MHz, round 2 hold at every corner
-$(eval $(call eco850_round,round1,$(ECO850_DIR)/base.odb))
-$(eval $(call eco850_round,round2,$(ECO850_DIR)/round1.odb))
+$(eval $(call eco_round,round1,$(ECO850_DIR)/base.odb,ECO850,round1))
+$(eval $(call eco_round,round2,$(ECO850_DIR)/round1.odb,ECO850,round2))
 ECO850_LAST := $(ECO850_DIR)/round2.odb
 ECO850_SUMMARIES := $(ECO850_DIR)/base.summary $(ECO850_DIR)/round1.summary $(ECO850_DIR)/round2.summary
 

@@ -1,7 +1,7 @@
 # TSU final database and views
 
 source [file join [file dirname [info script]] common.tcl]
-read_db $out/5_3_eco.odb
+read_db $::env(FLOW_FINAL_IN)
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 
@@ -11,4 +11,4 @@ write_def $out/6_final.def
 write_verilog $out/6_final.v
 write_verilog -include_pwr_gnd $out/6_final_pg.v
 write_sdc $out/6_final.sdc
-puts "final: database, DEF, netlist and constraints written"
+puts "final: database, DEF, netlist and constraints written from [file tail $::env(FLOW_FINAL_IN)]"

@@ -196,12 +196,12 @@ $(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/5_route.stamp
 include flow/eco.mk
 
 # Final database, netlist, DEF and GDS, with the routed reports
-$(FLOW_DIR)/6_final.stamp: $(FLOW_DIR)/5_3_eco.odb FORCE
+$(FLOW_DIR)/6_final.stamp: $(CLOSE_LAST) FORCE
 	@$(FLOW_STAMP) $@ $< flow/common.tcl flow/final.tcl sdc/tsu_common.sdc sdc/tsu_flow.sdc
 
 $(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/6_final.stamp
 	@echo "flow: final views"
-	$(call flow_run,$(FLOW_OPENROAD) flow/final.tcl,$(FLOW_LOG)/6_1_final.log,^final:)
+	$(call flow_run,FLOW_FINAL_IN=$(CLOSE_LAST) $(FLOW_OPENROAD) flow/final.tcl,$(FLOW_LOG)/6_1_final.log,^final:)
 
 $(FLOW_DIR)/6_final_%.summary: $(FLOW_DIR)/6_final.odb flow/report.tcl flow/routed_timing.tcl sdc/tsu_common.sdc sdc/tsu_func.sdc
 	$(call flow_run,FLOW_REPORT_DB=$< FLOW_REPORT_TAG=6_final_$* FLOW_REPORT_STAGE=routed \

@@ -129,3 +129,20 @@ max = 191.38
 figure = "core_height_um"
 min = 159.56
 max = 159.58
+
+# Hand-off views, committed from the ECO database and built again by make views VIEWS_TAG=eco850
+[[rebuilt]]
+committed = "views/eco850/tsu.lef"
+built = "build/views/eco850/tsu.lef"
+
+[[rebuilt]]
+committed = "views/eco850/tsu_*.lib"
+built = "build/views/eco850/tsu_*.lib"
+
+[[rebuilt]]
+committed = "views/eco850/tsu_*.sdc"
+built = "build/views/eco850/tsu_*.sdc"
+
+[[rebuilt]]
+committed = "views/eco850/tsu_pin_order.csv"
+built = "build/views/eco850/tsu_pin_order.csv"
