@@ -19,21 +19,25 @@ ECO_HOLD_SETUP_FLOOR_PS ?= 60
 ECO_ROUTE_ROUNDS ?= 3
 ECO_ROUTE_PASSES ?= 16
 
-.PHONY: flow-eco
+.PHONY: flow-eco wire-keep
 
 include flow/eco_round.mk
 
 # Repair on extracted parasitics, incremental global and detailed route, fill
 $(FLOW_DIR)/5_3_eco.stamp: $(FLOW_DIR)/5_route.odb FORCE
-	@$(FLOW_STAMP) $@ $< flow/common.tcl flow/eco_repair.tcl flow/eco_route.tcl flow/eco_route.py sdc/tsu_common.sdc sdc/tsu_flow.sdc -- \
+	@$(FLOW_STAMP) $@ $< flow/common.tcl flow/eco_repair.tcl flow/eco_route.tcl flow/eco_route.py eco/extract.tcl sdc/tsu_common.sdc sdc/tsu_flow.sdc -- \
 	  "$(FLOW_DONT_USE)" $(CLOCK_PERIOD_PS) $(SETUP_MARGIN_PS) $(ECO_HOLD_MARGIN_PS) $(REPAIR_PASSES) "$(ECO_CORNERS)" \
 	  $(ECO_SLEW_MARGIN_PCT) $(ECO_CAP_MARGIN_PCT) $(ECO_HOLD_BUFFER) $(ECO_HOLD_ROUNDS) $(ECO_HOLD_SETUP_FLOOR_PS) \
 	  $(ROUTE_TOP_LAYER) "$(ROUTE_ADJUSTMENTS)" $(DROUTE_ITERATIONS) "$(FILL_CELLS)" $(DETAIL_PAD_SITES) \
 	  $(ECO_ROUTE_ROUNDS) $(ECO_ROUTE_PASSES)
 
-$(FLOW_DIR)/5_3_eco.odb: $(FLOW_DIR)/5_3_eco.stamp
+# Sign-off's extraction of the routed database, in a session that writes no database
+$(FLOW_DIR)/5_3_eco_before.spef: $(FLOW_DIR)/5_route.odb eco/extract.tcl
+	$(call flow_run,ECO_TAG=eco ECO_IN=$< ECO_SPEF=$@ $(FLOW_OPENROAD) eco/extract.tcl,$(FLOW_LOG)/5_3_extract.log,^eco:|RCX-0045)
+
+$(FLOW_DIR)/5_3_eco.odb: $(FLOW_DIR)/5_3_eco.stamp $(FLOW_DIR)/5_3_eco_before.spef
 	@echo "flow: closure ECO"
-	$(call flow_run,FLOW_CORNERS="$(ECO_CORNERS)" FLOW_SETUP_MARGIN=$(SETUP_MARGIN_PS) FLOW_HOLD_MARGIN=$(ECO_HOLD_MARGIN_PS) \
+	$(call flow_run,FLOW_ECO_SPEF=$(FLOW_DIR)/5_3_eco_before.spef ECO_ROUTE_LIST=$(FLOW_DIR)/5_3_eco_routed.txt FLOW_CORNERS="$(ECO_CORNERS)" FLOW_SETUP_MARGIN=$(SETUP_MARGIN_PS) FLOW_HOLD_MARGIN=$(ECO_HOLD_MARGIN_PS) \
 	  FLOW_REPAIR_PASSES=$(REPAIR_PASSES) FLOW_ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN_PCT) FLOW_ECO_CAP_MARGIN=$(ECO_CAP_MARGIN_PCT) \
 	  FLOW_ECO_HOLD_BUFFER=$(ECO_HOLD_BUFFER) FLOW_ECO_HOLD_ROUNDS=$(ECO_HOLD_ROUNDS) FLOW_ECO_HOLD_SETUP_FLOOR=$(ECO_HOLD_SETUP_FLOOR_PS) \
 	  FLOW_ROUTE_TOP=$(ROUTE_TOP_LAYER) FLOW_ROUTE_ADJUSTMENTS="$(ROUTE_ADJUSTMENTS)" \
@@ -67,3 +71,8 @@ CLOSE_HOLD_SETUP_FLOOR_PS := $(ECO_HOLD_SETUP_FLOOR_PS)
 $(eval $(call eco_round,5_4_setup,$(FLOW_DIR)/5_3_eco.odb,CLOSE,round1))
 $(eval $(call eco_round,5_5_hold,$(FLOW_DIR)/5_4_setup.odb,CLOSE,round2))
 CLOSE_LAST := $(FLOW_DIR)/5_5_hold.odb
+
+# Every net that no ECO step routed again keeps the detailed route's wire, patches included
+WIRE_KEEP_LISTS := $(FLOW_DIR)/5_3_eco_routed.txt $(FLOW_DIR)/5_4_setup_routed.txt $(FLOW_DIR)/5_5_hold_routed.txt
+wire-keep: $(FLOW_DIR)/6_final.odb
+	$(FLOW_PYTHON) scripts/wire_keep.py $(FLOW_DIR)/5_route.odb $(FLOW_DIR)/6_final.odb $(WIRE_KEEP_LISTS)

@@ -79,9 +79,13 @@ set_dont_use $::env(FLOW_DONT_USE)
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
 define_process_corner -ext_model_index 0 X
-set spef_before $out/5_3_eco_before.spef
-extract_routed $spef_before
-step_done "read and extraction"
+# The routed wires are extracted beforehand, in a session of its own (eco/extract.tcl into
+# 5_3_eco_before.spef), because extract_parasitics drops the router's patches from the database that it
+# reads, and this session writes its database. Extracting here lost 171,437 of run 019's 176,042 patches in
+# run 021 (Min_Area and V1 enclosure markers at sign-off).
+set spef_before $::env(FLOW_ECO_SPEF)
+read_corner_parasitics $spef_before
+step_done "read and parasitics"
 
 # Read the flow constraints against the built tree. The SDC's arrival queries keep each net's reduced
 # model from before set_load, so read the parasitics again to bring the port loads in.

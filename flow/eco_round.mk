@@ -30,7 +30,7 @@ $$($(3)_DIR)/$(1)_edit.odb: $$($(3)_DIR)/$(1).stamp $$($(3)_DIR)/$(1)_start.spef
 $$($(3)_DIR)/$(1).odb: $$($(3)_DIR)/$(1)_edit.odb eco/route.tcl flow/eco_route.tcl flow/eco_route.py
 	@echo "$$($(3)_TAG): routing the nets that $(1) changed"
 	$$(call flow_run,ECO_ROUTE_IN=$$($(3)_DIR)/$(1)_edit.odb ECO_ROUTE_OUT=$$@.tmp ECO_ROUTE_NETS=$$($(3)_DIR)/$(1)_nets.txt \
-	  ECO_ROUTE_CELLS=$$($(3)_DIR)/$(1)_rewired.txt FLOW_OUT=$$($(3)_DIR) FLOW_ROUTE_TOP=$$(ROUTE_TOP_LAYER) \
+	  ECO_ROUTE_CELLS=$$($(3)_DIR)/$(1)_rewired.txt ECO_ROUTE_LIST=$$($(3)_DIR)/$(1)_routed.txt FLOW_OUT=$$($(3)_DIR) FLOW_ROUTE_TOP=$$(ROUTE_TOP_LAYER) \
 	  FLOW_ROUTE_ADJUSTMENTS="$$(ROUTE_ADJUSTMENTS)" ECO_ROUTE_ROUNDS=$$(ECO_ROUTE_ROUNDS) ECO_ROUTE_PASSES=$$(ECO_ROUTE_PASSES) \
 	  $$(FLOW_OPENROAD) eco/route.tcl,$$($(3)_LOG)/$(1)_route.log,^eco_route:|DRT-0(19[5-9]|267|1231)|Number of violations|ANT-)
 	mv $$@.tmp $$@

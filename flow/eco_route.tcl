@@ -378,6 +378,12 @@ proc eco_route {{listing {}} {cell_listing {}}} {
     error "eco_route: FAIL [join $misses {, }]"
   }
   puts "eco_route: [dict size $routed] nets routed in [llength $results] windows in [expr {[clock seconds] - $started}] s"
+
+  # List every net that was routed again, the released held nets included, for the check that every other
+  # net keeps its wire (scripts/wire_keep.py)
+  if {[info exists ::env(ECO_ROUTE_LIST)]} {
+    eco_route_write $::env(ECO_ROUTE_LIST) [lsort [dict keys $routed]]
+  }
   return [dict size $routed]
 }
 

@@ -257,7 +257,7 @@ flow-ir: $(FLOW_DIR)/3_irdrop.rpt
 flow-cts: $(FLOW_DIR)/4_cts.odb $(FLOW_DIR)/4_cts_clock_SS.rpt $(FLOW_DIR)/4_cts_820.summary
 flow-route: $(FLOW_DIR)/5_route.odb
 flow-final: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.gds $(FLOW_DIR)/6_final_clock_SS.rpt \
-  $(FLOW_DIR)/6_final_820.summary $(FLOW_DIR)/6_final_850.summary $(FLOW_DIR)/6_final.png
+  $(FLOW_DIR)/6_final_820.summary $(FLOW_DIR)/6_final_850.summary $(FLOW_DIR)/6_final.png wire-keep
 flow: flow-place flow-groute flow-ir floorplan-check
 	$(FLOW_PYTHON) scripts/floorplan_check.py $(FLOW_DIR)/3_place.odb
 
