@@ -50,14 +50,10 @@ views/base/manifest.csv FOLDER``. The SPEF files carry the date of their extract
 the manifest, change whenever the views are built again. The other views come out the same from the same
 database.
 
-The views now under ``views/base`` come from the routed database of run 013, which is not signed off (see
-Known misses). That database was built from the frozen RTL (commit 6cc7517) with the flow scripts of commit
-8e425e3. It predates the two RTL changes in the plan's section Changes after freeze, the grid via spacing of
-run 015, the buffer beside every port and the 25 um leaf clusters of the tree. Its outline, pins and supply
-pins are the same as those of the present floorplan, so the views serve floorplanning, pin planning and
-early timing. The same target writes the views of the signed-off databases later. The 850 MHz database does
-not exist yet. With ``VIEWS_TAG=eco850`` the target reads ``build/eco850/6_final.odb`` by default and times
-it at 1176.5 ps.
+The views under ``views/base`` come from the final database of run 021, the base revision at 820 MHz
+(run 019's placement, tree and detailed route, the closure ECO and two closure rounds), and those under
+``views/eco850`` from the 850 MHz ECO database built from it. Both have the same outline, pins, supply pins,
+clock tree and scan chains. See Known misses for what sign-off judged on each.
 
 Timing models and parasitics
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -71,8 +67,8 @@ driver into every arc, which gives a hold figure better than flat timing, and it
 input's capacitance, where your own wires stand. The models include the block's clock tree latency, and they
 cover ``func`` mode only.
 
-Without the port driver and load, the block times as follows in these sessions, beside the sign-off figures
-of the same database:
+Without the port driver and load, the base revision times as follows in these sessions (run 021, ``make
+views VIEWS_TAG=base``), beside the flow's routed report on sign-off's extraction of the same database:
 
 .. list-table::
    :header-rows: 1
@@ -80,27 +76,28 @@ of the same database:
    * - Corner, ``func``
      - Setup WNS, views (ps)
      - Hold WNS, views (ps)
-     - Setup WNS, sign-off (ps)
-     - Hold WNS, sign-off (ps)
+     - Setup WNS, routed report (ps)
+     - Hold WNS, routed report (ps)
    * - SS
-     - -11.5
-     - -58.4
-     - -20.3
-     - -26.5
+     - 38.3
+     - -21.5
+     - 5.1
+     - 3.1
    * - TT
-     - 230.6
-     - -45.9
-     - 209.7
-     - -29.3
+     - 203.9
+     - -9.3
+     - not reported
+     - not reported
    * - FF
-     - 325.4
-     - -47.1
-     - 311.2
-     - -35.1
+     - 288.0
+     - -7.2
+     - 273.2
+     - 3.3
 
 Without the driver the clock ports and the inputs see an ideal transition. The ``clk_core`` tree then
-delivers the edge about 56 ps earlier at SS, setup improves, and hold is 12 to 32 ps worse than at sign-off,
-on input port paths (``arr_wr_addr`` into ``u_xbar_rd``) and on scan links inside the block alike. The
+delivers the edge earlier at SS, setup improves, and hold is 10 to 25 ps worse than with the driver, on
+input port paths and on scan links inside the block alike (run 013 showed the same pattern on
+``arr_wr_addr`` into ``u_xbar_rd``). The
 models' arcs therefore stand for an ideal edge at the clock ports. Before you rely on the hold arcs, time
 the block flat with your clock driver and your earliest input arrivals.
 
@@ -350,22 +347,24 @@ block's M9 pins add must therefore fit in what the block leaves of the chip's bu
    :header-rows: 1
 
    * - Rail
+     - Sign-off, run 021
      - Sign-off, run 013
-     - Grid analysis, present grid
      - Left above the block within 3%
    * - VDD
+     - 2.95% (20.6 mV, at ring macro 4)
      - 2.56% (17.9 mV)
-     - 1.78%
-     - 0.44% (3.1 mV)
+     - 0.05% (0.4 mV)
    * - VSS
+     - 3.40% (23.8 mV, at ring macro 5)
      - 2.78% (19.5 mV)
-     - 2.07%
-     - 0.22% (1.5 mV)
+     - none: over the limit by 0.40%
 
-The sign-off figure is static, on the routed database of run 013 with its earlier grid vias. The grid
-analysis (``flow/irdrop.tcl``) ran on the placement of run 013 with the grid of run 015, with default
-activity. Both take 3 mW per ring buffer and 2 mW per cache, which are estimates, so every drop figure here
-is an estimate. The signed-off database will give the block's final share.
+The sign-off figures are static. Run 021's are on the base revision's final database with the present
+grid, whose M6 to M7 connections use a 78 nm cut pitch in eight rows to clear the V6 spacing rule, and run
+013's on its earlier, denser via arrays, which broke that rule. The grid analysis of the flow
+(``flow/irdrop.tcl``, run 015) read 1.78% and 2.07% with default activity. All take 3 mW per ring buffer
+and 2 mW per cache, which are estimates, so every drop figure here is an estimate. At run 021 the block
+leaves almost nothing of a 3% budget on VDD and breaks it on VSS, which is listed as a miss.
 
 Scan and test modes
 -------------------
@@ -456,48 +455,46 @@ the crossbars and is not lost. The interface specification defines no port or re
 block enters it whenever no tile is in flight.
 
 The specification limits the standard-cell power in idle to 15% of that of the sustained workload, at TT.
-The routed database of run 013 gives 24.76%, which is not met. The lane queue gating of the plan's section
-Changes after freeze addresses it and has not been routed yet.
+The base revision's final database of run 021 gives 22.59% (1.915 of 8.479 mW), which is not met. The
+clock tree ahead of the clock gates draws 1,326 uW of the idle figure, because each gate's enable comes from
+registers on the same late tree and the gates are therefore clocked late.
 
 Known misses
 ------------
 
-The block is not signed off. These misses stand on the routed database of run 013, each with its row in the
-project's pending list:
+The block is not signed off. Sign-off of the base revision's final database of run 021 gave SIGNOFF FAIL
+with 19 checks passing; setup and hold are met at SS, TT and FF in every mode (+5.2 ps and +2.9 ps). These
+misses stand, each with its row in the project's pending list:
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Figure on run 013
-     - Next step
-   * - Setup at SS, ``func``
-     - -20.3 ps on 3 endpoints (``u_xbar_rd.head_word`` to ``ring_rd_addr``)
-     - Read ordering checked one cycle ahead (RTL change after freeze), not routed yet
-   * - Hold at SS, TT, FF
-     - -26.5, -29.3, -35.1 ps on 26, 49 and 132 endpoints, the worst from input ports
-     - Scripted hold and setup ECO on the routed database
-   * - DRC
-     - 17,219 V6 spacing and 283 M6 width markers in the grid's via stacks
-     - Via pitch of run 015, not routed yet
-   * - Slew and port buffers
-     - 32 pins over the 320 ps slew limit at SS, 61 ports that meet logic with no buffer
-     - Buffer beside every port in the present flow, not routed yet
-   * - Clock slew
-     - 36 of 15,720 register clock pins over 60 ps at TT (worst 81.8 ps)
-     - 25 um leaf clusters in the present flow, not routed yet
+     - Figure on run 021
+     - Cause and next step
+   * - Routing rules, DRC, LVS
+     - 19,067 M2 minimum-area and 19,205 V1 enclosure markers; 15 M2 shapes of the database missing from the
+       GDS
+     - The closure ECO stage dropped the router's patches (extraction in the session that wrote its
+       database). Fixed in the flow; the rebuild from that stage is not finished
+   * - Static drop on VSS
+     - 3.40% against 3%, at ring macro 5
+     - Fewer M6 to M7 cuts since the grid's V6 spacing fix; needs a grid change and a rebuild
+   * - Register clock slew at TT
+     - 67 of 15,574 pins over 60 ps, worst 98.8 ps
+     - Leaf drive and the ECO's rerouted clock nets, not yet separated
    * - Idle power
-     - 24.76% against 15%
-     - Lane queue gating (RTL change after freeze)
+     - 22.59% against 15%
+     - Enables registered a cycle ahead, so that the gates can be clocked early
    * - Mutants
-     - 25 of 30 and 13 of 20 caught, against 26 and 14
-     - Better tests for the one reachable survivor
-   * - Record
-     - No sign-off record for the block
-     - First whole sign-off run with ``--record``
+     - 25 of 30 caught over all modules, against 26
+     - The five survivors cannot show at the ports
+   * - Ring macro model
+     - Cannot be built alone (upward name to the core reset)
+     - Arm its same-word check from its own pins
    * - 850 MHz revision
-     - Not built
-     - Timing ECO on the signed-off base database
+     - Not built: the ECO's first round crashed inside OpenROAD at its first threshold-voltage swap
+     - Find the crash; the base reads -20.4 ps at 850 MHz before the ECO
 
 These weaknesses of the views themselves are known and open:
 

@@ -51,3 +51,8 @@ run,commit,stage,slots,clock_mhz,wns_ps,tns_ps,hold_ps,overflow,drc,instances,ce
 020,1a06ca0,eco850_edit,6,850,0.0,0.0,7.3,,,,,191.376x159.570,round 2 before routing; touched_pct 2.3236 by sign-off's frozen figures; not routed
 019,a5cdeb7,route,6,820,26.5,0.0,-17.1,,0,479401,24968.6,191.376x159.570,detailed route clean in 4 h 18 min on 12 threads; cells include 383271 fill; 73 endpoints under 43 ps; flow report on sign-off's extraction
 019,a5cdeb7,route,6,850,-16.5,-460.1,-17.1,,0,479401,24968.6,191.376x159.570,same database at 1176.5 ps; 317 endpoints under 43 ps
+021,0ea0cda,closure_eco,6,820,13.3,0.0,3.2,,,,,191.376x159.570,5_3_eco stage after repair before routing its changes; 221 touched; windowed route clean in 25 min; lost the router's patches (extraction in the writing session)
+021,0ea0cda,closure_eco_routed,6,820,-59.9,-390.1,-4.2,,,479091,24968.6,191.376x159.570,final database of the stage alone; hold buffers on arr_wr_addr[42] and a rerouted fanout net cost 131 ps on the worst path
+021,dc8789c,closure_rounds,6,820,5.1,0.0,3.1,,,479079,24968.6,191.376x159.570,after 5_4_setup (44 Vt swaps of 46 touched) and 5_5_hold (2 buffers); flow report on sign-off's extraction; 69 endpoints under 43 ps
+021,dc8789c,signoff,6,820,5.162,0.0,2.914,,,,14247.8,191.376x159.570,SIGNOFF FAIL: routing; drc; lvs; ir VSS 3.40%; clock slew 67 pins; mutants; timing met at every corner and mode
+021,dc8789c,eco850_round1,6,850,-20.4,-157.3,3.3,,,,,191.376x159.570,base at 850 MHz; round 1 stopped with signal 11 in OpenROAD at the first Vt swap; not built
