@@ -329,8 +329,12 @@ Closure ECO
 
 Misses that remain after the detailed route are repaired on the routed database by ``flow/eco_repair.tcl``,
 never by a fresh route. Its stage, ``5_3_eco.odb``, stands between the detailed route and the final views.
-The stage extracts the routed wires with the platform's rules and sign-off's via resistances, which serve
-every corner, and times the flow constraints at SS, TT and FF in one session. It repairs slew, capacitance
+The routed wires are extracted with the platform's rules and sign-off's via resistances, which serve every
+corner, in a session of their own (``eco/extract.tcl``), because extraction drops the router's patches from
+the database it reads; in run 021 the stage extracted in its own session and wrote a database without 97%
+of them. The stage times the flow constraints at SS, TT and FF in one session on that extraction.
+``scripts/wire_keep.py`` then holds every net that no ECO step routed again to the detailed route's
+shapes, patches included. It repairs slew, capacitance
 and fanout with a 10% margin, then setup with ``SETUP_MARGIN_PS`` and hold with ``ECO_HOLD_MARGIN_PS``
 (3 ps), using only resizing, threshold-voltage swaps and buffers. The hold margin is small because the
 stage times sign-off's own extraction; run 013's repair at 10 ps added 1,660 buffers, most of them on
