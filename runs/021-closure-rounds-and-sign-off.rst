@@ -178,6 +178,15 @@ The 4,605 patches left are those of the nets that the windowed route wrote. A ma
 (164.20, 53.54) um is a VIA12 under a VIA23 with no M2 wire, whose M2 enclosure then leaves 0 nm on one side
 (V1.M2.EN.2), which the missing patch covered.
 
+To check the cause, run 019's routed database (``5_route.odb``, before any ECO) was streamed to a GDS the
+same way and judged with ``signoff run --only drc`` on a scratch copy of ``signoff/tsu.toml`` that names it,
+into a scratch folder::
+
+   PASS  drc          3 of 3 items passed, 1132 s
+   SIGNOFF PARTIAL tsu_route (not signed off): 1 passed; not run: ...
+
+So the plain detailed route is clean on the deck, and the markers came with the closure ECO stage.
+
 Fix (commit d2ef835): ``flow/eco.mk`` extracts ``5_route.odb`` with ``eco/extract.tcl`` into
 ``5_3_eco_before.spef``, and ``flow/eco_repair.tcl`` reads that file. Each ECO route now lists the nets it
 routed again, and ``scripts/wire_keep.py`` (``make wire-keep``, part of ``make flow-final``) checks that
