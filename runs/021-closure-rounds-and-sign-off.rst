@@ -200,8 +200,11 @@ it fails, as it must::
 019's nets carry patches). On ``_000004_`` the extraction had also reordered the paths, with the same
 shapes, which is why the check compares shapes and not the wire's encoding.
 
-The rebuild from ``5_3_eco`` with the fix (run 022) was started at 08:37 UTC and had not finished when
-this record was written. The 15 shapes of ``gds/wires`` have not been traced to this cause; two of them sit
+The rebuild from ``5_3_eco`` with the fix (run 022) was started at 08:37 UTC on commit d2ef835. Its stage
+made the same edits (221 instances touched, 798 nets in two windows); with the router's patches now kept,
+the large window left 7 violations after its passes (by pass 4107 605 377 29 12 12 9 9 8 7 7 7 7 7), and the
+route's second round, with the 2 held nets in the markers released, was running when this record was
+written. Run 022 is not finished, so no figure of it is used anywhere. The 15 shapes of ``gds/wires`` have not been traced to this cause; two of them sit
 at the end of nets that the windowed route wrote as one path of stacked vias ending on M2 at a pin.
 
 The 850 MHz revision
@@ -229,4 +232,5 @@ CI
 --
 
 ``.ci/run`` passed on a clean clone of commit dc8789c with an empty HOME, beside the closure rounds, in
-about 55 min (06:09 to 07:05 UTC).
+about 55 min (06:09 to 07:05 UTC), and again on a clean clone of commit e383951 beside run 022, in about
+55 min (08:42 to 09:38 UTC).

@@ -20,8 +20,8 @@ tests that cover them). `doc/integration.rst` is the guide for chip integration.
 Nothing is signed off, and release 1.0 is not made. The figures below come from the commits and runs named
 in their rows; the sign-off figures of the base revision come from run 021 (`signoff run
 signoff/tsu.toml --record` on commit dc8789c, recorded in `runs/signoff.csv`). `make ci` passed on a clean
-clone of commit dc8789c with an empty HOME in about 55 minutes; later commits change the closure ECO stage,
-its checks, documents, views and run records, and no target that `make ci` runs.
+clone of commit e383951 with an empty HOME in about 55 minutes; later commits change only documents and run
+records.
 
 Base revision, 820 MHz (run 021). Run 019's routed database went through the closure ECO stage and two
 closure rounds (a setup round that swaps threshold-voltage flavours first, which keeps every wire, and a
@@ -35,7 +35,8 @@ Not met, each in `signoff/pending` with its figure:
   database, which dropped 171,437 of the router's 176,042 patches; sign-off then read 19,067 M2
   minimum-area and 19,205 V1 enclosure markers, and 15 M2 shapes missing from the GDS. The stage now
   extracts in a session of its own and `make wire-keep` checks every unrouted net's shapes against the
-  detailed route (commit d2ef835); the rebuild from the stage (run 022) had not finished at this commit.
+  detailed route (commit d2ef835); the rebuild from the stage (run 022) had not finished at this commit, and
+  run 019's plain detailed route passes the deck's DRC.
 - Static drop on VSS: 3.40% against 3%, at ring macro 5, on the grid whose M6 to M7 cuts were thinned to
   clear V6 spacing.
 - Clock slew at TT: 67 of 15,574 register clock pins over 60 ps (worst 98.8 ps).
