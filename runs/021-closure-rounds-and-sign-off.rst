@@ -233,4 +233,4 @@ CI
 
 ``.ci/run`` passed on a clean clone of commit dc8789c with an empty HOME, beside the closure rounds, in
 about 55 min (06:09 to 07:05 UTC), and again on a clean clone of commit e383951 beside run 022, in about
-55 min (08:42 to 09:38 UTC).
+50 min (08:42 to 09:32 UTC).

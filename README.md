@@ -20,7 +20,7 @@ tests that cover them). `doc/integration.rst` is the guide for chip integration.
 Nothing is signed off, and release 1.0 is not made. The figures below come from the commits and runs named
 in their rows; the sign-off figures of the base revision come from run 021 (`signoff run
 signoff/tsu.toml --record` on commit dc8789c, recorded in `runs/signoff.csv`). `make ci` passed on a clean
-clone of commit e383951 with an empty HOME in about 55 minutes; later commits change only documents and run
+clone of commit e383951 with an empty HOME in about 50 minutes; later commits change only documents and run
 records.
 
 Base revision, 820 MHz (run 021). Run 019's routed database went through the closure ECO stage and two
