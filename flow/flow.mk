@@ -138,11 +138,11 @@ $(FLOW_DIR)/3_groute.rpt: $(FLOW_DIR)/3_groute.stamp
 
 # Static drop of the grid with the macro powers, fed from the bumps
 $(FLOW_DIR)/3_irdrop.stamp: $(FLOW_DIR)/3_place.odb FORCE
-	@$(FLOW_STAMP) $@ $< flow/common.tcl flow/irdrop.tcl -- $(BUMP_PITCH_UM) $(BUMP_PAD_UM) $(RING_MACRO_MW) $(CACHE_MACRO_MW)
+	@$(FLOW_STAMP) $@ $< flow/common.tcl flow/irdrop.tcl -- $(BUMP_PITCH_UM) $(BUMP_PAD_UM) $(BUMP_POINT_STEP_UM) $(RING_MACRO_MW) $(CACHE_MACRO_MW)
 
 $(FLOW_DIR)/3_irdrop.rpt: $(FLOW_DIR)/3_irdrop.stamp
 	@echo "flow: static IR drop"
-	$(call flow_run,FLOW_CORNER=TT FLOW_BUMP_PITCH=$(BUMP_PITCH_UM) FLOW_BUMP_PAD=$(BUMP_PAD_UM) FLOW_RING_MW=$(RING_MACRO_MW) FLOW_CACHE_MW=$(CACHE_MACRO_MW) \
+	$(call flow_run,FLOW_CORNER=TT FLOW_BUMP_PITCH=$(BUMP_PITCH_UM) FLOW_BUMP_PAD=$(BUMP_PAD_UM) FLOW_BUMP_POINT_STEP=$(BUMP_POINT_STEP_UM) FLOW_RING_MW=$(RING_MACRO_MW) FLOW_CACHE_MW=$(CACHE_MACRO_MW) \
 	  $(FLOW_OPENROAD) flow/irdrop.tcl,$(FLOW_LOG)/3_8_irdrop.log,^irdrop:|PSM-)
 
 # Clock tree, then setup repair at the slow corner and hold repair at both

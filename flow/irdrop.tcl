@@ -24,9 +24,11 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Feed each net only at its bumps, VSS half a pitch off VDD, each bump over all of its M9 straps under the pad
+# Feed each net only at its bumps, VSS half a pitch off VDD, each bump over all of its M9 straps under the pad.
+# The flow's own analysis takes each pad and strap overlap as one pin; sign-off takes points along it.
 set pitch [expr {int($::env(FLOW_BUMP_PITCH) * 1000)}]
 set half_pad [expr {int($::env(FLOW_BUMP_PAD) * 500)}]
+set step [expr {int($::env(FLOW_BUMP_POINT_STEP) * 1000)}]
 set die [$block getDieArea]
 set m9 [$tech findLayer M9]
 set sources [open $out/3_bump_sources.txt w]
@@ -61,8 +63,14 @@ foreach net_name {VDD VSS} offset [list [expr {$pitch / 2}] $pitch] {
           set pin [odb::dbBPin_create $bterm]
           odb::dbBox_create $pin $m9 $left $bottom $right $top
           $pin setPlacementStatus FIRM
-          puts $sources [format "%s M9 %.3f %.3f" $net_name [expr {($left + $right) / 2000.0}] [expr {($bottom + $top) / 2000.0}]]
-          incr points
+          # The pad touches the strap along all of its length, so sign-off gets a point every
+          # FLOW_BUMP_POINT_STEP um along the strap under the pad, each at the centre of its step
+          set steps [expr {max(1, int(round(($top - $bottom) / double($step))))}]
+          for {set i 0} {$i < $steps} {incr i} {
+            set y_point [expr {$bottom + ($top - $bottom) * ($i + 0.5) / $steps}]
+            puts $sources [format "%s M9 %.3f %.3f" $net_name [expr {($left + $right) / 2000.0}] [expr {$y_point / 1000.0}]]
+            incr points
+          }
           set hit 1
         }
       }

@@ -74,5 +74,7 @@ FILL_CELLS ?= $(foreach flavour,L SL R,FILLER_ASAP7_75t_$(flavour) FILLERxp5_ASA
 # Static IR drop
 BUMP_PITCH_UM ?= 40
 BUMP_PAD_UM ?= 16
+# Spacing of sign-off's feed points along each M9 strap under a pad
+BUMP_POINT_STEP_UM ?= 2
 RING_MACRO_MW ?= 3.0
 CACHE_MACRO_MW ?= 2.0
