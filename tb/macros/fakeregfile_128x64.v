@@ -33,24 +33,38 @@ module fakeregfile_128x64 (
     end
   end
 
-  // Arm the collision check at the first edge after the design's first core reset. Before that,
-  // the registered enables and addresses hold the start state and may collide. The macro has no
-  // reset pin, so the model watches the reset pin of the tsu instance above it by an upward name.
-  reg reset_seen = 1'b0;
+  // Arm the same-word check once either enable has been low at eight edges in a row. The macro has
+  // no reset pin, and until the design's core reset has acted the enables and addresses hold their
+  // start state, which may collide. The macro clock is not gated, and a core reset lasts at least
+  // eight of its periods and clears both enables, so every core reset arms the check.
+  reg [2:0] read_idle_edges = 3'd0;
+  reg [2:0] write_idle_edges = 3'd0;
   reg armed = 1'b0;
 
-  always @(negedge tsu.core_rst_n) begin
-    reset_seen <= 1'b1;
-  end
-
-  // The design must never read and write one word at one edge, from the end of its first core reset
-  // on. This check assumes that both clock pins share one clock.
+  // Check every edge once armed. This assumes that both clock pins share one clock.
   always @(posedge rclk) begin
-    if (reset_seen && tsu.core_rst_n) begin
-      armed = 1'b1;
-    end
     if (armed && ren_in && wen_in && raddr_in == waddr_in) begin
       $error("fakeregfile_128x64 %m: read and write of word %0d at one edge", raddr_in);
+    end
+  end
+
+  // Count the idle edges of each enable
+  always @(posedge rclk) begin
+    if (!ren_in) begin
+      read_idle_edges <= read_idle_edges + 3'd1;
+      if (read_idle_edges == 3'd7) begin
+        armed <= 1'b1;
+      end
+    end else begin
+      read_idle_edges <= 3'd0;
+    end
+    if (!wen_in) begin
+      write_idle_edges <= write_idle_edges + 3'd1;
+      if (write_idle_edges == 3'd7) begin
+        armed <= 1'b1;
+      end
+    end else begin
+      write_idle_edges <= 3'd0;
     end
   end
 
