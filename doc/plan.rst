@@ -354,15 +354,26 @@ of run 013's database, 40 hold buffers (167 nets in five windows) routed clean i
 The stage times the nets that its repair adds or changes without their wires until it has routed them. On
 run 021 it read +13.3 ps of setup at SS after its repair, and -59.9 ps once routed: two hold buffers on the
 input ``arr_wr_addr[42]``, one of them placed 28 um from its driver, and the rerouted fanout net behind them
-added 131 ps to the worst path. Two closure rounds therefore follow the stage, with the round scripts of
-the 850 MHz ECO (``eco/round1.tcl`` and ``eco/round2.tcl``, rules in ``flow/eco_round.mk``), each on a fresh
-extraction of the routed result before it. ``5_4_setup`` repairs setup at 820 MHz with a 5 ps margin
-(``CLOSE_SETUP_MARGIN_PS``), first by threshold-voltage swaps alone and then by resizing and buffers;
-``5_5_hold`` repairs hold with ``ECO_HOLD_MARGIN_PS``. The threshold-voltage flavours of an ASAP7 cell
-have the same outline, pins and obstructions on every routing and cut layer and differ only in their
-implant layers (all 424 pairs compared), so a swap keeps its wires and the round routes again only the nets
-of added, moved and resized cells. The margin is small for the same reason: the timed extraction is
-sign-off's, and only the rerouted nets can differ from it.
+added 131 ps to the worst path. Three closure rounds therefore follow the stage, each on a fresh
+extraction of the routed result before it, with the round rules of the 850 MHz ECO (``flow/eco_round.mk``).
+
+- ``5_4_clock`` (``eco/clock.tcl``) reads each register clock pin's slew at TT. Where a tree net's wire
+  alone takes the edge over 55 ps at its far registers (run 021: 67 pins over the 60 ps limit behind eight
+  BUFx12 nets whose own edges were 11 to 22 ps), each group of such registers within 25 um, the tree's
+  leaf cluster size, gets a ``BUFx8_ASAP7_75t_L`` at its centre on the same net.
+- ``5_5_setup`` (``eco/swap.tcl``) repairs setup at 820 MHz with a 5 ps margin (``CLOSE_SETUP_MARGIN_PS``).
+  It takes the endpoints under the margin worst first and moves the slowest cells of each path to a faster
+  flavour, and it sizes a cell up one drive only where no cell of the path has a faster flavour left.
+- ``5_6_hold`` (``eco/round2.tcl``) repairs hold with ``ECO_HOLD_MARGIN_PS``.
+
+The threshold-voltage flavours of an ASAP7 cell have the same outline, pins and obstructions on every
+routing and cut layer and differ only in their implant layers (all 424 pairs compared), so a swap keeps its
+wires and a round routes again only the nets of added, moved and resized cells. The setup margin is small
+for the same reason: the timed extraction is sign-off's, and only the rerouted nets can differ from it.
+The swaps are made in the script with odb's ``swapMaster`` and not by ``repair_timing``, whose
+threshold-voltage move stopped with signal 11 in ``grt::GlobalRouter::addDirtyNet`` on run 021's final
+database. A cell keeps its flavour where its hold slack is under 10 ps, and the SLVT share is held under
+31%, one point inside the specification's 32%.
 
 RTL freeze
 ----------

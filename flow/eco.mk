@@ -48,12 +48,13 @@ $(FLOW_DIR)/5_3_eco.odb: $(FLOW_DIR)/5_3_eco.stamp $(FLOW_DIR)/5_3_eco_before.sp
 
 flow-eco: $(FLOW_DIR)/5_3_eco.odb
 
-# Two closure rounds on the routed result of the stage above, each timed on a fresh extraction of it. The
+# Three closure rounds on the routed result of the stage above, each timed on a fresh extraction of it. The
 # stage times the nets that its repair adds or changes without their wires until it has routed them, and on
 # run 021 those wires cost 73 ps on the worst setup path (+13.3 ps in the stage, -59.9 ps routed, at SS,
-# 820 MHz). Round 5_4_setup repairs setup on the routed wires, by threshold-voltage swaps first, which keep
-# every wire, then by resizing and buffers; round 5_5_hold repairs hold after it. Both route only the nets
-# that they change, in windows.
+# 820 MHz). Round 5_4_clock gives the registers whose clock edge is over the slew limit at TT a buffer near
+# them, round 5_5_setup repairs setup on the routed wires by threshold-voltage swaps, which keep every wire,
+# and by sizes, and round 5_6_hold repairs hold after both. Each routes only the nets that it changes, in
+# windows.
 CLOSE_DIR := $(FLOW_DIR)
 CLOSE_LOG := $(FLOW_LOG)
 CLOSE_TAG := eco
@@ -68,11 +69,22 @@ CLOSE_HOLD_MARGIN_PS := $(ECO_HOLD_MARGIN_PS)
 CLOSE_HOLD_BUFFER := $(ECO_HOLD_BUFFER)
 CLOSE_HOLD_PASSES := $(ECO_HOLD_ROUNDS)
 CLOSE_HOLD_SETUP_FLOOR_PS := $(ECO_HOLD_SETUP_FLOOR_PS)
-$(eval $(call eco_round,5_4_setup,$(FLOW_DIR)/5_3_eco.odb,CLOSE,round1))
-$(eval $(call eco_round,5_5_hold,$(FLOW_DIR)/5_4_setup.odb,CLOSE,round2))
-CLOSE_LAST := $(FLOW_DIR)/5_5_hold.odb
+# Clock round: the specification's 60 ps limit at TT less 5 ps for the rerouted tree nets, groups no wider
+# than the tree's leaf clusters, and the tree's leaf buffer
+CLOCK_ECO_SLEW_PS ?= 55
+CLOCK_ECO_SPAN_UM ?= 25
+CLOCK_ECO_BUFFER ?= BUFx8_ASAP7_75t_L
+CLOSE_ENV := ECO_CLOCK_CORNER=TT ECO_CLOCK_SLEW_PS=$(CLOCK_ECO_SLEW_PS) ECO_CLOCK_SPAN_UM=$(CLOCK_ECO_SPAN_UM) \
+  ECO_CLOCK_BUFFER=$(CLOCK_ECO_BUFFER) ECO_SWAP_HOLD_FLOOR=$(SWAP_HOLD_FLOOR_PS) ECO_SLVT_LIMIT_PCT=$(SWAP_SLVT_LIMIT_PCT) \
+  ECO_SWAP_STEP=$(SWAP_STEP) ECO_SWAP_PASSES=$(SWAP_PASSES)
+
+$(eval $(call eco_round,5_4_clock,$(FLOW_DIR)/5_3_eco.odb,CLOSE,clock))
+$(eval $(call eco_round,5_5_setup,$(FLOW_DIR)/5_4_clock.odb,CLOSE,swap))
+$(eval $(call eco_round,5_6_hold,$(FLOW_DIR)/5_5_setup.odb,CLOSE,round2))
+CLOSE_LAST := $(FLOW_DIR)/5_6_hold.odb
 
 # Every net that no ECO step routed again keeps the detailed route's wire, patches included
-WIRE_KEEP_LISTS := $(FLOW_DIR)/5_3_eco_routed.txt $(FLOW_DIR)/5_4_setup_routed.txt $(FLOW_DIR)/5_5_hold_routed.txt
+WIRE_KEEP_LISTS := $(FLOW_DIR)/5_3_eco_routed.txt $(FLOW_DIR)/5_4_clock_routed.txt $(FLOW_DIR)/5_5_setup_routed.txt \
+  $(FLOW_DIR)/5_6_hold_routed.txt
 wire-keep: $(FLOW_DIR)/6_final.odb
 	$(FLOW_PYTHON) scripts/wire_keep.py $(FLOW_DIR)/5_route.odb $(FLOW_DIR)/6_final.odb $(WIRE_KEEP_LISTS)

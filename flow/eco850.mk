@@ -25,6 +25,9 @@ ECO850_HOLD_PASSES ?= 3
 ECO850_HOLD_SETUP_FLOOR_PS ?= 40
 ECO850_PERIOD_PS := $(ECO_PERIOD_PS)
 ECO850_TAG := eco850
+# Settings of round 1's swaps
+ECO850_ENV ?= ECO_SWAP_HOLD_FLOOR=$(SWAP_HOLD_FLOOR_PS) ECO_SLVT_LIMIT_PCT=$(SWAP_SLVT_LIMIT_PCT) ECO_SWAP_STEP=$(SWAP_STEP) \
+  ECO_SWAP_PASSES=$(SWAP_PASSES)
 
 .PHONY: eco850 eco850-table eco850-signoff eco850-own-checks eco850-frozen eco850-frozen-fault
 
@@ -44,8 +47,8 @@ $(ECO850_DIR)/base.summary: $(ECO850_DIR)/base.odb flow/report.tcl flow/routed_t
 	$(call flow_run,FLOW_OUT=$(ECO850_DIR) FLOW_REPORT_DB=$< FLOW_REPORT_TAG=base FLOW_REPORT_STAGE=routed TSU_CORE_PERIOD_PS=$(ECO_PERIOD_PS) \
 	  $(FLOW_OPENROAD) flow/report.tcl,$(ECO850_LOG)/base_report.log,^report:)
 
-# Round 1 repairs setup at 850 MHz, round 2 hold at every corner
-$(eval $(call eco_round,round1,$(ECO850_DIR)/base.odb,ECO850,round1))
+# Round 1 repairs setup at 850 MHz by threshold-voltage swaps and sizes, round 2 hold at every corner
+$(eval $(call eco_round,round1,$(ECO850_DIR)/base.odb,ECO850,swap))
 $(eval $(call eco_round,round2,$(ECO850_DIR)/round1.odb,ECO850,round2))
 ECO850_LAST := $(ECO850_DIR)/round2.odb
 ECO850_SUMMARIES := $(ECO850_DIR)/base.summary $(ECO850_DIR)/round1.summary $(ECO850_DIR)/round2.summary

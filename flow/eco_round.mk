@@ -4,7 +4,7 @@
 # unrouted and listed in NAME_nets.txt), the routing of those nets (NAME.odb), and its timing on a fresh
 # extraction (NAME.summary). Arguments: the round's name, its start, the prefix of the variables that hold
 # its folder and settings (PREFIX_DIR, PREFIX_PERIOD_PS, PREFIX_SETUP_MARGIN_PS and the rest), and the
-# script in eco/ that makes its edits.
+# script in eco/ that makes its edits. PREFIX_ENV holds the settings that only some round scripts read.
 define eco_round
 $$($(3)_DIR)/$(1)_start.spef: $(2) eco/extract.tcl | $$($(3)_LOG)
 	$$(call flow_run,FLOW_OUT=$$($(3)_DIR) ECO_TAG=$$($(3)_TAG) ECO_IN=$(2) ECO_SPEF=$$@ \
@@ -14,7 +14,7 @@ $$($(3)_DIR)/$(1).stamp: $(2) FORCE | $$($(3)_LOG)
 	@$$(FLOW_STAMP) $$@ $(2) flow/common.tcl eco/eco.tcl eco/$(4).tcl sdc/tsu_common.sdc sdc/tsu_flow.sdc -- \
 	  "$$(FLOW_DONT_USE)" $$($(3)_PERIOD_PS) "$$($(3)_CORNERS)" $$($(3)_SLEW_MARGIN_PCT) $$($(3)_CAP_MARGIN_PCT) \
 	  $$($(3)_SETUP_MARGIN_PS) $$($(3)_HOLD_MARGIN_PS) $$(REPAIR_PASSES) $$($(3)_HOLD_BUFFER) $$($(3)_HOLD_PASSES) \
-	  $$($(3)_HOLD_SETUP_FLOOR_PS) $$(ROUTE_TOP_LAYER) "$$(FILL_CELLS)" $$(DETAIL_PAD_SITES)
+	  $$($(3)_HOLD_SETUP_FLOOR_PS) $$(ROUTE_TOP_LAYER) "$$(FILL_CELLS)" $$(DETAIL_PAD_SITES) "$$($(3)_ENV)"
 
 $$($(3)_DIR)/$(1)_edit.odb: $$($(3)_DIR)/$(1).stamp $$($(3)_DIR)/$(1)_start.spef
 	@echo "$$($(3)_TAG): $(1) on $(2)"
@@ -23,7 +23,7 @@ $$($(3)_DIR)/$(1)_edit.odb: $$($(3)_DIR)/$(1).stamp $$($(3)_DIR)/$(1)_start.spef
 	  ECO_NETS=$$($(3)_DIR)/$(1)_nets.txt ECO_SLEW_MARGIN=$$($(3)_SLEW_MARGIN_PCT) ECO_CAP_MARGIN=$$($(3)_CAP_MARGIN_PCT) \
 	  ECO_SETUP_MARGIN=$$($(3)_SETUP_MARGIN_PS) ECO_HOLD_MARGIN=$$($(3)_HOLD_MARGIN_PS) ECO_REPAIR_PASSES=$$(REPAIR_PASSES) \
 	  ECO_HOLD_BUFFER=$$($(3)_HOLD_BUFFER) ECO_HOLD_ROUNDS=$$($(3)_HOLD_PASSES) ECO_HOLD_SETUP_FLOOR=$$($(3)_HOLD_SETUP_FLOOR_PS) \
-	  FLOW_ROUTE_TOP=$$(ROUTE_TOP_LAYER) FLOW_FILL_CELLS="$$(FILL_CELLS)" \
+	  FLOW_ROUTE_TOP=$$(ROUTE_TOP_LAYER) FLOW_FILL_CELLS="$$(FILL_CELLS)" $$($(3)_ENV) \
 	  $$(FLOW_OPENROAD) eco/$(4).tcl,$$($(3)_LOG)/$(1).log,^$$($(3)_TAG):|RSZ-00(3[4-9]|4[0-9]|6[0-9])|DPL-)
 	$$(call flow_no_sta_warnings,$$($(3)_LOG)/$(1).log)
 

@@ -69,6 +69,14 @@ ROUTE_TOP_LAYER ?= M7
 ROUTE_ADJUSTMENTS ?= M2:0.5 M3:0.4 M4:0.25 M5:0.25 M6:0.25 M7:0.25
 ROUTE_HOLD_REPAIR ?= 0
 DROUTE_ITERATIONS ?= 64
+
+# ECO setup rounds by threshold-voltage swaps and sizes. A cell keeps its flavour where its hold slack is under
+# the floor, the SLVT share stays under the limit (the specification allows 32%), and each step moves the two
+# slowest cells of a path.
+SWAP_HOLD_FLOOR_PS ?= 10
+SWAP_SLVT_LIMIT_PCT ?= 31
+SWAP_STEP ?= 2
+SWAP_PASSES ?= 4
 FILL_CELLS ?= $(foreach flavour,L SL R,FILLER_ASAP7_75t_$(flavour) FILLERxp5_ASAP7_75t_$(flavour))
 
 # Static IR drop
