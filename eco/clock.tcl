@@ -22,7 +22,7 @@ set block [ord::get_db_block]
 # Worst edge at a pin in the sign-off corner, read from the timer's own slew report
 proc pin_slew {pin} {
   set corner $::env(ECO_CLOCK_CORNER)
-  tee -quiet -variable text {report_slews -scenes $corner -digits 2 $pin}
+  tee -quiet -variable text [list report_slews -scenes $corner -digits 2 $pin]
   if {![regexp {\^ [-0-9.]+:([-0-9.]+) v [-0-9.]+:([-0-9.]+)} $text -> rise fall]} {
     error "clock: cannot read the slew of [get_full_name $pin]: $text"
   }
