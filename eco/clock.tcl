@@ -86,11 +86,15 @@ dict for {net_name pins} $late {
     }
     set center [list [ord::dbu_to_microns [expr {$sum_x / [llength $group]}]] [ord::dbu_to_microns [expr {$sum_y / [llength $group]}]]]
     incr added
-    set name ${::eco_tag}_${round}_clkbuf_$added
-    insert_buffer -buffer_cell $buffer -load_pins [lmap entry $group { lindex $entry 0 }] -location $center \
-      -buffer_name $name -net_name ${::eco_tag}_${round}_clknet_$added
-    [$block findNet ${::eco_tag}_${round}_clknet_$added] setSigType CLOCK
-    puts [format "$::eco_tag: %s: %s at (%.1f, %.1f) um drives %d registers of %s" $round $name {*}$center [llength $group] $net_name]
+    set loads [lmap entry $group { lindex $entry 0 }]
+    insert_buffer -buffer_cell $buffer -load_pins $loads -location $center \
+      -buffer_name ${::eco_tag}_${round}_clkbuf_$added -net_name ${::eco_tag}_${round}_clknet_$added
+
+    # Mark the new net as a clock net, found from a moved register since insert_buffer may add a suffix
+    set new_net [[sta::sta_to_db_pin [lindex $loads 0]] getNet]
+    $new_net setSigType CLOCK
+    puts [format "$::eco_tag: %s: %s at (%.1f, %.1f) um drives %d registers of %s" $round [$new_net getName] {*}$center \
+      [llength $group] $net_name]
   }
 }
 puts "$::eco_tag: $round: $added clock buffers added"
