@@ -47,11 +47,14 @@ $(ECO850_DIR)/base.summary: $(ECO850_DIR)/base.odb flow/report.tcl flow/routed_t
 	$(call flow_run,FLOW_OUT=$(ECO850_DIR) FLOW_REPORT_DB=$< FLOW_REPORT_TAG=base FLOW_REPORT_STAGE=routed TSU_CORE_PERIOD_PS=$(ECO_PERIOD_PS) \
 	  $(FLOW_OPENROAD) flow/report.tcl,$(ECO850_LOG)/base_report.log,^report:)
 
-# Round 1 repairs setup at 850 MHz by threshold-voltage swaps and sizes, round 2 hold at every corner
+# Round 1 repairs setup at 850 MHz by threshold-voltage swaps and sizes, and round 2 hold at every corner.
+# Round 1 keeps the flavour of every cell with less than 10 ps of hold slack, so round 2 runs only where
+# round 1's routed result misses hold (ECO850_ROUNDS="round1 round2").
+ECO850_ROUNDS ?= round1
 $(eval $(call eco_round,round1,$(ECO850_DIR)/base.odb,ECO850,swap))
 $(eval $(call eco_round,round2,$(ECO850_DIR)/round1.odb,ECO850,round2))
-ECO850_LAST := $(ECO850_DIR)/round2.odb
-ECO850_SUMMARIES := $(ECO850_DIR)/base.summary $(ECO850_DIR)/round1.summary $(ECO850_DIR)/round2.summary
+ECO850_LAST := $(ECO850_DIR)/$(lastword $(ECO850_ROUNDS)).odb
+ECO850_SUMMARIES := $(ECO850_DIR)/base.summary $(foreach round,$(ECO850_ROUNDS),$(ECO850_DIR)/$(round).summary)
 
 # Final database, DEF, netlist and constraints of the last round
 $(ECO850_DB): $(ECO850_LAST) eco/final.tcl
@@ -71,7 +74,7 @@ $(ECO850_DIR)/6_final.gds: $(ECO850_DB)
 
 # Round table: timing after each round's routing and the instances that it touched
 $(ECO850_DIR)/rounds.csv: $(ECO850_SUMMARIES) eco/rounds_table.py
-	python3 eco/rounds_table.py --dir $(ECO850_DIR) --rounds round1 round2 --out $@
+	python3 eco/rounds_table.py --dir $(ECO850_DIR) --rounds $(ECO850_ROUNDS) --out $@
 
 eco850: $(ECO850_DB) $(ECO850_DIR)/6_final.gds $(ECO850_DIR)/rounds.csv
 eco850-table: $(ECO850_DIR)/rounds.csv
