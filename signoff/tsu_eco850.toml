@@ -96,7 +96,8 @@ output_pct = [0, 40]
 
 # Power of the sustained workload between its first command and its last done status
 [power]
-workload = "test=workload"
+# The bench's clock period comes from its first +period_ns, so the workload runs at the revision's 1.1765 ns
+workload = "test=workload +period_ns=1.1765"
 from_ns = "busy_start_ns"
 to_ns = "busy_end_ns"
 
