@@ -63,7 +63,9 @@ the test or run that covers it. Bench runs are named by their ``+test=`` argumen
      - medium
      - The base flow repairs setup toward the 850 MHz period within the SLVT cap, and the number of
        endpoints under 43 ps of slack is recorded before the ECO.
-     - Base sign-off record and the ECO round records
+     - Run 022 (routed base: 65 endpoints under 43 ps at 820 MHz, 24 of them failing at 850 MHz, all in
+       the read crossbar) and run 023 (one ECO round met 850 MHz with 58 instances touched, 0.06% against
+       the 4% limit, SLVT 1.07%). The margin is enough.
    * - R9
      - Column halos leave the ring buffer before the tile ends.
      - high

@@ -50,9 +50,9 @@ views/base/manifest.csv FOLDER``. The SPEF files carry the date of their extract
 the manifest, change whenever the views are built again. The other views come out the same from the same
 database.
 
-The views under ``views/base`` come from the final database of run 021, the base revision at 820 MHz
-(run 019's placement, tree and detailed route, the closure ECO and two closure rounds), and those under
-``views/eco850`` from the 850 MHz ECO database built from it. Both have the same outline, pins, supply pins,
+The views under ``views/base`` come from the final database of run 022, the base revision at 820 MHz
+(run 019's placement, tree and detailed route, the closure ECO stage and three closure rounds), and those
+under ``views/eco850`` from the 850 MHz ECO database that run 023 built from it. Both have the same outline, pins, supply pins,
 clock tree and scan chains. See Known misses for what sign-off judged on each.
 
 Timing models and parasitics
@@ -67,32 +67,47 @@ driver into every arc, which gives a hold figure better than flat timing, and it
 input's capacitance, where your own wires stand. The models include the block's clock tree latency, and they
 cover ``func`` mode only.
 
-Without the port driver and load, the base revision times as follows in these sessions (run 021, ``make
-views VIEWS_TAG=base``), beside the flow's routed report on sign-off's extraction of the same database:
+Without the port driver and load, the two revisions time as follows in these sessions (runs 022 and 023,
+``make views``), beside the flow's routed report on sign-off's extraction of the same databases:
 
 .. list-table::
    :header-rows: 1
 
-   * - Corner, ``func``
+   * - Revision, corner, ``func``
      - Setup WNS, views (ps)
      - Hold WNS, views (ps)
      - Setup WNS, routed report (ps)
      - Hold WNS, routed report (ps)
-   * - SS
-     - 38.3
-     - -21.5
-     - 5.1
+   * - Base, SS
+     - 43.9
+     - -20.2
+     - 6.6
+     - 3.4
+   * - Base, TT
+     - 206.0
+     - -8.5
+     - not reported
+     - not reported
+   * - Base, FF
+     - 280.6
+     - -5.8
+     - 269.6
      - 3.1
-   * - TT
-     - 203.9
-     - -9.3
+   * - ECO, SS
+     - 5.8
+     - -20.1
+     - 5.7
+     - 3.4
+   * - ECO, TT
+     - 195.6
+     - -8.9
      - not reported
      - not reported
-   * - FF
-     - 288.0
-     - -7.2
-     - 273.2
-     - 3.3
+   * - ECO, FF
+     - 260.8
+     - -7.5
+     - 248.1
+     - 3.1
 
 Without the driver the clock ports and the inputs see an ideal transition. The ``clk_core`` tree then
 delivers the edge earlier at SS, setup improves, and hold is 10 to 25 ps worse than with the driver, on
@@ -132,9 +147,9 @@ into the block, because either removes that bound.
 
 Both clocks enter on the south edge and each drives a tree inside the block. The port budgets count from the
 registers' mean clock arrival, which comes the latency below after the edge at the block's clock port, so
-your registers on the block's ports should be clocked that much later than that port. On the routed database
-of run 013, timed in ``func`` mode with an ideal edge at the clock ports as the views are, the latencies
-are:
+your registers on the block's ports should be clocked that much later than that port. On the final databases
+of runs 022 and 023 (the two revisions share their tree), timed in ``func`` mode with an ideal edge at the
+clock ports as the views are, the latencies are:
 
 .. list-table::
    :header-rows: 1
@@ -144,17 +159,18 @@ are:
      - TT (ps)
      - FF (ps)
    * - ``clk_core``
-     - 609.2
-     - 452.6
-     - 362.7
+     - 800.1
+     - 588.2
+     - 464.3
    * - ``pclk``
-     - 121.0
-     - 91.1
-     - 74.3
+     - 122.5
+     - 91.2
+     - 73.5
 
-Sign-off drives the clock ports through the specification's ``BUFx4_ASAP7_75t_R``, and its mean arrivals are
-665.3 and 170.5 ps at SS, so your own clock driver adds to the figures above. Sign-off puts the registers on
-port paths within 45.7 ps of their clock's mean at every corner.
+Sign-off drives the clock ports through the specification's ``BUFx4_ASAP7_75t_R``, and its mean arrivals on
+run 022 are 859.7 and 168.0 ps at SS, so your own clock driver adds to the figures above. Sign-off puts the
+registers on port paths within 56.6 ps of their clock's mean at TT and 49.0 ps at FF. At SS two registers
+of ``clk_core`` lie 66.0 ps after it, over the 61.0 ps that the specification allows (see Known misses).
 
 Resets
 ------
@@ -347,24 +363,19 @@ block's M9 pins add must therefore fit in what the block leaves of the chip's bu
    :header-rows: 1
 
    * - Rail
-     - Sign-off, run 021
-     - Sign-off, run 013
+     - Sign-off, run 022
      - Left above the block within 3%
    * - VDD
-     - 2.95% (20.6 mV, at ring macro 4)
-     - 2.56% (17.9 mV)
-     - 0.05% (0.4 mV)
+     - 1.51% (10.6 mV, at ring macro 4)
+     - 1.49% (10.4 mV)
    * - VSS
-     - 3.40% (23.8 mV, at ring macro 5)
-     - 2.78% (19.5 mV)
-     - none: over the limit by 0.40%
+     - 2.20% (15.4 mV, at ring macro 5)
+     - 0.80% (5.6 mV)
 
-The sign-off figures are static. Run 021's are on the base revision's final database with the present
-grid, whose M6 to M7 connections use a 78 nm cut pitch in eight rows to clear the V6 spacing rule, and run
-013's on its earlier, denser via arrays, which broke that rule. The grid analysis of the flow
-(``flow/irdrop.tcl``, run 015) read 1.78% and 2.07% with default activity. All take 3 mW per ring buffer
-and 2 mW per cache, which are estimates, so every drop figure here is an estimate. At run 021 the block
-leaves almost nothing of a 3% budget on VDD and breaks it on VSS, which is listed as a miss.
+The sign-off figures are static, on the base revision's final database, with each bump fed at eight points
+2 um apart along each M9 strap under its pad. The grid analysis of the flow (``flow/irdrop.tcl``, run 015)
+read 1.78% and 2.07% with default activity. All take 3 mW per ring buffer and 2 mW per cache, which are
+estimates, so every drop figure here is an estimate. The ECO revision changes no supply wire and 58 cells.
 
 Scan and test modes
 -------------------
@@ -455,46 +466,41 @@ the crossbars and is not lost. The interface specification defines no port or re
 block enters it whenever no tile is in flight.
 
 The specification limits the standard-cell power in idle to 15% of that of the sustained workload, at TT.
-The base revision's final database of run 021 gives 22.59% (1.915 of 8.479 mW), which is not met. The
-clock tree ahead of the clock gates draws 1,326 uW of the idle figure, because each gate's enable comes from
-registers on the same late tree and the gates are therefore clocked late.
+The base revision's final database of run 022 gives 22.83% (1.942 of 8.505 mW) and the ECO revision's of
+run 023 gives 22.75% (2.005 of 8.816 mW), which is not met. The clock tree ahead of the clock gates draws
+about 1.4 mW of the idle figure, because each gate's enable comes from registers on the same late tree and
+the gates are therefore clocked late.
 
 Known misses
 ------------
 
-The block is not signed off. Sign-off of the base revision's final database of run 021 gave SIGNOFF FAIL
-with 19 checks passing; setup and hold are met at SS, TT and FF in every mode (+5.2 ps and +2.9 ps). These
-misses stand, each with its row in the project's pending list:
+The block is not signed off. Sign-off of the base revision's final database of run 022 gave SIGNOFF FAIL
+with 25 checks passing; setup and hold are met at SS, TT and FF in every mode (+5.6 ps and +2.6 ps), and so
+are LVS, the static drop and clock slew. The whole sign-off run of the ECO revision (run 023) did not finish.
+These misses stand, each with its row in the project's pending list:
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Figure on run 021
+     - Figure on run 022
      - Cause and next step
-   * - Routing rules, DRC, LVS
-     - 19,067 M2 minimum-area and 19,205 V1 enclosure markers; 15 M2 shapes of the database missing from the
-       GDS
-     - The closure ECO stage dropped the router's patches (extraction in the session that wrote its
-       database). Fixed in the flow; the rebuild from that stage is not finished
-   * - Static drop on VSS
-     - 3.40% against 3%, at ring macro 5
-     - Fewer M6 to M7 cuts since the grid's V6 spacing fix; needs a grid change and a rebuild
-   * - Register clock slew at TT
-     - 67 of 15,574 pins over 60 ps, worst 98.8 ps
-     - Leaf drive and the ECO's rerouted clock nets, not yet separated
+   * - Routing rules and DRC
+     - 91 M3 and 33 M2 corner-to-corner spacing markers in the deck, 459 in the router's checker
+     - Wires of the ECO's windowed routes against the wires that they held; route those nets again with
+       their neighbours as normal nets
+   * - Port skew, ``clk_core``, SS
+     - 65.956 ps against 60.975 ps, 2 of 2,639 port registers
+     - The clock slew round's new buffers add their delay; hang them one tree level higher
    * - Idle power
-     - 22.59% against 15%
+     - 22.83% against 15% (ECO revision 22.75%)
      - Enables registered a cycle ahead, so that the gates can be clocked early
    * - Mutants
      - 25 of 30 caught over all modules, against 26
-     - The five survivors cannot show at the ports
-   * - Ring macro model
-     - Cannot be built alone (upward name to the core reset)
-     - Arm its same-word check from its own pins
-   * - 850 MHz revision
-     - Not built: the ECO's first round crashed inside OpenROAD at its first threshold-voltage swap
-     - Find the crash; the base reads -20.4 ps at 850 MHz before the ECO
+     - No legal input shows any of the five survivors at the ports
+   * - ECO revision's sign-off
+     - Whole run not finished (killed for memory); timing and frozen groups run alone
+     - Run ``signoff/tsu_eco850.toml --record`` again with the machine to itself
 
 These weaknesses of the views themselves are known and open:
 

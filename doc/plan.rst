@@ -322,7 +322,11 @@ Power
 Standard cells use the M1 and M2 rails. Sparse M5 straps cross the macros' M4 supply pins, and the main
 mesh is M8 horizontal and M9 vertical. Signal routing stops at M7. The rails are fed on M9 from the bump
 array above the block, on a 40 um grid with VSS offset by half a pitch, each bump as a group of points
-over its 16 um pad. The static drop limit is 3% per rail, with 3 mW per ring buffer and 2 mW per cache.
+over its 16 um pad. A pad touches each M9 strap under it along 16 um, so sign-off's feed file
+(``signoff/tsu_bumps.toml``, written by ``make bumps``) gives eight points 2 um apart along each such strap,
+which puts every M8 crossing under the pad within 1 um of a point. With one point at the centre of each
+strap, run 021's base read 3.40% on VSS; with the eight, the same database read 2.20% (VDD 2.95% and 1.51%).
+The static drop limit is 3% per rail, with 3 mW per ring buffer and 2 mW per cache.
 
 Closure ECO
 -----------

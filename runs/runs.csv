@@ -56,3 +56,7 @@ run,commit,stage,slots,clock_mhz,wns_ps,tns_ps,hold_ps,overflow,drc,instances,ce
 021,dc8789c,closure_rounds,6,820,5.1,0.0,3.1,,,479079,24968.6,191.376x159.570,after 5_4_setup (44 Vt swaps of 46 touched) and 5_5_hold (2 buffers); flow report on sign-off's extraction; 69 endpoints under 43 ps
 021,dc8789c,signoff,6,820,5.162,0.0,2.914,,,,14247.8,191.376x159.570,SIGNOFF FAIL: routing; drc; lvs; ir VSS 3.40%; clock slew 67 pins; mutants; timing met at every corner and mode
 021,dc8789c,eco850_round1,6,850,-20.4,-157.3,3.3,,,,,191.376x159.570,base at 850 MHz; round 1 stopped with signal 11 in OpenROAD at the first Vt swap; not built
+022,08021ea,closure_rounds,6,820,6.6,0.0,3.1,,,479011,24968.6,191.376x159.570,closure stage with patches kept; 5_4_clock (12 clock buffers); 5_5_setup (35 Vt swaps and 1 size); 5_6_hold (13 buffers); flow report on sign-off's extraction; 65 endpoints under 43 ps
+022,9ffc8c5,signoff,6,820,5.582,0.0,2.627,,124,,14250,191.376x159.570,SIGNOFF FAIL 25 passed: routing and drc corner spacing from the ECO windowed routes; port skew 2 registers; mutants open; LVS ir clock slew macros pass
+023,f0645e5,eco850_round1,6,850,5.7,0.0,3.1,,,479010,24968.6,191.376x159.570,base -19.2 ps (24 endpoints); 56 Vt swaps and 2 sizes; 58 instances touched (0.06%); routed report on sign-off's extraction
+023,9b91713,signoff,6,850,,,,,,,,191.376x159.570,whole --record run killed by the out-of-memory killer after 9 checks passed; timing and frozen groups run alone

@@ -7,16 +7,16 @@ tsu,bench_idle_start_ns,6578
 tsu,bench_ring_grant_permille,1000
 tsu,bench_stream_issue_permille,1000
 tsu,bench_tile_gap_cycles,149
-tsu,cell_area_um2,14247.8
+tsu,cell_area_um2,14250.4
 tsu,core_area_um2,30537.9
 tsu,die_area_um2,32072.6
 tsu,excepted_endpoints,11132
 tsu,exceptions,13
-tsu,hold_slack_ns,0.002914
+tsu,hold_slack_ns,0.002627
 tsu,max_delays_ns,1.15
 tsu,period_ns,1.2195
-tsu,power_mw,71.1196
-tsu,setup_slack_ns,0.005162
+tsu,power_mw,71.1465
+tsu,setup_slack_ns,0.005582
 tsu,synth_cells,82346
 tsu,timed_endpoints,98268
-tsu,wire_length_um,855558
+tsu,wire_length_um,855678
