@@ -60,6 +60,7 @@ puts [format "$::eco_tag: %s: %d register clock pins over %.1f ps at %s on %d ne
 
 # Group each net's late registers, farthest from its buffer first, and give each group a buffer at its centre
 set added 0
+set removed 0
 dict for {net_name pins} $late {
   set driver [lindex [get_pins -of_objects [get_nets $net_name] -filter "direction == output"] 0]
   lassign [pin_location $driver] driver_x driver_y
@@ -122,7 +123,25 @@ dict for {net_name pins} $late {
     puts [format "$::eco_tag: %s: %s at (%.1f, %.1f) um drives %d registers of %s from %s" $round [$new_net getName] {*}$center \
       [llength $group] $net_name $source]
   }
+
+  # A tree buffer whose registers have all moved to new buffers one level up drives nothing: remove it and
+  # its net
+  if {$parent ne ""} {
+    set output ""
+    foreach term [$driver_inst getITerms] {
+      if {[$term isOutputSignal]} {
+        set output [$term getNet]
+      }
+    }
+    if {[llength [$output getITerms]] + [llength [$output getBTerms]] == 1} {
+      puts "$::eco_tag: $round: [$driver_inst getName] drives nothing once its registers have moved, and is removed with [$output getName]"
+      odb::dbInst_destroy $driver_inst
+      odb::dbNet_destroy $output
+      incr removed
+    }
+  }
 }
+puts "$::eco_tag: $round: $removed tree buffers removed"
 puts "$::eco_tag: $round: $added clock buffers added"
 step_done "clock buffers"
 
