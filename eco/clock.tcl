@@ -3,12 +3,8 @@
 # A few tree nets reach registers far from their buffer, and their wires alone take the edge at the far
 # registers past the limit (run 021: 67 pins over 60 ps at TT behind 8 BUFx12 nets whose buffers drive
 # 11 to 22 ps edges). Each group of such registers within ECO_CLOCK_SPAN_UM of each other gets a buffer of
-# its own at its centre. Where the net's driver is a tree buffer, the new buffer hangs from that buffer's input
-# net, one level up, so that it takes the place of the tree buffer's delay instead of adding its own: run 022
-# hung it from the same net, and the register u_xbar_rd.head_valid[0], alone behind such a buffer, arrived
-# 66.0 ps after the registers' mean clock arrival at SS, against the 61.0 ps (5% of the period) that port budgets
-# allow. The registers keep their place, and the setup and hold rounds that follow absorb the shift in their
-# clock arrival.
+# its own at its centre, on the same tree net. The registers keep their place, and the setup and hold rounds
+# that follow absorb the shift in their clock arrival.
 
 source [file join [file dirname [info script]] eco.tcl]
 set figures [dict create]
@@ -60,17 +56,9 @@ puts [format "$::eco_tag: %s: %d register clock pins over %.1f ps at %s on %d ne
 
 # Group each net's late registers, farthest from its buffer first, and give each group a buffer at its centre
 set added 0
-set removed 0
 dict for {net_name pins} $late {
   set driver [lindex [get_pins -of_objects [get_nets $net_name] -filter "direction == output"] 0]
   lassign [pin_location $driver] driver_x driver_y
-
-  # The tree net one level up: the input net of the driver, where the driver is a buffer
-  set driver_inst [sta::sta_to_db_inst [$driver instance]]
-  set parent ""
-  if {[string match BUF* [[$driver_inst getMaster] getName]]} {
-    set parent [[$driver_inst findITerm A] getNet]
-  }
   set left {}
   foreach pin $pins {
     lassign [pin_location $pin] x y
@@ -105,43 +93,10 @@ dict for {net_name pins} $late {
     # Mark the new net as a clock net, found from a moved register since insert_buffer may add a suffix
     set new_net [[sta::sta_to_db_pin [lindex $loads 0]] getNet]
     $new_net setSigType CLOCK
-
-    # Move the new buffer's input to the net one level up
-    set source $net_name
-    if {$parent ne ""} {
-      set new_buffer ""
-      foreach term [$new_net getITerms] {
-        if {[$term isOutputSignal]} {
-          set new_buffer [$term getInst]
-        }
-      }
-      set input [$new_buffer findITerm A]
-      $input disconnect
-      $input connect $parent
-      set source [$parent getName]
-    }
-    puts [format "$::eco_tag: %s: %s at (%.1f, %.1f) um drives %d registers of %s from %s" $round [$new_net getName] {*}$center \
-      [llength $group] $net_name $source]
-  }
-
-  # A tree buffer whose registers have all moved to new buffers one level up drives nothing: remove it and
-  # its net
-  if {$parent ne ""} {
-    set output ""
-    foreach term [$driver_inst getITerms] {
-      if {[$term isOutputSignal]} {
-        set output [$term getNet]
-      }
-    }
-    if {[llength [$output getITerms]] + [llength [$output getBTerms]] == 1} {
-      puts "$::eco_tag: $round: [$driver_inst getName] drives nothing once its registers have moved, and is removed with [$output getName]"
-      odb::dbInst_destroy $driver_inst
-      odb::dbNet_destroy $output
-      incr removed
-    }
+    puts [format "$::eco_tag: %s: %s at (%.1f, %.1f) um drives %d registers of %s" $round [$new_net getName] {*}$center \
+      [llength $group] $net_name]
   }
 }
-puts "$::eco_tag: $round: $removed tree buffers removed"
 puts "$::eco_tag: $round: $added clock buffers added"
 step_done "clock buffers"
 
