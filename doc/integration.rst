@@ -170,7 +170,8 @@ clock ports as the views are, the latencies are:
 Sign-off drives the clock ports through the specification's ``BUFx4_ASAP7_75t_R``, and its mean arrivals on
 run 022 are 859.7 and 168.0 ps at SS, so your own clock driver adds to the figures above. Sign-off puts the
 registers on port paths within 56.6 ps of their clock's mean at TT and 49.0 ps at FF. At SS two registers
-of ``clk_core`` lie 66.0 ps after it, over the 61.0 ps that the specification allows (see Known misses).
+of ``clk_core`` lie 66.0 ps after it, over the 61.0 ps that the specification allows, and at 850 MHz 14 lie
+over its 58.8 ps (see Known misses).
 
 Resets
 ------
@@ -475,32 +476,38 @@ Known misses
 ------------
 
 The block is not signed off. Sign-off of the base revision's final database of run 022 gave SIGNOFF FAIL
-with 25 checks passing; setup and hold are met at SS, TT and FF in every mode (+5.6 ps and +2.6 ps), and so
-are LVS, the static drop and clock slew. The whole sign-off run of the ECO revision (run 023) did not finish.
-These misses stand, each with its row in the project's pending list:
+with 25 checks passing (its run predates the pending rows for three of its misses); setup and hold are met at
+SS, TT and FF in every mode (+5.6 ps and +2.6 ps), and so are LVS, the static drop and clock slew. The whole
+sign-off run of the ECO revision (run 023, on commit 151d6cf) gave SIGNOFF OPEN with 26 checks passing, setup
+and hold met at 1176.5 ps, and the same four checks open. These misses stand, each with its row in the
+project's pending list:
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Figure on run 022
+     - Figure on run 022 (base) and run 023 (850 MHz)
      - Cause and next step
    * - Routing rules and DRC
-     - 91 M3 and 33 M2 corner-to-corner spacing markers in the deck, 459 in the router's checker
-     - Wires of the ECO's windowed routes against the wires that they held; route those nets again with
-       their neighbours as normal nets
+     - Base: 91 M3 and 33 M2 corner-to-corner markers in the deck, 459 in the router's checker; 850 MHz:
+       92 and 33, 461
+     - The ECO's windowed routes hold every other net as special wiring, and the router does not apply
+       its corner rule against special wiring (run 024). Check each window with its neighbours as normal
+       wires and block the marked corners in the next round
    * - Port skew, ``clk_core``, SS
-     - 65.956 ps against 60.975 ps, 2 of 2,639 port registers
-     - The clock slew round's new buffers add their delay; hang them one tree level higher
+     - Base: 65.956 ps against 60.975 ps, 2 of 2,639 port registers; 850 MHz: 65.96 ps against 58.825 ps,
+       14 registers
+     - Port registers at the south edge at the end of long tree branches (run 024); swap the tree buffers
+       on their clock paths to a faster flavour, judged against the 850 MHz limit
    * - Idle power
      - 22.83% against 15% (ECO revision 22.75%)
      - Enables registered a cycle ahead, so that the gates can be clocked early
    * - Mutants
      - 25 of 30 caught over all modules, against 26
      - No legal input shows any of the five survivors at the ports
-   * - ECO revision's sign-off
-     - Whole run not finished (killed for memory); timing and frozen groups run alone
-     - Run ``signoff/tsu_eco850.toml --record`` again with the machine to itself
+
+At the top, treat the port registers' clock as up to 66 ps after the mean arrival at SS, and do not rely on
+the port budgets' 5% window until the port skew row is closed.
 
 These weaknesses of the views themselves are known and open:
 
