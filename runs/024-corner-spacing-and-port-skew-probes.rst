@@ -110,7 +110,24 @@ by 29.8 ps). The trial moves the worst port register by 1.7 ps, so it was stoppe
 about 25 delay and balance buffers (some 650 ps) that match the register tree to the deepest gated branch,
 the cause already listed for idle power.
 
-What would fix it: speed the south-edge branches, by threshold-voltage swaps of the tree buffers on the
-late port registers' clock paths (they keep every wire) or by hanging those leaf buffers two levels up, in a
-round of its own after the clock round, judged against 58.8 ps; or rebuild the tree with the port registers
-in clusters near the mean. Not done in this session.
+Trial: faster flavours on the late branches
+-------------------------------------------
+
+A second session on run 022's final database (the same set-up, with the mean taken over the 2,709
+``clk_core`` port registers, 924.9 ps) swapped to SLVT every buffer within three stages of a port register
+more than 45 ps after that mean. The swaps keep every wire, so the SS extraction stayed valid::
+
+   clk_core port registers 2709, mean 924.9, earliest _144246_/CLK 782.8 (-142.2), latest u_xbar_rd.head_valid[0]_reg/CLK 979.4 (+54.5)
+   swapped 9 clock buffers to SLVT
+   clk_core port registers 2709, mean 924.8, earliest _144246_/CLK 782.8 (-142.0), latest u_xbar_wr.entry_data[780]_reg/CLK 967.9 (+43.1)
+
+The latest port register moved from 54.5 to 43.1 ps after the mean, and the session's worst setup and hold
+slack did not move. ``_144246_`` is a clock gate, which this session counted by mistake and the sign-off check does not count
+among the registers.
+This was a session on a copy in memory only; it wrote no database, and hold at FF and the ports' own budgets
+after such swaps were not timed.
+
+What would fix it: such swaps as a closure round of their own after the clock round and ahead of the setup
+and hold rounds, judged against the 850 MHz limit of 58.8 ps and timed at every corner; or a tree rebuilt
+with the port registers in clusters near the mean. It needs the rounds after the clock round run again
+(about 1 h 40 min) and both revisions signed again, which did not fit this session.
