@@ -8,47 +8,34 @@
 # Run 024 read build/flow/6_final.odb of run 022 around the marker between _002436_ and net21868 at
 # (139.374, 27.441) um: "normal" reports one Corner Spacing marker, "special net21868" reports none.
 
+import os
 import sys
 
 import odb
 from openroad import Design, Tech
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "scripts"))
+from wire_keep import shapes  # noqa: E402
 
 database, mode, names, box, report = sys.argv[1:6]
 tech = Tech()
 design = Design(tech)
 design.readDb(database)
 block = design.getBlock()
+kit = block.getDataBase().getTech()
 
 
 def items(wire):
+    # The wire's shapes as the wire-keep check reads them, patches included, with layers and vias looked up
     found = []
-    paths = odb.dbWirePathItr()
-    path = odb.dbWirePath()
-    shape_item = odb.dbWirePathShape()
-    paths.begin(wire)
-    while paths.getNextPath(path):
-        while paths.getNextShape(shape_item):
-            shape = shape_item.shape
-            if shape.isVia():
-                x, y = shape.getViaXY()
-                found.append(("via", shape.getTechVia() or shape.getVia(), x, y))
-            else:
-                found.append((shape.getTechLayer(), shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax()))
-    decoder = odb.dbWireDecoder()
-    decoder.begin(wire)
-    point = None
-    while True:
-        opcode = decoder.next()
-        if opcode == odb.dbWireDecoder.END_DECODE:
-            return found
-        if opcode == odb.dbWireDecoder.POINT:
-            point = decoder.getPoint()
-        elif opcode == odb.dbWireDecoder.POINT_EXT:
-            point = decoder.getPoint_ext()[:2]
-        elif opcode == odb.dbWireDecoder.RECT:
-            first = decoder.getJunctionId()
-            x1, y1, x2, y2 = (wire.getData(first + step) for step in range(4))
-            found.append((decoder.getLayer(), point[0] + x1, point[1] + y1, point[0] + x2, point[1] + y2))
+    for shape in shapes(wire)[0]:
+        if shape[0] == "via":
+            via = kit.findVia(shape[1]) or block.findVia(shape[1])
+            found.append(("via", via, shape[2], shape[3]))
+        else:
+            layer = kit.findLayer(shape[-5])
+            found.append((layer, *shape[-4:]))
+    return found
 
 
 if mode == "special":
@@ -56,16 +43,16 @@ if mode == "special":
         net = block.findNet(name)
         if net is None or net.getWire() is None:
             sys.exit(f"probe: net {name} has no wire")
-        shapes = items(net.getWire())
+        held = items(net.getWire())
         swire = odb.dbSWire.create(net, "ROUTED")
-        for item in shapes:
+        for item in held:
             if item[0] == "via":
                 odb.dbSBox.create(swire, item[1], item[2], item[3], "NONE")
             else:
                 odb.dbSBox.create(swire, *item, "NONE")
         odb.dbWire.destroy(net.getWire())
         net.setSpecial()
-        print(f"probe: {name} held as special wiring with {len(shapes)} shapes", flush=True)
+        print(f"probe: {name} held as special wiring with {len(held)} shapes", flush=True)
 elif mode != "normal":
     sys.exit(f"probe: unknown mode {mode}")
 

@@ -105,4 +105,5 @@ def main():
     print("wire_keep: PASS every unlisted net keeps its routed wire")
 
 
-main()
+if __name__ == "__main__":
+    main()
