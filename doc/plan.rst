@@ -355,6 +355,13 @@ a held net's shapes. The route's time follows the window's area, about 50 s per 
 three threads, so a repair spread over the whole die still costs as much as a full route's pass. On a copy
 of run 013's database, 40 hold buffers (167 nets in five windows) routed clean in 38 min on three threads.
 
+The router's checker keeps every spacing rule against the held wires but one: it does not apply the corner
+rule (``LEF58_CORNERSPACING``, 20 nm on M2 and M3) against special wiring (run 024). The windows therefore
+leave corner-to-corner markers where a routed wire's end meets a held wire's end on the next track: 448 of
+the 459 router markers in run 022's final database, which stand as a listed miss. The remedy, not yet built, is to check each
+window after its route with the held wires near it restored as normal wires, and to block each marker's
+held corner in the window's next round.
+
 The stage times the nets that its repair adds or changes without their wires until it has routed them. On
 run 021 it read +13.3 ps of setup at SS after its repair, and -59.9 ps once routed: two hold buffers on the
 input ``arr_wr_addr[42]``, one of them placed 28 um from its driver, and the rerouted fanout net behind them

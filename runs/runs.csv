@@ -60,3 +60,7 @@ run,commit,stage,slots,clock_mhz,wns_ps,tns_ps,hold_ps,overflow,drc,instances,ce
 022,9ffc8c5,signoff,6,820,5.582,0.0,2.627,,124,,14250,191.376x159.570,SIGNOFF FAIL 25 passed: routing and drc corner spacing from the ECO windowed routes; port skew 2 registers; mutants open; LVS ir clock slew macros pass
 023,f0645e5,eco850_round1,6,850,5.7,0.0,3.1,,,479010,24968.6,191.376x159.570,base -19.2 ps (24 endpoints); 56 Vt swaps and 2 sizes; 58 instances touched (0.06%); routed report on sign-off's extraction
 023,9b91713,signoff,6,850,,,,,,,,191.376x159.570,whole --record run killed by the out-of-memory killer after 9 checks passed; timing and frozen groups run alone
+023,151d6cf,signoff,6,850,4.8,0.0,2.702,,125,,,191.376x159.570,SIGNOFF OPEN 26 passed; open: mutants routing drc (corner spacing) clocks (port skew 65.96 ps against 58.825 ps on 14 registers); LVS ir power frozen goals pass
+024,405f436,probes,6,820,,,,,,,,191.376x159.570,router's checker ignores corner spacing against special wiring (two markers); plain detailed_route reroutes every net; clock round one level up moved worst port register 1.7 ps and was reverted; SLVT swaps on 9 tree buffers moved it 11 ps in a session without database
+025,405f436,release,6,820,5.582,0.0,2.627,,124,,,191.376x159.570,signoff --release on run 022's base: SIGNOFF FAIL 26 passed; failed mutants routing drc clocks (all listed misses); record 23 of 23 within 2%
+025,405f436,release,6,850,4.8,0.0,2.702,,125,,,191.376x159.570,signoff --release on run 023's ECO: SIGNOFF FAIL 27 passed; failed mutants routing drc clocks (all listed misses); record 24 of 24 within 2%; first start killed for memory beside the base's

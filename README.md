@@ -17,27 +17,34 @@ tests that cover them). `doc/integration.rst` is the guide for chip integration.
 
 ## Status
 
-Nothing is signed off, and release 1.0 is not made. The figures below come from the runs named in their
-rows. The base revision's come from run 022, whose whole sign-off run (`signoff run signoff/tsu.toml
---record`, recorded in `runs/signoff.csv`) ran on commit 9ffc8c5. The 850 MHz revision's come from run 023
-on commits f0645e5 (the ECO) and 9b91713 (sign-off), and it has no whole sign-off run. `make ci` passed on
-a clean clone of commit 68895dc with an empty HOME. Later commits change the ECO scripts, the 850 MHz power
-workload, the views, the pending list, documents and records, and CI has not been run on them here.
+Nothing is signed off. Release 1.0 is stated in `doc/release-1.0.rst`, and it is not signed off: both
+revisions fail the release bars of `signoff run --release` (base: SIGNOFF FAIL, 26 checks passed; 850 MHz:
+SIGNOFF FAIL, 27 checks passed; both failed on mutants, routing, drc and clocks, each a listed miss). The
+figures below come from the runs named in their rows. The base revision's come from run 022, whose whole
+sign-off run (`signoff run signoff/tsu.toml --record`) ran on commit 9ffc8c5; the 850 MHz revision's from
+run 023, whose whole run (`signoff/tsu_eco850.toml --record`, SIGNOFF OPEN) ran on commit 151d6cf. Both
+release runs (run 025) ran on commit 405f436. These three commits build the same databases, views and
+checks: between them, 151d6cf widened the pending rows to both configurations, and commits 225c942 and
+e223daf held run 024's trial of the clock round, which 405f436 reverted. Later commits change documents,
+records, the probe of run 024 and the wire-keep check's entry point. Both whole runs are in
+`runs/signoff.csv`. `make ci` passed on clean clones of commits e223daf (44 min) and af4c280 (45 min) with
+an empty HOME; the commits after af4c280 change documents and records only.
 
-Base revision, 820 MHz (run 022). Run 019's routed database went through the closure ECO stage, which now
+Base revision, 820 MHz (run 022). Run 019's routed database went through the closure ECO stage, which
 keeps the router's patches, and three closure rounds: a clock slew round that gives far registers a buffer
 of their own, a setup round of threshold-voltage swaps (which keep every wire) and sizes, and a hold
-round. Sign-off gave SIGNOFF FAIL with 25 checks passing (failed: routing, drc, clocks; open: mutants). Met:
-setup and hold at SS, TT and FF in every mode (+5.6 ps, +2.6 ps), LVS, the static drop (VSS 2.20%, VDD
-1.51%), clock slew at TT (54.2 ps worst), the macro models, equivalence, gate
-simulation, crossings, structure, constraints, power and the goals; the scan shift, four-state, SLVT,
-floorplan and pin checks. Not met, each in `signoff/pending` with its figure and cause:
+round. Sign-off gave SIGNOFF FAIL with 25 checks passing (failed: routing, drc, clocks, whose pending rows
+were added after the run; open: mutants). Met: setup and hold at SS, TT and FF in every mode (+5.6 ps, +2.6
+ps), LVS, the static drop (VSS 2.20%, VDD 1.51%), clock slew at TT (54.2 ps worst), the macro models,
+equivalence, gate simulation, crossings, structure, constraints, power and the goals; the scan shift,
+four-state, SLVT, floorplan and pin checks. Not met, each in `signoff/pending` with its figure and cause:
 
 - DRC and routing rules: 91 M3 and 33 M2 corner-to-corner spacing markers in the deck (338 M3, 119 M2, 1
-  M4 and 1 M5 in the router's checker), 109 of the deck's on wires that the closure stage's windowed route
-  laid, which holds every other net as special wiring. Run 019's plain detailed route had none.
-- Port skew: 2 of 2,639 port registers over 60.975 ps (65.956 ps, `u_xbar_rd.head_valid[0]`), from the
-  clock slew round's new buffer ahead of it.
+  M4 and 1 M5 in the router's checker). 448 of the router's 459 lie between a net that an ECO window routed
+  and one that it held as special wiring, and run 024 showed that the router's checker does not apply its
+  corner rule against special wiring, so the windows cannot see them.
+- Port skew: 2 of 2,639 port registers over 60.975 ps (65.956 ps, `u_xbar_rd.head_valid[0]`). The late
+  port registers sit at the south edge at the end of long tree branches (run 024).
 - Mutants: 25 of 30 over all modules against 26 (control logic 14 of 20, met). No legal input shows any of
   the five survivors at the ports.
 - Idle power: 22.83% of the workload's standard-cell power against 15%, after four attempts, with its cause
@@ -46,20 +53,27 @@ floorplan and pin checks. Not met, each in `signoff/pending` with its figure and
 850 MHz revision (run 023). One ECO round of 56 threshold-voltage swaps and 2 sizes took the base from
 -19.2 ps (24 endpoints, all in the read crossbar) to +5.7 ps at SS, touching 58 instances (0.06% against
 the 4% limit); the swaps are made by the round's own script, because `repair_timing`'s swap crashed
-OpenROAD on run 021's base. Hold stayed met, so the hold round was not needed. The whole sign-off run of this revision
-(`signoff/tsu_eco850.toml --record`) did not finish: it was killed by the machine's out-of-memory killer
-after 9 checks had passed, while four sign-off runs shared the machine. A run of its timing and frozen
-groups alone followed, and its slack (63 of 63 items), corners, parasitics, electrical and frozen
-checks passed before this commit. The frozen check passes (logic, tree, pins, pin order, outline), and
-the project's comparison holds macros and scan order to the base. The idle ratio is 22.75%.
+OpenROAD on run 021's base. Hold stayed met, so the hold round was not needed. Its whole sign-off run gave
+SIGNOFF OPEN with 26 checks passing: setup and hold are met at 1176.5 ps in every mode and corner (+4.8 ps,
++2.7 ps), and frozen (logic, tree, pins, pin order, outline), LVS, power, the drop and the goals pass. Open,
+all inherited from the base: corner spacing (125 deck markers, 461 router markers), port skew (65.96 ps
+against 58.825 ps, 14 registers, since the frozen tree must meet the tighter 850 MHz limit) and mutants.
+The project's comparison holds macros and scan order to the base. The idle ratio is 22.75%.
+
+Run 024 probed the two layout misses and tried two fixes for port skew. Hanging the clock round's buffers
+one level up moved the worst port register by 1.7 ps and was reverted; SLVT swaps of nine tree buffers on
+the late registers' paths brought the latest port register 11.4 ps nearer the mean in a session that wrote no
+database. Neither fix is in the
+databases.
 
 Detailed routing is the long stage (4 h 18 min on 12 threads in run 019), against a target of 4 h for the
-whole `make signoff`, which is not met; run 019's record places the cost in the hold and port buffers of
-the late gated tree and in the grid's M3 via pads.
+whole `make signoff`, which is not met, and a clean `make signoff` has not been run end to end; run 019's
+record places the cost in the hold and port buffers of the late gated tree and in the grid's M3 via pads.
 
 | Target | Specification | Base revision, 820 MHz | ECO revision, 850 MHz | Run |
 | --- | --- | --- | --- | --- |
-| Verdict of `signoff run` | SIGNOFF PASS | SIGNOFF FAIL, 25 checks passed | whole run not finished (killed for memory) | runs 022, 023 |
+| Verdict of `signoff run` | SIGNOFF PASS | SIGNOFF FAIL, 25 checks passed (before the pending rows) | SIGNOFF OPEN, 26 checks passed | runs 022, 023 |
+| Verdict of `signoff run --release` | SIGNOFF PASS | SIGNOFF FAIL, 26 checks passed; failed: mutants, routing, drc, clocks | SIGNOFF FAIL, 27 checks passed; failed: mutants, routing, drc, clocks | run 025 |
 | Core outline | 1.2 : 1, fixed at RTL freeze | 191.376 x 159.570 um | same (frozen) | runs 010, 017 |
 | Utilization at the floorplan | 53% at freeze | 52.98% at freeze, 53.98% after the RTL changes | same | runs 010, 017 |
 | Cells after placement | about 51,000 (estimate) | 81,069 | same | runs 017, 019 |
@@ -67,14 +81,15 @@ the late gated tree and in the grid's M3 via pads.
 | Clock skew after the tree, gated group, SS | reported | 65.7 ps (run 013: 100.5 ps) | same (frozen) | run 017 |
 | Global route overflow | 0 | 0 | - | runs 017, 019 |
 | Detailed route violations | 0 | 0 | 0 (round 1's window) | runs 019, 022, 023 |
-| Sign-off setup WNS, every corner and mode | 0 | +5.582 ps | met (slack 63 of 63 items, partial run); flow report +5.7 ps | runs 022, 023 |
-| Sign-off hold WNS, every corner and mode | 0 | +2.627 ps | met (partial run); flow report +3.1 ps | runs 022, 023 |
+| Sign-off setup WNS, every corner and mode | 0 | +5.582 ps | +4.8 ps | runs 022, 023 |
+| Sign-off hold WNS, every corner and mode | 0 | +2.627 ps | +2.702 ps | runs 022, 023 |
 | Flow's routed report, SS setup and worst hold | within 5 ps of sign-off | +6.6 ps, +3.1 ps | +5.7 ps, +3.1 ps | runs 022, 023 |
 | Endpoints under 43 ps at 820 MHz (ECO workload) | recorded | 65 of 33,867 (24 fail at 850 MHz) | - | run 022 |
-| DRC and routing rules | 0 | 124 corner-spacing markers (deck), 459 (router) | not judged | runs 022, 023 |
-| LVS, GDS against the database | 0 missing | passes | not judged | runs 022, 023 |
-| Static IR drop per rail | 3% | VDD 1.51%, VSS 2.20% | not judged | runs 022, 023 |
-| Register clock slew at TT | at most 60 ps | 54.2 ps, 0 pins over (port skew 65.956 ps against 60.975) | not judged | runs 022, 023 |
+| DRC and routing rules | 0 | 124 corner-spacing markers (deck), 459 (router) | 125 (deck), 461 (router) | runs 022, 023 |
+| LVS, GDS against the database | 0 missing | passes | passes | runs 022, 023 |
+| Static IR drop per rail | 3% | VDD 1.51%, VSS 2.20% | VDD 1.54%, VSS 2.25% | runs 022, 023 |
+| Register clock slew at TT | at most 60 ps | 54.2 ps, 0 pins over | 54.2 ps (frozen tree) | runs 022, 023 |
+| Port skew, `clk_core`, SS | 5% of the period | 65.956 ps against 60.975 ps, 2 registers over | 65.96 ps against 58.825 ps, 14 over | runs 022, 023 |
 | Idle power ratio (standard cells, TT) | at most 15% | 22.83% (not met) | 22.75% (not met) | runs 022, 023 |
 | SLVT share | at most 32% | 1.01% | 1.07% | runs 022, 023 |
 | ECO touched share | at most 4% | - | 0.06% (58 of 96,326) | run 023 |
