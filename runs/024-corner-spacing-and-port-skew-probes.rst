@@ -131,3 +131,14 @@ What would fix it: such swaps as a closure round of their own after the clock ro
 and hold rounds, judged against the 850 MHz limit of 58.8 ps and timed at every corner; or a tree rebuilt
 with the port registers in clusters near the mean. It needs the rounds after the clock round run again
 (about 1 h 40 min) and both revisions signed again, which did not fit this session.
+
+Build folder after the trial
+----------------------------
+
+The stopped trial had left its own ``5_4_clock`` and ``5_5_setup`` edits in the build folder. After the
+revert, ``make build/flow/5_4_clock.odb FLOW_THREADS=8`` and ``make build/flow/5_5_setup.stamp
+build/flow/5_6_hold.stamp FLOW_THREADS=8`` rebuilt both rounds from run 022's ``5_3_eco.odb`` with the
+committed scripts. The clock round's windows repeated run 022's passes (``violations by pass 166 19 8 0``,
+``77 0``, ``51 11 8 4 4 0``), and the hold round's stamp, which holds the content of ``5_5_setup.odb``,
+read ``flow_stamp: 5_6_hold.stamp unchanged``: the rebuilt setup round's database is byte for byte run
+022's, so run 022's hold round and final database stand for the committed flow.
