@@ -27,8 +27,8 @@ release runs (run 025) ran on commit 405f436. These three commits build the same
 checks: between them, 151d6cf widened the pending rows to both configurations, and commits 225c942 and
 e223daf held run 024's trial of the clock round, which 405f436 reverted. Later commits change documents,
 records, the probe of run 024 and the wire-keep check's entry point. Both whole runs are in
-`runs/signoff.csv`. `make ci` passed on clean clones of commits e223daf (44 min) and af4c280 (45 min) with
-an empty HOME; the commits after af4c280 change documents and records only.
+`runs/signoff.csv`. `make ci` passed on clean clones of commits e223daf (44 min), af4c280 (45 min) and
+b7ce965 (41 min) with an empty HOME; the commits after af4c280 change documents and records only.
 
 Base revision, 820 MHz (run 022). Run 019's routed database went through the closure ECO stage, which
 keeps the router's patches, and three closure rounds: a clock slew round that gives far registers a buffer
