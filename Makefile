@@ -11,7 +11,7 @@ include tb/scan/scan.mk
 include scripts/checks.mk
 include flow/eco850.mk
 
-.PHONY: help ci ci-function ci-early signoff signoff-eco850 lock
+.PHONY: help ci ci-function ci-early signoff signoff-eco850 signoff-eco850-views lock
 
 help:
 	@echo "make ci         checks run on every landing (function, flow to global placement, early sign-off)"
@@ -32,10 +32,11 @@ ci-early: build/flow/3_place.odb
 ci: model-check fourstate clock-stop ci-function flow-ci floorplan-check ci-early
 	@echo "ci: all checks passed"
 
-# Rebuild both revisions to GDS, then run the sign-off command and the project's own scripts on each, side by
-# side and each into its own log, and fail at the end if any failed. The 850 MHz ECO starts from the base
-# revision's final database, so its rounds run beside the base revision's sign-off. Each sign-off run records
-# its figures in runs/signoff.csv.
+# Rebuild both revisions to GDS, then run the sign-off command and the project's own scripts on each, each
+# into its own log, and fail at the end if any failed. The 850 MHz ECO starts from the base revision's final
+# database, so its rounds and views run beside the base revision's sign-off run; its own sign-off run starts
+# when the base's has ended, because each run's main process takes 16 to 20 GB and two at once do not fit in
+# this machine's 48 GB (run 025). Each sign-off run records its figures in runs/signoff.csv.
 SIGNOFF_DB ?= build/flow/6_final.odb
 SIGNOFF_RECORD ?= --record
 SIGNOFF_LOGS := build/signoff-logs
@@ -47,19 +48,23 @@ signoff: flow-final views
 	$(MAKE) --no-print-directory scan-shift SCAN_DB=$(SIGNOFF_DB) > $(SIGNOFF_LOGS)/scan-shift.log 2>&1 & scan=$$!; \
 	$(MAKE) --no-print-directory fourstate > $(SIGNOFF_LOGS)/fourstate.log 2>&1 & four=$$!; \
 	$(MAKE) --no-print-directory own-checks SIGNOFF_DB=$(SIGNOFF_DB) > $(SIGNOFF_LOGS)/own-checks.log 2>&1 & own=$$!; \
-	$(MAKE) --no-print-directory signoff-eco850 > $(SIGNOFF_LOGS)/eco850.log 2>&1 & eco=$$!; \
+	$(MAKE) --no-print-directory signoff-eco850-views > $(SIGNOFF_LOGS)/eco850.log 2>&1 & eco=$$!; \
 	wait $$run || failed="$$failed signoff"; \
 	wait $$scan || failed="$$failed scan-shift"; \
 	wait $$four || failed="$$failed fourstate"; \
 	wait $$own || failed="$$failed own-checks"; \
-	wait $$eco || failed="$$failed eco850"; \
+	if wait $$eco; then \
+	  $(MAKE) --no-print-directory eco850-signoff >> $(SIGNOFF_LOGS)/eco850.log 2>&1 || failed="$$failed eco850"; \
+	else failed="$$failed eco850"; fi; \
 	tail -1 $(SIGNOFF_LOGS)/signoff.log; \
 	tail -3 $(SIGNOFF_LOGS)/eco850.log; \
 	echo "signoff: ended $$(date -u +%H:%M)"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed (logs in $(SIGNOFF_LOGS))"; exit 1; fi; \
 	echo "signoff: sign-off runs and own scripts passed on both revisions"
 
-# The 850 MHz revision: its rounds, hand-off views, sign-off run and own checks
-signoff-eco850: eco850
+# The 850 MHz revision: its rounds and hand-off views, then its sign-off run and own checks
+signoff-eco850-views: eco850
 	$(MAKE) --no-print-directory views VIEWS_TAG=eco850
+
+signoff-eco850: signoff-eco850-views
 	$(MAKE) --no-print-directory eco850-signoff

@@ -78,13 +78,25 @@ CLOSE_ENV := ECO_CLOCK_CORNER=TT ECO_CLOCK_SLEW_PS=$(CLOCK_ECO_SLEW_PS) ECO_CLOC
   ECO_CLOCK_BUFFER=$(CLOCK_ECO_BUFFER) ECO_SWAP_HOLD_FLOOR=$(SWAP_HOLD_FLOOR_PS) ECO_SLVT_LIMIT_PCT=$(SWAP_SLVT_LIMIT_PCT) \
   ECO_SWAP_STEP=$(SWAP_STEP) ECO_SWAP_PASSES=$(SWAP_PASSES)
 
+# Skew round: the registers on port paths more than ECO_SKEW_TARGET_PS after the mean clock arrival at SS get
+# the buffers of their last tree stages swapped to SLVT, with the footprint and every wire kept. Its own
+# settings sit in SKEW_ENV, so that the other rounds' stamps keep theirs.
+SKEW_TARGET_PS ?= 40
+SKEW_DEPTH ?= 3
+SKEW_PASSES ?= 4
+$(foreach key,DIR LOG TAG PERIOD_PS CORNERS SLEW_MARGIN_PCT CAP_MARGIN_PCT SETUP_MARGIN_PS HOLD_MARGIN_PS HOLD_BUFFER \
+  HOLD_PASSES HOLD_SETUP_FLOOR_PS,$(eval SKEW_$(key) = $$(CLOSE_$(key))))
+SKEW_ENV := ECO_SKEW_CLOCK=clk_core ECO_SKEW_CASE_PORTS=scan_en,test_mode ECO_SKEW_TARGET_PS=$(SKEW_TARGET_PS) ECO_SKEW_DEPTH=$(SKEW_DEPTH) ECO_SKEW_PASSES=$(SKEW_PASSES)
+
 $(eval $(call eco_round,5_4_clock,$(FLOW_DIR)/5_3_eco.odb,CLOSE,clock))
-$(eval $(call eco_round,5_5_setup,$(FLOW_DIR)/5_4_clock.odb,CLOSE,swap))
+$(eval $(call eco_round,5_4_skew,$(FLOW_DIR)/5_4_clock.odb,SKEW,skew))
+$(eval $(call eco_round,5_5_setup,$(FLOW_DIR)/5_4_skew.odb,CLOSE,swap))
 $(eval $(call eco_round,5_6_hold,$(FLOW_DIR)/5_5_setup.odb,CLOSE,round2))
 CLOSE_LAST := $(FLOW_DIR)/5_6_hold.odb
 
 # Every net that no ECO step routed again keeps the detailed route's wire, patches included
-WIRE_KEEP_LISTS := $(FLOW_DIR)/5_3_eco_routed.txt $(FLOW_DIR)/5_4_clock_routed.txt $(FLOW_DIR)/5_5_setup_routed.txt \
+WIRE_KEEP_LISTS := $(FLOW_DIR)/5_3_eco_routed.txt $(FLOW_DIR)/5_4_clock_routed.txt $(FLOW_DIR)/5_4_skew_routed.txt \
+  $(FLOW_DIR)/5_5_setup_routed.txt \
   $(FLOW_DIR)/5_6_hold_routed.txt
 wire-keep: $(FLOW_DIR)/6_final.odb
 	$(FLOW_PYTHON) scripts/wire_keep.py $(FLOW_DIR)/5_route.odb $(FLOW_DIR)/6_final.odb $(WIRE_KEEP_LISTS)
