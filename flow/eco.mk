@@ -92,11 +92,37 @@ $(eval $(call eco_round,5_4_clock,$(FLOW_DIR)/5_3_eco.odb,CLOSE,clock))
 $(eval $(call eco_round,5_4_skew,$(FLOW_DIR)/5_4_clock.odb,SKEW,skew))
 $(eval $(call eco_round,5_5_setup,$(FLOW_DIR)/5_4_skew.odb,CLOSE,swap))
 $(eval $(call eco_round,5_6_hold,$(FLOW_DIR)/5_5_setup.odb,CLOSE,round2))
-CLOSE_LAST := $(FLOW_DIR)/5_6_hold.odb
+
+# Corner spacing repair after the last round (flow/corner_patch.py): the router's checker on every tile of
+# the routed database, with every net a normal net, and a patch that extends one wire end of each corner
+# spacing marker along its track, for at most CORNER_PASSES passes. The windows of the stage and rounds above
+# cannot see these markers, because they hold their neighbours as special wiring (run 024).
+CORNER_TILES_X ?= 4
+CORNER_TILES_Y ?= 4
+CORNER_PASSES ?= 4
+CORNER_OVERLAP_NM ?= 4
+CORNER_JOBS ?= 4
+CORNER_THREADS ?= 2
+# One corner repair: its start, its result, its log and the lists of the nets that ECO steps routed; its work
+# folder and the list of patched nets are named after the result
+define corner_step
+$(patsubst %.odb,%.stamp,$(2)): $(1) FORCE
+	@$$(FLOW_STAMP) $$@ $(1) flow/corner_patch.py scripts/wire_keep.py $(4) -- $$(CORNER_TILES_X) $$(CORNER_TILES_Y) \
+	  $$(CORNER_PASSES) $$(CORNER_OVERLAP_NM) $$(ROUTE_TOP_LAYER)
+
+$(2): $(patsubst %.odb,%.stamp,$(2))
+	$$(call flow_run,CORNER_TILES_X=$$(CORNER_TILES_X) CORNER_TILES_Y=$$(CORNER_TILES_Y) CORNER_PASSES=$$(CORNER_PASSES) \
+	  CORNER_OVERLAP_NM=$$(CORNER_OVERLAP_NM) CORNER_JOBS=$$(CORNER_JOBS) CORNER_THREADS=$$(CORNER_THREADS) \
+	  FLOW_ROUTE_TOP=$$(ROUTE_TOP_LAYER) openroad -python -no_splash -threads 1 flow/corner_patch.py run $(1) $(2) \
+	  $(patsubst %.odb,%_work,$(2)) $(4),$(3),^corner_patch:)
+endef
+$(eval $(call corner_step,$(FLOW_DIR)/5_6_hold.odb,$(FLOW_DIR)/5_7_corner.odb,$(FLOW_LOG)/5_7_corner.log,\
+  $(FLOW_DIR)/5_3_eco_routed.txt $(FLOW_DIR)/5_4_clock_routed.txt $(FLOW_DIR)/5_4_skew_routed.txt \
+  $(FLOW_DIR)/5_5_setup_routed.txt $(FLOW_DIR)/5_6_hold_routed.txt))
+CLOSE_LAST := $(FLOW_DIR)/5_7_corner.odb
 
 # Every net that no ECO step routed again keeps the detailed route's wire, patches included
 WIRE_KEEP_LISTS := $(FLOW_DIR)/5_3_eco_routed.txt $(FLOW_DIR)/5_4_clock_routed.txt $(FLOW_DIR)/5_4_skew_routed.txt \
-  $(FLOW_DIR)/5_5_setup_routed.txt \
-  $(FLOW_DIR)/5_6_hold_routed.txt
+  $(FLOW_DIR)/5_5_setup_routed.txt $(FLOW_DIR)/5_6_hold_routed.txt $(FLOW_DIR)/5_7_corner_routed.txt
 wire-keep: $(FLOW_DIR)/6_final.odb
 	$(FLOW_PYTHON) scripts/wire_keep.py $(FLOW_DIR)/5_route.odb $(FLOW_DIR)/6_final.odb $(WIRE_KEEP_LISTS)

@@ -56,8 +56,12 @@ $(eval $(call eco_round,round2,$(ECO850_DIR)/round1.odb,ECO850,round2))
 ECO850_LAST := $(ECO850_DIR)/$(lastword $(ECO850_ROUNDS)).odb
 ECO850_SUMMARIES := $(ECO850_DIR)/base.summary $(foreach round,$(ECO850_ROUNDS),$(ECO850_DIR)/$(round).summary)
 
+# Corner spacing repair of the nets that the rounds routed, as the base revision's (flow/eco.mk)
+$(eval $(call corner_step,$(ECO850_LAST),$(ECO850_DIR)/corner.odb,$(ECO850_LOG)/corner.log,\
+  $(foreach round,$(ECO850_ROUNDS),$(ECO850_DIR)/$(round)_routed.txt)))
+
 # Final database, DEF, netlist and constraints of the last round
-$(ECO850_DB): $(ECO850_LAST) eco/final.tcl
+$(ECO850_DB): $(ECO850_DIR)/corner.odb eco/final.tcl
 	@echo "eco850: final views"
 	$(call flow_run,FLOW_OUT=$(ECO850_DIR) ECO_IN=$< TSU_CORE_PERIOD_PS=$(ECO_PERIOD_PS) \
 	  $(FLOW_OPENROAD) eco/final.tcl,$(ECO850_LOG)/final.log,^eco850:)
