@@ -50,9 +50,10 @@ views/base/manifest.csv FOLDER``. The SPEF files carry the date of their extract
 the manifest, change whenever the views are built again. The other views come out the same from the same
 database.
 
-The views under ``views/base`` come from the final database of run 022, the base revision at 820 MHz
-(run 019's placement, tree and detailed route, the closure ECO stage and three closure rounds), and those
-under ``views/eco850`` from the 850 MHz ECO database that run 023 built from it. Both have the same outline, pins, supply pins,
+The views under ``views/base`` come from the final database of run 026, the base revision at 820 MHz
+(run 019's placement, tree and detailed route, the closure ECO stage, four closure rounds and the corner
+spacing repair), and those under ``views/eco850`` from the 850 MHz ECO database that run 026 built from
+it. Both have the same outline, pins, supply pins,
 clock tree and scan chains. See Known misses for what sign-off judged on each.
 
 Timing models and parasitics
@@ -148,7 +149,7 @@ into the block, because either removes that bound.
 Both clocks enter on the south edge and each drives a tree inside the block. The port budgets count from the
 registers' mean clock arrival, which comes the latency below after the edge at the block's clock port, so
 your registers on the block's ports should be clocked that much later than that port. On the final databases
-of runs 022 and 023 (the two revisions share their tree), timed in ``func`` mode with an ideal edge at the
+of run 026 (the two revisions share their tree; the figures equal run 022's to 0.1 ps), timed in ``func`` mode with an ideal edge at the
 clock ports as the views are, the latencies are:
 
 .. list-table::
@@ -168,10 +169,10 @@ clock ports as the views are, the latencies are:
      - 73.5
 
 Sign-off drives the clock ports through the specification's ``BUFx4_ASAP7_75t_R``, and its mean arrivals on
-run 022 are 859.7 and 168.0 ps at SS, so your own clock driver adds to the figures above. Sign-off puts the
-registers on port paths within 56.6 ps of their clock's mean at TT and 49.0 ps at FF. At SS two registers
-of ``clk_core`` lie 66.0 ps after it, over the 61.0 ps that the specification allows, and at 850 MHz 14 lie
-over its 58.8 ps (see Known misses).
+run 026's base are 859.7 and 168.0 ps at SS, so your own clock driver adds to the figures above. Sign-off puts the
+registers on port paths within 47.3 ps of their clock's mean at SS, 45.3 ps at TT and 42.4 ps at FF
+(``u_cmd.walk_start_reg`` the latest at each), inside the 58.8 ps that the specification allows at 850 MHz and
+the 61.0 ps at 820 MHz.
 
 Resets
 ------
@@ -376,7 +377,8 @@ block's M9 pins add must therefore fit in what the block leaves of the chip's bu
 The sign-off figures are static, on the base revision's final database, with each bump fed at eight points
 2 um apart along each M9 strap under its pad. The grid analysis of the flow (``flow/irdrop.tcl``, run 015)
 read 1.78% and 2.07% with default activity. All take 3 mW per ring buffer and 2 mW per cache, which are
-estimates, so every drop figure here is an estimate. The ECO revision changes no supply wire and 58 cells.
+estimates, so every drop figure here is an estimate. Run 026's base read the same worst rail, 2.20%. The
+ECO revision changes no supply wire and 58 cells.
 
 Scan and test modes
 -------------------
@@ -467,47 +469,43 @@ the crossbars and is not lost. The interface specification defines no port or re
 block enters it whenever no tile is in flight.
 
 The specification limits the standard-cell power in idle to 15% of that of the sustained workload, at TT.
-The base revision's final database of run 022 gives 22.83% (1.942 of 8.505 mW) and the ECO revision's of
-run 023 gives 22.75% (2.005 of 8.816 mW), which is not met. The clock tree ahead of the clock gates draws
+The base revision's final database of run 026 gives 23.00% (1.960 of 8.524 mW; run 022: 22.83%) and the ECO revision's
+22.91% (2.025 of 8.835 mW),
+which is not met. The clock tree ahead of the clock gates draws
 about 1.4 mW of the idle figure, because each gate's enable comes from registers on the same late tree and
 the gates are therefore clocked late.
 
 Known misses
 ------------
 
-The block is not signed off. Sign-off of the base revision's final database of run 022 gave SIGNOFF FAIL
-with 25 checks passing (its run predates the pending rows for three of its misses); setup and hold are met at
-SS, TT and FF in every mode (+5.6 ps and +2.6 ps), and so are LVS, the static drop and clock slew. The whole
-sign-off run of the ECO revision (run 023, on commit 151d6cf) gave SIGNOFF OPEN with 26 checks passing, setup
-and hold met at 1176.5 ps, and the same four checks open. These misses stand, each with its row in the
-project's pending list:
+The block is not signed off. The whole sign-off run of the base revision's final database of run 026 gave
+SIGNOFF FAIL with 25 checks passing: setup and hold are met at SS, TT and FF in every mode (+7.8 ps and
++3.0 ps), and so are LVS, DRC, the static drop, clock slew and port skew; its drc and clocks checks failed
+only on pending rows that nothing failed under any more, which were removed during the run. The whole sign-off run of the ECO revision of run 026 had not ended when this page was written.
+These misses stand, each with its row in the project's pending list:
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Figure on run 022 (base) and run 023 (850 MHz)
+     - Figure on run 026
      - Cause and next step
-   * - Routing rules and DRC
-     - Base: 91 M3 and 33 M2 corner-to-corner markers in the deck, 459 in the router's checker; 850 MHz:
-       92 and 33, 461
+   * - Routing rules
+     - Base: 4 corner-to-corner markers on M3 in the router's checker (run 022: 459); 850 MHz: the corner step left 5 of its own markers
      - The ECO's windowed routes hold every other net as special wiring, and the router does not apply
-       its corner rule against special wiring (run 024). Check each window with its neighbours as normal
-       wires and block the marked corners in the next round
-   * - Port skew, ``clk_core``, SS
-     - Base: 65.956 ps against 60.975 ps, 2 of 2,639 port registers; 850 MHz: 65.96 ps against 58.825 ps,
-       14 registers
-     - Port registers at the south edge at the end of long tree branches (run 024); swap the tree buffers
-       on their clock paths to a faster flavour, judged against the 850 MHz limit
+       its corner rule against special wiring (run 024). A repair step after the rounds patched the
+       others; it left one of these where neither wire end could take a patch and missed three through a
+       fault in how it lists markers (run 026). Checking each window with its neighbours as normal wires
+       would prevent them
    * - Idle power
-     - 22.83% against 15% (ECO revision 22.75%)
+     - 23.00% against 15% (base), 22.91% (850 MHz)
      - Enables registered a cycle ahead, so that the gates can be clocked early
    * - Mutants
      - 25 of 30 caught over all modules, against 26
      - No legal input shows any of the five survivors at the ports
 
-At the top, treat the port registers' clock as up to 66 ps after the mean arrival at SS, and do not rely on
-the port budgets' 5% window until the port skew row is closed.
+The deck's DRC has no marker on the base (run 026, against 124 corner markers in run 022), and the 4
+router markers are wire ends on adjacent M3 tracks whose corners lie under 20 nm apart.
 
 These weaknesses of the views themselves are known and open:
 

@@ -358,20 +358,33 @@ of run 013's database, 40 hold buffers (167 nets in five windows) routed clean i
 The router's checker keeps every spacing rule against the held wires but one: it does not apply the corner
 rule (``LEF58_CORNERSPACING``, 20 nm on M2 and M3) against special wiring (run 024). The windows therefore
 leave corner-to-corner markers where a routed wire's end meets a held wire's end on the next track: 448 of
-the 459 router markers in run 022's final database, which stand as a listed miss. The remedy, not yet built, is to check each
-window after its route with the held wires near it restored as normal wires, and to block each marker's
-held corner in the window's next round.
+the 459 router markers in run 022's final database. Step ``5_7_corner`` (``flow/corner_patch.py``, run 026)
+repairs them after the last round, on the routed database, where every net is a normal net: it runs the
+router's checker on 16 tiles of the die, and clears each corner marker between two nets with a patch that
+extends one of the two wire ends along its track until the ends run side by side for 4 nm at the track
+spacing. The patch goes on the net that an ECO step routed, so that the detailed route's nets keep their
+wires. The tiles where a patch was placed are checked again; a patch that leaves its marker or makes a new
+one moves to the other net's end, and where that fails too it is dropped and the marker stays. On run 026's
+base the step cleared 533 of 540 markers and left 7. A repair inside the windows themselves, checking each
+window with its held neighbours restored as normal wires, would prevent the markers, but it changes the
+closure stage and reruns it.
 
 The stage times the nets that its repair adds or changes without their wires until it has routed them. On
 run 021 it read +13.3 ps of setup at SS after its repair, and -59.9 ps once routed: two hold buffers on the
 input ``arr_wr_addr[42]``, one of them placed 28 um from its driver, and the rerouted fanout net behind them
-added 131 ps to the worst path. Three closure rounds therefore follow the stage, each on a fresh
+added 131 ps to the worst path. Four closure rounds therefore follow the stage, each on a fresh
 extraction of the routed result before it, with the round rules of the 850 MHz ECO (``flow/eco_round.mk``).
 
 - ``5_4_clock`` (``eco/clock.tcl``) reads each register clock pin's slew at TT. Where a tree net's wire
   alone takes the edge over 55 ps at its far registers (run 021: 67 pins over the 60 ps limit behind eight
   BUFx12 nets whose own edges were 11 to 22 ps), each group of such registers within 25 um, the tree's
   leaf cluster size, gets a ``BUFx8_ASAP7_75t_L`` at its centre on the same net.
+- ``5_4_skew`` (``eco/skew.tcl``, run 026) holds the registers on port paths near the mean clock arrival,
+  which sign-off requires within 5% of the period at every corner. The 850 MHz revision freezes the tree,
+  so the figure is its 58.8 ps. The round swaps to SLVT the clock buffers within three stages of each port
+  register more than 40 ps after the mean at SS (``SKEW_TARGET_PS``), which keeps every footprint and wire.
+  Its own offsets read within 3 ps of sign-off's. On run 026 it took the latest port register from +64.0 to
+  +44.5 ps with 17 swaps, and sign-off then read 47.3 ps.
 - ``5_5_setup`` (``eco/swap.tcl``) repairs setup at 820 MHz with a 5 ps margin (``CLOSE_SETUP_MARGIN_PS``).
   It takes the endpoints under the margin worst first and moves the slowest cells of each path to a faster
   flavour, and it sizes a cell up one drive only where no cell of the path has a faster flavour left.

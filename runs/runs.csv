@@ -64,3 +64,7 @@ run,commit,stage,slots,clock_mhz,wns_ps,tns_ps,hold_ps,overflow,drc,instances,ce
 024,405f436,probes,6,820,,,,,,,,191.376x159.570,router's checker ignores corner spacing against special wiring (two markers); plain detailed_route reroutes every net; clock round one level up moved worst port register 1.7 ps and was reverted; SLVT swaps on 9 tree buffers moved it 11 ps in a session without database
 025,405f436,release,6,820,5.582,0.0,2.627,,124,,,191.376x159.570,signoff --release on run 022's base: SIGNOFF FAIL 26 passed; failed mutants routing drc clocks (all listed misses); record 23 of 23 within 2%
 025,405f436,release,6,850,4.8,0.0,2.702,,125,,,191.376x159.570,signoff --release on run 023's ECO: SIGNOFF FAIL 27 passed; failed mutants routing drc clocks (all listed misses); record 24 of 24 within 2%; first start killed for memory beside the base's
+026,7915443,closure_round_skew,6,820,6.6,0.0,3.0,,,479023,24968.6,191.376x159.570,round 5_4_skew: 17 tree buffers to SLVT; latest port register +64.0 to +44.5 ps after the mean at SS (own measure); setup and hold rounds repeated run 022's with 6 hold buffers instead of 13
+026,4914f9c,corner_step,6,820,6.6,0.0,3.0,,,479023,24968.6,191.376x159.570,step 5_7_corner: own tiled check found 540 corner markers between two nets; 533 patches on 330 nets cleared them and 7 were left; no new marker; wire-keep passes
+026,caa0c64,signoff,6,820,7.772,0.0,3.0,,0,,14249.9,191.376x159.570,SIGNOFF FAIL 25 passed; drc and clocks failed only on stale pending rows (deck 0 markers; port skew 47.318 ps against 60.975); open: routing (4 M3 corner markers; run 022: 459) mutants; idle 23.00%
+026,5d8eddc,eco850_corner,6,850,5.7,0.0,3.0,,,,,191.376x159.570,round1 as run 023 (58 touched 0.06%); corner step 14 of 19 markers cleared by 14 patches on 7 nets and 5 left

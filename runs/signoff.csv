@@ -7,19 +7,19 @@ tsu,bench_idle_start_ns,6578
 tsu,bench_ring_grant_permille,1000
 tsu,bench_stream_issue_permille,1000
 tsu,bench_tile_gap_cycles,149
-tsu,cell_area_um2,14250.4
+tsu,cell_area_um2,14249.9
 tsu,core_area_um2,30537.9
 tsu,die_area_um2,32072.6
 tsu,excepted_endpoints,11132
 tsu,exceptions,13
-tsu,hold_slack_ns,0.002627
+tsu,hold_slack_ns,0.003
 tsu,max_delays_ns,1.15
 tsu,period_ns,1.2195
-tsu,power_mw,71.1465
-tsu,setup_slack_ns,0.005582
+tsu,power_mw,71.1653
+tsu,setup_slack_ns,0.007772
 tsu,synth_cells,82346
 tsu,timed_endpoints,98268
-tsu,wire_length_um,855678
+tsu,wire_length_um,855619
 tsu_eco850,bench_busy_end_ns,6529
 tsu_eco850,bench_busy_start_ns,1945
 tsu_eco850,bench_cmd_to_addr_cycles,7

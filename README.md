@@ -8,7 +8,7 @@ neighbouring tiles share in four 256 x 64 overlap caches. The block is flat, wit
 targets 820 MHz for the base revision and 850 MHz after a timing ECO. The ring buffers stand in two rows
 west of centre with the lane street between them, and the caches east of them around one channel.
 
-![Final routed layout of the base revision, run 022](runs/022-final.png)
+![Final routed layout of the base revision, run 026](runs/026-final.png)
 
 The specification is in `doc/interface.rst` (ports, registers and behaviour), `doc/plan.rst` (units,
 clocking, floorplan and the derived sizes) and `doc/design_review.rst` (faults found in the plan and the
@@ -17,62 +17,44 @@ tests that cover them). `doc/integration.rst` is the guide for chip integration.
 
 ## Status
 
-Nothing is signed off. Release 1.0 is stated in `doc/release-1.0.rst`, and it is not signed off: both
-revisions fail the release bars of `signoff run --release` (base: SIGNOFF FAIL, 26 checks passed; 850 MHz:
-SIGNOFF FAIL, 27 checks passed; both failed on mutants, routing, drc and clocks, each a listed miss). The
-figures below come from the runs named in their rows. The base revision's come from run 022, whose whole
-sign-off run (`signoff run signoff/tsu.toml --record`) ran on commit 9ffc8c5; the 850 MHz revision's from
-run 023, whose whole run (`signoff/tsu_eco850.toml --record`, SIGNOFF OPEN) ran on commit 151d6cf. Both
-release runs (run 025) ran on commit 405f436. These three commits build the same databases, views and
-checks: between them, 151d6cf widened the pending rows to both configurations, and commits 225c942 and
-e223daf held run 024's trial of the clock round, which 405f436 reverted. Later commits change documents,
-records, the probe of run 024 and the wire-keep check's entry point. Both whole runs are in
-`runs/signoff.csv`. `make ci` passed on clean clones of commits e223daf (44 min), af4c280 (45 min) and
-b7ce965 (41 min) with an empty HOME; the commits after af4c280 change documents and records only.
+Nothing is signed off. Run 026 rebuilt the base revision from the clock round with two new steps, a
+round that holds the port registers near the mean clock arrival (`5_4_skew`) and a repair of the corner
+spacing markers that the ECO windows leave (`5_7_corner`), and built the 850 MHz revision again on it.
 
-Base revision, 820 MHz (run 022). Run 019's routed database went through the closure ECO stage, which
-keeps the router's patches, and three closure rounds: a clock slew round that gives far registers a buffer
-of their own, a setup round of threshold-voltage swaps (which keep every wire) and sizes, and a hold
-round. Sign-off gave SIGNOFF FAIL with 25 checks passing (failed: routing, drc, clocks, whose pending rows
-were added after the run; open: mutants). Met: setup and hold at SS, TT and FF in every mode (+5.6 ps, +2.6
-ps), LVS, the static drop (VSS 2.20%, VDD 1.51%), clock slew at TT (54.2 ps worst), the macro models,
-equivalence, gate simulation, crossings, structure, constraints, power and the goals; the scan shift,
-four-state, SLVT, floorplan and pin checks. Not met, each in `signoff/pending` with its figure and cause:
+Base revision, 820 MHz (run 026). The whole sign-off run (`signoff run signoff/tsu.toml --record`, on
+commit caa0c64, 03:11 to 04:26 UTC) gave SIGNOFF FAIL with 25 checks passing. Port skew and DRC now pass:
+the clocks check puts the latest port register 47.3 ps after the mean at SS against 60.975 ps (58.825 ps at
+850 MHz), and the deck finds no marker. Both checks still read as failed in that run only because their
+pending rows, which nothing failed under any more, were removed during the run (commit a91781b). Open, each
+a listed miss: routing (4 corner-to-corner markers on M3 in the router's checker, down from 459) and mutants
+(25 of 30 against 26). Met: setup and hold at SS, TT and FF in every mode (+7.8 ps, +3.0 ps), LVS, the
+static drop (VSS 2.20%), clock slew at TT (54.2 ps), equivalence, gate simulation, crossings, structure,
+constraints, power and the goals; the scan shift, four-state, SLVT (1.03%), floorplan and pin checks.
+The idle power ratio is 23.00% against 15% (not met, a listed miss).
 
-- DRC and routing rules: 91 M3 and 33 M2 corner-to-corner spacing markers in the deck (338 M3, 119 M2, 1
-  M4 and 1 M5 in the router's checker). 448 of the router's 459 lie between a net that an ECO window routed
-  and one that it held as special wiring, and run 024 showed that the router's checker does not apply its
-  corner rule against special wiring, so the windows cannot see them.
-- Port skew: 2 of 2,639 port registers over 60.975 ps (65.956 ps, `u_xbar_rd.head_valid[0]`). The late
-  port registers sit at the south edge at the end of long tree branches (run 024).
-- Mutants: 25 of 30 over all modules against 26 (control logic 14 of 20, met). No legal input shows any of
-  the five survivors at the ports.
-- Idle power: 22.83% of the workload's standard-cell power against 15%, after four attempts, with its cause
-  (the clock tree ahead of the gates).
+850 MHz revision (run 026). Round 1 repeated run 023's 56 threshold-voltage swaps and 2 sizes (58
+instances touched, 0.06% against 4%; +5.7 ps at SS in the flow's report), and the corner step cleared 14 of
+the 19 corner markers between two nets that it listed and left 5. The own checks pass on it but for the idle
+ratio (22.91%): SLVT 1.08%, scan shift, four-state, floorplan, pin order, and macros and scan order equal to
+the base's. Its whole sign-off run (`signoff run signoff/tsu_eco850.toml -j 12 --record`, on commit
+5d8eddc, started 04:37 UTC) had not ended when these figures were written.
 
-850 MHz revision (run 023). One ECO round of 56 threshold-voltage swaps and 2 sizes took the base from
--19.2 ps (24 endpoints, all in the read crossbar) to +5.7 ps at SS, touching 58 instances (0.06% against
-the 4% limit); the swaps are made by the round's own script, because `repair_timing`'s swap crashed
-OpenROAD on run 021's base. Hold stayed met, so the hold round was not needed. Its whole sign-off run gave
-SIGNOFF OPEN with 26 checks passing: setup and hold are met at 1176.5 ps in every mode and corner (+4.8 ps,
-+2.7 ps), and frozen (logic, tree, pins, pin order, outline), LVS, power, the drop and the goals pass. Open,
-all inherited from the base: corner spacing (125 deck markers, 461 router markers), port skew (65.96 ps
-against 58.825 ps, 14 registers, since the frozen tree must meet the tighter 850 MHz limit) and mutants.
-The project's comparison holds macros and scan order to the base. The idle ratio is 22.75%.
+`make ci` passed with an empty HOME on clean clones of commits 7915443 (39 min) and 4914f9c (41 min); the
+commits after 4914f9c change views, documents, records and the pending list only.
 
-Run 024 probed the two layout misses and tried two fixes for port skew. Hanging the clock round's buffers
-one level up moved the worst port register by 1.7 ps and was reverted; SLVT swaps of nine tree buffers on
-the late registers' paths brought the latest port register 11.4 ps nearer the mean in a session that wrote no
-database. Neither fix is in the
-databases.
+Earlier results: run 022 (base) gave SIGNOFF FAIL with 25 checks passing and run 023 (850 MHz) SIGNOFF OPEN
+with 26; release 1.0 (`doc/release-1.0.rst`) states those databases, which are not signed off, and its
+release runs (run 025) failed on mutants, routing, drc and clocks. Both whole runs of run 026 are in
+`runs/signoff.csv` with the earlier ones.
 
 Detailed routing is the long stage (4 h 18 min on 12 threads in run 019), against a target of 4 h for the
-whole `make signoff`, which is not met, and a clean `make signoff` has not been run end to end; run 019's
-record places the cost in the hold and port buffers of the late gated tree and in the grid's M3 via pads.
+whole `make signoff`, which is not met, and a clean `make signoff` from an empty build folder has not been
+run end to end; run 019's record places the cost in the hold and port buffers of the late gated tree and in
+the grid's M3 via pads. Run 026's `make signoff` ran on a build folder rebuilt from the clock round.
 
 | Target | Specification | Base revision, 820 MHz | ECO revision, 850 MHz | Run |
 | --- | --- | --- | --- | --- |
-| Verdict of `signoff run` | SIGNOFF PASS | SIGNOFF FAIL, 25 checks passed (before the pending rows) | SIGNOFF OPEN, 26 checks passed | runs 022, 023 |
+| Verdict of `signoff run` | SIGNOFF PASS | SIGNOFF FAIL, 25 checks passed; failed: drc, clocks (only on their pending rows, removed during the run); open: mutants, routing | sign-off run not ended | run 026 |
 | Verdict of `signoff run --release` | SIGNOFF PASS | SIGNOFF FAIL, 26 checks passed; failed: mutants, routing, drc, clocks | SIGNOFF FAIL, 27 checks passed; failed: mutants, routing, drc, clocks | run 025 |
 | Core outline | 1.2 : 1, fixed at RTL freeze | 191.376 x 159.570 um | same (frozen) | runs 010, 017 |
 | Utilization at the floorplan | 53% at freeze | 52.98% at freeze, 53.98% after the RTL changes | same | runs 010, 017 |
@@ -81,22 +63,22 @@ record places the cost in the hold and port buffers of the late gated tree and i
 | Clock skew after the tree, gated group, SS | reported | 65.7 ps (run 013: 100.5 ps) | same (frozen) | run 017 |
 | Global route overflow | 0 | 0 | - | runs 017, 019 |
 | Detailed route violations | 0 | 0 | 0 (round 1's window) | runs 019, 022, 023 |
-| Sign-off setup WNS, every corner and mode | 0 | +5.582 ps | +4.8 ps | runs 022, 023 |
-| Sign-off hold WNS, every corner and mode | 0 | +2.627 ps | +2.702 ps | runs 022, 023 |
-| Flow's routed report, SS setup and worst hold | within 5 ps of sign-off | +6.6 ps, +3.1 ps | +5.7 ps, +3.1 ps | runs 022, 023 |
-| Endpoints under 43 ps at 820 MHz (ECO workload) | recorded | 65 of 33,867 (24 fail at 850 MHz) | - | run 022 |
-| DRC and routing rules | 0 | 124 corner-spacing markers (deck), 459 (router) | 125 (deck), 461 (router) | runs 022, 023 |
-| LVS, GDS against the database | 0 missing | passes | passes | runs 022, 023 |
-| Static IR drop per rail | 3% | VDD 1.51%, VSS 2.20% | VDD 1.54%, VSS 2.25% | runs 022, 023 |
-| Register clock slew at TT | at most 60 ps | 54.2 ps, 0 pins over | 54.2 ps (frozen tree) | runs 022, 023 |
-| Port skew, `clk_core`, SS | 5% of the period | 65.956 ps against 60.975 ps, 2 registers over | 65.96 ps against 58.825 ps, 14 over | runs 022, 023 |
-| Idle power ratio (standard cells, TT) | at most 15% | 22.83% (not met) | 22.75% (not met) | runs 022, 023 |
-| SLVT share | at most 32% | 1.01% | 1.07% | runs 022, 023 |
-| ECO touched share | at most 4% | - | 0.06% (58 of 96,326) | run 023 |
+| Sign-off setup WNS, every corner and mode | 0 | +7.772 ps | sign-off run not ended | run 026 |
+| Sign-off hold WNS, every corner and mode | 0 | +3.0 ps | sign-off run not ended | run 026 |
+| Flow's routed report, SS setup and worst hold | within 5 ps of sign-off | +6.6 ps, +3.0 ps | +5.7 ps, +3.1 ps | run 026 |
+| Endpoints under 43 ps at 820 MHz (ECO workload) | recorded | 65 of 33,867 (24 fail at 850 MHz) | - | run 026 |
+| DRC and routing rules | 0 | deck 0; router's checker 4 corner-to-corner markers on M3 (run 022: 124 and 459) | sign-off run not ended | run 026 |
+| LVS, GDS against the database | 0 missing | passes | sign-off run not ended | run 026 |
+| Static IR drop per rail | 3% | worst rail 2.20% | sign-off run not ended | run 026 |
+| Register clock slew at TT | at most 60 ps | 54.2 ps, 0 pins over | 54.2 ps (frozen tree) | run 026 |
+| Port skew, `clk_core`, SS | 5% of the period | 47.318 ps against 60.975 ps, 0 over (run 022: 65.956 ps) | sign-off run not ended | run 026 |
+| Idle power ratio (standard cells, TT) | at most 15% | 23.00% (not met) | 22.91% (not met) | run 026 |
+| SLVT share | at most 32% | 1.03% | 1.08% | run 026 |
+| ECO touched share | at most 4% | - | 0.06% (58 of 96,319) | run 026 |
 | Detailed route time | part of a `make signoff` within 4 h | 4 h 18 min on 12 threads; not met | - | run 019 |
-| Mutants caught | 26 of 30, 14 of 20 | 25 of 30 (not met), 14 of 20 | same RTL | run 022 |
-| Line and branch coverage | at least 90% each | passes | same RTL | runs 022, 023 |
-| Bench figures (`stream_issue_permille`, `cmd_to_addr_cycles`, `ring_grant_permille`) | at least 1000, at most 14, at least 1000 | 1000, 7, 1000 | same RTL | run 022 |
+| Mutants caught | 26 of 30, 14 of 20 | 25 of 30 (not met), 14 of 20 | same RTL | run 026 |
+| Line and branch coverage | at least 90% each | 99.2%, 99.3% | same RTL | run 026 |
+| Bench figures (`stream_issue_permille`, `cmd_to_addr_cycles`, `ring_grant_permille`) | at least 1000, at most 14, at least 1000 | 1000, 7, 1000 | same RTL | run 026 |
 
 Runs are listed in `runs/runs.csv` with the commit of each, and each has a record in `runs/`. The bench
 figures are those of the whole sign-off runs, in `runs/signoff.csv`.
@@ -108,7 +90,7 @@ figures are those of the whole sign-off runs, in `runs/signoff.csv`.
 supply pins, SPEF and the SDC of each mode. `make views-update` copies the small ones into `views/base`,
 with the sizes and SHA-256 checksums of the large ones in `views/base/manifest.csv`. `VIEWS_TAG=eco850` does
 the same for the 850 MHz database into `views/eco850`. The committed views come from the final databases of
-runs 022 and 023, which are not signed off. `flow/tsu_pin_order.csv` is the block's pin order, which the
+run 026, which are not signed off. `flow/tsu_pin_order.csv` is the block's pin order, which the
 floorplan's pin placement reads, and both revisions give it exactly.
 
 ## Tools
@@ -126,10 +108,10 @@ platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
 | `make flow-groute`, `make flow-ir` | Global route and the grid's static drop on the placed database |
 | `make flow-cts`, `make flow-route`, `make flow-final` | Clock tree, global and detailed route, and the final database, netlist, DEF, GDS and reports |
 | `make signoff` | The rebuild of the base revision to GDS and its hand-off views, then side by side `signoff run signoff/tsu.toml --record`, the scan shift, four-state and own checks, and the 850 MHz revision's rounds and views; when the base's sign-off run has ended, `signoff run signoff/tsu_eco850.toml --record` with the 850 MHz revision's own checks (`make signoff-eco850` does the 850 MHz part alone). Two sign-off runs at once do not fit in 48 GB. Logs in `build/signoff-logs` |
-| `make flow-eco` | The closure ECO stage on the routed database (repair on sign-off's extraction, windowed route), which `make flow-final` runs, followed by the clock slew round `5_4_clock`, the setup round `5_5_setup` and the hold round `5_6_hold`, before the final views |
+| `make flow-eco` | The closure ECO stage on the routed database (repair on sign-off's extraction, windowed route), which `make flow-final` runs, followed by the clock slew round `5_4_clock`, the port skew round `5_4_skew`, the setup round `5_5_setup`, the hold round `5_6_hold` and the corner spacing repair `5_7_corner` (`flow/corner_patch.py`), before the final views |
 | `make wire-keep` | Check that every net which no ECO step routed again keeps the detailed route's shapes, patches included (part of `make flow-final`) |
 | `make views VIEWS_DB=... VIEWS_TAG=base`, `make views-update` | Hand-off views of a routed database into `build/views/TAG`, and the small ones with the manifest of the large ones into `views/TAG` |
-| `make eco850`, `make eco850-table` | The 850 MHz ECO rounds of `eco/` on a copy of `ECO_BASE_DB` (default `build/flow/6_final.odb`), each routed incrementally, into `build/eco850`, with the table of rounds; round 1 (`eco/swap.tcl`) by default, and `ECO850_ROUNDS="round1 round2"` adds the hold round |
+| `make eco850`, `make eco850-table` | The 850 MHz ECO rounds of `eco/` on a copy of `ECO_BASE_DB` (default `build/flow/6_final.odb`), each routed incrementally and followed by the corner spacing repair, into `build/eco850`, with the table of rounds; round 1 (`eco/swap.tcl`) by default, and `ECO850_ROUNDS="round1 round2"` adds the hold round |
 | `make eco850-frozen`, `make eco850-frozen-fault` | Compare the ECO database's macros and scan chain order with the base, and show the comparison failing on a copy with a moved macro |
 | `make eco850-signoff`, `make eco850-own-checks` | `signoff run signoff/tsu_eco850.toml` and the own checks on the ECO database |
 | `make pin-order-check` | Write the pin order from a database and compare it with `flow/tsu_pin_order.csv` |
