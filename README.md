@@ -44,8 +44,9 @@ commits after 4914f9c change views, documents, records and the pending list only
 
 Earlier results: run 022 (base) gave SIGNOFF FAIL with 25 checks passing and run 023 (850 MHz) SIGNOFF OPEN
 with 26; release 1.0 (`doc/release-1.0.rst`) states those databases, which are not signed off, and its
-release runs (run 025) failed on mutants, routing, drc and clocks. Both whole runs of run 026 are in
-`runs/signoff.csv` with the earlier ones.
+release runs (run 025) failed on mutants, routing, drc and clocks. `runs/signoff.csv` holds the figures that the
+latest whole run of each configuration recorded (base: run 026; 850 MHz: run 023 until its run 026 run
+records).
 
 Detailed routing is the long stage (4 h 18 min on 12 threads in run 019), against a target of 4 h for the
 whole `make signoff`, which is not met, and a clean `make signoff` from an empty build folder has not been
