@@ -481,7 +481,9 @@ Known misses
 The block is not signed off. The whole sign-off run of the base revision's final database of run 026 gave
 SIGNOFF FAIL with 25 checks passing: setup and hold are met at SS, TT and FF in every mode (+7.8 ps and
 +3.0 ps), and so are LVS, DRC, the static drop, clock slew and port skew; its drc and clocks checks failed
-only on pending rows that nothing failed under any more, which were removed during the run. The whole sign-off run of the ECO revision of run 026 had not ended when this page was written.
+only on pending rows that nothing failed under any more, which were removed during the run. The whole sign-off run of the ECO revision of run 026 (on commit 5d8eddc) gave SIGNOFF OPEN with 28
+checks passing, setup and hold met at 1176.5 ps (+5.8 ps, +3.0 ps), port skew and DRC passing, and routing
+and mutants open.
 These misses stand, each with its row in the project's pending list:
 
 .. list-table::
@@ -491,7 +493,7 @@ These misses stand, each with its row in the project's pending list:
      - Figure on run 026
      - Cause and next step
    * - Routing rules
-     - Base: 4 corner-to-corner markers on M3 in the router's checker (run 022: 459); 850 MHz: the corner step left 5 of its own markers
+     - Base: 4 corner-to-corner markers on M3 in the router's checker (run 022: 459); 850 MHz: 3, the three that the repair step lost
      - The ECO's windowed routes hold every other net as special wiring, and the router does not apply
        its corner rule against special wiring (run 024). A repair step after the rounds patched the
        others; it left one of these where neither wire end could take a patch and missed three through a

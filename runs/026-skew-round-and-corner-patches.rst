@@ -211,9 +211,23 @@ which fails::
 850 MHz sign-off
 ~~~~~~~~~~~~~~~~
 
-``make eco850-signoff ECO850_SIGNOFF_JOBS=12`` started the 850 MHz sign-off run (``signoff run
-signoff/tsu_eco850.toml -j 12 --record``) at 04:37 UTC on commit 5d8eddc, after the base's run had ended.
-It had not ended when this record was written.
+``make eco850-signoff ECO850_SIGNOFF_JOBS=12`` ran the 850 MHz sign-off run (``signoff run
+signoff/tsu_eco850.toml -j 12 --record``, 04:37 to 05:38 UTC, on commit 5d8eddc with the drc and clocks
+rows already removed), after the base's run had ended. ``make signoff``'s own chain into it was stopped,
+because the 850 MHz views had to be committed between their build and the run's ``rebuilt`` check, which
+the chain does not allow for::
+
+   PASS  drc          3 of 3 items passed, 1651 s
+   OPEN  mutants      1 of 2 items passed, 1718 s
+   PASS  clocks       24 of 24 items passed, 3068 s
+   OPEN  routing      5 of 6 items passed, 3645 s
+           fail rules/Corner_Spacing/M3: 3 in .../routing/violations.txt: _032869_ and _032870_ at 99.783 95.754 um, net11268 and net2752 at 16.875 123.690 um, net21915 and net9466 at 41.751 147.625 um [open: ...]
+   SIGNOFF OPEN tsu_eco850 (not signed off): 28 passed; open: mutants, routing; not applicable: antenna, levels, faults, record
+
+Setup +5.807 ps and hold +3.0 ps at 1176.5 ps, port skew 47.321 ps against 58.825 ps, worst rail 2.25%,
+and the frozen check passes. The 3 router markers are the 3 that the corner step lost through its marker
+keys. Sign-off reports neither the base's dropped marker at 147.627 42.181 um nor any of the 5 that the
+850 MHz step left; why its check and the step's differ there was not examined.
 
 Before and after
 ----------------

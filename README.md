@@ -37,16 +37,18 @@ instances touched, 0.06% against 4%; +5.7 ps at SS in the flow's report), and th
 the 19 corner markers between two nets that it listed and left 5. The own checks pass on it but for the idle
 ratio (22.91%): SLVT 1.08%, scan shift, four-state, floorplan, pin order, and macros and scan order equal to
 the base's. Its whole sign-off run (`signoff run signoff/tsu_eco850.toml -j 12 --record`, on commit
-5d8eddc, started 04:37 UTC) had not ended when these figures were written.
+5d8eddc, 04:37 to 05:38 UTC) gave SIGNOFF OPEN with 28 checks passing; open: mutants and routing (3
+corner-to-corner markers on M3, the 3 that the corner step lost through the fault in its marker keys). Port
+skew passes at 850 MHz (47.321 ps against 58.825 ps), the deck finds no marker, frozen passes, and setup and
+hold are met at 1176.5 ps in every mode and corner (+5.8 ps, +3.0 ps).
 
-`make ci` passed with an empty HOME on clean clones of commits 7915443 (39 min) and 4914f9c (41 min); the
-commits after 4914f9c change views, documents, records and the pending list only.
+`make ci` passed with an empty HOME on clean clones of commits 7915443 (39 min), 4914f9c (41 min) and
+5d8eddc (45 min); the commits after 5d8eddc change documents, records and the pending list only.
 
 Earlier results: run 022 (base) gave SIGNOFF FAIL with 25 checks passing and run 023 (850 MHz) SIGNOFF OPEN
 with 26; release 1.0 (`doc/release-1.0.rst`) states those databases, which are not signed off, and its
 release runs (run 025) failed on mutants, routing, drc and clocks. `runs/signoff.csv` holds the figures that the
-latest whole run of each configuration recorded (base: run 026; 850 MHz: run 023 until its run 026 run
-records).
+latest whole run of each configuration recorded (run 026 for both).
 
 Detailed routing is the long stage (4 h 18 min on 12 threads in run 019), against a target of 4 h for the
 whole `make signoff`, which is not met, and a clean `make signoff` from an empty build folder has not been
@@ -55,7 +57,7 @@ the grid's M3 via pads. Run 026's `make signoff` ran on a build folder rebuilt f
 
 | Target | Specification | Base revision, 820 MHz | ECO revision, 850 MHz | Run |
 | --- | --- | --- | --- | --- |
-| Verdict of `signoff run` | SIGNOFF PASS | SIGNOFF FAIL, 25 checks passed; failed: drc, clocks (only on their pending rows, removed during the run); open: mutants, routing | sign-off run not ended | run 026 |
+| Verdict of `signoff run` | SIGNOFF PASS | SIGNOFF FAIL, 25 checks passed; failed: drc, clocks (only on their pending rows, removed during the run); open: mutants, routing | SIGNOFF OPEN, 28 checks passed; open: mutants, routing | run 026 |
 | Verdict of `signoff run --release` | SIGNOFF PASS | SIGNOFF FAIL, 26 checks passed; failed: mutants, routing, drc, clocks | SIGNOFF FAIL, 27 checks passed; failed: mutants, routing, drc, clocks | run 025 |
 | Core outline | 1.2 : 1, fixed at RTL freeze | 191.376 x 159.570 um | same (frozen) | runs 010, 017 |
 | Utilization at the floorplan | 53% at freeze | 52.98% at freeze, 53.98% after the RTL changes | same | runs 010, 017 |
@@ -64,15 +66,15 @@ the grid's M3 via pads. Run 026's `make signoff` ran on a build folder rebuilt f
 | Clock skew after the tree, gated group, SS | reported | 65.7 ps (run 013: 100.5 ps) | same (frozen) | run 017 |
 | Global route overflow | 0 | 0 | - | runs 017, 019 |
 | Detailed route violations | 0 | 0 | 0 (round 1's window) | runs 019, 022, 023 |
-| Sign-off setup WNS, every corner and mode | 0 | +7.772 ps | sign-off run not ended | run 026 |
-| Sign-off hold WNS, every corner and mode | 0 | +3.0 ps | sign-off run not ended | run 026 |
+| Sign-off setup WNS, every corner and mode | 0 | +7.772 ps | +5.807 ps | run 026 |
+| Sign-off hold WNS, every corner and mode | 0 | +3.0 ps | +3.0 ps | run 026 |
 | Flow's routed report, SS setup and worst hold | within 5 ps of sign-off | +6.6 ps, +3.0 ps | +5.7 ps, +3.1 ps | run 026 |
 | Endpoints under 43 ps at 820 MHz (ECO workload) | recorded | 65 of 33,867 (24 fail at 850 MHz) | - | run 026 |
-| DRC and routing rules | 0 | deck 0; router's checker 4 corner-to-corner markers on M3 (run 022: 124 and 459) | sign-off run not ended | run 026 |
-| LVS, GDS against the database | 0 missing | passes | sign-off run not ended | run 026 |
-| Static IR drop per rail | 3% | worst rail 2.20% | sign-off run not ended | run 026 |
+| DRC and routing rules | 0 | deck 0; router's checker 4 corner-to-corner markers on M3 (run 022: 124 and 459) | deck 0; router's checker 3 on M3 | run 026 |
+| LVS, GDS against the database | 0 missing | passes | passes | run 026 |
+| Static IR drop per rail | 3% | worst rail 2.20% | worst rail 2.25% | run 026 |
 | Register clock slew at TT | at most 60 ps | 54.2 ps, 0 pins over | 54.2 ps (frozen tree) | run 026 |
-| Port skew, `clk_core`, SS | 5% of the period | 47.318 ps against 60.975 ps, 0 over (run 022: 65.956 ps) | sign-off run not ended | run 026 |
+| Port skew, `clk_core`, SS | 5% of the period | 47.318 ps against 60.975 ps, 0 over (run 022: 65.956 ps) | 47.321 ps against 58.825 ps, 0 over | run 026 |
 | Idle power ratio (standard cells, TT) | at most 15% | 23.00% (not met) | 22.91% (not met) | run 026 |
 | SLVT share | at most 32% | 1.03% | 1.08% | run 026 |
 | ECO touched share | at most 4% | - | 0.06% (58 of 96,319) | run 026 |
