@@ -26,9 +26,10 @@ commit caa0c64, 03:11 to 04:26 UTC) gave SIGNOFF FAIL with 25 checks passing. Po
 the clocks check puts the latest port register 47.3 ps after the mean at SS against 60.975 ps (58.825 ps at
 850 MHz), and the deck finds no marker. Both checks still read as failed in that run only because their
 pending rows, which nothing failed under any more, were removed during the run (commit a91781b). Open, each
-a listed miss: routing (4 corner-to-corner markers on M3 in the router's checker, down from 459) and mutants
+a listed miss: routing (4 corner-to-corner markers on M3 in the router's checker, down from 459; 3 of them the step
+lost through a fault in its marker keys, found after the run) and mutants
 (25 of 30 against 26). Met: setup and hold at SS, TT and FF in every mode (+7.8 ps, +3.0 ps), LVS, the
-static drop (VSS 2.20%), clock slew at TT (54.2 ps), equivalence, gate simulation, crossings, structure,
+static drop (worst rail 2.20%), clock slew at TT (54.2 ps), equivalence, gate simulation, crossings, structure,
 constraints, power and the goals; the scan shift, four-state, SLVT (1.03%), floorplan and pin checks.
 The idle power ratio is 23.00% against 15% (not met, a listed miss).
 
