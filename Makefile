@@ -11,11 +11,12 @@ include tb/scan/scan.mk
 include scripts/checks.mk
 include flow/eco850.mk
 
-.PHONY: help ci ci-function ci-early signoff signoff-eco850 signoff-eco850-views lock
+.PHONY: help ci ci-function ci-early signoff signoff-prepare signoff-eco850 signoff-eco850-views lock
 
 help:
 	@echo "make ci         checks run on every landing (function, flow to global placement, early sign-off)"
 	@echo "make signoff    whole rebuild of both revisions to GDS, their hand-off views and sign-off runs"
+	@echo "make signoff-prepare  both revisions and their views only, to commit changed views before 'make signoff'"
 
 # Copy the locked limits
 lock:
@@ -61,6 +62,14 @@ signoff: flow-final views
 	echo "signoff: ended $$(date -u +%H:%M)"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed (logs in $(SIGNOFF_LOGS))"; exit 1; fi; \
 	echo "signoff: sign-off runs and own scripts passed on both revisions"
+
+# Both revisions' databases and hand-off views, without the sign-off runs. Each sign-off run's rebuilt check
+# compares the views that it finds built with the committed ones, and the 850 MHz run reads them within
+# seconds of its start. So where the flow or the ECO has changed, run this target first, then
+# 'make views-update' and 'make views-update VIEWS_TAG=eco850', commit the views, and then run 'make signoff',
+# which finds every stage built and starts its sign-off runs at once. From a clean checkout whose views are
+# committed, 'make signoff' alone rebuilds and signs off both revisions.
+signoff-prepare: flow-final views signoff-eco850-views
 
 # The 850 MHz revision: its rounds and hand-off views, then its sign-off run and own checks
 signoff-eco850-views: eco850

@@ -128,15 +128,35 @@ def gaps(a, b):
     return max(b[0] - a[2], a[0] - b[2]), max(b[1] - a[3], a[1] - b[3])
 
 
-def extension(own, other, horizontal, overlap):
-    # A patch that extends the end of own along its track until it runs beside other by overlap
+def extension(own, others, horizontal, overlap):
+    # A patch that extends the end of own along its track until it runs beside each of others, the other net's
+    # rectangles beyond that end, by overlap
     if horizontal:
-        if own[2] <= other[0]:
-            return (own[2] - (own[3] - own[1]), own[1], other[0] + overlap, own[3])
-        return (other[2] - overlap, own[1], own[0] + (own[3] - own[1]), own[3])
-    if own[3] <= other[1]:
-        return (own[0], own[3] - (own[2] - own[0]), own[2], other[1] + overlap)
-    return (own[0], other[3] - overlap, own[2], own[1] + (own[2] - own[0]))
+        if own[2] <= others[0][0]:
+            return (own[2] - (own[3] - own[1]), own[1], max(other[0] for other in others) + overlap, own[3])
+        return (min(other[2] for other in others) - overlap, own[1], own[0] + (own[3] - own[1]), own[3])
+    if own[3] <= others[0][1]:
+        return (own[0], own[3] - (own[2] - own[0]), own[2], max(other[1] for other in others) + overlap)
+    return (own[0], min(other[3] for other in others) - overlap, own[2], own[1] + (own[2] - own[0]))
+
+
+def beyond(own, other, rects, marker, horizontal):
+    # The other net's rectangles at the marker that lie beside own's track and beyond own's end on other's side:
+    # other itself, and for instance a via's enclosure above a short patch of the router's, whose corner would
+    # stay if the extension ran past other alone
+    found = [other]
+    for rect in rects:
+        if rect == other or not overlaps(rect, marker, 1):
+            continue
+        if horizontal:
+            across = rect[1] < own[3] and own[1] < rect[3]
+            side = own[2] <= rect[0] if own[2] <= other[0] else rect[2] <= own[0]
+        else:
+            across = rect[0] < own[2] and own[0] < rect[2]
+            side = own[3] <= rect[1] if own[3] <= other[1] else rect[3] <= own[1]
+        if not across and side:
+            found.append(rect)
+    return found
 
 
 def add_patch(block, net, layer_name, rect):
@@ -185,7 +205,7 @@ def patch(database, out, patches_path, marker_paths, routed_paths, choices_path)
     done = set()
     lines = []
     for kind, layer_name, box, nets in markers:
-        key = f"{layer_name} {box[0]:.4f} {box[1]:.4f} {box[2]:.4f} {box[3]:.4f}"
+        key = marker_key((kind, layer_name, box, nets))
         if key in done:
             continue
         done.add(key)
@@ -211,7 +231,7 @@ def patch(database, out, patches_path, marker_paths, routed_paths, choices_path)
             first = 1 - first
         own, other = (a, b) if first == 0 else (b, a)
         horizontal = kit.findLayer(layer_name).getDirection() == "HORIZONTAL"
-        rect = extension(own, other, horizontal, overlap)
+        rect = extension(own, beyond(own, other, rects[1 - first], marker, horizontal), horizontal, overlap)
         if rect[0] >= rect[2] or rect[1] >= rect[3]:
             fail(f"the patch for the marker at {key} is empty: {rect}")
         add_patch(block, block.findNet(nets[first]), layer_name, rect)
@@ -219,7 +239,7 @@ def patch(database, out, patches_path, marker_paths, routed_paths, choices_path)
     design.writeDb(out)
     with open(patches_path, "w") as listing:
         listing.write("".join(line + "\n" for line in lines))
-    say(f"{len(lines)} patches on {len({line.split()[5] for line in lines})} nets, wrote {out}")
+    say(f"{len(lines)} patches on {len({line.split()[KEY_FIELDS] for line in lines})} nets, wrote {out}")
 
 
 def pair(marker):
@@ -229,9 +249,15 @@ def pair(marker):
     return marker[0] == "Corner Spacing" and len(marker[3]) == 2
 
 
+# A marker's key has KEY_FIELDS words: its layer, its box in um, its kind and its nets. Markers of other kinds
+# often share a corner marker's box, so the box alone does not tell them apart.
+KEY_FIELDS = 7
+
+
 def marker_key(marker):
     kind, layer, box, nets = marker
-    return f"{layer} {box[0]:.4f} {box[1]:.4f} {box[2]:.4f} {box[3]:.4f}"
+    return (f"{layer} {box[0]:.4f} {box[1]:.4f} {box[2]:.4f} {box[3]:.4f} {kind.replace(' ', '_')} "
+            f"{','.join(sorted(nets)) or '-'}")
 
 
 def find_tiles(database, tiles, folder):
@@ -322,7 +348,8 @@ def run(database, out, work, routed_paths):
         with open(f"{work}/patches{number}.txt") as listing:
             for line in listing:
                 fields = line.split()
-                patches.append((" ".join(fields[:5]), fields[5], fields[6], tuple(int(value) for value in fields[7:11])))
+                patches.append((" ".join(fields[:KEY_FIELDS]), fields[KEY_FIELDS], fields[KEY_FIELDS + 1],
+                                tuple(int(value) for value in fields[KEY_FIELDS + 2:KEY_FIELDS + 6])))
 
         # Check again each tile that holds a patch placed, moved or dropped in this pass. The checker's result
         # in a tile depends only on the shapes there, so the other tiles keep their last result.

@@ -121,6 +121,26 @@ $(eval $(call corner_step,$(FLOW_DIR)/5_6_hold.odb,$(FLOW_DIR)/5_7_corner.odb,$(
   $(FLOW_DIR)/5_5_setup_routed.txt $(FLOW_DIR)/5_6_hold_routed.txt))
 CLOSE_LAST := $(FLOW_DIR)/5_7_corner.odb
 
+# The corner step's failure path: with one pass on the hold round's database, the patches that pass 1 leaves
+# at a marker or at a new one have no pass left to move to, and the step must fail without writing its result
+# (about 25 minutes with CORNER_JOBS=3, at up to 7 GB a job)
+CORNER_FAULT_DIR := build/corner-fault
+.PHONY: corner-fault
+corner-fault: $(FLOW_DIR)/5_6_hold.odb
+	rm -rf $(CORNER_FAULT_DIR)
+	mkdir -p $(CORNER_FAULT_DIR)
+	@if CORNER_TILES_X=$(CORNER_TILES_X) CORNER_TILES_Y=$(CORNER_TILES_Y) CORNER_PASSES=1 CORNER_OVERLAP_NM=$(CORNER_OVERLAP_NM) \
+	  CORNER_JOBS=$(CORNER_JOBS) CORNER_THREADS=$(CORNER_THREADS) FLOW_ROUTE_TOP=$(ROUTE_TOP_LAYER) \
+	  openroad -python -no_splash -threads 1 flow/corner_patch.py run $< $(CORNER_FAULT_DIR)/out.odb \
+	  $(CORNER_FAULT_DIR)/work $(filter-out $(FLOW_DIR)/5_7_corner_routed.txt,$(WIRE_KEEP_LISTS)) \
+	  > $(CORNER_FAULT_DIR)/corner.log 2>&1; then \
+	  grep '^corner_patch:' $(CORNER_FAULT_DIR)/corner.log; echo "corner-fault: the step passed with one pass"; exit 1; fi
+	@grep '^corner_patch: pass 1: ' $(CORNER_FAULT_DIR)/corner.log
+	@grep -q '^corner_patch: FAIL markers at patches remain after 1 passes' $(CORNER_FAULT_DIR)/corner.log \
+	  || { tail -20 $(CORNER_FAULT_DIR)/corner.log; echo "corner-fault: the step failed, but not on the markers left"; exit 1; }
+	@if [ -e $(CORNER_FAULT_DIR)/out.odb ]; then echo "corner-fault: the failed step wrote its result"; exit 1; fi
+	@echo "corner-fault: the corner step failed on the markers that its one pass left, as it must"
+
 # Every net that no ECO step routed again keeps the detailed route's wire, patches included
 WIRE_KEEP_LISTS := $(FLOW_DIR)/5_3_eco_routed.txt $(FLOW_DIR)/5_4_clock_routed.txt $(FLOW_DIR)/5_4_skew_routed.txt \
   $(FLOW_DIR)/5_5_setup_routed.txt $(FLOW_DIR)/5_6_hold_routed.txt $(FLOW_DIR)/5_7_corner_routed.txt
