@@ -50,9 +50,9 @@ views/base/manifest.csv FOLDER``. The SPEF files carry the date of their extract
 the manifest, change whenever the views are built again. The other views come out the same from the same
 database.
 
-The views under ``views/base`` come from the final database of run 026, the base revision at 820 MHz
+The views under ``views/base`` come from the final database of run 027, the base revision at 820 MHz
 (run 019's placement, tree and detailed route, the closure ECO stage, four closure rounds and the corner
-spacing repair), and those under ``views/eco850`` from the 850 MHz ECO database that run 026 built from
+spacing repair), and those under ``views/eco850`` from the 850 MHz ECO database that run 027 built from
 it. Both have the same outline, pins, supply pins,
 clock tree and scan chains. See Known misses for what sign-off judged on each.
 
@@ -149,7 +149,7 @@ into the block, because either removes that bound.
 Both clocks enter on the south edge and each drives a tree inside the block. The port budgets count from the
 registers' mean clock arrival, which comes the latency below after the edge at the block's clock port, so
 your registers on the block's ports should be clocked that much later than that port. On the final databases
-of run 026 (the two revisions share their tree; the figures equal run 022's to 0.1 ps), timed in ``func`` mode with an ideal edge at the
+of run 027 (the two revisions share their tree; the figures equal run 022's to 0.1 ps), timed in ``func`` mode with an ideal edge at the
 clock ports as the views are, the latencies are:
 
 .. list-table::
@@ -169,7 +169,7 @@ clock ports as the views are, the latencies are:
      - 73.5
 
 Sign-off drives the clock ports through the specification's ``BUFx4_ASAP7_75t_R``, and its mean arrivals on
-run 026's base are 859.7 and 168.0 ps at SS, so your own clock driver adds to the figures above. Sign-off puts the
+run 027's base are 859.7 and 168.0 ps at SS, so your own clock driver adds to the figures above. Sign-off puts the
 registers on port paths within 47.3 ps of their clock's mean at SS, 45.3 ps at TT and 42.4 ps at FF
 (``u_cmd.walk_start_reg`` the latest at each), inside the 58.8 ps that the specification allows at 850 MHz and
 the 61.0 ps at 820 MHz.
@@ -377,7 +377,7 @@ block's M9 pins add must therefore fit in what the block leaves of the chip's bu
 The sign-off figures are static, on the base revision's final database, with each bump fed at eight points
 2 um apart along each M9 strap under its pad. The grid analysis of the flow (``flow/irdrop.tcl``, run 015)
 read 1.78% and 2.07% with default activity. All take 3 mW per ring buffer and 2 mW per cache, which are
-estimates, so every drop figure here is an estimate. Run 026's base read the same worst rail, 2.20%. The
+estimates, so every drop figure here is an estimate. Run 027's base read the same worst rail, 2.20%, and its ECO revision 2.25%. The
 ECO revision changes no supply wire and 58 cells.
 
 Scan and test modes
@@ -469,7 +469,7 @@ the crossbars and is not lost. The interface specification defines no port or re
 block enters it whenever no tile is in flight.
 
 The specification limits the standard-cell power in idle to 15% of that of the sustained workload, at TT.
-The base revision's final database of run 026 gives 23.00% (1.960 of 8.524 mW; run 022: 22.83%) and the ECO revision's
+The base revision's final database of run 027 gives 23.00% (1.960 of 8.524 mW; run 022: 22.83%) and the ECO revision's
 22.91% (2.025 of 8.835 mW),
 which is not met. The clock tree ahead of the clock gates draws
 about 1.4 mW of the idle figure, because each gate's enable comes from registers on the same late tree and
@@ -478,27 +478,19 @@ the gates are therefore clocked late.
 Known misses
 ------------
 
-The block is not signed off. The whole sign-off run of the base revision's final database of run 026 gave
-SIGNOFF FAIL with 25 checks passing: setup and hold are met at SS, TT and FF in every mode (+7.8 ps and
-+3.0 ps), and so are LVS, DRC, the static drop, clock slew and port skew; its drc and clocks checks failed
-only on pending rows that nothing failed under any more, which were removed during the run. The whole sign-off run of the ECO revision of run 026 (on commit 5d8eddc) gave SIGNOFF OPEN with 28
-checks passing, setup and hold met at 1176.5 ps (+5.8 ps, +3.0 ps), port skew and DRC passing, and routing
-and mutants open.
-These misses stand, each with its row in the project's pending list:
+The block is not signed off. The whole sign-off run of the base revision's final database of run 027 gave
+SIGNOFF OPEN with 28 checks passing and mutants open: setup and hold are met at SS, TT and FF in every mode
+(+7.8 ps and +3.0 ps), and so are LVS, DRC, routing, the static drop, clock slew and port skew. The whole
+sign-off run of the ECO revision of run 027 gave SIGNOFF OPEN with 29 checks passing, setup and hold met at
+1176.5 ps (+5.8 ps, +3.0 ps), frozen, routing, DRC and port skew passing, and mutants open. These misses
+stand, each with its row in the project's pending list:
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Figure on run 026
+     - Figure on run 027
      - Cause and next step
-   * - Routing rules
-     - Base: 4 corner-to-corner markers on M3 in the router's checker (run 022: 459); 850 MHz: 3, the three that the repair step lost
-     - The ECO's windowed routes hold every other net as special wiring, and the router does not apply
-       its corner rule against special wiring (run 024). A repair step after the rounds patched the
-       others; it left one of these where neither wire end could take a patch and missed three through a
-       fault in how it lists markers (run 026). Checking each window with its neighbours as normal wires
-       would prevent them
    * - Idle power
      - 23.00% against 15% (base), 22.91% (850 MHz)
      - Enables registered a cycle ahead, so that the gates can be clocked early
@@ -506,8 +498,10 @@ These misses stand, each with its row in the project's pending list:
      - 25 of 30 caught over all modules, against 26
      - No legal input shows any of the five survivors at the ports
 
-The deck's DRC has no marker on the base (run 026, against 124 corner markers in run 022), and the 4
-router markers are wire ends on adjacent M3 tracks whose corners lie under 20 nm apart.
+The deck's DRC and the router's checker have no marker on either revision (run 027; run 022 had 124 and
+459 corner-to-corner markers). The ECO's windowed routes leave such markers where a rerouted wire's end
+meets a held wire's end on the next track, and a repair step after the last round patches them; the 5
+places where neither wire end can take a patch are not reported by sign-off's checks.
 
 These weaknesses of the views themselves are known and open:
 

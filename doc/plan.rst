@@ -362,10 +362,13 @@ the 459 router markers in run 022's final database. Step ``5_7_corner`` (``flow/
 repairs them after the last round, on the routed database, where every net is a normal net: it runs the
 router's checker on 16 tiles of the die, and clears each corner marker between two nets with a patch that
 extends one of the two wire ends along its track until the ends run side by side for 4 nm at the track
-spacing. The patch goes on the net that an ECO step routed, so that the detailed route's nets keep their
-wires. The tiles where a patch was placed are checked again; a patch that leaves its marker or makes a new
-one moves to the other net's end, and where that fails too it is dropped and the marker stays. On run 026's
-base the step cleared 533 of 540 markers and left 7. A repair inside the windows themselves, checking each
+spacing, past every rectangle of the other net that meets the marker. The patch goes on the net that an
+ECO step routed, so that the detailed route's nets keep their wires. The tiles where a patch was placed are
+checked again; a patch that leaves its marker or makes a new one moves to the other net's end, and where
+that fails too it is dropped and the marker stays. Markers are told apart by layer, box, kind and nets,
+since markers of other kinds often share a corner marker's box (run 026 lost three corner markers that way).
+On run 027's base the step cleared 538 of 543 markers and left 5, none of which sign-off's routing check
+reports; that check passes on both revisions. A repair inside the windows themselves, checking each
 window with its held neighbours restored as normal wires, would prevent the markers, but it changes the
 closure stage and reruns it.
 

@@ -123,7 +123,7 @@ CLOSE_LAST := $(FLOW_DIR)/5_7_corner.odb
 
 # The corner step's failure path: with one pass on the hold round's database, the patches that pass 1 leaves
 # at a marker or at a new one have no pass left to move to, and the step must fail without writing its result
-# (about 25 minutes with CORNER_JOBS=3, at up to 7 GB a job)
+# (53 minutes with CORNER_JOBS=2 beside a sign-off run in run 027, at up to 7 GB a job)
 CORNER_FAULT_DIR := build/corner-fault
 .PHONY: corner-fault
 corner-fault: $(FLOW_DIR)/5_6_hold.odb

@@ -69,3 +69,8 @@ run,commit,stage,slots,clock_mhz,wns_ps,tns_ps,hold_ps,overflow,drc,instances,ce
 026,caa0c64,signoff,6,820,7.772,0.0,3.0,,0,,14249.9,191.376x159.570,SIGNOFF FAIL 25 passed; drc and clocks failed only on stale pending rows (deck 0 markers; port skew 47.318 ps against 60.975); open: routing (4 M3 corner markers; run 022: 459) mutants; idle 23.00%
 026,5d8eddc,eco850_corner,6,850,5.7,0.0,3.0,,,,,191.376x159.570,round1 as run 023 (58 touched 0.06%); corner step 14 of 19 markers cleared by 14 patches on 7 nets and 5 left
 026,5d8eddc,signoff,6,850,5.807,0.0,3.0,,0,,,191.376x159.570,SIGNOFF OPEN 28 passed; open: mutants routing (3 M3 corner markers lost by the corner step's marker keys); port skew 47.321 ps against 58.825; deck 0; frozen passes; idle 22.91%
+027,1c11526,corner_step,6,820,6.6,0.0,3.0,,,479023,24968.6,191.376x159.570,step 5_7_corner with markers keyed by kind and nets and patches past every rectangle of the other net: 543 corner markers between two nets; 538 patches on 333 nets cleared them and 5 were left; no new marker; wire-keep passes
+027,1c11526,signoff,6,820,7.772,0.0,3.0,,0,,14249.9,191.376x159.570,SIGNOFF OPEN 28 passed; open: mutants; routing passes (0 router markers; run 026: 4); deck 0; port skew 47.318 ps against 60.975; idle 23.00%
+027,172fd35,eco850_corner,6,850,5.7,0.0,3.0,,,,,191.376x159.570,round1 as run 026 (58 touched 0.06%); corner step 12 of 17 markers cleared by 12 patches on 6 nets and the base's 5 left
+027,172fd35,signoff,6,850,5.807,0.0,3.0,,0,,,191.376x159.570,SIGNOFF OPEN 29 passed; open: mutants; routing passes (0 router markers; run 026: 3); deck 0; frozen passes; port skew 47.321 ps against 58.825; idle 22.91%
+027,172fd35,corner_fault,6,820,,,,,,,,191.376x159.570,make corner-fault: the step with one pass failed on 44 markers left at patches and 17 new ones and wrote no result
