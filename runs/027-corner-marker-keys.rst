@@ -177,6 +177,36 @@ writing its result; the target fails unless it does, on that line::
 
 Its first check and first pass equal the committed step's exactly.
 
+Release runs
+------------
+
+With nothing else running, each configuration ran once more against the release bars, on the design files
+of commit 172fd35 (the documents of commit 1052167 were committed during the first run).
+
+``signoff run signoff/tsu.toml -j 10 --release --out build/signoff/tsu-release`` (10:05 to 10:57 UTC, 52
+min), ``build/signoff-logs/release-027.log``::
+
+   PASS  drc          3 of 3 items passed, 1354 s
+   FAIL  mutants      1 of 2 items passed, 1478 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent, 1 set aside); ...
+   PASS  routing      6 of 6 items passed, 3058 s
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF FAIL tsu (not signed off): 29 passed; failed: mutants; not applicable: frozen, antenna, levels, faults
+
+The ``record`` check passes on all 23 of its items, each a figure of the run against ``runs/signoff.csv``.
+
+``signoff run signoff/tsu_eco850.toml -j 14 --release --out build/signoff/tsu_eco850-release`` (11:00 to
+11:52 UTC, 52 min), ``build/signoff-logs/eco850-release-027.log``::
+
+   FAIL  mutants      1 of 2 items passed, 941 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent, 1 set aside); ...
+   PASS  routing      6 of 6 items passed, 3124 s
+   PASS  record       24 of 24 items passed, 0 s
+   SIGNOFF FAIL tsu_eco850 (not signed off): 30 passed; failed: mutants; not applicable: antenna, levels, faults
+
+Both release runs fail on mutants alone, as the open row of the pending list makes them at a release; they
+state release 1.1 (``doc/release-1.1.rst``).
+
 Stage times
 -----------
 

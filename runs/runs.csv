@@ -74,3 +74,5 @@ run,commit,stage,slots,clock_mhz,wns_ps,tns_ps,hold_ps,overflow,drc,instances,ce
 027,172fd35,eco850_corner,6,850,5.7,0.0,3.0,,,,,191.376x159.570,round1 as run 026 (58 touched 0.06%); corner step 12 of 17 markers cleared by 12 patches on 6 nets and the base's 5 left
 027,172fd35,signoff,6,850,5.807,0.0,3.0,,0,,,191.376x159.570,SIGNOFF OPEN 29 passed; open: mutants; routing passes (0 router markers; run 026: 3); deck 0; frozen passes; port skew 47.321 ps against 58.825; idle 22.91%
 027,172fd35,corner_fault,6,820,,,,,,,,191.376x159.570,make corner-fault: the step with one pass failed on 44 markers left at patches and 17 new ones and wrote no result
+027,172fd35,release,6,820,7.772,0.0,3.0,,0,,14249.9,191.376x159.570,signoff run --release: SIGNOFF FAIL 29 passed; failed: mutants; record check passes
+027,172fd35,release,6,850,5.807,0.0,3.0,,0,,,191.376x159.570,signoff run --release: SIGNOFF FAIL 30 passed; failed: mutants; record check passes

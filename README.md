@@ -44,8 +44,11 @@ ratio is 22.91% (not met).
 5d8eddc (45 min). It passed again on commit 172fd35 (55 min, beside a sign-off run); the commits after it change
 documents, run records and one comment line of `flow/eco.mk` only.
 
-Release 1.0 (`doc/release-1.0.rst`) states run 022's and run 023's databases, which are not signed off; its
-release runs (run 025) failed on mutants, routing, drc and clocks, of which only mutants still fail.
+Release 1.1 (`doc/release-1.1.rst`) states run 027's databases, which are not signed off: their release runs
+(`signoff run --release`, on the design files of commit 172fd35) gave SIGNOFF FAIL for the base with 29
+checks passing, failed: mutants, and SIGNOFF FAIL with 30 checks passing, failed: mutants, for the 850 MHz revision. It replaces release
+1.0 (`doc/release-1.0.rst`, run 022's and run 023's databases, which failed on mutants, routing, drc and
+clocks).
 `runs/signoff.csv` holds the figures that the latest whole run of each configuration recorded (run 027).
 
 Detailed routing is the long stage (4 h 18 min on 12 threads in run 019), against a target of 4 h for the
@@ -57,7 +60,7 @@ and own checks by hand in the order that `make signoff` uses (see `make signoff-
 | Target | Specification | Base revision, 820 MHz | ECO revision, 850 MHz | Run |
 | --- | --- | --- | --- | --- |
 | Verdict of `signoff run` | SIGNOFF PASS | SIGNOFF OPEN, 28 checks passed; open: mutants | SIGNOFF OPEN, 29 checks passed; open: mutants | run 027 |
-| Verdict of `signoff run --release` | SIGNOFF PASS | SIGNOFF FAIL, 26 checks passed; failed: mutants, routing, drc, clocks | SIGNOFF FAIL, 27 checks passed; failed: mutants, routing, drc, clocks | run 025 |
+| Verdict of `signoff run --release` | SIGNOFF PASS | SIGNOFF FAIL, 29 checks passed; failed: mutants | SIGNOFF FAIL, 30 checks passed; failed: mutants | run 027 |
 | Core outline | 1.2 : 1, fixed at RTL freeze | 191.376 x 159.570 um | same (frozen) | runs 010, 017 |
 | Utilization at the floorplan | 53% at freeze | 52.98% at freeze, 53.98% after the RTL changes | same | runs 010, 017 |
 | Cells after placement | about 51,000 (estimate) | 81,069 | same | runs 017, 019 |
