@@ -493,7 +493,10 @@ stand, each with its row in the project's pending list:
      - Cause and next step
    * - Idle power
      - 23.00% against 15% (base), 22.91% (850 MHz)
-     - Enables registered a cycle ahead, so that the gates can be clocked early
+     - The array lane queues must take an access in any cycle, so their clock runs in idle and draws about
+       700 uW. Lanes that sleep with ready low need an interface change, which gave 11.16% and 11.47% after
+       two trees (run 028) and has not been routed. An array that never waits for ready before it raises valid
+       would need no change for it.
    * - Mutants
      - 25 of 30 caught over all modules, against 26
      - No legal input shows any of the five survivors at the ports
@@ -501,7 +504,8 @@ stand, each with its row in the project's pending list:
 The deck's DRC and the router's checker have no marker on either revision (run 027; run 022 had 124 and
 459 corner-to-corner markers). The ECO's windowed routes leave such markers where a rerouted wire's end
 meets a held wire's end on the next track, and a repair step after the last round patches them; the 5
-places where neither wire end can take a patch are not reported by sign-off's checks.
+places where neither wire end can take a patch are not reported by sign-off's checks, and all five lie on
+edges of the router's GCell grid, where its checker also reports markers that are not in the layout (run 028).
 
 These weaknesses of the views themselves are known and open:
 

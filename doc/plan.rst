@@ -223,8 +223,20 @@ registers, at TT with the default activity, run 016). Hanging every inferred gat
 clock, with its enable ANDed with the unit's, cuts the deepest branch from 726 ps to 492 ps, but the trunk
 must then reach all 282 gates, and the figure rose from 2,277 uW to 2,361 uW. On the rebuild's placement,
 the builder's delay buffers in ``BUFx12``, ``BUFx4`` and ``BUFx2`` gave 2,129, 1,954 and 2,095 uW. The tree
-ahead of the gates still draws about 1,140 uW in idle, so the idle ratio is expected near 20%: meeting 15%
-needs gates that can be clocked early, with enables registered a cycle ahead.
+ahead of the gates still draws about 1,140 uW in idle, so the idle ratio is expected near 20%.
+
+The always-on tree of run 027's routed base database, split by the sinks below each buffer (run 028),
+shows where the rest goes. Of its 1,735 uW in idle, the array lane queues have 697 uW of their own and share
+another 330 uW, the macros' clock buffers take 193 uW, the command logic 257 uW and the unit gates only
+221 uW. A lane takes an access in any cycle, so the gates of its queue registers take their enables from
+``arr_*_valid`` within the cycle and must be clocked with the registers, behind the full balancing delay.
+Clocking the unit gates early would therefore leave the ratio near 20%. Meeting 15% needs lanes that can
+sleep: a lane that has been quiet for 16 edges lowers its ready and stops its clock, and wakes on valid with
+ready one edge later. Its gate's enable is then a register's output, so the gate can be fed from the root
+with the delay after it. This changes the interface, and it is held on the branch ``idle-lanes`` until it
+has been routed. After the tree it gave 11.16% and 11.47% on two trees, against 21.44% for the present
+design at the same stage, and its tree still has to bring the ungated registers to the mean arrival
+(run 028).
 
 The macro clock pins are taken off the clock net before clock tree synthesis, so that the tree builder
 does not give the macros a tree of their own. Afterwards each macro gets a clock buffer beside its pins,

@@ -76,3 +76,8 @@ run,commit,stage,slots,clock_mhz,wns_ps,tns_ps,hold_ps,overflow,drc,instances,ce
 027,172fd35,corner_fault,6,820,,,,,,,,191.376x159.570,make corner-fault: the step with one pass failed on 44 markers left at patches and 17 new ones and wrote no result
 027,172fd35,release,6,820,7.772,0.0,3.0,,0,,14249.9,191.376x159.570,signoff run --release: SIGNOFF FAIL 29 passed; failed: mutants; record check passes
 027,172fd35,release,6,850,5.807,0.0,3.0,,0,,,191.376x159.570,signoff run --release: SIGNOFF FAIL 30 passed; failed: mutants; record check passes
+028,b344c45,clean_rebuild,6,820,44.6,0.0,-17.7,0,,,,191.376x159.570,clean clone with an empty build folder to global route (8 threads to the scan stage and 12 after as the logs of run 027's build show): every database up to 4_cts.odb identical to run 027's build; 5_1_groute.odb differs in its bytes with the same log and guides and an identical DEF; 80 min
+028,a66b5d4,tree_power,6,820,,,,,,,,191.376x159.570,scripts/tree_power.tcl on run 027's routed base (idle window TT): always-on clk_core tree and sinks 1734.6 uW of 1960 uW idle; lane queues 697 uW own and 330 uW shared; unit gates 221 uW; macros 193 uW; other 257 uW
+028,a66b5d4,corner_markers,6,820,,,,,,,,191.376x159.570,scripts/marker_edges.py on the corner step's checks: the 8 corner markers left all touch a 570 nm GCell line (123 of 546 found did); 720 end-of-line and 178 spacing markers do not and a bare check_drc finds them with the whole design and from a DEF
+028,185d89e,lane_sleep_cts,6,820,-35.5,-413.7,-16.3,,,94910,14171.0,191.376x159.570,branch idle-lanes (lanes sleep after 16 quiet edges; lane gates fed from the root with their delay after them); after the tree: idle over workload 11.16% (0.801 of 7.174 mW; run 019 at the same stage 21.44%); ungated group 866.9 ps against gated 773.8 ps at SS
+028,a2cc5e7,lane_sleep_cts,6,820,-49.2,-1281.2,9.2,,,94884,14176.3,191.376x159.570,branch idle-lanes with a second balance pass after the macro step (221 buffers): idle over workload 11.47% (0.848 of 7.393 mW); gated group 840.7 ps and ungated 866.9 ps; worst setup paths from arr_rd_valid into the read lanes' ordering flags behind hold buffers for the awake registers

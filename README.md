@@ -22,6 +22,18 @@ power ratio is the one own check that fails. Run 027 fixed the corner spacing st
 had lost three corner markers through its marker keys, rebuilt both revisions from the hold round on, and
 ran sign-off on each with `--record`.
 
+Run 028 changed no database of main. It split the always-on clock tree of run 027's base by the sinks
+below each buffer (`scripts/tree_power.tcl`): the array lane queues, which must take an access in any cycle,
+have 697 uW of the tree's 1,735 uW in idle to themselves, and the unit gates only 221 uW, so the next step
+that run 027 named (enables registered a cycle ahead) could not reach 15%. Lanes that sleep after 16 quiet
+edges with ready low, each behind its own gate fed from the root of the tree, gave 11.16% and 11.47% after
+two trees, against 21.44% for main's design at the same stage (run 019). That change alters the array
+interface and is held on the branch `idle-lanes` (interface specification, RTL, testbench, tree stage,
+constraints and plan; bench, four-state, clock-stop, coverage and mutants run on it give the same verdicts
+as main). It has not been routed, and its tree still misses setup by 49 ps after repair, so main keeps
+run 027's design. A clean clone rebuilt main's base to global route with every database up to the tree's
+repair identical to run 027's (`runs/028-idle-tree-and-lane-sleep.rst`).
+
 Base revision, 820 MHz (run 027). The whole sign-off run (`signoff run signoff/tsu.toml -j 8 --record`, on
 commit 1c11526, 07:49 to 08:43 UTC) gave SIGNOFF OPEN with 28 checks passing; open: mutants (25 of 30
 against 26, a listed miss). Routing now passes (0 router markers; run 026: 4), as do DRC (deck 0 markers),
@@ -53,7 +65,9 @@ clocks).
 
 Detailed routing is the long stage (4 h 18 min on 12 threads in run 019), against a target of 4 h for the
 whole `make signoff`, which is not met, and a clean `make signoff` from an empty build folder has not been
-run end to end; run 019's record places the cost in the hold and port buffers of the late gated tree and in
+run end to end. Run 028 ran it from an empty folder to global route in 80 minutes, with the thread counts
+that run 027's logs show (8 to the scan stage, 12 after), and every database up to the tree's repair came
+out identical; the global route's database differs in its bytes only, and the detailed route was not rerun; run 019's record places the cost in the hold and port buffers of the late gated tree and in
 the grid's M3 via pads. Run 027 rebuilt both revisions from the corner step on, and ran their sign-off runs
 and own checks by hand in the order that `make signoff` uses (see `make signoff-prepare` below).
 
@@ -77,7 +91,7 @@ and own checks by hand in the order that `make signoff` uses (see `make signoff-
 | Static IR drop per rail | 3% | worst rail 2.20% | worst rail 2.25% | run 027 |
 | Register clock slew at TT | at most 60 ps | 54.2 ps, 0 pins over | 54.2 ps (frozen tree) | run 027 |
 | Port skew, `clk_core`, SS | 5% of the period | 47.318 ps against 60.975 ps, 0 over (run 022: 65.956 ps) | 47.321 ps against 58.825 ps, 0 over | run 027 |
-| Idle power ratio (standard cells, TT) | at most 15% | 23.00% (not met) | 22.91% (not met) | run 027 |
+| Idle power ratio (standard cells, TT) | at most 15% | 23.00% (not met); lane sleep on branch `idle-lanes`: 11.47% after the tree, not routed | 22.91% (not met) | runs 027, 028 |
 | SLVT share | at most 32% | 1.03% | 1.08% | run 027 |
 | ECO touched share | at most 4% | - | 0.06% (58 of 96,319) | run 027 |
 | Detailed route time | part of a `make signoff` within 4 h | 4 h 18 min on 12 threads; not met | - | run 019 |
