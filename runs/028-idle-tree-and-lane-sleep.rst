@@ -112,39 +112,48 @@ the ratio after the tree with the placement's parasitics, as run 019 did for the
    * - After the tree, TT, placement parasitics
      - Run 019 (design of run 027)
      - Lane sleep, first tree
-     - Lane sleep, second balance pass
+     - Second balance pass
+     - Lane gates fed later
    * - Idle over workload
      - 21.44% (1.635 of 7.628 mW)
      - 11.16% (0.801 of 7.174 mW)
      - 11.47% (0.848 of 7.393 mW)
+     - 14.50% (1.071 of 7.384 mW)
    * - Tree ahead of the gates
      - 445 cells, 1,059 uW
      - 106 cells, 314 uW
      - 131 cells, 362 uW
+     - 244 cells, 576 uW
    * - Ungated registers (with the clock gates' own cells, idle)
      - 199, 171 uW
      - 127, 97 uW
      - 127, 96 uW
+     - 127, 97 uW
    * - Balance buffers, ``clk_core``
      - 823
      - 585
      - 585 + 221
+     - 643 + 129
    * - Group means at SS, gated and ungated (``4_cts_clock_SS.rpt``)
      - 942.5 ps, 964.5 ps
      - 773.8 ps, 866.9 ps
      - 840.7 ps, 866.9 ps
+     - 1,059.5 ps, 1,064.5 ps
    * - Before repair, setup and hold (``cts:`` lines)
      - -212.5 ps, -97.8 ps
      - -246.8 ps, -169.5 ps
      - -198.5 ps, -125.9 ps
+     - -190.8 ps, -127.6 ps
    * - After repair, 820 MHz report: setup, TNS, hold, violating endpoints
      - -10.9 ps, -40.4 ps, +9.9 ps, 8
      - -35.5 ps, -413.7 ps, -16.3 ps, 24
      - -49.2 ps, -1,281.2 ps, +9.2 ps, 45
+     - +6.1 ps, 0, -70.4 ps, 0
    * - Cells after the tree
      - 96,096
      - 94,910
      - 94,884
+     - 98,363
 
 The tree itself needs work before a rebuild. The first tree left the 82 ungated registers at 866.9 ps
 against 773.8 ps for the gated ones (``4_cts_clock_SS.rpt``). Their group stood at 789.6 ps when the
@@ -170,10 +179,33 @@ ungated tree and still 26 ps after the gated groups, while the port budget count
 The tree therefore has to bring the ungated group to the mean, or the awake registers' inputs have to be
 repaired on their own branch, before the change is worth a rebuild. The idle ratio hardly moves with the
 second pass (11.16% and 11.47%), and after the route run 027's design read 1.6 points above its figure
-after the tree (23.00% against 21.44%), so the change should leave the routed ratio well under 15%; that
-has not been measured.
+after the tree (23.00% against 21.44%). A tree like the second should therefore leave the routed ratio
+well under 15%, but that has not been measured.
 
-The branch ``idle-lanes`` holds the change: the interface specification, the RTL, the testbench, the tree
+The lanes' clocks shared only the root's 121 ps with the rest of the tree, so the on-chip variation derates
+(5% each way) bear on most of the insertion delay of any path between a lane and another part of the
+block. A third tree (commit 06ee627) therefore fed each lane gate from the latest always-on net whose edge
+reaches the gate by 600 ps (``CTS_EARLY_TAP_PS``) and kept nets that fed lane gates alone out of the
+choice::
+
+   cts: early gate u_rd_lane\[2\].u_gate.u_icg fed from delaynet_226_clk_core at 549.9 ps
+   cts: clk_core, latest register group mean 1063.5 ps before balancing
+   cts: clk_core, 129 balance buffers, group means 1041.6 to 1067.1 ps over 314 groups
+   cts: worst slack -2.7 ps, tns -3.5 ps, hold -70.4 ps
+   idle_power: idle over workload 14.50%, limit 15%
+
+Setup was met at 820 MHz after repair (+6.1 ps, no endpoint below zero), and the ungated registers came
+within 5 ps of the gated ones, but two faults showed. The taps it found were nets of the builder's
+``BUFx4`` delay chains in front of unit gates, and the lane gates' wires slowed those chains. The first pass
+therefore balanced to 963.6 ps (808.1 ps on the first tree) and the second, after the macros, to 1,067.1 ps
+(872.5 ps), which put 576 uW of tree ahead of the gates.
+And the macros, fed before that pass, stood 190 ps ahead of the registers (870.9 ps), so their read data
+missed hold at the ring data registers by 70.4 ps, which hold repair could not mend within its buffer limit.
+Three changes follow for the next tree, none of them tried yet: feed the lane gates from strong trunk nets
+(or a tap buffer of their own) rather than from delay chains, feed the macros again after the second
+balance pass, and keep the awake registers' hold repair off the lane inputs' setup paths.
+
+The branch ``idle-lanes`` (head 2c18a23) holds the change: the interface specification, the RTL, the testbench, the tree
 stage, the constraints and the plan. Main keeps run 027's design, so that its databases, views and release
 stay what they are until the change has been routed and signed off.
 

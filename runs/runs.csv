@@ -81,3 +81,4 @@ run,commit,stage,slots,clock_mhz,wns_ps,tns_ps,hold_ps,overflow,drc,instances,ce
 028,a66b5d4,corner_markers,6,820,,,,,,,,191.376x159.570,scripts/marker_edges.py on the corner step's checks: the 8 corner markers left all touch a 570 nm GCell line (123 of 546 found did); 720 end-of-line and 178 spacing markers do not and a bare check_drc finds them with the whole design and from a DEF
 028,185d89e,lane_sleep_cts,6,820,-35.5,-413.7,-16.3,,,94910,14171.0,191.376x159.570,branch idle-lanes (lanes sleep after 16 quiet edges; lane gates fed from the root with their delay after them); after the tree: idle over workload 11.16% (0.801 of 7.174 mW; run 019 at the same stage 21.44%); ungated group 866.9 ps against gated 773.8 ps at SS
 028,a2cc5e7,lane_sleep_cts,6,820,-49.2,-1281.2,9.2,,,94884,14176.3,191.376x159.570,branch idle-lanes with a second balance pass after the macro step (221 buffers): idle over workload 11.47% (0.848 of 7.393 mW); gated group 840.7 ps and ungated 866.9 ps; worst setup paths from arr_rd_valid into the read lanes' ordering flags behind hold buffers for the awake registers
+028,06ee627,lane_sleep_cts,6,820,6.1,0.0,-70.4,,,98363,14433.9,191.376x159.570,branch idle-lanes with the lane gates fed from the latest always-on net that reaches them by 600 ps: idle over workload 14.50% (1.071 of 7.384 mW); taps on BUFx4 delay chains slowed the unit gates' branches so the groups were balanced to 1067 ps; macros fed before the second pass 190 ps ahead of the registers and hold at the ring data registers -70.4 ps

@@ -26,12 +26,12 @@ Run 028 changed no database of main. It split the always-on clock tree of run 02
 below each buffer (`scripts/tree_power.tcl`): the array lane queues, which must take an access in any cycle,
 have 697 uW of the tree's 1,735 uW in idle to themselves, and the unit gates only 221 uW, so the next step
 that run 027 named (enables registered a cycle ahead) could not reach 15%. Lanes that sleep after 16 quiet
-edges with ready low, each behind its own gate fed from the root of the tree, gave 11.16% and 11.47% after
-two trees, against 21.44% for main's design at the same stage (run 019). That change alters the array
+edges with ready low, each behind its own gate fed early in the tree, gave 11.16% to 14.50% after three
+trees, against 21.44% for main's design at the same stage (run 019). That change alters the array
 interface and is held on the branch `idle-lanes` (interface specification, RTL, testbench, tree stage,
 constraints and plan; bench, four-state, clock-stop, coverage and mutants run on it give the same verdicts
-as main). It has not been routed, and its tree still misses setup by 49 ps after repair, so main keeps
-run 027's design. A clean clone rebuilt main's base to global route with every database up to the tree's
+as main). It has not been routed, and none of its trees has yet met both setup and hold after repair
+(11.47% with setup at -49.2 ps, 14.50% with hold at -70.4 ps), so main keeps run 027's design. A clean clone rebuilt main's base to global route with every database up to the tree's
 repair identical to run 027's (`runs/028-idle-tree-and-lane-sleep.rst`).
 
 Base revision, 820 MHz (run 027). The whole sign-off run (`signoff run signoff/tsu.toml -j 8 --record`, on
@@ -91,7 +91,7 @@ and own checks by hand in the order that `make signoff` uses (see `make signoff-
 | Static IR drop per rail | 3% | worst rail 2.20% | worst rail 2.25% | run 027 |
 | Register clock slew at TT | at most 60 ps | 54.2 ps, 0 pins over | 54.2 ps (frozen tree) | run 027 |
 | Port skew, `clk_core`, SS | 5% of the period | 47.318 ps against 60.975 ps, 0 over (run 022: 65.956 ps) | 47.321 ps against 58.825 ps, 0 over | run 027 |
-| Idle power ratio (standard cells, TT) | at most 15% | 23.00% (not met); lane sleep on branch `idle-lanes`: 11.47% after the tree, not routed | 22.91% (not met) | runs 027, 028 |
+| Idle power ratio (standard cells, TT) | at most 15% | 23.00% (not met); lane sleep on branch `idle-lanes`: 11.16% to 14.50% after the tree, not routed | 22.91% (not met) | runs 027, 028 |
 | SLVT share | at most 32% | 1.03% | 1.08% | run 027 |
 | ECO touched share | at most 4% | - | 0.06% (58 of 96,319) | run 027 |
 | Detailed route time | part of a `make signoff` within 4 h | 4 h 18 min on 12 threads; not met | - | run 019 |
