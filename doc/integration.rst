@@ -494,9 +494,9 @@ stand, each with its row in the project's pending list:
    * - Idle power
      - 23.00% against 15% (base), 22.91% (850 MHz)
      - The array lane queues must take an access in any cycle, so their clock runs in idle and draws about
-       700 uW. Lanes that sleep with ready low need an interface change, which gave 11.16% to 14.50% after
-       three trees (run 028) and has not been routed. An array that never waits for ready before it raises valid
-       would need no change for it.
+       700 uW. Lanes that sleep with ready low need an interface change, which gave 11.67% after the tree
+       and 11.73% after global route (run 029) and has not been signed off. An array that never waits for
+       ready before it raises valid would need no change for it.
    * - Mutants
      - 25 of 30 caught over all modules, against 26
      - No legal input shows any of the five survivors at the ports

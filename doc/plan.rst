@@ -234,8 +234,11 @@ Clocking the unit gates early would therefore leave the ratio near 20%. Meeting 
 sleep: a lane that has been quiet for 16 edges lowers its ready and stops its clock, and wakes on valid with
 ready one edge later. Its gate's enable is then a register's output, so the gate can be fed from the root
 with the delay after it. This changes the interface, and it is held on the branch ``idle-lanes`` until it
-has been routed. After the tree it gave 11.16% to 14.50% on three trees, against 21.44% for the present
-design at the same stage, but no tree of it has yet met both setup and hold after repair (run 028).
+has been routed and signed off. After the tree it gave 11.16% to 14.50% on three trees, against 21.44% for
+the present design at the same stage, but none of them met both setup and hold after repair (run 028). A
+lane's branch below its gate is about 380 ps deep, so the gate is fed near 425 ps, through a tap buffer of
+its own that keeps its wire off the tree, and the macros' clock buffers stand at their feeds for the same
+reason. That tree met hold and missed setup by 5.4 ps after repair, at 11.67% (run 029).
 
 The macro clock pins are taken off the clock net before clock tree synthesis, so that the tree builder
 does not give the macros a tree of their own. Afterwards each macro gets a clock buffer beside its pins,

@@ -82,3 +82,7 @@ run,commit,stage,slots,clock_mhz,wns_ps,tns_ps,hold_ps,overflow,drc,instances,ce
 028,185d89e,lane_sleep_cts,6,820,-35.5,-413.7,-16.3,,,94910,14171.0,191.376x159.570,branch idle-lanes (lanes sleep after 16 quiet edges; lane gates fed from the root with their delay after them); after the tree: idle over workload 11.16% (0.801 of 7.174 mW; run 019 at the same stage 21.44%); ungated group 866.9 ps against gated 773.8 ps at SS
 028,a2cc5e7,lane_sleep_cts,6,820,-49.2,-1281.2,9.2,,,94884,14176.3,191.376x159.570,branch idle-lanes with a second balance pass after the macro step (221 buffers): idle over workload 11.47% (0.848 of 7.393 mW); gated group 840.7 ps and ungated 866.9 ps; worst setup paths from arr_rd_valid into the read lanes' ordering flags behind hold buffers for the awake registers
 028,06ee627,lane_sleep_cts,6,820,6.1,0.0,-70.4,,,98363,14433.9,191.376x159.570,branch idle-lanes with the lane gates fed from the latest always-on net that reaches them by 600 ps: idle over workload 14.50% (1.071 of 7.384 mW); taps on BUFx4 delay chains slowed the unit gates' branches so the groups were balanced to 1067 ps; macros fed before the second pass 190 ps ahead of the registers and hold at the ring data registers -70.4 ps
+029,21bfd00,lane_sleep_cts,6,820,,,,,,,,191.376x159.570,branch idle-lanes with a tap buffer for each lane gate and lane taps by 600 ps: lanes tapped at 523 to 550 ps made the lanes the latest groups (900.1 to 934.4 ps after the first balance); macro buffers beside the macros left the ungated group at 1026.3 ps; stopped in repair (before repair -139.4 ps setup and -92.0 ps hold)
+029,f4e2909,lane_sleep_cts,6,820,-5.4,-35.1,9.3,,,94883,14173.4,191.376x159.570,branch idle-lanes with lane taps by 480 ps (425 to 434 ps) and macro buffers at their feeds fed again after the second balance pass: idle over workload 11.67% after the tree (0.842 of 7.215 mW); gated mean 800.3 ps and ungated 805.8 ps at SS; stage report -17.4 ps on 21 endpoints
+029,3549e2b,groute_adjust,6,820,43.8,0.0,-26.5,0,,,,191.376x159.570,flow/route_global.tcl on run 027's tree with ROUTE_ADJUSTMENTS M2:0.65 M3:0.55 M4:0.35 M5-M7:0.15: M2 demand -29% and M3 -20%; detailed route pass 0 left 26509 markers in 7:12:23 CPU (10 threads) against 30337 in 10:04:16 (run 019); stopped in pass 1
+029,ab62df6,lane_sleep_groute,6,820,23.0,0.0,-24.1,0,,,,191.376x159.570,branch idle-lanes tree 4c with the new adjustments (run 027's adjustments gave +13.2 ps and -34.4 ps); idle over workload 11.73% on the old adjustments' global route database (placement parasitics)

@@ -22,17 +22,21 @@ power ratio is the one own check that fails. Run 027 fixed the corner spacing st
 had lost three corner markers through its marker keys, rebuilt both revisions from the hold round on, and
 ran sign-off on each with `--record`.
 
-Run 028 changed no database of main. It split the always-on clock tree of run 027's base by the sinks
-below each buffer (`scripts/tree_power.tcl`): the array lane queues, which must take an access in any cycle,
-have 697 uW of the tree's 1,735 uW in idle to themselves, and the unit gates only 221 uW, so the next step
-that run 027 named (enables registered a cycle ahead) could not reach 15%. Lanes that sleep after 16 quiet
-edges with ready low, each behind its own gate fed early in the tree, gave 11.16% to 14.50% after three
-trees, against 21.44% for main's design at the same stage (run 019). That change alters the array
-interface and is held on the branch `idle-lanes` (interface specification, RTL, testbench, tree stage,
-constraints and plan; bench, four-state, clock-stop, coverage and mutants run on it give the same verdicts
-as main). It has not been routed, and none of its trees has yet met both setup and hold after repair
-(11.47% with setup at -49.2 ps, 14.50% with hold at -70.4 ps), so main keeps run 027's design. A clean clone rebuilt main's base to global route with every database up to the tree's
-repair identical to run 027's (`runs/028-idle-tree-and-lane-sleep.rst`).
+Runs 028 and 029 changed no database of main. Run 028 split the always-on clock tree of run 027's base by
+the sinks below each buffer (`scripts/tree_power.tcl`): the array lane queues, which must take an access in
+any cycle, have 697 uW of the tree's 1,735 uW in idle to themselves, and the unit gates only 221 uW, so the
+next step that run 027 named (enables registered a cycle ahead) could not reach 15%. Lanes that sleep after
+16 quiet edges with ready low, each behind its own gate fed early in the tree, change the array interface
+and are held on the branch `idle-lanes` (interface specification, RTL, testbench, tree stage, constraints
+and plan; bench, four-state, clock-stop, coverage and mutants run on it give the same verdicts as main).
+Run 029 gave each lane gate a tap buffer of its own and put the macros' clock buffers at their feeds, and
+the branch's tree then met hold (+9.3 ps) and missed setup by 5.4 ps after repair, with the idle ratio at
+11.67% after the tree and 11.73% after global route, against 21.44% for main's design at the same stage
+(run 019). Global routing with less held back on M5 to M7 and more on M2 to M4 took 28% off the CPU time
+of the detailed router's first pass on run 027's tree, and the branch takes it. Its detailed route was still running at this commit; its first pass took 38.4 min against 68.6 min for run 027's base.
+The closure rounds, the 850 MHz ECO and sign-off have not run on the branch, so main keeps run 027's
+design (`runs/029-lane-taps-and-routing-layers.rst`; `runs/028-idle-tree-and-lane-sleep.rst` also
+rebuilt main's base from a clean clone to global route, identical up to the tree's repair).
 
 Base revision, 820 MHz (run 027). The whole sign-off run (`signoff run signoff/tsu.toml -j 8 --record`, on
 commit 1c11526, 07:49 to 08:43 UTC) gave SIGNOFF OPEN with 28 checks passing; open: mutants (25 of 30
@@ -67,8 +71,10 @@ Detailed routing is the long stage (4 h 18 min on 12 threads in run 019), agains
 whole `make signoff`, which is not met, and a clean `make signoff` from an empty build folder has not been
 run end to end. Run 028 ran it from an empty folder to global route in 80 minutes, with the thread counts
 that run 027's logs show (8 to the scan stage, 12 after), and every database up to the tree's repair came
-out identical; the global route's database differs in its bytes only, and the detailed route was not rerun; run 019's record places the cost in the hold and port buffers of the late gated tree and in
-the grid's M3 via pads. Run 027 rebuilt both revisions from the corner step on, and ran their sign-off runs
+out identical; the global route's database differs in its bytes only, and the detailed route was not rerun.
+Run 019's record places the cost in the hold and port buffers of the late gated tree and in the grid's M3
+via pads. Run 029 found a second term in the global route's layer adjustments, which left M2 and M3 crowded
+while M6 and M7 stood at 22% and 10%: with 0.65, 0.55 and 0.35 held back on M2 to M4 and 0.15 above, the first pass of the detailed route on run 027's tree took 7.2 h of CPU time against 10.1 h and left 13% fewer markers. Run 027 rebuilt both revisions from the corner step on, and ran their sign-off runs
 and own checks by hand in the order that `make signoff` uses (see `make signoff-prepare` below).
 
 | Target | Specification | Base revision, 820 MHz | ECO revision, 850 MHz | Run |
@@ -91,7 +97,7 @@ and own checks by hand in the order that `make signoff` uses (see `make signoff-
 | Static IR drop per rail | 3% | worst rail 2.20% | worst rail 2.25% | run 027 |
 | Register clock slew at TT | at most 60 ps | 54.2 ps, 0 pins over | 54.2 ps (frozen tree) | run 027 |
 | Port skew, `clk_core`, SS | 5% of the period | 47.318 ps against 60.975 ps, 0 over (run 022: 65.956 ps) | 47.321 ps against 58.825 ps, 0 over | run 027 |
-| Idle power ratio (standard cells, TT) | at most 15% | 23.00% (not met); lane sleep on branch `idle-lanes`: 11.16% to 14.50% after the tree, not routed | 22.91% (not met) | runs 027, 028 |
+| Idle power ratio (standard cells, TT) | at most 15% | 23.00% (not met); lane sleep on branch `idle-lanes`: 11.67% after the tree, 11.73% after global route, not signed off | 22.91% (not met) | runs 027, 029 |
 | SLVT share | at most 32% | 1.03% | 1.08% | run 027 |
 | ECO touched share | at most 4% | - | 0.06% (58 of 96,319) | run 027 |
 | Detailed route time | part of a `make signoff` within 4 h | 4 h 18 min on 12 threads; not met | - | run 019 |
