@@ -495,7 +495,7 @@ stand, each with its row in the project's pending list:
      - 23.00% against 15% (base), 22.91% (850 MHz)
      - The array lane queues must take an access in any cycle, so their clock runs in idle and draws about
        700 uW. Lanes that sleep with ready low need an interface change, which gave 11.67% after the tree
-       and 11.73% after global route (run 029) and has not been signed off. An array that never waits for
+       and 12.95% routed before the closure rounds (run 029), and has not been signed off. An array that never waits for
        ready before it raises valid would need no change for it.
    * - Mutants
      - 25 of 30 caught over all modules, against 26

@@ -238,7 +238,7 @@ has been routed and signed off. After the tree it gave 11.16% to 14.50% on three
 the present design at the same stage, but none of them met both setup and hold after repair (run 028). A
 lane's branch below its gate is about 380 ps deep, so the gate is fed near 425 ps, through a tap buffer of
 its own that keeps its wire off the tree, and the macros' clock buffers stand at their feeds for the same
-reason. That tree met hold and missed setup by 5.4 ps after repair, at 11.67% (run 029).
+reason. That tree met hold and missed setup by 5.4 ps after repair, at 11.67%, and routed at 12.95% (run 029).
 
 The macro clock pins are taken off the clock net before clock tree synthesis, so that the tree builder
 does not give the macros a tree of their own. Afterwards each macro gets a clock buffer beside its pins,

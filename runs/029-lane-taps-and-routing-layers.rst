@@ -3,8 +3,8 @@ Lane sleep: a tree that meets hold and comes within 5.4 ps of setup, and global 
 
 Run 028 judged lane sleep (branch ``idle-lanes``) after three trees, none of which met both setup and hold
 after repair, and named three changes for the next tree. This run tried them, found a tree that meets hold
-and misses setup by 5.4 ps after repair with the idle ratio at 11.67%, and took it through global route into
-detailed route. It also tried one change to the global route's layer adjustments on run 027's tree, since
+and misses setup by 5.4 ps after repair with the idle ratio at 11.67%, and routed it with no marker, at 12.95%
+before the closure rounds. It also tried one change to the global route's layer adjustments on run 027's tree, since
 detailed routing is the stage that keeps ``make signoff`` over its 4 h target. Nothing here changes main's
 databases, views or sign-off state: the flow changes are on the branch (commits 21bfd00, f4e2909 and
 ab62df6), and each tree ran in a clone of the branch with its own build folder, copied from run 028's
@@ -222,11 +222,96 @@ here). Setup at this stage is 21.6 ps below run 027's base (+44.6 ps). That base
 and its 850 MHz ECO needed 58 swaps and sizes (0.06% of 4%), so the lanes' tree leaves the ECO less margin;
 how much is known only after the closure rounds.
 
-The detailed route started at 20:29 UTC on 12 threads, with CI running beside it from 21:12 to 21:55. Its
-first pass left 26,645 markers in 38.4 min (CPU time 6:57:21), against 30,337 in 68.6 min (10:04:16) for run
-027's base in run 019, and M2 end-of-line keep-outs fell from 8,352 to 6,945::
+The detailed route ran on 12 threads from 20:27 to 23:40 UTC, with CI running beside it twice (21:12 to
+21:55 and 21:59 to 22:42), and ended with no marker, no antenna violation and the fill placed::
 
-   [INFO DRT-0199]   Number of violations = 26645.
-   [INFO DRT-0267] cpu time = 06:57:21, elapsed time = 00:38:24, memory = 28430.04 (MB), peak = 31506.50 (MB)
+   [INFO DRT-0198] Complete detail routing.
+   [INFO DRT-0267] cpu time = 30:03:19, elapsed time = 03:10:48, memory = 29047.69 (MB), peak = 35418.30 (MB)
+   [INFO ANT-0002] Found 0 net violations.
+   [INFO DPL-0001] Placed 385032 filler instances.
 
-The later passes were still running when this record was first committed; they are added when the route ends.
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - Run 027's base (run 019): markers, elapsed
+     - Branch, tree 4c: markers, elapsed, CPU time
+   * - 0
+     - 30,337, 68.5 min
+     - 26,645, 38.4 min, 6:57:21
+   * - 1
+     - 4,390, 90.6 min
+     - 2,765, 68.6 min, 11:38:03
+   * - 2
+     - 3,203, 56.2 min
+     - 1,948, 43.8 min, 7:09:46
+   * - 3
+     - 130, 34.5 min
+     - 31, 25.0 min, 3:42:19
+   * - 4
+     - 4, 7.8 min
+     - 5, 11.7 min, 0:14:49
+   * - 5 and after
+     - 0, 0.1 min
+     - 2, 2, 0 in three passes, 3.1 min
+   * - Whole route
+     - 4 h 17 min 54 s, CPU 41:34:53
+     - 3 h 10 min 48 s, CPU 30:03:19
+   * - Wire on M2, M3, M6, M7
+     - 137,756, 265,456, 74,071, 34,402 um
+     - 101,536, 212,435, 110,984, 51,953 um
+   * - Vias
+     - 1,130,915
+     - 1,069,757
+
+Both ran on 12 threads with other work beside them, so the elapsed times compare only roughly; the CPU
+time fell by 28%, as in the first pass on run 027's tree, and every pass up to the third left fewer markers.
+The design differs too (94,883 cells after the tree against 96,096), so the share of the gain that the
+adjustments alone give is the first-pass figure on run 027's tree above. The 4 h target is for the whole
+``make signoff``, which also holds synthesis to global route (80 minutes in run 028), the closure rounds,
+the 850 MHz ECO and two sign-off runs, so it is still not met.
+
+The routed database before the closure rounds (``build/flow/5_route.odb``), with parasitics extracted
+as the flow's report does (``flow/report.tcl`` at 820 MHz, run by hand with ``FLOW_REPORT_STAGE=routed``),
+against the same report on run 027's base in run 019::
+
+   report: 5_route_820 by corner: SS setup 34.9 ps, hold -12.7 ps; FF setup 287.5 ps, hold -2.8 ps
+   report: 5_route_820 at 1219.5 ps: worst slack 34.9 ps, tns 0.0 ps, hold -12.7 ps
+   report: 479950 cells, 24968.6 um2, SLVT 1.0%, 4 of 34004 endpoints under 43 ps
+   (run 019: SS setup 26.5 ps, hold -17.1 ps; FF setup 294.3 ps, hold -7.9 ps; 73 of 33867 endpoints under 43 ps)
+
+Setup at SS came out 11.9 ps better than at global route, and 8.4 ps better than run 027's base at the same
+stage; 4 endpoints are under the 43 ps that the 850 MHz ECO has to find, against 73. Hold is left to the
+closure rounds, as on main.
+
+The idle ratio on the routed database, with the routed wires extracted (``make idle-power
+SIGNOFF_DB=build/flow/5_route.odb``)::
+
+   idle_power: group                            cells  idle dyn uW  idle leak uW  workload uW
+   idle_power: clock tree ahead of the gates      124        506.9           0.2        507.2
+   idle_power: clock tree to the macros            10        229.7           0.0        229.7
+   idle_power: logic                            66200          2.1         120.5       1659.2
+   idle_power: ungated registers                  127        100.2           0.4         98.0
+   idle_power: gated registers                  15487          0.0          45.5       2004.1
+   idle_power: clock tree below the gates        3092          0.0          17.0       3206.3
+   idle_power: hold buffers                      9564          0.0          13.5        246.0
+   idle_power: clock gates                        314          5.7           0.1         94.0
+   idle_power: build/flow/5_route.odb, TT corner: workload 8.043 mW, idle 1.042 mW
+   idle_power: idle over workload 12.95%, limit 15%
+   idle_power: PASS
+
+That is 12.95% against 23.00% on main's final base database, 1.28 points above the figure after the tree
+(run 027's design rose 1.56 points from the tree to its final database). The closure rounds add hold and clock
+buffers (run 027's base went from 96,149 routed nets to 96,338), so the figure on the final database is
+still to be measured.
+
+.. image:: 029-routed.png
+
+What remains for the branch
+---------------------------
+
+The routed database stands in the build folder of a clone of the branch, not in main's. Still to run on
+it, in order: the closure rounds (``5_3_eco`` to ``5_7_corner``) and the final stage, the views, the 850
+MHz ECO, both sign-off runs with ``--record`` and the own checks on both revisions. Then the branch can be
+merged, with new views, integration notes and a release. Detailed routing alone took 3 h 11 min here, so
+this needs a session of its own.

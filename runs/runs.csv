@@ -86,3 +86,4 @@ run,commit,stage,slots,clock_mhz,wns_ps,tns_ps,hold_ps,overflow,drc,instances,ce
 029,f4e2909,lane_sleep_cts,6,820,-5.4,-35.1,9.3,,,94883,14173.4,191.376x159.570,branch idle-lanes with lane taps by 480 ps (425 to 434 ps) and macro buffers at their feeds fed again after the second balance pass: idle over workload 11.67% after the tree (0.842 of 7.215 mW); gated mean 800.3 ps and ungated 805.8 ps at SS; stage report -17.4 ps on 21 endpoints
 029,3549e2b,groute_adjust,6,820,43.8,0.0,-26.5,0,,,,191.376x159.570,flow/route_global.tcl on run 027's tree with ROUTE_ADJUSTMENTS M2:0.65 M3:0.55 M4:0.35 M5-M7:0.15: M2 demand -29% and M3 -20%; detailed route pass 0 left 26509 markers in 7:12:23 CPU (10 threads) against 30337 in 10:04:16 (run 019); stopped in pass 1
 029,ab62df6,lane_sleep_groute,6,820,23.0,0.0,-24.1,0,,,,191.376x159.570,branch idle-lanes tree 4c with the new adjustments (run 027's adjustments gave +13.2 ps and -34.4 ps); idle over workload 11.73% on the old adjustments' global route database (placement parasitics)
+029,ab62df6,lane_sleep_droute,6,820,34.9,0.0,-12.7,0,0,479950,24968.6,191.376x159.570,branch idle-lanes tree 4c routed with no marker in 3 h 10 min 48 s on 12 threads (CPU 30:03:19; run 019: 4 h 17 min 54 s and 41:34:53); routed before the closure rounds: idle over workload 12.95% (1.042 of 8.043 mW); 4 of 34004 endpoints under 43 ps (run 019: 73)

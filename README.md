@@ -33,7 +33,7 @@ Run 029 gave each lane gate a tap buffer of its own and put the macros' clock bu
 the branch's tree then met hold (+9.3 ps) and missed setup by 5.4 ps after repair, with the idle ratio at
 11.67% after the tree and 11.73% after global route, against 21.44% for main's design at the same stage
 (run 019). Global routing with less held back on M5 to M7 and more on M2 to M4 took 28% off the CPU time
-of the detailed router's first pass on run 027's tree, and the branch takes it. Its detailed route was still running at this commit; its first pass took 38.4 min against 68.6 min for run 027's base.
+of the detailed router's first pass on run 027's tree, and the branch takes it. The branch then routed with no marker in 3 h 11 min on 12 threads (run 027's base: 4 h 18 min), and its routed database, before the closure rounds, reads +34.9 ps of setup at SS and an idle ratio of 12.95%.
 The closure rounds, the 850 MHz ECO and sign-off have not run on the branch, so main keeps run 027's
 design (`runs/029-lane-taps-and-routing-layers.rst`; `runs/028-idle-tree-and-lane-sleep.rst` also
 rebuilt main's base from a clean clone to global route, identical up to the tree's repair).
@@ -74,7 +74,7 @@ that run 027's logs show (8 to the scan stage, 12 after), and every database up 
 out identical; the global route's database differs in its bytes only, and the detailed route was not rerun.
 Run 019's record places the cost in the hold and port buffers of the late gated tree and in the grid's M3
 via pads. Run 029 found a second term in the global route's layer adjustments, which left M2 and M3 crowded
-while M6 and M7 stood at 22% and 10%: with 0.65, 0.55 and 0.35 held back on M2 to M4 and 0.15 above, the first pass of the detailed route on run 027's tree took 7.2 h of CPU time against 10.1 h and left 13% fewer markers. Run 027 rebuilt both revisions from the corner step on, and ran their sign-off runs
+while M6 and M7 stood at 22% and 10%: with 0.65, 0.55 and 0.35 held back on M2 to M4 and 0.15 above, the first pass of the detailed route on run 027's tree took 7.2 h of CPU time against 10.1 h and left 13% fewer markers, and the branch's whole detailed route took 3 h 11 min (CPU 30.1 h against 41.6 h). The 4 h target for the whole `make signoff` is still not met. Run 027 rebuilt both revisions from the corner step on, and ran their sign-off runs
 and own checks by hand in the order that `make signoff` uses (see `make signoff-prepare` below).
 
 | Target | Specification | Base revision, 820 MHz | ECO revision, 850 MHz | Run |
@@ -97,10 +97,10 @@ and own checks by hand in the order that `make signoff` uses (see `make signoff-
 | Static IR drop per rail | 3% | worst rail 2.20% | worst rail 2.25% | run 027 |
 | Register clock slew at TT | at most 60 ps | 54.2 ps, 0 pins over | 54.2 ps (frozen tree) | run 027 |
 | Port skew, `clk_core`, SS | 5% of the period | 47.318 ps against 60.975 ps, 0 over (run 022: 65.956 ps) | 47.321 ps against 58.825 ps, 0 over | run 027 |
-| Idle power ratio (standard cells, TT) | at most 15% | 23.00% (not met); lane sleep on branch `idle-lanes`: 11.67% after the tree, 11.73% after global route, not signed off | 22.91% (not met) | runs 027, 029 |
+| Idle power ratio (standard cells, TT) | at most 15% | 23.00% (not met); lane sleep on branch `idle-lanes`: 11.67% after the tree, 12.95% routed before the closure rounds, not signed off | 22.91% (not met) | runs 027, 029 |
 | SLVT share | at most 32% | 1.03% | 1.08% | run 027 |
 | ECO touched share | at most 4% | - | 0.06% (58 of 96,319) | run 027 |
-| Detailed route time | part of a `make signoff` within 4 h | 4 h 18 min on 12 threads; not met | - | run 019 |
+| Detailed route time | part of a `make signoff` within 4 h | 4 h 18 min on 12 threads; not met; branch `idle-lanes`: 3 h 11 min | - | runs 019, 029 |
 | Mutants caught | 26 of 30, 14 of 20 | 25 of 30 (not met), 14 of 20 | same RTL | run 027 |
 | Line and branch coverage | at least 90% each | 99.2%, 99.3% | same RTL | run 027 |
 | Bench figures (`stream_issue_permille`, `cmd_to_addr_cycles`, `ring_grant_permille`) | at least 1000, at most 14, at least 1000 | 1000, 7, 1000 | same RTL | run 027 |
