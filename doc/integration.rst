@@ -192,15 +192,15 @@ Resets
      - 80 ns
    * - ``presetn``
      - ``pclk``
-     - 4 ``pclk`` periods
+     - 4 ``pclk`` periods, and 5 ``clk_core`` periods plus 2 ``pclk`` periods, whichever is longer
      - 20 ns
-     - 40 ns
+     - 70 ns
 
 Both resets are active low. Each is asserted asynchronously and released through a two-flop synchronizer
 inside the block, so you can drive it from any clock. Its paths carry the crossing bound of 1150 ps and no
 hold check. The lengths are specified in *TSU interface specification*, section Minimum reset lengths, and
 derived in *TSU implementation plan*, section Minimum reset lengths. After a reset ends, the first transfer
-can be offered in the next cycle, and it is accepted from the third rising edge of the port's clock at the
+can be offered in the next cycle, and it is accepted at the fourth rising edge of the port's clock at the
 latest.
 
 A reset of one domain alone does the following (*TSU interface specification*, sections Reset of one domain

@@ -49,12 +49,14 @@ Minimum reset lengths
      - Two clocked edges behind the synchronizer and the clock gate latches, and the APB request's
        withdrawal in ``pclk`` and its return to the core (see APB during a core reset)
    * - ``presetn``
-     - 4 ``pclk`` periods
-     - The ``pclk`` synchronizer and two clocked edges
+     - 4 ``pclk`` periods, and 5 ``clk_core`` periods plus 2 ``pclk`` periods, whichever is longer (20 ns
+       at the functional clocks, 70 ns in scan modes)
+     - The ``pclk`` synchronizer and two clocked edges, and the abandoned request's acknowledge through the
+       core and back into ``pclk``
 
-After a reset ends, the first transfer can be offered in the very next cycle. It is accepted when the
-port's ready is high, which happens from the third rising edge of the port's clock after the reset pin
-rises at the latest.
+After a reset ends, the first transfer can be offered in the very next cycle. The port's ready rises at
+the third rising edge of its clock after the reset pin rises at the latest, so the transfer is accepted at
+the fourth.
 
 Reset of one domain alone
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -331,7 +333,9 @@ Tile commands
 
 A tile is in the first column when ``X0`` is 0 and in the last when ``X0 + TILE_W >= OUT_W``, and the
 same holds for rows with ``Y0``, ``TILE_H`` and ``OUT_H``. Software sends tiles in raster order, with
-``X0`` a multiple of ``TILE_W``, ``Y0`` a multiple of ``TILE_H``, and ``TCOL = X0 / TILE_W``.
+``X0`` a multiple of ``TILE_W``, ``Y0`` a multiple of ``TILE_H``, and ``TCOL = X0 / TILE_W``. With
+``REUSE_X`` or ``REUSE_Y`` set on an active slot, software sends every tile of the image. Without reuse it
+may leave tiles out.
 
 Extent walk
 ~~~~~~~~~~~
@@ -402,7 +406,8 @@ Stream ``s`` issues, for each tile and each active slot, the addresses of the sl
          for i in 0 .. ICB_M1
            as_addr = BASE + y*STRIDE2 + x*STRIDE1 + o*STRIDE3 + i*STRIDE0   (modulo 2**32)
 
-A stream issues one address per cycle while ``as_ready`` is high, with no gap at a loop wrap.
+A stream issues one address per cycle while ``as_ready`` is high, with no gap at a loop wrap. A stream
+has issued an address when ``as_ready`` takes it.
 ``as_valid`` of an inactive slot stays low.
 
 With ``as_ready`` high on every stream, the first address of a tile appears on some stream at most
@@ -412,12 +417,15 @@ streaming at that time or the other tile's streams end within that time.
 Tiles in flight
 ~~~~~~~~~~~~~~~
 
-The TSU holds at most two tiles: one that streams and one that waits. ``cmd_ready`` is high when no
-tile waits and either no tile streams or some active stream has at most ``SLOTS`` addresses of its
-current tile left to issue. Each stream starts the next tile as soon as it has issued the last address
-of the current one, so the stream that ends a tile last starts the next one within 2 cycles, while a
-stream that ends early waits for the next command. ``tile_gap_cycles`` in the sustained workload is
-therefore bounded by the longest stream of a tile plus ``SLOTS + 8`` cycles.
+The TSU holds at most two tiles, each from the acceptance of its command until its done status is taken.
+A tile waits from its acceptance until every active stream has started it. ``cmd_ready`` is high when
+fewer than two tiles are held, no tile waits, and either no tile streams or some active stream has at
+most ``SLOTS`` addresses of its current tile left to issue, and it follows that condition within 8
+cycles. Each stream starts the next tile as soon as it has issued the last address of the current one,
+so the stream that ends a tile last starts the next one within 2 cycles, while a stream that ends early
+waits for the next command. ``tile_gap_cycles`` in the sustained workload is therefore bounded by the
+longest stream of a tile plus ``SLOTS + 8`` cycles when each tile's done status is taken before the next
+tile's streams come within ``SLOTS`` addresses of their end.
 
 Done status
 ~~~~~~~~~~~
@@ -475,9 +483,11 @@ While a tile is active on ring ``s``, the overlap controller follows the ring's 
 - The array writes only the words that are not restored, row by row, and writes each row's last word
   after its other words. A write outside the current row is stored but is not saved and completes no row.
 - While ring ``s`` has finished one tile and the next tile's geometry is not ready, writes to it wait in
-  the lane queues. When no tile is in flight, every ring is a plain memory. The array must not write a
-  ring for a tile before the rising edge after the one that accepted that tile's command, and must not
-  read a restored word of a tile before then either.
+  the lane queues. A tile is in flight from the edge that accepts its command until its done status is
+  taken, as ``STATUS.BUSY`` shows. When no tile is in flight, every ring is a plain memory. A write
+  accepted in or before the edge that accepts a command is no write of that tile. The array must not
+  write a ring for a tile before the rising edge after the one that accepted that tile's command, and
+  must not read a restored word of a tile before then either.
 - The next tile's leading restores start as soon as the ring finishes a tile, and can overwrite the
   places of that tile's last rows. The array must read what it needs of a tile's last rows before it
   writes the tile's last word.
@@ -538,4 +548,5 @@ high and prints these figures.
      - at least 1000 when each ring is used by one lane per direction
    * - ``tile_gap_cycles``
      - Worst cycles on any stream from the last address of one tile to the first of the next
-     - at most the longest stream of a tile plus ``SLOTS + 8``
+     - at most the longest stream of a tile plus ``SLOTS + 8``, when each tile's done status is taken
+       before the next tile's streams come within ``SLOTS`` addresses of their end

@@ -135,8 +135,16 @@ A core reset must clear the APB request that may be in flight. The core's synchr
 at the core's synchronizer before the core leaves reset. That takes four ``pclk`` periods, and six give
 margin for the asynchronous sampling at both ends. Inside the core, the reset synchronizer, the clock
 gate latch and two clocked edges need five ``clk_core`` periods, and eight are specified. The core reset
-is therefore 30 ns at the functional clocks, where the ``pclk`` term dominates. A ``pclk`` reset needs its
-synchronizer and two edges, and four ``pclk`` periods are specified.
+is therefore 30 ns at the functional clocks, where the ``pclk`` term dominates.
+
+A ``pclk`` reset needs its synchronizer and two edges, which four ``pclk`` periods cover. It must also
+outlast the acknowledge of a request that it abandons. Once the request has reached the core, the
+acknowledge takes up to five ``clk_core`` periods through the core's synchronizer and register block, and
+two ``pclk`` periods through the ``pclk`` synchronizer. If it arrives after the APB side's first look
+following the reset, the handshake runs one access out of step, and the next read returns the previous
+access's data. The minimum is therefore 5 ``clk_core`` periods plus 2 ``pclk`` periods, or four ``pclk``
+periods, whichever is longer: 20 ns at the functional clocks and 70 ns in scan modes, where both clocks
+are 100 MHz.
 
 Port budgets
 ~~~~~~~~~~~~
