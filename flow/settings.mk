@@ -64,9 +64,9 @@ CTS_DELAY_BUF ?= BUFx4_ASAP7_75t_L
 
 # Routing
 ROUTE_TOP_LAYER ?= M7
-# Global route capacity held back per layer. M2 and M3 keep more for the detailed router's pin access, since
-# the first detailed route of run 012 left most of its markers there
-ROUTE_ADJUSTMENTS ?= M2:0.5 M3:0.4 M4:0.25 M5:0.25 M6:0.25 M7:0.25
+# Global route capacity held back per layer. M2 to M4 keep more for the detailed router's pin access, and M5
+# to M7 less, so that long wires leave the lower layers, where the detailed router's markers and time go
+ROUTE_ADJUSTMENTS ?= M2:0.65 M3:0.55 M4:0.35 M5:0.15 M6:0.15 M7:0.15
 ROUTE_HOLD_REPAIR ?= 0
 DROUTE_ITERATIONS ?= 64
 
