@@ -152,6 +152,7 @@ module tsu #(
   logic [SLOTS-1:0]            next_span_valid;
   logic [SLOTS-1:0][6:0]       next_span_first;
   logic [SLOTS-1:0][6:0]       next_span_last;
+  logic [SLOTS-1:0]            ring_read_wait;
 
   // Write queue contents for the read ordering
   logic [LANES*WRITE_DEPTH-1:0]       wr_queue_valid;
@@ -452,6 +453,7 @@ module tsu #(
     .next_span_valid    (next_span_valid),
     .next_span_first    (next_span_first),
     .next_span_last     (next_span_last),
+    .ring_read_wait     (ring_read_wait),
     .slot_error         (slot_error)
   );
 
@@ -470,6 +472,7 @@ module tsu #(
     .clock_enable          (overlap_enable),
     .last_slot             (last_slot),
     .tile_in_flight        (tile_in_flight),
+    .walk_start            (walk_start),
     .geom_valid            (geom_valid),
     .geom_width            (geom_width),
     .geom_height           (geom_height),
@@ -505,6 +508,7 @@ module tsu #(
     .next_span_valid       (next_span_valid),
     .next_span_first       (next_span_first),
     .next_span_last        (next_span_last),
+    .ring_read_wait        (ring_read_wait),
     .cache_en              (cache_en),
     .cache_we              (cache_we),
     .cache_addr            (cache_addr),

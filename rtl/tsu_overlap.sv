@@ -11,6 +11,7 @@ module tsu_overlap #(
 
   input  logic [3:0]              last_slot,
   input  logic                    tile_in_flight,
+  input  logic                    walk_start,
   input  logic [SLOTS-1:0]        geom_valid,
   input  logic [SLOTS-1:0][7:0]   geom_width,
   input  logic [SLOTS-1:0][15:0]  geom_height,
@@ -50,6 +51,7 @@ module tsu_overlap #(
   output logic [SLOTS-1:0]        next_span_valid,
   output logic [SLOTS-1:0][6:0]   next_span_first,
   output logic [SLOTS-1:0][6:0]   next_span_last,
+  output logic [SLOTS-1:0]        ring_read_wait,
 
   output logic [3:0]              cache_en,
   output logic [3:0]              cache_we,
@@ -187,6 +189,10 @@ module tsu_overlap #(
       logic                        push;
       logic                        pop;
 
+      // Tiles accepted but not yet taken
+      logic [1:0]                  tiles_due;
+      logic                        lead_due;
+
       // Tiles waiting for their last saves
       logic [1:0]                  done_pending;
       logic [1:0][SAVE_COUNT_BITS-1:0] done_ahead;
@@ -253,6 +259,17 @@ module tsu_overlap #(
       // while restores that precede the array's next word are still to be written
       assign ring_hold[s] = (state == WAITING) || save_hold[s]
                           || (state == ACTIVE && (last_seen || row_restores_left != 8'd0));
+
+      // Count the tiles that this ring has still to take
+      always_ff @(posedge gclk) begin
+        if (!rst_n || !tile_in_flight) begin
+          tiles_due <= 2'd0;
+        end else begin
+          tiles_due <= tiles_due + 2'(walk_start & halo) - 2'(take);
+        end
+      end
+
+      assign lead_due = halo && (tiles_due != 2'd0 || walk_start);
 
       // Sum RY * W from the waiting geometry, to bound the restored leading rows
       always_ff @(posedge gclk) begin
@@ -496,6 +513,9 @@ module tsu_overlap #(
       assign next_span_valid[s] = (state == ACTIVE) && last_seen && next_open;
       assign next_span_first[s] = next_start[6:0];
       assign next_span_last[s] = next_span_end;
+      // Hold every read of the ring while a tile's leading restores count as accepted but its
+      // geometry is not yet taken, from the edge after its command
+      assign ring_read_wait[s] = lead_due && state != ACTIVE;
       assign ring_busy[s] = (state != IDLE) || queue_count != '0 || done_pending != '0 || ring_done[s];
     end else begin : g_plain
       // The last ring never carries halos
@@ -520,6 +540,7 @@ module tsu_overlap #(
       assign next_span_valid[s] = 1'b0;
       assign next_span_first[s] = '0;
       assign next_span_last[s] = '0;
+      assign ring_read_wait[s] = 1'b0;
       assign ring_busy[s] = 1'b0;
 
       logic unused_plain;

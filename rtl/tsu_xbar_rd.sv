@@ -33,6 +33,7 @@ module tsu_xbar_rd #(
   input  logic [SLOTS-1:0]                    next_span_valid,
   input  logic [SLOTS-1:0][6:0]               next_span_first,
   input  logic [SLOTS-1:0][6:0]               next_span_last,
+  input  logic [SLOTS-1:0]                    ring_read_wait,
 
   output logic                                slot_error
 );
@@ -227,8 +228,10 @@ module tsu_xbar_rd #(
       logic       next_valid_mux;
       logic [6:0] next_first_mux;
       logic [6:0] next_last_mux;
+      logic       wait_mux;
 
       always_comb begin
+        wait_mux = 1'b0;
         restore_valid_mux = 1'b0;
         restore_first_mux = '0;
         restore_last_mux = '0;
@@ -237,6 +240,7 @@ module tsu_xbar_rd #(
         next_last_mux = '0;
         for (int s = 0; s < SLOTS; s++) begin
           if (candidate_target[candidate][s]) begin
+            wait_mux = wait_mux | ring_read_wait[s];
             restore_valid_mux = restore_valid_mux | restore_span_valid[s];
             restore_first_mux = restore_first_mux | restore_span_first[s];
             restore_last_mux = restore_last_mux | restore_span_last[s];
@@ -247,8 +251,8 @@ module tsu_xbar_rd #(
         end
       end
 
-      assign candidate_span[candidate] =
-          (restore_valid_mux && candidate_word[candidate] >= restore_first_mux
+      assign candidate_span[candidate] = wait_mux
+        | (restore_valid_mux && candidate_word[candidate] >= restore_first_mux
            && candidate_word[candidate] <= restore_last_mux)
         | (next_valid_mux && candidate_word[candidate] >= next_first_mux
            && candidate_word[candidate] <= next_last_mux);
@@ -258,7 +262,8 @@ module tsu_xbar_rd #(
     // address arrives late in the cycle
     always_comb begin
       for (int s = 0; s < SLOTS; s++) begin
-        in_span[s] = (restore_span_valid[s] && in_word >= restore_span_first[s]
+        in_span[s] = ring_read_wait[s]
+                   | (restore_span_valid[s] && in_word >= restore_span_first[s]
                       && in_word <= restore_span_last[s])
                    | (next_span_valid[s] && in_word >= next_span_first[s] && in_word <= next_span_last[s]);
       end
