@@ -136,8 +136,11 @@ module tsu #(
   // Row tracking and restores
   logic [SLOTS-1:0]            ring_hold;
   logic [SLOTS-1:0]            row_active;
+  logic [SLOTS-1:0][6:0]       row_first_word;
   logic [SLOTS-1:0][6:0]       row_last_word;
+  logic [SLOTS-1:0][6:0]       row_next_first_word;
   logic [SLOTS-1:0][6:0]       row_next_last_word;
+  logic [SLOTS-1:0]            row_lead;
   logic [SLOTS-1:0]            row_final;
   logic [SLOTS-1:0]            row_next_final;
   logic [CACHES-1:0]           restore_valid;
@@ -402,10 +405,13 @@ module tsu #(
     .ring_wr_restore    (ring_wr_restore),
     .ring_hold          (ring_hold),
     .row_active         (row_active),
+    .row_first_word     (row_first_word),
     .row_last_word      (row_last_word),
+    .row_next_first_word (row_next_first_word),
     .row_next_last_word (row_next_last_word),
     .row_final          (row_final),
     .row_next_final     (row_next_final),
+    .row_lead           (row_lead),
     .restore_valid      (restore_valid),
     .restore_slot       (restore_slot),
     .restore_word       (restore_word),
@@ -492,8 +498,11 @@ module tsu #(
     .ring_wr_restore       (ring_wr_restore),
     .ring_hold             (ring_hold),
     .row_active            (row_active),
+    .row_first_word        (row_first_word),
     .row_last_word         (row_last_word),
+    .row_next_first_word   (row_next_first_word),
     .row_next_last_word    (row_next_last_word),
+    .row_lead              (row_lead),
     .row_final             (row_final),
     .row_next_final        (row_next_final),
     .restore_valid         (restore_valid),

@@ -33,8 +33,11 @@ module tsu_overlap #(
 
   output logic [SLOTS-1:0]        ring_hold,
   output logic [SLOTS-1:0]        row_active,
+  output logic [SLOTS-1:0][6:0]   row_first_word,
   output logic [SLOTS-1:0][6:0]   row_last_word,
+  output logic [SLOTS-1:0][6:0]   row_next_first_word,
   output logic [SLOTS-1:0][6:0]   row_next_last_word,
+  output logic [SLOTS-1:0]        row_lead,
   output logic [SLOTS-1:0]        row_final,
   output logic [SLOTS-1:0]        row_next_final,
 
@@ -116,6 +119,8 @@ module tsu_overlap #(
       logic [7:0]                  row_base;
       logic [7:0]                  row_base_minus_width;
       logic [8:0]                  sy_plus_one;
+      logic                        rx_full;
+      logic                        rows_restored;
 
       // Row position
       logic [15:0]                 rows_left;
@@ -315,6 +320,8 @@ module tsu_overlap #(
           row_base <= geom_row_base[s];
           row_base_minus_width <= geom_row_base[s] - geom_width[s];
           sy_plus_one <= {1'b0, geom_sy[s]} + 9'd1;
+          rx_full <= (geom_rx[s] == geom_width[s]);
+          rows_restored <= (geom_rx[s] == geom_width[s]) || ({8'd0, geom_ry[s]} == geom_height[s]);
           rows_left <= geom_height[s];
           final_row <= (geom_height[s] == 16'd1);
           next_final <= (geom_height[s] == 16'd2);
@@ -500,8 +507,11 @@ module tsu_overlap #(
 
       // Export the row state to the crossbars
       assign row_active[s] = (state == ACTIVE);
+      assign row_first_word[s] = row_start[6:0];
       assign row_last_word[s] = row_last[6:0];
+      assign row_next_first_word[s] = next_start[6:0];
       assign row_next_last_word[s] = next_last[6:0];
+      assign row_lead[s] = (row_restores_left != 8'd0);
       assign row_final[s] = final_row;
       assign row_next_final[s] = next_final;
       // Hold reads of the leading restored rows and the first column restores below them until they
@@ -513,9 +523,12 @@ module tsu_overlap #(
       assign next_span_valid[s] = (state == ACTIVE) && last_seen && next_open;
       assign next_span_first[s] = next_start[6:0];
       assign next_span_last[s] = next_span_end;
-      // Hold every read of the ring while a tile's leading restores count as accepted but its
-      // geometry is not yet taken, from the edge after its command
-      assign ring_read_wait[s] = lead_due && state != ACTIVE;
+      // Hold every read of the ring while restores count as accepted that no span covers: the next
+      // tile's leading restores from the edge after its command, or once the array's last word of the
+      // tile is written (at once for a tile without array words), until the ring takes its geometry,
+      // and every row of a tile with rx = W
+      assign ring_read_wait[s] = (lead_due && (state != ACTIVE || rows_restored || (final_row && last_seen)))
+                               || (state == ACTIVE && rx_full);
       assign ring_busy[s] = (state != IDLE) || queue_count != '0 || done_pending != '0 || ring_done[s];
     end else begin : g_plain
       // The last ring never carries halos
@@ -530,8 +543,11 @@ module tsu_overlap #(
       assign ring_done[s] = 1'b0;
       assign ring_hold[s] = 1'b0;
       assign row_active[s] = 1'b0;
+      assign row_first_word[s] = '0;
       assign row_last_word[s] = '0;
+      assign row_next_first_word[s] = '0;
       assign row_next_last_word[s] = '0;
+      assign row_lead[s] = 1'b0;
       assign row_final[s] = 1'b0;
       assign row_next_final[s] = 1'b0;
       assign restore_span_valid[s] = 1'b0;

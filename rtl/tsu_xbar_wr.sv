@@ -22,10 +22,13 @@ module tsu_xbar_wr #(
 
   input  logic [SLOTS-1:0]                    ring_hold,
   input  logic [SLOTS-1:0]                    row_active,
+  input  logic [SLOTS-1:0][6:0]               row_first_word,
   input  logic [SLOTS-1:0][6:0]               row_last_word,
+  input  logic [SLOTS-1:0][6:0]               row_next_first_word,
   input  logic [SLOTS-1:0][6:0]               row_next_last_word,
   input  logic [SLOTS-1:0]                    row_final,
   input  logic [SLOTS-1:0]                    row_next_final,
+  input  logic [SLOTS-1:0]                    row_lead,
 
   input  logic [3:0]                          restore_valid,
   input  logic [3:0][3:0]                     restore_slot,
@@ -190,21 +193,38 @@ module tsu_xbar_wr #(
       end
     end
 
-    // Flag every queued write that may complete a row of its ring
+    // Flag every queued write that may complete a row of its ring: any word but the other words of
+    // the ring's current and next row. The lanes reach a row beyond those only after the next row's
+    // last word, so the flag covers the rows that the lanes reach ahead of the overlap controller.
     for (genvar entry = 0; entry < WRITE_DEPTH; entry++) begin : g_entry
+      logic       ring_active;
+      logic [6:0] first_word;
+      logic [6:0] last_word;
+      logic [6:0] next_first_word;
+      logic [6:0] next_last_word;
+      logic [6:0] word;
+
       always_comb begin
-        entry_row_end[lane][entry] = 1'b0;
+        ring_active = 1'b0;
+        first_word = '0;
+        last_word = '0;
+        next_first_word = '0;
+        next_last_word = '0;
         for (int s = 0; s < SLOTS; s++) begin
-          if (entry_target[lane][entry][s] && row_active[s]) begin
-            if (entry_word[lane][entry] == row_last_word[s]) begin
-              entry_row_end[lane][entry] = 1'b1;
-            end
-            if (entry_word[lane][entry] == row_next_last_word[s]) begin
-              entry_row_end[lane][entry] = 1'b1;
-            end
+          if (entry_target[lane][entry][s]) begin
+            ring_active = ring_active | row_active[s];
+            first_word = first_word | row_first_word[s];
+            last_word = last_word | row_last_word[s];
+            next_first_word = next_first_word | row_next_first_word[s];
+            next_last_word = next_last_word | row_next_last_word[s];
           end
         end
       end
+
+      assign word = entry_word[lane][entry];
+      assign entry_row_end[lane][entry] = ring_active
+                                        && !(word >= first_word && word < last_word)
+                                        && !(word >= next_first_word && word < next_last_word);
 
       assign entry_pop[lane*WRITE_DEPTH+entry] = pop[lane] && 32'(read_pointer[lane]) == entry;
       assign wr_queue_valid[lane*WRITE_DEPTH+entry] = entry_valid[lane][entry] & ~entry_error[lane][entry];
@@ -341,14 +361,18 @@ module tsu_xbar_wr #(
 
     // Register the row-completing writes for the read ordering. The register covers the writes
     // queued or arriving at its edge and the one at the port, so it runs one cycle behind the queues
-    // and the overlap controller's restore spans, which the read crossbar also registers.
+    // and the overlap controller's restore spans, which the read crossbar also registers. An
+    // arriving write counts at the current or next row's last word only: one two or more rows ahead
+    // follows a queued write that ends the next row, except on the leading restored rows, where every
+    // arriving write counts.
     logic row_end_seen;
 
     always_comb begin
       row_end_seen = port_row_end[s];
       for (int lane = 0; lane < LANES; lane++) begin
         if (push[lane] && 32'(in_addr[lane][10:7]) == s && row_active[s]
-            && (in_addr[lane][6:0] == row_last_word[s] || in_addr[lane][6:0] == row_next_last_word[s])) begin
+            && (in_addr[lane][6:0] == row_last_word[s] || in_addr[lane][6:0] == row_next_last_word[s]
+                || row_lead[s])) begin
           row_end_seen = 1'b1;
         end
         for (int entry = 0; entry < WRITE_DEPTH; entry++) begin
