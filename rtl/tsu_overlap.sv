@@ -261,9 +261,10 @@ module tsu_overlap #(
       end
 
       // Hold lane writes while the ring waits for a tile, while its save queue is nearly full, and
-      // while restores that precede the array's next word are still to be written
+      // while restores that precede the array's next word are still to be written. A tile with rx = W
+      // has no array word, so every lane write to it belongs to the next tile.
       assign ring_hold[s] = (state == WAITING) || save_hold[s]
-                          || (state == ACTIVE && (last_seen || row_restores_left != 8'd0));
+                          || (state == ACTIVE && (last_seen || row_restores_left != 8'd0 || rx_full));
 
       // Count the tiles that this ring has still to take
       always_ff @(posedge gclk) begin
