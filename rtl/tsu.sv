@@ -135,6 +135,7 @@ module tsu #(
 
   // Row tracking and restores
   logic [SLOTS-1:0]            ring_hold;
+  logic [SLOTS-1:0]            row_end_hold;
   logic [SLOTS-1:0]            row_active;
   logic [SLOTS-1:0][6:0]       row_first_word;
   logic [SLOTS-1:0][6:0]       row_last_word;
@@ -404,6 +405,7 @@ module tsu #(
     .ring_wr_data       (ring_wr_data),
     .ring_wr_restore    (ring_wr_restore),
     .ring_hold          (ring_hold),
+    .row_end_hold       (row_end_hold),
     .row_active         (row_active),
     .row_first_word     (row_first_word),
     .row_last_word      (row_last_word),
@@ -497,6 +499,7 @@ module tsu #(
     .ring_wr_data          (ring_wr_data),
     .ring_wr_restore       (ring_wr_restore),
     .ring_hold             (ring_hold),
+    .row_end_hold          (row_end_hold),
     .row_active            (row_active),
     .row_first_word        (row_first_word),
     .row_last_word         (row_last_word),

@@ -32,6 +32,7 @@ module tsu_overlap #(
   input  logic [SLOTS-1:0]        ring_wr_restore,
 
   output logic [SLOTS-1:0]        ring_hold,
+  output logic [SLOTS-1:0]        row_end_hold,
   output logic [SLOTS-1:0]        row_active,
   output logic [SLOTS-1:0][6:0]   row_first_word,
   output logic [SLOTS-1:0][6:0]   row_last_word,
@@ -146,6 +147,7 @@ module tsu_overlap #(
       logic [7:0]                  issue_word;
       logic [7:0]                  issue_address;
       logic [7:0]                  written_left;
+      logic                        restores_due;
       logic [7:0]                  span_first;
       logic [6:0]                  span_last;
       logic                        last_seen;
@@ -197,6 +199,7 @@ module tsu_overlap #(
       // Tiles accepted but not yet taken
       logic [1:0]                  tiles_due;
       logic                        lead_due;
+      logic                        next_lead_free;
 
       // Tiles waiting for their last saves
       logic [1:0]                  done_pending;
@@ -266,6 +269,12 @@ module tsu_overlap #(
       assign ring_hold[s] = (state == WAITING) || save_hold[s]
                           || (state == ACTIVE && (last_seen || row_restores_left != 8'd0 || rx_full));
 
+      // Hold lane writes for the cycle after a row's last array word reaches the port where the ring
+      // will then hold them: the row's restores are still to write, or the row is the tile's last and
+      // the next tile is not ready, starts with restores or is one row high. The write crossbar
+      // applies it.
+      assign row_end_hold[s] = restores_due || (final_row && !next_lead_free);
+
       // Count the tiles that this ring has still to take
       always_ff @(posedge gclk) begin
         if (!rst_n || !tile_in_flight) begin
@@ -276,6 +285,16 @@ module tsu_overlap #(
       end
 
       assign lead_due = halo && (tiles_due != 2'd0 || walk_start);
+
+      // Note a waiting tile whose first row has no restores and is not its last
+      always_ff @(posedge gclk) begin
+        if (!rst_n) begin
+          next_lead_free <= 1'b0;
+        end else begin
+          next_lead_free <= geom_valid[s] && !geom_take[s] && !take && geom_ry[s] == 8'd0 && geom_rx[s] == 8'd0
+                            && geom_height[s] != 16'd1;
+        end
+      end
 
       // Sum RY * W from the waiting geometry, to bound the restored leading rows
       always_ff @(posedge gclk) begin
@@ -305,6 +324,7 @@ module tsu_overlap #(
           next_final <= 1'b0;
           issue_left <= '0;
           written_left <= '0;
+          restores_due <= 1'b0;
           last_seen <= 1'b0;
           next_open <= 1'b0;
           saves_ahead <= '0;
@@ -341,6 +361,7 @@ module tsu_overlap #(
           issue_word <= '0;
           issue_address <= (geom_ry[s] != 8'd0) ? geom_row_base[s] : geom_col_restore_base[s];
           written_left <= (geom_ry[s] != 8'd0) ? geom_width[s] : geom_rx[s];
+          restores_due <= ((geom_ry[s] != 8'd0) ? geom_width[s] : geom_rx[s]) != 8'd0;
           span_first <= '0;
           span_last <= 7'(((geom_ry[s] != 8'd0) ? geom_width[s] : geom_rx[s]) - 8'd1);
           last_seen <= 1'b0;
@@ -369,6 +390,7 @@ module tsu_overlap #(
           issue_word <= next_start;
           issue_address <= next_row_restore ? next_row_restore_base : next_col_restore_base;
           written_left <= next_count;
+          restores_due <= (next_count != 8'd0);
           span_first <= next_start;
           span_last <= 7'(next_start + next_count_m1);
           last_seen <= 1'b0;
@@ -395,6 +417,7 @@ module tsu_overlap #(
           end
           if (in_row && is_restore) begin
             written_left <= written_left - 8'd1;
+            restores_due <= (written_left != 8'd1);
             span_first <= span_first + 8'd1;
           end
           if (in_row && !is_restore && last_word && written_left != 8'd0) begin
@@ -444,6 +467,9 @@ module tsu_overlap #(
           end
         end
       end
+
+      // Keep the registered copy of written_left != 0, which the write crossbar's grant reads
+      assert property (@(posedge gclk) disable iff (!rst_n) restores_due == (written_left != 8'd0));
 
       // The save hold leaves room for the one write already at the ring port
       assert property (@(posedge gclk) disable iff (!rst_n) !(push && !pop && 32'(queue_count) == SAVE_DEPTH));
@@ -543,6 +569,7 @@ module tsu_overlap #(
 
       assign ring_done[s] = 1'b0;
       assign ring_hold[s] = 1'b0;
+      assign row_end_hold[s] = 1'b0;
       assign row_active[s] = 1'b0;
       assign row_first_word[s] = '0;
       assign row_last_word[s] = '0;

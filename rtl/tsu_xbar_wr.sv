@@ -21,6 +21,7 @@ module tsu_xbar_wr #(
   output logic [SLOTS-1:0]                    ring_wr_restore,
 
   input  logic [SLOTS-1:0]                    ring_hold,
+  input  logic [SLOTS-1:0]                    row_end_hold,
   input  logic [SLOTS-1:0]                    row_active,
   input  logic [SLOTS-1:0][6:0]               row_first_word,
   input  logic [SLOTS-1:0][6:0]               row_last_word,
@@ -301,9 +302,9 @@ module tsu_xbar_wr #(
     logic [REQUESTERS-1:0] masked;
     logic                  restore_request;
 
-    // Hold lane writes for one cycle behind a row-completing write, so that the next row's words
-    // reach the overlap controller only after it has seen the row end
-    assign blocked[s] = ring_hold[s] | port_row_end[s];
+    // Hold lane writes for one cycle behind a row-completing write where the overlap controller
+    // asks for it, so that no write reaches the port before the ring hold that the row end sets
+    assign blocked[s] = ring_hold[s] | (port_row_end[s] & row_end_hold[s]);
     assign restore_request = restore_valid[CACHE] & (32'(restore_slot[CACHE]) == s);
 
     always_comb begin
