@@ -92,6 +92,7 @@ module tsu #(
   logic                        descriptor_write;
   logic                        busy;
   logic                        tile_in_flight;
+  logic [1:0]                  command_count;
   logic                        walk_start;
   logic [15:0]                 walk_x0;
   logic [15:0]                 walk_y0;
@@ -129,6 +130,7 @@ module tsu #(
   logic [SLOTS-1:0][6:0]       ring_wr_addr;
   logic [SLOTS-1:0][63:0]      ring_wr_data;
   logic [SLOTS-1:0]            ring_wr_restore;
+  logic [SLOTS-1:0][1:0]       ring_wr_tag;
   logic [SLOTS-1:0]            ring_rd_en;
   logic [SLOTS-1:0][6:0]       ring_rd_addr;
   logic [SLOTS-1:0][63:0]      ring_rd_data;
@@ -291,6 +293,7 @@ module tsu #(
     .stream_near_end (stream_near_end),
     .ring_done       (ring_done),
     .tile_in_flight  (tile_in_flight),
+    .command_count   (command_count),
     .busy            (busy)
   );
 
@@ -404,6 +407,8 @@ module tsu #(
     .ring_wr_addr       (ring_wr_addr),
     .ring_wr_data       (ring_wr_data),
     .ring_wr_restore    (ring_wr_restore),
+    .ring_wr_tag        (ring_wr_tag),
+    .command_count      (command_count),
     .ring_hold          (ring_hold),
     .row_end_hold       (row_end_hold),
     .row_active         (row_active),
@@ -481,6 +486,7 @@ module tsu #(
     .last_slot             (last_slot),
     .tile_in_flight        (tile_in_flight),
     .walk_start            (walk_start),
+    .command_count         (command_count),
     .geom_valid            (geom_valid),
     .geom_width            (geom_width),
     .geom_height           (geom_height),
@@ -498,6 +504,7 @@ module tsu #(
     .ring_wr_addr          (ring_wr_addr),
     .ring_wr_data          (ring_wr_data),
     .ring_wr_restore       (ring_wr_restore),
+    .ring_wr_tag           (ring_wr_tag),
     .ring_hold             (ring_hold),
     .row_end_hold          (row_end_hold),
     .row_active            (row_active),

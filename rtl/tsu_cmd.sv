@@ -26,6 +26,7 @@ module tsu_cmd #(
   input  logic [SLOTS-1:0] ring_done,
 
   output logic             tile_in_flight,
+  output logic [1:0]       command_count,
   output logic             busy
 );
 
@@ -84,6 +85,15 @@ module tsu_cmd #(
       if (accept) begin
         tags[tiles - 2'(take)] <= cmd_data[47:40];
       end
+    end
+  end
+
+  // Number the accepted commands, so that each lane write knows the tiles accepted before it
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      command_count <= 2'd0;
+    end else if (accept) begin
+      command_count <= command_count + 2'd1;
     end
   end
 

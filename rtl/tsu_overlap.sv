@@ -12,6 +12,7 @@ module tsu_overlap #(
   input  logic [3:0]              last_slot,
   input  logic                    tile_in_flight,
   input  logic                    walk_start,
+  input  logic [1:0]              command_count,
   input  logic [SLOTS-1:0]        geom_valid,
   input  logic [SLOTS-1:0][7:0]   geom_width,
   input  logic [SLOTS-1:0][15:0]  geom_height,
@@ -30,6 +31,7 @@ module tsu_overlap #(
   input  logic [SLOTS-1:0][6:0]   ring_wr_addr,
   input  logic [SLOTS-1:0][63:0]  ring_wr_data,
   input  logic [SLOTS-1:0]        ring_wr_restore,
+  input  logic [SLOTS-1:0][1:0]   ring_wr_tag,
 
   output logic [SLOTS-1:0]        ring_hold,
   output logic [SLOTS-1:0]        row_end_hold,
@@ -107,6 +109,8 @@ module tsu_overlap #(
       logic [1:0]                  state_next;
       logic                        take;
       logic                        take_plain;
+      logic [1:0]                  tile_number;
+      logic [1:0]                  tag_distance;
 
       // Geometry of the tile
       logic [7:0]                  width;
@@ -210,7 +214,9 @@ module tsu_overlap #(
       assign restore_issue_grant[s] = member_restore_grant[CACHE][s / CACHES];
       assign word = {1'b0, ring_wr_addr[s]};
       assign is_restore = ring_wr_restore[s];
-      assign in_row = ring_wr_en[s] && state == ACTIVE && word >= row_start && word <= row_last;
+      assign tag_distance = ring_wr_tag[s] - tile_number;
+      assign in_row = ring_wr_en[s] && state == ACTIVE && word >= row_start && word <= row_last
+                      && (is_restore || tag_distance < 2'd2);
       assign last_word = (word == row_last);
       assign col_save = in_row && word >= col_first;
       assign row_save = in_row && row_save_on;
@@ -274,6 +280,19 @@ module tsu_overlap #(
       // the next tile is not ready, starts with restores or is one row high. The write crossbar
       // applies it.
       assign row_end_hold[s] = restores_due || (final_row && !next_lead_free);
+
+      // Number the tile that the ring works on or takes next, as the write crossbar counts commands.
+      // A lane write tagged with fewer commands was accepted in or before the edge that accepted
+      // the tile's command, so it is a plain write and takes no part in the rows.
+      always_ff @(posedge gclk) begin
+        if (!rst_n) begin
+          tile_number <= 2'd1;
+        end else if (!tile_in_flight) begin
+          tile_number <= command_count + 2'd1;
+        end else if (finish) begin
+          tile_number <= tile_number + 2'd1;
+        end
+      end
 
       // Count the tiles that this ring has still to take
       always_ff @(posedge gclk) begin
@@ -589,9 +608,9 @@ module tsu_overlap #(
 
       logic unused_plain;
       assign unused_plain = ^{ring_wr_en[s], ring_wr_addr[s], ring_wr_data[s], ring_wr_restore[s],
-                              geom_width[s], geom_height[s], geom_ring_rows[s], geom_rx[s], geom_sx[s],
-                              geom_ry[s], geom_sy[s], geom_col_save_base[s], geom_col_restore_base[s],
-                              geom_row_base[s]};
+                              ring_wr_tag[s], geom_width[s], geom_height[s], geom_ring_rows[s], geom_rx[s],
+                              geom_sx[s], geom_ry[s], geom_sy[s], geom_col_save_base[s],
+                              geom_col_restore_base[s], geom_row_base[s]};
     end
   end
 

@@ -19,6 +19,9 @@ module tsu_xbar_wr #(
   output logic [SLOTS-1:0][6:0]               ring_wr_addr,
   output logic [SLOTS-1:0][63:0]              ring_wr_data,
   output logic [SLOTS-1:0]                    ring_wr_restore,
+  output logic [SLOTS-1:0][1:0]               ring_wr_tag,
+
+  input  logic [1:0]                          command_count,
 
   input  logic [SLOTS-1:0]                    ring_hold,
   input  logic [SLOTS-1:0]                    row_end_hold,
@@ -59,6 +62,7 @@ module tsu_xbar_wr #(
   logic [LANES-1:0][WRITE_DEPTH-1:0][SLOTS-1:0]  entry_target;
   logic [LANES-1:0][WRITE_DEPTH-1:0]             entry_error;
   logic [LANES-1:0][WRITE_DEPTH-1:0][63:0]       entry_data;
+  logic [LANES-1:0][WRITE_DEPTH-1:0][1:0]        entry_tag;
   logic [LANES-1:0][POINTER_BITS-1:0]            read_pointer;
   logic [LANES-1:0][POINTER_BITS-1:0]            write_pointer;
   logic [LANES-1:0]                              ready;
@@ -77,6 +81,7 @@ module tsu_xbar_wr #(
   logic [LANES-1:0][SLOTS-1:0]                   head_target;
   logic [LANES-1:0]                              head_error;
   logic [LANES-1:0][63:0]                        head_data;
+  logic [LANES-1:0][1:0]                         head_tag;
   logic [LANES-1:0]                              head_row_end;
   logic [LANES-1:0][WRITE_DEPTH-1:0]             entry_row_end;
 
@@ -177,6 +182,7 @@ module tsu_xbar_wr #(
     end
 
     assign head_data[lane] = entry_data[lane][read_pointer[lane]];
+    assign head_tag[lane] = entry_tag[lane][read_pointer[lane]];
 
     // Leave out the own lane's wait flags, which are never set, so that synthesis drops their registers
     localparam logic [WRITES-1:0] OWN_WAITS = WRITES'({WRITE_DEPTH{1'b1}}) << (lane * WRITE_DEPTH);
@@ -233,9 +239,11 @@ module tsu_xbar_wr #(
       assign wr_queue_push[lane*WRITE_DEPTH+entry] = push[lane] && 32'(write_pointer[lane]) == entry;
     end
 
-    // Store an accepted write
+    // Store an accepted write with the number of commands accepted before it, which tells the
+    // overlap controller whether the write belongs to the ring's tile
     always_ff @(posedge clk) begin
       if (push[lane]) begin
+        entry_tag[lane][write_pointer[lane]] <= command_count;
         entry_slot[lane][write_pointer[lane]] <= in_slot;
         entry_word[lane][write_pointer[lane]] <= in_word;
         entry_data[lane][write_pointer[lane]] <= arr_wr_data[64*lane +: 64];
@@ -352,6 +360,7 @@ module tsu_xbar_wr #(
         if (grant[s][lane]) begin
           ring_wr_addr[s] <= head_word[lane];
           ring_wr_data[s] <= head_data[lane];
+          ring_wr_tag[s] <= head_tag[lane];
         end
       end
       if (grant[s][RESTORE]) begin
