@@ -131,6 +131,8 @@ module tsu #(
   logic [SLOTS-1:0][63:0]      ring_wr_data;
   logic [SLOTS-1:0]            ring_wr_restore;
   logic [SLOTS-1:0][1:0]       ring_wr_tag;
+  logic [SLOTS-1:0][1:0]       ring_tile_number;
+  logic [SLOTS-1:0]            plain_queued;
   logic [SLOTS-1:0]            ring_rd_en;
   logic [SLOTS-1:0][6:0]       ring_rd_addr;
   logic [SLOTS-1:0][63:0]      ring_rd_data;
@@ -419,6 +421,8 @@ module tsu #(
     .row_final          (row_final),
     .row_next_final     (row_next_final),
     .row_lead           (row_lead),
+    .tile_number        (ring_tile_number),
+    .plain_queued       (plain_queued),
     .restore_valid      (restore_valid),
     .restore_slot       (restore_slot),
     .restore_word       (restore_word),
@@ -505,6 +509,8 @@ module tsu #(
     .ring_wr_data          (ring_wr_data),
     .ring_wr_restore       (ring_wr_restore),
     .ring_wr_tag           (ring_wr_tag),
+    .plain_queued          (plain_queued),
+    .ring_tile_number      (ring_tile_number),
     .ring_hold             (ring_hold),
     .row_end_hold          (row_end_hold),
     .row_active            (row_active),

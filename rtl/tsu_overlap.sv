@@ -32,6 +32,8 @@ module tsu_overlap #(
   input  logic [SLOTS-1:0][63:0]  ring_wr_data,
   input  logic [SLOTS-1:0]        ring_wr_restore,
   input  logic [SLOTS-1:0][1:0]   ring_wr_tag,
+  input  logic [SLOTS-1:0]        plain_queued,
+  output logic [SLOTS-1:0][1:0]   ring_tile_number,
 
   output logic [SLOTS-1:0]        ring_hold,
   output logic [SLOTS-1:0]        row_end_hold,
@@ -111,6 +113,7 @@ module tsu_overlap #(
       logic                        take_plain;
       logic [1:0]                  tile_number;
       logic [1:0]                  tag_distance;
+      logic                        plain_ahead;
 
       // Geometry of the tile
       logic [7:0]                  width;
@@ -291,6 +294,18 @@ module tsu_overlap #(
           tile_number <= command_count + 2'd1;
         end else if (finish) begin
           tile_number <= tile_number + 2'd1;
+        end
+      end
+
+      assign ring_tile_number[s] = tile_number;
+
+      // Restore only after the plain writes queued for the ring, which were accepted before the
+      // tile's command and bypass the ring hold
+      always_ff @(posedge gclk) begin
+        if (!rst_n) begin
+          plain_ahead <= 1'b0;
+        end else begin
+          plain_ahead <= plain_queued[s];
         end
       end
 
@@ -501,7 +516,7 @@ module tsu_overlap #(
 
       // Request restore reads once the saves before the row are written
       assign restore_pending[s] = state == ACTIVE && issue_left != 8'd0 && saves_ahead == '0
-                                  && restore_credit[CACHE];
+                                  && !plain_ahead && restore_credit[CACHE];
       assign restore_address[s] = issue_address;
       assign restore_issue_word[s] = issue_word[6:0];
       assign restore_issue_row_end[s] = (issue_left == 8'd1);
@@ -604,13 +619,14 @@ module tsu_overlap #(
       assign next_span_first[s] = '0;
       assign next_span_last[s] = '0;
       assign ring_read_wait[s] = 1'b0;
+      assign ring_tile_number[s] = '0;
       assign ring_busy[s] = 1'b0;
 
       logic unused_plain;
       assign unused_plain = ^{ring_wr_en[s], ring_wr_addr[s], ring_wr_data[s], ring_wr_restore[s],
-                              ring_wr_tag[s], geom_width[s], geom_height[s], geom_ring_rows[s], geom_rx[s],
-                              geom_sx[s], geom_ry[s], geom_sy[s], geom_col_save_base[s],
-                              geom_col_restore_base[s], geom_row_base[s]};
+                              ring_wr_tag[s], plain_queued[s], geom_width[s], geom_height[s],
+                              geom_ring_rows[s], geom_rx[s], geom_sx[s], geom_ry[s], geom_sy[s],
+                              geom_col_save_base[s], geom_col_restore_base[s], geom_row_base[s]};
     end
   end
 

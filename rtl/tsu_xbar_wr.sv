@@ -33,6 +33,8 @@ module tsu_xbar_wr #(
   input  logic [SLOTS-1:0]                    row_final,
   input  logic [SLOTS-1:0]                    row_next_final,
   input  logic [SLOTS-1:0]                    row_lead,
+  input  logic [SLOTS-1:0][1:0]               tile_number,
+  output logic [SLOTS-1:0]                    plain_queued,
 
   input  logic [3:0]                          restore_valid,
   input  logic [3:0][3:0]                     restore_slot,
@@ -82,6 +84,8 @@ module tsu_xbar_wr #(
   logic [LANES-1:0]                              head_error;
   logic [LANES-1:0][63:0]                        head_data;
   logic [LANES-1:0][1:0]                         head_tag;
+  logic [LANES-1:0][SLOTS-1:0]                   head_plain;
+  logic [LANES-1:0][WRITE_DEPTH-1:0]             entry_plain;
   logic [LANES-1:0]                              head_row_end;
   logic [LANES-1:0][WRITE_DEPTH-1:0]             entry_row_end;
 
@@ -105,10 +109,13 @@ module tsu_xbar_wr #(
     logic [6:0]              stay_word;
     logic [SLOTS-1:0]        stay_target;
     logic                    stay_error;
+    logic [1:0]              stay_tag;
     logic                    advance_valid;
     logic [6:0]              advance_word;
     logic [SLOTS-1:0]        advance_target;
     logic                    advance_error;
+    logic [1:0]              advance_tag;
+    logic [WRITE_DEPTH-1:0][1:0] entry_tile;
 
     assign in_addr[lane] = arr_wr_addr[11*lane +: 11];
     assign wr_in_addr[lane] = in_addr[lane];
@@ -142,21 +149,25 @@ module tsu_xbar_wr #(
       stay_word = entry_word[lane][read_pointer[lane]];
       stay_target = entry_target[lane][read_pointer[lane]];
       stay_error = entry_error[lane][read_pointer[lane]];
+      stay_tag = entry_tag[lane][read_pointer[lane]];
       if (push_empty) begin
         stay_valid = 1'b1;
         stay_word = in_word;
         stay_target = in_target;
         stay_error = in_error;
+        stay_tag = command_count;
       end
       advance_valid = entry_valid[lane][next_pointer];
       advance_word = entry_word[lane][next_pointer];
       advance_target = entry_target[lane][next_pointer];
       advance_error = entry_error[lane][next_pointer];
+      advance_tag = entry_tag[lane][next_pointer];
       if (push[lane] && write_pointer[lane] == next_pointer) begin
         advance_valid = 1'b1;
         advance_word = in_word;
         advance_target = in_target;
         advance_error = in_error;
+        advance_tag = command_count;
       end
     end
 
@@ -178,11 +189,31 @@ module tsu_xbar_wr #(
         head_word[lane] <= pop[lane] ? advance_word : stay_word;
         head_target[lane] <= pop[lane] ? advance_target : stay_target;
         head_error[lane] <= pop[lane] ? advance_error : stay_error;
+        head_tag[lane] <= pop[lane] ? advance_tag : stay_tag;
+      end
+    end
+
+    // Let a plain write pass the ring's holds, which order the rows of its tile alone. Each ring
+    // compares on its own, so that the head's target selects only at the request.
+    always_comb begin
+      for (int s = 0; s < SLOTS; s++) begin
+        head_plain[lane][s] = (head_tag[lane] - tile_number[s]) >= 2'd2;
+      end
+    end
+
+    // Mark the queued writes that are plain writes of their ring
+    always_comb begin
+      for (int entry = 0; entry < WRITE_DEPTH; entry++) begin
+        entry_tile[entry] = '0;
+        for (int s = 0; s < SLOTS; s++) begin
+          entry_tile[entry] = entry_tile[entry] | (entry_target[lane][entry][s] ? tile_number[s] : 2'd0);
+        end
+        entry_plain[lane][entry] = entry_valid[lane][entry]
+                                   && (entry_tag[lane][entry] - entry_tile[entry]) >= 2'd2;
       end
     end
 
     assign head_data[lane] = entry_data[lane][read_pointer[lane]];
-    assign head_tag[lane] = entry_tag[lane][read_pointer[lane]];
 
     // Leave out the own lane's wait flags, which are never set, so that synthesis drops their registers
     localparam logic [WRITES-1:0] OWN_WAITS = WRITES'({WRITE_DEPTH{1'b1}}) << (lane * WRITE_DEPTH);
@@ -317,7 +348,8 @@ module tsu_xbar_wr #(
 
     always_comb begin
       for (int lane = 0; lane < LANES; lane++) begin
-        request[s][lane] = head_valid[lane] & head_target[lane][s] & ~head_wait[lane] & ~blocked[s];
+        request[s][lane] = head_valid[lane] & head_target[lane][s] & ~head_wait[lane]
+                         & (~blocked[s] | head_plain[lane][s]);
       end
       request[s][RESTORE] = restore_request;
     end
@@ -398,6 +430,20 @@ module tsu_xbar_wr #(
         wr_row_end[s] <= 1'b0;
       end else begin
         wr_row_end[s] <= row_end_seen;
+      end
+    end
+  end
+
+  // Tell the overlap controller of plain writes still queued for each ring, which its restores follow
+  always_comb begin
+    plain_queued = '0;
+    for (int s = 0; s < SLOTS; s++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        for (int entry = 0; entry < WRITE_DEPTH; entry++) begin
+          if (entry_plain[lane][entry] && entry_target[lane][entry][s]) begin
+            plain_queued[s] = 1'b1;
+          end
+        end
       end
     end
   end
