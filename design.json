@@ -61,7 +61,9 @@
       "+test=apb_reset +seed=5",
       "+test=both_resets +seed=7 +verilator+rand+reset+2 +verilator+seed+11",
       "+test=done",
-      "+test=cache_rate"
+      "+test=cache_rate",
+      "+test=ordering",
+      "+test=rows"
     ]
   },
   "spec": "doc/interface.rst",

@@ -30,7 +30,12 @@ RUNS = {
     "both_resets": [("halo_deep", 6)],
     "done": [("pointwise", None), ("halo_deep", 6)],
     "cache_rate": [("cache_rate", None), ("save_limit", 5)],
+    "ordering": [("order_restore", None), ("order_row_end", None), ("order_rows_ahead", None)],
+    "rows": [("order_restore", 2), ("order_restore", None)],
 }
+
+# Groups with ring rows restored whole, which only the ordering agents of the bench handle
+WHOLE_RESTORES = {"order_restore"}
 
 
 def register_program(seed):
@@ -51,13 +56,13 @@ def register_program(seed):
     return writes
 
 
-def ring_problems(geometry):
+def ring_problems(geometry, whole=False):
     problems = []
     for index in range(geometry.program.layers):
         if geometry.stream_length(index) <= 0:
             problems.append(f"slot {index} has no addresses")
     for ring in geometry.rings:
-        if ring.ry >= ring.height or ring.rx >= ring.width:
+        if not whole and (ring.ry >= ring.height or ring.rx >= ring.width):
             problems.append(f"ring {ring.slot} is restored whole")
         if max(ring.rx, ring.ry, ring.sx, ring.sy) > 255 or ring.rows > 16:
             problems.append(f"ring {ring.slot} halo does not fit its field")
@@ -73,7 +78,7 @@ def first_restores(ring):
     return words
 
 
-def program_words(program, tiles, tag_base):
+def program_words(program, tiles, tag_base, whole=False):
     layers = program.layers
     words = [PROGRAM_MAGIC, 0, len(tiles), layers, 0]
 
@@ -88,7 +93,7 @@ def program_words(program, tiles, tag_base):
 
     geometries = [TileGeometry(program, tile) for tile in tiles]
     for number, (tile, geometry) in enumerate(zip(tiles, geometries)):
-        problems = ring_problems(geometry)
+        problems = ring_problems(geometry, whole)
         if problems:
             raise ValueError(f"tile {tile}: {'; '.join(problems)}")
         tile.tag = (tag_base + 0x35 * number) & 0xFF
@@ -139,7 +144,7 @@ def case_words(run, seed):
         problems = check_program(program, tiles)
         if problems:
             raise ValueError(f"{name}: {problems[0]}")
-        groups.append(program_words(program, tiles, 0x11 * (number + 1)))
+        groups.append(program_words(program, tiles, 0x11 * (number + 1), name in WHOLE_RESTORES))
 
     # directory of groups, then the groups
     words = [CASE_MAGIC, len(groups)]

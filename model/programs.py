@@ -53,14 +53,13 @@ def allocate_caches(program):
 
 
 def workload():
-    """Three 3x3 convolutions and a 2x2 pooling, two rows of three tiles."""
-    return group([
-        layer(size=(48, 16), rows=4, channels=(2, 2), cache=(0, 24, 48, 40), base=0x0010_0000),
-        layer(size=(48, 16), rows=4, channels=(2, 2), cache=(0, 24, 48, 40), base=0x0020_0000),
-        layer(size=(48, 16), rows=4, channels=(2, 2), cache=(0, 24, 48, 40), base=0x0030_0000),
-        layer(ksize=2, pad=0, stride_log2=1, reuse=False, size=(48, 16), rows=4, channels=(2, 2),
-              base=0x0040_0000),
-    ], tile=(8, 4), out=(24, 8))
+    """Five 3x3 convolutions and a 2x2 pooling, one per slot and without halo reuse, over two rows
+    of three tiles."""
+    slots = [layer(size=(48, 16), rows=4, reuse=False, channels=(2, 2), base=0x0010_0000 * (index + 1))
+             for index in range(SLOTS - 1)]
+    slots.append(layer(ksize=2, pad=0, stride_log2=1, reuse=False, size=(48, 16), rows=4, channels=(2, 2),
+                       base=0x0010_0000 * SLOTS))
+    return group(slots, tile=(8, 4), out=(24, 8))
 
 
 def halo_wide_rows():
@@ -162,7 +161,8 @@ def reset_traffic():
 # sent only in part, so their other tiles are not checked.
 ALL = ["workload", "halo_wide_rows", "halo_corners", "halo_recompute", "streams",
        "streams_wide_strides", "lanes", "pointwise", "cache_rate", "reset_traffic", "single", "halo_deep", "halo_deep_even", "halo_deep_short", "near_end",
-       "stream_shapes", "halo_frames", "save_limit"]
+       "stream_shapes", "halo_frames", "save_limit", "order_restore", "order_row_end",
+       "order_rows_ahead"]
 
 
 def single():
@@ -259,3 +259,29 @@ def halo_lag():
              for index in range(SLOTS - 1)]
     slots.append(layer(ksize=5, size=(16, 3), rows=3, reuse=False, base=0x1050_0000))
     return allocate_caches(group(slots, tile=(2, 3), out=(16, 3)))
+
+
+def order_restore():
+    """Column halos on ring 0 over four by two tiles of 3 x 4. The last tile of each row has the
+    ring window [8, 9], so all its ring rows are restored and the array writes none of them."""
+    return group([
+        layer(size=(10, 8), rows=4, reuse=(True, False), cache=(0, 10, 20, 1), base=0x1100_0000),
+        layer(size=(10, 8), rows=4, reuse=False, base=0x1110_0000),
+    ], tile=(3, 4), out=(10, 8))
+
+
+def order_row_end():
+    """Column halos on ring 0 with 4 x 8 ring tiles, two written words per row and two saves."""
+    return group([
+        layer(pad=0, size=(14, 10), rows=4, reuse=(True, False), cache=(0, 16, 32, 1), base=0x1200_0000),
+        layer(pad=0, size=(12, 8), rows=4, reuse=False, base=0x1210_0000),
+    ], tile=(2, 6), out=(10, 6))
+
+
+def order_rows_ahead():
+    """Row and column halos on ring 0 with tiles one pixel wide. In the second column of the second
+    tile row, rows 0 and 1 of the ring tile are restored whole and every later row has one written word."""
+    return allocate_caches(group([
+        layer(pad=0, size=(6, 12), rows=6, base=0x1300_0000),
+        layer(pad=0, size=(4, 10), rows=4, reuse=False, base=0x1310_0000),
+    ], tile=(1, 4), out=(2, 8)))

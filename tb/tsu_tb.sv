@@ -29,6 +29,9 @@ module tsu_tb;
   real core_reset_ns = 30.0;
   int seed = 1;
   int errors = 0;
+
+  // Misses that are counted but not printed, so that they do not stop the run
+  int quiet_errors = 0;
   int max_read_latency = 64;
   logic exact_latency = 1'b0;
   int verbose = 0;
@@ -145,7 +148,7 @@ module tsu_tb;
   task automatic fail(input string message);
     errors++;
     $display("ERROR %0.1f ns cycle %0d: %s", $realtime, cycle, message);
-    if (errors >= MAX_ERRORS) begin
+    if (errors - quiet_errors >= MAX_ERRORS) begin
       $display("bench: stopping after %0d errors", errors);
       $display("BENCH FAIL");
       $finish;
@@ -277,6 +280,12 @@ module tsu_tb;
   logic        wr_claim [LANES];
   logic        rd_claim [LANES];
 
+  // Ordering rule that a read checks, the cycle from which its expected data counts, and its pixel
+  int          rd_rule [LANES];
+  int          rd_since [LANES];
+  int          rd_x [LANES];
+  int          rd_y [LANES];
+
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
       arr_wr_valid[l] = wr_valid[l];
@@ -298,6 +307,10 @@ module tsu_tb;
       rd_expect[l] = '0;
       wr_claim[l] = 1'b0;
       rd_claim[l] = 1'b0;
+      rd_rule[l] = 0;
+      rd_since[l] = -1;
+      rd_x[l] = -1;
+      rd_y[l] = -1;
     end
   end
 
@@ -317,6 +330,10 @@ module tsu_tb;
     logic [63:0] alt;
     logic [3:0]  slot;
     logic [6:0]  word;
+    int          rule;
+    int          since;
+    int          x;
+    int          y;
   } read_t;
 
   read_t rq [LANES][QUEUE_DEPTH];
@@ -370,6 +387,73 @@ module tsu_tb;
     end
   endtask
 
+  // Ordering rules that tagged reads check. Reads of other agents take read_rule.
+  localparam int RULES = 5;
+  localparam int RULE_LINES = 4;
+  localparam int RULE_RESTORE_AFTER_COMMAND = 1;
+  localparam int RULE_RESTORE_AFTER_ROW = 2;
+  localparam int RULE_RESTORE_AFTER_TILE = 3;
+  localparam int RULE_PLAIN_WRITE = 4;
+
+  int read_rule = 0;
+  int rule_reads [RULES];
+  int rule_misses [RULES];
+
+  initial begin
+    for (int r = 0; r < RULES; r++) begin
+      rule_reads[r] = 0;
+      rule_misses[r] = 0;
+    end
+  end
+
+  function automatic string rule_text(input int rule);
+    case (rule)
+      RULE_RESTORE_AFTER_COMMAND: return "Rows and halos, Ordering: a restored word read from the edge after its tile's command is accepted returns the restore";
+      RULE_RESTORE_AFTER_ROW: return "Ordering: a restore of the next row counts as accepted with the write that completes the row";
+      RULE_RESTORE_AFTER_TILE: return "Ordering, Rows and halos: a leading restore of the next tile counts as accepted with the write that completes the tile";
+      RULE_PLAIN_WRITE: return "Rows and halos: a plain write accepted while no tile is in flight stays plain, so the tile saves its own row words";
+      default: return "Ordering";
+    endcase
+  endfunction
+
+  function automatic string rule_event(input int rule);
+    case (rule)
+      RULE_RESTORE_AFTER_COMMAND: return "the command's acceptance";
+      RULE_RESTORE_AFTER_ROW: return "the row's completing write";
+      RULE_RESTORE_AFTER_TILE: return "the tile's completing write";
+      default: return "its event";
+    endcase
+  endfunction
+
+  // Report the first few misses of each rule in full, and count the rest, which +verbose=1 lists
+  task automatic rule_miss(input read_t entry, input int lane, input logic [63:0] data);
+    string timing;
+    string pixel;
+    string message;
+    rule_misses[entry.rule]++;
+    timing = entry.since >= 0 ? $sformatf(", %0d cycles after %s at cycle %0d", entry.accepted - entry.since,
+                                          rule_event(entry.rule), entry.since) : "";
+    pixel = entry.x >= 0 ? $sformatf(" (x %0d y %0d)", entry.x, entry.y) : "";
+    message = $sformatf("%s: ring %0d word %0d lane %0d, read accepted at cycle %0d%s, expected %016h%s, got %016h",
+                        rule_text(entry.rule), entry.slot, entry.word, lane, entry.accepted, timing, entry.expected,
+                        pixel, data);
+    if (rule_misses[entry.rule] <= RULE_LINES) begin
+      fail(message);
+    end else begin
+      errors++;
+      quiet_errors++;
+      if (verbose > 0) $display("  also: %s", message);
+    end
+  endtask
+
+  // Close a rule's count with one line for the misses not shown
+  task automatic report_rule(input int rule, input string what);
+    $display("bench: %s, %0d reads checked so far, %0d return other data", what, rule_reads[rule], rule_misses[rule]);
+    if (rule_misses[rule] > RULE_LINES) begin
+      fail($sformatf("%s: %0d more reads return other data", rule_text(rule), rule_misses[rule] - RULE_LINES));
+    end
+  endtask
+
   task automatic monitor_lanes();
     logic [3:0]  slot;
     logic [6:0]  word;
@@ -412,6 +496,10 @@ module tsu_tb;
         entry.alt = '0;
         entry.mode = rd_mode[l];
         entry.expected = rd_expect[l];
+        entry.rule = rd_rule[l] != 0 ? rd_rule[l] : read_rule;
+        entry.since = rd_rule[l] != 0 ? rd_since[l] : -1;
+        entry.x = rd_rule[l] != 0 ? rd_x[l] : -1;
+        entry.y = rd_rule[l] != 0 ? rd_y[l] : -1;
         if (slot >= SLOTS) begin
           slot_err_model = 1'b1;
           slot_err_cycle = cycle;
@@ -459,9 +547,12 @@ module tsu_tb;
             reads_unchecked++;
           end else begin
             reads_checked++;
-            assert (data == entry.expected || (entry.has_alt && data == entry.alt))
-            else fail($sformatf("lane %0d read of slot %0d word %0d accepted at cycle %0d returns %016h, expected %016h",
-                                l, entry.slot, entry.word, entry.accepted, data, entry.expected));
+            if (entry.rule != 0) rule_reads[entry.rule]++;
+            if (!(data == entry.expected || (entry.has_alt && data == entry.alt))) begin
+              if (entry.rule != 0) rule_miss(entry, l, data);
+              else fail($sformatf("lane %0d read of slot %0d word %0d accepted at cycle %0d returns %016h, expected %016h",
+                                  l, entry.slot, entry.word, entry.accepted, data, entry.expected));
+            end
           end
         end
       end
@@ -780,6 +871,58 @@ module tsu_tb;
     end
   endtask
 
+  // Every ring port that one lane offers to must take the transfer in its cycle, when grant_check is set
+  logic grant_check = 1'b0;
+  int   grant_misses = 0;
+  int   grant_write_misses = 0;
+  int   row_end_edge [SLOTS];
+
+  initial begin
+    for (int s = 0; s < SLOTS; s++) row_end_edge[s] = -1;
+  end
+
+  task automatic grant_miss(input int s, input int lane, input string kind, input logic [6:0] word);
+    grant_misses++;
+    if (grant_misses > RULE_LINES) begin
+      errors++;
+      quiet_errors++;
+      return;
+    end
+    fail($sformatf("Throughput figures: ring %0d refuses the %s of word %0d on lane %0d, the ring's only %s lane, at cycle %0d (%0d cycles after the ring's last row-completing write), expected arr_%s_ready 1, got 0",
+                   s, kind, word, lane, kind, cycle, cycle - row_end_edge[s], kind == "write" ? "wr" : "rd"));
+  endtask
+
+  // Every done status in command order, within done_bound cycles of its command or of the previous
+  // done status, whichever is later. A tile that never completes ends the run here.
+  int done_bound = 0;
+
+  always @(posedge clk_core) begin
+    int t;
+    int from;
+    logic [47:0] command;
+    if (checking && done_bound > 0 && core_rst_n && !core_abort && done_count < cmd_sent) begin
+      t = done_count;
+      from = cmd_accept_cycle[t];
+      if (t > 0 && done_cycle[t-1] > from) from = done_cycle[t-1];
+      if (cycle - from > done_bound) begin
+        command = tile_command(t);
+        fail($sformatf("Done status: tile %0d (X0 %0d Y0 %0d TCOL %0d) accepted at cycle %0d has no done status %0d cycles later, expected done_data %04h, got done_valid %b, cmd_ready %b",
+                       t, command[15:0], command[31:16], command[39:32], cmd_accept_cycle[t], cycle - from,
+                       {8'h00, command[47:40]}, done_valid, cmd_ready));
+        for (int r = 0; r < layers - 1; r++) begin
+          if (ring_done_cycle[t][r] >= 0) $display("  ring %0d: tile %0d's last word offered at cycle %0d", r, t, ring_done_cycle[t][r]);
+          else $display("  ring %0d: tile %0d's last word not yet offered", r, t);
+        end
+        for (int l = 0; l < LANES; l++) begin
+          if (wr_valid[l] && !arr_wr_ready[l]) $display("  lane %0d: write of ring %0d word %0d waits with arr_wr_ready low", l,
+                                                        wr_addr[l][10:7], wr_addr[l][6:0]);
+        end
+        report_state();
+        finish_run();
+      end
+    end
+  end
+
   // Ring port grants, counted at the lane ports
   task automatic count_grants();
     logic [3:0] slot;
@@ -787,6 +930,8 @@ module tsu_tb;
     logic offered_rd [SLOTS];
     logic taken_wr [SLOTS];
     logic taken_rd [SLOTS];
+    int lane_wr [SLOTS];
+    int lane_rd [SLOTS];
     for (int s = 0; s < SLOTS; s++) begin
       offered_wr[s] = 1'b0;
       offered_rd[s] = 1'b0;
@@ -797,17 +942,24 @@ module tsu_tb;
       slot = wr_addr[l][10:7];
       if (wr_valid[l] && slot < SLOTS) begin
         offered_wr[slot] = 1'b1;
+        lane_wr[slot] = l;
         if (arr_wr_ready[l]) taken_wr[slot] = 1'b1;
       end
       slot = rd_addr[l][10:7];
       if (rd_valid[l] && slot < SLOTS) begin
         offered_rd[slot] = 1'b1;
+        lane_rd[slot] = l;
         if (arr_rd_ready[l]) taken_rd[slot] = 1'b1;
       end
     end
     for (int s = 0; s < SLOTS; s++) begin
       grant_offered += offered_wr[s] + offered_rd[s];
       grant_accepted += taken_wr[s] + taken_rd[s];
+      if (grant_check && offered_wr[s] && !taken_wr[s]) begin
+        grant_write_misses++;
+        grant_miss(s, lane_wr[s], "write", wr_addr[lane_wr[s]][6:0]);
+      end
+      if (grant_check && offered_rd[s] && !taken_rd[s]) grant_miss(s, lane_rd[s], "read", rd_addr[lane_rd[s]][6:0]);
     end
   endtask
 
@@ -2171,6 +2323,419 @@ module tsu_tb;
     agents_running--;
   endtask
 
+  // Geometry of one ring's tile, from the case file
+  typedef struct {
+    int width;
+    int height;
+    int depth;
+    int rx;
+    int ry;
+    int ox;
+    int oy;
+  } ring_tile_t;
+
+  function automatic ring_tile_t ring_tile(input int t, input int s);
+    ring_tile_t g;
+    logic [31:0] size;
+    logic [31:0] rows;
+    logic [31:0] halo;
+    logic [31:0] origin;
+    size = ring_field(t, s, 0);
+    rows = ring_field(t, s, 1);
+    halo = ring_field(t, s, 2);
+    origin = ring_field(t, s, 3);
+    g.width = size[15:0];
+    g.height = size[31:16];
+    g.depth = rows[7:0];
+    g.rx = halo[7:0];
+    g.ry = halo[15:8];
+    g.ox = origin[15:0];
+    g.oy = origin[31:16];
+    return g;
+  endfunction
+
+  function automatic int restored_words(input ring_tile_t g, input int j);
+    return j < g.ry || g.rx >= g.width ? g.width : g.rx;
+  endfunction
+
+  // Leading rows restored whole. Their restores, and those of the row after them, count as accepted
+  // together, since each of these rows is completed by its own restores.
+  function automatic int whole_rows(input ring_tile_t g);
+    int k;
+    k = 0;
+    while (k < g.height && (k < g.ry || g.rx >= g.width)) k++;
+    return k;
+  endfunction
+
+  // The ordering agent keeps the data that each word of its ring must return, with the rule and the
+  // cycle from which that data counts, and the reads still to offer. A read of a restore must reach
+  // the head of its lane queue soon after the restore counts, or older reads in front of it would
+  // keep it back until the restore is written. So the newest reads go first, a read that waits for
+  // a lane longer than ORDER_WINDOW cycles is dropped, and a read of a row end waits for a lane with
+  // no read outstanding. Reads of a tile's leading restores go one per cycle over the lanes, so that
+  // one is accepted at every edge after the restores count.
+  localparam int ORDER_QUEUE = 64;
+  localparam int ORDER_WINDOW = 12;
+
+  logic [6:0]  ord_queue [ORDER_QUEUE];
+  int          ord_queued [ORDER_QUEUE];
+  int          ord_ahead [ORDER_QUEUE];
+  int          ord_count = 0;
+  int          ord_dropped = 0;
+  logic [63:0] ord_data [128];
+  int          ord_rule [128];
+  int          ord_since [128];
+  int          ord_x [128];
+  int          ord_y [128];
+  logic        ord_offered [LANES];
+
+  // New data of a word that counts from the given cycle. Reads already accepted may see it or not,
+  // and reads still offered must see it.
+  task automatic order_word(input int s, input int w, input logic [63:0] data, input int x, input int y,
+                            input int since, input int rule, input logic restore);
+    ord_data[w] = data;
+    ord_rule[w] = rule;
+    ord_since[w] = since;
+    ord_x[w] = x;
+    ord_y[w] = y;
+    if (restore) note_later_write(4'(s), 7'(w), data);
+    for (int l = 0; l < LANES; l++) begin
+      if (ord_offered[l] && rd_addr[l][6:0] == 7'(w)) begin
+        rd_expect[l] = data;
+        rd_rule[l] = rule;
+        rd_since[l] = since;
+        rd_x[l] = x;
+        rd_y[l] = y;
+      end
+    end
+  endtask
+
+  // Queue a read that may follow up to ahead reads outstanding on its lane
+  task automatic order_queue(input int w, input int ahead);
+    if (ord_count == ORDER_QUEUE) begin
+      ord_dropped++;
+      return;
+    end
+    ord_queue[ord_count] = 7'(w);
+    ord_queued[ord_count] = cycle;
+    ord_ahead[ord_count] = ahead;
+    ord_count++;
+  endtask
+
+  // Newest read that lane l may take, or -1, after dropping reads that waited too long. Only one read
+  // that may follow others on its lane is taken per cycle.
+  function automatic int order_pick(input int l, input logic follow_taken);
+    int pick;
+    int n;
+    n = 0;
+    for (int k = 0; k < ord_count; k++) begin
+      if (cycle - ord_queued[k] <= ORDER_WINDOW) begin
+        ord_queue[n] = ord_queue[k];
+        ord_queued[n] = ord_queued[k];
+        ord_ahead[n] = ord_ahead[k];
+        n++;
+      end else begin
+        ord_dropped++;
+      end
+    end
+    ord_count = n;
+    pick = -1;
+    for (int k = 0; k < ord_count; k++) begin
+      if (rd_accepted[l] - rd_returned[l] <= ord_ahead[k] && !(follow_taken && ord_ahead[k] > 0)
+          && (pick < 0 || ord_queued[k] > ord_queued[pick])) pick = k;
+    end
+    return pick;
+  endfunction
+
+  function automatic logic [6:0] order_take(input int k);
+    logic [6:0] w;
+    w = ord_queue[k];
+    for (int n = k; n < ord_count - 1; n++) begin
+      ord_queue[n] = ord_queue[n + 1];
+      ord_queued[n] = ord_queued[n + 1];
+      ord_ahead[n] = ord_ahead[n + 1];
+    end
+    ord_count--;
+    return w;
+  endfunction
+
+  // Restores of row j of tile t that count from the given cycle, and reads of them
+  task automatic order_restores(input int s, input int t, input int j, input int since, input int rule,
+                                input int reads);
+    ring_tile_t g;
+    int count;
+    g = ring_tile(t, s);
+    count = restored_words(g, j);
+    for (int c = 0; c < count; c++) begin
+      order_word(s, (j % g.depth) * g.width + c, word_data(s, g.ox + c, g.oy + j), g.ox + c, g.oy + j, since,
+                 rule, 1'b1);
+    end
+    for (int n = 0; n < reads && count > 0; n++) order_queue((j % g.depth) * g.width + (n + j) % count, 0);
+  endtask
+
+  // Leading restores of tile t, and reads spread over all of them
+  task automatic order_lead(input int s, input int t, input int since, input int rule, input int reads);
+    ring_tile_t g;
+    int last;
+    int words [$];
+    g = ring_tile(t, s);
+    last = whole_rows(g) < g.height ? whole_rows(g) : g.height - 1;
+    for (int word = 0; word < 128; word++) shadow_known[s * 128 + word] = 1'b0;
+    for (int j = 0; j <= last; j++) begin
+      order_restores(s, t, j, since, rule, 0);
+      for (int c = 0; c < restored_words(g, j); c++) words.push_back((j % g.depth) * g.width + c);
+    end
+    for (int n = 0; n < reads && words.size() > 0; n++) order_queue(words[n % words.size()], 3);
+    if (verbose > 1) $display("trace cycle %0d: ring %0d tile %0d, %0d leading restores count from cycle %0d", cycle, s, t,
+                              words.size(), since);
+  endtask
+
+  // Write every tile of one ring on lane wl, one word per cycle from write_delay cycles after its
+  // command and with a pause of pair_pause cycles before every second written row, and read
+  // restored words on all four lanes from the cycle in which they count as accepted: lead_reads
+  // reads of a tile's leading restores, and row_reads reads of the next row's restores in and after
+  // the cycle of each row's completing write. A tile whose rows are all restored has no write, and
+  // the next tile's restores count from its own.
+  task automatic order_agent(input int s, input int wl, input int write_delay, input int pair_pause,
+                             input int lead_reads, input int row_reads);
+    ring_tile_t g;
+    int t;
+    int j;
+    int c;
+    int w;
+    int since;
+    int prev_edge;
+    int lead_edge;
+    int first_row;
+    int resume;
+    int pick;
+    int lane;
+    logic follow_taken;
+    logic placed;
+    logic w_off;
+    logic busy;
+    logic lead_done [MAX_TILES];
+    logic r_take [LANES];
+    agents_running++;
+    for (int n = 0; n < MAX_TILES; n++) lead_done[n] = 1'b0;
+    for (int l = 0; l < LANES; l++) begin
+      ord_offered[l] = 1'b0;
+      r_take[l] = 1'b0;
+    end
+    ord_count = 0;
+    ord_dropped = 0;
+    resume = 0;
+    claim_lanes(4'(1 << wl), 4'hF);
+    t = 0;
+    prev_edge = -1;
+    lead_edge = -1;
+    placed = 1'b0;
+    w_off = 1'b0;
+    @(negedge clk_core);
+    while (!core_abort) begin
+
+      // Transfers taken at the last edge. A write is offered only with arr_wr_ready high, so it is taken.
+      if (w_off) begin
+        wr_valid[wl] = 1'b0;
+        w_off = 1'b0;
+        words_written++;
+      end
+      for (int l = 0; l < LANES; l++) begin
+        if (r_take[l]) begin
+          rd_valid[l] = 1'b0;
+          rd_rule[l] = 0;
+          ord_offered[l] = 1'b0;
+        end
+      end
+
+      // Leading restores of the tile, once it is accepted and the ring has the tile before it
+      if (t < cmd_limit && !lead_done[t] && cmd_sent > t) begin
+        since = cmd_accept_cycle[t] > prev_edge ? cmd_accept_cycle[t] : prev_edge;
+        order_lead(s, t, since, since == cmd_accept_cycle[t] ? RULE_RESTORE_AFTER_COMMAND : RULE_RESTORE_AFTER_TILE,
+                   lead_reads);
+        lead_done[t] = 1'b1;
+        lead_edge = since;
+      end
+
+      // First written word of the tile, or the next tile if every row is restored
+      if (t < cmd_limit && lead_done[t] && !placed) begin
+        g = ring_tile(t, s);
+        j = whole_rows(g);
+        first_row = j;
+        c = g.rx;
+        placed = 1'b1;
+        rows_checked += j;
+        if (j >= g.height) begin
+          if (verbose > 0) $display("trace cycle %0d: ring %0d tile %0d restored whole", cycle, s, t);
+          ring_done_cycle[t][s] = cycle;
+          prev_edge = lead_edge;
+          t++;
+          placed = 1'b0;
+        end
+      end
+
+      // Next word, and the restores that its acceptance lets count
+      if (t < cmd_limit && placed && cycle >= cmd_accept_cycle[t] + write_delay && cycle >= resume && arr_wr_ready[wl]) begin
+        w = (j % g.depth) * g.width + c;
+        wr_valid[wl] = 1'b1;
+        wr_addr[wl] = {4'(s), 7'(w)};
+        wr_data[wl] = word_data(s, g.ox + c, g.oy + j);
+        order_word(s, w, wr_data[wl], g.ox + c, g.oy + j, cycle, 0, 1'b0);
+        w_off = 1'b1;
+        if (c < g.width - 1) begin
+          c++;
+        end else if (j < g.height - 1) begin
+          order_restores(s, t, j + 1, cycle, RULE_RESTORE_AFTER_ROW, row_reads);
+          rows_checked++;
+          j++;
+          c = g.rx;
+          if ((j - first_row) % 2 == 0) resume = cycle + 1 + pair_pause;
+        end else begin
+          rows_checked++;
+          ring_done_cycle[t][s] = cycle;
+          prev_edge = cycle;
+          t++;
+          placed = 1'b0;
+          if (t < cmd_limit && cmd_sent > t) begin
+            order_lead(s, t, cycle, RULE_RESTORE_AFTER_TILE, lead_reads);
+            lead_done[t] = 1'b1;
+            lead_edge = cycle;
+          end
+        end
+      end
+
+      // Queued reads, newest first, on the lanes that may take them, starting from a different lane
+      // in each cycle
+      follow_taken = 1'b0;
+      for (int k = 0; k < LANES; k++) begin
+        lane = (k + cycle) % LANES;
+        pick = ord_offered[lane] ? -1 : order_pick(lane, follow_taken);
+        if (pick >= 0) begin
+          if (ord_ahead[pick] > 0) follow_taken = 1'b1;
+          w = order_take(pick);
+          rd_valid[lane] = 1'b1;
+          rd_addr[lane] = {4'(s), 7'(w)};
+          rd_mode[lane] = READ_EXACT;
+          rd_expect[lane] = ord_data[w];
+          rd_rule[lane] = ord_rule[w];
+          rd_since[lane] = ord_since[w];
+          rd_x[lane] = ord_x[w];
+          rd_y[lane] = ord_y[w];
+          ord_offered[lane] = 1'b1;
+        end
+      end
+
+      busy = t < cmd_limit || ord_count != 0 || w_off;
+      for (int l = 0; l < LANES; l++) begin
+        r_take[l] = ord_offered[l] && arr_rd_ready[l];
+        if (ord_offered[l]) busy = 1'b1;
+      end
+      if (!busy) break;
+      @(negedge clk_core);
+    end
+    for (int l = 0; l < LANES; l++) begin
+      rd_valid[l] = 1'b0;
+      rd_rule[l] = 0;
+    end
+    wr_valid[wl] = 1'b0;
+    wait_reads(4'hF);
+    release_lanes(4'(1 << wl), 4'hF);
+    agents_running--;
+  endtask
+
+  // Offer each tile once the one before it is done and the block has been idle for gap cycles
+  task automatic drive_commands_after_done(input int gap);
+    logic taken;
+    agents_running++;
+    @(negedge clk_core);
+    for (int t = 0; t < cmd_limit && !core_abort; t++) begin
+      while (done_count < t && !core_abort) @(negedge clk_core);
+      repeat (gap) @(negedge clk_core);
+      cmd_data = tile_command(t);
+      cmd_valid = 1'b1;
+      forever begin
+        taken = cmd_ready;
+        @(negedge clk_core);
+        if (taken || core_abort) break;
+      end
+      cmd_valid = 1'b0;
+    end
+    agents_running--;
+  endtask
+
+  // All four lanes fill their queues with writes of plain ring 4. One lane then writes ring 0's word
+  // W - 1, where the first tile's row 0 will end, as a plain write, and the first tile's command is
+  // accepted offset edges later while the queues stay full. The array then writes both tiles as
+  // usual, and the second tile's restored words must hold what the first tile saved of its own row 0.
+  task automatic queued_plain_write(input int lane, input int offset);
+    ring_tile_t g;
+    int plain_edge;
+    int count;
+    int word;
+    logic stopping;
+    logic took [LANES];
+    logic cmd_took;
+    frame++;
+    cmd_limit = 2;
+    clear_tiles();
+    g = ring_tile(0, 0);
+    claim_lanes(4'hF, 4'h0);
+    for (int l = 0; l < LANES; l++) took[l] = 1'b0;
+    cmd_took = 1'b0;
+    plain_edge = -1;
+    stopping = 1'b0;
+    word = 0;
+    count = 0;
+    @(negedge clk_core);
+    while (!core_abort) begin
+      for (int l = 0; l < LANES; l++) begin
+        if (took[l]) wr_valid[l] = 1'b0;
+        if (!wr_valid[l] && !stopping) begin
+          if (l == lane && count >= 12 && plain_edge < 0) begin
+            if (arr_wr_ready[l]) begin
+              wr_valid[l] = 1'b1;
+              wr_addr[l] = {4'd0, 7'(g.width - 1)};
+              wr_data[l] = {$urandom, $urandom};
+              plain_edge = cycle;
+              if (verbose > 0) $display("trace cycle %0d: plain write of ring 0 word %0d on lane %0d", cycle, g.width - 1, l);
+            end
+          end else begin
+            wr_valid[l] = 1'b1;
+            wr_addr[l] = {4'd4, 7'(word)};
+            wr_data[l] = {$urandom, $urandom};
+            word = (word + 1) % 128;
+          end
+        end
+      end
+
+      // Commands: the first at the chosen edge, the second once the first is taken
+      if (cmd_took) cmd_valid = 1'b0;
+      if (plain_edge >= 0 && cycle == plain_edge + offset && cmd_sent == 0) begin
+        cmd_data = tile_command(0);
+        cmd_valid = 1'b1;
+      end else if (cmd_sent == 1 && !cmd_valid) begin
+        cmd_data = tile_command(1);
+        cmd_valid = 1'b1;
+      end
+      if (cmd_sent >= 1 && cycle > cmd_accept_cycle[0] + 24) stopping = 1'b1;
+      if (stopping && cmd_sent == 2 && !cmd_valid && arr_wr_valid == 4'b0) break;
+      count++;
+      for (int l = 0; l < LANES; l++) took[l] = wr_valid[l] && arr_wr_ready[l];
+      cmd_took = cmd_valid && cmd_ready;
+      @(negedge clk_core);
+    end
+    if (plain_edge >= 0 && cmd_sent > 0) begin
+      $display("bench: rows, plain write of ring 0 word %0d on lane %0d at cycle %0d, command accepted at cycle %0d",
+               g.width - 1, lane, plain_edge, cmd_accept_cycle[0]);
+    end
+    release_lanes(4'hF, 4'h0);
+    fork
+      ring_agent(0, 4'b0001, 4'b0001, 0);
+    join_none
+    #0;
+    wait_tiles(20000);
+  endtask
+
   // Wait for the agents and then for every done status
   task automatic wait_tiles(input int limit_cycles);
     int start;
@@ -2199,9 +2764,110 @@ module tsu_tb;
     end
   endtask
 
+  // One ring of the sustained workload: lane wl writes the tile's rows, one word per cycle, and lane
+  // rl reads back the first W - STEADY_PAUSE words of each completed row. The reads start
+  // STEADY_PAUSE cycles after the row's last write and keep clear of the next one, because a read
+  // waits while a write that completes a row is still in its lane queue. A write waits only until the
+  // row that it overwrites has come back.
+  localparam int STEADY_PAUSE = 4;
+
+  int steady_reads_through [SLOTS][256];
+
+  task automatic steady_tile(input int s, input int t, input int wl, input int rl);
+    ring_tile_t g;
+    int wrow;
+    int wcol;
+    int rrow;
+    int rcol;
+    int reads;
+    int base;
+    int returned;
+    int row_end;
+    logic w_off;
+    logic r_off;
+    logic w_take;
+    logic r_take;
+    g = ring_tile(t, s);
+    reads = g.width > STEADY_PAUSE ? g.width - STEADY_PAUSE : 1;
+    for (int j = 0; j < g.height; j++) steady_reads_through[s][j] = (j + 1) * reads;
+    claim_lanes(4'(1 << wl), 4'(1 << rl));
+    for (int word = 0; word < 128; word++) shadow_known[s * 128 + word] = 1'b0;
+    @(negedge clk_core);
+    base = rd_returned[rl];
+    wrow = 0;
+    wcol = 0;
+    rrow = 0;
+    rcol = 0;
+    row_end = -STEADY_PAUSE;
+    w_off = 1'b0;
+    r_off = 1'b0;
+    while (!core_abort && (wrow < g.height || rrow < g.height || w_off || r_off)) begin
+      returned = rd_returned[rl] - base;
+
+      // Next write, once the row that it overwrites has come back
+      if (!w_off && wrow < g.height && (wrow < g.depth || returned >= steady_reads_through[s][wrow - g.depth])) begin
+        wr_valid[wl] = 1'b1;
+        wr_addr[wl] = {4'(s), 7'((wrow % g.depth) * g.width + wcol)};
+        wr_data[wl] = word_data(s, g.ox + wcol, g.oy + wrow);
+        w_off = 1'b1;
+        if (wrow == g.height - 1 && wcol == g.width - 1) ring_done_cycle[t][s] = cycle;
+      end
+
+      // Next read, of a completed row, clear of the last row end
+      if (!r_off && rrow < wrow && cycle - row_end > STEADY_PAUSE) begin
+        rd_valid[rl] = 1'b1;
+        rd_addr[rl] = {4'(s), 7'((rrow % g.depth) * g.width + rcol)};
+        rd_mode[rl] = READ_EXACT;
+        rd_expect[rl] = word_data(s, g.ox + rcol, g.oy + rrow);
+        r_off = 1'b1;
+      end
+
+      w_take = w_off && arr_wr_ready[wl];
+      r_take = r_off && arr_rd_ready[rl];
+      @(negedge clk_core);
+      if (w_take) begin
+        w_off = 1'b0;
+        wr_valid[wl] = 1'b0;
+        words_written++;
+        if (wcol == g.width - 1) begin
+          row_end = cycle - 1;
+          row_end_edge[s] = row_end;
+          rows_checked++;
+          wrow++;
+          wcol = 0;
+        end else begin
+          wcol++;
+        end
+      end
+      if (r_take) begin
+        r_off = 1'b0;
+        rd_valid[rl] = 1'b0;
+        if (rcol == reads - 1) begin
+          rrow++;
+          rcol = 0;
+        end else begin
+          rcol++;
+        end
+      end
+    end
+    wait_reads(4'(1 << rl));
+    release_lanes(4'(1 << wl), 4'(1 << rl));
+  endtask
+
+  task automatic steady_agent(input int s, input int wl, input int rl, input int start);
+    agents_running++;
+    for (int t = 0; t < cmd_limit && !core_abort; t++) begin
+      while (!core_abort && !(cmd_sent > t && cycle >= cmd_accept_cycle[t] + start)) @(negedge clk_core);
+      if (core_abort) break;
+      steady_tile(s, t, wl, rl);
+    end
+    agents_running--;
+  endtask
+
   // Start the commands and one ring agent per ring. Lane plan 0 gives ring s lane s mod 4, plan 1
-  // adds the lane two further on for reads, plan 3 streams whole tiles (ring_stream_agent), and any
-  // other plan is the lane set of every ring.
+  // adds the lane two further on for reads, plan 3 streams whole tiles (ring_stream_agent), plan 4
+  // writes them one word per cycle from SLOTS + 12 cycles after each command with reads on the next
+  // lane (steady_agent), and any other plan is the lane set of every ring.
   task automatic start_group(input int tiles, input int lane_plan, input int options, input int gap_max);
     cmd_limit = tiles;
     clear_tiles();
@@ -2215,6 +2881,10 @@ module tsu_tb;
       if (lane_plan == 3) begin
         fork
           ring_stream_agent(ring);
+        join_none
+      end else if (lane_plan == 4) begin
+        fork
+          steady_agent(ring, ring % LANES, (ring + 1) % LANES, SLOTS + 12);
         join_none
       end else begin
         fork
@@ -2255,8 +2925,10 @@ module tsu_tb;
     $display("bench: workload loaded, %0d layers, %0d tiles", layers, prog_tiles);
     max_read_latency = 16;
     measuring = 1'b1;
-    run_group(prog_tiles, 0, AGENT_PACE, 0, 200000);
+    grant_check = 1'b1;
+    run_group(prog_tiles, 4, 0, 0, 200000);
     measuring = 1'b0;
+    grant_check = 1'b0;
     busy_start = cmd_accept_ns[0];
     busy_end = $realtime;
     $display("bench: workload done, %0d rows checked, %0d reads checked", rows_checked, reads_checked);
@@ -2268,7 +2940,11 @@ module tsu_tb;
     $display("FIGURE busy_end_ns %0d", longint'(busy_end));
     if (issue_addresses != issue_cycles) fail("streams do not issue one address per cycle inside a tile");
     if (cmd_to_addr_max > SLOTS + 8) fail($sformatf("first address %0d cycles after the command", cmd_to_addr_max));
-    if (grant_accepted != grant_offered) fail("a lane transfer waits at a ring buffer used by one lane");
+    if (grant_accepted != grant_offered) begin
+      fail($sformatf("Throughput figures: ring_grant_permille %0d with one lane per ring and direction, expected 1000: %0d of %0d offered ring port cycles without a grant, %0d of them writes",
+                     (grant_accepted * 1000) / grant_offered, grant_offered - grant_accepted, grant_offered,
+                     grant_write_misses));
+    end
 
     // Idle: clk_core running, no tile and no array traffic
     repeat (40) @(negedge clk_core);
@@ -3222,6 +3898,94 @@ module tsu_tb;
     end
   endtask
 
+  // 12. Reads of restored words from the cycle in which their restores count as accepted
+  task automatic test_ordering();
+    max_read_latency = 400;
+    done_bound = 3000;
+
+    // Each tile sent once the ring has been idle for 100 cycles, its restored words read at every
+    // edge from the one after the command
+    select_program(0);
+    load_program();
+    $display("bench: ordering, leading restores after an idle ring, %0d layers, %0d tiles", layers, prog_tiles);
+    cmd_limit = prog_tiles;
+    clear_tiles();
+    fork
+      drive_commands_after_done(100);
+      order_agent(0, 0, 12, 0, 12, 2);
+    join_none
+    #0;
+    wait_tiles(20000);
+    $display("bench: ordering, %0d queued reads dropped while no lane was free for them", ord_dropped);
+    report_rule(RULE_RESTORE_AFTER_COMMAND, "ordering, restored words read after the command");
+
+    // Commands back to back and each tile's rows written once the tile is 300 cycles old, so that the
+    // next tile is accepted before the last word and its leading restores count with that word
+    select_program(1);
+    load_program();
+    $display("bench: ordering, next tile's restores after the last word, %0d layers, %0d tiles", layers, prog_tiles);
+    cmd_limit = prog_tiles;
+    clear_tiles();
+    fork
+      drive_commands(0);
+      order_agent(0, 0, 300, 12, 8, 2);
+    join_none
+    #0;
+    wait_tiles(20000);
+    $display("bench: ordering, %0d queued reads dropped while no lane was free for them", ord_dropped);
+    report_rule(RULE_RESTORE_AFTER_TILE, "ordering, next tile's restored words read after the tile's last word");
+
+    // Rows of one written word, written from the edge after each command, so that the lanes take
+    // several row ends while the ring still restores the rows before them. One read follows each row
+    // end, so that a lane is free for it.
+    select_program(2);
+    load_program();
+    $display("bench: ordering, row ends ahead of the restores, %0d layers, %0d tiles", layers, prog_tiles);
+    cmd_limit = prog_tiles;
+    clear_tiles();
+    fork
+      drive_commands(0);
+      order_agent(0, 0, 1, 0, 0, 1);
+    join_none
+    #0;
+    wait_tiles(20000);
+    $display("bench: ordering, %0d queued reads dropped while no lane was free for them", ord_dropped);
+    report_rule(RULE_RESTORE_AFTER_ROW, "ordering, next row's restored words read from its row end");
+  endtask
+
+  // 13. Rows follow the order of acceptance, and a tile whose rows are all restored completes
+  task automatic test_rows();
+    max_read_latency = 400;
+    done_bound = 3000;
+
+    // A plain write waits in a full lane queue while the first tile's command is accepted, for each
+    // lane and for the command one to four edges after the write
+    select_program(0);
+    load_program();
+    $display("bench: rows, plain writes queued before a command, %0d layers, %0d tiles", layers, prog_tiles);
+    read_rule = RULE_PLAIN_WRITE;
+    for (int k = 1; k <= 4; k++) queued_plain_write(k - 1, k);
+    read_rule = 0;
+    report_rule(RULE_PLAIN_WRITE, "rows, reads after plain writes queued before a command");
+
+    // Every tile back to back and every row written from the edge after its command. The last tile
+    // of a tile row has all its ring rows restored, so the next tile's writes arrive while its
+    // restores are still being written.
+    frame++;
+    select_program(1);
+    load_program();
+    $display("bench: rows, tiles with rows restored whole, %0d layers, %0d tiles", layers, prog_tiles);
+    cmd_limit = prog_tiles;
+    clear_tiles();
+    fork
+      drive_commands(0);
+      order_agent(0, 0, 1, 0, 0, 0);
+    join_none
+    #0;
+    wait_tiles(20000);
+    $display("bench: rows, %0d done statuses in command order", done_count);
+  endtask
+
   // ---------------------------------------------------------------------
   // Main
 
@@ -3252,6 +4016,8 @@ module tsu_tb;
       "both_resets": test_both_resets();
       "done": test_done();
       "cache_rate": test_cache_rate();
+      "ordering": test_ordering();
+      "rows": test_rows();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
