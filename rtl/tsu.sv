@@ -92,6 +92,7 @@ module tsu #(
   logic                        descriptor_write;
   logic                        busy;
   logic                        tile_in_flight;
+  logic [1:0]                  command_count;
   logic                        walk_start;
   logic [15:0]                 walk_x0;
   logic [15:0]                 walk_y0;
@@ -129,15 +130,22 @@ module tsu #(
   logic [SLOTS-1:0][6:0]       ring_wr_addr;
   logic [SLOTS-1:0][63:0]      ring_wr_data;
   logic [SLOTS-1:0]            ring_wr_restore;
+  logic [SLOTS-1:0][1:0]       ring_wr_tag;
+  logic [SLOTS-1:0][1:0]       ring_tile_number;
+  logic [SLOTS-1:0]            plain_queued;
   logic [SLOTS-1:0]            ring_rd_en;
   logic [SLOTS-1:0][6:0]       ring_rd_addr;
   logic [SLOTS-1:0][63:0]      ring_rd_data;
 
   // Row tracking and restores
   logic [SLOTS-1:0]            ring_hold;
+  logic [SLOTS-1:0]            row_end_hold;
   logic [SLOTS-1:0]            row_active;
+  logic [SLOTS-1:0][6:0]       row_first_word;
   logic [SLOTS-1:0][6:0]       row_last_word;
+  logic [SLOTS-1:0][6:0]       row_next_first_word;
   logic [SLOTS-1:0][6:0]       row_next_last_word;
+  logic [SLOTS-1:0]            row_lead;
   logic [SLOTS-1:0]            row_final;
   logic [SLOTS-1:0]            row_next_final;
   logic [CACHES-1:0]           restore_valid;
@@ -152,6 +160,7 @@ module tsu #(
   logic [SLOTS-1:0]            next_span_valid;
   logic [SLOTS-1:0][6:0]       next_span_first;
   logic [SLOTS-1:0][6:0]       next_span_last;
+  logic [SLOTS-1:0]            ring_read_wait;
 
   // Write queue contents for the read ordering
   logic [LANES*WRITE_DEPTH-1:0]       wr_queue_valid;
@@ -286,6 +295,7 @@ module tsu #(
     .stream_near_end (stream_near_end),
     .ring_done       (ring_done),
     .tile_in_flight  (tile_in_flight),
+    .command_count   (command_count),
     .busy            (busy)
   );
 
@@ -399,12 +409,20 @@ module tsu #(
     .ring_wr_addr       (ring_wr_addr),
     .ring_wr_data       (ring_wr_data),
     .ring_wr_restore    (ring_wr_restore),
+    .ring_wr_tag        (ring_wr_tag),
+    .command_count      (command_count),
     .ring_hold          (ring_hold),
+    .row_end_hold       (row_end_hold),
     .row_active         (row_active),
+    .row_first_word     (row_first_word),
     .row_last_word      (row_last_word),
+    .row_next_first_word (row_next_first_word),
     .row_next_last_word (row_next_last_word),
     .row_final          (row_final),
     .row_next_final     (row_next_final),
+    .row_lead           (row_lead),
+    .tile_number        (ring_tile_number),
+    .plain_queued       (plain_queued),
     .restore_valid      (restore_valid),
     .restore_slot       (restore_slot),
     .restore_word       (restore_word),
@@ -452,6 +470,7 @@ module tsu #(
     .next_span_valid    (next_span_valid),
     .next_span_first    (next_span_first),
     .next_span_last     (next_span_last),
+    .ring_read_wait     (ring_read_wait),
     .slot_error         (slot_error)
   );
 
@@ -470,6 +489,8 @@ module tsu #(
     .clock_enable          (overlap_enable),
     .last_slot             (last_slot),
     .tile_in_flight        (tile_in_flight),
+    .walk_start            (walk_start),
+    .command_count         (command_count),
     .geom_valid            (geom_valid),
     .geom_width            (geom_width),
     .geom_height           (geom_height),
@@ -487,10 +508,17 @@ module tsu #(
     .ring_wr_addr          (ring_wr_addr),
     .ring_wr_data          (ring_wr_data),
     .ring_wr_restore       (ring_wr_restore),
+    .ring_wr_tag           (ring_wr_tag),
+    .plain_queued          (plain_queued),
+    .ring_tile_number      (ring_tile_number),
     .ring_hold             (ring_hold),
+    .row_end_hold          (row_end_hold),
     .row_active            (row_active),
+    .row_first_word        (row_first_word),
     .row_last_word         (row_last_word),
+    .row_next_first_word   (row_next_first_word),
     .row_next_last_word    (row_next_last_word),
+    .row_lead              (row_lead),
     .row_final             (row_final),
     .row_next_final        (row_next_final),
     .restore_valid         (restore_valid),
@@ -505,6 +533,7 @@ module tsu #(
     .next_span_valid       (next_span_valid),
     .next_span_first       (next_span_first),
     .next_span_last        (next_span_last),
+    .ring_read_wait        (ring_read_wait),
     .cache_en              (cache_en),
     .cache_we              (cache_we),
     .cache_addr            (cache_addr),

@@ -11,6 +11,8 @@ module tsu_overlap #(
 
   input  logic [3:0]              last_slot,
   input  logic                    tile_in_flight,
+  input  logic                    walk_start,
+  input  logic [1:0]              command_count,
   input  logic [SLOTS-1:0]        geom_valid,
   input  logic [SLOTS-1:0][7:0]   geom_width,
   input  logic [SLOTS-1:0][15:0]  geom_height,
@@ -29,11 +31,18 @@ module tsu_overlap #(
   input  logic [SLOTS-1:0][6:0]   ring_wr_addr,
   input  logic [SLOTS-1:0][63:0]  ring_wr_data,
   input  logic [SLOTS-1:0]        ring_wr_restore,
+  input  logic [SLOTS-1:0][1:0]   ring_wr_tag,
+  input  logic [SLOTS-1:0]        plain_queued,
+  output logic [SLOTS-1:0][1:0]   ring_tile_number,
 
   output logic [SLOTS-1:0]        ring_hold,
+  output logic [SLOTS-1:0]        row_end_hold,
   output logic [SLOTS-1:0]        row_active,
+  output logic [SLOTS-1:0][6:0]   row_first_word,
   output logic [SLOTS-1:0][6:0]   row_last_word,
+  output logic [SLOTS-1:0][6:0]   row_next_first_word,
   output logic [SLOTS-1:0][6:0]   row_next_last_word,
+  output logic [SLOTS-1:0]        row_lead,
   output logic [SLOTS-1:0]        row_final,
   output logic [SLOTS-1:0]        row_next_final,
 
@@ -50,6 +59,7 @@ module tsu_overlap #(
   output logic [SLOTS-1:0]        next_span_valid,
   output logic [SLOTS-1:0][6:0]   next_span_first,
   output logic [SLOTS-1:0][6:0]   next_span_last,
+  output logic [SLOTS-1:0]        ring_read_wait,
 
   output logic [3:0]              cache_en,
   output logic [3:0]              cache_we,
@@ -101,6 +111,9 @@ module tsu_overlap #(
       logic [1:0]                  state_next;
       logic                        take;
       logic                        take_plain;
+      logic [1:0]                  tile_number;
+      logic [1:0]                  tag_distance;
+      logic                        plain_ahead;
 
       // Geometry of the tile
       logic [7:0]                  width;
@@ -114,6 +127,8 @@ module tsu_overlap #(
       logic [7:0]                  row_base;
       logic [7:0]                  row_base_minus_width;
       logic [8:0]                  sy_plus_one;
+      logic                        rx_full;
+      logic                        rows_restored;
 
       // Row position
       logic [15:0]                 rows_left;
@@ -139,6 +154,7 @@ module tsu_overlap #(
       logic [7:0]                  issue_word;
       logic [7:0]                  issue_address;
       logic [7:0]                  written_left;
+      logic                        restores_due;
       logic [7:0]                  span_first;
       logic [6:0]                  span_last;
       logic                        last_seen;
@@ -187,6 +203,11 @@ module tsu_overlap #(
       logic                        push;
       logic                        pop;
 
+      // Tiles accepted but not yet taken
+      logic [1:0]                  tiles_due;
+      logic                        lead_due;
+      logic                        next_lead_free;
+
       // Tiles waiting for their last saves
       logic [1:0]                  done_pending;
       logic [1:0][SAVE_COUNT_BITS-1:0] done_ahead;
@@ -196,7 +217,9 @@ module tsu_overlap #(
       assign restore_issue_grant[s] = member_restore_grant[CACHE][s / CACHES];
       assign word = {1'b0, ring_wr_addr[s]};
       assign is_restore = ring_wr_restore[s];
-      assign in_row = ring_wr_en[s] && state == ACTIVE && word >= row_start && word <= row_last;
+      assign tag_distance = ring_wr_tag[s] - tile_number;
+      assign in_row = ring_wr_en[s] && state == ACTIVE && word >= row_start && word <= row_last
+                      && (is_restore || tag_distance < 2'd2);
       assign last_word = (word == row_last);
       assign col_save = in_row && word >= col_first;
       assign row_save = in_row && row_save_on;
@@ -250,9 +273,62 @@ module tsu_overlap #(
       end
 
       // Hold lane writes while the ring waits for a tile, while its save queue is nearly full, and
-      // while restores that precede the array's next word are still to be written
+      // while restores that precede the array's next word are still to be written. A tile with rx = W
+      // has no array word, so every lane write to it belongs to the next tile.
       assign ring_hold[s] = (state == WAITING) || save_hold[s]
-                          || (state == ACTIVE && (last_seen || row_restores_left != 8'd0));
+                          || (state == ACTIVE && (last_seen || row_restores_left != 8'd0 || rx_full));
+
+      // Hold lane writes for the cycle after a row's last array word reaches the port where the ring
+      // will then hold them: the row's restores are still to write, or the row is the tile's last and
+      // the next tile is not ready, starts with restores or is one row high. The write crossbar
+      // applies it.
+      assign row_end_hold[s] = restores_due || (final_row && !next_lead_free);
+
+      // Number the tile that the ring works on or takes next, as the write crossbar counts commands.
+      // A lane write tagged with fewer commands was accepted in or before the edge that accepted
+      // the tile's command, so it is a plain write and takes no part in the rows.
+      always_ff @(posedge gclk) begin
+        if (!rst_n) begin
+          tile_number <= 2'd1;
+        end else if (!tile_in_flight) begin
+          tile_number <= command_count + 2'd1;
+        end else if (finish) begin
+          tile_number <= tile_number + 2'd1;
+        end
+      end
+
+      assign ring_tile_number[s] = tile_number;
+
+      // Restore only after the plain writes queued for the ring, which were accepted before the
+      // tile's command and bypass the ring hold
+      always_ff @(posedge gclk) begin
+        if (!rst_n) begin
+          plain_ahead <= 1'b0;
+        end else begin
+          plain_ahead <= plain_queued[s];
+        end
+      end
+
+      // Count the tiles that this ring has still to take
+      always_ff @(posedge gclk) begin
+        if (!rst_n || !tile_in_flight) begin
+          tiles_due <= 2'd0;
+        end else begin
+          tiles_due <= tiles_due + 2'(walk_start & halo) - 2'(take);
+        end
+      end
+
+      assign lead_due = halo && (tiles_due != 2'd0 || walk_start);
+
+      // Note a waiting tile whose first row has no restores and is not its last
+      always_ff @(posedge gclk) begin
+        if (!rst_n) begin
+          next_lead_free <= 1'b0;
+        end else begin
+          next_lead_free <= geom_valid[s] && !geom_take[s] && !take && geom_ry[s] == 8'd0 && geom_rx[s] == 8'd0
+                            && geom_height[s] != 16'd1;
+        end
+      end
 
       // Sum RY * W from the waiting geometry, to bound the restored leading rows
       always_ff @(posedge gclk) begin
@@ -282,6 +358,7 @@ module tsu_overlap #(
           next_final <= 1'b0;
           issue_left <= '0;
           written_left <= '0;
+          restores_due <= 1'b0;
           last_seen <= 1'b0;
           next_open <= 1'b0;
           saves_ahead <= '0;
@@ -298,6 +375,8 @@ module tsu_overlap #(
           row_base <= geom_row_base[s];
           row_base_minus_width <= geom_row_base[s] - geom_width[s];
           sy_plus_one <= {1'b0, geom_sy[s]} + 9'd1;
+          rx_full <= (geom_rx[s] == geom_width[s]);
+          rows_restored <= (geom_rx[s] == geom_width[s]) || ({8'd0, geom_ry[s]} == geom_height[s]);
           rows_left <= geom_height[s];
           final_row <= (geom_height[s] == 16'd1);
           next_final <= (geom_height[s] == 16'd2);
@@ -316,6 +395,7 @@ module tsu_overlap #(
           issue_word <= '0;
           issue_address <= (geom_ry[s] != 8'd0) ? geom_row_base[s] : geom_col_restore_base[s];
           written_left <= (geom_ry[s] != 8'd0) ? geom_width[s] : geom_rx[s];
+          restores_due <= ((geom_ry[s] != 8'd0) ? geom_width[s] : geom_rx[s]) != 8'd0;
           span_first <= '0;
           span_last <= 7'(((geom_ry[s] != 8'd0) ? geom_width[s] : geom_rx[s]) - 8'd1);
           last_seen <= 1'b0;
@@ -344,6 +424,7 @@ module tsu_overlap #(
           issue_word <= next_start;
           issue_address <= next_row_restore ? next_row_restore_base : next_col_restore_base;
           written_left <= next_count;
+          restores_due <= (next_count != 8'd0);
           span_first <= next_start;
           span_last <= 7'(next_start + next_count_m1);
           last_seen <= 1'b0;
@@ -370,6 +451,7 @@ module tsu_overlap #(
           end
           if (in_row && is_restore) begin
             written_left <= written_left - 8'd1;
+            restores_due <= (written_left != 8'd1);
             span_first <= span_first + 8'd1;
           end
           if (in_row && !is_restore && last_word && written_left != 8'd0) begin
@@ -420,6 +502,9 @@ module tsu_overlap #(
         end
       end
 
+      // Keep the registered copy of written_left != 0, which the write crossbar's grant reads
+      assert property (@(posedge gclk) disable iff (!rst_n) restores_due == (written_left != 8'd0));
+
       // The save hold leaves room for the one write already at the ring port
       assert property (@(posedge gclk) disable iff (!rst_n) !(push && !pop && 32'(queue_count) == SAVE_DEPTH));
 
@@ -431,7 +516,7 @@ module tsu_overlap #(
 
       // Request restore reads once the saves before the row are written
       assign restore_pending[s] = state == ACTIVE && issue_left != 8'd0 && saves_ahead == '0
-                                  && restore_credit[CACHE];
+                                  && !plain_ahead && restore_credit[CACHE];
       assign restore_address[s] = issue_address;
       assign restore_issue_word[s] = issue_word[6:0];
       assign restore_issue_row_end[s] = (issue_left == 8'd1);
@@ -483,8 +568,11 @@ module tsu_overlap #(
 
       // Export the row state to the crossbars
       assign row_active[s] = (state == ACTIVE);
+      assign row_first_word[s] = row_start[6:0];
       assign row_last_word[s] = row_last[6:0];
+      assign row_next_first_word[s] = next_start[6:0];
       assign row_next_last_word[s] = next_last[6:0];
+      assign row_lead[s] = (row_restores_left != 8'd0);
       assign row_final[s] = final_row;
       assign row_next_final[s] = next_final;
       // Hold reads of the leading restored rows and the first column restores below them until they
@@ -496,6 +584,12 @@ module tsu_overlap #(
       assign next_span_valid[s] = (state == ACTIVE) && last_seen && next_open;
       assign next_span_first[s] = next_start[6:0];
       assign next_span_last[s] = next_span_end;
+      // Hold every read of the ring while restores count as accepted that no span covers: the next
+      // tile's leading restores from the edge after its command, or once the array's last word of the
+      // tile is written (at once for a tile without array words), until the ring takes its geometry,
+      // and every row of a tile with rx = W
+      assign ring_read_wait[s] = (lead_due && (state != ACTIVE || rows_restored || (final_row && last_seen)))
+                               || (state == ACTIVE && rx_full);
       assign ring_busy[s] = (state != IDLE) || queue_count != '0 || done_pending != '0 || ring_done[s];
     end else begin : g_plain
       // The last ring never carries halos
@@ -509,9 +603,13 @@ module tsu_overlap #(
 
       assign ring_done[s] = 1'b0;
       assign ring_hold[s] = 1'b0;
+      assign row_end_hold[s] = 1'b0;
       assign row_active[s] = 1'b0;
+      assign row_first_word[s] = '0;
       assign row_last_word[s] = '0;
+      assign row_next_first_word[s] = '0;
       assign row_next_last_word[s] = '0;
+      assign row_lead[s] = 1'b0;
       assign row_final[s] = 1'b0;
       assign row_next_final[s] = 1'b0;
       assign restore_span_valid[s] = 1'b0;
@@ -520,13 +618,15 @@ module tsu_overlap #(
       assign next_span_valid[s] = 1'b0;
       assign next_span_first[s] = '0;
       assign next_span_last[s] = '0;
+      assign ring_read_wait[s] = 1'b0;
+      assign ring_tile_number[s] = '0;
       assign ring_busy[s] = 1'b0;
 
       logic unused_plain;
       assign unused_plain = ^{ring_wr_en[s], ring_wr_addr[s], ring_wr_data[s], ring_wr_restore[s],
-                              geom_width[s], geom_height[s], geom_ring_rows[s], geom_rx[s], geom_sx[s],
-                              geom_ry[s], geom_sy[s], geom_col_save_base[s], geom_col_restore_base[s],
-                              geom_row_base[s]};
+                              ring_wr_tag[s], plain_queued[s], geom_width[s], geom_height[s],
+                              geom_ring_rows[s], geom_rx[s], geom_sx[s], geom_ry[s], geom_sy[s],
+                              geom_col_save_base[s], geom_col_restore_base[s], geom_row_base[s]};
     end
   end
 

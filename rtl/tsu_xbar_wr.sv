@@ -19,13 +19,22 @@ module tsu_xbar_wr #(
   output logic [SLOTS-1:0][6:0]               ring_wr_addr,
   output logic [SLOTS-1:0][63:0]              ring_wr_data,
   output logic [SLOTS-1:0]                    ring_wr_restore,
+  output logic [SLOTS-1:0][1:0]               ring_wr_tag,
+
+  input  logic [1:0]                          command_count,
 
   input  logic [SLOTS-1:0]                    ring_hold,
+  input  logic [SLOTS-1:0]                    row_end_hold,
   input  logic [SLOTS-1:0]                    row_active,
+  input  logic [SLOTS-1:0][6:0]               row_first_word,
   input  logic [SLOTS-1:0][6:0]               row_last_word,
+  input  logic [SLOTS-1:0][6:0]               row_next_first_word,
   input  logic [SLOTS-1:0][6:0]               row_next_last_word,
   input  logic [SLOTS-1:0]                    row_final,
   input  logic [SLOTS-1:0]                    row_next_final,
+  input  logic [SLOTS-1:0]                    row_lead,
+  input  logic [SLOTS-1:0][1:0]               tile_number,
+  output logic [SLOTS-1:0]                    plain_queued,
 
   input  logic [3:0]                          restore_valid,
   input  logic [3:0][3:0]                     restore_slot,
@@ -55,6 +64,7 @@ module tsu_xbar_wr #(
   logic [LANES-1:0][WRITE_DEPTH-1:0][SLOTS-1:0]  entry_target;
   logic [LANES-1:0][WRITE_DEPTH-1:0]             entry_error;
   logic [LANES-1:0][WRITE_DEPTH-1:0][63:0]       entry_data;
+  logic [LANES-1:0][WRITE_DEPTH-1:0][1:0]        entry_tag;
   logic [LANES-1:0][POINTER_BITS-1:0]            read_pointer;
   logic [LANES-1:0][POINTER_BITS-1:0]            write_pointer;
   logic [LANES-1:0]                              ready;
@@ -73,6 +83,9 @@ module tsu_xbar_wr #(
   logic [LANES-1:0][SLOTS-1:0]                   head_target;
   logic [LANES-1:0]                              head_error;
   logic [LANES-1:0][63:0]                        head_data;
+  logic [LANES-1:0][1:0]                         head_tag;
+  logic [LANES-1:0][SLOTS-1:0]                   head_plain;
+  logic [LANES-1:0][WRITE_DEPTH-1:0]             entry_plain;
   logic [LANES-1:0]                              head_row_end;
   logic [LANES-1:0][WRITE_DEPTH-1:0]             entry_row_end;
 
@@ -96,10 +109,13 @@ module tsu_xbar_wr #(
     logic [6:0]              stay_word;
     logic [SLOTS-1:0]        stay_target;
     logic                    stay_error;
+    logic [1:0]              stay_tag;
     logic                    advance_valid;
     logic [6:0]              advance_word;
     logic [SLOTS-1:0]        advance_target;
     logic                    advance_error;
+    logic [1:0]              advance_tag;
+    logic [WRITE_DEPTH-1:0][1:0] entry_tile;
 
     assign in_addr[lane] = arr_wr_addr[11*lane +: 11];
     assign wr_in_addr[lane] = in_addr[lane];
@@ -133,21 +149,25 @@ module tsu_xbar_wr #(
       stay_word = entry_word[lane][read_pointer[lane]];
       stay_target = entry_target[lane][read_pointer[lane]];
       stay_error = entry_error[lane][read_pointer[lane]];
+      stay_tag = entry_tag[lane][read_pointer[lane]];
       if (push_empty) begin
         stay_valid = 1'b1;
         stay_word = in_word;
         stay_target = in_target;
         stay_error = in_error;
+        stay_tag = command_count;
       end
       advance_valid = entry_valid[lane][next_pointer];
       advance_word = entry_word[lane][next_pointer];
       advance_target = entry_target[lane][next_pointer];
       advance_error = entry_error[lane][next_pointer];
+      advance_tag = entry_tag[lane][next_pointer];
       if (push[lane] && write_pointer[lane] == next_pointer) begin
         advance_valid = 1'b1;
         advance_word = in_word;
         advance_target = in_target;
         advance_error = in_error;
+        advance_tag = command_count;
       end
     end
 
@@ -169,6 +189,27 @@ module tsu_xbar_wr #(
         head_word[lane] <= pop[lane] ? advance_word : stay_word;
         head_target[lane] <= pop[lane] ? advance_target : stay_target;
         head_error[lane] <= pop[lane] ? advance_error : stay_error;
+        head_tag[lane] <= pop[lane] ? advance_tag : stay_tag;
+      end
+    end
+
+    // Let a plain write pass the ring's holds, which order the rows of its tile alone. Each ring
+    // compares on its own, so that the head's target selects only at the request.
+    always_comb begin
+      for (int s = 0; s < SLOTS; s++) begin
+        head_plain[lane][s] = (head_tag[lane] - tile_number[s]) >= 2'd2;
+      end
+    end
+
+    // Mark the queued writes that are plain writes of their ring
+    always_comb begin
+      for (int entry = 0; entry < WRITE_DEPTH; entry++) begin
+        entry_tile[entry] = '0;
+        for (int s = 0; s < SLOTS; s++) begin
+          entry_tile[entry] = entry_tile[entry] | (entry_target[lane][entry][s] ? tile_number[s] : 2'd0);
+        end
+        entry_plain[lane][entry] = entry_valid[lane][entry]
+                                   && (entry_tag[lane][entry] - entry_tile[entry]) >= 2'd2;
       end
     end
 
@@ -190,21 +231,38 @@ module tsu_xbar_wr #(
       end
     end
 
-    // Flag every queued write that may complete a row of its ring
+    // Flag every queued write that may complete a row of its ring: any word but the other words of
+    // the ring's current and next row. The lanes reach a row beyond those only after the next row's
+    // last word, so the flag covers the rows that the lanes reach ahead of the overlap controller.
     for (genvar entry = 0; entry < WRITE_DEPTH; entry++) begin : g_entry
+      logic       ring_active;
+      logic [6:0] first_word;
+      logic [6:0] last_word;
+      logic [6:0] next_first_word;
+      logic [6:0] next_last_word;
+      logic [6:0] word;
+
       always_comb begin
-        entry_row_end[lane][entry] = 1'b0;
+        ring_active = 1'b0;
+        first_word = '0;
+        last_word = '0;
+        next_first_word = '0;
+        next_last_word = '0;
         for (int s = 0; s < SLOTS; s++) begin
-          if (entry_target[lane][entry][s] && row_active[s]) begin
-            if (entry_word[lane][entry] == row_last_word[s]) begin
-              entry_row_end[lane][entry] = 1'b1;
-            end
-            if (entry_word[lane][entry] == row_next_last_word[s]) begin
-              entry_row_end[lane][entry] = 1'b1;
-            end
+          if (entry_target[lane][entry][s]) begin
+            ring_active = ring_active | row_active[s];
+            first_word = first_word | row_first_word[s];
+            last_word = last_word | row_last_word[s];
+            next_first_word = next_first_word | row_next_first_word[s];
+            next_last_word = next_last_word | row_next_last_word[s];
           end
         end
       end
+
+      assign word = entry_word[lane][entry];
+      assign entry_row_end[lane][entry] = ring_active
+                                        && !(word >= first_word && word < last_word)
+                                        && !(word >= next_first_word && word < next_last_word);
 
       assign entry_pop[lane*WRITE_DEPTH+entry] = pop[lane] && 32'(read_pointer[lane]) == entry;
       assign wr_queue_valid[lane*WRITE_DEPTH+entry] = entry_valid[lane][entry] & ~entry_error[lane][entry];
@@ -212,9 +270,11 @@ module tsu_xbar_wr #(
       assign wr_queue_push[lane*WRITE_DEPTH+entry] = push[lane] && 32'(write_pointer[lane]) == entry;
     end
 
-    // Store an accepted write
+    // Store an accepted write with the number of commands accepted before it, which tells the
+    // overlap controller whether the write belongs to the ring's tile
     always_ff @(posedge clk) begin
       if (push[lane]) begin
+        entry_tag[lane][write_pointer[lane]] <= command_count;
         entry_slot[lane][write_pointer[lane]] <= in_slot;
         entry_word[lane][write_pointer[lane]] <= in_word;
         entry_data[lane][write_pointer[lane]] <= arr_wr_data[64*lane +: 64];
@@ -281,14 +341,15 @@ module tsu_xbar_wr #(
     logic [REQUESTERS-1:0] masked;
     logic                  restore_request;
 
-    // Hold lane writes for one cycle behind a row-completing write, so that the next row's words
-    // reach the overlap controller only after it has seen the row end
-    assign blocked[s] = ring_hold[s] | port_row_end[s];
+    // Hold lane writes for one cycle behind a row-completing write where the overlap controller
+    // asks for it, so that no write reaches the port before the ring hold that the row end sets
+    assign blocked[s] = ring_hold[s] | (port_row_end[s] & row_end_hold[s]);
     assign restore_request = restore_valid[CACHE] & (32'(restore_slot[CACHE]) == s);
 
     always_comb begin
       for (int lane = 0; lane < LANES; lane++) begin
-        request[s][lane] = head_valid[lane] & head_target[lane][s] & ~head_wait[lane] & ~blocked[s];
+        request[s][lane] = head_valid[lane] & head_target[lane][s] & ~head_wait[lane]
+                         & (~blocked[s] | head_plain[lane][s]);
       end
       request[s][RESTORE] = restore_request;
     end
@@ -331,6 +392,7 @@ module tsu_xbar_wr #(
         if (grant[s][lane]) begin
           ring_wr_addr[s] <= head_word[lane];
           ring_wr_data[s] <= head_data[lane];
+          ring_wr_tag[s] <= head_tag[lane];
         end
       end
       if (grant[s][RESTORE]) begin
@@ -341,14 +403,18 @@ module tsu_xbar_wr #(
 
     // Register the row-completing writes for the read ordering. The register covers the writes
     // queued or arriving at its edge and the one at the port, so it runs one cycle behind the queues
-    // and the overlap controller's restore spans, which the read crossbar also registers.
+    // and the overlap controller's restore spans, which the read crossbar also registers. An
+    // arriving write counts at the current or next row's last word only: one two or more rows ahead
+    // follows a queued write that ends the next row, except on the leading restored rows, where every
+    // arriving write counts.
     logic row_end_seen;
 
     always_comb begin
       row_end_seen = port_row_end[s];
       for (int lane = 0; lane < LANES; lane++) begin
         if (push[lane] && 32'(in_addr[lane][10:7]) == s && row_active[s]
-            && (in_addr[lane][6:0] == row_last_word[s] || in_addr[lane][6:0] == row_next_last_word[s])) begin
+            && (in_addr[lane][6:0] == row_last_word[s] || in_addr[lane][6:0] == row_next_last_word[s]
+                || row_lead[s])) begin
           row_end_seen = 1'b1;
         end
         for (int entry = 0; entry < WRITE_DEPTH; entry++) begin
@@ -364,6 +430,20 @@ module tsu_xbar_wr #(
         wr_row_end[s] <= 1'b0;
       end else begin
         wr_row_end[s] <= row_end_seen;
+      end
+    end
+  end
+
+  // Tell the overlap controller of plain writes still queued for each ring, which its restores follow
+  always_comb begin
+    plain_queued = '0;
+    for (int s = 0; s < SLOTS; s++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        for (int entry = 0; entry < WRITE_DEPTH; entry++) begin
+          if (entry_plain[lane][entry] && entry_target[lane][entry][s]) begin
+            plain_queued[s] = 1'b1;
+          end
+        end
       end
     end
   end
