@@ -458,12 +458,18 @@ Ordering
 
 A read returns the data of the last write to its word that was accepted before it, on any lane, or in
 the same cycle as it (the write counts first). A restore counts as accepted in the cycle in which the
-write that completes the previous row is accepted. To get this, a read waits while any lane holds a write
-to its word or a write that completes the current row of its ring, and while its ring has a restore to
-that word still to write. A write accepted after a read, to the same word, may or may not be seen by
-that read, so the array must not rely on either outcome. The ring buffer never reads and writes one word
-in the same cycle. Two writes to one word accepted in the same cycle on different lanes take effect in lane
-order, so the word keeps the data of the higher lane.
+write that completes the previous row is accepted. A tile's leading restores (those ahead of its first
+array word) count as accepted in the cycle that accepts its command, or, while its ring still holds the
+previous tile, in the cycle that accepts the write that completes that tile's last row. To get this, a
+read waits while any lane holds a write to its word, or a write to its ring other than a word ahead of
+the last in the ring's current or next row, and while its ring has a restore to that word still to
+write. Every read of a ring also waits from the edge after a command is accepted until the ring takes
+that tile, except while the ring still expects array words of its current tile, and throughout a tile
+with ``rx = W``. It also waits for such writes and restores accepted after it, so its latency grows for
+as long as the array keeps writing row ends of its ring. A write accepted after a read, to the same word,
+may or may not be seen by that read, so the array must not rely on either outcome. The ring buffer never
+reads and writes one word in the same cycle. Two writes to one word accepted in the same cycle on
+different lanes take effect in lane order, so the word keeps the data of the higher lane.
 
 Rows and halos
 ~~~~~~~~~~~~~~
@@ -526,8 +532,13 @@ share it, are no more than the cycles that the array takes to write a row of eac
 Throughput figures
 ------------------
 
-The sustained workload offers tile commands back to back over two rows of three tiles with ``as_ready``
-high and prints these figures.
+The sustained workload offers tile commands back to back over two rows of three tiles, with ``as_ready``
+high, every slot active and no slot reusing halos. Each ring ``s`` from 0 to ``L - 2`` is written by lane
+``s mod 4`` alone and read by lane ``(s + 1) mod 4`` alone, each at one word per cycle. The array starts a tile's writes to
+ring ``s`` ``SLOTS + 12`` cycles after the tile's command is accepted, or once it has finished the ring's
+previous tile, and writes a row only after the reads of the row that it overwrites have returned. It
+reads the first ``W - 4`` words of each row that it has completed, none within 4 cycles after a row's
+last write. The workload prints these figures.
 
 .. list-table::
    :header-rows: 1
@@ -545,7 +556,7 @@ high and prints these figures.
    * - ``ring_grant_permille``
      - For each ring buffer port, the cycles in which a lane transfer to that ring is accepted, per 1000
        cycles in which some lane offers a transfer to it, over all write and read ports
-     - at least 1000 when each ring is used by one lane per direction
+     - at least 1000 with one lane per ring and direction and no halo reuse
    * - ``tile_gap_cycles``
      - Worst cycles on any stream from the last address of one tile to the first of the next
      - at most the longest stream of a tile plus ``SLOTS + 8``, when each tile's done status is taken

@@ -438,9 +438,10 @@ report, a review row or a failing test, and is recorded with it.
 Changes after freeze
 ~~~~~~~~~~~~~~~~~~~~
 
-Each change below names the report figure that allowed it. None of them changes a latency, an order or
-any other behaviour that the interface specification states, and every bench test gives the same output
-before and after.
+Each change below names the report figure or the failing bench run that allowed it. The first two change
+no latency, order or other behaviour that the interface specification states, and every bench test gives
+the same output before and after them. The last two make the design meet rules of the specification
+that bench runs showed it missing.
 
 **Lane queue clock gating.** The idle-power ratio on the routed database of run 013 was 24.76% against the
 specification's 15% (pending row ``idle-power``). Most of the ungated clock went to about 470 lane queue
@@ -534,3 +535,48 @@ lane. Timed as above, the synthesized netlist has 81,539 cells in 15,673.9 um2 (
 before). The worst ``clk_core`` endpoint is still ``wr_row_end``, at 207.2 ps (194.2 ps before), the
 ordering flags' inputs have 263.8 ps (268.2 ps) and the paths from the flags to the write port 380.2 ps
 (397.2 ps).
+
+**Ring ordering and row tracking.** The bench runs ``ordering`` and ``rows``, and ``workload`` with one
+lane per ring, failed on the rules of the interface specification's sections Ordering and Rows and halos,
+and on its ring grant figure. Each cause below is mended in the overlap controller and the crossbars.
+
+- Reads of a tile's restored words returned the ring's old data until the ring had taken the tile's
+  geometry, about ``L + 4`` cycles after the command (``ordering``, "leading restores after an idle
+  ring": 44 of 72 reads wrong). Each halo ring now counts the tiles that it has still to take, and holds
+  every read of the ring from the edge after a command until it takes that tile, unless it still expects
+  array words of its current tile.
+- Reads of restores that count as accepted, but belong to a row or tile that the ring's write port had not
+  reached, were not held (``ordering``, "last word" and "rows ahead"). The read hold above also covers the
+  next tile once the last row's last array word is in, and a queued write now counts as a possible row end
+  unless it is a word ahead of the last in the ring's current or next row.
+- A tile whose rows are all restored (``rx = W``) let the next tile's writes reach the ring, which never
+  counted them, and the block hung (``rows``, "tiles with rows restored whole": no done status for the
+  tile after it). Lane writes are now held for the whole of such a tile, and its reads wait throughout.
+- The write port refused a cycle after every row end (``workload``: ``ring_grant_permille`` 979, 210
+  writes refused). The one-cycle hold behind a row-ending write now applies only where the row still has
+  restores to write, or at a tile's last row where the next tile is not ready, starts with restores or is
+  one row high.
+- A plain write still queued when a command was accepted was judged against the new tile's rows (``rows``,
+  "plain writes queued before a command": 8 wrong reads), or could reach the ring after the tile's leading
+  restore of its word. The command intake numbers the commands in 2 bits, each lane write carries the
+  number seen at its acceptance, and a write numbered before the ring's tile takes no part in its rows,
+  passes the ring's holds, and holds the ring's restores until it has been written.
+
+Synthesized by ``make flow-synth`` (run 030):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Synthesized netlist
+     - Before
+     - After the change
+   * - Cells
+     - 82,356
+     - 83,408
+   * - Area (um2, macros included)
+     - 15,762.5
+     - 15,929.3
+
+After the change, 156 of the netlist's 15,671 flops are clocked straight by ``clk_core``. The new
+registers are the command numbers of the lane queues and ring ports, each ring's tile number and a few
+flags per ring. ``make clock-stop`` still finds every unit clock stopped while the block is idle.

@@ -15,7 +15,6 @@ module tsu_tb;
   localparam int MIN_READ_LATENCY = 5;
   localparam real PCLK_PERIOD = 5.0;
   localparam real PCLK_PHASE = 1.37;
-  localparam real PRESET_NS = 4.0 * PCLK_PERIOD;
 
   // Read expectation kinds
   localparam logic [1:0] READ_SHADOW = 2'd0;
@@ -27,6 +26,7 @@ module tsu_tb;
   string case_path;
   real period_ns = 1.2195;
   real core_reset_ns = 30.0;
+  real preset_ns = 20.0;
   int seed = 1;
   int errors = 0;
 
@@ -3669,7 +3669,7 @@ module tsu_tb;
               presetn = 1'b0;
               apb_psel = 1'b0;
               apb_penable = 1'b0;
-              #(PRESET_NS);
+              #(preset_ns);
               presetn = 1'b1;
             end
           join
@@ -3709,7 +3709,7 @@ module tsu_tb;
         end
         begin
           repeat (1 + k % 5) @(posedge pclk);
-          pclk_reset($urandom_range(90) * PCLK_PERIOD / 100.0 + 0.2, PRESET_NS);
+          pclk_reset($urandom_range(90) * PCLK_PERIOD / 100.0 + 0.2, preset_ns);
         end
       join
       if (k % 4 == 2) begin
@@ -3725,7 +3725,7 @@ module tsu_tb;
         apb_penable = 1'b1;
         #0.3;
         presetn = 1'b0;
-        #(PRESET_NS);
+        #(preset_ns);
         presetn = 1'b1;
         waited = 0;
         forever begin
@@ -3804,7 +3804,7 @@ module tsu_tb;
         presetn = 1'b0;
         apb_psel = 1'b0;
         apb_penable = 1'b0;
-        #(PRESET_NS);
+        #(preset_ns);
         presetn = 1'b1;
       end
     join
@@ -3997,9 +3997,11 @@ module tsu_tb;
     if (!$value$plusargs("verbose=%d", verbose)) verbose = 0;
     void'($urandom(seed));
     core_reset_ns = 8.0 * period_ns > 6.0 * PCLK_PERIOD ? 8.0 * period_ns : 6.0 * PCLK_PERIOD;
+    preset_ns = 5.0 * period_ns + 2.0 * PCLK_PERIOD > 4.0 * PCLK_PERIOD ? 5.0 * period_ns + 2.0 * PCLK_PERIOD
+                                                                        : 4.0 * PCLK_PERIOD;
     case_path = {"tests/cases/", test_name, ".hex"};
-    $display("bench: run %s, clk_core %0.4f ns, pclk %0.1f ns, core reset %0.2f ns", test_name, period_ns,
-             PCLK_PERIOD, core_reset_ns);
+    $display("bench: run %s, clk_core %0.4f ns, pclk %0.1f ns, core reset %0.2f ns, pclk reset %0.2f ns",
+             test_name, period_ns, PCLK_PERIOD, core_reset_ns, preset_ns);
     load_case();
     drop_all_inputs();
     clear_tiles();
