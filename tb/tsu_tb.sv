@@ -388,12 +388,13 @@ module tsu_tb;
   endtask
 
   // Ordering rules that tagged reads check. Reads of other agents take read_rule.
-  localparam int RULES = 5;
+  localparam int RULES = 6;
   localparam int RULE_LINES = 4;
   localparam int RULE_RESTORE_AFTER_COMMAND = 1;
   localparam int RULE_RESTORE_AFTER_ROW = 2;
   localparam int RULE_RESTORE_AFTER_TILE = 3;
   localparam int RULE_PLAIN_WRITE = 4;
+  localparam int RULE_RESTORE_AFTER_PLAIN = 5;
 
   int read_rule = 0;
   int rule_reads [RULES];
@@ -412,13 +413,14 @@ module tsu_tb;
       RULE_RESTORE_AFTER_ROW: return "Ordering: a restore of the next row counts as accepted with the write that completes the row";
       RULE_RESTORE_AFTER_TILE: return "Ordering, Rows and halos: a leading restore of the next tile counts as accepted with the write that completes the tile";
       RULE_PLAIN_WRITE: return "Rows and halos: a plain write accepted while no tile is in flight stays plain, so the tile saves its own row words";
+      RULE_RESTORE_AFTER_PLAIN: return "Ordering, Rows and halos: a leading restore counts as accepted with its tile's command, after a plain write to its word queued in or before that edge";
       default: return "Ordering";
     endcase
   endfunction
 
   function automatic string rule_event(input int rule);
     case (rule)
-      RULE_RESTORE_AFTER_COMMAND: return "the command's acceptance";
+      RULE_RESTORE_AFTER_COMMAND, RULE_RESTORE_AFTER_PLAIN: return "the command's acceptance";
       RULE_RESTORE_AFTER_ROW: return "the row's completing write";
       RULE_RESTORE_AFTER_TILE: return "the tile's completing write";
       default: return "its event";
@@ -1749,22 +1751,24 @@ module tsu_tb;
     return 0;
   endfunction
 
-  // Write and read back every row of one ring for every tile of the run
-  task automatic ring_agent(input int s, input logic [3:0] wr_set, input logic [3:0] rd_set, input int options);
+  // Write and read back every row of one ring for one tile, once the ring has the tile's geometry
+  task automatic ring_tile_rows(input int s, input int t, input logic [3:0] wr_set, input logic [3:0] rd_set,
+                                input int options);
     logic [31:0] size;
     int height;
-    agents_running++;
-    for (int t = 0; t < cmd_limit && !core_abort; t++) begin
-
-      // Wait until the ring has the tile's geometry
-      while (!core_abort && !(cmd_sent > t && cycle >= cmd_accept_cycle[t] + SLOTS + 10
-                              && stream_first_seen[t][s+1] >= 0 && cycle >= stream_first_seen[t][s+1] + 2)) begin
-        @(negedge clk_core);
-      end
-      size = ring_field(t, s, 0);
-      height = size[31:16];
-      for (int j = 0; j < height && !core_abort; j++) ring_row(s, t, j, wr_set, rd_set, options);
+    while (!core_abort && !(cmd_sent > t && cycle >= cmd_accept_cycle[t] + SLOTS + 10
+                            && stream_first_seen[t][s+1] >= 0 && cycle >= stream_first_seen[t][s+1] + 2)) begin
+      @(negedge clk_core);
     end
+    size = ring_field(t, s, 0);
+    height = size[31:16];
+    for (int j = 0; j < height && !core_abort; j++) ring_row(s, t, j, wr_set, rd_set, options);
+  endtask
+
+  // Write and read back every row of one ring for every tile of the run
+  task automatic ring_agent(input int s, input logic [3:0] wr_set, input logic [3:0] rd_set, input int options);
+    agents_running++;
+    for (int t = 0; t < cmd_limit && !core_abort; t++) ring_tile_rows(s, t, wr_set, rd_set, options);
     agents_running--;
   endtask
 
@@ -2663,28 +2667,23 @@ module tsu_tb;
     agents_running--;
   endtask
 
-  // All four lanes fill their queues with writes of plain ring 4. One lane then writes ring 0's word
-  // W - 1, where the first tile's row 0 will end, as a plain write, and the first tile's command is
-  // accepted offset edges later while the queues stay full. The array then writes both tiles as
-  // usual, and the second tile's restored words must hold what the first tile saved of its own row 0.
-  task automatic queued_plain_write(input int lane, input int offset);
-    ring_tile_t g;
-    int plain_edge;
+  // All four lanes fill their queues with writes of plain ring 4. One lane then writes the given
+  // word of ring 0 as a plain write, and the given tile's command is accepted offset edges later.
+  // The queues stay full until hold cycles after that edge, and the run's next tile is offered once
+  // the command is taken.
+  task automatic flood_plain_write(input int lane, input int offset, input int word, input int tile,
+                                   input int hold, output int plain_edge);
     int count;
-    int word;
+    int filler;
     logic stopping;
     logic took [LANES];
     logic cmd_took;
-    frame++;
-    cmd_limit = 2;
-    clear_tiles();
-    g = ring_tile(0, 0);
     claim_lanes(4'hF, 4'h0);
     for (int l = 0; l < LANES; l++) took[l] = 1'b0;
     cmd_took = 1'b0;
     plain_edge = -1;
     stopping = 1'b0;
-    word = 0;
+    filler = 0;
     count = 0;
     @(negedge clk_core);
     while (!core_abort) begin
@@ -2694,45 +2693,136 @@ module tsu_tb;
           if (l == lane && count >= 12 && plain_edge < 0) begin
             if (arr_wr_ready[l]) begin
               wr_valid[l] = 1'b1;
-              wr_addr[l] = {4'd0, 7'(g.width - 1)};
+              wr_addr[l] = {4'd0, 7'(word)};
               wr_data[l] = {$urandom, $urandom};
               plain_edge = cycle;
-              if (verbose > 0) $display("trace cycle %0d: plain write of ring 0 word %0d on lane %0d", cycle, g.width - 1, l);
+              if (verbose > 0) $display("trace cycle %0d: plain write of ring 0 word %0d on lane %0d", cycle, word, l);
             end
           end else begin
             wr_valid[l] = 1'b1;
-            wr_addr[l] = {4'd4, 7'(word)};
+            wr_addr[l] = {4'd4, 7'(filler)};
             wr_data[l] = {$urandom, $urandom};
-            word = (word + 1) % 128;
+            filler = (filler + 1) % 128;
           end
         end
       end
 
-      // Commands: the first at the chosen edge, the second once the first is taken
+      // Commands: the tile at the chosen edge, the next once it is taken
       if (cmd_took) cmd_valid = 1'b0;
-      if (plain_edge >= 0 && cycle == plain_edge + offset && cmd_sent == 0) begin
-        cmd_data = tile_command(0);
+      if (plain_edge >= 0 && cycle == plain_edge + offset && cmd_sent == tile) begin
+        cmd_data = tile_command(tile);
         cmd_valid = 1'b1;
-      end else if (cmd_sent == 1 && !cmd_valid) begin
-        cmd_data = tile_command(1);
+      end else if (cmd_sent > tile && cmd_sent < cmd_limit && !cmd_valid) begin
+        cmd_data = tile_command(cmd_sent);
         cmd_valid = 1'b1;
       end
-      if (cmd_sent >= 1 && cycle > cmd_accept_cycle[0] + 24) stopping = 1'b1;
-      if (stopping && cmd_sent == 2 && !cmd_valid && arr_wr_valid == 4'b0) break;
+      if (cmd_sent > tile && cycle > cmd_accept_cycle[tile] + hold) stopping = 1'b1;
+      if (stopping && cmd_sent == cmd_limit && !cmd_valid && arr_wr_valid == 4'b0) break;
       count++;
       for (int l = 0; l < LANES; l++) took[l] = wr_valid[l] && arr_wr_ready[l];
       cmd_took = cmd_valid && cmd_ready;
       @(negedge clk_core);
     end
+    release_lanes(4'hF, 4'h0);
+  endtask
+
+  // The first tile's command is accepted while a plain write of ring 0's word W - 1, where its row 0
+  // will end, waits in a full lane queue. The array then writes both tiles as usual, and the second
+  // tile's restored words must hold what the first tile saved of its own row 0.
+  task automatic queued_plain_write(input int lane, input int offset);
+    ring_tile_t g;
+    int plain_edge;
+    frame++;
+    cmd_limit = 2;
+    clear_tiles();
+    g = ring_tile(0, 0);
+    flood_plain_write(lane, offset, g.width - 1, 0, 24, plain_edge);
     if (plain_edge >= 0 && cmd_sent > 0) begin
       $display("bench: rows, plain write of ring 0 word %0d on lane %0d at cycle %0d, command accepted at cycle %0d",
                g.width - 1, lane, plain_edge, cmd_accept_cycle[0]);
     end
-    release_lanes(4'hF, 4'h0);
     fork
       ring_agent(0, 4'b0001, 4'b0001, 0);
     join_none
     #0;
+    wait_tiles(20000);
+  endtask
+
+  // Read one word on a lane under an ordering rule, with the cycle from which its data counts
+  task automatic rule_read(input int l, input int s, input int word, input logic [63:0] expected, input int rule,
+                           input int since, input int x, input int y);
+    rd_rule[l] = rule;
+    rd_since[l] = since;
+    rd_x[l] = x;
+    rd_y[l] = y;
+    lane_read(l, s, word, READ_EXACT, expected);
+    rd_rule[l] = 0;
+  endtask
+
+  // Read a restored word of the given tile at every edge from the one after its command, rotating
+  // over the lanes
+  task automatic restore_reads(input int tile, input int word, input int count);
+    ring_tile_t g;
+    int since;
+    g = ring_tile(tile, 0);
+    claim_lanes(4'h0, 4'hF);
+    while (cmd_sent <= tile && !core_abort) @(negedge clk_core);
+    since = cmd_accept_cycle[tile];
+    for (int k = 0; k < count && !core_abort; k++) begin
+      rule_read(k % LANES, 0, word, word_data(0, g.ox + word, g.oy), RULE_RESTORE_AFTER_PLAIN, since, g.ox + word,
+                g.oy);
+    end
+    wait_reads(4'hF);
+    release_lanes(4'h0, 4'hF);
+  endtask
+
+  // The first tile is written and done, so ring 0 is a plain memory again. One lane then writes
+  // ring 0's word, which the second tile restores from the column halo, while all four lane queues
+  // are full, and the second tile's command is accepted offset edges later. Reads of the word from
+  // the edge after the command, and again once the queues have drained, must return the restore,
+  // and the second tile must still complete.
+  task automatic plain_write_before_restore(input int lane, input int offset, input int word);
+    ring_tile_t g;
+    int plain_edge;
+    logic taken;
+    frame++;
+    cmd_limit = 2;
+    clear_tiles();
+    g = ring_tile(1, 0);
+
+    // Write the first tile and wait for its done status
+    @(negedge clk_core);
+    cmd_data = tile_command(0);
+    cmd_valid = 1'b1;
+    forever begin
+      taken = cmd_ready;
+      @(negedge clk_core);
+      if (taken || core_abort) break;
+    end
+    cmd_valid = 1'b0;
+    ring_tile_rows(0, 0, 4'b0001, 4'b0001, 0);
+    while (done_count < 1 && !core_abort) @(negedge clk_core);
+    repeat (20) @(negedge clk_core);
+
+    // Queue the plain write, offer the second tile, and read the word while the queues are full
+    fork
+      flood_plain_write(lane, offset, word, 1, 12, plain_edge);
+      restore_reads(1, word, 8);
+    join
+    $display("bench: rows, plain write of ring 0 word %0d on lane %0d at cycle %0d, next tile accepted at cycle %0d",
+             word, lane, plain_edge, cmd_accept_cycle[1]);
+    if (cmd_accept_cycle[1] != plain_edge + offset) begin
+      fail($sformatf("Tiles in flight: tile 1 offered for cycle %0d with no tile held, expected cmd_ready 1 there, accepted at cycle %0d",
+                     plain_edge + offset, cmd_accept_cycle[1]));
+    end
+
+    // Read both restored words once the lanes are idle, then write the tile
+    for (int c = 0; c < g.rx && !core_abort; c++) begin
+      rule_read((lane + c) % LANES, 0, c, word_data(0, g.ox + c, g.oy), RULE_RESTORE_AFTER_PLAIN,
+                cmd_accept_cycle[1], g.ox + c, g.oy);
+    end
+    wait_reads(4'hF);
+    ring_tile_rows(0, 1, 4'b0001, 4'b0001, 0);
     wait_tiles(20000);
   endtask
 
@@ -3967,6 +4057,19 @@ module tsu_tb;
     for (int k = 1; k <= 4; k++) queued_plain_write(k - 1, k);
     read_rule = 0;
     report_rule(RULE_PLAIN_WRITE, "rows, reads after plain writes queued before a command");
+
+    // A plain write of a word that the next tile restores waits in a full lane queue while that
+    // tile's command is accepted, for both restored words, each lane, and the command one to four
+    // edges after the write
+    $display("bench: rows, plain writes queued before a restoring tile, %0d layers, %0d tiles", layers, prog_tiles);
+    read_rule = RULE_RESTORE_AFTER_PLAIN;
+    for (int w = 0; w < 2; w++) begin
+      for (int l = 0; l < LANES; l++) begin
+        for (int k = 1; k <= 4; k++) plain_write_before_restore(l, k, w);
+      end
+    end
+    read_rule = 0;
+    report_rule(RULE_RESTORE_AFTER_PLAIN, "rows, restored words read after plain writes queued before the command");
 
     // Every tile back to back and every row written from the edge after its command. The last tile
     // of a tile row has all its ring rows restored, so the next tile's writes arrive while its
