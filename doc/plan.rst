@@ -558,7 +558,8 @@ and on its ring grant figure. Each cause below is mended in the overlap controll
   one row high.
 - A plain write still queued when a command was accepted was judged against the new tile's rows (``rows``,
   "plain writes queued before a command": 8 wrong reads), or could reach the ring after the tile's leading
-  restore of its word. The command intake numbers the commands in 2 bits, each lane write carries the
+  restore of its word (``rows``, "restored words read after plain writes queued before the command": 130
+  of 1,760 reads wrong). The command intake numbers the commands in 2 bits, each lane write carries the
   number seen at its acceptance, and a write numbered before the ring's tile takes no part in its rows,
   passes the ring's holds, and holds the ring's restores until it has been written.
 
