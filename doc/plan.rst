@@ -241,8 +241,8 @@ another 330 uW, the macros' clock buffers take 193 uW, the command logic 257 uW 
 Clocking the unit gates early would therefore leave the ratio near 20%. Meeting 15% needs lanes that can
 sleep: a lane that has been quiet for 16 edges lowers its ready and stops its clock, and wakes on valid with
 ready one edge later. Its gate's enable is then a register's output, so the gate can be fed from the root
-with the delay after it. This changes the interface, and it is held on the branch ``idle-lanes`` until it
-has been routed and signed off. After the tree it gave 11.16% to 14.50% on three trees, against 21.44% for
+with the delay after it. This changes the interface, and it is not part of the design: its branch was not
+landed, and run 029's record describes it. After the tree it gave 11.16% to 14.50% on three trees, against 21.44% for
 the present design at the same stage, but none of them met both setup and hold after repair (run 028). A
 lane's branch below its gate is about 380 ps deep, so the gate is fed near 425 ps, through a tap buffer of
 its own that keeps its wire off the tree, and the macros' clock buffers stand at their feeds for the same

@@ -87,3 +87,7 @@ run,commit,stage,slots,clock_mhz,wns_ps,tns_ps,hold_ps,overflow,drc,instances,ce
 029,3549e2b,groute_adjust,6,820,43.8,0.0,-26.5,0,,,,191.376x159.570,flow/route_global.tcl on run 027's tree with ROUTE_ADJUSTMENTS M2:0.65 M3:0.55 M4:0.35 M5-M7:0.15: M2 demand -29% and M3 -20%; detailed route pass 0 left 26509 markers in 7:12:23 CPU (10 threads) against 30337 in 10:04:16 (run 019); stopped in pass 1
 029,ab62df6,lane_sleep_groute,6,820,23.0,0.0,-24.1,0,,,,191.376x159.570,branch idle-lanes tree 4c with the new adjustments (run 027's adjustments gave +13.2 ps and -34.4 ps); idle over workload 11.73% on the old adjustments' global route database (placement parasitics)
 029,ab62df6,lane_sleep_droute,6,820,34.9,0.0,-12.7,0,0,479950,24968.6,191.376x159.570,branch idle-lanes tree 4c routed with no marker in 3 h 10 min 48 s on 12 threads (CPU 30:03:19; run 019: 4 h 17 min 54 s and 41:34:53); routed before the closure rounds: idle over workload 12.95% (1.042 of 8.043 mW); 4 of 34004 endpoints under 43 ps (run 019: 73)
+030,a186269,synthesis,6,820,,,,,,83408,15929.3,191.376x159.570,ring ordering mends: 82356 cells and 15762.5 um2 before them (commit 88cb975); 156 of 15671 flops on clk_core straight
+030,a186269,place,6,820,44.0,0.0,25.2,,,82040,12847.1,191.376x159.570,utilization 54.48% at the floorplan; 0 endpoints under 43 ps; at 1176.5 ps +1.0 ps with 32 under 43 ps
+030,a186269,cts,6,820,8.6,0.0,-0.9,,,97471,14431.0,191.376x159.570,stage report; stage line +6.1 ps and hold -19.4 ps (scan inputs; 294 hold buffers); 708 balance buffers; group means 803.1 to 829.2 ps; macro pins 707.5 to 757.6 ps
+030,a186269,global_route,6,820,24.9,0.0,-28.3,0,,97497,,191.376x159.570,layer adjustments M2:0.65 M3:0.55 M4:0.35 M5-M7:0.15; no overflow; 1116463 um; worst endpoints u_xbar_rd.span_hold (run 019: +44.6 ps)

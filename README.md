@@ -17,26 +17,40 @@ tests that cover them). `doc/integration.rst` is the guide for chip integration.
 
 ## Status
 
-Nothing is signed off; in each revision mutants are the one open check of `signoff run`, and the idle
-power ratio is the one own check that fails. Run 027 fixed the corner spacing step (`5_7_corner`), which
-had lost three corner markers through its marker keys, rebuilt both revisions from the hold round on, and
-ran sign-off on each with `--record`.
+Nothing is signed off. The RTL now carries the ring ordering and row tracking mends (*TSU implementation
+plan*, section Changes after freeze). Reads of a tile's restored words wait from the edge after its command,
+and for restores ahead of the ring's write port. A tile whose rows are all restored no longer hangs the
+block, a plain write queued across a command stays plain, and the write port no longer refuses a cycle
+after each row end. The bench runs `ordering` and `rows`, and the sustained workload with one lane per
+ring, fail on the RTL before the mends and pass on it now.
 
-Runs 028 and 029 changed no database of main. Run 028 split the always-on clock tree of run 027's base by
-the sinks below each buffer (`scripts/tree_power.tcl`): the array lane queues, which must take an access in
-any cycle, have 697 uW of the tree's 1,735 uW in idle to themselves, and the unit gates only 221 uW, so the
-next step that run 027 named (enables registered a cycle ahead) could not reach 15%. Lanes that sleep after
-16 quiet edges with ready low, each behind its own gate fed early in the tree, change the array interface
-and are held on the branch `idle-lanes` (interface specification, RTL, testbench, tree stage, constraints
-and plan; bench, four-state, clock-stop, coverage and mutants run on it give the same verdicts as main).
-Run 029 gave each lane gate a tap buffer of its own and put the macros' clock buffers at their feeds, and
-the branch's tree then met hold (+9.3 ps) and missed setup by 5.4 ps after repair, with the idle ratio at
-11.67% after the tree and 11.73% after global route, against 21.44% for main's design at the same stage
-(run 019). Global routing with less held back on M5 to M7 and more on M2 to M4 took 28% off the CPU time
-of the detailed router's first pass on run 027's tree, and the branch takes it. The branch then routed with no marker in 3 h 11 min on 12 threads (run 027's base: 4 h 18 min), and its routed database, before the closure rounds, reads +34.9 ps of setup at SS and an idle ratio of 12.95%.
-The closure rounds, the 850 MHz ECO and sign-off have not run on the branch, so main keeps run 027's
-design (`runs/029-lane-taps-and-routing-layers.rst`; `runs/028-idle-tree-and-lane-sleep.rst` also
-rebuilt main's base from a clean clone to global route, identical up to the tree's repair).
+This RTL has not been laid out to the end. The last layout of both revisions is run 027's, of the RTL
+before the mends (commit 1c11526 for the base, 172fd35 for the 850 MHz revision), and the committed
+views, release 1.1, `runs/signoff.csv` and the sign-off figures below are that layout's. Both revisions must
+be rebuilt from synthesis and signed off again, the 850 MHz revision by its ECO rounds on the new base.
+`make signoff` does both. The ECO rounds and the corner step (`eco/`, `flow/eco850.mk`,
+`flow/corner_patch.py`) name no instance, and are the scripts that ran at commit 172fd35.
+
+Run 030 (`runs/030-ordering-mends-layout.rst`) took the present RTL from an empty build folder
+through global route. Synthesis gives 83,408 cells in 15,929.3 um2 (82,356 and 15,762.5 um2 before the
+mends), and placement reads +44.0 ps at SS with no endpoint under 43 ps (run 019: +43.5 ps).
+After the clock tree and its repair the stage report reads +8.6 ps of setup and -0.9 ps of hold at SS,
+and global route reads +24.9 ps after repair with no overflow (run 019: +44.6 ps). The worst endpoints
+there are the read crossbar's span flags, fed from `arr_rd_addr`. The
+closure rounds, the 850 MHz ECO and sign-off have not run on this RTL, and its detailed route had not
+ended when this README was written. On the function side, `make ci` on a clean clone of commit a14980e
+ran `signoff run --only lock,design,bench,mutants,coverage`, which passes design, bench (12 runs) and
+coverage, and mutants stay at 25 of 30 against 26, with the same five survivors (control logic 14 of 20).
+
+Run 029's lane-sleep design (branch `idle-lanes`) was not landed, and it is not in this repository. Its
+record (`runs/029-lane-taps-and-routing-layers.rst`) describes it. The flow has taken from it the global
+route's layer adjustments (0.65, 0.55 and 0.35 held back on M2 to M4 and 0.15 on M5 to M7), which took
+28% off the CPU time of the first detailed route pass on run 027's tree. The idle power ratio stays a
+listed miss (23.00% on run 027's base), and run 028's tree split (`scripts/tree_power.tcl`) still holds:
+the array lane queues, which must take an access in any cycle, have 697 uW of the tree's 1,735 uW in idle
+to themselves, and the unit gates only 221 uW.
+
+Run 027's layout, of the RTL before the mends, is described below.
 
 Base revision, 820 MHz (run 027). The whole sign-off run (`signoff run signoff/tsu.toml -j 8 --record`, on
 commit 1c11526, 07:49 to 08:43 UTC) gave SIGNOFF OPEN with 28 checks passing; open: mutants (25 of 30
@@ -56,9 +70,7 @@ setup and hold are met at 1176.5 ps in every mode and corner (+5.807 ps, +3.0 ps
 scan shift, four-state, floorplan, pin order, and macros and scan order equal to the base's pass; the idle
 ratio is 22.91% (not met).
 
-`make ci` passed with an empty HOME on clean clones of commits 7915443 (39 min), 4914f9c (41 min) and
-5d8eddc (45 min). It passed again on commit 172fd35 (55 min, beside a sign-off run); the commits after it change
-documents, run records and one comment line of `flow/eco.mk` only.
+@@CI@@
 
 Release 1.1 (`doc/release-1.1.rst`) states run 027's databases, which are not signed off: their release runs
 (`signoff run --release`, on the design files of commit 172fd35) gave SIGNOFF FAIL for the base with 29
@@ -67,23 +79,25 @@ checks passing, failed: mutants, and SIGNOFF FAIL with 30 checks passing, failed
 clocks).
 `runs/signoff.csv` holds the figures that the latest whole run of each configuration recorded (run 027).
 
-Detailed routing is the long stage (4 h 18 min on 12 threads in run 019), against a target of 4 h for the
-whole `make signoff`, which is not met, and a clean `make signoff` from an empty build folder has not been
-run end to end. Run 028 ran it from an empty folder to global route in 80 minutes, with the thread counts
-that run 027's logs show (8 to the scan stage, 12 after), and every database up to the tree's repair came
-out identical; the global route's database differs in its bytes only, and the detailed route was not rerun.
-Run 019's record places the cost in the hold and port buffers of the late gated tree and in the grid's M3
-via pads. Run 029 found a second term in the global route's layer adjustments, which left M2 and M3 crowded
-while M6 and M7 stood at 22% and 10%: with 0.65, 0.55 and 0.35 held back on M2 to M4 and 0.15 above, the first pass of the detailed route on run 027's tree took 7.2 h of CPU time against 10.1 h and left 13% fewer markers, and the branch's whole detailed route took 3 h 11 min (CPU 30.1 h against 41.6 h). The 4 h target for the whole `make signoff` is still not met. Run 027 rebuilt both revisions from the corner step on, and ran their sign-off runs
-and own checks by hand in the order that `make signoff` uses (see `make signoff-prepare` below).
+Detailed routing is the long stage: 4 h 18 min on 12 threads for run 019's base, and 3 h 11 min for run
+029's branch with the present layer adjustments. By the stage times of runs 022, 027, 028 and 029, a clean
+`make signoff` takes about 80 min to global route, 3 to 4.5 h of detailed route, about 4 h of closure
+rounds, corner step, final database and views, and about 2.7 h for the 850 MHz rounds beside the base's
+sign-off run and then the 850 MHz sign-off run: about 11 to 13 h against the target of 4 h, which is not
+met. No clean `make signoff` has run end to end. Run 019's record places the detailed route's cost in the
+hold and port buffers of the late gated tree and in the grid's M3 via pads, and run 029's in the layer
+adjustments. Run 027 rebuilt both revisions from the corner step on, and ran their sign-off runs and own
+checks by hand in the order that `make signoff` uses (see `make signoff-prepare` below).
+
+The table gives run 027's layout, of the RTL before the mends, except where a row names run 030.
 
 | Target | Specification | Base revision, 820 MHz | ECO revision, 850 MHz | Run |
 | --- | --- | --- | --- | --- |
 | Verdict of `signoff run` | SIGNOFF PASS | SIGNOFF OPEN, 28 checks passed; open: mutants | SIGNOFF OPEN, 29 checks passed; open: mutants | run 027 |
 | Verdict of `signoff run --release` | SIGNOFF PASS | SIGNOFF FAIL, 29 checks passed; failed: mutants | SIGNOFF FAIL, 30 checks passed; failed: mutants | run 027 |
 | Core outline | 1.2 : 1, fixed at RTL freeze | 191.376 x 159.570 um | same (frozen) | runs 010, 017 |
-| Utilization at the floorplan | 53% at freeze | 52.98% at freeze, 53.98% after the RTL changes | same | runs 010, 017 |
-| Cells after placement | about 51,000 (estimate) | 81,069 | same | runs 017, 019 |
+| Utilization at the floorplan | 53% at freeze | 52.98% at freeze, 53.98% after the RTL changes of run 017, 54.48% with the ordering mends | same | runs 010, 017, 030 |
+| Cells after placement | about 51,000 (estimate) | 81,069; 82,040 with the ordering mends | same | runs 017, 019, 030 |
 | Placed WNS at SS | 0 (repair margin 45 ps) | +43.5 ps | +5.0 ps | run 017 |
 | Clock skew after the tree, gated group, SS | reported | 65.7 ps (run 013: 100.5 ps) | same (frozen) | run 017 |
 | Global route overflow | 0 | 0 | - | runs 017, 019 |
@@ -97,13 +111,13 @@ and own checks by hand in the order that `make signoff` uses (see `make signoff-
 | Static IR drop per rail | 3% | worst rail 2.20% | worst rail 2.25% | run 027 |
 | Register clock slew at TT | at most 60 ps | 54.2 ps, 0 pins over | 54.2 ps (frozen tree) | run 027 |
 | Port skew, `clk_core`, SS | 5% of the period | 47.318 ps against 60.975 ps, 0 over (run 022: 65.956 ps) | 47.321 ps against 58.825 ps, 0 over | run 027 |
-| Idle power ratio (standard cells, TT) | at most 15% | 23.00% (not met); lane sleep on branch `idle-lanes`: 11.67% after the tree, 12.95% routed before the closure rounds, not signed off | 22.91% (not met) | runs 027, 029 |
+| Idle power ratio (standard cells, TT) | at most 15% | 23.00% (not met); lane sleep on the unlanded branch of run 029: 11.67% after the tree, 12.95% routed before the closure rounds, not signed off | 22.91% (not met) | runs 027, 029 |
 | SLVT share | at most 32% | 1.03% | 1.08% | run 027 |
 | ECO touched share | at most 4% | - | 0.06% (58 of 96,319) | run 027 |
-| Detailed route time | part of a `make signoff` within 4 h | 4 h 18 min on 12 threads; not met; branch `idle-lanes`: 3 h 11 min | - | runs 019, 029 |
-| Mutants caught | 26 of 30, 14 of 20 | 25 of 30 (not met), 14 of 20 | same RTL | run 027 |
-| Line and branch coverage | at least 90% each | 99.2%, 99.3% | same RTL | run 027 |
-| Bench figures (`stream_issue_permille`, `cmd_to_addr_cycles`, `ring_grant_permille`) | at least 1000, at most 14, at least 1000 | 1000, 7, 1000 | same RTL | run 027 |
+| Detailed route time | part of a `make signoff` within 4 h | 4 h 18 min on 12 threads; not met; the unlanded branch of run 029, with the present layer adjustments: 3 h 11 min | - | runs 019, 029 |
+| Mutants caught | 26 of 30, 14 of 20 | 25 of 30 (not met), 14 of 20, also with the ordering mends | same RTL | runs 027, 030 |
+| Line and branch coverage | at least 90% each | 99.2%, 99.3%; 99.2%, 99.4% with the ordering mends | same RTL | runs 027, 030 |
+| Bench figures (`stream_issue_permille`, `cmd_to_addr_cycles`, `ring_grant_permille`) | at least 1000, at most 14, at least 1000 | 1000, 7, 1000; with the ordering mends and the workload of one lane per ring, 1000, 7, 1000 (979 before the mends) | same RTL | runs 027, 030 |
 
 Runs are listed in `runs/runs.csv` with the commit of each, and each has a record in `runs/`. The bench
 figures are those of the whole sign-off runs, in `runs/signoff.csv`.
