@@ -56,6 +56,13 @@ spacing repair), and those under ``views/eco850`` from the 850 MHz ECO database 
 it. Both have the same outline, pins, supply pins,
 clock tree and scan chains. See Known misses for what sign-off judged on each.
 
+These views are of the RTL before the ring ordering and row tracking mends (*TSU implementation plan*,
+section Changes after freeze). Their netlists can return a ring's old data for a restored word, hang on
+a tile whose rows are all restored, and refuse a lane write after each row end, against the interface
+specification's sections Ordering, Rows and halos and Throughput figures. The mended RTL has not been laid
+out, so no view of it exists yet. Its ports are unchanged, and the flow keeps the outline and the pin order
+fixed.
+
 Timing models and parasitics
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -478,7 +485,8 @@ the gates are therefore clocked late.
 Known misses
 ------------
 
-The block is not signed off. The whole sign-off run of the base revision's final database of run 027 gave
+The block is not signed off, and no database of the present RTL has been routed (see Views). The whole
+sign-off run of the base revision's final database of run 027, of the RTL before the ring ordering mends, gave
 SIGNOFF OPEN with 28 checks passing and mutants open: setup and hold are met at SS, TT and FF in every mode
 (+7.8 ps and +3.0 ps), and so are LVS, DRC, routing, the static drop, clock slew and port skew. The whole
 sign-off run of the ECO revision of run 027 gave SIGNOFF OPEN with 29 checks passing, setup and hold met at
