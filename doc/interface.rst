@@ -533,12 +533,12 @@ Throughput figures
 ------------------
 
 The sustained workload offers tile commands back to back over two rows of three tiles, with ``as_ready``
-high, every slot active and no slot reusing halos. Each ring ``s`` from 0 to ``L - 2`` is written by lane
-``s mod 4`` alone and read by lane ``(s + 1) mod 4`` alone, each at one word per cycle. The array starts a tile's writes to
-ring ``s`` ``SLOTS + 12`` cycles after the tile's command is accepted, or once it has finished the ring's
-previous tile, and writes a row only after the reads of the row that it overwrites have returned. It
-reads the first ``W - 4`` words of each row that it has completed, none within 4 cycles after a row's
-last write. The workload prints these figures.
+high, every slot active and no slot reusing halos. Each ring ``s`` from 0 to ``L - 2`` is written by
+lane ``s mod 4`` alone and read by lane ``(s + 1) mod 4`` alone, each at one word per cycle. The array
+starts a tile's writes to ring ``s`` ``SLOTS + 12`` cycles after the tile's command is accepted, or once it
+has finished the ring's previous tile, and writes a row only after the reads of the row that it overwrites
+have returned. It reads the first ``W - 4`` words of each row that it has completed, none within 4 cycles
+after a row's last write. The workload prints these figures.
 
 .. list-table::
    :header-rows: 1
