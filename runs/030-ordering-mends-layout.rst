@@ -102,6 +102,13 @@ Not done
 
 - The closure rounds, the final database, the 850 MHz ECO, the views and both sign-off runs have not run on
   this RTL, so neither revision is laid out or signed off on it.
-- No idle power figure was taken on this tree. The sustained workload now drives every slot at one word per
-  cycle, so its activity and the idle ratio's denominator both change.
+- The idle ratio was taken only on the global route's database, with parasitics estimated from the
+  placement (``make idle-power SIGNOFF_DB=build/flow/5_1_groute.odb OWN_JOBS=3``, 11:16 to 11:31 UTC). The
+  sustained workload now drives every slot with one lane per ring::
+
+     idle_power: build/flow/5_1_groute.odb, TT corner: workload 7.318 mW, idle 1.487 mW
+     idle_power: idle over workload 20.32%, limit 15%
+
+  The tree ahead of the gates takes 903 uW of the idle figure and the macros' clock buffers 192 uW, as in
+  run 028's split. It stays a listed miss; run 019's tree read 21.44% at the tree stage.
 - Nothing ran at ``SLOTS = 10``.

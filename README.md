@@ -70,7 +70,9 @@ setup and hold are met at 1176.5 ps in every mode and corner (+5.807 ps, +3.0 ps
 scan shift, four-state, floorplan, pin order, and macros and scan order equal to the base's pass; the idle
 ratio is 22.91% (not met).
 
-@@CI@@
+`make ci` passed with an empty HOME on a clean clone of commit a14980e, the RTL and bench of the present
+design (31 min, beside a detailed route on 12 threads). The commits after it change documents and run
+records only.
 
 Release 1.1 (`doc/release-1.1.rst`) states run 027's databases, which are not signed off: their release runs
 (`signoff run --release`, on the design files of commit 172fd35) gave SIGNOFF FAIL for the base with 29
@@ -111,7 +113,7 @@ The table gives run 027's layout, of the RTL before the mends, except where a ro
 | Static IR drop per rail | 3% | worst rail 2.20% | worst rail 2.25% | run 027 |
 | Register clock slew at TT | at most 60 ps | 54.2 ps, 0 pins over | 54.2 ps (frozen tree) | run 027 |
 | Port skew, `clk_core`, SS | 5% of the period | 47.318 ps against 60.975 ps, 0 over (run 022: 65.956 ps) | 47.321 ps against 58.825 ps, 0 over | run 027 |
-| Idle power ratio (standard cells, TT) | at most 15% | 23.00% (not met); lane sleep on the unlanded branch of run 029: 11.67% after the tree, 12.95% routed before the closure rounds, not signed off | 22.91% (not met) | runs 027, 029 |
+| Idle power ratio (standard cells, TT) | at most 15% | 23.00% (not met); 20.32% at global route with the ordering mends and the workload of one lane per ring (estimate on placement parasitics, run 030); lane sleep on the unlanded branch of run 029: 11.67% after the tree, 12.95% routed before the closure rounds, not signed off | 22.91% (not met) | runs 027, 029 |
 | SLVT share | at most 32% | 1.03% | 1.08% | run 027 |
 | ECO touched share | at most 4% | - | 0.06% (58 of 96,319) | run 027 |
 | Detailed route time | part of a `make signoff` within 4 h | 4 h 18 min on 12 threads; not met; the unlanded branch of run 029, with the present layer adjustments: 3 h 11 min | - | runs 019, 029 |
