@@ -91,3 +91,4 @@ run,commit,stage,slots,clock_mhz,wns_ps,tns_ps,hold_ps,overflow,drc,instances,ce
 030,a186269,place,6,820,44.0,0.0,25.2,,,82040,12847.1,191.376x159.570,utilization 54.48% at the floorplan; 0 endpoints under 43 ps; at 1176.5 ps +1.0 ps with 32 under 43 ps
 030,a186269,cts,6,820,8.6,0.0,-0.9,,,97471,14431.0,191.376x159.570,stage report; stage line +6.1 ps and hold -19.4 ps (scan inputs; 294 hold buffers); 708 balance buffers; group means 803.1 to 829.2 ps; macro pins 707.5 to 757.6 ps
 030,a186269,global_route,6,820,24.9,0.0,-28.3,0,,97497,,191.376x159.570,layer adjustments M2:0.65 M3:0.55 M4:0.35 M5-M7:0.15; no overflow; 1116463 um; worst endpoints u_xbar_rd.span_hold (run 019: +44.6 ps)
+030,08fa625,idle_power_groute,6,820,,,,,,,,191.376x159.570,make idle-power on 5_1_groute.odb (placement parasitics; workload of one lane per ring on every slot): idle over workload 20.32% (1.487 of 7.318 mW); tree ahead of the gates 903 uW in idle
