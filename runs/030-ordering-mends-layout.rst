@@ -8,7 +8,7 @@ rows are all restored hung the block, plain writes queued across a command were 
 landed after the tile's restores, and the write port refused a cycle after each row end. The mends are
 described in the implementation plan, section Changes after freeze. This run took the mended RTL from an
 empty build folder through global route, on a new machine, with the global route's new layer adjustments
-(0.65, 0.55 and 0.35 on M2 to M4 and 0.15 above), and started the detailed route.
+(0.65, 0.55 and 0.35 on M2 to M4 and 0.15 above), and ran the detailed route until the session ended.
 
 Function
 --------
@@ -76,6 +76,9 @@ on commit a186269, whose flow inputs are those of commit a14980e.
      - +44.6 ps, hold -17.7 ps, no overflow
      - +24.9 ps, hold -28.3 ps, no overflow
 
+The placed design (``runs/030-placement.png``, from ``flow/picture.tcl``) keeps the floorplan of run 027:
+the ring buffers in two rows west of centre with the lane street between them, and the caches east of them.
+
 The tree stage inserted 708 balance buffers (group means 803.1 to 829.2 ps over 306 groups) and put the
 macro clock pins at 707.5 to 757.6 ps against a target of 765.8 ps. Its hold repair stopped at -19.2 ps on
 scan inputs (``u_agen[5].u_stream.left[32]_reg/SI``, 294 hold buffers, ``RSZ-0064``), which the hold round
@@ -97,11 +100,41 @@ endpoint at global route comes from that term, and how much from the new tree an
 split out. At 1176.5 ps these flags would miss by about 18 ps before the closure rounds, which the 850 MHz
 ECO has to recover on the new base.
 
+Detailed route, stopped
+-----------------------
+
+``make build/flow/5_route.odb FLOW_THREADS=12`` started at 11:12 UTC on the global route's database,
+beside ``make ci`` for its first 20 minutes and a gate-level power run. It was stopped in its fifth pass
+when the session ended, so no routed database of this RTL exists. Its passes, against run 029's branch
+(lane sleep, the same layer adjustments, 12 threads with other work beside it):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - Run 029 markers, minutes
+     - Run 030 markers, minutes
+   * - 0
+     - 26,645, 38.4
+     - 28,830, 30.4 (CPU 5:24:43)
+   * - 1
+     - 2,765, 68.6
+     - 3,444, 48.1
+   * - 2
+     - 1,948, 43.8
+     - 2,327, 50.5
+   * - 3
+     - 31, 25.0
+     - 48, 30.0
+
+The router peaked at 36.7 GB. After pass 3 the route was 2 h 41 min old, against 2 h 56 min for run 029
+at the same point, which then needed 15 more minutes to reach no marker.
+
 Not done
 --------
 
-- The closure rounds, the final database, the 850 MHz ECO, the views and both sign-off runs have not run on
-  this RTL, so neither revision is laid out or signed off on it.
+- The detailed route did not end, and the closure rounds, the final database, the 850 MHz ECO, the views
+  and both sign-off runs have not run on this RTL, so neither revision is laid out or signed off on it.
 - The idle ratio was taken only on the global route's database, with parasitics estimated from the
   placement (``make idle-power SIGNOFF_DB=build/flow/5_1_groute.odb OWN_JOBS=3``, 11:16 to 11:31 UTC). The
   sustained workload now drives every slot with one lane per ring::

@@ -92,3 +92,4 @@ run,commit,stage,slots,clock_mhz,wns_ps,tns_ps,hold_ps,overflow,drc,instances,ce
 030,a186269,cts,6,820,8.6,0.0,-0.9,,,97471,14431.0,191.376x159.570,stage report; stage line +6.1 ps and hold -19.4 ps (scan inputs; 294 hold buffers); 708 balance buffers; group means 803.1 to 829.2 ps; macro pins 707.5 to 757.6 ps
 030,a186269,global_route,6,820,24.9,0.0,-28.3,0,,97497,,191.376x159.570,layer adjustments M2:0.65 M3:0.55 M4:0.35 M5-M7:0.15; no overflow; 1116463 um; worst endpoints u_xbar_rd.span_hold (run 019: +44.6 ps)
 030,08fa625,idle_power_groute,6,820,,,,,,,,191.376x159.570,make idle-power on 5_1_groute.odb (placement parasitics; workload of one lane per ring on every slot): idle over workload 20.32% (1.487 of 7.318 mW); tree ahead of the gates 903 uW in idle
+030,a186269,droute_stopped,6,820,,,,,48,,,191.376x159.570,make build/flow/5_route.odb FLOW_THREADS=12 from 11:12 UTC; passes 0 to 3: 28830 (30.4 min; CPU 5:24:43), 3444 (48.1), 2327 (50.5), 48 (30.0) markers; peak 36.7 GB; stopped in pass 4 at the end of the session (run 029 branch: 31 markers after pass 3 at 2 h 56 min)

@@ -36,9 +36,9 @@ through global route. Synthesis gives 83,408 cells in 15,929.3 um2 (82,356 and 1
 mends), and placement reads +44.0 ps at SS with no endpoint under 43 ps (run 019: +43.5 ps).
 After the clock tree and its repair the stage report reads +8.6 ps of setup and -0.9 ps of hold at SS,
 and global route reads +24.9 ps after repair with no overflow (run 019: +44.6 ps). The worst endpoints
-there are the read crossbar's span flags, fed from `arr_rd_addr`. The
-closure rounds, the 850 MHz ECO and sign-off have not run on this RTL, and its detailed route had not
-ended when this README was written. On the function side, `make ci` on a clean clone of commit a14980e
+there are the read crossbar's span flags, fed from `arr_rd_addr`. The detailed route was stopped in its fifth pass with 48 markers left after 2 h 41 min (run 029's branch:
+31 after 2 h 56 min, then none 15 min later), so no routed database of this RTL exists, and the closure
+rounds, the 850 MHz ECO and sign-off have not run on it. On the function side, `make ci` on a clean clone of commit a14980e
 ran `signoff run --only lock,design,bench,mutants,coverage`, which passes design, bench (12 runs) and
 coverage, and mutants stay at 25 of 30 against 26, with the same five survivors (control logic 14 of 20).
 
