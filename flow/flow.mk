@@ -186,12 +186,21 @@ $(FLOW_DIR)/5_1_groute.odb: $(FLOW_DIR)/5_1_groute.stamp
 
 # Detailed route and fill
 $(FLOW_DIR)/5_route.stamp: $(FLOW_DIR)/5_1_groute.odb FORCE
-	@$(FLOW_STAMP) $@ $< flow/common.tcl flow/route_detail.tcl -- $(ROUTE_TOP_LAYER) $(DROUTE_ITERATIONS) "$(FILL_CELLS)"
+	@$(FLOW_STAMP) $@ $< flow/common.tcl flow/route_detail.tcl -- $(ROUTE_TOP_LAYER) $(DROUTE_ITERATIONS) "$(FILL_CELLS)" $(DROUTE_THREADS)
 
 $(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/5_route.stamp
 	@echo "flow: detailed route"
 	$(call flow_run,FLOW_ROUTE_TOP=$(ROUTE_TOP_LAYER) FLOW_DROUTE_ITERATIONS=$(DROUTE_ITERATIONS) FLOW_FILL_CELLS="$(FILL_CELLS)" \
-	  $(FLOW_OPENROAD) flow/route_detail.tcl,$(FLOW_LOG)/5_2_droute.log,DRT-0(19[5-9]|267|336)|Number of violations|ANT-|DPL-|elapsed)
+	  openroad -no_init -no_splash -threads $(DROUTE_THREADS) -exit flow/route_detail.tcl,$(FLOW_LOG)/5_2_droute.log,DRT-0(19[5-9]|267|336)|Number of violations|ANT-|DPL-|elapsed)
+
+# Timing of the detailed route's database before the closure rounds, at either clock, and its picture
+$(FLOW_DIR)/5_route_%.summary: $(FLOW_DIR)/5_route.odb flow/report.tcl flow/routed_timing.tcl sdc/tsu_common.sdc sdc/tsu_func.sdc
+	$(call flow_run,FLOW_REPORT_DB=$< FLOW_REPORT_TAG=5_route_$* FLOW_REPORT_STAGE=routed \
+	  TSU_CORE_PERIOD_PS=$(if $(filter 850,$*),$(ECO_PERIOD_PS),$(CLOCK_PERIOD_PS)) \
+	  $(FLOW_OPENROAD) flow/report.tcl,$(FLOW_LOG)/5_2_report_$*.log,^report:)
+
+$(FLOW_DIR)/5_route.png: $(FLOW_DIR)/5_route.odb flow/picture.tcl
+	$(call flow_run,FLOW_PICTURE_TAG=5_route $(FLOW_OPENROAD_GUI) flow/picture.tcl,$(FLOW_LOG)/5_2_picture.log,^picture:)
 
 include flow/eco.mk
 

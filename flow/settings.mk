@@ -69,6 +69,9 @@ ROUTE_TOP_LAYER ?= M7
 ROUTE_ADJUSTMENTS ?= M2:0.65 M3:0.55 M4:0.35 M5:0.15 M6:0.15 M7:0.15
 ROUTE_HOLD_REPAIR ?= 0
 DROUTE_ITERATIONS ?= 64
+# Threads of the detailed route, pinned because its result depends on the count. The stage runs alone, and
+# peaked at 35.4 GB on 12 threads (run 029), so 14 of the 15 cores fit the 48 GB.
+DROUTE_THREADS ?= 14
 
 # ECO setup rounds by threshold-voltage swaps and sizes. A cell keeps its flavour where its hold slack is under
 # the floor, the SLVT share stays under the limit (the specification allows 32%), and each step moves the two
