@@ -29,7 +29,7 @@ $(FLOW_DIR)/5_3_eco.stamp: $(FLOW_DIR)/5_route.odb FORCE
 	  "$(FLOW_DONT_USE)" $(CLOCK_PERIOD_PS) $(SETUP_MARGIN_PS) $(ECO_HOLD_MARGIN_PS) $(REPAIR_PASSES) "$(ECO_CORNERS)" \
 	  $(ECO_SLEW_MARGIN_PCT) $(ECO_CAP_MARGIN_PCT) $(ECO_HOLD_BUFFER) $(ECO_HOLD_ROUNDS) $(ECO_HOLD_SETUP_FLOOR_PS) \
 	  $(ROUTE_TOP_LAYER) "$(ROUTE_ADJUSTMENTS)" $(DROUTE_ITERATIONS) "$(FILL_CELLS)" $(DETAIL_PAD_SITES) \
-	  $(ECO_ROUTE_ROUNDS) $(ECO_ROUTE_PASSES)
+	  $(ECO_ROUTE_ROUNDS) $(ECO_ROUTE_PASSES) $(CLOSE_THREADS)
 
 # Sign-off's extraction of the routed database, in a session that writes no database
 $(FLOW_DIR)/5_3_eco_before.spef: $(FLOW_DIR)/5_route.odb eco/extract.tcl
@@ -43,7 +43,7 @@ $(FLOW_DIR)/5_3_eco.odb: $(FLOW_DIR)/5_3_eco.stamp $(FLOW_DIR)/5_3_eco_before.sp
 	  FLOW_ROUTE_TOP=$(ROUTE_TOP_LAYER) FLOW_ROUTE_ADJUSTMENTS="$(ROUTE_ADJUSTMENTS)" \
 	  FLOW_DROUTE_ITERATIONS=$(DROUTE_ITERATIONS) FLOW_FILL_CELLS="$(FILL_CELLS)" \
 	  ECO_ROUTE_ROUNDS=$(ECO_ROUTE_ROUNDS) ECO_ROUTE_PASSES=$(ECO_ROUTE_PASSES) \
-	  $(FLOW_OPENROAD) flow/eco_repair.tcl,$(FLOW_LOG)/5_3_eco.log,^eco(_route)?:|RSZ-00(3[4-9]|4[0-9]|6[0-9])|DRT-0(19[5-9]|267|1231)|Number of violations|ANT-|DPL-)
+	  openroad -no_init -no_splash -threads $(CLOSE_THREADS) -exit flow/eco_repair.tcl,$(FLOW_LOG)/5_3_eco.log,^eco(_route)?:|RSZ-00(3[4-9]|4[0-9]|6[0-9])|DRT-0(19[5-9]|267|1231)|Number of violations|ANT-|DPL-)
 	$(call flow_no_sta_warnings,$(FLOW_LOG)/5_3_eco.log)
 
 flow-eco: $(FLOW_DIR)/5_3_eco.odb
@@ -85,7 +85,7 @@ SKEW_TARGET_PS ?= 40
 SKEW_DEPTH ?= 3
 SKEW_PASSES ?= 4
 $(foreach key,DIR LOG TAG PERIOD_PS CORNERS SLEW_MARGIN_PCT CAP_MARGIN_PCT SETUP_MARGIN_PS HOLD_MARGIN_PS HOLD_BUFFER \
-  HOLD_PASSES HOLD_SETUP_FLOOR_PS,$(eval SKEW_$(key) = $$(CLOSE_$(key))))
+  HOLD_PASSES HOLD_SETUP_FLOOR_PS THREADS,$(eval SKEW_$(key) = $$(CLOSE_$(key))))
 SKEW_ENV := ECO_SKEW_CLOCK=clk_core ECO_SKEW_CASE_PORTS=scan_en,test_mode ECO_SKEW_TARGET_PS=$(SKEW_TARGET_PS) ECO_SKEW_DEPTH=$(SKEW_DEPTH) ECO_SKEW_PASSES=$(SKEW_PASSES)
 
 $(eval $(call eco_round,5_4_clock,$(FLOW_DIR)/5_3_eco.odb,CLOSE,clock))

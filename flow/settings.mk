@@ -72,6 +72,10 @@ DROUTE_ITERATIONS ?= 64
 # Threads of the detailed route, pinned because its result depends on the count. The stage runs alone, and
 # peaked at 35.4 GB on 12 threads (run 029), so 14 of the 15 cores fit the 48 GB.
 DROUTE_THREADS ?= 14
+# Threads of the base revision's closure stage and rounds, which also run alone in the chain. Pinned, in
+# their stamps too, since their windowed routes depend on the count. The 850 MHz rounds run beside the
+# base's sign-off run and keep FLOW_THREADS.
+CLOSE_THREADS ?= 14
 
 # ECO setup rounds by threshold-voltage swaps and sizes. A cell keeps its flavour where its hold slack is under
 # the floor, the SLVT share stays under the limit (the specification allows 32%), and each step moves the two
