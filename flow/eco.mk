@@ -43,7 +43,7 @@ $(FLOW_DIR)/5_3_eco.odb: $(FLOW_DIR)/5_3_eco.stamp $(FLOW_DIR)/5_3_eco_before.sp
 	  FLOW_ROUTE_TOP=$(ROUTE_TOP_LAYER) FLOW_ROUTE_ADJUSTMENTS="$(ROUTE_ADJUSTMENTS)" \
 	  FLOW_DROUTE_ITERATIONS=$(DROUTE_ITERATIONS) FLOW_FILL_CELLS="$(FILL_CELLS)" \
 	  ECO_ROUTE_ROUNDS=$(ECO_ROUTE_ROUNDS) ECO_ROUTE_PASSES=$(ECO_ROUTE_PASSES) \
-	  openroad -no_init -no_splash -threads $(CLOSE_THREADS) -exit flow/eco_repair.tcl,$(FLOW_LOG)/5_3_eco.log,^eco(_route)?:|RSZ-00(3[4-9]|4[0-9]|6[0-9])|DRT-0(19[5-9]|267|1231)|Number of violations|ANT-|DPL-)
+	  $(call FLOW_OPENROAD_AT,$(CLOSE_THREADS)) flow/eco_repair.tcl,$(FLOW_LOG)/5_3_eco.log,^eco(_route)?:|RSZ-00(3[4-9]|4[0-9]|6[0-9])|DRT-0(19[5-9]|267|1231)|Number of violations|ANT-|DPL-)
 	$(call flow_no_sta_warnings,$(FLOW_LOG)/5_3_eco.log)
 
 flow-eco: $(FLOW_DIR)/5_3_eco.odb

@@ -24,7 +24,7 @@ $$($(3)_DIR)/$(1)_edit.odb: $$($(3)_DIR)/$(1).stamp $$($(3)_DIR)/$(1)_start.spef
 	  ECO_SETUP_MARGIN=$$($(3)_SETUP_MARGIN_PS) ECO_HOLD_MARGIN=$$($(3)_HOLD_MARGIN_PS) ECO_REPAIR_PASSES=$$(REPAIR_PASSES) \
 	  ECO_HOLD_BUFFER=$$($(3)_HOLD_BUFFER) ECO_HOLD_ROUNDS=$$($(3)_HOLD_PASSES) ECO_HOLD_SETUP_FLOOR=$$($(3)_HOLD_SETUP_FLOOR_PS) \
 	  FLOW_ROUTE_TOP=$$(ROUTE_TOP_LAYER) FLOW_FILL_CELLS="$$(FILL_CELLS)" $$($(3)_ENV) \
-	  openroad -no_init -no_splash -threads $$($(3)_THREADS) -exit eco/$(4).tcl,$$($(3)_LOG)/$(1).log,^$$($(3)_TAG):|RSZ-00(3[4-9]|4[0-9]|6[0-9])|DPL-)
+	  $$(call FLOW_OPENROAD_AT,$$($(3)_THREADS)) eco/$(4).tcl,$$($(3)_LOG)/$(1).log,^$$($(3)_TAG):|RSZ-00(3[4-9]|4[0-9]|6[0-9])|DPL-)
 	$$(call flow_no_sta_warnings,$$($(3)_LOG)/$(1).log)
 
 $$($(3)_DIR)/$(1).odb: $$($(3)_DIR)/$(1)_edit.odb eco/route.tcl flow/eco_route.tcl flow/eco_route.py
@@ -32,7 +32,7 @@ $$($(3)_DIR)/$(1).odb: $$($(3)_DIR)/$(1)_edit.odb eco/route.tcl flow/eco_route.t
 	$$(call flow_run,ECO_ROUTE_IN=$$($(3)_DIR)/$(1)_edit.odb ECO_ROUTE_OUT=$$@.tmp ECO_ROUTE_NETS=$$($(3)_DIR)/$(1)_nets.txt \
 	  ECO_ROUTE_CELLS=$$($(3)_DIR)/$(1)_rewired.txt ECO_ROUTE_LIST=$$($(3)_DIR)/$(1)_routed.txt FLOW_OUT=$$($(3)_DIR) FLOW_ROUTE_TOP=$$(ROUTE_TOP_LAYER) \
 	  FLOW_ROUTE_ADJUSTMENTS="$$(ROUTE_ADJUSTMENTS)" ECO_ROUTE_ROUNDS=$$(ECO_ROUTE_ROUNDS) ECO_ROUTE_PASSES=$$(ECO_ROUTE_PASSES) \
-	  openroad -no_init -no_splash -threads $$($(3)_THREADS) -exit eco/route.tcl,$$($(3)_LOG)/$(1)_route.log,^eco_route:|DRT-0(19[5-9]|267|1231)|Number of violations|ANT-)
+	  $$(call FLOW_OPENROAD_AT,$$($(3)_THREADS)) eco/route.tcl,$$($(3)_LOG)/$(1)_route.log,^eco_route:|DRT-0(19[5-9]|267|1231)|Number of violations|ANT-)
 	mv $$@.tmp $$@
 
 $$($(3)_DIR)/$(1).summary: $$($(3)_DIR)/$(1).odb flow/report.tcl flow/routed_timing.tcl sdc/tsu_common.sdc sdc/tsu_func.sdc

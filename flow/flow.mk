@@ -12,6 +12,8 @@ export FLOW_HOME
 FLOW_PLATFORM := $(FLOW_HOME)/platforms/asap7
 FLOW_STAMP := python3 scripts/flow_stamp.py
 FLOW_OPENROAD := openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit
+# The same at a pinned thread count, which the stage scripts read from FLOW_THREADS
+FLOW_OPENROAD_AT = FLOW_THREADS=$(1) openroad -no_init -no_splash -threads $(1) -exit
 FLOW_OPENROAD_GUI := QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads $(FLOW_THREADS) -gui -exit
 FLOW_PYTHON := openroad -python -no_splash
 FLOW_RTL = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(FLOW_DESIGN))
@@ -191,7 +193,7 @@ $(FLOW_DIR)/5_route.stamp: $(FLOW_DIR)/5_1_groute.odb FORCE
 $(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/5_route.stamp
 	@echo "flow: detailed route"
 	$(call flow_run,FLOW_ROUTE_TOP=$(ROUTE_TOP_LAYER) FLOW_DROUTE_ITERATIONS=$(DROUTE_ITERATIONS) FLOW_FILL_CELLS="$(FILL_CELLS)" \
-	  openroad -no_init -no_splash -threads $(DROUTE_THREADS) -exit flow/route_detail.tcl,$(FLOW_LOG)/5_2_droute.log,DRT-0(19[5-9]|267|336)|Number of violations|ANT-|DPL-|elapsed)
+	  $(call FLOW_OPENROAD_AT,$(DROUTE_THREADS)) flow/route_detail.tcl,$(FLOW_LOG)/5_2_droute.log,DRT-0(19[5-9]|267|336)|Number of violations|ANT-|DPL-|elapsed)
 
 # Timing of the detailed route's database before the closure rounds, at either clock, and its picture
 $(FLOW_DIR)/5_route_%.summary: $(FLOW_DIR)/5_route.odb flow/report.tcl flow/routed_timing.tcl sdc/tsu_common.sdc sdc/tsu_func.sdc
