@@ -18,6 +18,10 @@ ECO_HOLD_SETUP_FLOOR_PS ?= 60
 # router's passes in each
 ECO_ROUTE_ROUNDS ?= 3
 ECO_ROUTE_PASSES ?= 16
+# Margin around the routed nets' guides that each window keeps, and inside which every routed shape must
+# stay 0.5 um clear of the window's edge. At 1.5 um the closure stage's route of 2,384 nets left 3 shapes
+# nearer than that in both rounds and failed (run 031).
+ECO_ROUTE_MARGIN_UM ?= 2.5
 
 .PHONY: flow-eco wire-keep
 
@@ -29,7 +33,7 @@ $(FLOW_DIR)/5_3_eco.stamp: $(FLOW_DIR)/5_route.odb FORCE
 	  "$(FLOW_DONT_USE)" $(CLOCK_PERIOD_PS) $(SETUP_MARGIN_PS) $(ECO_HOLD_MARGIN_PS) $(REPAIR_PASSES) "$(ECO_CORNERS)" \
 	  $(ECO_SLEW_MARGIN_PCT) $(ECO_CAP_MARGIN_PCT) $(ECO_HOLD_BUFFER) $(ECO_HOLD_ROUNDS) $(ECO_HOLD_SETUP_FLOOR_PS) \
 	  $(ROUTE_TOP_LAYER) "$(ROUTE_ADJUSTMENTS)" $(DROUTE_ITERATIONS) "$(FILL_CELLS)" $(DETAIL_PAD_SITES) \
-	  $(ECO_ROUTE_ROUNDS) $(ECO_ROUTE_PASSES) $(CLOSE_THREADS)
+	  $(ECO_ROUTE_ROUNDS) $(ECO_ROUTE_PASSES) $(ECO_ROUTE_MARGIN_UM) $(CLOSE_THREADS)
 
 # Sign-off's extraction of the routed database, in a session that writes no database
 $(FLOW_DIR)/5_3_eco_before.spef: $(FLOW_DIR)/5_route.odb eco/extract.tcl
@@ -42,7 +46,7 @@ $(FLOW_DIR)/5_3_eco.odb: $(FLOW_DIR)/5_3_eco.stamp $(FLOW_DIR)/5_3_eco_before.sp
 	  FLOW_ECO_HOLD_BUFFER=$(ECO_HOLD_BUFFER) FLOW_ECO_HOLD_ROUNDS=$(ECO_HOLD_ROUNDS) FLOW_ECO_HOLD_SETUP_FLOOR=$(ECO_HOLD_SETUP_FLOOR_PS) \
 	  FLOW_ROUTE_TOP=$(ROUTE_TOP_LAYER) FLOW_ROUTE_ADJUSTMENTS="$(ROUTE_ADJUSTMENTS)" \
 	  FLOW_DROUTE_ITERATIONS=$(DROUTE_ITERATIONS) FLOW_FILL_CELLS="$(FILL_CELLS)" \
-	  ECO_ROUTE_ROUNDS=$(ECO_ROUTE_ROUNDS) ECO_ROUTE_PASSES=$(ECO_ROUTE_PASSES) \
+	  ECO_ROUTE_ROUNDS=$(ECO_ROUTE_ROUNDS) ECO_ROUTE_PASSES=$(ECO_ROUTE_PASSES) ECO_ROUTE_MARGIN=$(ECO_ROUTE_MARGIN_UM) \
 	  $(call FLOW_OPENROAD_AT,$(CLOSE_THREADS)) flow/eco_repair.tcl,$(FLOW_LOG)/5_3_eco.log,^eco(_route)?:|RSZ-00(3[4-9]|4[0-9]|6[0-9])|DRT-0(19[5-9]|267|1231)|Number of violations|ANT-|DPL-)
 	$(call flow_no_sta_warnings,$(FLOW_LOG)/5_3_eco.log)
 

@@ -14,7 +14,7 @@ $$($(3)_DIR)/$(1).stamp: $(2) FORCE | $$($(3)_LOG)
 	@$$(FLOW_STAMP) $$@ $(2) flow/common.tcl eco/eco.tcl eco/$(4).tcl sdc/tsu_common.sdc sdc/tsu_flow.sdc -- \
 	  "$$(FLOW_DONT_USE)" $$($(3)_PERIOD_PS) "$$($(3)_CORNERS)" $$($(3)_SLEW_MARGIN_PCT) $$($(3)_CAP_MARGIN_PCT) \
 	  $$($(3)_SETUP_MARGIN_PS) $$($(3)_HOLD_MARGIN_PS) $$(REPAIR_PASSES) $$($(3)_HOLD_BUFFER) $$($(3)_HOLD_PASSES) \
-	  $$($(3)_HOLD_SETUP_FLOOR_PS) $$(ROUTE_TOP_LAYER) "$$(FILL_CELLS)" $$(DETAIL_PAD_SITES) "$$($(3)_ENV)" $$($(3)_THREADS)
+	  $$($(3)_HOLD_SETUP_FLOOR_PS) $$(ROUTE_TOP_LAYER) "$$(FILL_CELLS)" $$(DETAIL_PAD_SITES) "$$($(3)_ENV)" $$($(3)_THREADS) $$(ECO_ROUTE_MARGIN_UM)
 
 $$($(3)_DIR)/$(1)_edit.odb: $$($(3)_DIR)/$(1).stamp $$($(3)_DIR)/$(1)_start.spef
 	@echo "$$($(3)_TAG): $(1) on $(2)"
@@ -31,7 +31,7 @@ $$($(3)_DIR)/$(1).odb: $$($(3)_DIR)/$(1)_edit.odb eco/route.tcl flow/eco_route.t
 	@echo "$$($(3)_TAG): routing the nets that $(1) changed"
 	$$(call flow_run,ECO_ROUTE_IN=$$($(3)_DIR)/$(1)_edit.odb ECO_ROUTE_OUT=$$@.tmp ECO_ROUTE_NETS=$$($(3)_DIR)/$(1)_nets.txt \
 	  ECO_ROUTE_CELLS=$$($(3)_DIR)/$(1)_rewired.txt ECO_ROUTE_LIST=$$($(3)_DIR)/$(1)_routed.txt FLOW_OUT=$$($(3)_DIR) FLOW_ROUTE_TOP=$$(ROUTE_TOP_LAYER) \
-	  FLOW_ROUTE_ADJUSTMENTS="$$(ROUTE_ADJUSTMENTS)" ECO_ROUTE_ROUNDS=$$(ECO_ROUTE_ROUNDS) ECO_ROUTE_PASSES=$$(ECO_ROUTE_PASSES) \
+	  FLOW_ROUTE_ADJUSTMENTS="$$(ROUTE_ADJUSTMENTS)" ECO_ROUTE_ROUNDS=$$(ECO_ROUTE_ROUNDS) ECO_ROUTE_PASSES=$$(ECO_ROUTE_PASSES) ECO_ROUTE_MARGIN=$$(ECO_ROUTE_MARGIN_UM) \
 	  $$(call FLOW_OPENROAD_AT,$$($(3)_THREADS)) eco/route.tcl,$$($(3)_LOG)/$(1)_route.log,^eco_route:|DRT-0(19[5-9]|267|1231)|Number of violations|ANT-)
 	mv $$@.tmp $$@
 
