@@ -128,10 +128,7 @@ step_done "repair_design"
 repair_timing -setup -setup_margin $::env(FLOW_SETUP_MARGIN) -repair_tns 100 -max_passes $::env(FLOW_REPAIR_PASSES) \
   -skip_gate_cloning -skip_buffer_removal
 step_done "repair_timing -setup"
-# Hold repair keeps the setup margin too. Without it, two buffers on a port's input net, which every load of
-# the port shares, took 58 ps from a setup path that had 39 ps (run 031). A miss left for want of setup
-# slack gets the buffer in front of its endpoint below.
-repair_timing -hold -hold_margin $::env(FLOW_HOLD_MARGIN) -setup_margin $::env(FLOW_SETUP_MARGIN) -max_buffer_percent 5
+repair_timing -hold -hold_margin $::env(FLOW_HOLD_MARGIN) -max_buffer_percent 5
 step_done "repair_timing -hold"
 
 # Mend the hold misses that repair_timing leaves (RSZ-0064) with one delay buffer in front of the endpoint
