@@ -92,4 +92,9 @@ run,commit,stage,slots,clock_mhz,wns_ps,tns_ps,hold_ps,overflow,drc,instances,ce
 030,a186269,cts,6,820,8.6,0.0,-0.9,,,97471,14431.0,191.376x159.570,stage report; stage line +6.1 ps and hold -19.4 ps (scan inputs; 294 hold buffers); 708 balance buffers; group means 803.1 to 829.2 ps; macro pins 707.5 to 757.6 ps
 030,a186269,global_route,6,820,24.9,0.0,-28.3,0,,97497,,191.376x159.570,layer adjustments M2:0.65 M3:0.55 M4:0.35 M5-M7:0.15; no overflow; 1116463 um; worst endpoints u_xbar_rd.span_hold (run 019: +44.6 ps)
 030,08fa625,idle_power_groute,6,820,,,,,,,,191.376x159.570,make idle-power on 5_1_groute.odb (placement parasitics; workload of one lane per ring on every slot): idle over workload 20.32% (1.487 of 7.318 mW); tree ahead of the gates 903 uW in idle
-030,a186269,droute_stopped,6,820,,,,,48,,,191.376x159.570,make build/flow/5_route.odb FLOW_THREADS=12 from 11:12 UTC; passes 0 to 3: 28830 (30.4 min; CPU 5:24:43), 3444 (48.1), 2327 (50.5), 48 (30.0) markers; peak 36.7 GB; stopped in pass 4 at the end of the session (run 029 branch: 31 markers after pass 3 at 2 h 56 min)
+030,a186269,droute_stopped,6,820,,,,,48,,,191.376x159.570,"make build/flow/5_route.odb FLOW_THREADS=12 from 11:12 UTC; passes 0 to 3: 28830 (30.4 min; CPU 5:24:43), 3444 (48.1), 2327 (50.5), 48 (30.0) markers; peak 36.7 GB; stopped in pass 4 at the end of the session (run 029 branch: 31 markers after pass 3 at 2 h 56 min)"
+031,7484efd,global_route,6,820,24.9,0.0,-28.3,0,,97497,,191.376x159.570,rebuild from an empty build folder (make build/flow/5_1_groute.odb FLOW_THREADS=8; 45 min); synthesis to global route repeat run 030's figures exactly; 11071 hold buffers (scripts/hold_census.py)
+031,4438c2a,droute,6,820,28.2,0.0,-36.2,,0,473598,24968.6,191.376x159.570,make build/flow/5_route.odb on 14 pinned threads: 1 h 36 min 47 s (CPU 17:59:16; peak 37.5 GB); passes 28830 3444 2327 48 2 2 0; sign-off extraction SS setup +28.2 ps and FF hold -36.2 ps; at 1176.5 ps -1.5 ps on one endpoint; first attempt ran on 8 threads by mistake and was stopped
+031,3e551c0,closure_eco,6,820,-72.7,-765.4,-20.7,,0,,,191.376x159.570,second attempt (ECO_ROUTE_MARGIN_UM 2.5; the first failed on 3 shapes of one net near its window's edge at 1.5 um); 789 added (765 hold buffers); windowed route 2384 nets in 77.7% of the die clean in 2 rounds; 30 min
+031,3e551c0,closure_rounds,6,820,-17.1,-19.2,-20.7,,,,,191.376x159.570,5_4_clock 14 clock buffers; 5_4_skew 18 swaps; 5_5_setup 59 swaps and 5 sizes; routed result read by 5_6_hold: u_xbar_rd.wr_row_end[2] -17.1 ps with no cell left to swap; 5_6_hold stopped in its route
+031,34c9100,closure_eco_try,6,820,,,,,,,,191.376x159.570,hold repair with the 45 ps setup margin: same 765 hold buffers and the same repaired estimate (+45.4 ps at SS before routing); stopped in its route and taken back (7b1c229)

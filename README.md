@@ -31,16 +31,22 @@ be rebuilt from synthesis and signed off again, the 850 MHz revision by its ECO 
 `make signoff` does both. The ECO rounds and the corner step (`eco/`, `flow/eco850.mk`,
 `flow/corner_patch.py`) name no instance, and are the scripts that ran at commit 172fd35.
 
-Run 030 (`runs/030-ordering-mends-layout.rst`) took the present RTL from an empty build folder
-through global route. Synthesis gives 83,408 cells in 15,929.3 um2 (82,356 and 15,762.5 um2 before the
-mends), and placement reads +44.0 ps at SS with no endpoint under 43 ps (run 019: +43.5 ps).
-After the clock tree and its repair the stage report reads +8.6 ps of setup and -0.9 ps of hold at SS,
-and global route reads +24.9 ps after repair with no overflow (run 019: +44.6 ps). The worst endpoints
-there are the read crossbar's span flags, fed from `arr_rd_addr`. The detailed route was stopped in its fifth pass with 48 markers left after 2 h 41 min (run 029's branch:
-31 after 2 h 56 min, then none 15 min later), so no routed database of this RTL exists, and the closure
-rounds, the 850 MHz ECO and sign-off have not run on it. On the function side, `make ci` on a clean clone of commit a14980e
-ran `signoff run --only lock,design,bench,mutants,coverage`, which passes design, bench (12 runs) and
-coverage, and mutants stay at 25 of 30 against 26, with the same five survivors (control logic 14 of 20).
+Run 031 (`runs/031-mended-rtl-route-and-closure.rst`) rebuilt the present RTL from an empty build folder
+and took it through the detailed route and the closure rounds, but not to a final database. Synthesis,
+placement, tree and global route repeat run 030's figures exactly (83,408 cells after synthesis; +24.9 ps
+and no overflow at global route). The detailed route, now on 14 pinned threads, ended with no marker in
+1 h 37 min (run 029's branch: 3 h 11 min), and its database reads +28.2 ps at SS and 820 MHz on sign-off's
+extraction, and -1.5 ps on one endpoint at 850 MHz. The closure stage then lost the setup margin of the
+read crossbar's write row flags (`u_xbar_rd.wr_row_end[*]`, fed from `arr_wr_addr` and captured on the
+ungated register tree about 107 ps before the port budget's reference): its hold repair put two buffers on
+the port's shared input net, the port buffer's net came out of the windowed route 46 ps slower, and the
+setup round could bring the flags back only to -17.1 ps. A setup margin on that hold repair changed
+nothing, since the stage times new and changed nets without wires until it has routed them, and was taken
+back. The base does not meet 820 MHz on this RTL yet, and the corner step, the final
+database, the 850 MHz ECO, the views and both sign-off runs have not run on it. On the function side,
+`make ci` on a clean clone of commit a14980e ran `signoff run --only lock,design,bench,mutants,coverage`,
+which passes design, bench (12 runs) and coverage, and mutants stay at 25 of 30 against 26, with the same
+five survivors (control logic 14 of 20).
 
 Run 029's lane-sleep design (branch `idle-lanes`) was not landed, and it is not in this repository. Its
 record (`runs/029-lane-taps-and-routing-layers.rst`) describes it. The flow has taken from it the global
@@ -81,17 +87,18 @@ checks passing, failed: mutants, and SIGNOFF FAIL with 30 checks passing, failed
 clocks).
 `runs/signoff.csv` holds the figures that the latest whole run of each configuration recorded (run 027).
 
-Detailed routing is the long stage: 4 h 18 min on 12 threads for run 019's base, and 3 h 11 min for run
-029's branch with the present layer adjustments. By the stage times of runs 022, 027, 028 and 029, a clean
-`make signoff` takes about 80 min to global route, 3 to 4.5 h of detailed route, about 4 h of closure
-rounds, corner step, final database and views, and about 2.7 h for the 850 MHz rounds beside the base's
-sign-off run and then the 850 MHz sign-off run: about 11 to 13 h against the target of 4 h, which is not
-met. No clean `make signoff` has run end to end. Run 019's record places the detailed route's cost in the
+The detailed route and the base's closure stage and rounds, which ran on `FLOW_THREADS` (8 by default),
+are now pinned at 14 threads (`DROUTE_THREADS`, `CLOSE_THREADS`), since they run alone. Run 031 took 45 min to global route, 1 h 37 min
+for the detailed route, 30 min for the closure stage and 29 min for rounds `5_4_clock` to `5_5_setup`. With
+the corner step, final database and views at run 027's times (about 1.5 h) and about 2.7 h for the 850 MHz
+rounds beside the base's sign-off run and then the 850 MHz sign-off run, a clean `make signoff` takes about
+7.5 to 8 h against the target of 4 h, which is not met. No clean `make signoff` has run end to end.
+Run 019's record places the detailed route's cost in the
 hold and port buffers of the late gated tree and in the grid's M3 via pads, and run 029's in the layer
 adjustments. Run 027 rebuilt both revisions from the corner step on, and ran their sign-off runs and own
 checks by hand in the order that `make signoff` uses (see `make signoff-prepare` below).
 
-The table gives run 027's layout, of the RTL before the mends, except where a row names run 030.
+The table gives run 027's layout, of the RTL before the mends, except where a row names run 030 or 031.
 
 | Target | Specification | Base revision, 820 MHz | ECO revision, 850 MHz | Run |
 | --- | --- | --- | --- | --- |
@@ -102,8 +109,8 @@ The table gives run 027's layout, of the RTL before the mends, except where a ro
 | Cells after placement | about 51,000 (estimate) | 81,069; 82,040 with the ordering mends | same | runs 017, 019, 030 |
 | Placed WNS at SS | 0 (repair margin 45 ps) | +43.5 ps | +5.0 ps | run 017 |
 | Clock skew after the tree, gated group, SS | reported | 65.7 ps (run 013: 100.5 ps) | same (frozen) | run 017 |
-| Global route overflow | 0 | 0 | - | runs 017, 019 |
-| Detailed route violations | 0 | 0 | 0 (round 1's window) | runs 019, 022, 023 |
+| Global route overflow | 0 | 0; 0 with the ordering mends | - | runs 017, 019, 031 |
+| Detailed route violations | 0 | 0; 0 with the ordering mends, whose routed database reads +28.2 ps at SS before the closure rounds | 0 (round 1's window) | runs 019, 022, 023, 031 |
 | Sign-off setup WNS, every corner and mode | 0 | +7.772 ps | +5.807 ps | run 027 |
 | Sign-off hold WNS, every corner and mode | 0 | +3.0 ps | +3.0 ps | run 027 |
 | Flow's routed report, SS setup and worst hold | within 5 ps of sign-off | +6.6 ps, +3.0 ps | +5.7 ps, +3.0 ps (round 1) | run 027 |
@@ -116,7 +123,7 @@ The table gives run 027's layout, of the RTL before the mends, except where a ro
 | Idle power ratio (standard cells, TT) | at most 15% | 23.00% (not met); 20.32% at global route with the ordering mends and the workload of one lane per ring (estimate on placement parasitics, run 030); lane sleep on the unlanded branch of run 029: 11.67% after the tree, 12.95% routed before the closure rounds, not signed off | 22.91% (not met) | runs 027, 029 |
 | SLVT share | at most 32% | 1.03% | 1.08% | run 027 |
 | ECO touched share | at most 4% | - | 0.06% (58 of 96,319) | run 027 |
-| Detailed route time | part of a `make signoff` within 4 h | 4 h 18 min on 12 threads; not met; the unlanded branch of run 029, with the present layer adjustments: 3 h 11 min | - | runs 019, 029 |
+| Detailed route time | part of a `make signoff` within 4 h | 4 h 18 min on 12 threads; 1 h 37 min on 14 threads with the ordering mends; the whole `make signoff` is still estimated at 7.5 to 8 h (not met) | - | runs 019, 031 |
 | Mutants caught | 26 of 30, 14 of 20 | 25 of 30 (not met), 14 of 20, also with the ordering mends | same RTL | runs 027, 030 |
 | Line and branch coverage | at least 90% each | 99.2%, 99.3%; 99.2%, 99.4% with the ordering mends | same RTL | runs 027, 030 |
 | Bench figures (`stream_issue_permille`, `cmd_to_addr_cycles`, `ring_grant_permille`) | at least 1000, at most 14, at least 1000 | 1000, 7, 1000; with the ordering mends and the workload of one lane per ring, 1000, 7, 1000 (979 before the mends) | same RTL | runs 027, 030 |
