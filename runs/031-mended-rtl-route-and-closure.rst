@@ -240,3 +240,15 @@ Not done
 - Where the setup round's edited figure of -1667.1 ps came from was not found.
 - The hold buffer census, 11,071 buffers, is larger than run 019's 10,543, and its cause, the skew inside
   the gated group, was not worked on.
+
+Idle power of the routed database
+---------------------------------
+
+``make idle-power SIGNOFF_DB=build/flow/5_route.odb OWN_JOBS=12`` (19:29 to 19:37 UTC, extracted
+parasitics, TT) on the detailed route's database, before the closure rounds::
+
+   idle_power: clock tree ahead of the gates      356       1179.8           0.7       1180.5
+   idle_power: build/flow/5_route.odb, TT corner: workload 8.176 mW, idle 1.772 mW
+   idle_power: idle over workload 21.67%, limit 15%
+
+It stays a listed miss (run 030's global route estimate: 20.32%).

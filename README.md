@@ -120,7 +120,7 @@ The table gives run 027's layout, of the RTL before the mends, except where a ro
 | Static IR drop per rail | 3% | worst rail 2.20% | worst rail 2.25% | run 027 |
 | Register clock slew at TT | at most 60 ps | 54.2 ps, 0 pins over | 54.2 ps (frozen tree) | run 027 |
 | Port skew, `clk_core`, SS | 5% of the period | 47.318 ps against 60.975 ps, 0 over (run 022: 65.956 ps) | 47.321 ps against 58.825 ps, 0 over | run 027 |
-| Idle power ratio (standard cells, TT) | at most 15% | 23.00% (not met); 20.32% at global route with the ordering mends and the workload of one lane per ring (estimate on placement parasitics, run 030); lane sleep on the unlanded branch of run 029: 11.67% after the tree, 12.95% routed before the closure rounds, not signed off | 22.91% (not met) | runs 027, 029 |
+| Idle power ratio (standard cells, TT) | at most 15% | 23.00% (not met); 21.67% on the detailed route's database with the ordering mends, before the closure rounds, and the workload of one lane per ring (run 031; 20.32% at global route, run 030); lane sleep on the unlanded branch of run 029: 11.67% after the tree, 12.95% routed before the closure rounds, not signed off | 22.91% (not met) | runs 027, 029, 030, 031 |
 | SLVT share | at most 32% | 1.03% | 1.08% | run 027 |
 | ECO touched share | at most 4% | - | 0.06% (58 of 96,319) | run 027 |
 | Detailed route time | part of a `make signoff` within 4 h | 4 h 18 min on 12 threads; 1 h 37 min on 14 threads with the ordering mends; the whole `make signoff` is still estimated at 7.5 to 8 h (not met) | - | runs 019, 031 |
