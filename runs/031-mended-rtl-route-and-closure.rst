@@ -198,18 +198,16 @@ extraction, on the detailed route's database and on ``5_4_skew.odb``, for ``wr_r
      - +39.2 ps
      - -76.4 ps
 
-Three causes add up. The capture registers hang on the ungated register tree (``clk_core_regs``), whose
-early arrival at them reads about 704 ps in these reports, 107 ps before the 811.6 ps from which the port
-budget counts, so the path starts with that much less time than a register at the mean would have. The
-tree stage's clock report (``build/flow/4_cts_clock_SS.rpt``, placement parasitics) gives that group
-811.2 to 847.3 ps; how much of the gap is the routed tree and how much the early derate was not split out. The closure stage's ``repair_timing -hold``
-put two buffers on the port's own input net, which every load of ``arr_wr_addr[34]`` shares, where a
-buffer in front of the endpoint that misses hold would have left this path alone: it runs without a setup
-margin, and the path still had +39 ps at its estimate. And the port buffer's output net came out of the
-windowed route 46 ps slower. Fixes for the next run, none of them tried here: give the closure stage's
-hold repair the stage's setup margin, so that it leaves shared port nets to the mend step's buffer in
-front of the endpoint; and bring these registers to the register mean in the tree, or let the skew round
-move early port registers as it moves late ones.
+Three causes add up. The port budget counts from the late clock edge of a register near the mean
+(``u_agen[2].u_stream.skid_addr[8]_reg``, 811.6 ps with the 5% OCV derate), and the capture registers, on
+the ungated register tree (``clk_core_regs``), are timed at their early edge, 704 to 709 ps. A probe on
+the detailed route's database with the derate set to 1.0 put their clock at 746.2 to 759.0 ps, against
+709.2 to 809.4 ps derated for the reference register, so most of the gap is the OCV on the tree's
+insertion delay, which every port path pays, and these are the longest port paths (12 cells after the
+port buffer). The closure stage's ``repair_timing -hold`` then put two buffers on the port's
+own input net, which every load of ``arr_wr_addr[34]`` shares, where a buffer in front of the endpoint
+that misses hold would have left this path alone. And the port buffer's output net came out of the
+windowed route 46 ps slower. The section below tries one fix for the second cause.
 
 One fix tried at the closure stage
 ----------------------------------
@@ -226,7 +224,7 @@ The stage times the nets that its repair adds or changes without wires until it 
 margin in the repair sees the cost that moved the write row flags. The run was stopped in its windowed
 route, and the margin was taken back (commit 7b1c229). What the next run has to change is where the
 stage's timing comes from for new and changed nets, or where hold buffers on shared port nets may go, or
-the early clock of these registers; none of these was tried.
+the depth of these flags' logic after the port; none of these was tried.
 
 Not done
 --------

@@ -29,7 +29,8 @@ before the mends (commit 1c11526 for the base, 172fd35 for the 850 MHz revision)
 views, release 1.1, `runs/signoff.csv` and the sign-off figures below are that layout's. Both revisions must
 be rebuilt from synthesis and signed off again, the 850 MHz revision by its ECO rounds on the new base.
 `make signoff` does both. The ECO rounds and the corner step (`eco/`, `flow/eco850.mk`,
-`flow/corner_patch.py`) name no instance, and are the scripts that ran at commit 172fd35.
+`flow/corner_patch.py`) name no instance, and are the scripts that ran at commit 172fd35, except that
+the rounds' windowed routes now keep 2.5 um around their nets' guides (1.5 um then).
 
 Run 031 (`runs/031-mended-rtl-route-and-closure.rst`) rebuilt the present RTL from an empty build folder
 and took it through the detailed route and the closure rounds, but not to a final database. Synthesis,
@@ -37,8 +38,9 @@ placement, tree and global route repeat run 030's figures exactly (83,408 cells 
 and no overflow at global route). The detailed route, now on 14 pinned threads, ended with no marker in
 1 h 37 min (run 029's branch: 3 h 11 min), and its database reads +28.2 ps at SS and 820 MHz on sign-off's
 extraction, and -1.5 ps on one endpoint at 850 MHz. The closure stage then lost the setup margin of the
-read crossbar's write row flags (`u_xbar_rd.wr_row_end[*]`, fed from `arr_wr_addr` and captured on the
-ungated register tree about 107 ps before the port budget's reference): its hold repair put two buffers on
+read crossbar's write row flags (`u_xbar_rd.wr_row_end[*]`, fed from `arr_wr_addr` through 12 cells, whose
+budget counts from a register's late clock edge, so that the 5% OCV on the tree's insertion delay takes
+about 80 ps from them): its hold repair put two buffers on
 the port's shared input net, the port buffer's net came out of the windowed route 46 ps slower, and the
 setup round could bring the flags back only to -17.1 ps. A setup margin on that hold repair changed
 nothing, since the stage times new and changed nets without wires until it has routed them, and was taken
