@@ -220,11 +220,13 @@ read +45.4 ps at SS, against -72.7 ps once the first attempt had routed the same
    [INFO RSZ-0032] Inserted 765 hold buffers.
    eco: repaired SS: worst slack 45.4 ps (0 endpoints), tns 0.0 ps, hold 3.1 ps (0 endpoints)
 
-The stage times the nets that its repair adds or changes without wires until it has routed them, so no
-margin in the repair sees the cost that moved the write row flags. The run was stopped in its windowed
+The stage times the nets that its repair adds or changes without wires until it has routed them (the
+resizer refuses to mix an estimate with read parasitics, EST-0104, as ``flow/eco_repair.tcl`` notes), so
+no margin in the repair sees the cost that moved the write row flags. The run was stopped in its windowed
 route, and the margin was taken back (commit 7b1c229). What the next run has to change is where the
-stage's timing comes from for new and changed nets, or where hold buffers on shared port nets may go, or
-the depth of these flags' logic after the port; none of these was tried.
+stage's timing comes from for new and changed nets, or where hold buffers may go (for example, input port
+nets held untouched during the hold repair, so that misses behind them get the buffer in front of their
+endpoint), or the depth of these flags' logic after the port; none of these was tried.
 
 Not done
 --------
