@@ -228,6 +228,14 @@ stage's timing comes from for new and changed nets, or where hold buffers may go
 nets held untouched during the hold repair, so that misses behind them get the buffer in front of their
 endpoint), or the depth of these flags' logic after the port; none of these was tried.
 
+A second probe, not committed, ran the stage's script up to its hold mend with every input port's net
+held untouched during ``repair_timing -hold`` (a copy of ``flow/eco_repair.tcl`` in a scratch folder, 4
+threads). It inserted 776 hold buffers, none of them on a port's own net (435 hold buffers are fed straight
+from a port, as on the detailed route's database, against 444 after the closure stage), but the repaired
+estimate fell to +9.0 ps at SS, with ``u_xbar_rd.wr_row_end[2]`` the worst endpoint at +9.05 ps, against
++45.4 ps without the hold. The buffers moved to the nets behind the port buffer, which the flags share, so
+holding the port nets alone is not the fix either.
+
 Not done
 --------
 
