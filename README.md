@@ -78,8 +78,8 @@ setup and hold are met at 1176.5 ps in every mode and corner (+5.807 ps, +3.0 ps
 scan shift, four-state, floorplan, pin order, and macros and scan order equal to the base's pass; the idle
 ratio is 22.91% (not met).
 
-`make ci` passed with an empty HOME on a clean clone of commit a14980e, the RTL and bench of the present
-design (31 min, beside a detailed route on 12 threads). The commits after it change documents and run
+`make ci` passed with an empty HOME on a clean clone of commit 7b1c229, the flow and RTL of the present
+design (26 min, beside a power run and timing probes). The commits after it change documents and run
 records only.
 
 Release 1.1 (`doc/release-1.1.rst`) states run 027's databases, which are not signed off: their release runs
