@@ -46,7 +46,7 @@ setup round could bring the flags back only to -17.1 ps. A setup margin on that 
 nothing, since the stage times new and changed nets without wires until it has routed them, and was taken
 back. The base does not meet 820 MHz on this RTL yet, and the corner step, the final
 database, the 850 MHz ECO, the views and both sign-off runs have not run on it. On the function side,
-`make ci` on a clean clone of commit a14980e ran `signoff run --only lock,design,bench,mutants,coverage`,
+`make ci` on a clean clone of commit 7b1c229 ran `signoff run --only lock,design,bench,mutants,coverage`,
 which passes design, bench (12 runs) and coverage, and mutants stay at 25 of 30 against 26, with the same
 five survivors (control logic 14 of 20).
 
