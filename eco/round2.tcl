@@ -9,8 +9,12 @@ report_figures before
 step_done "read, extraction and timing"
 prepare_edits
 
-# Repair hold, keeping the setup slack that round 1 reached
+# Repair hold with the nets of paths under the setup floor held (flow/setup_guard.tcl), since the round
+# cannot time the wires of a buffer on them
+source [file join [file dirname [info script]] .. flow setup_guard.tcl]
+set guarded [guard_setup_nets $::env(ECO_HOLD_SETUP_FLOOR) $::eco_tag]
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 5
+release_setup_nets $guarded
 step_done "repair_timing -hold"
 
 # Mend the hold misses that repair_timing leaves (RSZ-0064) with one delay buffer in front of the endpoint per

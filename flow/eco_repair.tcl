@@ -128,7 +128,12 @@ step_done "repair_design"
 repair_timing -setup -setup_margin $::env(FLOW_SETUP_MARGIN) -repair_tns 100 -max_passes $::env(FLOW_REPAIR_PASSES) \
   -skip_gate_cloning -skip_buffer_removal
 step_done "repair_timing -setup"
+# Repair hold with the nets of paths under the setup floor held (flow/setup_guard.tcl), since the
+# stage cannot time the wires of a buffer on them
+source [file join [file dirname [info script]] setup_guard.tcl]
+set guarded [guard_setup_nets $::env(FLOW_ECO_HOLD_SETUP_FLOOR) eco]
 repair_timing -hold -hold_margin $::env(FLOW_HOLD_MARGIN) -max_buffer_percent 5
+release_setup_nets $guarded
 step_done "repair_timing -hold"
 
 # Mend the hold misses that repair_timing leaves (RSZ-0064) with one delay buffer in front of the endpoint

@@ -11,7 +11,7 @@ $$($(3)_DIR)/$(1)_start.spef: $(2) eco/extract.tcl | $$($(3)_LOG)
 	  $$(FLOW_OPENROAD) eco/extract.tcl,$$($(3)_LOG)/$(1)_extract.log,^$$($(3)_TAG):|RCX-0045)
 
 $$($(3)_DIR)/$(1).stamp: $(2) FORCE | $$($(3)_LOG)
-	@$$(FLOW_STAMP) $$@ $(2) flow/common.tcl eco/eco.tcl eco/$(4).tcl sdc/tsu_common.sdc sdc/tsu_flow.sdc -- \
+	@$$(FLOW_STAMP) $$@ $(2) flow/common.tcl flow/setup_guard.tcl eco/eco.tcl eco/$(4).tcl sdc/tsu_common.sdc sdc/tsu_flow.sdc -- \
 	  "$$(FLOW_DONT_USE)" $$($(3)_PERIOD_PS) "$$($(3)_CORNERS)" $$($(3)_SLEW_MARGIN_PCT) $$($(3)_CAP_MARGIN_PCT) \
 	  $$($(3)_SETUP_MARGIN_PS) $$($(3)_HOLD_MARGIN_PS) $$(REPAIR_PASSES) $$($(3)_HOLD_BUFFER) $$($(3)_HOLD_PASSES) \
 	  $$($(3)_HOLD_SETUP_FLOOR_PS) $$(ROUTE_TOP_LAYER) "$$(FILL_CELLS)" $$(DETAIL_PAD_SITES) "$$($(3)_ENV)" $$($(3)_THREADS) $$(ECO_ROUTE_MARGIN_UM)
