@@ -1,6 +1,7 @@
 # TSU 850 MHz ECO round steps
 
 source [file join [file dirname [info script]] .. flow common.tcl]
+source [file join [file dirname [info script]] .. flow setup_guard.tcl]
 
 # The two clocks are asynchronous and their crossings are bounded by set_max_delay, so the timer's note that
 # they share no period is expected on every path search
@@ -268,6 +269,10 @@ proc finish_round {} {
   puts $listing [join [lsort $unrouted] \n]
   close $listing
   puts "$::eco_tag: $round: [llength $unrouted] nets unrouted and listed in $::env(ECO_NETS)"
+
+  # List the nets under the setup floor after the edits, which the windowed route takes to the clock nets'
+  # layers (flow/setup_guard.tcl)
+  write_setup_nets $::env(ECO_HOLD_SETUP_FLOOR) $out/${round}_critical.txt "$::eco_tag: $round"
 
   # Fill the rows again and connect the supplies of the new cells
   filler_placement $::env(FLOW_FILL_CELLS)

@@ -11,7 +11,6 @@ prepare_edits
 
 # Repair hold with the nets of paths under the setup floor held (flow/setup_guard.tcl), since the round
 # cannot time the wires of a buffer on them
-source [file join [file dirname [info script]] .. flow setup_guard.tcl]
 set guarded [guard_setup_nets $::env(ECO_HOLD_SETUP_FLOOR) $::eco_tag]
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 5
 release_setup_nets $guarded

@@ -258,6 +258,11 @@ puts "eco: $unrouted nets unrouted"
 global_route -end_incremental -congestion_report_file $out/5_3_eco_congestion.rpt
 step_done "incremental global route"
 
+# List the nets under the setup floor after the edits, which the windowed route takes to the clock nets'
+# layers (flow/setup_guard.tcl)
+write_setup_nets $::env(FLOW_ECO_HOLD_SETUP_FLOOR) $out/5_3_eco_critical.txt eco
+set ::env(ECO_ROUTE_CRITICAL) [file normalize $out/5_3_eco_critical.txt]
+
 # Route the changed nets alone in scratch sessions, with every other net held as special wiring, and copy
 # their wires back. A plain detailed_route here reworks the whole die as a fresh route does. Held nets over
 # the touched cells are routed again too. The step fails on any route or antenna violation, open net or

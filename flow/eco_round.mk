@@ -27,9 +27,9 @@ $$($(3)_DIR)/$(1)_edit.odb: $$($(3)_DIR)/$(1).stamp $$($(3)_DIR)/$(1)_start.spef
 	  $$(call FLOW_OPENROAD_AT,$$($(3)_THREADS)) eco/$(4).tcl,$$($(3)_LOG)/$(1).log,^$$($(3)_TAG):|RSZ-00(3[4-9]|4[0-9]|6[0-9])|DPL-)
 	$$(call flow_no_sta_warnings,$$($(3)_LOG)/$(1).log)
 
-$$($(3)_DIR)/$(1).odb: $$($(3)_DIR)/$(1)_edit.odb eco/route.tcl flow/eco_route.tcl flow/eco_route.py
+$$($(3)_DIR)/$(1).odb: $$($(3)_DIR)/$(1)_edit.odb eco/route.tcl flow/eco_route.tcl flow/eco_route.py flow/setup_guard.tcl
 	@echo "$$($(3)_TAG): routing the nets that $(1) changed"
-	$$(call flow_run,ECO_ROUTE_IN=$$($(3)_DIR)/$(1)_edit.odb ECO_ROUTE_OUT=$$@.tmp ECO_ROUTE_NETS=$$($(3)_DIR)/$(1)_nets.txt \
+	$$(call flow_run,ECO_ROUTE_IN=$$($(3)_DIR)/$(1)_edit.odb ECO_ROUTE_OUT=$$@.tmp ECO_ROUTE_NETS=$$($(3)_DIR)/$(1)_nets.txt ECO_ROUTE_CRITICAL=$$($(3)_DIR)/$(1)_critical.txt \
 	  ECO_ROUTE_CELLS=$$($(3)_DIR)/$(1)_rewired.txt ECO_ROUTE_LIST=$$($(3)_DIR)/$(1)_routed.txt FLOW_OUT=$$($(3)_DIR) FLOW_ROUTE_TOP=$$(ROUTE_TOP_LAYER) \
 	  FLOW_ROUTE_ADJUSTMENTS="$$(ROUTE_ADJUSTMENTS)" ECO_ROUTE_ROUNDS=$$(ECO_ROUTE_ROUNDS) ECO_ROUTE_PASSES=$$(ECO_ROUTE_PASSES) ECO_ROUTE_MARGIN=$$(ECO_ROUTE_MARGIN_UM) \
 	  $$(call FLOW_OPENROAD_AT,$$($(3)_THREADS)) eco/route.tcl,$$($(3)_LOG)/$(1)_route.log,^eco_route:|DRT-0(19[5-9]|267|1231)|Number of violations|ANT-)

@@ -386,13 +386,27 @@ def prepare():
     say(f"{len(released)} held nets released over the pins of {len(cells)} cells, {held} nets held as special wiring "
         f"with {len(lines)} shapes, digest {converted[:16]}")
 
-    # Route the remaining nets as the flow's global route does
+    # Route the remaining nets as the flow's global route does. This session has no timing, so the global
+    # router's timing-driven layer assignment cannot act, and long nets of critical paths came out on M2 and
+    # M3 (run 032). The nets to route that the main session lists under its setup floor (ECO_ROUTE_CRITICAL)
+    # are therefore marked as clock nets for the global route alone, which gives them the clock nets' layers,
+    # M4 and up, with pin access below; their wires stay signal wires.
+    listing = env.get("ECO_ROUTE_CRITICAL", "")
+    if not listing or not os.path.exists(listing):
+        fail(f"no list of nets under the setup floor: ECO_ROUTE_CRITICAL is '{listing}'")
+    critical = [block.findNet(name) for name in read_names(listing) if name in names]
+    for net in critical:
+        if net.getSigType() != "SIGNAL":
+            fail(f"listed net {net.getName()} is not a signal net")
+        net.setSigType("CLOCK")
     run_tcl(f"set_routing_layers -signal M2-{top} -clock M4-{top}")
     for entry in env["FLOW_ROUTE_ADJUSTMENTS"].split():
         layer, adjustment = entry.split(":")
         run_tcl(f"set_global_routing_layer_adjustment {layer} {adjustment}")
     run_tcl(f"global_route -congestion_report_file {work}/congestion.rpt")
-    say("global route")
+    for net in critical:
+        net.setSigType("SIGNAL")
+    say(f"global route, {len(critical)} nets under the setup floor on the clock layers")
 
     # Group the routed nets whose windows lie within a micron of each other, so that each group is routed in
     # a window of its own

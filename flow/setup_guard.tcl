@@ -1,4 +1,4 @@
-# TSU closure: keep hold buffers off the nets of paths with little setup slack
+# TSU closure: the nets of paths with little setup slack, kept free of hold buffers and routed high
 #
 # The closure stage and rounds time the nets that their repairs add or change without wires until they
 # have routed them, because the resizer refuses to mix an estimate with read parasitics (EST-0104). A hold
@@ -12,13 +12,20 @@
 # that it leaves get the hand mend's buffer in front of their own endpoint, where the endpoint's own setup
 # slack pays for it. release_setup_nets takes the marks off again. Nets that were dont_touch before are left
 # as they were.
+#
+# The windowed route (flow/eco_route.py) routes its nets globally again in a session without timing, where
+# the global router's timing-driven layer assignment cannot act, and in run 032 it put the port nets of
+# those flags, 125 to 160 um long, on M2 and M3 instead of M5 to M7: the wire from port_buffer_132 to the
+# flags' first buffer went from 51.3 ps to 97.2 ps at SS. write_setup_nets lists the same nets after the
+# edits, and the windowed route gives the listed nets that it routes the clock nets' layers, M4 and up.
 
-proc guard_setup_nets {floor_ps label} {
+# Signal nets whose driver, a cell output or an input port, has less setup slack than the floor
+proc setup_critical_nets {floor_ps} {
   set block [ord::get_db_block]
-  set guarded {}
+  set critical {}
   set unknown 0
   foreach net [$block getNets] {
-    if {[$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} {
+    if {[$net getSigType] ne "SIGNAL"} {
       continue
     }
     set driver ""
@@ -46,12 +53,22 @@ proc guard_setup_nets {floor_ps label} {
     }
     set slack [get_property $pin slack_max]
     if {[string is double -strict $slack] && $slack < $floor_ps} {
-      $net setDoNotTouch 1
-      lappend guarded $net
+      lappend critical $net
     }
   }
   if {$unknown > 0} {
     error "setup_guard: $unknown net drivers not found in the timer"
+  }
+  return $critical
+}
+
+proc guard_setup_nets {floor_ps label} {
+  set guarded {}
+  foreach net [setup_critical_nets $floor_ps] {
+    if {![$net isDoNotTouch]} {
+      $net setDoNotTouch 1
+      lappend guarded $net
+    }
   }
   puts [format "%s: %d nets held for hold repair, their drivers under %.1f ps of setup slack" $label [llength $guarded] $floor_ps]
   return $guarded
@@ -61,4 +78,13 @@ proc release_setup_nets {guarded} {
   foreach net $guarded {
     $net setDoNotTouch 0
   }
+}
+
+# List the nets under the floor for the windowed route
+proc write_setup_nets {floor_ps path label} {
+  set names [lsort [lmap net [setup_critical_nets $floor_ps] { $net getName }]]
+  set listing [open $path w]
+  puts $listing [join $names \n]
+  close $listing
+  puts [format "%s: %d nets under %.1f ps of setup slack listed in %s" $label [llength $names] $floor_ps $path]
 }
