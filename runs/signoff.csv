@@ -1,25 +1,25 @@
 name,figure,value
-tsu,bench_busy_end_ns,6529
+tsu,bench_busy_end_ns,10592
 tsu,bench_busy_start_ns,1945
 tsu,bench_cmd_to_addr_cycles,7
-tsu,bench_idle_end_ns,8678
-tsu,bench_idle_start_ns,6578
+tsu,bench_idle_end_ns,12741
+tsu,bench_idle_start_ns,10641
 tsu,bench_ring_grant_permille,1000
 tsu,bench_stream_issue_permille,1000
-tsu,bench_tile_gap_cycles,149
-tsu,cell_area_um2,14249.9
+tsu,bench_tile_gap_cycles,841
+tsu,cell_area_um2,14508.8
 tsu,core_area_um2,30537.9
 tsu,die_area_um2,32072.6
-tsu,excepted_endpoints,11132
+tsu,excepted_endpoints,11280
 tsu,exceptions,13
-tsu,hold_slack_ns,0.003
+tsu,hold_slack_ns,0.001909
 tsu,max_delays_ns,1.15
 tsu,period_ns,1.2195
-tsu,power_mw,71.1653
-tsu,setup_slack_ns,0.007772
-tsu,synth_cells,82346
-tsu,timed_endpoints,98268
-tsu,wire_length_um,855619
+tsu,power_mw,70.8518
+tsu,setup_slack_ns,0.00579
+tsu,synth_cells,83398
+tsu,timed_endpoints,98850
+tsu,wire_length_um,914471
 tsu_eco850,bench_busy_end_ns,6529
 tsu_eco850,bench_busy_start_ns,1945
 tsu_eco850,bench_cmd_to_addr_cycles,7
