@@ -98,3 +98,9 @@ run,commit,stage,slots,clock_mhz,wns_ps,tns_ps,hold_ps,overflow,drc,instances,ce
 031,3e551c0,closure_eco,6,820,-72.7,-765.4,-20.7,,0,,,191.376x159.570,second attempt (ECO_ROUTE_MARGIN_UM 2.5; the first failed on 3 shapes of one net near its window's edge at 1.5 um); 789 added (765 hold buffers); windowed route 2384 nets in 77.7% of the die clean in 2 rounds; 30 min
 031,3e551c0,closure_rounds,6,820,-17.1,-19.2,-20.7,,,,,191.376x159.570,5_4_clock 14 clock buffers; 5_4_skew 18 swaps; 5_5_setup 59 swaps and 5 sizes; routed result read by 5_6_hold: u_xbar_rd.wr_row_end[2] -17.1 ps with no cell left to swap; 5_6_hold stopped in its route
 031,34c9100,closure_eco_try,6,820,,,,,,,,191.376x159.570,hold repair with the 45 ps setup margin: same 765 hold buffers and the same repaired estimate (+45.4 ps at SS before routing); stopped in its route and taken back (7b1c229)
+032,f7c504f,closure_eco_try,6,820,-25.5,-75.6,-21.1,,0,,,191.376x159.570,"hold repair with the nets under the 60 ps setup floor held (597 nets); 758 hold buffers and 18 by hand; windowed route clean in 2 rounds; u_xbar_rd.wr_row_end[4] worst; port_net_132 and port_net_129 rerouted onto M2 and M3 by the windowed route's global route; stopped in round 5_4_clock"
+032,1dc65da,closure_eco,6,820,-1.1,-1.1,-20.8,,0,,,191.376x159.570,"hold guard, and 66 nets under the setup floor routed on the clock layers in the windowed route's global route; 800 added; windowed route 2411 nets clean in 2 rounds (peak 27.1 GB); 44 min"
+032,1dc65da,closure_rounds,6,820,5.6,0.0,3.0,,0,,,191.376x159.570,"5_4_clock 14 clock buffers; 5_4_skew 18 swaps; 5_5_setup 2 swaps; 5_6_hold 130 hold buffers (994 nets held); edited estimates at SS setup and FF hold; 52 min"
+032,1dc65da,final,6,820,5.8,0.0,1.9,,0,472125,24968.6,191.376x159.570,"corner step 793 of 800 corner markers patched, 7 left; wire_keep PASS; 33 of 34056 endpoints under 43 ps; at 1176.5 ps -37.2 ps on 25 endpoints"
+032,863fbd4,signoff,6,820,5.79,0.0,1.909,,0,,14508.8,191.376x159.570,"signoff run signoff/tsu.toml -j 8 --record: SIGNOFF OPEN, 28 passed; open: mutants (25 of 30); port skew 40.69 ps; clock slew 53.966 ps; drop 2.2%; idle 21.89% (own checks)"
+032,1dc65da,eco850_round1,6,850,5.2,0.0,1.9,,0,472125,24968.6,191.376x159.570,"24 threshold-voltage swaps (0.02% of 98441 touched), no net routed again; corner step found the base's 7 markers and patched none"

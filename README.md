@@ -8,7 +8,7 @@ neighbouring tiles share in four 256 x 64 overlap caches. The block is flat, wit
 targets 820 MHz for the base revision and 850 MHz after a timing ECO. The ring buffers stand in two rows
 west of centre with the lane street between them, and the caches east of them around one channel.
 
-![Final routed layout of the base revision, run 027](runs/027-final.png)
+![Final routed layout of the base revision, run 032](runs/032-final.png)
 
 The specification is in `doc/interface.rst` (ports, registers and behaviour), `doc/plan.rst` (units,
 clocking, floorplan and the derived sizes) and `doc/design_review.rst` (faults found in the plan and the
@@ -17,118 +17,99 @@ tests that cover them). `doc/integration.rst` is the guide for chip integration.
 
 ## Status
 
-Nothing is signed off. The RTL now carries the ring ordering and row tracking mends (*TSU implementation
-plan*, section Changes after freeze). Reads of a tile's restored words wait from the edge after its command,
-and for restores ahead of the ring's write port. A tile whose rows are all restored no longer hangs the
-block, a plain write queued across a command stays plain, and the write port no longer refuses a cycle
-after each row end. The bench runs `ordering` and `rows`, and the sustained workload with one lane per
-ring, fail on the RTL before the mends and pass on it now.
+Nothing is signed off: both revisions of the present RTL pass every sign-off check except mutants, which
+stays a listed miss, and only SIGNOFF PASS is signed off. The figures below are those of run 032
+(`runs/032-closure-guard-and-critical-layers.rst`): the base revision's sign-off run on commit 863fbd4 and
+the 850 MHz revision's on commit d9a0eeb, on the flow of commit 1dc65da.
 
-This RTL has not been laid out to the end. The last layout of both revisions is run 027's, of the RTL
-before the mends (commit 1c11526 for the base, 172fd35 for the 850 MHz revision), and the committed
-views, release 1.1, `runs/signoff.csv` and the sign-off figures below are that layout's. Both revisions must
-be rebuilt from synthesis and signed off again, the 850 MHz revision by its ECO rounds on the new base.
-`make signoff` does both. The ECO rounds and the corner step (`eco/`, `flow/eco850.mk`,
-`flow/corner_patch.py`) name no instance, and are the scripts that ran at commit 172fd35, except that
-the rounds' windowed routes now keep 2.5 um around their nets' guides (1.5 um then).
+The RTL carries the ring ordering and row tracking mends (*TSU implementation plan*, section Changes after
+freeze). Reads of a tile's restored words wait from the edge after its command, and for restores ahead of
+the ring's write port. A tile whose rows are all restored no longer hangs the block, a plain write queued
+across a command stays plain, and the write port no longer refuses a cycle after each row end. The bench
+runs `ordering` and `rows`, and the sustained workload with one lane per ring, fail on the RTL before the
+mends and pass on it now.
 
-Run 031 (`runs/031-mended-rtl-route-and-closure.rst`) rebuilt the present RTL from an empty build folder
-and took it through the detailed route and the closure rounds, but not to a final database. Synthesis,
-placement, tree and global route repeat run 030's figures exactly (83,408 cells after synthesis; +24.9 ps
-and no overflow at global route). The detailed route, now on 14 pinned threads, ended with no marker in
-1 h 37 min (run 029's branch: 3 h 11 min), and its database reads +28.2 ps at SS and 820 MHz on sign-off's
-extraction, and -1.5 ps on one endpoint at 850 MHz. The closure stage then lost the setup margin of the
-read crossbar's write row flags (`u_xbar_rd.wr_row_end[*]`, fed from `arr_wr_addr` through 12 cells, whose
-budget counts from a register's late clock edge, so that the 5% OCV on the tree's insertion delay takes
-about 80 ps from them): its hold repair put two buffers on
-the port's shared input net, the port buffer's net came out of the windowed route 46 ps slower, and the
-setup round could bring the flags back only to -17.1 ps. A setup margin on that hold repair changed
-nothing, since the stage times new and changed nets without wires until it has routed them, and was taken
-back. The base does not meet 820 MHz on this RTL yet, and the corner step, the final
-database, the 850 MHz ECO, the views and both sign-off runs have not run on it. On the function side,
-`make ci` on a clean clone of commit 7b1c229 ran `signoff run --only lock,design,bench,mutants,coverage`,
-which passes design, bench (12 runs) and coverage, and mutants stay at 25 of 30 against 26, with the same
-five survivors (control logic 14 of 20).
+Base revision, 820 MHz (run 032). `signoff run signoff/tsu.toml -j 8 --record` (commit 863fbd4, 00:35 to
+01:19 UTC) gave SIGNOFF OPEN with 28 checks passing; open: mutants (25 of 30 against 26). Setup is met at SS,
+TT and FF in every mode (+5.79 ps) and hold too (+1.909 ps); routing (0 markers, 0 opens, 0 shorts), DRC
+(deck, 258 rules, 0 markers), LVS, clocks (port skew 40.69 ps against 60.975 ps at SS, register clock slew
+53.966 ps at TT), the static drop (worst rail 2.2%), equivalence, gate simulation, crossings, structure,
+constraints, power and the goals pass. Own checks: scan shift, four-state, SLVT (0.92%), floorplan and pin
+checks pass; the idle power ratio is 21.89% against 15% (not met, a listed miss).
+
+850 MHz revision (run 032). Round 1 swapped 24 cells to SLVT on the new base (0.02% of the instances
+touched), with every wire kept, and took setup at 1176.5 ps from -37.2 ps to +5.2 ps in the flow's routed
+report. `signoff run signoff/tsu_eco850.toml -j 12 --record` (commit d9a0eeb, 01:24 to 02:03 UTC) gave SIGNOFF OPEN with 29 checks passing; open: mutants (same RTL). Setup and hold are met at 1176.5 ps in every mode and corner (+5.249 ps, +1.909 ps), and frozen, routing, DRC, LVS, clocks (port skew 40.69 ps against 58.825 ps, clock slew 53.966 ps), the static drop (worst rail 2.25%) and the goals pass. Own checks: SLVT 0.94%, scan shift, pin order, four-state, floorplan, and macros and scan order equal to the base's pass; the idle ratio is 21.80% (not met).
+
+The base revision was rebuilt from run 031's detailed route (commit 4438c2a's flow, which run 031 built from
+an empty folder) with two changes to the closure stage and rounds, which had taken the read crossbar's write
+row flags (`u_xbar_rd.wr_row_end[*]`, fed from `arr_wr_addr` through 12 cells) from +39.2 ps to -76.4 ps at
+SS in run 031:
+
+- Hold repair leaves alone every net whose driver has less setup slack than the hold mend's 60 ps floor
+  (`flow/setup_guard.tcl`), since the stage times the nets that it adds or changes without wires until it
+  has routed them. With that alone the closure stage read -25.5 ps (run 031: -72.7 ps).
+- The windowed route's global route, in a session without timing, had put the flags' port nets on M2 and
+  M3 instead of M5 to M7 (97.2 ps for the wire that the detailed route made in 51.3 ps). The nets under the
+  same floor now take the clock nets' layers, M4 and up, in that global route. The closure stage then read
+  -1.1 ps on one endpoint, and the setup round's 2 swaps left +5.6 ps.
+
+The ECO rounds and the corner step (`eco/`, `flow/eco850.mk`, `flow/corner_patch.py`) name no instance.
+The earlier ECO scripts that run 027's layout needed are the ones at commit 172fd35; the present scripts
+add the 2.5 um route margin, the hold guard and the critical nets' layers to them.
 
 Run 029's lane-sleep design (branch `idle-lanes`) was not landed, and it is not in this repository. Its
 record (`runs/029-lane-taps-and-routing-layers.rst`) describes it. The flow has taken from it the global
-route's layer adjustments (0.65, 0.55 and 0.35 held back on M2 to M4 and 0.15 on M5 to M7), which took
-28% off the CPU time of the first detailed route pass on run 027's tree. The idle power ratio stays a
-listed miss (23.00% on run 027's base), and run 028's tree split (`scripts/tree_power.tcl`) still holds:
-the array lane queues, which must take an access in any cycle, have 697 uW of the tree's 1,735 uW in idle
-to themselves, and the unit gates only 221 uW.
+route's layer adjustments (0.65, 0.55 and 0.35 held back on M2 to M4 and 0.15 on M5 to M7). The idle power
+ratio stays a listed miss (21.89% on run 032's base), and run 028's tree split (`scripts/tree_power.tcl`)
+still holds: the array lane queues, which must take an access in any cycle, have most of the tree's idle
+power to themselves.
 
-Run 027's layout, of the RTL before the mends, is described below.
+`make ci` passed with an empty HOME on a clean clone of commit f7c504f (30 min, beside the closure stage).
+It passed again on commit d9a0eeb (32 min, beside the 850 MHz sign-off run), which holds the flow, RTL and views of the present design; the commits after it change documents, run records and the pending list only.
 
-Base revision, 820 MHz (run 027). The whole sign-off run (`signoff run signoff/tsu.toml -j 8 --record`, on
-commit 1c11526, 07:49 to 08:43 UTC) gave SIGNOFF OPEN with 28 checks passing; open: mutants (25 of 30
-against 26, a listed miss). Routing now passes (0 router markers; run 026: 4), as do DRC (deck 0 markers),
-clocks (port skew 47.318 ps against 60.975 ps at SS), setup and hold at SS, TT and FF in every mode (+7.772
-ps, +3.0 ps), LVS, the static drop (worst rail 2.20%), clock slew at TT (54.2 ps), equivalence, gate
-simulation, crossings, structure, constraints, power and the goals. Own checks: scan shift, four-state, SLVT
-(1.03%) and the floorplan and pin checks pass; the idle power ratio is 23.00% against 15% (not met, a listed
-miss).
+Release 1.1 (`doc/release-1.1.rst`) states run 027's databases, of the RTL before the mends, which are not
+signed off; no release run (`signoff run --release`) has been made on run 032's databases. It replaces
+release 1.0 (`doc/release-1.0.rst`, run 022's and run 023's databases). `runs/signoff.csv` holds the figures
+that the latest whole run of each configuration recorded (run 032).
 
-850 MHz revision (run 027). Round 1 repeated its 56 threshold-voltage swaps and 2 sizes (58 instances
-touched, 0.06% against 4%), and the corner step cleared the 12 corner markers at the nets that it routed.
-The whole sign-off run (`signoff run signoff/tsu_eco850.toml -j 12 --record`, on commit 172fd35, 08:51 to
-10:00 UTC) gave SIGNOFF OPEN with 29 checks passing; open: mutants (same RTL as the base). Routing (0
-markers; run 026: 3), DRC, clocks (port skew 47.321 ps against 58.825 ps), frozen and the goals pass, and
-setup and hold are met at 1176.5 ps in every mode and corner (+5.807 ps, +3.0 ps). Own checks: SLVT 1.08%,
-scan shift, four-state, floorplan, pin order, and macros and scan order equal to the base's pass; the idle
-ratio is 22.91% (not met).
+The detailed route and the base's closure stage and rounds run on 14 pinned threads (`DROUTE_THREADS`,
+`CLOSE_THREADS`), since they run alone. From an empty build folder, run 031 took 45 min to global route and
+1 h 37 min for the detailed route; run 032 took 44 min for the closure stage, 52 min for the rounds, 24 min
+for the corner step, 9 min for the final reports and the views, 44 min for the base's sign-off run beside
+the 850 MHz rounds and views (58 min), and 39 min for the 850 MHz sign-off run. These add up to about 6 h
+10 min for a clean `make signoff`, against the target of 4 h, which is not met, and none has
+run end to end. Run 019's record places the detailed route's cost in the hold and port buffers of the late
+gated tree and in the grid's M3 via pads, and run 029's in the layer adjustments.
 
-`make ci` passed with an empty HOME on a clean clone of commit 7b1c229, the flow and RTL of the present
-design (26 min, beside a power run and timing probes). The commits after it change documents and run
-records only.
-
-Release 1.1 (`doc/release-1.1.rst`) states run 027's databases, which are not signed off: their release runs
-(`signoff run --release`, on the design files of commit 172fd35) gave SIGNOFF FAIL for the base with 29
-checks passing, failed: mutants, and SIGNOFF FAIL with 30 checks passing, failed: mutants, for the 850 MHz revision. It replaces release
-1.0 (`doc/release-1.0.rst`, run 022's and run 023's databases, which failed on mutants, routing, drc and
-clocks).
-`runs/signoff.csv` holds the figures that the latest whole run of each configuration recorded (run 027).
-
-The detailed route and the base's closure stage and rounds, which ran on `FLOW_THREADS` (8 by default),
-are now pinned at 14 threads (`DROUTE_THREADS`, `CLOSE_THREADS`), since they run alone. Run 031 took 45 min to global route, 1 h 37 min
-for the detailed route, 30 min for the closure stage and 29 min for rounds `5_4_clock` to `5_5_setup`. With
-the corner step, final database and views at run 027's times (about 1.5 h) and about 2.7 h for the 850 MHz
-rounds beside the base's sign-off run and then the 850 MHz sign-off run, a clean `make signoff` takes about
-7.5 to 8 h against the target of 4 h, which is not met. No clean `make signoff` has run end to end.
-Run 019's record places the detailed route's cost in the
-hold and port buffers of the late gated tree and in the grid's M3 via pads, and run 029's in the layer
-adjustments. Run 027 rebuilt both revisions from the corner step on, and ran their sign-off runs and own
-checks by hand in the order that `make signoff` uses (see `make signoff-prepare` below).
-
-The table gives run 027's layout, of the RTL before the mends, except where a row names run 030 or 031.
+The table gives run 032's layout, except where a row names another run.
 
 | Target | Specification | Base revision, 820 MHz | ECO revision, 850 MHz | Run |
 | --- | --- | --- | --- | --- |
-| Verdict of `signoff run` | SIGNOFF PASS | SIGNOFF OPEN, 28 checks passed; open: mutants | SIGNOFF OPEN, 29 checks passed; open: mutants | run 027 |
-| Verdict of `signoff run --release` | SIGNOFF PASS | SIGNOFF FAIL, 29 checks passed; failed: mutants | SIGNOFF FAIL, 30 checks passed; failed: mutants | run 027 |
+| Verdict of `signoff run` | SIGNOFF PASS | SIGNOFF OPEN, 28 checks passed; open: mutants | SIGNOFF OPEN, 29 checks passed; open: mutants | run 032 |
+| Verdict of `signoff run --release` | SIGNOFF PASS | not run on run 032's database; run 027's: SIGNOFF FAIL, 29 checks passed; failed: mutants | not run on run 032's database; run 027's: SIGNOFF FAIL, 30 checks passed; failed: mutants | run 027 |
 | Core outline | 1.2 : 1, fixed at RTL freeze | 191.376 x 159.570 um | same (frozen) | runs 010, 017 |
 | Utilization at the floorplan | 53% at freeze | 52.98% at freeze, 53.98% after the RTL changes of run 017, 54.48% with the ordering mends | same | runs 010, 017, 030 |
 | Cells after placement | about 51,000 (estimate) | 81,069; 82,040 with the ordering mends | same | runs 017, 019, 030 |
-| Placed WNS at SS | 0 (repair margin 45 ps) | +43.5 ps | +5.0 ps | run 017 |
-| Clock skew after the tree, gated group, SS | reported | 65.7 ps (run 013: 100.5 ps) | same (frozen) | run 017 |
-| Global route overflow | 0 | 0; 0 with the ordering mends | - | runs 017, 019, 031 |
-| Detailed route violations | 0 | 0; 0 with the ordering mends, whose routed database reads +28.2 ps at SS before the closure rounds | 0 (round 1's window) | runs 019, 022, 023, 031 |
-| Sign-off setup WNS, every corner and mode | 0 | +7.772 ps | +5.807 ps | run 027 |
-| Sign-off hold WNS, every corner and mode | 0 | +3.0 ps | +3.0 ps | run 027 |
-| Flow's routed report, SS setup and worst hold | within 5 ps of sign-off | +6.6 ps, +3.0 ps | +5.7 ps, +3.0 ps (round 1) | run 027 |
-| Endpoints under 43 ps at 820 MHz (ECO workload) | recorded | 65 of 33,867 (24 fail at 850 MHz) | - | run 027 |
-| DRC and routing rules | 0 | deck 0; router's checker 0 (run 026: 4 corner markers; run 022: 124 and 459) | deck 0; router's checker 0 (run 026: 3) | run 027 |
-| LVS, GDS against the database | 0 missing | passes | passes | run 027 |
-| Static IR drop per rail | 3% | worst rail 2.20% | worst rail 2.25% | run 027 |
-| Register clock slew at TT | at most 60 ps | 54.2 ps, 0 pins over | 54.2 ps (frozen tree) | run 027 |
-| Port skew, `clk_core`, SS | 5% of the period | 47.318 ps against 60.975 ps, 0 over (run 022: 65.956 ps) | 47.321 ps against 58.825 ps, 0 over | run 027 |
-| Idle power ratio (standard cells, TT) | at most 15% | 23.00% (not met); 21.67% on the detailed route's database with the ordering mends, before the closure rounds, and the workload of one lane per ring (run 031; 20.32% at global route, run 030); lane sleep on the unlanded branch of run 029: 11.67% after the tree, 12.95% routed before the closure rounds, not signed off | 22.91% (not met) | runs 027, 029, 030, 031 |
-| SLVT share | at most 32% | 1.03% | 1.08% | run 027 |
-| ECO touched share | at most 4% | - | 0.06% (58 of 96,319) | run 027 |
-| Detailed route time | part of a `make signoff` within 4 h | 4 h 18 min on 12 threads; 1 h 37 min on 14 threads with the ordering mends; the whole `make signoff` is still estimated at 7.5 to 8 h (not met) | - | runs 019, 031 |
-| Mutants caught | 26 of 30, 14 of 20 | 25 of 30 (not met), 14 of 20, also with the ordering mends | same RTL | runs 027, 030 |
-| Line and branch coverage | at least 90% each | 99.2%, 99.3%; 99.2%, 99.4% with the ordering mends | same RTL | runs 027, 030 |
-| Bench figures (`stream_issue_permille`, `cmd_to_addr_cycles`, `ring_grant_permille`) | at least 1000, at most 14, at least 1000 | 1000, 7, 1000; with the ordering mends and the workload of one lane per ring, 1000, 7, 1000 (979 before the mends) | same RTL | runs 027, 030 |
+| Placed WNS at SS | 0 (repair margin 45 ps) | +44.0 ps | +1.0 ps | run 031 |
+| Global route overflow | 0 | 0 | - | run 031 |
+| Detailed route violations | 0 | 0, and +28.2 ps at SS before the closure stage | 0 (no net routed again) | runs 031, 032 |
+| Sign-off setup WNS, every corner and mode | 0 | +5.79 ps | +5.249 ps | run 032 |
+| Sign-off hold WNS, every corner and mode | 0 | +1.909 ps | +1.909 ps | run 032 |
+| Flow's routed report, SS setup and worst hold | within 5 ps of sign-off | +5.8 ps, +1.9 ps | +5.2 ps, +1.9 ps (round 1) | run 032 |
+| Endpoints under 43 ps at 820 MHz (ECO workload) | recorded | 33 of 34,056 (25 fail at 850 MHz) | - | run 032 |
+| DRC and routing rules | 0 | deck 0; router's checker 0 | deck 0; router's checker 0 | run 032 |
+| LVS, GDS against the database | 0 missing | passes | passes | run 032 |
+| Static IR drop per rail | 3% | worst rail 2.2% (VSS; VDD 1.51%) | worst rail 2.25% (VSS; VDD 1.54%) | run 032 |
+| Register clock slew at TT | at most 60 ps | 53.966 ps, 0 pins over | 53.966 ps (frozen tree) | run 032 |
+| Port skew, `clk_core`, SS | 5% of the period | 40.69 ps against 60.975 ps, 0 of 2,649 over | 40.69 ps against 58.825 ps, 0 over | run 032 |
+| Idle power ratio (standard cells, TT) | at most 15% | 21.89% (not met; 1.800 of 8.226 mW); lane sleep on the unlanded branch of run 029: 11.67% after the tree, 12.95% routed before the closure rounds, not signed off | 21.80% (not met; 1.858 of 8.524 mW) | runs 029, 032 |
+| SLVT share | at most 32% | 0.92% | 0.94% | run 032 |
+| ECO touched share | at most 4% | - | 0.02% (24 of 98,441) | run 032 |
+| Detailed route time | part of a `make signoff` within 4 h | 1 h 37 min on 14 threads (run 019: 4 h 18 min on 12); the whole `make signoff` is estimated at about 6 h 10 min from runs 031 and 032 (not met) | - | runs 019, 031, 032 |
+| Mutants caught | 26 of 30, 14 of 20 | 25 of 30 (not met), 14 of 20 | same RTL | runs 030, 032 |
+| Line and branch coverage | at least 90% each | 99.2%, 99.4% | same RTL | run 032 |
+| Bench figures (`stream_issue_permille`, `cmd_to_addr_cycles`, `ring_grant_permille`) | at least 1000, at most 14, at least 1000 | 1000, 7, 1000 with the workload of one lane per ring (979 before the mends) | same RTL | runs 030, 032 |
 
 Runs are listed in `runs/runs.csv` with the commit of each, and each has a record in `runs/`. The bench
 figures are those of the whole sign-off runs, in `runs/signoff.csv`.
@@ -140,7 +121,7 @@ figures are those of the whole sign-off runs, in `runs/signoff.csv`.
 supply pins, SPEF and the SDC of each mode. `make views-update` copies the small ones into `views/base`,
 with the sizes and SHA-256 checksums of the large ones in `views/base/manifest.csv`. `VIEWS_TAG=eco850` does
 the same for the 850 MHz database into `views/eco850`. The committed views come from the final databases of
-run 027, which are not signed off. `flow/tsu_pin_order.csv` is the block's pin order, which the
+run 032 (commits 863fbd4 and d9a0eeb), which are not signed off (SIGNOFF OPEN on mutants). `flow/tsu_pin_order.csv` is the block's pin order, which the
 floorplan's pin placement reads, and both revisions give it exactly.
 
 ## Tools
