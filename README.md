@@ -92,6 +92,7 @@ The table gives run 032's layout, except where a row names another run.
 | Utilization at the floorplan | 53% at freeze | 52.98% at freeze, 53.98% after the RTL changes of run 017, 54.48% with the ordering mends | same | runs 010, 017, 030 |
 | Cells after placement | about 51,000 (estimate) | 81,069; 82,040 with the ordering mends | same | runs 017, 019, 030 |
 | Placed WNS at SS | 0 (repair margin 45 ps) | +44.0 ps | +1.0 ps | run 031 |
+| Clock skew, gated group of `clk_core`, SS | reported | 113.2 ps on the final database (15,423 sinks, 575.8 to 689.0 ps; `make flow-final`'s clock report); run 017: 65.7 ps after the tree | same (frozen tree) | runs 017, 032 |
 | Global route overflow | 0 | 0 | - | run 031 |
 | Detailed route violations | 0 | 0, and +28.2 ps at SS before the closure stage | 0 (no net routed again) | runs 031, 032 |
 | Sign-off setup WNS, every corner and mode | 0 | +5.79 ps | +5.249 ps | run 032 |
