@@ -418,14 +418,16 @@ Tiles in flight
 ~~~~~~~~~~~~~~~
 
 The TSU holds at most two tiles, each from the acceptance of its command until its done status is taken.
-A tile waits from its acceptance until every active stream has started it. ``cmd_ready`` is high when
-fewer than two tiles are held, no tile waits, and either no tile streams or some active stream has at
-most ``SLOTS`` addresses of its current tile left to issue, and it follows that condition within 8
-cycles. Each stream starts the next tile as soon as it has issued the last address of the current one,
-so the stream that ends a tile last starts the next one within 2 cycles, while a stream that ends early
-waits for the next command. ``tile_gap_cycles`` in the sustained workload is therefore bounded by the
-longest stream of a tile plus ``SLOTS + 8`` cycles when each tile's done status is taken before the next
-tile's streams come within ``SLOTS`` addresses of their end.
+A tile waits from its acceptance until every active stream has started it. ``cmd_ready`` is high, within
+8 cycles, while fewer than two tiles are held, no tile waits, and either no tile streams or some active
+stream has at most ``SLOTS`` addresses of its current tile left to issue, all of them in the last row of
+its loop nest (``o = OCB_M1`` and ``y = we_y``). It is low, within 8 cycles, while two tiles are held, a
+tile waits, or every active stream has more than ``SLOTS`` addresses of its current tile left. Otherwise
+it may be either. Each stream starts the next tile as soon as it has issued the last address of the
+current one, so the stream that ends a tile last starts the next one within 2 cycles, while a stream that
+ends early waits for the next command. ``tile_gap_cycles`` in the sustained workload is therefore bounded
+by the longest stream of a tile plus ``SLOTS + 8`` cycles when each tile's done status is taken before
+the next tile's streams come within ``SLOTS`` addresses of their end.
 
 Done status
 ~~~~~~~~~~~
