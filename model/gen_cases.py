@@ -30,7 +30,8 @@ RUNS = {
     "both_resets": [("halo_deep", 6)],
     "done": [("pointwise", None), ("halo_deep", 6)],
     "cache_rate": [("cache_rate", None), ("save_limit", 5)],
-    "ordering": [("order_restore", None), ("order_row_end", None), ("order_rows_ahead", None)],
+    "ordering": [("order_restore", None), ("order_row_end", None), ("order_rows_ahead", None),
+                 ("workload", None)],
     "rows": [("order_restore", 2), ("order_restore", None)],
 }
 

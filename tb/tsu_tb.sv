@@ -884,14 +884,27 @@ module tsu_tb;
   end
 
   task automatic grant_miss(input int s, input int lane, input string kind, input logic [6:0] word);
+    string command;
     grant_misses++;
     if (grant_misses > RULE_LINES) begin
       errors++;
       quiet_errors++;
       return;
     end
-    fail($sformatf("Throughput figures: ring %0d refuses the %s of word %0d on lane %0d, the ring's only %s lane, at cycle %0d (%0d cycles after the ring's last row-completing write), expected arr_%s_ready 1, got 0",
-                   s, kind, word, lane, kind, cycle, cycle - row_end_edge[s], kind == "write" ? "wr" : "rd"));
+    command = cmd_sent > 0 ? $sformatf(" and %0d after tile %0d's command", cycle - cmd_accept_cycle[cmd_sent - 1], cmd_sent - 1)
+                           : "";
+    fail($sformatf("Throughput figures: ring %0d refuses the %s of word %0d on lane %0d, the ring's only %s lane, at cycle %0d (%0d cycles after the ring's last row-completing write%s), expected arr_%s_ready 1, got 0",
+                   s, kind, word, lane, kind, cycle, cycle - row_end_edge[s], command, kind == "write" ? "wr" : "rd"));
+  endtask
+
+  // Print ring_grant_permille and hold it to 1000
+  task automatic check_grants();
+    $display("FIGURE ring_grant_permille %0d", grant_offered == 0 ? 0 : (grant_accepted * 1000) / grant_offered);
+    if (grant_accepted != grant_offered) begin
+      fail($sformatf("Throughput figures: ring_grant_permille %0d with one lane per ring and direction, expected 1000: %0d of %0d offered ring port cycles without a grant, %0d of them writes",
+                     (grant_accepted * 1000) / grant_offered, grant_offered - grant_accepted, grant_offered,
+                     grant_write_misses));
+    end
   endtask
 
   // Every done status in command order, within done_bound cycles of its command or of the previous
@@ -1481,6 +1494,7 @@ module tsu_tb;
   localparam int AGENT_EARLY_RESTORE = 4;
   localparam int AGENT_FAST = 8;
   localparam int AGENT_RUSH = 16;
+  localparam int AGENT_LATE = 32;
 
   int rows_checked = 0;
   int words_written = 0;
@@ -2858,18 +2872,20 @@ module tsu_tb;
   // rl reads back the first W - STEADY_PAUSE words of each completed row. The reads start
   // STEADY_PAUSE cycles after the row's last write and keep clear of the next one, because a read
   // waits while a write that completes a row is still in its lane queue. A write waits only until the
-  // row that it overwrites has come back.
+  // row that it overwrites has come back. With late set, only the rows that the tile overwrites
+  // are read here, and late_rows reads the rest.
   localparam int STEADY_PAUSE = 4;
 
   int steady_reads_through [SLOTS][256];
 
-  task automatic steady_tile(input int s, input int t, input int wl, input int rl);
+  task automatic steady_tile(input int s, input int t, input int wl, input int rl, input logic late);
     ring_tile_t g;
     int wrow;
     int wcol;
     int rrow;
     int rcol;
     int reads;
+    int read_rows;
     int base;
     int returned;
     int row_end;
@@ -2879,6 +2895,7 @@ module tsu_tb;
     logic r_take;
     g = ring_tile(t, s);
     reads = g.width > STEADY_PAUSE ? g.width - STEADY_PAUSE : 1;
+    read_rows = late ? (g.height > g.depth ? g.height - g.depth : 0) : g.height;
     for (int j = 0; j < g.height; j++) steady_reads_through[s][j] = (j + 1) * reads;
     claim_lanes(4'(1 << wl), 4'(1 << rl));
     for (int word = 0; word < 128; word++) shadow_known[s * 128 + word] = 1'b0;
@@ -2891,7 +2908,7 @@ module tsu_tb;
     row_end = -STEADY_PAUSE;
     w_off = 1'b0;
     r_off = 1'b0;
-    while (!core_abort && (wrow < g.height || rrow < g.height || w_off || r_off)) begin
+    while (!core_abort && (wrow < g.height || rrow < read_rows || w_off || r_off)) begin
       returned = rd_returned[rl] - base;
 
       // Next write, once the row that it overwrites has come back
@@ -2904,7 +2921,7 @@ module tsu_tb;
       end
 
       // Next read, of a completed row, clear of the last row end
-      if (!r_off && rrow < wrow && cycle - row_end > STEADY_PAUSE) begin
+      if (!r_off && rrow < wrow && rrow < read_rows && cycle - row_end > STEADY_PAUSE) begin
         rd_valid[rl] = 1'b1;
         rd_addr[rl] = {4'(s), 7'((rrow % g.depth) * g.width + rcol)};
         rd_mode[rl] = READ_EXACT;
@@ -2944,12 +2961,53 @@ module tsu_tb;
     release_lanes(4'(1 << wl), 4'(1 << rl));
   endtask
 
-  task automatic steady_agent(input int s, input int wl, input int rl, input int start);
+  // Ring tiles whose late rows were read from the edge after the next command, and those read later
+  // because their lane was busy
+  int late_at_command = 0;
+  int late_after_command = 0;
+  int late_reads = 0;
+
+  // Read the rows that ring s still holds of tile t once it is written, the first W - STEADY_PAUSE
+  // words of each at one per cycle on lane rl, from the edge after tile t + 1's command
+  task automatic late_rows(input int s, input int t, input int rl);
+    ring_tile_t g;
+    int first;
+    int reads;
+    int start;
+    g = ring_tile(t, s);
+    first = g.height > g.depth ? g.height - g.depth : 0;
+    reads = g.width > STEADY_PAUSE ? g.width - STEADY_PAUSE : 1;
+
+    // Wait for the next command and keep clear of the last row end
+    while (!core_abort && t + 1 < cmd_limit && cmd_sent <= t + 1) @(negedge clk_core);
+    while (!core_abort && cycle - row_end_edge[s] <= STEADY_PAUSE) @(negedge clk_core);
+    claim_lanes(4'h0, 4'(1 << rl));
+    start = cycle;
+    if (t + 1 < cmd_limit) begin
+      if (start == cmd_accept_cycle[t + 1] + 1) late_at_command++;
+      else late_after_command++;
+    end
+    if (verbose > 0) $display("trace cycle %0d: ring %0d tile %0d, late reads of rows %0d to %0d on lane %0d", cycle, s, t,
+                              first, g.height - 1, rl);
+
+    // Offer the reads back to back
+    for (int j = first; j < g.height && !core_abort; j++) begin
+      for (int c = 0; c < reads && !core_abort; c++) begin
+        lane_read(rl, s, (j % g.depth) * g.width + c, READ_EXACT, word_data(s, g.ox + c, g.oy + j));
+        late_reads++;
+      end
+    end
+    wait_reads(4'(1 << rl));
+    release_lanes(4'h0, 4'(1 << rl));
+  endtask
+
+  task automatic steady_agent(input int s, input int wl, input int rl, input int start, input logic late);
     agents_running++;
     for (int t = 0; t < cmd_limit && !core_abort; t++) begin
       while (!core_abort && !(cmd_sent > t && cycle >= cmd_accept_cycle[t] + start)) @(negedge clk_core);
       if (core_abort) break;
-      steady_tile(s, t, wl, rl);
+      steady_tile(s, t, wl, rl, late);
+      if (late) late_rows(s, t, rl);
     end
     agents_running--;
   endtask
@@ -2957,7 +3015,8 @@ module tsu_tb;
   // Start the commands and one ring agent per ring. Lane plan 0 gives ring s lane s mod 4, plan 1
   // adds the lane two further on for reads, plan 3 streams whole tiles (ring_stream_agent), plan 4
   // writes them one word per cycle from SLOTS + 12 cycles after each command with reads on the next
-  // lane (steady_agent), and any other plan is the lane set of every ring.
+  // lane (steady_agent, and AGENT_LATE holds back the reads of each tile's last rows until the next
+  // command), and any other plan is the lane set of every ring.
   task automatic start_group(input int tiles, input int lane_plan, input int options, input int gap_max);
     cmd_limit = tiles;
     clear_tiles();
@@ -2974,7 +3033,7 @@ module tsu_tb;
         join_none
       end else if (lane_plan == 4) begin
         fork
-          steady_agent(ring, ring % LANES, (ring + 1) % LANES, SLOTS + 12);
+          steady_agent(ring, ring % LANES, (ring + 1) % LANES, SLOTS + 12, (options & AGENT_LATE) != 0);
         join_none
       end else begin
         fork
@@ -3024,17 +3083,12 @@ module tsu_tb;
     $display("bench: workload done, %0d rows checked, %0d reads checked", rows_checked, reads_checked);
     $display("FIGURE stream_issue_permille %0d", issue_cycles == 0 ? 0 : (issue_addresses * 1000) / issue_cycles);
     $display("FIGURE cmd_to_addr_cycles %0d", cmd_to_addr_max);
-    $display("FIGURE ring_grant_permille %0d", grant_offered == 0 ? 0 : (grant_accepted * 1000) / grant_offered);
+    check_grants();
     $display("FIGURE tile_gap_cycles %0d", tile_gap_max);
     $display("FIGURE busy_start_ns %0d", longint'(busy_start));
     $display("FIGURE busy_end_ns %0d", longint'(busy_end));
     if (issue_addresses != issue_cycles) fail("streams do not issue one address per cycle inside a tile");
     if (cmd_to_addr_max > SLOTS + 8) fail($sformatf("first address %0d cycles after the command", cmd_to_addr_max));
-    if (grant_accepted != grant_offered) begin
-      fail($sformatf("Throughput figures: ring_grant_permille %0d with one lane per ring and direction, expected 1000: %0d of %0d offered ring port cycles without a grant, %0d of them writes",
-                     (grant_accepted * 1000) / grant_offered, grant_offered - grant_accepted, grant_offered,
-                     grant_write_misses));
-    end
 
     // Idle: clk_core running, no tile and no array traffic
     repeat (40) @(negedge clk_core);
@@ -4041,6 +4095,23 @@ module tsu_tb;
     wait_tiles(20000);
     $display("bench: ordering, %0d queued reads dropped while no lane was free for them", ord_dropped);
     report_rule(RULE_RESTORE_AFTER_ROW, "ordering, next row's restored words read from its row end");
+
+    // Sustained workload without halo reuse, each tile's last ring rows read from the edge after the
+    // next command. No restore can be due on these rings, so every read must be taken in its cycle.
+    frame++;
+    select_program(3);
+    load_program();
+    $display("bench: ordering, late reads of finished rings, %0d layers, %0d tiles", layers, prog_tiles);
+    max_read_latency = 16;
+    measuring = 1'b1;
+    grant_check = 1'b1;
+    run_group(prog_tiles, 4, AGENT_LATE, 0, 200000);
+    measuring = 1'b0;
+    grant_check = 1'b0;
+    $display("bench: ordering, %0d late reads, %0d ring tiles read from the edge after the next command, %0d later",
+             late_reads, late_at_command, late_after_command);
+    check_grants();
+    if (late_at_command == 0) fail("ordering: no ring's last rows were read from the edge after the next command");
   endtask
 
   // 13. Rows follow the order of acceptance, and a tile whose rows are all restored completes
