@@ -458,20 +458,21 @@ read returns the word on ``arr_rd_rvalid`` and ``arr_rd_rdata`` of the same lane
 Ordering
 ~~~~~~~~
 
-A read returns the data of the last write to its word that was accepted before it, on any lane, or in
-the same cycle as it (the write counts first). A restore counts as accepted in the cycle in which the
-write that completes the previous row is accepted. A tile's leading restores (those ahead of its first
-array word) count as accepted in the cycle that accepts its command, or, while its ring still holds the
+A read returns the data of the last write to its word that was accepted before it, on any lane, or in the
+same cycle as it (the write counts first). A restore counts as accepted in the cycle in which the write
+that completes the previous row is accepted. A tile's leading restores (those ahead of its first array
+word) count as accepted in the cycle that accepts its command, or, while its ring still holds the
 previous tile, in the cycle that accepts the write that completes that tile's last row. To get this, a
 read waits while any lane holds a write to its word, or a write to its ring other than a word ahead of
-the last in the ring's current or next row, and while its ring has a restore to that word still to
-write. Every read of a ring also waits from the edge after a command is accepted until the ring takes
-that tile, except while the ring still expects array words of its current tile, and throughout a tile
-with ``rx = W``. It also waits for such writes and restores accepted after it, so its latency grows for
-as long as the array keeps writing row ends of its ring. A write accepted after a read, to the same word,
-may or may not be seen by that read, so the array must not rely on either outcome. The ring buffer never
-reads and writes one word in the same cycle. Two writes to one word accepted in the same cycle on
-different lanes take effect in lane order, so the word keeps the data of the higher lane.
+the last in the ring's current or next row, and while its ring has a restore to that word still to write.
+Every read of a ring whose slot has ``REUSE_X`` or ``REUSE_Y`` set also waits from the edge after a
+command is accepted until the ring takes that tile, except while the ring still expects array words of
+its current tile, and throughout a tile with ``rx = W``. It also waits for such writes and restores
+accepted after it, so its latency grows for as long as the array keeps writing row ends of its ring. A
+write accepted after a read, to the same word, may or may not be seen by that read, so the array must not
+rely on either outcome. The ring buffer never reads and writes one word in the same cycle. Two writes to
+one word accepted in the same cycle on different lanes take effect in lane order, so the word keeps the
+data of the higher lane.
 
 Rows and halos
 ~~~~~~~~~~~~~~

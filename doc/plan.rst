@@ -440,7 +440,7 @@ Changes after freeze
 
 Each change below names the report figure or the failing bench run that allowed it. The first two change
 no latency, order or other behaviour that the interface specification states, and every bench test gives
-the same output before and after them. The last two make the design meet rules of the specification
+the same output before and after them. The last three make the design meet rules of the specification
 that bench runs showed it missing.
 
 **Lane queue clock gating.** The idle-power ratio on the routed database of run 013 was 24.76% against the
@@ -542,9 +542,9 @@ and on its ring grant figure. Each cause below is mended in the overlap controll
 
 - Reads of a tile's restored words returned the ring's old data until the ring had taken the tile's
   geometry, about ``L + 4`` cycles after the command (``ordering``, "leading restores after an idle
-  ring": 44 of 72 reads wrong). Each halo ring now counts the tiles that it has still to take, and holds
-  every read of the ring from the edge after a command until it takes that tile, unless it still expects
-  array words of its current tile.
+  ring": 44 of 72 reads wrong). Each ring whose slot reuses halos now counts the tiles that it has still
+  to take, and holds every read of the ring from the edge after a command until it takes that tile, unless
+  it still expects array words of its current tile.
 - Reads of restores that count as accepted, but belong to a row or tile that the ring's write port had not
   reached, were not held (``ordering``, "last word" and "rows ahead"). The read hold above also covers the
   next tile once the last row's last array word is in, and a queued write now counts as a possible row end
@@ -581,3 +581,14 @@ Synthesized by ``make flow-synth`` (run 030):
 After the change, 156 of the netlist's 15,671 flops are clocked straight by ``clk_core``. The new
 registers are the command numbers of the lane queues and ring ports, each ring's tile number and a few
 flags per ring. ``make clock-stop`` still finds every unit clock stopped while the block is idle.
+
+**Ring read hold where the slot reuses halos.** The bench run ``ordering`` failed in its part with late
+reads of finished rings, a sustained workload without halo reuse ("ring 0 refuses the read of word 4 on
+lane 1 at cycle 9177 ... 5 after tile 1's command", ``ring_grant_permille`` 989). The read hold from the
+edge after a command until the ring takes that tile covered every ring below ``LAST_SLOT``, so a ring whose
+slot reuses no halo held its reads for about ``L + 4`` cycles after each command, although no restore could
+be due, and a lane's read queue filled. The hold and the count of tiles still to take now apply only to
+rings whose slot has ``REUSE_X`` or ``REUSE_Y`` set, and reads of rings with halos are held as before. The
+other bench runs give the same output, and the workload figures are unchanged (1000, 7, 1000 and 841).
+Synthesized by ``make flow-synth`` (run 033), the netlist has 83,603 cells in 15,941.0 um2 (83,408 and
+15,929.3 before) and the same 15,671 flops.

@@ -488,6 +488,8 @@ module tsu #(
     .rst_n                 (rst_n),
     .clock_enable          (overlap_enable),
     .last_slot             (last_slot),
+    .slot_reuse_x          (slot_reuse_x),
+    .slot_reuse_y          (slot_reuse_y),
     .tile_in_flight        (tile_in_flight),
     .walk_start            (walk_start),
     .command_count         (command_count),

@@ -10,6 +10,8 @@ module tsu_overlap #(
   output logic                    clock_enable,
 
   input  logic [3:0]              last_slot,
+  input  logic [SLOTS-1:0]        slot_reuse_x,
+  input  logic [SLOTS-1:0]        slot_reuse_y,
   input  logic                    tile_in_flight,
   input  logic                    walk_start,
   input  logic [1:0]              command_count,
@@ -107,6 +109,7 @@ module tsu_overlap #(
       localparam int CACHE = s % CACHES;
 
       logic                        halo;
+      logic                        reuse;
       logic [1:0]                  state;
       logic [1:0]                  state_next;
       logic                        take;
@@ -213,6 +216,7 @@ module tsu_overlap #(
       logic [1:0][SAVE_COUNT_BITS-1:0] done_ahead;
 
       assign halo = (32'(s) < 32'(last_slot));
+      assign reuse = halo && (slot_reuse_x[s] || slot_reuse_y[s]);
       assign save_grant[s] = member_save_grant[CACHE][s / CACHES];
       assign restore_issue_grant[s] = member_restore_grant[CACHE][s / CACHES];
       assign word = {1'b0, ring_wr_addr[s]};
@@ -309,16 +313,17 @@ module tsu_overlap #(
         end
       end
 
-      // Count the tiles that this ring has still to take
+      // Count the tiles that this ring has still to take, where the slot reuses halos and a tile can
+      // bring leading restores
       always_ff @(posedge gclk) begin
-        if (!rst_n || !tile_in_flight) begin
+        if (!rst_n || !tile_in_flight || !reuse) begin
           tiles_due <= 2'd0;
         end else begin
-          tiles_due <= tiles_due + 2'(walk_start & halo) - 2'(take);
+          tiles_due <= tiles_due + 2'(walk_start) - 2'(take);
         end
       end
 
-      assign lead_due = halo && (tiles_due != 2'd0 || walk_start);
+      assign lead_due = reuse && (tiles_due != 2'd0 || walk_start);
 
       // Note a waiting tile whose first row has no restores and is not its last
       always_ff @(posedge gclk) begin
@@ -584,10 +589,10 @@ module tsu_overlap #(
       assign next_span_valid[s] = (state == ACTIVE) && last_seen && next_open;
       assign next_span_first[s] = next_start[6:0];
       assign next_span_last[s] = next_span_end;
-      // Hold every read of the ring while restores count as accepted that no span covers: the next
-      // tile's leading restores from the edge after its command, or once the array's last word of the
-      // tile is written (at once for a tile without array words), until the ring takes its geometry,
-      // and every row of a tile with rx = W
+      // Hold every read of the ring while restores count as accepted that no span covers: where the
+      // slot reuses halos, the next tile's leading restores from the edge after its command, or once
+      // the array's last word of the tile is written (at once for a tile without array words), until
+      // the ring takes its geometry, and every row of a tile with rx = W
       assign ring_read_wait[s] = (lead_due && (state != ACTIVE || rows_restored || (final_row && last_seen)))
                                || (state == ACTIVE && rx_full);
       assign ring_busy[s] = (state != IDLE) || queue_count != '0 || done_pending != '0 || ring_done[s];
