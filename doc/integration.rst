@@ -51,13 +51,17 @@ the manifest, change whenever the views are built again. The other views come ou
 database.
 
 The views under ``views/base`` come from the final database of run 032, the base revision at 820 MHz
-(run 031's synthesis, placement, tree and detailed route of the present RTL, the closure ECO stage, four
-closure rounds and the corner spacing repair), and those under ``views/eco850`` from the 850 MHz ECO
-database that run 032 built from it. Both have the same outline, pins, supply pins,
-clock tree and scan chains. See Known misses for what sign-off judged on each.
+(run 031's synthesis, placement, tree and detailed route, the closure ECO stage, four closure rounds and
+the corner spacing repair), and those under ``views/eco850`` from the 850 MHz ECO database that run 032
+built from it. Both have the same outline, pins, supply pins, clock tree and scan chains. See Known misses
+for what sign-off judged on each.
 
-These views are of the RTL with the ring ordering and row tracking mends (*TSU implementation plan*,
-section Changes after freeze). Its ports, outline and pin order are those of the earlier views.
+These views are of the RTL with the ring ordering and row tracking mends, but without the ring read hold
+mend that followed them (*TSU implementation plan*, section Changes after freeze). In their netlists a read
+of a ring whose slot reuses no halo still waits from the edge after a command until the ring takes that
+tile, so an array that reads a finished ring's rows then can see ``arr_rd_ready`` fall. The present RTL
+has been laid out again (run 033) but has no views yet. Its ports, outline and pin order are those of the
+earlier views.
 
 Timing models and parasitics
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

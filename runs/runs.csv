@@ -104,3 +104,8 @@ run,commit,stage,slots,clock_mhz,wns_ps,tns_ps,hold_ps,overflow,drc,instances,ce
 032,1dc65da,final,6,820,5.8,0.0,1.9,,0,472125,24968.6,191.376x159.570,"corner step 793 of 800 corner markers patched, 7 left; wire_keep PASS; 33 of 34056 endpoints under 43 ps; at 1176.5 ps -37.2 ps on 25 endpoints"
 032,863fbd4,signoff,6,820,5.79,0.0,1.909,,0,,14508.8,191.376x159.570,"signoff run signoff/tsu.toml -j 8 --record: SIGNOFF OPEN, 28 passed; open: mutants (25 of 30); port skew 40.69 ps; clock slew 53.966 ps; drop 2.2%; idle 21.89% (own checks)"
 032,1dc65da,eco850_round1,6,850,5.2,0.0,1.9,,0,472125,24968.6,191.376x159.570,"24 threshold-voltage swaps (0.02% of 98441 touched), no net routed again; corner step found the base's 7 markers and patched none"
+033,a319364,global_route,6,820,41.8,0.0,-26.8,0,,,,191.376x159.570,"synthesis of the RTL with the ring read hold mend to global route (make build/flow/5_1_groute.odb FLOW_THREADS=8; 55 min); 83603 cells synthesized; placed +47.5 ps; tree -16.3 ps before routing"
+033,a319364,droute,6,820,23.5,0.0,-25.3,,0,473522,24968.6,191.376x159.570,"make build/flow/5_route.odb on 14 threads: 2 h 5 min 38 s (peak 37.4 GB); passes 27104 2743 1872 13 1 1 0; at 1176.5 ps -19.5 ps"
+033,a319364,closure_eco,6,820,-5.0,-5.0,-7.9,,0,,,191.376x159.570,"370 added (322 hold buffers and 19 by hand; 688 nets held); windowed route 1143 nets in 67.3% of the die clean in 2 rounds (peak 22.9 GB); u_xbar_rd.span_hold[0] -5.0 ps; 44 min"
+033,a319364,closure_rounds,6,820,8.0,0.0,1.5,,,,,191.376x159.570,"5_4_clock 4 clock buffers; 5_4_skew 16 swaps; 5_5_setup 10 swaps; 5_6_hold 43 hold buffers (1597 nets held); edited estimates; 47 min"
+033,a319364,final,6,820,8.5,0.0,1.5,,0,472855,24968.6,191.376x159.570,"corner step 438 of 442 corner markers patched, 4 left; wire_keep PASS; 31 of 34090 endpoints under 43 ps; at 1176.5 ps -24.9 ps; not signed off"

@@ -17,17 +17,29 @@ tests that cover them). `doc/integration.rst` is the guide for chip integration.
 
 ## Status
 
-Nothing is signed off: both revisions of the present RTL pass every sign-off check except mutants, which
-stays a listed miss, and only SIGNOFF PASS is signed off. The figures below are those of run 032
-(`runs/032-closure-guard-and-critical-layers.rst`): the base revision's sign-off run on commit 863fbd4 and
-the 850 MHz revision's on commit d9a0eeb, on the flow of commit 1dc65da.
+Nothing is signed off. The present RTL, with the ring read hold mend of commit a319364, has been laid out
+to the base revision's final database at 820 MHz (run 033, `runs/033-read-hold-mend-layout.rst`), but
+neither of its revisions has had a sign-off run, and its 850 MHz ECO rounds have not ended. The sign-off
+figures and the committed views below are those of run 032 (`runs/032-closure-guard-and-critical-layers.rst`),
+which laid out the RTL before that mend (the RTL of commit b113e20): the base revision's sign-off run on
+commit 863fbd4 and the 850 MHz revision's on commit d9a0eeb, on the flow of commit 1dc65da. Both revisions
+of run 032 passed every sign-off check except mutants, which stays a listed miss.
 
-The RTL carries the ring ordering and row tracking mends (*TSU implementation plan*, section Changes after
-freeze). Reads of a tile's restored words wait from the edge after its command, and for restores ahead of
-the ring's write port. A tile whose rows are all restored no longer hangs the block, a plain write queued
-across a command stays plain, and the write port no longer refuses a cycle after each row end. The bench
-runs `ordering` and `rows`, and the sustained workload with one lane per ring, fail on the RTL before the
-mends and pass on it now.
+The RTL carries the ring ordering and row tracking mends and the ring read hold mend (*TSU implementation
+plan*, section Changes after freeze). Reads of a tile's restored words wait from the edge after its command,
+on rings whose slot reuses halos, and for restores ahead of the ring's write port. A tile whose rows are all
+restored no longer hangs the block, a plain write queued across a command stays plain, and the write port
+no longer refuses a cycle after each row end. The bench runs `ordering` and `rows`, and the sustained
+workload with one lane per ring, fail on the RTL before the mends and pass on it now. The last part of
+`ordering`, a sustained workload that reads each ring's finished rows from the edge after the next command,
+fails on the RTL before the read hold mend (`ring_grant_permille` 989) and passes on it.
+
+Base revision of the present RTL, 820 MHz (run 033, not signed off). From synthesis on the flow of commit
+1dc65da: 55 min to global route (no overflow), 2 h 6 min for a clean detailed route, 44 min for the closure
+stage, 47 min for the rounds and 37 min for the corner step (4 corner markers left). The flow's routed
+report on sign-off's extraction gives setup +8.5 ps at SS and hold +1.5 ps, and -24.9 ps at 1176.5 ps for
+the 850 MHz rounds to take up. Scan shift and four-state pass on it, and the SLVT share is 1.09%. No sign-off
+run, own idle check or 850 MHz round has ended on it, and its views are not committed.
 
 Base revision, 820 MHz (run 032). `signoff run signoff/tsu.toml -j 8 --record` (commit 863fbd4, 00:35 to
 01:19 UTC) gave SIGNOFF OPEN with 28 checks passing; open: mutants (25 of 30 against 26). Setup is met at SS,
@@ -65,8 +77,9 @@ ratio stays a listed miss (21.89% on run 032's base), and run 028's tree split (
 still holds: the array lane queues, which must take an access in any cycle, have most of the tree's idle
 power to themselves.
 
-`make ci` passed with an empty HOME on a clean clone of commit f7c504f (30 min, beside the closure stage).
-It passed again on commit d9a0eeb (32 min, beside the 850 MHz sign-off run), which holds the flow, RTL and views of the present design; the commits after it change documents, run records and the pending list only.
+`make ci` passed with an empty HOME on a clean clone of commit a319364 (39 min, beside run 033's closure
+stage), which holds the present RTL, bench and flow; the commits after it change documents, run records and
+the pending list only.
 
 Release 1.1 (`doc/release-1.1.rst`) states run 027's databases, of the RTL before the mends, which are not
 signed off; no release run (`signoff run --release`) has been made on run 032's databases. It replaces
@@ -82,7 +95,7 @@ the 850 MHz rounds and views (58 min), and 39 min for the 850 MHz sign-off run. 
 run end to end. Run 019's record places the detailed route's cost in the hold and port buffers of the late
 gated tree and in the grid's M3 via pads, and run 029's in the layer adjustments.
 
-The table gives run 032's layout, except where a row names another run.
+The table gives run 032's layout of the RTL before the read hold mend, except where a row names another run.
 
 | Target | Specification | Base revision, 820 MHz | ECO revision, 850 MHz | Run |
 | --- | --- | --- | --- | --- |
