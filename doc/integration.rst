@@ -50,18 +50,12 @@ views/base/manifest.csv FOLDER``. The SPEF files carry the date of their extract
 the manifest, change whenever the views are built again. The other views come out the same from the same
 database.
 
-The views under ``views/base`` come from the final database of run 032, the base revision at 820 MHz
-(run 031's synthesis, placement, tree and detailed route, the closure ECO stage, four closure rounds and
-the corner spacing repair), and those under ``views/eco850`` from the 850 MHz ECO database that run 032
-built from it. Both have the same outline, pins, supply pins, clock tree and scan chains. See Known misses
-for what sign-off judged on each.
-
-These views are of the RTL with the ring ordering and row tracking mends, but without the ring read hold
-mend that followed them (*TSU implementation plan*, section Changes after freeze). In their netlists a read
-of a ring whose slot reuses no halo still waits from the edge after a command until the ring takes that
-tile, so an array that reads a finished ring's rows then can see ``arr_rd_ready`` fall. The present RTL
-has been laid out again (run 033) but has no views yet. Its ports, outline and pin order are those of the
-earlier views.
+The views under ``views/base`` come from the final database of run 033, the base revision at 820 MHz
+(synthesis, placement, tree and detailed route, the closure ECO stage, four closure rounds and the corner
+spacing repair), and those under ``views/eco850`` from the 850 MHz ECO database that run 033 built from it.
+Both are of the present RTL, with the ring ordering, row tracking and ring read hold mends (*TSU
+implementation plan*, section Changes after freeze). They have the same outline, pins, supply pins, clock
+tree and scan chains. See Known misses for what sign-off judged on each.
 
 Timing models and parasitics
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -75,7 +69,7 @@ driver into every arc, which gives a hold figure better than flat timing, and it
 input's capacitance, where your own wires stand. The models include the block's clock tree latency, and they
 cover ``func`` mode only.
 
-Without the port driver and load, the two revisions time as follows in these sessions (run 032,
+Without the port driver and load, the two revisions time as follows in these sessions (run 033,
 ``make views``), beside the flow's routed report on sign-off's extraction of the same databases:
 
 .. list-table::
@@ -87,35 +81,35 @@ Without the port driver and load, the two revisions time as follows in these ses
      - Setup WNS, routed report (ps)
      - Hold WNS, routed report (ps)
    * - Base, SS
-     - 16.9
-     - -18.2
-     - 5.8
-     - 2.5
+     - 18.2
+     - -22.5
+     - 8.5
+     - 1.5
    * - Base, TT
-     - 217.7
-     - -11.7
+     - 198.5
+     - -9.8
      - not reported
      - not reported
    * - Base, FF
-     - 301.6
-     - -7.9
-     - 286.4
-     - 1.9
+     - 267.6
+     - -6.7
+     - 251.7
+     - 3.1
    * - ECO, SS
-     - 14.4
-     - -18.2
+     - 7.5
+     - -22.5
      - 5.2
-     - 2.5
+     - 1.5
    * - ECO, TT
-     - 198.7
-     - -11.7
+     - 172.7
+     - -9.8
      - not reported
      - not reported
    * - ECO, FF
-     - 278.7
-     - -7.9
-     - 262.8
-     - 1.9
+     - 241.8
+     - -6.7
+     - 225.9
+     - 3.1
 
 Without the driver the clock ports and the inputs see an ideal transition. The ``clk_core`` tree then
 delivers the edge earlier at SS, setup improves, and hold is 10 to 25 ps worse than with the driver, on
@@ -156,7 +150,7 @@ into the block, because either removes that bound.
 Both clocks enter on the south edge and each drives a tree inside the block. The port budgets count from the
 registers' mean clock arrival, which comes the latency below after the edge at the block's clock port, so
 your registers on the block's ports should be clocked that much later than that port. On the final databases
-of run 032 (the two revisions share their tree and give the same figures), timed in ``func`` mode with an
+of run 033 (the two revisions share their tree and give the same figures), timed in ``func`` mode with an
 ideal edge at the clock ports as the views are, the latencies are:
 
 .. list-table::
@@ -167,18 +161,18 @@ ideal edge at the clock ports as the views are, the latencies are:
      - TT (ps)
      - FF (ps)
    * - ``clk_core``
-     - 705.9
-     - 521.1
-     - 413.5
+     - 798.0
+     - 587.1
+     - 463.8
    * - ``pclk``
-     - 123.2
-     - 92.0
-     - 74.3
+     - 134.2
+     - 99.8
+     - 80.2
 
 Sign-off drives the clock ports through the specification's ``BUFx4_ASAP7_75t_R``, and its mean arrivals on
-run 032's base are 761.7 and 168.4 ps at SS, so your own clock driver adds to the figures above. Sign-off puts the
-registers on port paths of ``clk_core`` within 40.7 ps of its mean at SS (``u_xbar_wr.entry_data[810]_reg``),
-34.4 ps at TT and 38.0 ps at FF (``as_addr[160]_reg``) on the base, inside the 58.8 ps that the specification
+run 033's base are 853.8 and 180.7 ps at SS, so your own clock driver adds to the figures above. Sign-off puts the
+registers on port paths of ``clk_core`` within 49.6 ps of its mean at SS (``u_xbar_wr.head_word[4]_reg``),
+39.6 ps at TT and 36.3 ps at FF (``u_xbar_wr.entry_data[1016]_reg``) on both revisions, inside the 58.8 ps that the specification
 allows at 850 MHz and the 61.0 ps at 820 MHz.
 
 Resets
@@ -372,7 +366,7 @@ block's M9 pins add must therefore fit in what the block leaves of the chip's bu
    :header-rows: 1
 
    * - Rail
-     - Sign-off, run 032 (as run 022)
+     - Sign-off, run 033
      - Left above the block within 3%
    * - VDD
      - 1.51% (10.6 mV, at ring macro 4)
@@ -384,8 +378,8 @@ block's M9 pins add must therefore fit in what the block leaves of the chip's bu
 The sign-off figures are static, on the base revision's final database, with each bump fed at eight points
 2 um apart along each M9 strap under its pad. The grid analysis of the flow (``flow/irdrop.tcl``, run 015)
 read 1.78% and 2.07% with default activity. All take 3 mW per ring buffer and 2 mW per cache, which are
-estimates, so every drop figure here is an estimate. Run 032's ECO revision reads 2.25% on VSS and 1.54% on VDD. The
-ECO revision changes no supply wire, and swaps 24 cells to another threshold voltage.
+estimates, so every drop figure here is an estimate. Run 033's ECO revision reads 2.24% on VSS and 1.54% on VDD. The
+ECO revision changes no supply wire, and swaps 60 cells to another threshold voltage.
 
 Scan and test modes
 -------------------
@@ -438,10 +432,10 @@ inverted output, so a chain with an odd number of inversions returns its input i
      - 90
      - as shifted in
 
-These are the chains of run 032's databases, stitched on run 031's placement of the present RTL (run 013's
-had 977 and 976 flops on ``clk_core``). Within a clock the registers of each clock gate are kept together,
+These are the chains of run 033's databases, stitched on its placement of the present RTL (run 013's had
+977 and 976 flops on ``clk_core``). Within a clock the registers of each clock gate are kept together,
 and no chain ends on a synchronizer's first stage. ``make scan-shift`` flushes a pattern through every chain
-of a database at gate level, and it passed on the final databases of both revisions of run 032. No test patterns are delivered, and
+of a database at gate level, and it passed on the final databases of both revisions of run 033. No test patterns are delivered, and
 the fault coverage of the chains has not been measured.
 
 Macros
@@ -477,30 +471,29 @@ the crossbars and is not lost. The interface specification defines no port or re
 block enters it whenever no tile is in flight.
 
 The specification limits the standard-cell power in idle to 15% of that of the sustained workload, at TT.
-The base revision's final database of run 032 gives 21.89% (1.800 of 8.226 mW; run 027, before the ring
-ordering mends: 23.00%) and the ECO revision's 21.80% (1.858 of 8.524 mW),
-which is not met. The clock tree ahead of the clock gates draws
-about 1.2 mW of the idle figure, because each gate's enable comes from registers on the same late tree and
+The base revision's final database of run 033 gives 23.93% (2.054 of 8.584 mW) and the ECO revision's
+23.85% (2.122 of 8.897 mW), which is not met. The clock tree ahead of the clock gates draws about 1.46 mW
+of the idle figure, because each gate's enable comes from registers on the same late tree and
 the gates are therefore clocked late.
 
 Known misses
 ------------
 
-The block is not signed off. The whole sign-off run of the base revision's final database of run 032 gave
+The block is not signed off. The whole sign-off run of the base revision's final database of run 033 gave
 SIGNOFF OPEN with 28 checks passing and mutants open: setup and hold are met at SS, TT and FF in every mode
-(+5.8 ps and +1.9 ps), and so are LVS, DRC, routing, the static drop, clock slew and port skew. The whole
-sign-off run of the ECO revision of run 032 gave SIGNOFF OPEN with 29 checks passing, setup and hold met at
-1176.5 ps (+5.2 ps, +1.9 ps), frozen, routing, DRC and port skew passing, and mutants open. These misses
+(+8.3 ps and +1.2 ps), and so are LVS, DRC, routing, the static drop, clock slew and port skew. The whole
+sign-off run of the ECO revision of run 033 gave SIGNOFF OPEN with 29 checks passing, setup and hold met at
+1176.5 ps (+5.0 ps, +1.2 ps), frozen, routing, DRC and port skew passing, and mutants open. These misses
 stand, each with its row in the project's pending list:
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Figure on run 032
+     - Figure on run 033
      - Cause and next step
    * - Idle power
-     - 21.89% against 15% (base), 21.80% (850 MHz)
+     - 23.93% against 15% (base), 23.85% (850 MHz)
      - The array lane queues must take an access in any cycle, so their clock runs in idle and draws about
        700 uW. Lanes that sleep with ready low need an interface change, which gave 11.67% after the tree
        and 12.95% routed before the closure rounds (run 029), and has not been signed off. An array that never waits for
@@ -509,12 +502,12 @@ stand, each with its row in the project's pending list:
      - 25 of 30 caught over all modules, against 26
      - No legal input shows any of the five survivors at the ports
 
-The deck's DRC and the router's checker have no marker on either revision (run 032; run 022 had 124 and
+The deck's DRC and the router's checker have no marker on either revision (run 033; run 022 had 124 and
 459 corner-to-corner markers). The ECO's windowed routes leave such markers where a rerouted wire's end
-meets a held wire's end on the next track, and a repair step after the last round patches them; in run 032
-it patched 793 of 800, and the 7 places where neither wire end can take a patch are not reported by
+meets a held wire's end on the next track, and a repair step after the last round patches them; in run 033
+it patched 438 of 442, and the 4 places where neither wire end can take a patch are not reported by
 sign-off's checks (run 027 left 5, all on edges of the router's GCell grid, where its checker also reports
-markers that are not in the layout, run 028; the 7 of run 032 were not examined).
+markers that are not in the layout, run 028; the 4 of run 033 were not examined).
 
 These weaknesses of the views themselves are known and open:
 

@@ -133,14 +133,91 @@ found 442 corner spacing markers between two nets (run 032: 800) and left 4::
 
 .. image:: 033-final.png
 
-``make views`` built the base views into ``build/views/base`` (08:54 UTC); they are not committed, since no
-sign-off run has judged the database. ``make scan-shift`` (15,667 flops on 17 chains) and ``make fourstate``
-passed on it. The own checks, the 850 MHz rounds and both sign-off runs had not ended when this record was
-written, and none of their figures is given here.
+``make views`` built the base views into ``build/views/base`` (08:47 to 08:54 UTC). ``make scan-shift``
+(15,667 flops on 17 chains, 974 and 973 on ``clk_core``, 90 on ``pclk``) and ``make fourstate`` passed on
+the final database.
+
+Base revision's sign-off
+------------------------
+
+The base views were committed (commit f125323), and ``signoff run signoff/tsu.toml -j 8 --record`` ran on
+that commit from 11:11 to 11:57 UTC, beside the 850 MHz views::
+
+   SIGNOFF OPEN tsu (not signed off): 28 passed; open: mutants; not applicable: frozen, antenna, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Run 033
+     - Run 032
+   * - Setup, every mode and corner
+     - +8.332 ps (SS, ``arr_rd_addr[2]`` to ``u_xbar_rd.span_hold[0]_reg/D``)
+     - +5.79 ps
+   * - Hold, every mode and corner
+     - +1.192 ps (SS, ``arr_wr_addr[35]`` to ``u_xbar_rd.wr_queue_addr[134]_reg/D``); FF +3.073 ps
+     - +1.909 ps
+   * - Port skew, ``clk_core``, SS
+     - 49.574 ps against 60.975 ps (``u_xbar_wr.head_word[4]_reg``), 0 of 2,645 over
+     - 40.69 ps
+   * - Register clock slew, TT
+     - 52.028 ps against 60 ps, 0 of 15,671 pins over
+     - 53.966 ps
+   * - Static drop, VSS and VDD
+     - 2.196% and 1.509%
+     - 2.2% and 1.51%
+   * - Mutants
+     - 25 of 30 against 26, the same five survivors
+     - 25 of 30
+
+Routing, DRC (68 of 340 windows, 0 markers in judged rules), LVS, equivalence, gate simulation, crossings,
+power, the bench (``ring_grant_permille`` 1000) and the goals passed. ``make own-checks`` (08:54 to 09:02
+UTC) passed the SLVT share (1.09%) and the floorplan and pin checks, and failed the idle power ratio::
+
+   idle_power: build/flow/6_final.odb, TT corner: workload 8.584 mW, idle 2.054 mW
+   idle_power: idle over workload 23.93%, limit 15%
+
+against 21.89% on run 032's base. The clock tree ahead of the gates takes 1,461.8 uW of the idle figure
+(run 032: about 1,209 uW).
+
+The final database's clock report (``build/flow/6_final_clock_SS.rpt``) puts the gated group of
+``clk_core`` at 638.7 to 804.5 ps (skew 165.8 ps, mean 729.7 ps) at SS, against 575.8 to 689.0 ps (113.2 ps,
+mean 621.3 ps) on run 032's. The views' sessions give a mean ``clk_core`` arrival of 798.0 ps at SS (run
+032: 705.9 ps). The cause of the later and wider tree was not looked into; it costs idle power, and port
+skew still passes.
+
+850 MHz revision
+----------------
+
+``make signoff-eco850-views CORNER_JOBS=2 VIEWS_THREADS=4`` ran its round from 08:40 UTC on a copy of the
+final database, beside ``make flow-final``, the views and the own checks::
+
+   round,timing,wns_ps,tns_ps,hold_ps,added,removed,resized,swapped,moved,touched,touched_pct
+   base,routed,-24.9,-229.4,1.5,,,,,,,
+   round1,routed,0.0,0.0,1.5,0,0,60,60,0,60,0.06
+
+Round 1 swapped 60 cells to SLVT (0.06% of 98,003 instances), routed no net again, and left setup at
++5.2 ps at 1176.5 ps in the flow's routed report; the corner step found the base's 4 markers and patched
+none. The round's edited estimate again reads about -1,790 ps before its routed report, as in run 032. The
+session ended at 09:20 UTC, its reports at 09:31; the views, stopped with the session before, were built
+from 11:11 to 11:28 UTC and committed (commit 034cb55). ``signoff run signoff/tsu_eco850.toml -j 12
+--record --out build/signoff/tsu_eco850`` ran on that commit from 11:58 to 12:40 UTC::
+
+   SIGNOFF OPEN tsu_eco850 (not signed off): 29 passed; open: mutants; not applicable: antenna, levels, faults, record
+
+Setup +5.026 ps and hold +1.192 ps at 1176.5 ps in every mode and corner, port skew 49.574 ps against
+58.825 ps, drop 2.244% (VSS) and 1.543% (VDD), and frozen (no change to logic, tree, pins, pin order or
+outline) passed. ``make eco850-own-checks`` passed the SLVT share (1.15%), scan shift, pin order, four-state,
+floorplan, and the macros and scan order against the base, and failed the idle ratio (23.85%, 2.122 of
+8.897 mW).
 
 Not done
 --------
 
-- No sign-off run of either revision of the present RTL, and no 850 MHz ECO database.
-- The 4 corner markers left, the longer detailed route and the skew round's 31 port registers beyond its
-  own 40 ps target were not examined.
+- Mutants stay open (25 of 30), and the idle power ratio is further from its limit than on run 032.
+- The 4 corner markers left, the longer detailed route, the skew round's 31 port registers beyond its
+  own 40 ps target and the later, wider ``clk_core`` tree were not examined.
+- The source of the swap round's edited estimate of about -1,790 ps was not found.
+- No release run (``signoff run --release``) was made on these databases.
+- The test of the mend covers the committed workload at 6 slots with halo programs that set REUSE_X only;
+  10 slots and REUSE_Y-only programs were not run in the bench.

@@ -109,3 +109,6 @@ run,commit,stage,slots,clock_mhz,wns_ps,tns_ps,hold_ps,overflow,drc,instances,ce
 033,a319364,closure_eco,6,820,-5.0,-5.0,-7.9,,0,,,191.376x159.570,"370 added (322 hold buffers and 19 by hand; 688 nets held); windowed route 1143 nets in 67.3% of the die clean in 2 rounds (peak 22.9 GB); u_xbar_rd.span_hold[0] -5.0 ps; 44 min"
 033,a319364,closure_rounds,6,820,8.0,0.0,1.5,,,,,191.376x159.570,"5_4_clock 4 clock buffers; 5_4_skew 16 swaps; 5_5_setup 10 swaps; 5_6_hold 43 hold buffers (1597 nets held); edited estimates; 47 min"
 033,a319364,final,6,820,8.5,0.0,1.5,,0,472855,24968.6,191.376x159.570,"corner step 438 of 442 corner markers patched, 4 left; wire_keep PASS; 31 of 34090 endpoints under 43 ps; at 1176.5 ps -24.9 ps; not signed off"
+033,f125323,signoff,6,820,8.332,0.0,1.192,,0,,14481.1,191.376x159.570,"signoff run signoff/tsu.toml -j 8 --record (11:11 to 11:57 UTC): SIGNOFF OPEN, 28 passed; open: mutants (25 of 30); port skew 49.574 ps; clock slew 52.028 ps; drop 2.196%; idle 23.93% (own checks)"
+033,a319364,eco850_round1,6,850,5.2,0.0,1.5,,0,472855,24968.6,191.376x159.570,"60 threshold-voltage swaps (0.06% of 98003 touched), no net routed again; corner step found the base's 4 markers and patched none; 08:40 to 09:31 UTC"
+033,034cb55,signoff,6,850,5.026,0.0,1.192,,0,,14481.1,191.376x159.570,"signoff run signoff/tsu_eco850.toml -j 12 --record (11:58 to 12:40 UTC): SIGNOFF OPEN, 29 passed; open: mutants; frozen passes; port skew 49.574 ps against 58.825 ps; drop 2.244%; idle 23.85% (own checks)"

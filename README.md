@@ -8,7 +8,7 @@ neighbouring tiles share in four 256 x 64 overlap caches. The block is flat, wit
 targets 820 MHz for the base revision and 850 MHz after a timing ECO. The ring buffers stand in two rows
 west of centre with the lane street between them, and the caches east of them around one channel.
 
-![Final routed layout of the base revision, run 032](runs/032-final.png)
+![Final routed layout of the base revision, run 033](runs/033-final.png)
 
 The specification is in `doc/interface.rst` (ports, registers and behaviour), `doc/plan.rst` (units,
 clocking, floorplan and the derived sizes) and `doc/design_review.rst` (faults found in the plan and the
@@ -17,13 +17,11 @@ tests that cover them). `doc/integration.rst` is the guide for chip integration.
 
 ## Status
 
-Nothing is signed off. The present RTL, with the ring read hold mend of commit a319364, has been laid out
-to the base revision's final database at 820 MHz (run 033, `runs/033-read-hold-mend-layout.rst`), but
-neither of its revisions has had a sign-off run, and its 850 MHz ECO rounds have not ended. The sign-off
-figures and the committed views below are those of run 032 (`runs/032-closure-guard-and-critical-layers.rst`),
-which laid out the RTL before that mend (the RTL of commit b113e20): the base revision's sign-off run on
-commit 863fbd4 and the 850 MHz revision's on commit d9a0eeb, on the flow of commit 1dc65da. Both revisions
-of run 032 passed every sign-off check except mutants, which stays a listed miss.
+Nothing is signed off. Both revisions of the present RTL, which carries the ring read hold mend of commit
+a319364, were laid out and judged in run 033 (`runs/033-read-hold-mend-layout.rst`), on the flow of commit
+1dc65da: the base revision's sign-off run on commit f125323 and the 850 MHz revision's on commit 034cb55,
+whose committed views they read. Both passed every sign-off check except mutants, which stays a listed miss,
+as does the idle power ratio of the own checks.
 
 The RTL carries the ring ordering and row tracking mends and the ring read hold mend (*TSU implementation
 plan*, section Changes after freeze). Reads of a tile's restored words wait from the edge after its command,
@@ -34,28 +32,31 @@ workload with one lane per ring, fail on the RTL before the mends and pass on it
 `ordering`, a sustained workload that reads each ring's finished rows from the edge after the next command,
 fails on the RTL before the read hold mend (`ring_grant_permille` 989) and passes on it.
 
-Base revision of the present RTL, 820 MHz (run 033, not signed off). From synthesis on the flow of commit
-1dc65da: 55 min to global route (no overflow), 2 h 6 min for a clean detailed route, 44 min for the closure
-stage, 47 min for the rounds and 37 min for the corner step (4 corner markers left). The flow's routed
-report on sign-off's extraction gives setup +8.5 ps at SS and hold +1.5 ps, and -24.9 ps at 1176.5 ps for
-the 850 MHz rounds to take up. Scan shift and four-state pass on it, and the SLVT share is 1.09%. No sign-off
-run, own idle check or 850 MHz round has ended on it, and its views are not committed.
+Base revision, 820 MHz (run 033). From synthesis: 55 min to global route (no overflow), 2 h 6 min for a
+clean detailed route, 44 min for the closure stage, 47 min for the rounds and 37 min for the corner step (4
+corner markers left). `signoff run signoff/tsu.toml -j 8 --record` (commit f125323, 11:11 to 11:57 UTC)
+gave SIGNOFF OPEN with 28 checks passing; open: mutants (25 of 30 against 26). Setup is met at SS, TT and FF
+in every mode (+8.332 ps) and hold too (+1.192 ps); routing (0 markers, 0 opens, 0 shorts), DRC (0 markers
+in the judged rules), LVS, clocks (port skew 49.574 ps against 60.975 ps at SS, register clock slew
+52.028 ps at TT), the static drop (worst rail 2.196%), equivalence, gate simulation, crossings, structure,
+constraints, power, the bench and the goals pass. Own checks: scan shift, four-state, SLVT (1.09%),
+floorplan and pin checks pass; the idle power ratio is 23.93% against 15% (not met, a listed miss).
 
-Base revision, 820 MHz (run 032). `signoff run signoff/tsu.toml -j 8 --record` (commit 863fbd4, 00:35 to
-01:19 UTC) gave SIGNOFF OPEN with 28 checks passing; open: mutants (25 of 30 against 26). Setup is met at SS,
-TT and FF in every mode (+5.79 ps) and hold too (+1.909 ps); routing (0 markers, 0 opens, 0 shorts), DRC
-(deck, 258 rules, 0 markers), LVS, clocks (port skew 40.69 ps against 60.975 ps at SS, register clock slew
-53.966 ps at TT), the static drop (worst rail 2.2%), equivalence, gate simulation, crossings, structure,
-constraints, power and the goals pass. Own checks: scan shift, four-state, SLVT (0.92%), floorplan and pin
-checks pass; the idle power ratio is 21.89% against 15% (not met, a listed miss).
+850 MHz revision (run 033). Round 1 swapped 60 cells to SLVT on the base (0.06% of the instances touched),
+with every wire kept, and took setup at 1176.5 ps from -24.9 ps to +5.2 ps in the flow's routed report.
+`signoff run signoff/tsu_eco850.toml -j 12 --record` (commit 034cb55, 11:58 to 12:40 UTC) gave SIGNOFF
+OPEN with 29 checks passing; open: mutants (same RTL). Setup and hold are met at 1176.5 ps in every mode and
+corner (+5.026 ps, +1.192 ps), and frozen, routing, DRC, LVS, clocks (port skew 49.574 ps against
+58.825 ps), the static drop (worst rail 2.244%) and the goals pass. Own checks: SLVT 1.15%, scan shift, pin
+order, four-state, floorplan, and macros and scan order equal to the base's pass; the idle ratio is 23.85%
+(not met).
 
-850 MHz revision (run 032). Round 1 swapped 24 cells to SLVT on the new base (0.02% of the instances
-touched), with every wire kept, and took setup at 1176.5 ps from -37.2 ps to +5.2 ps in the flow's routed
-report. `signoff run signoff/tsu_eco850.toml -j 12 --record` (commit d9a0eeb, 01:24 to 02:03 UTC) gave SIGNOFF OPEN with 29 checks passing; open: mutants (same RTL). Setup and hold are met at 1176.5 ps in every mode and corner (+5.249 ps, +1.909 ps), and frozen, routing, DRC, LVS, clocks (port skew 40.69 ps against 58.825 ps, clock slew 53.966 ps), the static drop (worst rail 2.25%) and the goals pass. Own checks: SLVT 0.94%, scan shift, pin order, four-state, floorplan, and macros and scan order equal to the base's pass; the idle ratio is 21.80% (not met).
+Run 033's final clock tree is later and wider than run 032's on the RTL before the mend (gated group of
+`clk_core` 638.7 to 804.5 ps at SS, against 575.8 to 689.0 ps), which raises the idle figure and the port
+skew; both port skews pass, and the cause was not looked into.
 
-The base revision was rebuilt from run 031's detailed route (commit 4438c2a's flow, which run 031 built from
-an empty folder) with two changes to the closure stage and rounds, which had taken the read crossbar's write
-row flags (`u_xbar_rd.wr_row_end[*]`, fed from `arr_wr_addr` through 12 cells) from +39.2 ps to -76.4 ps at
+The closure stage and rounds carry two changes that run 032 made on run 031's detailed route (commit
+4438c2a's flow), whose closure had taken the read crossbar's write row flags (`u_xbar_rd.wr_row_end[*]`, fed from `arr_wr_addr` through 12 cells) from +39.2 ps to -76.4 ps at
 SS in run 031:
 
 - Hold repair leaves alone every net whose driver has less setup slack than the hold mend's 60 ps floor
@@ -73,57 +74,57 @@ add the 2.5 um route margin, the hold guard and the critical nets' layers to the
 Run 029's lane-sleep design (branch `idle-lanes`) was not landed, and it is not in this repository. Its
 record (`runs/029-lane-taps-and-routing-layers.rst`) describes it. The flow has taken from it the global
 route's layer adjustments (0.65, 0.55 and 0.35 held back on M2 to M4 and 0.15 on M5 to M7). The idle power
-ratio stays a listed miss (21.89% on run 032's base), and run 028's tree split (`scripts/tree_power.tcl`)
+ratio stays a listed miss (23.93% on run 033's base), and run 028's tree split (`scripts/tree_power.tcl`)
 still holds: the array lane queues, which must take an access in any cycle, have most of the tree's idle
 power to themselves.
 
 `make ci` passed with an empty HOME on a clean clone of commit a319364 (39 min, beside run 033's closure
-stage), which holds the present RTL, bench and flow; the commits after it change documents, run records and
-the pending list only.
+stage), which holds the present RTL, bench and flow; the commits after it change views, documents, run
+records, `runs/signoff.csv` and the pending list only.
 
 Release 1.1 (`doc/release-1.1.rst`) states run 027's databases, of the RTL before the mends, which are not
-signed off; no release run (`signoff run --release`) has been made on run 032's databases. It replaces
+signed off; no release run (`signoff run --release`) has been made on run 033's databases. It replaces
 release 1.0 (`doc/release-1.0.rst`, run 022's and run 023's databases). `runs/signoff.csv` holds the figures
-that the latest whole run of each configuration recorded (run 032).
+that the latest whole run of each configuration recorded (run 033).
 
 The detailed route and the base's closure stage and rounds run on 14 pinned threads (`DROUTE_THREADS`,
-`CLOSE_THREADS`), since they run alone. From an empty build folder, run 031 took 45 min to global route and
-1 h 37 min for the detailed route; run 032 took 44 min for the closure stage, 52 min for the rounds, 24 min
-for the corner step, 9 min for the final reports and the views, 44 min for the base's sign-off run beside
-the 850 MHz rounds and views (58 min), and 39 min for the 850 MHz sign-off run. These add up to about 6 h
-10 min for a clean `make signoff`, against the target of 4 h, which is not met, and none has
-run end to end. Run 019's record places the detailed route's cost in the hold and port buffers of the late
+`CLOSE_THREADS`), since they run alone. Run 033 took, from synthesis, 55 min to global route, 2 h 6 min
+for the detailed route, 44 min for the closure stage, 47 min for the rounds, 37 min for the corner step,
+7 min for the final reports and 7 min for the base views; then 46 min for the base's sign-off run beside
+the 850 MHz views, and 42 min for the 850 MHz sign-off run (its round, 51 min, ran beside the base's final
+reports and views). These add up to about 6 h 50 min for a clean `make signoff`, against the target of
+4 h, which is not met, and none has run end to end. Run 019's record places the detailed route's cost in the hold and port buffers of the late
 gated tree and in the grid's M3 via pads, and run 029's in the layer adjustments.
 
-The table gives run 032's layout of the RTL before the read hold mend, except where a row names another run.
+The table gives run 033's layout of the present RTL, except where a row names another run.
 
 | Target | Specification | Base revision, 820 MHz | ECO revision, 850 MHz | Run |
 | --- | --- | --- | --- | --- |
-| Verdict of `signoff run` | SIGNOFF PASS | SIGNOFF OPEN, 28 checks passed; open: mutants | SIGNOFF OPEN, 29 checks passed; open: mutants | run 032 |
-| Verdict of `signoff run --release` | SIGNOFF PASS | not run on run 032's database; run 027's: SIGNOFF FAIL, 29 checks passed; failed: mutants | not run on run 032's database; run 027's: SIGNOFF FAIL, 30 checks passed; failed: mutants | run 027 |
+| Verdict of `signoff run` | SIGNOFF PASS | SIGNOFF OPEN, 28 checks passed; open: mutants | SIGNOFF OPEN, 29 checks passed; open: mutants | run 033 |
+| Verdict of `signoff run --release` | SIGNOFF PASS | not run on run 033's database; run 027's: SIGNOFF FAIL, 29 checks passed; failed: mutants | not run on run 033's database; run 027's: SIGNOFF FAIL, 30 checks passed; failed: mutants | run 027 |
 | Core outline | 1.2 : 1, fixed at RTL freeze | 191.376 x 159.570 um | same (frozen) | runs 010, 017 |
 | Utilization at the floorplan | 53% at freeze | 52.98% at freeze, 53.98% after the RTL changes of run 017, 54.48% with the ordering mends | same | runs 010, 017, 030 |
-| Cells after placement | about 51,000 (estimate) | 81,069; 82,040 with the ordering mends | same | runs 017, 019, 030 |
-| Placed WNS at SS | 0 (repair margin 45 ps) | +44.0 ps | +1.0 ps | run 031 |
-| Clock skew, gated group of `clk_core`, SS | reported | 113.2 ps on the final database (15,423 sinks, 575.8 to 689.0 ps; `make flow-final`'s clock report); run 017: 65.7 ps after the tree | same (frozen tree) | runs 017, 032 |
-| Global route overflow | 0 | 0 | - | run 031 |
-| Detailed route violations | 0 | 0, and +28.2 ps at SS before the closure stage | 0 (no net routed again) | runs 031, 032 |
-| Sign-off setup WNS, every corner and mode | 0 | +5.79 ps | +5.249 ps | run 032 |
-| Sign-off hold WNS, every corner and mode | 0 | +1.909 ps | +1.909 ps | run 032 |
-| Flow's routed report, SS setup and worst hold | within 5 ps of sign-off | +5.8 ps, +1.9 ps | +5.2 ps, +1.9 ps (round 1) | run 032 |
-| Endpoints under 43 ps at 820 MHz (ECO workload) | recorded | 33 of 34,056 (25 fail at 850 MHz) | - | run 032 |
-| DRC and routing rules | 0 | deck 0; router's checker 0 | deck 0; router's checker 0 | run 032 |
-| LVS, GDS against the database | 0 missing | passes | passes | run 032 |
-| Static IR drop per rail | 3% | worst rail 2.2% (VSS; VDD 1.51%) | worst rail 2.25% (VSS; VDD 1.54%) | run 032 |
-| Register clock slew at TT | at most 60 ps | 53.966 ps, 0 pins over | 53.966 ps (frozen tree) | run 032 |
-| Port skew, `clk_core`, SS | 5% of the period | 40.69 ps against 60.975 ps, 0 of 2,649 over | 40.69 ps against 58.825 ps, 0 over | run 032 |
-| Idle power ratio (standard cells, TT) | at most 15% | 21.89% (not met; 1.800 of 8.226 mW); lane sleep on the unlanded branch of run 029: 11.67% after the tree, 12.95% routed before the closure rounds, not signed off | 21.80% (not met; 1.858 of 8.524 mW) | runs 029, 032 |
-| SLVT share | at most 32% | 0.92% | 0.94% | run 032 |
-| ECO touched share | at most 4% | - | 0.02% (24 of 98,441) | run 032 |
-| Detailed route time | part of a `make signoff` within 4 h | 1 h 37 min on 14 threads (run 019: 4 h 18 min on 12); the whole `make signoff` is estimated at about 6 h 10 min from runs 031 and 032 (not met) | - | runs 019, 031, 032 |
-| Mutants caught | 26 of 30, 14 of 20 | 25 of 30 (not met), 14 of 20 | same RTL | runs 030, 032 |
-| Line and branch coverage | at least 90% each | 99.2%, 99.4% | same RTL | run 032 |
-| Bench figures (`stream_issue_permille`, `cmd_to_addr_cycles`, `ring_grant_permille`) | at least 1000, at most 14, at least 1000 | 1000, 7, 1000 with the workload of one lane per ring (979 before the mends) | same RTL | runs 030, 032 |
+| Cells after placement | about 51,000 (estimate) | 82,225 | same | run 033 |
+| Placed WNS at SS | 0 (repair margin 45 ps) | +47.5 ps | +6.4 ps | run 033 |
+| Clock skew, gated group of `clk_core`, SS | reported | 165.8 ps on the final database (15,423 sinks, 638.7 to 804.5 ps; `make flow-final`'s clock report); run 032: 113.2 ps | same (frozen tree) | runs 032, 033 |
+| Global route overflow | 0 | 0 | - | run 033 |
+| Detailed route violations | 0 | 0, and +23.5 ps at SS before the closure stage | 0 (no net routed again) | run 033 |
+| Sign-off setup WNS, every corner and mode | 0 | +8.332 ps | +5.026 ps | run 033 |
+| Sign-off hold WNS, every corner and mode | 0 | +1.192 ps | +1.192 ps | run 033 |
+| Flow's routed report, SS setup and worst hold | within 5 ps of sign-off | +8.5 ps, +1.5 ps | +5.2 ps, +1.5 ps (round 1) | run 033 |
+| Endpoints under 43 ps at 820 MHz (ECO workload) | recorded | 31 of 34,090 (25 fail at 850 MHz) | - | run 033 |
+| DRC and routing rules | 0 | deck 0 in the judged rules; router's checker 0 | deck 0; router's checker 0 | run 033 |
+| LVS, GDS against the database | 0 missing | passes | passes | run 033 |
+| Static IR drop per rail | 3% | worst rail 2.196% (VSS; VDD 1.509%) | worst rail 2.244% (VSS; VDD 1.543%) | run 033 |
+| Register clock slew at TT | at most 60 ps | 52.028 ps, 0 pins over | 52.028 ps (frozen tree) | run 033 |
+| Port skew, `clk_core`, SS | 5% of the period | 49.574 ps against 60.975 ps, 0 of 2,645 over | 49.574 ps against 58.825 ps, 0 over | run 033 |
+| Idle power ratio (standard cells, TT) | at most 15% | 23.93% (not met; 2.054 of 8.584 mW); lane sleep on the unlanded branch of run 029: 11.67% after the tree, 12.95% routed before the closure rounds, not signed off | 23.85% (not met; 2.122 of 8.897 mW) | runs 029, 033 |
+| SLVT share | at most 32% | 1.09% | 1.15% | run 033 |
+| ECO touched share | at most 4% | - | 0.06% (60 of 98,003) | run 033 |
+| Detailed route time | part of a `make signoff` within 4 h | 2 h 6 min on 14 threads (run 031: 1 h 37 min); the whole `make signoff` is estimated at about 6 h 50 min from run 033's stages (not met) | - | runs 031, 033 |
+| Mutants caught | 26 of 30, 14 of 20 | 25 of 30 (not met), 14 of 20 | same RTL | runs 030, 033 |
+| Line and branch coverage | at least 90% each | 99.2%, 99.4% | same RTL | run 033 |
+| Bench figures (`stream_issue_permille`, `cmd_to_addr_cycles`, `ring_grant_permille`) | at least 1000, at most 14, at least 1000 | 1000, 7, 1000 with the workload of one lane per ring (979 before the ordering mends, 989 in the read-after-command workload before the read hold mend) | same RTL | runs 030, 033 |
 
 Runs are listed in `runs/runs.csv` with the commit of each, and each has a record in `runs/`. The bench
 figures are those of the whole sign-off runs, in `runs/signoff.csv`.
@@ -135,8 +136,8 @@ figures are those of the whole sign-off runs, in `runs/signoff.csv`.
 supply pins, SPEF and the SDC of each mode. `make views-update` copies the small ones into `views/base`,
 with the sizes and SHA-256 checksums of the large ones in `views/base/manifest.csv`. `VIEWS_TAG=eco850` does
 the same for the 850 MHz database into `views/eco850`. The committed views come from the final databases of
-run 032 (commits 863fbd4 and d9a0eeb), which are not signed off (SIGNOFF OPEN on mutants). `flow/tsu_pin_order.csv` is the block's pin order, which the
-floorplan's pin placement reads, and both revisions give it exactly.
+run 033, of the present RTL (commits f125323 and 034cb55), which are not signed off (SIGNOFF OPEN on
+mutants). `flow/tsu_pin_order.csv` is the block's pin order, which the floorplan's pin placement reads, and both revisions give it exactly.
 
 ## Tools
 
