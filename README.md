@@ -78,9 +78,9 @@ ratio stays a listed miss (23.93% on run 033's base), and run 028's tree split (
 still holds: the array lane queues, which must take an access in any cycle, have most of the tree's idle
 power to themselves.
 
-`make ci` passed with an empty HOME on a clean clone of commit a319364 (39 min, beside run 033's closure
-stage), which holds the present RTL, bench and flow; the commits after it change views, documents, run
-records, `runs/signoff.csv` and the pending list only.
+`make ci` passed with an empty HOME on a clean clone of commit 1873669 (26 min, with nothing else
+running), which holds the present RTL, bench, flow, views and sign-off figures; the commits after it change
+documents, run records and the pending list only.
 
 Release 1.1 (`doc/release-1.1.rst`) states run 027's databases, of the RTL before the mends, which are not
 signed off; no release run (`signoff run --release`) has been made on run 033's databases. It replaces
