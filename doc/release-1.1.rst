@@ -4,9 +4,11 @@ TSU release 1.1
 **Release 1.1 is not signed off.** Both revisions fail the release bars of ``signoff run --release`` on
 mutants alone: the base revision at 820 MHz with SIGNOFF FAIL (29 checks passed; failed: mutants), and the
 850 MHz ECO revision with SIGNOFF FAIL (30 checks passed; failed: mutants). Mutants (25 of 30 caught against 26) and the project's own
-idle power ratio are the two misses. Every other check passes in both revisions, among them setup and hold
-at every corner and mode, routing, DRC, port skew and clock slew, LVS, the static drop, equivalence, gate
-simulation and, for the ECO, the frozen checks. Release 1.1 replaces release 1.0 (``doc/release-1.0.rst``),
+idle power ratio are the two misses. Its databases are of the RTL before the ring ordering, row tracking and
+ring read hold mends (*TSU implementation plan*, section Changes after freeze), so they do not meet the
+interface specification's sections Ordering, Rows and halos and Throughput figures. Every other check
+passes in both revisions, among them setup and hold at every corner and mode, routing, DRC, port skew and
+clock slew, LVS, the static drop, equivalence, gate simulation and, for the ECO, the frozen checks. Release 1.1 replaces release 1.0 (``doc/release-1.0.rst``),
 whose databases failed on corner spacing and port skew as well.
 
 What ships
