@@ -40,18 +40,167 @@ clock_tree_synthesis \
   -apply_ndr root_only \
   -repair_clock_nets
 
-# Shrink the builder's delay buffers, which it takes from the largest buffer of the list. Each drives one
-# buffer's input, and the trunk ahead of the gates toggles in idle: in run 013, 70 of them in BUFx12 drew
-# 450 uW of the 2,106 uW idle figure. The balance step below makes up the delay that this changes.
+# The builder balances the gated trees under the unit clock gates by delay buffers (delaybuf_*) in series
+# chains, which it plans with the largest buffer of the list. The trunk ahead of the gates toggles in idle: in
+# run 013, 70 of them in BUFx12 drew 450 uW of the 2,106 uW idle figure, so they are shrunk. A shrunk chain
+# is slower than planned, the more so the more stages and wire it has, and the latest chain then sets the
+# latency that the balance step below raises every register group to. On run 033's placement a 17-stage
+# chain to four clock gates at the west edge put the latest group at 924.1 ps against the builder's plan of
+# 767.1 ps, and the balance step added 781 buffers to meet it, against 471 with the chains as planned (run
+# 034). So each chain's arrival is measured before the shrink, and after it the chains give up stages, top
+# down, until each arrives near that planned arrival.
+proc net_driver_inst {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+proc net_load_iterms {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+proc is_delay_buffer {inst} {
+  return [expr {$inst ne "" && [string match delaybuf_* [$inst getName]]}]
+}
+
+# Give the builder's delay chains, each as its buffers' names from the head and the first pin that it drives
+proc delay_chains {block} {
+  set chains {}
+  foreach inst [$block getInsts] {
+    if {![is_delay_buffer $inst]} {
+      continue
+    }
+    set input_net [[$inst findITerm A] getNet]
+    if {[is_delay_buffer [net_driver_inst $input_net]] && [llength [net_load_iterms $input_net]] == 1} {
+      continue
+    }
+    set members [list [$inst getName]]
+    set last $inst
+    while {1} {
+      set loads [net_load_iterms [[$last findITerm Y] getNet]]
+      if {[llength $loads] != 1 || ![is_delay_buffer [[lindex $loads 0] getInst]]} {
+        break
+      }
+      set last [[lindex $loads 0] getInst]
+      lappend members [$last getName]
+    }
+    set end [lindex [net_load_iterms [[$last findITerm Y] getNet]] 0]
+    lappend chains [list $members [[$end getInst] getName]/[[$end getMTerm] getName]]
+  }
+  return $chains
+}
+
+# Give the end pin of the nearest chain above a chain, or "" for a chain with none above it
+proc chain_above {block members chain_of} {
+  set inst [net_driver_inst [[[$block findInst [lindex $members 0]] findITerm A] getNet]]
+  while {$inst ne ""} {
+    if {[dict exists $chain_of [$inst getName]]} {
+      return [dict get $chain_of [$inst getName]]
+    }
+    set input [$inst findITerm A]
+    if {$input eq "NULL"} {
+      set input [$inst findITerm CLK]
+    }
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      return ""
+    }
+    set inst [net_driver_inst [$input getNet]]
+  }
+  return ""
+}
+
+# Take a buffer out, its loads joining its input net
+proc remove_delay_buffer {inst} {
+  set input_net [[$inst findITerm A] getNet]
+  set output_net [[$inst findITerm Y] getNet]
+  set loads [net_load_iterms $output_net]
+  [$inst findITerm A] disconnect
+  [$inst findITerm Y] disconnect
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $input_net
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output_net
+}
+
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+set chains [delay_chains $block]
+set planned {}
+set chain_of {}
+foreach chain $chains {
+  lassign $chain members end
+  dict set planned $end [clock_rise_arrival $end]
+  foreach member $members {
+    dict set chain_of $member $end
+  }
+}
+set above {}
+foreach chain $chains {
+  lassign $chain members end
+  dict set above $end [chain_above $block $members $chain_of]
+}
+
 set delay_master [[ord::get_db] findMaster $::env(FLOW_CTS_DELAY_BUF)]
 set resized 0
 foreach inst [$block getInsts] {
-  if {[string match delaybuf_* [$inst getName]] && [[$inst getMaster] getName] ne [$delay_master getName]} {
+  if {[is_delay_buffer $inst] && [[$inst getMaster] getName] ne [$delay_master getName]} {
     $inst swapMaster $delay_master
     incr resized
   }
 }
-puts "cts: $resized delay buffers of the tree builder set to [$delay_master getName]"
+puts "cts: $resized delay buffers of the tree builder set to [$delay_master getName], in [llength $chains] chains"
+
+# Each round takes stages out of the chains whose chain above has been settled: as many as the chain's mean
+# stage delay goes into its lateness, rounded to the nearest, from the end of the chain
+set settled {}
+set removed 0
+for {set round 0} {[dict size $settled] < [llength $chains]} {incr round} {
+  if {$round == 20} {
+    error "cts: delay chains still unsettled after 20 rounds"
+  }
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  set ready {}
+  foreach chain $chains {
+    lassign $chain members end
+    set parent [dict get $above $end]
+    if {![dict exists $settled $end] && ($parent eq "" || [dict exists $settled $parent])} {
+      lappend ready $chain
+    }
+  }
+  foreach chain $ready {
+    lassign $chain members end
+    dict set settled $end 1
+    set arrival [clock_rise_arrival $end]
+    set stage [expr {($arrival - [clock_rise_arrival [lindex $members 0]/A]) / [llength $members]}]
+    if {$stage <= 0} {
+      error "cts: delay chain to $end has no delay"
+    }
+    set late [expr {$arrival - [dict get $planned $end]}]
+    set count [expr {min([llength $members], int(floor($late / $stage + 0.5)))}]
+    for {set i 0} {$i < $count} {incr i} {
+      remove_delay_buffer [$block findInst [lindex $members end-$i]]
+      incr removed
+    }
+    if {$count > 0} {
+      puts [format "cts: delay chain to %s %.1f ps after its plan, stage %.1f ps, %d of %d stages taken out" \
+        $end $late $stage $count [llength $members]]
+    }
+  }
+}
+estimate_parasitics -placement
+puts "cts: $removed delay buffers taken out in $round rounds"
 
 # Find the nets of the ungated clk_core tree, from the port down through the tree's buffers and inverters
 proc ungated_tree_nets {block port} {
