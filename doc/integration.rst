@@ -111,12 +111,11 @@ Without the port driver and load, the two revisions time as follows in these ses
      - 225.9
      - 3.1
 
-Without the driver the clock ports and the inputs see an ideal transition. The ``clk_core`` tree then
-delivers the edge earlier at SS, setup improves, and hold is 10 to 25 ps worse than with the driver, on
-input port paths and on scan links inside the block alike (run 013 showed the same pattern on
-``arr_wr_addr`` into ``u_xbar_rd``). The
-models' arcs therefore stand for an ideal edge at the clock ports. Before you rely on the hold arcs, time
-the block flat with your clock driver and your earliest input arrivals.
+Without the driver the clock ports and the inputs see an ideal transition. The ``clk_core`` tree then delivers
+the edge earlier at SS, setup improves, and hold is 10 to 25 ps worse than with the driver, on input port
+paths and on scan links inside the block alike. The models' arcs therefore stand for an ideal edge at the
+clock ports. Before you rely on the hold arcs, time the block flat with your clock driver and your earliest
+input arrivals.
 
 The models are at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C).
 
@@ -432,11 +431,11 @@ inverted output, so a chain with an odd number of inversions returns its input i
      - 90
      - as shifted in
 
-These are the chains of run 033's databases, stitched on its placement of the present RTL (run 013's had
-977 and 976 flops on ``clk_core``). Within a clock the registers of each clock gate are kept together,
-and no chain ends on a synchronizer's first stage. ``make scan-shift`` flushes a pattern through every chain
-of a database at gate level, and it passed on the final databases of both revisions of run 033. No test patterns are delivered, and
-the fault coverage of the chains has not been measured.
+These are the chains of run 033's databases, stitched on its placement of the present RTL. Within a clock the
+registers of each clock gate are kept together, and no chain ends on a synchronizer's first stage. ``make
+scan-shift`` flushes a pattern through every chain of a database at gate level, and it passed on the final
+databases of both revisions of run 033. No test patterns are delivered, and the fault coverage of the chains
+has not been measured.
 
 Macros
 ------
@@ -495,19 +494,16 @@ stand, each with its row in the project's pending list:
    * - Idle power
      - 23.93% against 15% (base), 23.85% (850 MHz)
      - The array lane queues must take an access in any cycle, so their clock runs in idle and draws about
-       700 uW. Lanes that sleep with ready low need an interface change, which gave 11.67% after the tree
-       and 12.95% routed before the closure rounds (run 029), and has not been signed off. An array that never waits for
+       700 uW. Lanes that sleep with ready low would need an interface change. An array that never waits for
        ready before it raises valid would need no change for it.
    * - Mutants
      - 25 of 30 caught over all modules, against 26
      - No legal input shows any of the five survivors at the ports
 
-The deck's DRC and the router's checker have no marker on either revision (run 033; run 022 had 124 and
-459 corner-to-corner markers). The ECO's windowed routes leave such markers where a rerouted wire's end
-meets a held wire's end on the next track, and a repair step after the last round patches them; in run 033
-it patched 438 of 442, and the 4 places where neither wire end can take a patch are not reported by
-sign-off's checks (run 027 left 5, all on edges of the router's GCell grid, where its checker also reports
-markers that are not in the layout, run 028; the 4 of run 033 were not examined).
+The deck's DRC and the router's checker have no marker on either revision (run 033). The ECO's windowed routes
+leave corner-to-corner spacing markers where a rerouted wire's end meets a held wire's end on the next track,
+and a repair step after the last round patches them; in run 033 it patched 438 of 442, and the 4 places where
+neither wire end can take a patch are not reported by sign-off's checks and were not examined.
 
 These weaknesses of the views themselves are known and open:
 

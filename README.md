@@ -25,12 +25,8 @@ as does the idle power ratio of the own checks.
 
 The RTL carries the ring ordering and row tracking mends and the ring read hold mend (*TSU implementation
 plan*, section Changes after freeze). Reads of a tile's restored words wait from the edge after its command,
-on rings whose slot reuses halos, and for restores ahead of the ring's write port. A tile whose rows are all
-restored no longer hangs the block, a plain write queued across a command stays plain, and the write port
-no longer refuses a cycle after each row end. The bench runs `ordering` and `rows`, and the sustained
-workload with one lane per ring, fail on the RTL before the mends and pass on it now. The last part of
-`ordering`, a sustained workload that reads each ring's finished rows from the edge after the next command,
-fails on the RTL before the read hold mend (`ring_grant_permille` 989) and passes on it.
+on rings whose slot reuses halos, and for restores ahead of the ring's write port; the bench runs
+`ordering` and `rows` cover them.
 
 Base revision, 820 MHz (run 033). From synthesis: 55 min to global route (no overflow), 2 h 6 min for a
 clean detailed route, 44 min for the closure stage, 47 min for the rounds and 37 min for the corner step (4
@@ -51,32 +47,19 @@ corner (+5.026 ps, +1.192 ps), and frozen, routing, DRC, LVS, clocks (port skew 
 order, four-state, floorplan, and macros and scan order equal to the base's pass; the idle ratio is 23.85%
 (not met).
 
-Run 033's final clock tree is later and wider than run 032's on the RTL before the mend (gated group of
-`clk_core` 638.7 to 804.5 ps at SS, against 575.8 to 689.0 ps), which raises the idle figure and the port
-skew; both port skews pass, and the cause was not looked into.
-
-The closure stage and rounds carry two changes that run 032 made on run 031's detailed route (commit
-4438c2a's flow), whose closure had taken the read crossbar's write row flags (`u_xbar_rd.wr_row_end[*]`, fed from `arr_wr_addr` through 12 cells) from +39.2 ps to -76.4 ps at
-SS in run 031:
-
-- Hold repair leaves alone every net whose driver has less setup slack than the hold mend's 60 ps floor
-  (`flow/setup_guard.tcl`), since the stage times the nets that it adds or changes without wires until it
-  has routed them. With that alone the closure stage read -25.5 ps (run 031: -72.7 ps).
-- The windowed route's global route, in a session without timing, had put the flags' port nets on M2 and
-  M3 instead of M5 to M7 (97.2 ps for the wire that the detailed route made in 51.3 ps). The nets under the
-  same floor now take the clock nets' layers, M4 and up, in that global route. The closure stage then read
-  -1.1 ps on one endpoint, and the setup round's 2 swaps left +5.6 ps.
+In the closure stage, hold repair leaves alone every net whose driver has less setup slack than the hold
+mend's 60 ps floor (`flow/setup_guard.tcl`), since the stage times the nets that it adds or changes without
+wires until it has routed them, and the windowed route's global route puts the nets under that floor on the
+clock nets' layers, M4 and up.
 
 The ECO rounds and the corner step (`eco/`, `flow/eco850.mk`, `flow/corner_patch.py`) name no instance.
 The earlier ECO scripts that run 027's layout needed are the ones at commit 172fd35; the present scripts
 add the 2.5 um route margin, the hold guard and the critical nets' layers to them.
 
-Run 029's lane-sleep design (branch `idle-lanes`) was not landed, and it is not in this repository. Its
-record (`runs/029-lane-taps-and-routing-layers.rst`) describes it. The flow has taken from it the global
-route's layer adjustments (0.65, 0.55 and 0.35 held back on M2 to M4 and 0.15 on M5 to M7). The idle power
-ratio stays a listed miss (23.93% on run 033's base), and run 028's tree split (`scripts/tree_power.tcl`)
-still holds: the array lane queues, which must take an access in any cycle, have most of the tree's idle
-power to themselves.
+The idle power ratio is a listed miss (23.93% on run 033's base). Run 028's tree split
+(`scripts/tree_power.tcl`) holds: the array lane queues, which must take an access in any cycle, have most
+of the tree's idle power to themselves. A lane-sleep design that would meet the ratio is described in
+`runs/029-lane-taps-and-routing-layers.rst` and is not in this repository.
 
 `make ci` passed with an empty HOME on a clean clone of commit 1873669 (26 min, with nothing else
 running), which holds the present RTL, bench, flow, views and sign-off figures; the commits after it change
@@ -93,8 +76,7 @@ for the detailed route, 44 min for the closure stage, 47 min for the rounds, 37 
 7 min for the final reports and 7 min for the base views; then 46 min for the base's sign-off run beside
 the 850 MHz views, and 42 min for the 850 MHz sign-off run (its round, 51 min, ran beside the base's final
 reports and views). These add up to about 6 h 50 min for a clean `make signoff`, against the target of
-4 h, which is not met, and none has run end to end. Run 019's record places the detailed route's cost in the hold and port buffers of the late
-gated tree and in the grid's M3 via pads, and run 029's in the layer adjustments.
+4 h, which is not met, and none has run end to end.
 
 The table gives run 033's layout of the present RTL, except where a row names another run.
 
@@ -103,10 +85,10 @@ The table gives run 033's layout of the present RTL, except where a row names an
 | Verdict of `signoff run` | SIGNOFF PASS | SIGNOFF OPEN, 28 checks passed; open: mutants | SIGNOFF OPEN, 29 checks passed; open: mutants | run 033 |
 | Verdict of `signoff run --release` | SIGNOFF PASS | not run on run 033's database; run 027's: SIGNOFF FAIL, 29 checks passed; failed: mutants | not run on run 033's database; run 027's: SIGNOFF FAIL, 30 checks passed; failed: mutants | run 027 |
 | Core outline | 1.2 : 1, fixed at RTL freeze | 191.376 x 159.570 um | same (frozen) | runs 010, 017 |
-| Utilization at the floorplan | 53% at freeze | 52.98% at freeze, 53.98% after the RTL changes of run 017, 54.48% with the ordering mends | same | runs 010, 017, 030 |
+| Utilization at the floorplan | 53% at freeze | 52.98% at freeze, 54.48% for the present RTL | same | runs 010, 030 |
 | Cells after placement | about 51,000 (estimate) | 82,225 | same | run 033 |
 | Placed WNS at SS | 0 (repair margin 45 ps) | +47.5 ps | +6.4 ps | run 033 |
-| Clock skew, gated group of `clk_core`, SS | reported | 165.8 ps on the final database (15,423 sinks, 638.7 to 804.5 ps; `make flow-final`'s clock report); run 032: 113.2 ps | same (frozen tree) | runs 032, 033 |
+| Clock skew, gated group of `clk_core`, SS | reported | 165.8 ps on the final database (15,423 sinks, 638.7 to 804.5 ps; `make flow-final`'s clock report) | same (frozen tree) | run 033 |
 | Global route overflow | 0 | 0 | - | run 033 |
 | Detailed route violations | 0 | 0, and +23.5 ps at SS before the closure stage | 0 (no net routed again) | run 033 |
 | Sign-off setup WNS, every corner and mode | 0 | +8.332 ps | +5.026 ps | run 033 |
@@ -118,13 +100,13 @@ The table gives run 033's layout of the present RTL, except where a row names an
 | Static IR drop per rail | 3% | worst rail 2.196% (VSS; VDD 1.509%) | worst rail 2.244% (VSS; VDD 1.543%) | run 033 |
 | Register clock slew at TT | at most 60 ps | 52.028 ps, 0 pins over | 52.028 ps (frozen tree) | run 033 |
 | Port skew, `clk_core`, SS | 5% of the period | 49.574 ps against 60.975 ps, 0 of 2,645 over | 49.574 ps against 58.825 ps, 0 over | run 033 |
-| Idle power ratio (standard cells, TT) | at most 15% | 23.93% (not met; 2.054 of 8.584 mW); lane sleep on the unlanded branch of run 029: 11.67% after the tree, 12.95% routed before the closure rounds, not signed off | 23.85% (not met; 2.122 of 8.897 mW) | runs 029, 033 |
+| Idle power ratio (standard cells, TT) | at most 15% | 23.93% (not met; 2.054 of 8.584 mW) | 23.85% (not met; 2.122 of 8.897 mW) | run 033 |
 | SLVT share | at most 32% | 1.09% | 1.15% | run 033 |
 | ECO touched share | at most 4% | - | 0.06% (60 of 98,003) | run 033 |
-| Detailed route time | part of a `make signoff` within 4 h | 2 h 6 min on 14 threads (run 031: 1 h 37 min); the whole `make signoff` is estimated at about 6 h 50 min from run 033's stages (not met) | - | runs 031, 033 |
+| Detailed route time | part of a `make signoff` within 4 h | 2 h 6 min on 14 threads; the whole `make signoff` is estimated at about 6 h 50 min from run 033's stages (not met) | - | run 033 |
 | Mutants caught | 26 of 30, 14 of 20 | 25 of 30 (not met), 14 of 20 | same RTL | runs 030, 033 |
 | Line and branch coverage | at least 90% each | 99.2%, 99.4% | same RTL | run 033 |
-| Bench figures (`stream_issue_permille`, `cmd_to_addr_cycles`, `ring_grant_permille`) | at least 1000, at most 14, at least 1000 | 1000, 7, 1000 with the workload of one lane per ring (979 before the ordering mends, 989 in the read-after-command workload before the read hold mend) | same RTL | runs 030, 033 |
+| Bench figures (`stream_issue_permille`, `cmd_to_addr_cycles`, `ring_grant_permille`) | at least 1000, at most 14, at least 1000 | 1000, 7, 1000 with the workload of one lane per ring | same RTL | run 033 |
 
 Runs are listed in `runs/runs.csv` with the commit of each, and each has a record in `runs/`. The bench
 figures are those of the whole sign-off runs, in `runs/signoff.csv`.
