@@ -112,3 +112,8 @@ run,commit,stage,slots,clock_mhz,wns_ps,tns_ps,hold_ps,overflow,drc,instances,ce
 033,f125323,signoff,6,820,8.332,0.0,1.192,,0,,14481.1,191.376x159.570,"signoff run signoff/tsu.toml -j 8 --record (11:11 to 11:57 UTC): SIGNOFF OPEN, 28 passed; open: mutants (25 of 30); port skew 49.574 ps; clock slew 52.028 ps; drop 2.196%; idle 23.93% (own checks)"
 033,a319364,eco850_round1,6,850,5.2,0.0,1.5,,0,472855,24968.6,191.376x159.570,"60 threshold-voltage swaps (0.06% of 98003 touched), no net routed again; corner step found the base's 4 markers and patched none; 08:40 to 09:31 UTC"
 033,034cb55,signoff,6,850,5.026,0.0,1.192,,0,,14481.1,191.376x159.570,"signoff run signoff/tsu_eco850.toml -j 12 --record (11:58 to 12:40 UTC): SIGNOFF OPEN, 29 passed; open: mutants; frozen passes; port skew 49.574 ps against 58.825 ps; drop 2.244%; idle 23.85% (own checks)"
+034,03536a8,global_route,6,820,44.4,0.0,-12.2,0,,,,191.376x159.570,"clock tree with the delay chain trim on run 033's placement to global route (make build/flow/5_1_groute.odb FLOW_THREADS=8; 16:29 to 16:55 UTC); 44 of 231 delay buffers taken out; latest group 774.0 ps before balancing (run 033: 926.7); tree +4.3 ps after repair"
+034,03536a8,droute,6,820,21.2,0.0,-20.8,,0,478597,24968.6,191.376x159.570,"make build/flow/5_route.odb on 14 threads: 1 h 59 min 25 s (peak 37.0 GB); passes 26414 2949 1874 41 14 4 4 0; at 1176.5 ps -21.8 ps; idle power 20.01% (make idle-power on this database)"
+034,03536a8,closure_eco,6,820,9.2,0.0,-9.5,,0,,,191.376x159.570,"126 added, 50 resized (386 nets held); 268 nets routed again (2076 s); SS hold -1.5 ps; 43 min"
+034,03536a8,closure_rounds,6,820,9.8,0.0,1.9,,,,,191.376x159.570,"5_4_clock 5 clock buffers; 5_4_skew 12 swaps (latest port register +52.8 ps); 5_5_setup no swap; 5_6_hold 27 hold buffers (770 nets held); edited estimates; 46 min"
+034,03536a8,final,6,820,9.6,0.0,-16.0,,0,478318,24968.6,191.376x159.570,"corner step 363 of 363 corner markers patched; wire_keep PASS; FF hold -16.0 ps at u_cache[2].u_ram.u_macro/wd_in[57] on net _013259_, left without a wire by the hold round and not listed for its route; idle 20.03% (own checks); 850 MHz round stopped on the open net; not signed off"

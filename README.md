@@ -23,6 +23,17 @@ a319364, were laid out and judged in run 033 (`runs/033-read-hold-mend-layout.rs
 whose committed views they read. Both passed every sign-off check except mutants, which stays a listed miss,
 as does the idle power ratio of the own checks.
 
+Run 033's clock tree was late because the flow shrank the tree builder's delay chains, which the builder
+plans with BUFx12, to BUFx4: a shrunk chain runs slower than planned, and the longest one set the latency
+that the balance step raised every register group to, with buffers ahead of the gates that toggle in idle.
+The clock tree stage now takes stages out of each shrunk chain until it arrives at its planned time (commit
+03536a8). Run 034 (`runs/034-delay-chain-trim.rst`) laid the base revision out again from the tree on that
+flow: the project's idle power ratio on its final database is 20.03% (1.609 of 8.035 mW at TT; the tree
+ahead of the gates 1,027 uW, against 1,462 uW in run 033). That database is not a sign-off candidate: its
+hold round left one data net (`_013259_`) without a wire and without listing it for its route, which
+misses hold at FF by 16.0 ps in the flow's report, and the 850 MHz round stopped on it. Run 034 has no
+sign-off run, and the committed views and the sign-off figures here stay those of run 033.
+
 The RTL carries the ring ordering and row tracking mends and the ring read hold mend (*TSU implementation
 plan*, section Changes after freeze). Reads of a tile's restored words wait from the edge after its command,
 on rings whose slot reuses halos, and for restores ahead of the ring's write port; the bench runs
@@ -61,9 +72,9 @@ The idle power ratio is a listed miss (23.93% on run 033's base). Run 028's tree
 of the tree's idle power to themselves. A lane-sleep design that would meet the ratio is described in
 `runs/029-lane-taps-and-routing-layers.rst` and is not in this repository.
 
-`make ci` passed with an empty HOME on a clean clone of commit 1873669 (26 min, with nothing else
-running), which holds the present RTL, bench, flow, views and sign-off figures; the commits after it change
-documents, run records and the pending list only.
+`make ci` passed with an empty HOME on a clean clone of commit 03536a8 (35 min, beside run 034's clock
+tree and routes), which holds the present RTL, bench, flow and views; the commits after it change
+documents, run records, run 034's probe scripts (no part of the build) and the pending list only.
 
 Release 1.1 (`doc/release-1.1.rst`) states run 027's databases, of the RTL before the mends, which are not
 signed off; no release run (`signoff run --release`) has been made on run 033's databases. It replaces
