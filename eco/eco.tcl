@@ -264,6 +264,21 @@ proc finish_round {} {
       lappend unrouted $name
     }
   }
+  # List as well every other signal net that the edits left without a wire without changing its pins; run
+  # 034's hold round left one such net open and out of its route's list
+  set unlisted 0
+  set listed [dict create]
+  foreach name $unrouted {
+    dict set listed $name 1
+  }
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && ![$net isSpecial] && [$net getWire] eq "NULL"
+        && [llength [$net getITerms]] + [llength [$net getBTerms]] >= 2 && ![dict exists $listed [$net getName]]} {
+      lappend unrouted [$net getName]
+      incr unlisted
+    }
+  }
+  puts "$::eco_tag: $round: $unlisted nets without a wire and with their pins unchanged added to the list"
   dict set figures nets_unrouted [llength $unrouted]
   set listing [open $::env(ECO_NETS) w]
   puts $listing [join [lsort $unrouted] \n]
