@@ -232,9 +232,9 @@ round's route, which had no net to route, checks every signal net, and stopped o
    eco_route: FAIL no net is listed to route, but 1 signal nets have no wire, _013259_ first
 
 So the base's final database of this run is not a candidate for sign-off, and the 850 MHz round did not
-run. The next step is to list every signal net without a wire after a round's edit for its route, and to
-make the rounds' route fail on any net left without one, then to run the hold round again from
-``5_5_setup.odb``.
+run. Commit b2f94c8 makes each round list every signal net without a wire after its edit for its route; the
+added loop, run alone on ``5_6_hold_edit.odb``, lists 75 nets, the round's 74 and ``_013259_``. No round
+has run with it, and the rounds' route still does not fail on an open net that is not listed.
 
 Own checks on the final database
 --------------------------------

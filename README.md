@@ -31,7 +31,8 @@ The clock tree stage now takes stages out of each shrunk chain until it arrives 
 flow: the project's idle power ratio on its final database is 20.03% (1.609 of 8.035 mW at TT; the tree
 ahead of the gates 1,027 uW, against 1,462 uW in run 033). That database is not a sign-off candidate: its
 hold round left one data net (`_013259_`) without a wire and without listing it for its route, which
-misses hold at FF by 16.0 ps in the flow's report, and the 850 MHz round stopped on it. Run 034 has no
+misses hold at FF by 16.0 ps in the flow's report, and the 850 MHz round stopped on it. The rounds now
+list every net without a wire for their route (commit b2f94c8), which no round has run with yet. Run 034 has no
 sign-off run, and the committed views and the sign-off figures here stay those of run 033.
 
 The RTL carries the ring ordering and row tracking mends and the ring read hold mend (*TSU implementation
