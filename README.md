@@ -23,17 +23,18 @@ a319364, were laid out and judged in run 033 (`runs/033-read-hold-mend-layout.rs
 whose committed views they read. Both passed every sign-off check except mutants, which stays a listed miss,
 as does the idle power ratio of the own checks.
 
-Run 033's clock tree was late because the flow shrank the tree builder's delay chains, which the builder
-plans with BUFx12, to BUFx4: a shrunk chain runs slower than planned, and the longest one set the latency
-that the balance step raised every register group to, with buffers ahead of the gates that toggle in idle.
-The clock tree stage now takes stages out of each shrunk chain until it arrives at its planned time (commit
-03536a8). Run 034 (`runs/034-delay-chain-trim.rst`) laid the base revision out again from the tree on that
-flow: the project's idle power ratio on its final database is 20.03% (1.609 of 8.035 mW at TT; the tree
-ahead of the gates 1,027 uW, against 1,462 uW in run 033). That database is not a sign-off candidate: its
-hold round left one data net (`_013259_`) without a wire and without listing it for its route, which
-misses hold at FF by 16.0 ps in the flow's report, and the 850 MHz round stopped on it. The rounds now
-list every net without a wire for their route (commit b2f94c8), which no round has run with yet. Run 034 has no
-sign-off run, and the committed views and the sign-off figures here stay those of run 033.
+Run 033's clock tree was late because the flow shrank the tree builder's delay chains, which the builder plans
+with BUFx12, to BUFx4: a shrunk chain runs slower than planned, and the longest one set the latency that the
+balance step raised every register group to, with buffers ahead of the gates that toggle in idle. The clock
+tree stage now takes stages out of each shrunk chain until it arrives at its planned time (commit 03536a8).
+Run 034 (`runs/034-delay-chain-trim.rst`) laid the base revision out again from the tree on that flow: the
+project's idle power ratio on its final database is 20.03% (1.609 of 8.035 mW at TT; the tree ahead of the
+gates 1,027 uW, against 1,462 uW in run 033). That database is not a sign-off candidate: its hold round left
+one data net (`_013259_`) without a wire and without listing it for its route, which misses hold at FF by 16.0
+ps in the flow's report, and the 850 MHz round stopped on it. The rounds now list every net without a wire for
+their route (commit b2f94c8), which no round has run with yet. Run 034 has no sign-off run, and the committed
+views and the sign-off figures here stay those of run 033; a rebuild from the present files builds new
+databases, whose views the committed ones will not match until they are committed again.
 
 The RTL carries the ring ordering and row tracking mends and the ring read hold mend (*TSU implementation
 plan*, section Changes after freeze). Reads of a tile's restored words wait from the edge after its command,
