@@ -30,7 +30,7 @@ ECO850_THREADS := $(FLOW_THREADS)
 ECO850_ENV ?= ECO_SWAP_HOLD_FLOOR=$(SWAP_HOLD_FLOOR_PS) ECO_SLVT_LIMIT_PCT=$(SWAP_SLVT_LIMIT_PCT) ECO_SWAP_STEP=$(SWAP_STEP) \
   ECO_SWAP_PASSES=$(SWAP_PASSES)
 
-.PHONY: eco850 eco850-table eco850-signoff eco850-own-checks eco850-frozen eco850-frozen-fault
+.PHONY: eco850 eco850-table eco850-signoff eco850-own-checks eco850-frozen eco850-frozen-fault eco850-wire-keep
 
 $(ECO850_DIR) $(ECO850_LOG):
 	mkdir -p $@
@@ -84,6 +84,12 @@ $(ECO850_DIR)/rounds.csv: $(ECO850_SUMMARIES) eco/rounds_table.py
 eco850: $(ECO850_DB) $(ECO850_DIR)/6_final.gds $(ECO850_DIR)/rounds.csv
 eco850-table: $(ECO850_DIR)/rounds.csv
 
+# Every net that the rounds and the corner step did not route again keeps the base's wire, and every signal
+# net has a wire (scripts/wire_keep.py, as the base flow's wire-keep)
+eco850-wire-keep: $(ECO850_DB)
+	$(FLOW_PYTHON) scripts/wire_keep.py $(ECO850_DIR)/base.odb $(ECO850_DB) \
+	  $(foreach round,$(ECO850_ROUNDS),$(ECO850_DIR)/$(round)_routed.txt) $(ECO850_DIR)/corner_routed.txt
+
 # Macros and scan chains against the base, which [frozen] does not cover
 ECO850_FROZEN_DB ?= $(ECO850_DB)
 eco850-frozen:
@@ -101,7 +107,8 @@ eco850-frozen-fault: | $(ECO850_LOG)
 	@echo "eco850-frozen-fault: the comparison failed on the moved macro, as it must"
 
 # The project's own checks on the ECO database: SLVT share, floorplan and pins, and idle power at 850 MHz,
-# the scan shift, the pin order, the macros and chains against the base, and the four-state run (RTL only)
+# the scan shift, the pin order, the macros and chains against the base, the kept and open wires, and the
+# four-state run (RTL only)
 eco850-own-checks: $(ECO850_DB)
 	@failed=""; \
 	echo "eco850-own-checks: own checks on $(ECO850_DB)"; \
@@ -110,6 +117,7 @@ eco850-own-checks: $(ECO850_DB)
 	$(MAKE) --no-print-directory scan-shift SCAN_DB=$(ECO850_DB) SCAN_DIR=$(ECO850_DIR)/scan || failed="$$failed scan-shift"; \
 	$(MAKE) --no-print-directory pin-order-check PIN_ORDER_DB=$(ECO850_DB) || failed="$$failed pin-order-check"; \
 	$(MAKE) --no-print-directory eco850-frozen ECO850_FROZEN_DB=$(ECO850_DB) || failed="$$failed eco850-frozen"; \
+	$(MAKE) --no-print-directory eco850-wire-keep || failed="$$failed eco850-wire-keep"; \
 	$(MAKE) --no-print-directory fourstate || failed="$$failed fourstate"; \
 	if [ -n "$$failed" ]; then echo "eco850-own-checks: FAIL$$failed"; exit 1; fi; \
 	echo "eco850-own-checks: all passed on $(ECO850_DB)"

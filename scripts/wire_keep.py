@@ -7,6 +7,9 @@
 # the final database, opcode for opcode, the router's patches included. The listed nets may differ. A
 # session that extracts parasitics and then writes its database drops the patches of every net, which this
 # check shows as thousands of changed nets and a patch count that falls.
+#
+# Every signal net of the final database with two pins or more must have a wire. A net that an ECO step
+# made is not in the routed database, so the comparison alone passes over it when a round leaves it open.
 
 import os
 import sys
@@ -68,15 +71,18 @@ def wires(path):
     block = design.getBlock()
     found = {}
     patches = 0
+    opens = []
     for net in block.getNets():
-        if net.getSigType() in ("POWER", "GROUND"):
+        if net.getSigType() in ("POWER", "GROUND") or net.isSpecial():
             continue
         wire = net.getWire()
         if wire is None:
+            if len(net.getITerms()) + len(net.getBTerms()) >= 2:
+                opens.append(net.getName())
             continue
         found[net.getName()], count = shapes(wire)
         patches += count
-    return found, patches
+    return found, patches, opens
 
 
 def main():
@@ -89,10 +95,13 @@ def main():
             fail(f"no net list {path}")
         with open(path) as handle:
             listed.update(handle.read().split())
-    routed, routed_patches = wires(routed_path)
-    final, final_patches = wires(final_path)
+    routed, routed_patches, _ = wires(routed_path)
+    final, final_patches, opens = wires(final_path)
     print(f"wire_keep: {len(routed)} routed nets with {routed_patches} patches in {routed_path}, "
           f"{len(final)} with {final_patches} in {final_path}, {len(listed)} nets listed as routed again")
+    if opens:
+        fail(f"{len(opens)} signal nets with two pins or more have no wire in {final_path}, "
+             f"{', '.join(sorted(opens)[:5])} first")
     changed = []
     for name, words in routed.items():
         if name in listed:
@@ -102,7 +111,7 @@ def main():
     if changed:
         fail(f"{len(changed)} nets that no step listed have another wire in {final_path}, "
              f"{', '.join(sorted(changed)[:5])} first")
-    print("wire_keep: PASS every unlisted net keeps its routed wire")
+    print("wire_keep: PASS every unlisted net keeps its routed wire, and every signal net has a wire")
 
 
 if __name__ == "__main__":
