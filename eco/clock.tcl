@@ -39,7 +39,9 @@ proc pin_location {pin} {
 set late [dict create]
 set checked 0
 set worst 0.0
+set register_clocks [dict create]
 foreach pin [all_registers -clock_pins] {
+  dict set register_clocks [get_full_name $pin] 1
   if {[get_property $pin slew_max] < $target} {
     continue
   }
@@ -54,19 +56,31 @@ set count [llength [concat {*}[dict values $late]]]
 puts [format "$::eco_tag: %s: %d register clock pins over %.1f ps at %s on %d nets (worst %.1f ps, %d pins read)" \
   $round $count $target $::env(ECO_CLOCK_CORNER) [dict size $late] $worst $checked]
 
-# Group each net's late registers, farthest from its buffer first, and give each group a buffer at its centre
+# Group each net's late registers, farthest from its buffer first, and give each group a buffer at its centre.
+# A group takes every register of the net within the span of its seed, late or not: registers left on the
+# far branch keep its wire, and after the route their edges can come out later than before (run 035:
+# four registers at 53 to 55 ps on clknet_3_4__leaf__078784_, left beside the two that the round moved,
+# read 73 to 78 ps at sign-off).
 set added 0
 dict for {net_name pins} $late {
-  set driver [lindex [get_pins -of_objects [get_nets $net_name] -filter "direction == output"] 0]
+  set net [get_nets $net_name]
+  set driver [lindex [get_pins -of_objects $net -filter "direction == output"] 0]
   lassign [pin_location $driver] driver_x driver_y
-  set left {}
+  set late_names [dict create]
   foreach pin $pins {
-    lassign [pin_location $pin] x y
-    lappend left [list $pin $x $y [expr {abs($x - $driver_x) + abs($y - $driver_y)}]]
+    dict set late_names [get_full_name $pin] 1
   }
-  while {[llength $left] > 0} {
+  set left {}
+  foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+    if {![dict exists $register_clocks [get_full_name $pin]]} {
+      continue
+    }
+    lassign [pin_location $pin] x y
+    lappend left [list $pin $x $y [expr {abs($x - $driver_x) + abs($y - $driver_y)}] [dict exists $late_names [get_full_name $pin]]]
+  }
+  while {[lsearch -exact -index 4 $left 1] >= 0} {
     set left [lsort -integer -decreasing -index 3 $left]
-    lassign [lindex $left 0] seed seed_x seed_y
+    lassign [lindex $left [lsearch -exact -index 4 $left 1]] seed seed_x seed_y
     set group {}
     set rest {}
     foreach entry $left {
@@ -80,9 +94,11 @@ dict for {net_name pins} $late {
     set left $rest
     set sum_x 0
     set sum_y 0
+    set late_count 0
     foreach entry $group {
       incr sum_x [lindex $entry 1]
       incr sum_y [lindex $entry 2]
+      incr late_count [lindex $entry 4]
     }
     set center [list [ord::dbu_to_microns [expr {$sum_x / [llength $group]}]] [ord::dbu_to_microns [expr {$sum_y / [llength $group]}]]]
     incr added
@@ -93,8 +109,8 @@ dict for {net_name pins} $late {
     # Mark the new net as a clock net, found from a moved register since insert_buffer may add a suffix
     set new_net [[sta::sta_to_db_pin [lindex $loads 0]] getNet]
     $new_net setSigType CLOCK
-    puts [format "$::eco_tag: %s: %s at (%.1f, %.1f) um drives %d registers of %s" $round [$new_net getName] {*}$center \
-      [llength $group] $net_name]
+    puts [format "$::eco_tag: %s: %s at (%.1f, %.1f) um drives %d registers of %s, %d of them late" $round [$new_net getName] \
+      {*}$center [llength $group] $net_name $late_count]
   }
 }
 puts "$::eco_tag: $round: $added clock buffers added"

@@ -190,7 +190,7 @@ The rounds ran from 19:44 to 20:30 UTC:
      - +9.8 ps, hold -9.2 ps
    * - ``5_6_hold``
      - +9.8 ps, hold -9.2 ps
-     - 770 nets held, 27 hold buffers, none by hand; 74 nets routed again
+     - 770 nets held, 37 hold buffers, none by hand; 74 of the 75 nets without a wire listed for the route
      - +9.8 ps, hold +1.9 ps (SS), +3.1 ps (FF)
 
 The skew round's latest port register stands 52.8 ps after the mean, against +49.1 ps in run 033; sign-off's

@@ -115,5 +115,5 @@ run,commit,stage,slots,clock_mhz,wns_ps,tns_ps,hold_ps,overflow,drc,instances,ce
 034,03536a8,global_route,6,820,44.4,0.0,-12.2,0,,,,191.376x159.570,"clock tree with the delay chain trim on run 033's placement to global route (make build/flow/5_1_groute.odb FLOW_THREADS=8; 16:29 to 16:55 UTC); 44 of 231 delay buffers taken out; latest group 774.0 ps before balancing (run 033: 926.7); tree +4.3 ps after repair"
 034,03536a8,droute,6,820,21.2,0.0,-20.8,,0,478597,24968.6,191.376x159.570,"make build/flow/5_route.odb on 14 threads: 1 h 59 min 25 s (peak 37.0 GB); passes 26414 2949 1874 41 14 4 4 0; at 1176.5 ps -21.8 ps; idle power 20.01% (make idle-power on this database)"
 034,03536a8,closure_eco,6,820,9.2,0.0,-9.5,,0,,,191.376x159.570,"126 added, 50 resized (386 nets held); 268 nets routed again (2076 s); SS hold -1.5 ps; 43 min"
-034,03536a8,closure_rounds,6,820,9.8,0.0,1.9,,,,,191.376x159.570,"5_4_clock 5 clock buffers; 5_4_skew 12 swaps (latest port register +52.8 ps); 5_5_setup no swap; 5_6_hold 27 hold buffers (770 nets held); edited estimates; 46 min"
+034,03536a8,closure_rounds,6,820,9.8,0.0,1.9,,,,,191.376x159.570,"5_4_clock 5 clock buffers; 5_4_skew 12 swaps (latest port register +52.8 ps); 5_5_setup no swap; 5_6_hold 37 hold buffers (770 nets held); edited estimates; 46 min"
 034,03536a8,final,6,820,9.6,0.0,-16.0,,0,478318,24968.6,191.376x159.570,"corner step 363 of 363 corner markers patched; wire_keep PASS; FF hold -16.0 ps at u_cache[2].u_ram.u_macro/wd_in[57] on net _013259_, left without a wire by the hold round and not listed for its route; idle 20.03% (own checks); 850 MHz round stopped on the open net; not signed off"
