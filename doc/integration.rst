@@ -50,9 +50,10 @@ views/base/manifest.csv FOLDER``. The SPEF files carry the date of their extract
 the manifest, change whenever the views are built again. The other views come out the same from the same
 database.
 
-The views under ``views/base`` come from the final database of run 033, the base revision at 820 MHz
-(synthesis, placement, tree and detailed route, the closure ECO stage, four closure rounds and the corner
-spacing repair), and those under ``views/eco850`` from the 850 MHz ECO database that run 033 built from it.
+The views under ``views/base`` come from the final database of run 035, the base revision at 820 MHz
+(synthesis and placement of run 033, tree and detailed route of run 034, the closure ECO stage, four closure
+rounds and the corner spacing repair), and those under ``views/eco850`` from the 850 MHz ECO database that
+run 035 built from it.
 Both are of the present RTL, with the ring ordering, row tracking and ring read hold mends (*TSU
 implementation plan*, section Changes after freeze). They have the same outline, pins, supply pins, clock
 tree and scan chains. See Known misses for what sign-off judged on each.
@@ -69,7 +70,7 @@ driver into every arc, which gives a hold figure better than flat timing, and it
 input's capacitance, where your own wires stand. The models include the block's clock tree latency, and they
 cover ``func`` mode only.
 
-Without the port driver and load, the two revisions time as follows in these sessions (run 033,
+Without the port driver and load, the two revisions time as follows in these sessions (run 035,
 ``make views``), beside the flow's routed report on sign-off's extraction of the same databases:
 
 .. list-table::
@@ -81,35 +82,35 @@ Without the port driver and load, the two revisions time as follows in these ses
      - Setup WNS, routed report (ps)
      - Hold WNS, routed report (ps)
    * - Base, SS
-     - 18.2
-     - -22.5
-     - 8.5
-     - 1.5
+     - 37.2
+     - -21.5
+     - 9.8
+     - 1.8
    * - Base, TT
-     - 198.5
-     - -9.8
+     - 192.6
+     - -8.7
      - not reported
      - not reported
    * - Base, FF
-     - 267.6
-     - -6.7
-     - 251.7
-     - 3.1
+     - 259.7
+     - -7.0
+     - 242.5
+     - 0.9
    * - ECO, SS
-     - 7.5
-     - -22.5
+     - 7.2
+     - -21.5
      - 5.2
-     - 1.5
+     - 1.8
    * - ECO, TT
-     - 172.7
-     - -9.8
+     - 176.2
+     - -8.7
      - not reported
      - not reported
    * - ECO, FF
-     - 241.8
-     - -6.7
-     - 225.9
-     - 3.1
+     - 237.8
+     - -7.0
+     - 221.5
+     - 0.9
 
 Without the driver the clock ports and the inputs see an ideal transition. The ``clk_core`` tree then delivers
 the edge earlier at SS, setup improves, and hold is 10 to 25 ps worse than with the driver, on input port
@@ -149,7 +150,7 @@ into the block, because either removes that bound.
 Both clocks enter on the south edge and each drives a tree inside the block. The port budgets count from the
 registers' mean clock arrival, which comes the latency below after the edge at the block's clock port, so
 your registers on the block's ports should be clocked that much later than that port. On the final databases
-of run 033 (the two revisions share their tree and give the same figures), timed in ``func`` mode with an
+of run 035 (the two revisions share their tree and give the same figures), timed in ``func`` mode with an
 ideal edge at the clock ports as the views are, the latencies are:
 
 .. list-table::
@@ -160,19 +161,19 @@ ideal edge at the clock ports as the views are, the latencies are:
      - TT (ps)
      - FF (ps)
    * - ``clk_core``
-     - 798.0
-     - 587.1
-     - 463.8
+     - 649.6
+     - 478.2
+     - 378.8
    * - ``pclk``
-     - 134.2
-     - 99.8
-     - 80.2
+     - 134.1
+     - 99.6
+     - 80.1
 
 Sign-off drives the clock ports through the specification's ``BUFx4_ASAP7_75t_R``, and its mean arrivals on
-run 033's base are 853.8 and 180.7 ps at SS, so your own clock driver adds to the figures above. Sign-off puts the
-registers on port paths of ``clk_core`` within 49.6 ps of its mean at SS (``u_xbar_wr.head_word[4]_reg``),
-39.6 ps at TT and 36.3 ps at FF (``u_xbar_wr.entry_data[1016]_reg``) on both revisions, inside the 58.8 ps that the specification
-allows at 850 MHz and the 61.0 ps at 820 MHz.
+run 035's base are 706.2 and 181.8 ps at SS, so your own clock driver adds to the figures above. Sign-off puts
+the registers on port paths of ``clk_core`` within 48.5 ps of its mean at SS, 43.2 ps at TT and 38.8 ps at FF
+(``u_xbar_wr.entry_data[1016]_reg``) on the base revision, inside the 61.0 ps that the specification allows
+at 820 MHz and the 58.8 ps at 850 MHz.
 
 Resets
 ------
@@ -365,20 +366,20 @@ block's M9 pins add must therefore fit in what the block leaves of the chip's bu
    :header-rows: 1
 
    * - Rail
-     - Sign-off, run 033
+     - Sign-off, run 035
      - Left above the block within 3%
    * - VDD
      - 1.51% (10.6 mV, at ring macro 4)
      - 1.49% (10.4 mV)
    * - VSS
-     - 2.20% (15.4 mV, at ring macro 5)
-     - 0.80% (5.6 mV)
+     - 2.19% (15.4 mV, at ring macro 5)
+     - 0.81% (5.6 mV)
 
 The sign-off figures are static, on the base revision's final database, with each bump fed at eight points
 2 um apart along each M9 strap under its pad. The grid analysis of the flow (``flow/irdrop.tcl``, run 015)
 read 1.78% and 2.07% with default activity. All take 3 mW per ring buffer and 2 mW per cache, which are
-estimates, so every drop figure here is an estimate. Run 033's ECO revision reads 2.24% on VSS and 1.54% on VDD. The
-ECO revision changes no supply wire, and swaps 60 cells to another threshold voltage.
+estimates, so every drop figure here is an estimate. Run 035's ECO revision reads 2.24% on VSS and 1.54% on VDD. The
+ECO revision changes no supply wire, and swaps 30 cells to another threshold voltage.
 
 Scan and test modes
 -------------------
@@ -431,10 +432,11 @@ inverted output, so a chain with an odd number of inversions returns its input i
      - 90
      - as shifted in
 
-These are the chains of run 033's databases, stitched on its placement of the present RTL. Within a clock the
+These are the chains of run 035's databases, stitched on run 033's placement of the present RTL, which runs
+034 and 035 kept. Within a clock the
 registers of each clock gate are kept together, and no chain ends on a synchronizer's first stage. ``make
 scan-shift`` flushes a pattern through every chain of a database at gate level, and it passed on the final
-databases of both revisions of run 033. No test patterns are delivered, and the fault coverage of the chains
+databases of both revisions of run 035. No test patterns are delivered, and the fault coverage of the chains
 has not been measured.
 
 Macros
@@ -470,40 +472,41 @@ the crossbars and is not lost. The interface specification defines no port or re
 block enters it whenever no tile is in flight.
 
 The specification limits the standard-cell power in idle to 15% of that of the sustained workload, at TT.
-The base revision's final database of run 033 gives 23.93% (2.054 of 8.584 mW) and the ECO revision's
-23.85% (2.122 of 8.897 mW), which is not met. The clock tree ahead of the clock gates draws about 1.46 mW
-of the idle figure, because each gate's enable comes from registers on the same late tree and
-the gates are therefore clocked late.
+The base revision's final database of run 035 gives 20.03% (1.609 of 8.035 mW) and the ECO revision's
+19.94% (1.660 of 8.327 mW), which is not met. Most of the idle figure is the ungated ``clk_core`` tree: the array lane queues must take an access in
+any cycle, so their registers stay on the running clock, and the clock tree ahead of the clock gates draws
+1.03 mW of the idle figure, because the tree balances the gated registers against the ungated ones with
+delay buffers in front of the gates.
 
 Known misses
 ------------
 
-The block is not signed off. The whole sign-off run of the base revision's final database of run 033 gave
+The block is not signed off. The whole sign-off run of the base revision's final database of run 035 gave
 SIGNOFF OPEN with 28 checks passing and mutants open: setup and hold are met at SS, TT and FF in every mode
-(+8.3 ps and +1.2 ps), and so are LVS, DRC, routing, the static drop, clock slew and port skew. The whole
-sign-off run of the ECO revision of run 033 gave SIGNOFF OPEN with 29 checks passing, setup and hold met at
-1176.5 ps (+5.0 ps, +1.2 ps), frozen, routing, DRC and port skew passing, and mutants open. These misses
-stand, each with its row in the project's pending list:
+(+10.0 ps and +0.9 ps), and so are LVS, DRC, routing, the static drop, clock slew and port skew. The whole
+sign-off run of the ECO revision of run 035 gave SIGNOFF OPEN with 29 checks passing, setup and hold met at
+1176.5 ps (+5.4 ps, +0.9 ps), frozen, routing, DRC and port skew passing, and mutants open.
+These misses stand, each with its row in the project's pending list:
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Figure on run 033
+     - Figure on run 035
      - Cause and next step
    * - Idle power
-     - 23.93% against 15% (base), 23.85% (850 MHz)
-     - The array lane queues must take an access in any cycle, so their clock runs in idle and draws about
-       700 uW. Lanes that sleep with ready low would need an interface change. An array that never waits for
-       ready before it raises valid would need no change for it.
+     - 20.03% against 15% (base), 19.94% (850 MHz)
+     - The array lane queues must take an access in any cycle, so their clock runs in idle and holds most of
+       the tree's idle power. Lanes that sleep with ready low would need an interface change. An array that
+       never waits for ready before it raises valid would need no change for it.
    * - Mutants
      - 25 of 30 caught over all modules, against 26
      - No legal input shows any of the five survivors at the ports
 
-The deck's DRC and the router's checker have no marker on either revision (run 033). The ECO's windowed routes
+The deck's DRC and the router's checker have no marker on either revision (run 035). The ECO's windowed routes
 leave corner-to-corner spacing markers where a rerouted wire's end meets a held wire's end on the next track,
-and a repair step after the last round patches them; in run 033 it patched 438 of 442, and the 4 places where
-neither wire end can take a patch are not reported by sign-off's checks and were not examined.
+and a repair step after the last round patches them; in run 035 it patched all 373 on the base revision, and
+the 850 MHz round rerouted no net.
 
 These weaknesses of the views themselves are known and open:
 

@@ -117,3 +117,11 @@ run,commit,stage,slots,clock_mhz,wns_ps,tns_ps,hold_ps,overflow,drc,instances,ce
 034,03536a8,closure_eco,6,820,9.2,0.0,-9.5,,0,,,191.376x159.570,"126 added, 50 resized (386 nets held); 268 nets routed again (2076 s); SS hold -1.5 ps; 43 min"
 034,03536a8,closure_rounds,6,820,9.8,0.0,1.9,,,,,191.376x159.570,"5_4_clock 5 clock buffers; 5_4_skew 12 swaps (latest port register +52.8 ps); 5_5_setup no swap; 5_6_hold 37 hold buffers (770 nets held); edited estimates; 46 min"
 034,03536a8,final,6,820,9.6,0.0,-16.0,,0,478318,24968.6,191.376x159.570,"corner step 363 of 363 corner markers patched; wire_keep PASS; FF hold -16.0 ps at u_cache[2].u_ram.u_macro/wd_in[57] on net _013259_, left without a wire by the hold round and not listed for its route; idle 20.03% (own checks); 850 MHz round stopped on the open net; not signed off"
+035,57fd38d,closure_rounds,6,820,9.8,0.0,1.9,,,,,191.376x159.570,"pass 1: rounds again from 5_3_eco with every open net listed (hold round: 75 nets listed, 1 open net added); 5 clock buffers, 12 swaps, 37 hold buffers; 22:22 to 22:51 UTC"
+035,57fd38d,final,6,820,9.6,0.0,0.8,,0,478318,24968.6,191.376x159.570,"pass 1: corner step 363 of 363 patched; wire_keep PASS with no open net; idle 20.03% (own checks); 850 MHz round1 30 swaps, +4.7 ps"
+035,61d197a,signoff,6,820,8.842,0.0,0.766,,0,,14222.7,191.376x159.570,"pass 1: signoff run signoff/tsu.toml -j 8 --record (23:25 to 23:56 UTC): SIGNOFF FAIL, 27 passed; failed: clocks (register clock slew 78.304 ps at TT, 4 of 15671 pins over 60 ps, left on a far branch by the clock slew round); open: mutants"
+035,b308e14,closure_rounds,6,820,9.8,0.0,1.5,,,,,191.376x159.570,"pass 2: clock slew round groups every register within its span (5 buffers for 29 registers); 5_4_skew 12 swaps (latest port register +48.0 ps); no setup swap; 39 hold buffers, 79 nets listed (1 open); 00:29 to 00:56 UTC"
+035,b308e14,final,6,820,9.8,0.0,0.9,,0,478316,24968.6,191.376x159.570,"pass 2: corner step 373 of 373 patched (00:56 to 01:16); wire_keep PASS, no open net; gated clk_core group 521.6 to 652.4 ps SS; idle 20.03% (1.609 of 8.035 mW, tree ahead of the gates 1027.1 uW)"
+035,b308e14,eco850_round1,6,850,5.2,0.0,0.9,,0,478316,24968.6,191.376x159.570,"30 threshold-voltage swaps (0.03% of 94628 touched), no net routed again; corner step found no marker; 01:17 to 01:52 UTC with views; idle 19.94% (eco850-own-checks)"
+035,128d1ad,signoff,6,820,9.967,0.0,0.907,,0,,14222.9,191.376x159.570,"pass 2: signoff run signoff/tsu.toml -j 8 --record (02:24 to 02:55 UTC): SIGNOFF OPEN, 28 passed; open: mutants (25 of 30); port skew 48.548 ps; clock slew 54.981 ps; drop 2.195%; idle 20.03% (own checks)"
+035,128d1ad,signoff,6,850,5.398,0.0,0.907,,0,,14222.9,191.376x159.570,"signoff run signoff/tsu_eco850.toml -j 12 --record (03:00 to 03:34 UTC): SIGNOFF OPEN, 29 passed; open: mutants; frozen passes (30 resized); port skew 48.548 ps against 58.825 ps; drop 2.243%; idle 19.94% (own checks)"
