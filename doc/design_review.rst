@@ -27,8 +27,10 @@ the test or run that covers it. Bench runs are named by their ``+test=`` argumen
      - high
      - Clock gates are forced open while the synchronized reset is asserted. The minimum reset length
        covers the gate latch and two edges.
-     - ``core_reset`` register read-back, gate simulation from random and all-ones starts, the
-       four-state Icarus run
+     - ``core_reset`` register read-back (including ``STATUS`` after a reset that falls while
+       absent-slot accesses set ``SLOT_ERR`` in every cycle, and reads of every ring as the first
+       accesses after a reset, at the minimum latency), gate simulation from random and all-ones
+       starts, the four-state Icarus run
    * - R3
      - A core reset alone completes an APB read with cleared data and no error.
      - high

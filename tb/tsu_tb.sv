@@ -1342,6 +1342,9 @@ module tsu_tb;
     core_rise_ns = $realtime;
     core_resets++;
     reset_registers();
+
+    // No access from before the reset can set SLOT_ERR after it
+    slot_err_cycle = -1000;
     layers = 1;
     cmd_limit = 0;
     clear_tiles();
@@ -3618,8 +3621,9 @@ module tsu_tb;
     apb_check_read(12'h004);
   endtask
 
-  // 6. Core reset alone, in traffic, in each cycle after a ring's first corner write, and in every
-  // core cycle of an APB access
+  // 6. Core reset alone, with ring reads as the first accesses after it, among absent-slot accesses,
+  // in traffic, in each cycle after a ring's first corner write, and in every core cycle of an APB
+  // access
   task automatic test_core_reset();
     logic [31:0] rdata;
     logic [31:0] halo;
@@ -3634,6 +3638,10 @@ module tsu_tb;
     core_reset(0.5 * period_ns, core_reset_ns);
     core_abort = 1'b0;
     check_all_registers();
+    $display("bench: ring words kept over a core reset, read first after it");
+    rings_kept_over_core_reset();
+    $display("bench: core reset among absent-slot accesses");
+    core_reset_among_slot_errors();
     for (int k = 0; k < 6; k++) begin
       load_program();
       $display("bench: core reset %0d in traffic", k);
@@ -3671,6 +3679,78 @@ module tsu_tb;
 
     $display("bench: core reset in test_mode");
     test_mode_core_reset();
+  endtask
+
+  // Every ring keeps its words over a core reset (TSU interface specification, section Reset of one
+  // domain alone). The first accesses after the reset are reads, one at a time, with no write,
+  // restore or command since the reset, so none has anything to wait for and each must return at
+  // the minimum latency. A read that has not returned well after it ends the run.
+  task automatic rings_kept_over_core_reset();
+    logic [63:0] value [SLOTS];
+    int l;
+    int start;
+    claim_lanes(4'hF, 4'hF);
+    @(negedge clk_core);
+    for (int s = 0; s < SLOTS; s++) begin
+      value[s] = {$urandom, $urandom};
+      lane_write(s % LANES, s, 120 + s, value[s]);
+    end
+    for (int s = 0; s < SLOTS; s++) lane_read((s + 2) % LANES, s, 120 + s, READ_EXACT, value[s]);
+    wait_reads(4'hF);
+    repeat (10) @(negedge clk_core);
+    core_reset(0.5 * period_ns, core_reset_ns);
+    core_abort = 1'b0;
+
+    // Idle long enough for every unit's clock to stop
+    repeat (20) @(negedge clk_core);
+    exact_latency = 1'b1;
+    for (int s = 0; s < SLOTS; s++) begin
+      l = (s + 1) % LANES;
+      lane_read(l, s, 120 + s, READ_EXACT, value[s]);
+      start = cycle;
+      while (rd_returned[l] < rd_accepted[l] && cycle - start < 4 * MIN_READ_LATENCY) @(negedge clk_core);
+      if (rd_returned[l] < rd_accepted[l]) begin
+        fail($sformatf("lane %0d read of ring %0d, the first access after a core reset, has not returned %0d cycles after it was taken",
+                       l, s, cycle - start + 1));
+        finish_run();
+      end
+    end
+    exact_latency = 1'b0;
+    release_lanes(4'hF, 4'hF);
+  endtask
+
+  // A core reset clears STATUS.SLOT_ERR with every other core register (section Reset of one domain
+  // alone). Writes and reads to absent slots are offered on every lane in every cycle until the pin
+  // falls, and withdrawn while the reset holds, so that no access is taken after it and SLOT_ERR
+  // must read zero.
+  task automatic core_reset_among_slot_errors();
+    claim_lanes(4'hF, 4'hF);
+    @(negedge clk_core);
+    for (int l = 0; l < LANES; l++) begin
+      wr_valid[l] = 1'b1;
+      wr_addr[l] = {4'(SLOTS + l % (16 - SLOTS)), 7'(l)};
+      wr_data[l] = {$urandom, $urandom};
+      rd_valid[l] = 1'b1;
+      rd_addr[l] = {4'(SLOTS + (l + 1) % (16 - SLOTS)), 7'(l)};
+      rd_mode[l] = READ_EXACT;
+      rd_expect[l] = '0;
+    end
+    repeat (30) @(negedge clk_core);
+    @(posedge clk_core);
+    #(0.5 * period_ns);
+    fork
+      core_reset_now(core_reset_ns);
+      begin
+        #(0.25 * period_ns);
+        drop_all_inputs();
+      end
+    join
+    core_abort = 1'b0;
+    release_lanes(4'hF, 4'hF);
+
+    // Read STATUS once the reset has surely ended in pclk
+    while ($realtime < core_rise_ns + 3.0 * period_ns + 4.0 * PCLK_PERIOD) @(negedge pclk);
+    apb_check_read(12'h004);
   endtask
 
   localparam int CORNER_SWEEP = 12;
