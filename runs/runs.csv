@@ -125,3 +125,4 @@ run,commit,stage,slots,clock_mhz,wns_ps,tns_ps,hold_ps,overflow,drc,instances,ce
 035,b308e14,eco850_round1,6,850,5.2,0.0,0.9,,0,478316,24968.6,191.376x159.570,"30 threshold-voltage swaps (0.03% of 94628 touched), no net routed again; corner step found no marker; 01:17 to 01:52 UTC with views; idle 19.94% (eco850-own-checks)"
 035,128d1ad,signoff,6,820,9.967,0.0,0.907,,0,,14222.9,191.376x159.570,"pass 2: signoff run signoff/tsu.toml -j 8 --record (02:24 to 02:55 UTC): SIGNOFF OPEN, 28 passed; open: mutants (25 of 30); port skew 48.548 ps; clock slew 54.981 ps; drop 2.195%; idle 20.03% (own checks)"
 035,128d1ad,signoff,6,850,5.398,0.0,0.907,,0,,14222.9,191.376x159.570,"signoff run signoff/tsu_eco850.toml -j 12 --record (03:00 to 03:34 UTC): SIGNOFF OPEN, 29 passed; open: mutants; frozen passes (30 resized); port skew 48.548 ps against 58.825 ps; drop 2.243%; idle 19.94% (own checks)"
+036,cbf2905,function,6,820,,,,,,,,,"bench only: core_reset reads every ring first after a reset at the minimum latency and reads STATUS after a reset among absent-slot accesses; both RTL faults applied by hand fail core_reset; signoff --only lock,design,bench,mutants,coverage (14:43 to 14:47 UTC): mutants 25 of 30, same five survivors; coverage 99.2% and 99.4%; gatesim not run"

@@ -30,6 +30,15 @@ plan*, section Changes after freeze). Reads of a tile's restored words wait from
 on rings whose slot reuses halos, and for restores ahead of the ring's write port; the bench runs
 `ordering` and `rows` cover them.
 
+The bench of commit cbf2905 adds two parts to the run `core_reset` (run 036, `runs/036-reset-bench-parts.rst`):
+every ring is read first after a core reset, with the crossbar clocks stopped, and must return the word
+written before the reset at the minimum latency; and `STATUS.SLOT_ERR` must read 0 after a core reset that
+falls while absent-slot accesses are taken in every cycle. On that bench, `signoff run --only
+lock,design,bench,mutants,coverage` passes design, bench and coverage (99.2% of lines, 99.4% of branches)
+and leaves mutants open at 25 of 30, with the same five survivors. Run 035's sign-off runs read the bench
+before these parts, and gate simulation has not run with them, since run 035's databases were not rebuilt
+on the machine of run 036.
+
 The clock tree stage shrinks the tree builder's delay buffers from BUFx12 to BUFx4, since the tree ahead of
 the clock gates toggles in idle, and then takes stages out of each shrunk chain until it arrives at the time
 that the builder planned (`flow/cts.tcl`), so that no chain sets a later latency for the balance step.
@@ -110,8 +119,8 @@ The table gives run 035's layout of the present RTL, except where a row names an
 | SLVT share | at most 32% | 0.93% | 0.96% | run 035 |
 | ECO touched share | at most 4% | - | 0.03% (30 of 94,628 cells resized; none added, removed or moved) | run 035 |
 | Detailed route time | part of a `make signoff` within 4 h | 1 h 59 min on 14 threads (run 034); the whole `make signoff` is estimated at about 5 h 40 min from the stages of runs 033 to 035 (not met) | - | runs 034, 035 |
-| Mutants caught | 26 of 30, 14 of 20 | 25 of 30 (not met), 14 of 20 | same RTL | runs 030, 035 |
-| Line and branch coverage | at least 90% each | 99.2%, 99.4% | same RTL | run 035 |
+| Mutants caught | 26 of 30, 14 of 20 | 25 of 30 (not met), 14 of 20 | same RTL | runs 030, 035, 036 |
+| Line and branch coverage | at least 90% each | 99.2%, 99.4% | same RTL | runs 035, 036 |
 | Bench figures (`stream_issue_permille`, `cmd_to_addr_cycles`, `ring_grant_permille`) | at least 1000, at most 14, at least 1000 | 1000, 7, 1000 with the workload of one lane per ring | same RTL | run 035 |
 
 Runs are listed in `runs/runs.csv` with the commit of each, and each has a record in `runs/`. The bench
