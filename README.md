@@ -76,9 +76,9 @@ queues, which must take an access in any cycle, keep most of the tree's idle pow
 lane-sleep design that would meet the ratio is described in `runs/029-lane-taps-and-routing-layers.rst` and
 is not in this repository.
 
-`make ci` passed with an empty HOME on a clean clone of commit 128d1ad (31 min, beside the base's sign-off
-run), which holds the present RTL, bench, flow and views; the commits after it change documents, run records,
-`runs/runs.csv`, `runs/signoff.csv` and the pending list only.
+`make ci` passed with an empty HOME on a clean clone of commit cbf2905 (35 min), which holds the present RTL,
+bench, flow and views; the commits after it change documents, run records, `runs/runs.csv` and the pending
+list only.
 
 Release 1.1 (`doc/release-1.1.rst`) states run 027's databases, of the RTL before the mends, which are not
 signed off; no release run (`signoff run --release`) has been made on run 035's databases. It replaces
